@@ -1,0 +1,652 @@
+Interface
+=========
+
+calmar-ll is seen through five interfaces: the four PHY lanes, the two fabric
+streams, the APB3 register port, the clocks and resets, and the scan port. This
+manual gives what a user or a testbench can observe at each of them. Inner
+interfaces between the lane partition and the top are given at the end, because
+the partition is hardened and verified at its own pins too.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1.125 GHz core clock, synchronous with the fabric
+   * - ``core_rst_n``
+     - in
+     - asynchronous core reset, active low
+   * - ``rx_rclk0`` to ``rx_rclk3``
+     - in
+     - recovered clock of lane N, 322.27 MHz +/-100 ppm
+   * - ``rx_rst0_n`` to ``rx_rst3_n``
+     - in
+     - asynchronous reset of lane N's receive domain, active low
+   * - ``tx_clk``
+     - in
+     - shared transmit clock, 322.27 MHz
+   * - ``tx_rst_n``
+     - in
+     - asynchronous transmit reset, active low
+   * - ``pclk``
+     - in
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - asynchronous APB reset, active low
+
+Every reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock. Each reset must be held low for at least the
+length below, so that every synchronizer that carries its state into another
+clock sees it and every pipeline that it clears is flushed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what a reset of this domain alone does
+   * - ``core_rst_n``
+     - 64 core_clk cycles (56.9 ns)
+     - Clears the link layer: every buffer, replay queue, credit count, ackID,
+       register and the core side of every lane FIFO. The lanes' transmit
+       FIFOs are emptied at both ends, and the transmitters send idle
+       codewords until the core writes again. Packets in flight are lost, and
+       the link partner must be reset with it. APB accesses end with
+       ``apb_pslverr`` while it lasts. ``fab_in_ready`` and ``fab_out_valid``
+       are low from the first core_clk edge of the reset until the first
+       beat can be taken or given.
+   * - ``rx_rstN_n``
+     - 16 rx_rclkN cycles (49.6 ns)
+     - Lane N loses block lock and its elastic buffer is emptied at both
+       ends. The top sees the lane go out of lock, realigns all four lanes,
+       and refuses every VC once (a link-wide refusal), so that the partner
+       replays what was lost. No packet is lost or duplicated at the fabric.
+   * - ``tx_rst_n``
+     - 16 tx_clk cycles (49.6 ns)
+     - Stops all four transmitters and empties the four transmit FIFOs at
+       both ends. ``txl_ready`` is low until both sides of every FIFO are out
+       of reset, so the core stalls and loses nothing. The transmitters then
+       restart together with a seed ordered sequence. The partner loses
+       alignment and refuses every VC, and the block replays.
+   * - ``presetn``
+     - 8 pclk cycles (80 ns)
+     - Clears the APB side of the register handshake and the core side of
+       it. Registers keep their values. An access in progress is abandoned.
+
+After each reset ends, the first access (an APB transfer, a fabric beat) may be
+made in the first cycle in which the interface's ready or handshake allows it.
+
+PHY lanes
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - clock
+     - meaning
+   * - ``phy_rx0_data`` to ``phy_rx3_data``
+     - 32
+     - rx_rclkN
+     - received word of lane N, valid 1.40 ns after the rising edge
+   * - ``phy_tx0_data`` to ``phy_tx3_data``
+     - 32
+     - tx_clk
+     - transmitted word of lane N
+
+The link partner may skew its lanes by up to eight codewords (about 53 ns)
+against each other at the receiver.
+
+Lane coding
+-----------
+
+Each lane carries 67-bit codewords, 32 bits per ``rx_rclk`` or ``tx_clk``
+cycle. A 32-bit word is sent with bit 31 first, and a codeword with bit 66
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 66
+     - inversion: bits 63:0 are sent inverted
+   * - 65:64
+     - type: ``01`` data, ``10`` control; ``00`` and ``11`` are bad headers
+   * - 63:0
+     - payload
+
+Block lock searches the 67 bit offsets for valid type bits. It locks after 64
+consecutive good headers at one offset, and unlocks when 16 of the last 64
+headers are bad.
+
+The transmitter chooses the inversion bit from the running disparity of what
+it has sent, so that the line stays DC balanced. The receiver only undoes it,
+so any choice of inversion is valid input.
+
+Control payloads have a kind in bits 63:60, which is never scrambled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - name
+     - payload bits 59:0
+     - scrambled
+   * - ``9``
+     - control symbol
+     - fields, then CRC-24 (below)
+     - yes
+   * - ``3``
+     - idle
+     - zero
+     - yes
+   * - ``A``
+     - seed ordered sequence
+     - bits 57:0: the scrambler state for the next scrambled codeword
+     - no
+   * - ``C``
+     - status ordered sequence
+     - bits 57:56: lane number; the rest zero
+     - no
+   * - ``6``
+     - skip ordered sequence
+     - zero
+     - no
+
+Any other kind is a bad codeword.
+
+Scrambling is additive with the polynomial x^58 + x^39 + 1. The state is 58
+bits, s[57:0]. Each step computes k = s[57] XOR s[38], uses k as the next
+keystream bit and shifts it in as the new s[0]. A scrambled codeword takes 64
+steps; keystream bit i (i = 0 first) is XORed into payload bit 63 - i. In a
+control codeword the first four keystream bits are discarded, so that the kind
+stays clear. Ordered sequences are sent in clear and do not advance the
+scrambler. The descrambler loads its state from every seed ordered sequence,
+and delivers nothing from the lane until it has loaded one.
+
+Scrambling is applied before the inversion on transmit, and undone after it on
+receive.
+
+Columns and packets
+-------------------
+
+A column is one codeword on each lane in the same slot, lanes 0 to 3. Ordered
+sequences are always whole columns. tx_sequencer sends one ordered-sequence
+column every ``OS_INTERVAL`` columns (1,024 after reset), in turn a seed, a
+status and a skip column, inside a packet too. The first column after the
+transmitters start is a seed column. The receiver removes skip columns in its
+elastic buffers and uses seed and status columns as deskew markers, so none of
+them reaches the packet layer.
+
+A packet of L bytes (1 to 276) is sent as n = ceil((L + 4) / 8) data
+codewords. Byte 0 is payload bits 63:56 of the first data codeword. The data
+bytes come first, then p = 8n - 4 - L zero bytes, then the CRC-32 in the last
+four bytes of the last codeword (bits 31:0, most significant byte first).
+
+The CRC-32 has polynomial 0x04C11DB7, starts at all ones, is computed most
+significant bit first without reflection, and is sent inverted. It covers the
+packet as ceil(L / 16) beats of 128 bits, with the unused bytes of the last
+beat taken as zero. Beat j holds bytes 16j to 16j + 15, byte 0 in bits
+127:120. The ackID is not part of the packet: it travels in the start
+delimiter under the CRC-24, so a replayed packet keeps its CRC-32.
+
+A control symbol with the start flag (``sop``) is followed by the packet's
+first data codeword on lane 0 of the next column. The packet's data codewords
+follow in column order. The first codeword after them is a control symbol with
+the end flag (``eop``). It may also carry ``sop`` for the next packet. The
+codewords after it up to the end of its column are idle codewords or control
+symbols without ``sop``. So a packet of n data codewords takes
+ceil((n + 1) / 4) columns when packets follow each other. When nothing is
+waiting, the transmitter may send control columns (four control symbols) to
+carry acknowledgements and credits, and otherwise idle columns.
+
+Control symbols
+---------------
+
+A control symbol is the payload of a control codeword of kind ``9``. Its
+CRC-24 has polynomial 0x864CFB, starts at 0xB704CE, and is computed most
+significant bit first over bits 63:24. A symbol with a bad CRC-24 is discarded
+and counts as an error of unknown VC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:60
+     - kind
+     - ``9``
+   * - 59
+     - sop
+     - a packet starts in the next column
+   * - 58
+     - eop
+     - the packet before this symbol ends here
+   * - 57:55
+     - pad
+     - with eop: p, the zero bytes before the CRC-32
+   * - 54:52
+     - sop_vc
+     - with sop: the packet's VC
+   * - 51:47
+     - sop_ackid
+     - with sop: the packet's ackID on its VC
+   * - 46
+     - sop_tag
+     - with sop: the sender's replay tag on that VC
+   * - 45:44
+     - ack_kind
+     - ``00`` none, ``01`` packet-accepted, ``10`` packet-not-accepted,
+       ``11`` link-request
+   * - 43:41
+     - ack_vc
+     - the VC that the acknowledgement is for
+   * - 40:36
+     - ack_ackid
+     - accepted: the last ackID accepted; not-accepted: the ackID expected
+   * - 35
+     - ack_tag
+     - not-accepted: the refusal's tag; link-request: the sender's tag;
+       accepted: the receiver's current tag
+   * - 34:32
+     - credit_vc
+     - the VC that the credit count is for
+   * - 31:24
+     - credit_count
+     - beats freed on that VC since reset, modulo 256
+   * - 23:0
+     - crc24
+     - CRC-24 of bits 63:24
+
+Fields that the flags do not enable are zero.
+
+Link protocol
+-------------
+
+Each of the eight VCs has its own ackIDs, five bits wide, assigned in order as
+packets are stored. At most 16 packets of one VC are unacknowledged at once.
+The receiver keeps, for each VC, the next expected ackID E, a refusal flag and
+a one-bit tag; the sender keeps the oldest unacknowledged ackID O, the next
+ackID to send R, the next ackID to store N and its own tag S.
+
+Receiving a packet on VC v, whose start delimiter passed its CRC-24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - outcome
+   * - ackID = E, tag = the receiver's tag, CRC-32 good, length legal, room
+       in the receive buffer
+     - accepted: E advances, the refusal flag clears
+   * - ackID behind E (a duplicate after a rewind)
+     - dropped silently
+   * - tag differs from the receiver's tag (in flight before a rewind)
+     - dropped silently
+   * - ackID = E and tag matches, but the CRC-32 fails, the length is
+       illegal, the packet is cut, or there is no room
+     - dropped; a refusal of v is started
+   * - ackID ahead of E, tag matches
+     - dropped; a refusal of v is started
+
+A control symbol with a bad CRC-24, a bad codeword, a realignment, or a lane
+out of lock is an error of unknown VC, and starts a refusal of every VC.
+
+Starting a refusal of v sets its refusal flag and inverts its tag, unless the
+flag is already set. While the flag is set, every acknowledgement that the
+receiver sends for v is packet-not-accepted (v, E, tag). A link-request
+(v, S) with S equal to the receiver's tag starts a refusal of v even when the
+flag is set (by inverting the tag again). A link-request whose S differs is
+ignored, because a refusal that the sender has not yet seen is pending.
+
+Acknowledgements are sent in every control symbol. Even-numbered symbols carry
+the lowest-numbered VC, after the last one sent, whose state has changed since
+it was last sent; odd-numbered symbols, and even ones when nothing has
+changed, carry the next VC in plain rotation. A VC's state is therefore
+repeated at least once every 16 symbols, and a lost acknowledgement is made
+good by a later one.
+
+At the sender:
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - outcome
+   * - packet-accepted (v, a), a between O and R - 1
+     - packets O to a are retired and their bank space freed; O = a + 1
+   * - packet-not-accepted (v, e, t), e between O and R
+     - packets O to e - 1 are retired; if t differs from S, then S = t and
+       the VC rewinds: R = e, and the credit of every packet from e to the
+       last one sent is restored in the same cycle
+   * - either, outside those ranges
+     - ignored
+   * - link-request
+     - handled by the receiver side, as above
+
+When a VC has unacknowledged packets and nothing has been retired or rewound
+for ``ACK_TIMEOUT`` core cycles, the sender sends link-request (v, S) in its
+next control symbol and starts the timer again. Packets sent after a rewind
+carry the new tag. A packet that is being sent when its VC rewinds is finished
+and then dropped by the receiver, because its tag is old.
+
+Credits
+-------
+
+Each VC has 128 beats of receive buffer at the partner. A packet of L bytes
+takes ceil(L / 16) + 1 beats there and in the replay bank (one header beat).
+Both ends count beats by position: the sender's position is the bank position
+of the next packet to send, and the receiver reports in ``credit_count`` how
+many beats it has freed, as packets leave at its fabric output. The sender
+starts packet R only while its position plus the packet's beats, less the
+partner's count, is at most 128 (modulo 256). A rewind restores credit
+because R moves back. Credit counts are sent like acknowledgements, by
+changed VC on even symbols and by rotation on odd ones.
+
+Fabric streams
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``fab_in_valid``
+     - 1
+     - in
+     - a beat is offered
+   * - ``fab_in_ready``
+     - 1
+     - out
+     - the block takes a beat in this cycle if valid is 1
+   * - ``fab_in_data``
+     - 128
+     - in
+     - beat, byte 0 in bits 127:120
+   * - ``fab_in_vc``
+     - 3
+     - in
+     - VC of the packet, constant within it
+   * - ``fab_in_sop``, ``fab_in_eop``
+     - 1, 1
+     - in
+     - first and last beat of a packet
+   * - ``fab_in_empty``
+     - 4
+     - in
+     - with eop: unused bytes at the end of the beat
+   * - ``fab_in_space``
+     - 8
+     - out
+     - bit v: VC v can take a packet of 18 beats
+   * - ``fab_out_valid``
+     - 1
+     - out
+     - a beat is offered
+   * - ``fab_out_ready``
+     - 1
+     - in
+     - the fabric takes the beat in this cycle if valid is 1
+   * - ``fab_out_data``, ``fab_out_vc``, ``fab_out_sop``, ``fab_out_eop``, ``fab_out_empty``
+     - 128, 3, 1, 1, 4
+     - out
+     - as for fab_in; unused bytes of the last beat are zero
+   * - ``fab_out_vc_ready``
+     - 8
+     - in
+     - bit v: the fabric takes packets of VC v
+
+A beat moves in a cycle in which valid and ready are both 1. The offering side
+holds valid and the beat until it moves. Packets of different VCs never
+interleave on one stream.
+
+``fab_in_ready`` depends only on the fill of the shared staging buffer.
+``fab_in_space[v]`` is 1 while VC v's replay bank has at least 21 free beats,
+counting every beat taken up to the previous cycle. The fabric may start a
+packet on VC v (offer its sop beat) only in a cycle in which
+``fab_in_space[v]`` is 1. This covers the 18 data beats, the header beat, one
+beat taken in the cycle before, and one cycle of the fabric's own register.
+
+A fab_in packet longer than 276 bytes, one whose VC changes, or a beat with
+sop inside a packet or without sop outside one, is dropped whole and sets
+``ERROR_FLAGS.FAB_IN``.
+
+The block starts a packet on fab_out only on a VC whose
+``fab_out_vc_ready`` bit was 1 when the packet was chosen, at most three
+cycles before its sop beat is offered. Once started, a packet's beats follow
+as ``fab_out_ready`` allows. The block chooses among VCs with complete packets
+in round-robin order, and keeps each VC's packets in order. Only packets whose
+CRC-32 passed reach fab_out.
+
+The transmit side chooses among VCs by weighted round robin: a VC with weight
+w (``VC_WEIGHT``) may send up to w packets in a row while it has credit and a
+stored packet, before the next eligible VC is served.
+
+APB registers
+-------------
+
+APB3 on ``pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in, and ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr`` out. ``apb_paddr`` is a byte address; bits 1:0 are ignored.
+Every transfer has at least one wait state, while the request crosses into
+core_clk and back. An access to an unmapped address, or any access while
+core_clk is in reset, ends with ``apb_pslverr`` = 1, reads 0 and changes
+nothing. Writes to read-only registers are ignored without an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x43414C4C
+     - block identifier
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x00000001
+     - [0] TX_ENABLE: the transmitters run; [7:4] RX_INVERT: lane N's
+       received words are inverted
+   * - 0x008
+     - OS_INTERVAL
+     - RW
+     - 1024
+     - [10:0] columns between ordered-sequence columns; values below 16 are
+       written as 16
+   * - 0x00C
+     - VC_WEIGHT
+     - RW
+     - 0x11111111
+     - [4v+3:4v] weight of VC v; 0 is taken as 1
+   * - 0x010
+     - ACK_TIMEOUT
+     - RW
+     - 2048
+     - [15:0] core cycles; values below 256 are written as 256
+   * - 0x014
+     - LINK_STATUS
+     - RO
+     - 0
+     - [3:0] lane N locked; [7:4] lane N descrambler seeded; [8] lanes aligned
+   * - 0x018
+     - ERROR_FLAGS
+     - RW1C
+     - 0
+     - [0] CRC24; [1] CRC32; [2] REALIGN; [3] BAD_CODEWORD; [7:4] TX_UNDERFLOW
+       of lane N; [11:8] RX_OVERFLOW of lane N; [12] FAB_IN; [13] REWIND;
+       [14] REFUSAL_SENT
+   * - 0x01C
+     - ERROR_COUNT
+     - RO, cleared by a write
+     - 0
+     - [15:0] CRC-32 errors; [31:16] CRC-24 errors; both saturate
+   * - 0x020 + 4v
+     - TX_VC_STATUS
+     - RO
+     - 0x00000080
+     - [7:0] partner credit in beats; [12:8] R; [17:13] O; [22:18] N
+   * - 0x040 + 4v
+     - RX_VC_STATUS
+     - RO
+     - 0
+     - [4:0] E; [5] refusing; [6] tag; [15:8] beats freed modulo 256
+
+Where events meet on one register in one cycle: a flag that is set by the
+design and cleared by a write in the same cycle stays set; an error counter
+that is cleared and incremented in the same cycle reads 1. A write to
+OS_INTERVAL takes effect at the next ordered-sequence column; one to
+VC_WEIGHT at the next grant.
+
+Where requests meet inside the block
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a transmit read and a fabric write to one replay bank
+     - the read goes first; the write waits in the staging buffer
+   * - a fabric read and a link write to one receive bank
+     - the read goes first; the write waits in the four-beat staging buffer
+   * - a rewind and a grant of the same VC
+     - the rewind wins; the grant is made from the rewound state in the
+       next cycle
+   * - a packet-accepted and a rewind of the same VC in one symbol
+     - cannot meet: one symbol carries one acknowledgement
+   * - a credit count and a grant of the same VC
+     - the grant is judged on the count before the update
+   * - a retire and a fabric write to one replay bank
+     - independent: the retire moves O, the write the store pointer
+
+Scan and test
+-------------
+
+``scan_en``, ``test_mode``, ``scan_in[31:0]`` and ``scan_out[31:0]``. Chains
+never mix clocks and hold at most 1,000 flops. Chains 0 to 23 are the lanes',
+six per lane in lane order (three core_clk, two rx_rclk, one tx_clk); chains
+24 to 29 are the top's core_clk chains, 30 its tx_clk chain and 31 its pclk
+chain. In shift every clock runs at 100 MHz with scan_en and test_mode at 1.
+test_mode bypasses the reset synchronizers and forces clock gates on.
+
+Lane partition pins
+-------------------
+
+The lane partition (``lane_east`` and ``lane_north``) has these pins.
+Every output is registered at the boundary and every input is registered
+right behind its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - width
+     - clock
+     - meaning
+   * - ``core_clk``, ``tx_clk``, ``rx_rclk``
+     - 1
+     -
+     - clocks
+   * - ``core_srst_n``, ``tx_srst_n``
+     - 1
+     - own
+     - synchronous resets, released by the top in the same cycle for all lanes
+   * - ``rx_rst_n``
+     - 1
+     - async
+     - the lane's receive reset, synchronized inside the lane
+   * - ``phy_rx_data``, ``phy_tx_data``
+     - 32, 32
+     - rx_rclk, tx_clk
+     - PHY words
+   * - ``rxl_block``
+     - 67
+     - core_clk
+     - head of the deskew buffer: [66] valid, [65:64] type, [63:0] payload,
+       descrambled
+   * - ``rxl_marker``
+     - 1
+     - core_clk
+     - the head is a seed or status ordered sequence
+   * - ``rxl_pop``
+     - 1
+     - core_clk
+     - remove the head
+   * - ``rxl_realign``
+     - 1
+     - core_clk
+     - discard codewords until a marker is at the head
+   * - ``txl_block``
+     - 67
+     - core_clk
+     - codeword to send: [65:64] type, [63:0] payload in clear; bit 66 unused
+   * - ``txl_write``
+     - 1
+     - core_clk
+     - write txl_block into the transmit FIFO
+   * - ``txl_ready``
+     - 1
+     - core_clk
+     - at least four of the eight FIFO entries are free
+   * - ``txl_low``
+     - 1
+     - core_clk
+     - the FIFO holds at most one codeword
+   * - ``txs_start``
+     - 1
+     - tx_clk
+     - the transmitter runs; when low it is held at its start state
+   * - ``txs_os_insert``, ``txs_os_kind``
+     - 1, 2
+     - tx_clk
+     - send a local codeword in the next slot instead of reading the FIFO:
+       0 idle, 1 seed, 2 status, 3 skip
+   * - ``txs_avail``
+     - 1
+     - tx_clk
+     - the FIFO holds at least three codewords
+   * - ``cfg_lane_id``, ``cfg_rx_invert``
+     - 2, 1
+     - static
+     - lane number for status sequences; received-word inversion
+   * - ``sts_locked``, ``sts_seeded``
+     - 1, 1
+     - core_clk
+     - block lock and descrambler state, synchronized
+   * - ``sts_underflow``, ``sts_overflow``, ``sts_bad_header``
+     - 1, 1, 1
+     - core_clk
+     - one-cycle pulses
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 1, 1, 6, 6
+     - shift
+     - scan
+
+After ``rxl_pop`` is asserted for one cycle at the top's register, the next
+head appears at the top's input register three cycles later. The top pops
+again only after that. ``rxl_realign`` is a one-cycle pulse, after which the
+lane discards codewords until its head is a marker, and then holds it.
+
+tx_sequencer makes every transmit decision for all four lanes at once, so the
+lanes stay column-aligned. In each slot it asks for an ordered sequence when
+one is due, for an idle codeword when some lane's ``txs_avail`` is low, and
+otherwise lets all four lanes read their FIFOs. A lane that finds its FIFO
+empty at a read sends an idle codeword and pulses ``sts_underflow``; the
+design never does this.

@@ -1,0 +1,409 @@
+Plan
+====
+
+calmar-ll is the link layer of one x4 Serial RapidIO Gen3 port of a backplane
+switch, built as a hard macro in ASAP7. Four lanes at 10.3125 Gbaud arrive as
+32-bit words on four recovered clocks. Each lane is block-locked, descrambled,
+stripped of skip sequences and deskewed, and the four lanes are merged into one
+stream of 128-bit beats on core_clk (1.125 GHz). Packets are checked, held per
+virtual channel (VC) and delivered to the switch fabric. In the other
+direction, packets from the fabric are stored in per-VC replay queues,
+arbitrated under the link partner's credit, striped over the four lanes,
+scrambled and serialized on tx_clk. An APB3 register file on pclk configures
+and observes the block. What is seen at the pins and registers is given in the
+Interface manual.
+
+Line rate and beat
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - lane rate
+     - 10.3125 Gbaud, 64b/67b, 32 bits per rx_rclk or tx_clk cycle (322.27 MHz)
+   * - codeword rate per lane
+     - 322.27 MHz x 32 / 67 = 153.9 M/s, one every 7.31 core cycles
+   * - column
+     - one codeword on each lane in one slot, 256 payload bits, two beats
+   * - beat rate at line rate
+     - one 128-bit beat every 3.65 core cycles
+   * - 276-byte packet
+     - 35 data codewords (276 bytes, 4 bytes of CRC-32) and one delimiter,
+       9 columns, 65.8 core cycles
+
+Packets are column-aligned and separated by a single control symbol that ends
+one packet and starts the next. Every control symbol also carries one VC's
+acknowledgement and one VC's credit count, so at line rate the delimiter is
+the only control codeword a packet needs. A packet of n data codewords takes
+ceil((n + 1) / 4) columns.
+
+Throughput goal. The sustained workload sends 101 packets of 276 bytes in each
+direction at once. At line rate 100 packets take 900 columns, and one column in
+1,024 is an ordered sequence, so they take 100 x 9 x 7.31 x 1.001 = 6,586 core
+cycles. The goal is at most 6,650 core cycles for 100 packets in each
+direction, 1% above that, printed by the testbench as
+``rx_cycles_per_100_packets`` and ``tx_cycles_per_100_packets``. A limit of 68
+cycles a packet would have allowed one idle column every 3.3 packets, which is
+why the goal is set this tight.
+
+Levels and units
+----------------
+
+The block is built at two levels. The lane partition is hardened once and
+placed four times. A FinFET macro can't be turned by 90 degrees, so the
+partition has two footprints from the same RTL and scripts: ``lane_east``
+(PHY pins on its east edge, placed twice on the notch's vertical edge) and
+``lane_north`` (PHY pins on its north edge, placed twice on the notch's
+horizontal edge). The top, ``calmar_ll``, holds the four partitions, the 12
+SRAMs and its own logic.
+
+.. list-table:: Lane partition (estimated 22,000 cells)
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - rx_gearbox
+     - rx_rclk
+     - 32-bit words to 67-bit codewords at the offset from block_lock
+   * - block_lock
+     - rx_rclk
+     - searches the 67 offsets, locks after 64 good headers, unlocks after
+       16 bad in 64
+   * - descrambler
+     - rx_rclk
+     - additive x^58 + x^39 + 1, loaded from seed ordered sequences
+   * - elastic_buffer
+     - rx_rclk to core_clk
+     - BUFFER_BLOCKS codewords, Gray pointers, skip sequences dropped on write
+   * - deskew_buffer
+     - core_clk
+     - BUFFER_BLOCKS codewords, holds the lane at a marker until the top
+       releases all four
+   * - tx_fifo
+     - core_clk to tx_clk
+     - eight codewords, Gray pointers
+   * - scrambler
+     - tx_clk
+     - same polynomial, ordered sequences and disparity inversion
+   * - tx_gearbox
+     - tx_clk
+     - codewords to 32-bit words, one codeword in 32 of every 67 cycles
+
+.. list-table:: Top (estimated 17,000 cells of its own)
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - deskew_control
+     - watches the four lane heads, releases one column at a time, realigns
+       on a marker mismatch or a lane out of lock
+   * - destriper
+     - columns to beats and control symbols, strips pad and CRC-32
+   * - ctl_crc24
+     - checks received and generates transmitted control-symbol CRC-24
+   * - pkt_crc32
+     - checks received packets and generates the CRC of transmitted ones
+   * - rx_control
+     - receiver side of the link protocol, decode of acknowledgements,
+       credits and link-requests
+   * - rx_buffer
+     - four 256x128 banks, 128 beats per VC, store and forward, credit
+       return as packets leave
+   * - replay_queue
+     - eight 256x128 banks (one per VC) behind a shared staging buffer,
+       ackIDs, retire, rewind, acknowledgement timeout
+   * - vc_arbiter
+     - weighted round robin over eight VCs, gated by partner credit
+   * - tx_control
+     - delimiters, acknowledgements, credit counts and CRC-32 merged into
+       the column stream
+   * - striper
+     - columns to the four transmit FIFOs
+   * - tx_sequencer
+     - tx_clk: starts the four transmitters together and decides every slot
+       for all lanes at once (ordered sequence, idle or FIFO read)
+   * - apb_slave, reg_file
+     - APB3 on pclk, request and acknowledge handshake into core_clk where
+       the registers are kept
+
+BUFFER_BLOCKS is a package parameter, 16 as planned, to be set within 12 to 24
+after the first synthesis so that a lane comes nearest 22,000 placed cells.
+Throughput does not change with depth. The largest lane skew that the partner
+may present is eight codewords, which leaves half of a 16-block deskew buffer
+for the crossing and the pop latency.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup, hold uncertainty
+   * - core_clk
+     - switch clock generator
+     - 0.8888 ns
+     - 27 ps, 10 ps
+   * - rx_rclk0 to rx_rclk3
+     - each lane's CDR, 322.27 MHz +100 ppm
+     - 3.1026 ns
+     - 90 ps, 10 ps
+   * - tx_clk
+     - SerDes transmit PLL
+     - 3.1029 ns
+     - 90 ps, 10 ps
+   * - pclk
+     - management subsystem
+     - 10.0 ns
+     - 300 ps, 10 ps
+
+All clocks are asynchronous to each other, and core_clk is synchronous with
+the fabric. Inside a partition the receive clock is named ``rx_rclk``. The
+modes are ``func`` and ``shift``. In shift every clock runs at 10 ns with
+scan_en and test_mode at 1.
+
+Resets
+------
+
+Each domain has its own reset input and a reset synchronizer with asynchronous
+assertion. All other flops use a synchronous reset, because ASAP7's scan flop
+has no asynchronous reset. The top synchronizes the core and transmit resets
+once and distributes them from flops, so that the four lanes leave reset in
+the same cycle.
+
+Each lane FIFO takes the resets of both of its clocks. Either reset,
+synchronized into the other clock, clears both pointers, and the FIFO offers
+nothing (no valid head, no ready) until both sides are out of reset.
+
+The minimum lengths of the Interface manual are derived from the slowest
+synchronizer that each reset must pass. core_rst_n must reach the transmit and
+receive sides of every lane FIFO (two stages at 3.1 ns, plus one cycle of
+margin and the lane's input register, 12.4 ns) and the APB side (two stages at
+10 ns plus one cycle, 30 ns). 64 core_clk cycles (56.9 ns) covers both with
+margin. rx_rstN_n and tx_rst_n must reach core_clk (under 4 ns) and flush the
+lane's own pipelines (under ten cycles), so 16 of their cycles (49.6 ns) is
+enough. presetn must reach core_clk to clear the core side of the APB
+handshake, so 8 pclk cycles (80 ns) is enough.
+
+A core reset alone empties all four transmit FIFOs while the transmitters keep
+running. tx_sequencer sends idle codewords on all four lanes in every slot in
+which any lane has too little in its FIFO, so the lanes resume reading in one
+common slot and stay column-aligned.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from, to
+     - scheme
+   * - elastic buffer pointers
+     - rx_rclk, core_clk
+     - Gray pointer, two-stage synchronizer
+   * - elastic buffer words
+     - rx_rclk, core_clk
+     - read under the synchronized write pointer
+   * - transmit FIFO pointers and words
+     - core_clk, tx_clk
+     - as above
+   * - each FIFO's resets into its other clock
+     - both ways
+     - two-stage synchronizer of the reset state
+   * - lane status
+     - rx_rclk, tx_clk to core_clk
+     - synchronized levels, toggle synchronizers for pulses
+   * - APB request and acknowledge
+     - pclk, core_clk
+     - toggle handshake, data held while the toggle crosses
+   * - core reset state
+     - core_clk to pclk
+     - two-stage synchronizer
+   * - tx_sequencer settings
+     - core_clk to tx_clk
+     - quasi-static, taken when two samples agree
+   * - reset inputs
+     - pins
+     - reset synchronizers
+
+Every crossing is bounded by set_max_delay of at most 0.7 ns (ignoring clock
+latency) with its hold check removed. The Gray pointer buses are also held to
+150 ps of bit-to-bit arrival spread and 700 ps from launch to the first
+synchronizer stage, which the project's own script reports for each crossing.
+
+For a depth B that isn't a power of two, the pointers step through the 2B codes
+in the middle of the reflected Gray code of the next power of two, so that one
+bit changes at the wrap too. With a plain 5-bit reflected code a 12-block
+buffer would wrap from G(23) to G(0), three bits at once.
+
+Memories
+--------
+
+All 12 SRAMs are ``fakeram_256x128`` (single port, 16.72 x 84 um, pins on one
+long edge on M4, typical Liberty only), behind the wrapper ``sram_256x128``. A
+write and a read can't share a bank in one cycle. In rx_buffer the fabric read
+has priority and writes wait in a four-beat staging buffer. In a replay bank
+the transmit read has priority and fabric writes wait in a shared staging
+buffer, whose fill alone drives the registered ``fab_in_ready``. The fabric's
+VC tag can't steer ready within a cycle (480 ps in, 445 ps out and 27 ps of
+uncertainty exceed 888.8 ps), so per-VC flow control is by the registered
+``fab_in_space`` and ``fab_out_vc_ready``. Each stored packet takes one header
+beat (length and VC) before its data, at both ends, so the receive buffer
+needs no descriptor table and credit can be counted by position. Timing and
+power that rest on the typical-only SRAM view are estimates.
+
+``fab_in_space`` threshold. The fabric decides to start a packet at edge t from
+``fab_in_space`` sampled at that edge, which the block computed at edge t - 1
+from the beats taken up to cycle t - 2. One more beat can have been taken in
+cycle t - 1, and the new packet takes up to 18 data beats and its header beat,
+so the threshold is 18 + 1 + 1 = 20 beats. The block uses 21, one beat of
+margin for the staging buffer's write of the header.
+
+Credit loop and replay
+----------------------
+
+The per-VC credit update and replay selection form one register-to-register
+loop of one core cycle, because a credit spent now must block the next grant.
+The loop runs from the credit positions through the arbiter's eligibility and
+grant to the replay-selection registers and back. The partner's credit is
+judged by position: a VC may start packet R while the bank position of R plus
+its beats, less the partner's freed count, is at most 128 modulo 256. A rewind
+moves R back, which restores in the same cycle the credit of every packet from
+the refused ackID to the last one sent, as the receiver returns credit only for
+packets that it delivers. The loop is placed as one cluster beside the hub, and
+the selection fans out to the banks through one register stage beside each
+bank.
+
+Replay latency, from a packet-not-accepted codeword at the top's lane input
+registers to the first replayed data codeword at the top's outputs to the
+transmit FIFOs, with no contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - lane input register
+     - 1
+   * - deskew release and destripe
+     - 1
+   * - CRC-24 check
+     - 1
+   * - decode, rewind of the VC's read pointer
+     - 1
+   * - arbiter grant into the selection registers
+     - 1
+   * - bank address register
+     - 1
+   * - SRAM read into the read register
+     - 1
+   * - VC read mux register
+     - 1
+   * - ackID insertion and delimiter merge
+     - 1
+   * - striper column register, delimiter slot
+     - 2
+   * - output register
+     - 1
+   * - total
+     - 12, against a limit of 14
+
+The table holds only when the transmit FIFOs have room for a delimiter column
+and a data column at once. The top therefore writes a control column only while
+every lane reports ``txl_low`` (at most one codeword held), and never writes
+idle columns to keep the FIFOs full, because tx_sequencer inserts idle
+codewords in the lanes itself.
+
+Floorplan
+---------
+
+The outline is an L: the bounding box less its upper-right corner, where the
+SerDes quad sits. The first estimate is 286 um wide and 342 um tall with a
+158 um square notch, which gives 72,848 um2 of core with the notch at 25.5% of
+the box. The top's utilization is all instance area (its standard cells, the 12
+SRAMs and the four partitions) over the L-shaped core; a partition's is its
+standard cells over its core. At 0.125 um2 a cell, the top's 17,000 cells take
+2,120 um2, the SRAMs 16,852 um2 and the partitions 18,944 um2, which gives
+52.0%.
+
+The lower arm is 184 um tall: a 10 um port band, a 10 um halo, the 84 um banks,
+a 10 um halo, 6 um of rows for the top's lane-side registers and the 64 um
+partitions. The left arm is 128 um wide: a 64 um column of mirrored SRAM pairs
+(63.4 um with halos) and the 64 um partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place, first estimate
+   * - lane_east u_lane0, u_lane1
+     - 64 x 74 um each, against the notch's vertical edge, u_lane1 nearer the
+       inner corner
+   * - lane_north u_lane2, u_lane3
+     - 74 x 64 um each, against the notch's horizontal edge, u_lane2 nearer
+       the inner corner
+   * - hub
+     - the square diagonal to the notch corner, bordered by u_lane1 and
+       u_lane2: deskew_control, destriper, striper, tx_sequencer, CRC-24
+   * - rx_buffer banks
+     - the two right-hand mirrored pairs of the lower arm's bank row, under
+       u_lane2 and u_lane3, near the fab_out pins
+   * - replay banks
+     - the left column's three mirrored pairs and the lower arm's left-hand
+       pair; vc_arbiter at their centroid, beside the hub
+   * - APB
+     - pins on the left arm's short top edge, with the APB slave; reg_file
+       beside the hub
+   * - fabric ports
+     - bottom edge, fab_in on the left half and fab_out on the right half
+
+Lane PHY pins on the notch edges sit at the same coordinates as the top's PHY
+ports. A lane's core-side pins are on the face opposite its PHY pins. Channels
+between partitions are at most 12 um. SRAMs and partitions take only R0, MX, MY
+and R180. Partitions route on M1 to M5 and bring their supplies out as M5
+straps. The top routes on M1 to M7, and M8 and M9 carry its power mesh, fed from
+the switch's bump array (each rail's bumps 50 um apart, staggered, modelled as
+source points on the M9 straps under each 16 um pad). Static drop is shared out
+as 1.0% inside a partition and 2.0% at the top, because the drops of the two
+levels add. Each SRAM is taken at 3.5 mW.
+
+Clock trees
+-----------
+
+core_clk enters on the fabric edge below the hub. One tree drives the top's
+registers, the SRAMs and the four partitions' core_clk pins, balanced against
+the partitions' internal latency. Insertion is at most 595 ps from the block
+pin to any register at either level, and skew at most 100 ps across all of
+them. The top's trunk to the farthest partition is about 250 um (about 125 ps),
+so a partition's own core_clk and tx_clk trees are held to 400 ps of insertion
+and 50 ps of skew, and its rx_rclk tree to 330 ps. tx_clk enters at the notch's
+inner corner and drives the four partitions and tx_sequencer, within 595 ps and
+100 ps flat. Each rx_rclk enters on its partition's PHY edge, within 350 ps and
+80 ps, of which the top's stub takes at most 20 ps.
+
+Port budgets
+------------
+
+A signal that crosses the lane boundary is registered on both sides. The lane's
+constraints give the outside 55% of the period and keep 45% for the lane, so a
+core_clk input or output of the lane has 488.8 ps of external delay and 400 ps
+inside. Flat timing across both levels then holds the whole path. The lane's
+PHY ports keep the top's budgets plus 30 ps for the top's wire: 1.43 ns of input
+delay on phy_rx_data after rx_rclk and 1.27 ns of output delay on phy_tx_data
+to tx_clk.
+
+Scan
+----
+
+Chains never mix clock domains and hold at most 1,000 flops. A lane at 16
+blocks holds about 1,750 core_clk and 1,290 rx_rclk flops, so a lane has six
+chains (three on core_clk, two on rx_rclk, one on tx_clk), which covers every
+depth up to 24 blocks. At the top each lane chain has its own scan port pair,
+beside the top's eight chains (six on core_clk, one on tx_clk, one on pclk), 32
+in all.
