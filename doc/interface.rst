@@ -289,25 +289,29 @@ Receiving a packet on VC v, whose start delimiter passed its CRC-24:
    * - ackID = E, tag = the receiver's tag, CRC-32 good, length legal, room
        in the receive buffer
      - accepted: E advances, the refusal flag clears
-   * - ackID behind E (a duplicate after a rewind)
-     - dropped silently
-   * - tag differs from the receiver's tag (in flight before a rewind)
+   * - tag differs from the receiver's tag (sent before the sender saw the
+       latest refusal)
      - dropped silently
    * - ackID = E and tag matches, but the CRC-32 fails, the length is
        illegal, the packet is cut, or there is no room
      - dropped; a refusal of v is started
-   * - ackID ahead of E, tag matches
+   * - ackID differs from E, tag matches (a packet was lost)
      - dropped; a refusal of v is started
 
 A control symbol with a bad CRC-24, a bad codeword, a realignment, or a lane
 out of lock is an error of unknown VC, and starts a refusal of every VC.
 
-Starting a refusal of v sets its refusal flag and inverts its tag, unless the
-flag is already set. While the flag is set, every acknowledgement that the
-receiver sends for v is packet-not-accepted (v, E, tag). A link-request
-(v, S) with S equal to the receiver's tag starts a refusal of v even when the
-flag is set (by inverting the tag again). A link-request whose S differs is
-ignored, because a refusal that the sender has not yet seen is pending.
+A refusal of v caused by a packet of v that carries the receiver's current tag
+sets the refusal flag and inverts the tag, even when the flag is already set.
+Such a packet shows that the sender has already seen the current refusal, so
+the new tag asks for a new rewind. An error of unknown VC sets the flag and
+inverts the tag only on VCs whose flag is clear, because a VC already refusing
+has a rewind pending that the sender has not yet answered. While the flag is
+set, every acknowledgement that the receiver sends for v is
+packet-not-accepted (v, E, tag); otherwise it is packet-accepted (v, E - 1,
+tag). A link-request (v, S) with S equal to the receiver's tag sets the flag
+and inverts the tag, even when the flag is set. A link-request whose S differs
+is ignored, because a refusal that the sender has not yet seen is pending.
 
 Acknowledgements are sent in every control symbol. Even-numbered symbols carry
 the lowest-numbered VC, after the last one sent, whose state has changed since
@@ -414,7 +418,9 @@ interleave on one stream.
 
 ``fab_in_ready`` depends only on the fill of the shared staging buffer.
 ``fab_in_space[v]`` is 1 while VC v's replay bank has at least 21 free beats,
-counting every beat taken up to the previous cycle. The fabric may start a
+counting every beat taken up to the previous cycle, and holds at most 12
+packets, because a VC keeps at most 16 packets in its table and up to two more
+can arrive before the fabric sees the bit fall. The fabric may start a
 packet on VC v (offer its sop beat) only in a cycle in which
 ``fab_in_space[v]`` is 1. This covers the 18 data beats, the header beat, one
 beat taken in the cycle before, and one cycle of the fabric's own register.

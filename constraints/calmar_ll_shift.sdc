@@ -1,0 +1,54 @@
+# clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name rx_rclk$lane -period 10000 [get_ports rx_rclk$lane]
+}
+create_clock -name tx_clk -period 10000 [get_ports tx_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# scan on
+# Shift mode holds scan_en and test_mode at 1, as the tester does for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] calmar_ll_common.tcl]
+
+# The tester drives and samples every port on the shift clock, and gives the outside half the period.
+# Its resets come from the same clock, so in this mode they are timed as inputs.
+
+# rx_rclk ports
+foreach lane {0 1 2 3} {
+    set inside [expr {0.5 * [get_property [get_clocks rx_rclk$lane] period]}]
+    set outside [at_mean_arrival rx_rclk$lane]
+    set receive_inputs [get_ports "phy_rx${lane}_data* rx_rst${lane}_n"]
+    set_input_delay {*}$outside -max $inside $receive_inputs
+    set_input_delay {*}$outside -min 0 $receive_inputs
+}
+
+# tx_clk ports
+set inside [expr {0.5 * [get_property [get_clocks tx_clk] period]}]
+set outside [at_mean_arrival tx_clk]
+set_input_delay {*}$outside -max $inside [get_ports tx_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports tx_rst_n]
+set_output_delay {*}$outside -max $inside [get_ports phy_tx*]
+set_output_delay {*}$outside -min 0 [get_ports phy_tx*]
+
+# core_clk ports
+set inside [expr {0.5 * [get_property [get_clocks core_clk] period]}]
+set outside [at_mean_arrival core_clk]
+set core_inputs [concat [get_ports core_rst_n] [get_ports -filter "direction == input" fab_*]]
+set core_outputs [get_ports -filter "direction == output" fab_*]
+set_input_delay {*}$outside -max $inside $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $inside $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# pclk ports
+set inside [expr {0.5 * [get_property [get_clocks pclk] period]}]
+set outside [at_mean_arrival pclk]
+set apb_inputs [concat [get_ports presetn] [get_ports -filter "direction == input" apb_*]]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$outside -max $inside $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set_output_delay {*}$outside -max $inside $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs

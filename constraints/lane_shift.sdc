@@ -1,0 +1,24 @@
+# clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name rx_rclk -period 10000 [get_ports rx_rclk]
+create_clock -name tx_clk -period 10000 [get_ports tx_clk]
+
+# scan on
+# Shift mode holds scan_en and test_mode at 1, as the tester does for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source [file join [file dirname [info script]] lane_common.tcl]
+
+# rx_rclk ports
+# The tester drives the receive reset from the shift clock, so in this mode it is timed as an input.
+set inside [expr {0.55 * [get_property [get_clocks rx_rclk] period]}]
+set outside [at_mean_arrival rx_rclk]
+set_input_delay {*}$outside -max $inside [get_ports {phy_rx_data* rx_rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {phy_rx_data* rx_rst_n}]
+
+# phy transmit
+set inside [expr {0.55 * [get_property [get_clocks tx_clk] period]}]
+set outside [at_mean_arrival tx_clk]
+set_output_delay {*}$outside -max $inside [get_ports phy_tx_data*]
+set_output_delay {*}$outside -min 0 [get_ports phy_tx_data*]

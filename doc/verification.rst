@@ -1,0 +1,301 @@
+Verification
+============
+
+calmar-ll is verified at its top-level pins by a self-checking testbench that
+was written from the interface specification alone. The bench drives the four
+PHY lanes with a behavioural link partner, offers and takes packets on the two
+fabric streams, and reads and writes the registers over APB. Every packet is
+checked end to end against a reference model, and every lane word that the
+block sends is decoded and checked for legal coding, column alignment and
+protocol. The bench uses no DPI, writes no files and reaches into no internal
+signal of the design.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/calmar_model.sv``
+     - package ``calmar_model``: packet, codeword and control-symbol types,
+       CRC-32, CRC-24, the scrambler, codeword encoding and decoding, the
+       data codewords of a packet and their decoding, and the fabric beats
+       that a packet must appear as
+   * - ``tb/partner_model.sv``
+     - package ``partner_model``: class ``link_partner``, the link partner
+       on the PHY side
+   * - ``tb/calmar_ll_tb.sv``
+     - module ``calmar_ll_tb``: clocks, resets, the design as ``dut``, the
+       fabric source and sink, the APB master, the scoreboards and the runs
+
+The files are compiled in that order. The bench is built by Verilator with
+``--binary --timing`` and a time scale of 1ns/1ps.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+Every run applies the specified periods: ``core_clk`` from the ``+period_ns``
+argument (0.8888 ns), ``tx_clk`` 3.1029 ns and ``pclk`` 10.0 ns. The four
+``rx_rclk`` clocks come from one partner oscillator, with phases of 0, 0.71,
+1.63 and 2.42 ns. Their period is 3.1029 ns less 100 ppm (3.10259 ns), more
+100 ppm (3.10321 ns) or equal, depending on the run. Clock edges are
+computed from the real-valued period, so no rounding error builds up.
+
+All resets are asserted at time zero and released after 100 ns in a random
+order, a few hundred picoseconds apart. Later resets are applied at their
+minimum lengths: 64 core_clk cycles, 16 rx_rclk or tx_clk cycles and 8 pclk
+cycles.
+
+Link partner
+------------
+
+The link partner is a transmitter and a receiver with the link protocol
+between them, all as one class. The bench calls its transmitter at every
+rising edge of each ``rx_rclk`` and drives the returned word onto that lane's
+``phy_rx`` pins, and calls its receiver at every rising edge of ``tx_clk``
+with the four ``phy_tx`` words.
+
+Transmitter
+~~~~~~~~~~~
+
+Codewords are produced one column at a time, when the first lane needs one.
+Each lane has its own scrambler state and takes a fresh random seed at about
+every fourth seed ordered sequence. The inversion bit is random. Lanes are
+delayed against each other by a run-specific number of bits, up to 516 bits
+(7.7 codewords) plus the clock phase. An ordered-sequence column (seed,
+status and skip in turn) is sent every ``os_interval`` columns, wherever it
+falls, and the first column after a start or a link reset is a seed column.
+
+Packets are striped as the specification states: the start delimiter in a
+control symbol, data from lane 0 of the next column, and the end delimiter in
+the first slot after the data. The end delimiter carries the start of the next
+packet whenever one may be sent. Free slots carry control symbols or idle
+codewords at random, and a packet that starts from idle has its start
+delimiter on a random lane. Every control symbol carries an acknowledgement
+and a credit count, chosen by changed VC on even symbols and by rotation on
+odd ones.
+
+Faults are put in on request: a flipped data bit (CRC-32 error), a flipped bit
+in a start or end delimiter or in a plain symbol (CRC-24 error), a flipped
+type bit (bad codeword), a 36th data codeword, a pad field that gives a
+negative length, an idle codeword instead of the end delimiter, a run of bad
+headers on a lane, and a bit slip on a lane. A fault is applied to one
+transmission of a packet, so the replay is clean.
+
+Receiver
+~~~~~~~~
+
+The receiver searches each lane for block lock as the block does, but it
+buffers the bits, so that it decodes from the first of the 64 good headers.
+It therefore catches the seed column that the block sends first after its
+transmitters start. It unlocks when 16 of the last 64 headers are bad,
+descrambles from every seed, and aligns the lanes on their latest markers.
+After that it checks every column:
+
+* the four codewords of a column arrive within 6 ns of each other;
+* an ordered sequence fills a whole column, status sequences carry the lane
+  number, and sequences come in turn (a seed may restart the turn);
+* the spacing of ordered sequences equals ``OS_INTERVAL`` where a run states
+  it, with one change allowed at the sequence after a write;
+* every header is good and every control kind legal, idle codewords carry a
+  zero payload, and control symbols pass CRC-24 and have zero in every field
+  that their flags do not enable;
+* packets have their start delimiter, data from lane 0, an end delimiter,
+  1 to 35 data codewords, zero pad bytes and a good CRC-32;
+* on one VC and one tag, packets carry consecutive ackIDs, so a replay that
+  restarts without a new refusal is caught;
+* no packet arrives beyond the credit that the partner has given;
+* acknowledgements fall inside the window of packets sent, and credit counts
+  never go back.
+
+The receiver follows the receiving rules of the link protocol: it accepts,
+drops silently or refuses, starts link-wide refusals on errors of unknown VC,
+and answers link-requests. It can also be told to refuse, or to lose without
+a refusal, the next packet of a VC, to treat the next start delimiter of a VC
+as corrupted, and to hold delivery on a VC. Accepted packets go to the
+partner's own fabric, where they free credit.
+
+Sender
+~~~~~~
+
+The partner stores packets with ackIDs in order, keeps at most 16
+unacknowledged on a VC, sends only within the block's credit, retires on
+packet-accepted, rewinds on packet-not-accepted with a new tag, and sends a
+link-request when a VC makes no progress for 1.5 us.
+
+Fabric and APB
+--------------
+
+The fabric source offers one beat per cycle, or leaves random gaps. It starts
+a packet on VC v only when ``fab_in_space[v]`` was 1 in the cycle before, as a
+registered fabric does, keeps each VC's packets in order, and fills unused
+bytes of the last beat with a pattern that the block must not pass on. It can
+also offer malformed packets: longer than 276 bytes, a VC that changes, a beat
+without sop and a second sop inside a packet.
+
+The fabric sink drives ``fab_out_ready`` and ``fab_out_vc_ready`` at random or
+as a run sets them. It checks that a beat is held until it moves, that a
+packet starts only on a VC whose ready bit was 1 in one of the last five
+cycles, that packets do not interleave, and that every beat, sop, eop, empty
+and unused byte is as the reference model gives.
+
+The APB master makes transfers with one setup cycle and checks that each
+normal transfer has at least one wait state.
+
+Scoreboards
+~~~~~~~~~~~
+
+Every packet that the block takes at ``fab_in`` must reach the partner's
+fabric exactly once, in order on its VC, with the same bytes. Every packet
+that the partner is given must leave at ``fab_out`` exactly once, in order on
+its VC. At the end of each run all packets must have arrived, and the bench
+compares ``TX_VC_STATUS`` (credit 128, and R, O and N equal to the packets
+stored) and ``RX_VC_STATUS`` (E, tag and beats freed) of every VC with its own
+counts. A core reset, which loses packets in flight, empties both scoreboards.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. A run passes when its last line is
+``BENCH PASS``. A watchdog ends a run at 150 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rx_rclk
+     - what it does and checks
+   * - ``workload``
+     - +100 ppm
+     - 101 packets of 276 bytes in each direction at once, on random VCs,
+       with ordered sequences every 1,024 columns at both ends; both figures
+       at most 6,650 core cycles
+   * - ``lengths``
+     - 0
+     - every length from 1 to 276 bytes in each direction on random VCs,
+       with random weights, fabric gaps, ``fab_out_ready`` and
+       ``fab_out_vc_ready`` backpressure; malformed fab_in packets dropped
+       and ``ERROR_FLAGS.FAB_IN`` set; weighted round robin (weights 3, 0,
+       1, 2 on VCs 0 to 3) never sends more than a VC's weight in a row
+       while another VC waits
+   * - ``ordered_sequences``
+     - 0
+     - 276-byte packets back to back with ordered sequences every 17
+       columns at both ends, so that they fall at each of the nine column
+       offsets inside a packet in both directions; then a new
+       ``OS_INTERVAL`` of 23
+   * - ``idle_traffic``
+     - 0
+     - ten rounds of idle time (200 to 1,100 ns) and short bursts, with
+       every column checked for alignment; no flag in ``ERROR_FLAGS``, in
+       particular no ``TX_UNDERFLOW``
+   * - ``crc_errors``
+     - +100 ppm
+     - four CRC-32 errors on VC 2, each with packets in flight behind it,
+       each refused exactly once and counted in ``ERROR_COUNT``; CRC-24
+       errors in a start delimiter, an end delimiter and a plain symbol,
+       counted; a bad header, a cut packet and illegal lengths; four
+       refusals of the block's packets on VC 2; a corrupted start delimiter
+       from the block; damaged last packets in both directions (recovered by
+       a link-wide refusal or by the block's link-request after
+       ``ACK_TIMEOUT``); link-requests with the receiver's tag and with a
+       stale one; acknowledgements of VCs 0, 2, 3 and 4 sent together while
+       the block sends a 276-byte packet, after which ``fab_in_space[0]``
+       must rise again
+   * - ``credit_block``
+     - -100 ppm
+     - VC 3 without partner credit and with ``fab_out_vc_ready[3]`` low,
+       while 40 packets of 276 bytes on VC 0 in each direction keep line
+       rate (at most 67.5 core cycles a packet); then VC 3's bank filled to
+       21 free beats, a one-beat packet followed at once by an 18-beat
+       packet, and ``fab_in_space[3]`` checked on both sides of the edge
+   * - ``lock_skew``
+     - -100 ppm
+     - lanes skewed by up to 7.8 codewords, then a bit slip on lane 2, 24
+       bad headers on lane 1 and a bit slip on lane 1 during traffic; the
+       link must recover without loss
+   * - ``resets``
+     - +100 ppm
+     - each ``rx_rstN_n`` twice and ``tx_rst_n`` four times at minimum
+       length in mid-traffic, with the assertion stepped across core_clk and
+       tx_clk cycles; no packet lost or duplicated, and at most one refusal
+       of each VC after a lane reset
+   * - ``resets_core``
+     - -100 ppm
+     - ``core_rst_n`` four times at minimum length, stepped across a column;
+       an APB write during the reset ends with pslverr and takes no effect;
+       registers return to their reset values and the partner is reset too;
+       ``presetn`` alone keeps the registers, and an access right after it
+       works; a write abandoned by ``presetn``; all resets together twice;
+       no partner fault after any reset (lanes not offset, good CRCs)
+   * - ``apb``
+     - 0
+     - every register's reset value, read and write with field masks and
+       lower limits, writes to read-only registers, byte addresses,
+       unmapped addresses, accesses during a core reset, RW1C flags, the
+       error counter cleared by a write, clears that meet a stream of CRC-24
+       errors, ``RX_INVERT`` on lanes 0 and 2, and ``TX_ENABLE`` off and on
+   * - ``replay_latency``
+     - 0
+     - six single packets, each refused once by the partner on an idle link,
+       with the refusal repeated in eight symbols; each must be replayed
+       exactly once
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - meaning
+   * - ``rx_cycles_per_100_packets``
+     - workload
+     - core cycles at ``fab_out`` from the first beat of packet 1 to the
+       first beat of packet 101
+   * - ``tx_cycles_per_100_packets``
+     - workload
+     - time at the ``phy_tx`` pins from the first data codeword of packet 1
+       to that of packet 101, in core cycles
+   * - ``replay_latency_pin_ns``
+     - replay_latency
+     - the largest of six times from the rx_rclk edge at which the block
+       captures the last bit of the first packet-not-accepted to the
+       tx_clk edge after which the last bit of the first replayed data
+       codeword is at the ``phy_tx`` pins
+
+The specification's replay limit of 14 core cycles runs from the top's lane
+input registers to its transmit FIFO outputs, inside the block. The pin
+figure adds the lane receive path, the transmit FIFO crossing, the gearbox
+and the wait for a column slot, so it is printed and not judged against 14.
+
+Running
+-------
+
+From the repository root::
+
+    verilator --binary --timing -Wno-fatal -j 2 --top-module calmar_ll_tb \
+        rtl/calmar_pkg.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv SRAM_AND_CELL_MODELS \
+        tb/calmar_model.sv tb/partner_model.sv tb/calmar_ll_tb.sv -o calmar_ll_tb
+    obj_dir/calmar_ll_tb +test=workload +period_ns=0.8888
+
+``signoff run signoff/calmar_ll.toml --only bench`` builds and runs all runs.
+
+What the bench does not check
+-----------------------------
+
+* The exact cycle in which a register clear meets an event. The sweep in
+  ``apb`` lands clears among a dense stream of CRC-24 errors and checks the
+  count against bounds taken from the pins, but the pins cannot show which
+  cycle the clear and the event shared.
+* The replay latency inside the block (see above).
+* Scan. Scan inputs are held at zero.
+* Link-request replies to a link-request that the block sends while its own
+  refusal of the same VC is pending at the partner.
+* The block's choice of inversion bit; any choice is valid.
+* Elastic-buffer overflow (``RX_OVERFLOW``), which a partner within 100 ppm
+  cannot cause.
+* Four-state behaviour: Verilator is a two-state simulator.

@@ -1,0 +1,2 @@
+export DESIGN_NAME = lane_north
+include $(REPO_ROOT)/flow/lane.mk

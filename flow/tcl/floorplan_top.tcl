@@ -1,0 +1,184 @@
+source $::env(FLOW_DIR)/tcl/setup.tcl
+source $::env(FLOW_DIR)/tcl/scan.tcl
+
+read_verilog $build/synth.v
+link_design $level
+read_constraints $::env(FLOW_SDC)
+check_constraints
+set_flow_parasitics
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# scan flops
+scan_swap scan_en
+
+# outline
+# An L: the bounding box less its upper-right corner, where the SerDes quad
+# sits. The left arm holds the column of SRAM pairs and the east partitions,
+# the lower arm the port band, the bank row and the north partitions, each
+# with 10 um halos. A logic band of width band runs between the SRAMs and the
+# partitions in both arms; it is sized so that all instances (cells, SRAMs and
+# partitions) fill 52% of the L-shaped core.
+set lane_master [[ord::get_db] findMaster lane_east]
+set lane_short [expr {[$lane_master getWidth] / double($dbu)}]
+set lane_long [expr {[$lane_master getHeight] / double($dbu)}]
+set sram_master [[ord::get_db] findMaster fakeram_256x128]
+set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
+
+set halo 10.0
+set port_band 10.0
+set lane_rows 6.0
+set channel 10.0
+set utilization 0.52
+set pair_width [expr {3 * $halo + 2 * $sram_width}]
+set notch [expr {2 * $lane_long + $channel}]
+set base_width [expr {$pair_width + $lane_short + $notch}]
+set base_height [expr {$port_band + 2 * $halo + $sram_height + $lane_rows + $lane_short + $notch}]
+
+set instance_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set core_needed [expr {$instance_area / $utilization}]
+set sum [expr {$base_width + $base_height}]
+set band [expr {(-$sum + sqrt($sum * $sum - 4 * ($base_width * $base_height - $notch * $notch - $core_needed))) / 2}]
+set band [expr {max(0.0, ceil($band / 1.08) * 1.08)}]
+
+# edges fall on the site and row grid
+proc snap {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+set left_arm [snap [expr {$pair_width + $band + $lane_short}] 0.054]
+set lower_arm [snap [expr {$base_height - $notch + $band}] 0.27]
+set width [snap [expr {$left_arm + $notch}] 0.054]
+set height [snap [expr {$lower_arm + $notch}] 0.27]
+set outline [list 0 0 $width 0 $width $lower_arm $left_arm $lower_arm $left_arm $height 0 $height]
+initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+puts [format "outline %.2f x %.2f um, notch %.2f um, logic band %.2f um, L-shaped core %.1f um2, instances %.1f um2" \
+  $width $height $notch $band [expr {$width * $height - $notch * $notch}] $instance_area]
+
+# nothing may enter the notch
+set notch_box [list [um $left_arm] [um $lower_arm] [um $width] [um $height]]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch_box
+}
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+# partitions
+# Each partition's PHY face lies on a notch edge, the pair nearer the inner
+# corner borders the hub, and the channel between a pair is 10 um.
+proc place_block {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+set east [instances_of lane_east]
+set north [instances_of lane_north]
+if {[llength $east] != 2 || [llength $north] != 2} {
+  error "expected two partitions of each footprint, found [llength $east] and [llength $north]"
+}
+lassign $east far_east near_east
+lassign $north near_north far_north
+place_block $near_east [expr {$left_arm - $lane_short}] $lower_arm R0
+place_block $far_east [expr {$left_arm - $lane_short}] [expr {$height - $lane_long}] R0
+place_block $near_north $left_arm [expr {$lower_arm - $lane_short}] R0
+place_block $far_north [expr {$width - $lane_long}] [expr {$lower_arm - $lane_short}] R0
+
+# SRAMs
+# Banks stand in mirrored pairs whose pins face a shared channel, where the
+# bank registers sit. The replay banks fill the left column (three pairs) and
+# the left end of the bank row, around the arbiter beside the hub; the receive
+# banks stand under the north partitions, next to the fab_out pins.
+set srams [instances_of fakeram_256x128]
+set replay {}
+set receive {}
+foreach sram $srams {
+  switch -glob -- [$sram getName] {
+    *u_replay_queue* {lappend replay $sram}
+    *u_rx_buffer* {lappend receive $sram}
+  }
+}
+if {[llength $replay] != 8 || [llength $receive] != 4} {
+  error "expected 8 replay and 4 receive banks, found [llength $replay] and [llength $receive]"
+}
+set bank_row [expr {$port_band + $halo}]
+proc place_pair {pair x y} {
+  lassign $pair left right
+  place_block $left [expr {$x + $::halo}] $y MY
+  place_block $right [expr {$x + 2 * $::halo + $::sram_width}] $y R0
+}
+set column_rows [list $bank_row [expr {$bank_row + $sram_height + $halo}] [expr {$bank_row + 2 * ($sram_height + $halo)}]]
+place_pair [lrange $replay 0 1] $pair_width $bank_row
+foreach pair_index {1 2 3} y $column_rows {
+  place_pair [lrange $replay [expr {2 * $pair_index}] [expr {2 * $pair_index + 1}]] 0 $y
+}
+foreach pair_index {0 1} lane [list $near_north $far_north] {
+  set lane_center [expr {([lindex [$lane getLocation] 0] / double($dbu)) + $lane_long / 2}]
+  place_pair [lrange $receive [expr {2 * $pair_index}] [expr {2 * $pair_index + 1}]] \
+    [expr {$lane_center - $pair_width / 2}] $bank_row
+}
+
+# rows
+# Rows stop 2 um short of every block; the rest of each halo holds the bank
+# and partition boundary registers.
+cut_rows -halo_width_x 2 -halo_width_y 2
+
+# pins
+# PHY ports sit on the partitions' own PHY pins, so each lane's words cross
+# the boundary without a top wire.
+foreach lane [concat $east $north] {
+  set index [string index [$lane getName] end]
+  foreach iterm [$lane getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(phy_rx_data|phy_tx_data|rx_rclk|rx_rst_n)(.*)$} $pin -> base bit]} {
+      continue
+    }
+    set port [dict get {phy_rx_data phy_rx%s_data phy_tx_data phy_tx%s_data rx_rclk rx_rclk%s rx_rst_n rx_rst%s_n} $base]
+    set port [format $port $index]$bit
+    set box [$iterm getBBox]
+    set layer [expr {[$lane getMaster] eq $lane_master ? "M4" : "M5"}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+# core_clk enters below the hub, tx_clk at the notch's inner corner
+set hub_center [expr {$left_arm - $lane_short / 2}]
+place_pin -pin_name core_clk -layer M5 -location [list $hub_center 0] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$hub_center + 2}] 0] -force_to_die_boundary
+place_pin -pin_name tx_clk -layer M4 -location [list $left_arm [expr {$lower_arm + 1}]] -force_to_die_boundary
+place_pin -pin_name tx_rst_n -layer M4 -location [list $left_arm [expr {$lower_arm + 3}]] -force_to_die_boundary
+
+set middle [expr {$width / 2}]
+set_io_pin_constraint -region bottom:0-$middle -pin_names [get_ports fab_in_*]
+set_io_pin_constraint -region bottom:$middle-$width -pin_names [get_ports fab_out_*]
+set_io_pin_constraint -region top:0-$pair_width -pin_names [get_ports {apb_* pclk presetn}]
+set_io_pin_constraint -region left:0-[expr {$bank_row + $sram_height}] -pin_names [get_ports {scan_* test_mode}]
+place_pins -hor_layers M4 -ver_layers M5 -annealing
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+set area [area_summary]
+puts [format "utilization %.1f%% of the L-shaped core (cells %.1f um2, blocks %.1f um2)" \
+  [expr {100 * ([dict get $area cells] + [dict get $area blocks]) / ($width * $height - $notch * $notch)}] \
+  [dict get $area cells] [dict get $area blocks]]
+save_stage floorplan

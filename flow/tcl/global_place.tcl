@@ -1,0 +1,42 @@
+source $::env(FLOW_DIR)/tcl/setup.tcl
+source $::env(FLOW_DIR)/tcl/scan.tcl
+load_stage pdn
+read_constraints $::env(FLOW_SDC)
+set_flow_parasitics
+set_flow_dont_use
+set_flow_derates
+
+# chains
+# A lane's chains 0 to 2 run on core_clk, 3 and 4 on rx_rclk and 5 on tx_clk;
+# the top's own are 24 to 29 on core_clk, 30 on tx_clk and 31 on pclk.
+if {$level eq "calmar_ll"} {
+  set chains {{core_clk 24 6} {tx_clk 30 1} {pclk 31 1}}
+} else {
+  set chains {{core_clk 0 3} {rx_rclk 3 2} {tx_clk 5 1}}
+}
+
+# synthesis buffers
+remove_buffers
+buffer_ports
+
+# rough placement for stitching
+set area [area_summary]
+set density [expr {min(0.90, [dict get $area cells] / [dict get $area rows] + 0.12)}]
+global_placement -skip_io -density $density
+
+# scan stitching
+scan_stitch $chains
+if {$level ne "calmar_ll"} {
+  place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
+
+# timing-driven placement
+global_placement -timing_driven -density $density
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+check_constraints
+check_supplies
+save_stage global_place

@@ -1,0 +1,49 @@
+source $::env(FLOW_DIR)/tcl/setup.tcl
+load_stage floorplan
+read_constraints $::env(FLOW_SDC)
+
+# supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails feed M5 and M6 as in the partitions; M7 to M9 carry the mesh up to the
+# bump array, whose pads sit over the M9 straps. The M9 pitch of 25 um puts a
+# strap of each rail under every staggered row of 50 um bumps.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default V6 and V8 arrays break the deck's cut spacing
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs take their M4 pins from the M5 straps above them
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# partitions bring their supplies out on M5 straps, which the M6 straps cross
+define_pdn_grid -name partition -macro -cells {lane_east lane_north} -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M5 M6}
+
+pdngen
+
+# the platform gives M8 and M9 no resistance, which stops the grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage pdn

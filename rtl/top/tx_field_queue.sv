@@ -1,0 +1,216 @@
+module tx_field_queue (
+  input  logic            clk,
+  input  logic            srst_n,
+
+  input  logic [7:0][4:0] rx_expected,
+  input  logic [7:0]      rx_refusing,
+  input  logic [7:0]      rx_tag,
+  input  logic [7:0][7:0] rx_freed,
+  input  logic [7:0]      link_request,
+
+  input  logic [2:0]      pop,
+  output logic [2:0]      count,
+  output logic [3:0]      entry_link_request,
+  output logic [3:0][2:0] entry_ack_vc,
+  output logic [3:0][2:0] entry_credit_vc,
+  output logic            news,
+
+  output logic [7:0][4:0] expected_q,
+  output logic [7:0]      refusing_q,
+  output logic [7:0]      tag_q,
+  output logic [7:0][7:0] freed_q
+);
+
+  function automatic logic [3:0] first_after(input logic [7:0] vector, input logic [2:0] last);
+    logic [7:0] upper;
+    logic [3:0] result;
+    upper = '0;
+    for (int v = 0; v < 8; v++) begin
+      upper[v] = vector[v] && (3'(v) > last);
+    end
+    result = '0;
+    for (int v = 7; v >= 0; v--) begin
+      if (vector[v]) begin
+        result = {1'b1, 3'(v)};
+      end
+    end
+    for (int v = 7; v >= 0; v--) begin
+      if (upper[v]) begin
+        result = {1'b1, 3'(v)};
+      end
+    end
+    return result;
+  endfunction
+
+  logic [7:0] ack_changed_q;
+  logic [7:0] credit_changed_q;
+  logic [7:0] link_pending_q;
+  logic [2:0] ack_last_q;
+  logic [2:0] ack_rotation_q;
+  logic [2:0] credit_last_q;
+  logic [2:0] credit_rotation_q;
+  logic       odd_q;
+
+  logic [3:0] queue_link_request_q;
+  logic [3:0][2:0] queue_ack_vc_q;
+  logic [3:0][2:0] queue_credit_vc_q;
+  logic [3:0] queue_news_q;
+  logic [2:0] count_q;
+
+  logic [7:0] ack_changed_now;
+  logic [7:0] credit_changed_now;
+  logic [3:0] link_first;
+  logic [3:0] ack_first;
+  logic [3:0] credit_first;
+  logic [2:0] ack_next;
+  logic [2:0] credit_next;
+  logic [2:0] kept;
+  logic       push;
+
+  logic       pick_link_request;
+  logic       pick_ack_changed;
+  logic       pick_credit_changed;
+  logic [2:0] pick_ack_vc;
+  logic [2:0] pick_credit_vc;
+  logic [7:0] ack_sent;
+  logic [7:0] credit_sent;
+
+  // receiver state, registered on entry
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      refusing_q <= '0;
+      tag_q <= '0;
+      for (int v = 0; v < 8; v++) begin
+        expected_q[v] <= '0;
+        freed_q[v] <= '0;
+      end
+    end else begin
+      refusing_q <= rx_refusing;
+      tag_q <= rx_tag;
+      for (int v = 0; v < 8; v++) begin
+        expected_q[v] <= rx_expected[v];
+        freed_q[v] <= rx_freed[v];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      ack_changed_now[v] = (rx_expected[v] != expected_q[v]) || (rx_refusing[v] != refusing_q[v]) || (rx_tag[v] != tag_q[v]);
+      credit_changed_now[v] = rx_freed[v] != freed_q[v];
+    end
+  end
+
+  // fields of the next symbol
+  assign kept = count_q - pop;
+  assign push = kept != 3'd4;
+
+  assign link_first = first_after(link_pending_q, 3'd7);
+  assign ack_first = first_after(ack_changed_q, ack_last_q);
+  assign credit_first = first_after(credit_changed_q, credit_last_q);
+  assign ack_next = ack_rotation_q + 3'd1;
+  assign credit_next = credit_rotation_q + 3'd1;
+
+  assign pick_link_request = link_first[3];
+  assign pick_ack_changed = !odd_q && ack_first[3];
+  assign pick_credit_changed = !odd_q && credit_first[3];
+
+  always_comb begin
+    if (pick_link_request) begin
+      pick_ack_vc = link_first[2:0];
+    end else if (pick_ack_changed) begin
+      pick_ack_vc = ack_first[2:0];
+    end else begin
+      pick_ack_vc = ack_next;
+    end
+
+    if (pick_credit_changed) begin
+      pick_credit_vc = credit_first[2:0];
+    end else begin
+      pick_credit_vc = credit_next;
+    end
+  end
+
+  always_comb begin
+    ack_sent = '0;
+    credit_sent = '0;
+    if (push) begin
+      ack_sent[pick_ack_vc] = !pick_link_request;
+      credit_sent[pick_credit_vc] = 1'b1;
+    end
+  end
+
+  // change flags and pointers
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      ack_changed_q <= '0;
+      credit_changed_q <= '0;
+      link_pending_q <= '0;
+      ack_last_q <= 3'd7;
+      ack_rotation_q <= 3'd7;
+      credit_last_q <= 3'd7;
+      credit_rotation_q <= 3'd7;
+      odd_q <= 1'b0;
+    end else begin
+      ack_changed_q <= (ack_changed_q & ~ack_sent) | ack_changed_now;
+      credit_changed_q <= (credit_changed_q & ~credit_sent) | credit_changed_now;
+
+      if (push && pick_link_request) begin
+        link_pending_q <= (link_pending_q & ~(8'd1 << link_first[2:0])) | link_request;
+      end else begin
+        link_pending_q <= link_pending_q | link_request;
+      end
+
+      if (push) begin
+        odd_q <= !odd_q;
+        if (!pick_link_request) begin
+          if (pick_ack_changed) begin
+            ack_last_q <= ack_first[2:0];
+          end else begin
+            ack_rotation_q <= ack_next;
+          end
+        end
+        if (pick_credit_changed) begin
+          credit_last_q <= credit_first[2:0];
+        end else begin
+          credit_rotation_q <= credit_next;
+        end
+      end
+    end
+  end
+
+  // queue of picked fields, oldest first
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      count_q <= '0;
+      queue_link_request_q <= '0;
+      queue_news_q <= '0;
+      for (int e = 0; e < 4; e++) begin
+        queue_ack_vc_q[e] <= '0;
+        queue_credit_vc_q[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (3'(e) < kept) begin
+          queue_link_request_q[e] <= queue_link_request_q[2'(3'(e) + pop)];
+          queue_news_q[e] <= queue_news_q[2'(3'(e) + pop)];
+          queue_ack_vc_q[e] <= queue_ack_vc_q[2'(3'(e) + pop)];
+          queue_credit_vc_q[e] <= queue_credit_vc_q[2'(3'(e) + pop)];
+        end else if (3'(e) == kept) begin
+          queue_link_request_q[e] <= pick_link_request;
+          queue_news_q[e] <= pick_link_request || pick_ack_changed || pick_credit_changed;
+          queue_ack_vc_q[e] <= pick_ack_vc;
+          queue_credit_vc_q[e] <= pick_credit_vc;
+        end
+      end
+      count_q <= kept + 3'(push);
+    end
+  end
+
+  assign count = count_q;
+  assign entry_link_request = queue_link_request_q;
+  assign entry_ack_vc = queue_ack_vc_q;
+  assign entry_credit_vc = queue_credit_vc_q;
+  assign news = (|(queue_news_q & ((4'd1 << count_q) - 4'd1))) || (|ack_changed_q) || (|credit_changed_q) || (|link_pending_q);
+
+endmodule

@@ -1,0 +1,1968 @@
+`timescale 1ns/1ps
+
+module calmar_ll_tb;
+
+  import calmar_model::*;
+  import partner_model::*;
+
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int LANE_RESET_CYCLES = 16;
+  localparam int APB_RESET_CYCLES = 8;
+  localparam int WORKLOAD_LIMIT = 6650;
+
+  localparam int SHAPE_LEGAL = 0;
+  localparam int SHAPE_LONG = 1;
+  localparam int SHAPE_VC_CHANGE = 2;
+  localparam int SHAPE_NO_SOP = 3;
+  localparam int SHAPE_SOP_INSIDE = 4;
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  real core_period;
+  real rx_period;
+  real tx_period;
+  real pclk_period;
+  real rx_phase[4];
+  int ppm;
+
+  // clocks and resets
+  logic core_clk = 0;
+  logic rx_rclk0 = 0;
+  logic rx_rclk1 = 0;
+  logic rx_rclk2 = 0;
+  logic rx_rclk3 = 0;
+  logic tx_clk = 0;
+  logic pclk = 0;
+  logic core_rst_n = 0;
+  logic rx_rst0_n = 0;
+  logic rx_rst1_n = 0;
+  logic rx_rst2_n = 0;
+  logic rx_rst3_n = 0;
+  logic tx_rst_n = 0;
+  logic presetn = 0;
+
+  // phy
+  logic [31:0] phy_rx0_data = '0;
+  logic [31:0] phy_rx1_data = '0;
+  logic [31:0] phy_rx2_data = '0;
+  logic [31:0] phy_rx3_data = '0;
+  logic [31:0] phy_tx0_data;
+  logic [31:0] phy_tx1_data;
+  logic [31:0] phy_tx2_data;
+  logic [31:0] phy_tx3_data;
+
+  // fabric
+  logic fab_in_valid = 0;
+  logic fab_in_ready;
+  logic [127:0] fab_in_data = '0;
+  logic [2:0] fab_in_vc = '0;
+  logic fab_in_sop = 0;
+  logic fab_in_eop = 0;
+  logic [3:0] fab_in_empty = '0;
+  logic [7:0] fab_in_space;
+  logic fab_out_valid;
+  logic fab_out_ready = 1;
+  logic [127:0] fab_out_data;
+  logic [2:0] fab_out_vc;
+  logic fab_out_sop;
+  logic fab_out_eop;
+  logic [3:0] fab_out_empty;
+  logic [7:0] fab_out_vc_ready = 8'hFF;
+
+  // apb
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // scan, held off
+  logic scan_en = 0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+  logic test_mode = 0;
+
+  calmar_ll dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .rx_rclk0         (rx_rclk0),
+    .rx_rclk1         (rx_rclk1),
+    .rx_rclk2         (rx_rclk2),
+    .rx_rclk3         (rx_rclk3),
+    .rx_rst0_n        (rx_rst0_n),
+    .rx_rst1_n        (rx_rst1_n),
+    .rx_rst2_n        (rx_rst2_n),
+    .rx_rst3_n        (rx_rst3_n),
+    .tx_clk           (tx_clk),
+    .tx_rst_n         (tx_rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .phy_rx0_data     (phy_rx0_data),
+    .phy_rx1_data     (phy_rx1_data),
+    .phy_rx2_data     (phy_rx2_data),
+    .phy_rx3_data     (phy_rx3_data),
+    .phy_tx0_data     (phy_tx0_data),
+    .phy_tx1_data     (phy_tx1_data),
+    .phy_tx2_data     (phy_tx2_data),
+    .phy_tx3_data     (phy_tx3_data),
+    .fab_in_valid     (fab_in_valid),
+    .fab_in_ready     (fab_in_ready),
+    .fab_in_data      (fab_in_data),
+    .fab_in_vc        (fab_in_vc),
+    .fab_in_sop       (fab_in_sop),
+    .fab_in_eop       (fab_in_eop),
+    .fab_in_empty     (fab_in_empty),
+    .fab_in_space     (fab_in_space),
+    .fab_out_valid    (fab_out_valid),
+    .fab_out_ready    (fab_out_ready),
+    .fab_out_data     (fab_out_data),
+    .fab_out_vc       (fab_out_vc),
+    .fab_out_sop      (fab_out_sop),
+    .fab_out_eop      (fab_out_eop),
+    .fab_out_empty    (fab_out_empty),
+    .fab_out_vc_ready (fab_out_vc_ready),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .test_mode        (test_mode)
+  );
+
+  link_partner partner;
+
+  // verdict
+  int failures = 0;
+  int core_cycle = 0;
+  int unsigned serial = 1;
+
+  // a run stops at its tenth failure, so that a broken design does not run into the watchdog
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %0.3f ns: %s", $realtime, text);
+    if (failures >= 10) begin
+      $display("BENCH FAIL: stopped after %0d failures", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // random numbers
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // clocks
+  task automatic core_clock();
+    real next_edge;
+
+    next_edge = core_period / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+      next_edge += core_period / 2.0;
+    end
+  endtask
+
+  task automatic tx_clock();
+    real next_edge;
+
+    next_edge = 0.37 + tx_period / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      tx_clk = ~tx_clk;
+      next_edge += tx_period / 2.0;
+    end
+  endtask
+
+  task automatic apb_clock();
+    real next_edge;
+
+    next_edge = 0.21 + pclk_period / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      pclk = ~pclk;
+      next_edge += pclk_period / 2.0;
+    end
+  endtask
+
+  // one partner oscillator, four lanes phases apart
+  task automatic rx_clocks();
+    real next_edge[4];
+    real soonest;
+    int lane;
+
+    for (int i = 0; i < 4; i++) begin
+      next_edge[i] = rx_phase[i] + rx_period / 2.0;
+    end
+    forever begin
+      lane = 0;
+      soonest = next_edge[0];
+      for (int i = 1; i < 4; i++) begin
+        if (next_edge[i] < soonest) begin
+          soonest = next_edge[i];
+          lane = i;
+        end
+      end
+      #(soonest - $realtime);
+      case (lane)
+        0: rx_rclk0 = ~rx_rclk0;
+        1: rx_rclk1 = ~rx_rclk1;
+        2: rx_rclk2 = ~rx_rclk2;
+        default: rx_rclk3 = ~rx_rclk3;
+      endcase
+      next_edge[lane] += rx_period / 2.0;
+    end
+  endtask
+
+  // link partner on the phy pins
+  always @(posedge rx_rclk0) begin
+    phy_rx0_data <= partner.transmit_word(0, $realtime);
+  end
+
+  always @(posedge rx_rclk1) begin
+    phy_rx1_data <= partner.transmit_word(1, $realtime);
+  end
+
+  always @(posedge rx_rclk2) begin
+    phy_rx2_data <= partner.transmit_word(2, $realtime);
+  end
+
+  always @(posedge rx_rclk3) begin
+    phy_rx3_data <= partner.transmit_word(3, $realtime);
+  end
+
+  // a word sampled at this edge left the block's pins at the edge before
+  always @(posedge tx_clk) begin
+    partner.receive_words(phy_tx0_data, phy_tx1_data, phy_tx2_data, phy_tx3_data, $realtime - tx_period);
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+  end
+
+  // scoreboards
+  packet_t expect_partner[8][$];
+  packet_t expect_out[8][$];
+  int dut_stored[8];
+  int freed_out[8];
+  int delivered_partner;
+  int delivered_out;
+  int lost_at_reset;
+  bit weighted_check;
+  logic [31:0] weights;
+  int weighted_run_vc;
+  int weighted_run;
+  int weighted_runs_checked;
+
+  always @(posedge core_clk) begin
+    partner_deliveries();
+  end
+
+  function automatic void partner_deliveries();
+    packet_t packet;
+
+    while (partner.delivered.size() > 0) begin
+      packet = partner.delivered.pop_front();
+      if (expect_partner[packet.vc].size() == 0) begin
+        fail($sformatf("link partner received an unexpected packet of %0d bytes on VC %0d", packet.length, packet.vc));
+      end else if (!same_packet(packet, expect_partner[packet.vc][0])) begin
+        fail($sformatf("link partner received a wrong packet on VC %0d: %0d bytes, %0d expected (serial %0d)",
+                       packet.vc, packet.length, expect_partner[packet.vc][0].length,
+                       expect_partner[packet.vc][0].serial));
+        void'(expect_partner[packet.vc].pop_front());
+      end else begin
+        void'(expect_partner[packet.vc].pop_front());
+        delivered_partner++;
+        weighted_order(packet.vc);
+      end
+    end
+  endfunction
+
+  function automatic void weighted_order(int vc);
+    int weight;
+    int backlogged;
+
+    if (vc == weighted_run_vc) begin
+      weighted_run++;
+    end else begin
+      weighted_run_vc = vc;
+      weighted_run = 1;
+    end
+    if (!weighted_check) begin
+      return;
+    end
+    backlogged = 0;
+    for (int v = 0; v < VC_COUNT; v++) begin
+      if (v != vc && expect_partner[v].size() >= 4) begin
+        backlogged++;
+      end
+    end
+    weight = weights[4*vc +: 4] == 0 ? 1 : weights[4*vc +: 4];
+    if (backlogged > 0) begin
+      weighted_runs_checked++;
+      if (weighted_run > weight) begin
+        fail($sformatf("VC %0d of weight %0d sent %0d packets in a row while another VC waited", vc, weight,
+                       weighted_run));
+      end
+    end
+  endfunction
+
+  function automatic void flush_scoreboards();
+    partner_deliveries();
+    for (int v = 0; v < VC_COUNT; v++) begin
+      lost_at_reset += expect_partner[v].size() + expect_out[v].size();
+      expect_partner[v].delete();
+      expect_out[v].delete();
+      dut_stored[v] = 0;
+      freed_out[v] = 0;
+    end
+  endfunction
+
+  // fabric source
+  packet_t source_queue[$];
+  int source_shape_queue[$];
+  bit source_active = 0;
+  packet_t source_packet;
+  int source_shape;
+  int source_beat;
+  int source_beats;
+  int source_gap_percent = 0;
+  int source_reset_edges = 0;
+  int source_malformed = 0;
+
+  function automatic void send_in(int vc, int length);
+    source_queue.push_back(make_packet(serial, vc, length));
+    source_shape_queue.push_back(SHAPE_LEGAL);
+    serial++;
+  endfunction
+
+  function automatic void send_in_malformed(int vc, int shape);
+    source_queue.push_back(make_packet(serial, vc, 276));
+    source_shape_queue.push_back(shape);
+    serial++;
+  endfunction
+
+  function automatic int shape_beats(packet_t packet, int shape);
+    case (shape)
+      SHAPE_LONG: return packet.serial[0] ? 19 : 18;
+      SHAPE_NO_SOP: return 1;
+      SHAPE_SOP_INSIDE: return 21;
+      default: return fabric_beats(packet.length);
+    endcase
+  endfunction
+
+  // unused bytes carry a pattern, which the block must not pass on
+  function automatic beat_t source_beat_value(packet_t packet, int shape, int index, int count);
+    beat_t beat;
+    int used;
+    logic [127:0] filler;
+
+    beat = fabric_beat(packet, index < fabric_beats(packet.length) ? index : index % 17);
+    filler = {4{packet.serial ^ (32'h5A5A0000 + index)}};
+    used = int'(packet.length) - BEAT_BYTES * index;
+    for (int b = 0; b < BEAT_BYTES; b++) begin
+      if (b >= used) begin
+        beat.data[127-8*b -: 8] = filler[127-8*b -: 8];
+      end
+    end
+    beat.sop = index == 0;
+    beat.eop = index == count - 1;
+    beat.empty = beat.eop ? beat.empty : 4'h0;
+    case (shape)
+      SHAPE_LONG: beat.empty = beat.eop ? (count == 19 ? 4'd0 : 4'd2) : 4'd0;
+      SHAPE_VC_CHANGE: beat.vc = index == 1 ? packet.vc ^ 3'd1 : packet.vc;
+      SHAPE_NO_SOP: beat.sop = 0;
+      SHAPE_SOP_INSIDE: begin
+        beat.sop = index == 0 || index == 2;
+        beat.empty = 4'd0;
+      end
+      default: begin
+      end
+    endcase
+    return beat;
+  endfunction
+
+  // the first packet in the queue whose VC has space, keeping each VC's order
+  function automatic int source_choice();
+    logic [7:0] seen;
+
+    seen = '0;
+    for (int i = 0; i < source_queue.size(); i++) begin
+      if (!seen[source_queue[i].vc] && fab_in_space[source_queue[i].vc]) begin
+        return i;
+      end
+      seen[source_queue[i].vc] = 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic void source_drive(beat_t beat);
+    fab_in_valid <= 1;
+    fab_in_data <= beat.data;
+    fab_in_vc <= beat.vc;
+    fab_in_sop <= beat.sop;
+    fab_in_eop <= beat.eop;
+    fab_in_empty <= beat.empty;
+  endfunction
+
+  function automatic void source_idle();
+    fab_in_valid <= 0;
+    fab_in_data <= {4{random_word()}};
+    fab_in_sop <= random_below(2);
+    fab_in_eop <= random_below(2);
+  endfunction
+
+  always @(posedge core_clk) begin
+    int choice;
+
+    if (!core_rst_n) begin
+      if (source_reset_edges >= 1 && fab_in_ready) begin
+        fail("fab_in_ready high during core reset");
+      end
+      source_reset_edges++;
+      source_active = 0;
+      source_idle();
+    end else begin
+      source_reset_edges = 0;
+      if (fab_in_valid && fab_in_ready) begin
+        source_beat++;
+        if (source_beat == source_beats) begin
+          source_active = 0;
+          if (source_shape == SHAPE_LEGAL) begin
+            expect_partner[source_packet.vc].push_back(source_packet);
+            dut_stored[source_packet.vc]++;
+          end else begin
+            source_malformed++;
+          end
+        end
+      end
+      if (fab_in_valid && !fab_in_ready) begin
+        // hold the offered beat
+      end else if (source_active && random_below(100) < source_gap_percent) begin
+        source_idle();
+      end else if (source_active) begin
+        source_drive(source_beat_value(source_packet, source_shape, source_beat, source_beats));
+      end else begin
+        choice = source_choice();
+        if (choice >= 0) begin
+          source_packet = source_queue[choice];
+          source_shape = source_shape_queue[choice];
+          source_queue.delete(choice);
+          source_shape_queue.delete(choice);
+          source_active = 1;
+          source_beat = 0;
+          source_beats = shape_beats(source_packet, source_shape);
+          source_drive(source_beat_value(source_packet, source_shape, 0, source_beats));
+        end else begin
+          source_idle();
+        end
+      end
+    end
+  end
+
+  // fabric sink
+  int sink_ready_percent = 100;
+  int sink_vc_block_percent = 0;
+  logic [7:0] sink_vc_mask = 8'hFF;
+  logic [7:0] vc_ready_history[5];
+  bit sink_in_packet = 0;
+  bit sink_packet_good;
+  int sink_vc;
+  int sink_index;
+  packet_t sink_expected;
+  bit sink_prev_valid = 0;
+  bit sink_prev_ready = 0;
+  beat_t sink_prev_beat;
+  int sink_reset_edges = 0;
+  int sop_cycles[$];
+  logic [7:0] sink_vc_random = 8'hFF;
+
+  function automatic void sink_take(beat_t beat);
+    beat_t expected;
+
+    if (!sink_in_packet) begin
+      if (!beat.sop) begin
+        fail($sformatf("fab_out beat without sop outside a packet on VC %0d", beat.vc));
+        return;
+      end
+      sink_in_packet = 1;
+      sink_vc = beat.vc;
+      sink_index = 0;
+      sink_packet_good = expect_out[sink_vc].size() > 0;
+      sop_cycles.push_back(core_cycle);
+      if (!sink_packet_good) begin
+        fail($sformatf("fab_out delivered an unexpected packet on VC %0d", sink_vc));
+      end else begin
+        sink_expected = expect_out[sink_vc][0];
+      end
+    end
+    if (beat.vc != sink_vc) begin
+      fail($sformatf("fab_out VC changed from %0d to %0d inside a packet", sink_vc, beat.vc));
+    end
+    if (sink_packet_good) begin
+      expected = fabric_beat(sink_expected, sink_index);
+      if (sink_index >= fabric_beats(sink_expected.length) || beat.data != expected.data ||
+          beat.sop != expected.sop || beat.eop != expected.eop || beat.empty != expected.empty) begin
+        fail($sformatf("fab_out beat %0d of a %0d-byte packet on VC %0d (serial %0d): sop %0d eop %0d empty %0d data %h, expected sop %0d eop %0d empty %0d data %h",
+                       sink_index, sink_expected.length, sink_vc, sink_expected.serial, beat.sop, beat.eop,
+                       beat.empty, beat.data, expected.sop, expected.eop, expected.empty, expected.data));
+        sink_packet_good = 0;
+        void'(expect_out[sink_vc].pop_front());
+      end
+    end
+    sink_index++;
+    if (beat.eop) begin
+      sink_in_packet = 0;
+      if (sink_packet_good) begin
+        void'(expect_out[sink_vc].pop_front());
+        delivered_out++;
+        freed_out[sink_vc] += bank_beats(sink_expected.length);
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    beat_t beat;
+    bit allowed;
+
+    beat.data = fab_out_data;
+    beat.vc = fab_out_vc;
+    beat.sop = fab_out_sop;
+    beat.eop = fab_out_eop;
+    beat.empty = fab_out_empty;
+    for (int i = 4; i > 0; i--) begin
+      vc_ready_history[i] = vc_ready_history[i-1];
+    end
+    vc_ready_history[0] = fab_out_vc_ready;
+    if (!core_rst_n) begin
+      if (sink_reset_edges >= 1 && fab_out_valid) begin
+        fail("fab_out_valid high during core reset");
+      end
+      sink_reset_edges++;
+      sink_in_packet = 0;
+      sink_prev_valid = 0;
+    end else begin
+      sink_reset_edges = 0;
+      if (sink_prev_valid && !sink_prev_ready && (!fab_out_valid || beat != sink_prev_beat)) begin
+        fail("fab_out beat withdrawn or changed before it moved");
+      end
+      if (fab_out_valid && fab_out_sop && !(sink_prev_valid && !sink_prev_ready)) begin
+        allowed = 0;
+        for (int i = 0; i < 5; i++) begin
+          allowed |= vc_ready_history[i][fab_out_vc];
+        end
+        if (!allowed) begin
+          fail($sformatf("fab_out started a packet on VC %0d while fab_out_vc_ready was low", fab_out_vc));
+        end
+      end
+      if (fab_out_valid && fab_out_ready) begin
+        sink_take(beat);
+      end
+      sink_prev_valid = fab_out_valid;
+      sink_prev_ready = fab_out_ready;
+      sink_prev_beat = beat;
+    end
+    if (sink_vc_block_percent > 0 && random_below(64) == 0) begin
+      for (int v = 0; v < VC_COUNT; v++) begin
+        sink_vc_random[v] = random_below(100) >= sink_vc_block_percent;
+      end
+    end
+    fab_out_ready <= random_below(100) < sink_ready_percent;
+    fab_out_vc_ready <= sink_vc_mask & sink_vc_random;
+  end
+
+  function automatic void send_out(int vc, int length);
+    packet_t packet;
+
+    packet = make_packet(serial, vc, length);
+    serial++;
+    partner.queue_packet(packet);
+    expect_out[vc].push_back(packet);
+  endfunction
+
+  // background traffic
+  bit traffic_on = 0;
+  int traffic_depth = 4;
+  logic [7:0] traffic_vc_mask = 8'hFF;
+  int traffic_min_length = 1;
+  int traffic_max_length = 276;
+
+  function automatic int random_vc(logic [7:0] mask);
+    int vc;
+
+    do begin
+      vc = random_below(VC_COUNT);
+    end while (!mask[vc]);
+    return vc;
+  endfunction
+
+  // at most traffic_depth packets queued and twice that in flight in each direction
+  always @(posedge core_clk) begin
+    int waiting;
+    int owed_in;
+    int owed_out;
+
+    if (traffic_on && core_rst_n) begin
+      owed_in = source_queue.size();
+      owed_out = 0;
+      waiting = 0;
+      for (int v = 0; v < VC_COUNT; v++) begin
+        owed_in += expect_partner[v].size();
+        owed_out += expect_out[v].size();
+        waiting += partner.unsent(v);
+      end
+      if (source_queue.size() < traffic_depth && owed_in < 3 * traffic_depth) begin
+        send_in(random_vc(traffic_vc_mask), random_range(traffic_min_length, traffic_max_length));
+      end
+      if (waiting < traffic_depth && owed_out < 3 * traffic_depth && !partner.link_reset_active) begin
+        send_out(random_vc(traffic_vc_mask), random_range(traffic_min_length, traffic_max_length));
+      end
+    end
+  end
+
+  // apb master
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output int waits);
+    waits = 0;
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge pclk);
+    apb_penable <= 1;
+    forever begin
+      @(posedge pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB transfer to %h never completed", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    int waits;
+
+    apb_transfer(0, address, '0, data, error, waits);
+    if (error) begin
+      fail($sformatf("APB read of %h ended with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit error;
+    int waits;
+
+    apb_transfer(1, address, data, ignored, error, waits);
+    if (error) begin
+      fail($sformatf("APB write of %h ended with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit error;
+    int waits;
+
+    apb_transfer(0, address, '0, data, error, waits);
+    if (error || data !== expected) begin
+      fail($sformatf("%s: read %h (pslverr %0d) at %h, expected %h", what, data, error, address, expected));
+    end
+    if (waits == 0) begin
+      fail($sformatf("%s: APB read of %h had no wait state", what, address));
+    end
+  endtask
+
+  // resets
+  task automatic power_on();
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst0_n = 0;
+    rx_rst1_n = 0;
+    rx_rst2_n = 0;
+    rx_rst3_n = 0;
+    presetn = 0;
+    #(100.0 + random_below(20));
+    tx_rst_n = 1;
+    #(random_below(7) * 0.41);
+    rx_rst2_n = 1;
+    rx_rst0_n = 1;
+    #(random_below(7) * 0.29);
+    rx_rst3_n = 1;
+    rx_rst1_n = 1;
+    #(random_below(5) * 0.53);
+    core_rst_n = 1;
+    presetn = 1;
+  endtask
+
+  task automatic core_reset_pulse();
+    note("core_rst_n asserted");
+    core_rst_n = 0;
+    partner.link_reset_active = 1;
+    flush_scoreboards();
+    #(CORE_RESET_CYCLES * core_period);
+    core_rst_n = 1;
+    partner.reset_link();
+    partner.link_reset_active = 0;
+  endtask
+
+  task automatic lane_reset_pulse(int lane);
+    note($sformatf("rx_rst%0d_n asserted", lane));
+    case (lane)
+      0: rx_rst0_n = 0;
+      1: rx_rst1_n = 0;
+      2: rx_rst2_n = 0;
+      default: rx_rst3_n = 0;
+    endcase
+    #(LANE_RESET_CYCLES * rx_period);
+    case (lane)
+      0: rx_rst0_n = 1;
+      1: rx_rst1_n = 1;
+      2: rx_rst2_n = 1;
+      default: rx_rst3_n = 1;
+    endcase
+  endtask
+
+  task automatic tx_reset_pulse();
+    note("tx_rst_n asserted");
+    tx_rst_n = 0;
+    #(LANE_RESET_CYCLES * tx_period);
+    tx_rst_n = 1;
+  endtask
+
+  // every reset at once, each released at its own minimum length
+  task automatic all_reset_pulse();
+    note("every reset asserted");
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    rx_rst0_n = 0;
+    rx_rst1_n = 0;
+    rx_rst2_n = 0;
+    rx_rst3_n = 0;
+    presetn = 0;
+    partner.link_reset_active = 1;
+    flush_scoreboards();
+    fork
+      begin
+        #(LANE_RESET_CYCLES * rx_period);
+        rx_rst0_n = 1;
+        rx_rst1_n = 1;
+        rx_rst2_n = 1;
+        rx_rst3_n = 1;
+      end
+      begin
+        #(LANE_RESET_CYCLES * tx_period);
+        tx_rst_n = 1;
+      end
+      begin
+        #(CORE_RESET_CYCLES * core_period);
+        core_rst_n = 1;
+        partner.reset_link();
+        partner.link_reset_active = 0;
+      end
+      begin
+        #(APB_RESET_CYCLES * pclk_period);
+        presetn = 1;
+      end
+    join
+  endtask
+
+  // link bring-up and drain
+  task automatic wait_link_up(input real limit_ns);
+    logic [31:0] status;
+    real start;
+
+    start = $realtime;
+    forever begin
+      apb_read(REG_LINK_STATUS, status);
+      if (status[8:0] == 9'h1FF && partner.rx_aligned) begin
+        break;
+      end
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("link not up after %0.0f ns: LINK_STATUS %h, partner aligned %0d", limit_ns, status,
+                       partner.rx_aligned));
+        break;
+      end
+      #100;
+    end
+  endtask
+
+  task automatic clear_errors();
+    apb_write(REG_ERROR_FLAGS, '1);
+    apb_write(REG_ERROR_COUNT, '0);
+  endtask
+
+  task automatic bring_up();
+    int earlier;
+
+    earlier = failures;
+    partner.errors_allowed++;
+    wait_link_up(12000.0);
+    if (failures > earlier) begin
+      finish_run();
+    end
+    #400;
+    clear_errors();
+    partner.errors_allowed--;
+  endtask
+
+  function automatic int waiting_packets();
+    int count;
+
+    count = source_queue.size() + source_active + partner.unfinished();
+    for (int v = 0; v < VC_COUNT; v++) begin
+      count += expect_partner[v].size() + expect_out[v].size();
+    end
+    return count;
+  endfunction
+
+  task automatic drain(input real limit_ns, input string what);
+    real start;
+
+    start = $realtime;
+    while (waiting_packets() > 0 && $realtime - start < limit_ns) begin
+      #20;
+    end
+    if (waiting_packets() > 0) begin
+      fail($sformatf("%s: not drained after %0.0f ns: %0d packets at fab_in, %0d with the partner, %s", what,
+                     limit_ns, source_queue.size() + source_active, partner.unfinished(), expectation_counts()));
+    end
+    #300;
+  endtask
+
+  function automatic string expectation_counts();
+    string text;
+
+    text = "owed to partner";
+    for (int v = 0; v < VC_COUNT; v++) begin
+      text = {text, $sformatf(" %0d", expect_partner[v].size())};
+    end
+    text = {text, ", owed at fab_out"};
+    for (int v = 0; v < VC_COUNT; v++) begin
+      text = {text, $sformatf(" %0d", expect_out[v].size())};
+    end
+    return text;
+  endfunction
+
+  task automatic wait_source_below(input int count, input real limit_ns);
+    real start;
+
+    start = $realtime;
+    while (source_queue.size() > count && $realtime - start < limit_ns) begin
+      #20;
+    end
+    if (source_queue.size() > count) begin
+      fail($sformatf("fab_in took no packet for %0.0f ns, %0d waiting", limit_ns, source_queue.size()));
+      source_queue.delete();
+      source_shape_queue.delete();
+    end
+  endtask
+
+  // both ends' view of every VC once the link is quiet
+  task automatic check_vc_state(input string what);
+    logic [31:0] data;
+
+    for (int v = 0; v < VC_COUNT; v++) begin
+      apb_read(REG_TX_VC_STATUS + 4 * v, data);
+      if (data[7:0] != 8'd128 || data[12:8] != 5'(dut_stored[v]) || data[17:13] != 5'(dut_stored[v]) ||
+          data[22:18] != 5'(dut_stored[v])) begin
+        fail($sformatf("%s: TX_VC_STATUS of VC %0d is %h: credit %0d, R %0d, O %0d, N %0d; expected credit 128 and ackID %0d",
+                       what, v, data, data[7:0], data[12:8], data[17:13], data[22:18], dut_stored[v] & 31));
+      end
+      apb_read(REG_RX_VC_STATUS + 4 * v, data);
+      if (data[4:0] != 5'(partner.store_next[v]) || data[6] != partner.sender_tag[v] ||
+          data[15:8] != 8'(freed_out[v])) begin
+        fail($sformatf("%s: RX_VC_STATUS of VC %0d is %h: E %0d, tag %0d, freed %0d; expected E %0d, tag %0d, freed %0d",
+                       what, v, data, data[4:0], data[6], data[15:8], partner.store_next[v] & 31,
+                       partner.sender_tag[v], freed_out[v] & 255));
+      end
+      if (partner.oldest[v] != partner.store_next[v] || partner.send_next[v] != partner.store_next[v]) begin
+        fail($sformatf("%s: link partner VC %0d has unacknowledged packets", what, v));
+      end
+    end
+  endtask
+
+  task automatic check_error_flags(input logic [31:0] allowed, input string what);
+    logic [31:0] data;
+
+    apb_read(REG_ERROR_FLAGS, data);
+    if ((data & ~allowed) != 0) begin
+      fail($sformatf("%s: ERROR_FLAGS %h, only %h allowed", what, data, allowed));
+    end
+  endtask
+
+  function automatic logic [31:0] flag(int index);
+    return 32'h1 << index;
+  endfunction
+
+  // workload
+  task automatic run_workload();
+    int base_tx;
+    int base_rx;
+    int rx_cycles;
+    int tx_cycles;
+    real start;
+
+    partner.os_interval = 16;
+    bring_up();
+    partner.os_interval = 1024;
+    partner.dut_os_interval = 1024;
+    #200;
+
+    base_tx = partner.accepted_times.size();
+    base_rx = sop_cycles.size();
+    for (int i = 0; i < 101; i++) begin
+      send_in(random_below(VC_COUNT), MAX_BYTES);
+      send_out(random_below(VC_COUNT), MAX_BYTES);
+    end
+
+    start = $realtime;
+    while ((partner.accepted_times.size() < base_tx + 101 || sop_cycles.size() < base_rx + 101) &&
+           $realtime - start < 20000.0) begin
+      #50;
+    end
+    if (partner.accepted_times.size() < base_tx + 101 || sop_cycles.size() < base_rx + 101) begin
+      fail($sformatf("workload: %0d packets reached the partner and %0d reached fab_out, 101 each expected",
+                     partner.accepted_times.size() - base_tx, sop_cycles.size() - base_rx));
+    end else begin
+      rx_cycles = sop_cycles[base_rx+100] - sop_cycles[base_rx];
+      tx_cycles = int'((partner.accepted_times[base_tx+100] - partner.accepted_times[base_tx]) / core_period);
+      $display("FIGURE rx_cycles_per_100_packets %0d", rx_cycles);
+      $display("FIGURE tx_cycles_per_100_packets %0d", tx_cycles);
+      if (rx_cycles > WORKLOAD_LIMIT) begin
+        fail($sformatf("workload: receive direction took %0d core cycles for 100 packets, limit %0d", rx_cycles,
+                       WORKLOAD_LIMIT));
+      end
+      if (tx_cycles > WORKLOAD_LIMIT) begin
+        fail($sformatf("workload: transmit direction took %0d core cycles for 100 packets, limit %0d", tx_cycles,
+                       WORKLOAD_LIMIT));
+      end
+    end
+
+    drain(5000.0, "workload");
+    check_vc_state("workload");
+    check_error_flags('0, "workload");
+  endtask
+
+  // every length, every VC, both directions
+  task automatic run_lengths();
+    int in_lengths[$];
+    int out_lengths[$];
+    int index;
+    logic [31:0] data;
+
+    apb_write(REG_OS_INTERVAL, 37);
+    partner.os_interval = 29;
+    bring_up();
+    partner.dut_os_interval_previous = 1024;
+    partner.dut_os_interval = 37;
+
+    // weighted round robin with short packets on four VCs
+    weights = 32'h1111_2103;
+    apb_write(REG_VC_WEIGHT, weights);
+    for (int i = 0; i < 24; i++) begin
+      for (int v = 0; v < 4; v++) begin
+        send_in(v, random_range(1, 40));
+      end
+    end
+    wait_source_below(60, 8000.0);
+    weighted_check = 1;
+    drain(8000.0, "lengths, weighted");
+    weighted_check = 0;
+    if (weighted_runs_checked < 20) begin
+      fail($sformatf("lengths: the weighted order was judged on %0d packets only", weighted_runs_checked));
+    end
+
+    // all lengths in random order, with backpressure and gaps
+    weights = {random_word()};
+    apb_write(REG_VC_WEIGHT, weights);
+    source_gap_percent = 10;
+    sink_ready_percent = 80;
+    sink_vc_block_percent = 15;
+    for (int length = 1; length <= MAX_BYTES; length++) begin
+      in_lengths.push_back(length);
+      out_lengths.push_back(length);
+    end
+    while (in_lengths.size() > 0) begin
+      index = random_below(in_lengths.size());
+      send_in(random_below(VC_COUNT), in_lengths[index]);
+      in_lengths.delete(index);
+      index = random_below(out_lengths.size());
+      send_out(random_below(VC_COUNT), out_lengths[index]);
+      out_lengths.delete(index);
+      if (source_queue.size() % 40 == 39) begin
+        send_in_malformed(random_below(VC_COUNT), SHAPE_LONG + random_below(4));
+      end
+      wait_source_below(30, 8000.0);
+    end
+    for (int shape = SHAPE_LONG; shape <= SHAPE_SOP_INSIDE; shape++) begin
+      send_in_malformed(shape, shape);
+      send_in(shape, 100);
+    end
+    drain(30000.0, "lengths");
+    sink_vc_block_percent = 0;
+    sink_vc_random = 8'hFF;
+    check_vc_state("lengths");
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_FAB_IN]) begin
+      fail("lengths: malformed fab_in packets did not set ERROR_FLAGS.FAB_IN");
+    end
+    check_error_flags(flag(FLAG_FAB_IN), "lengths");
+  endtask
+
+  // ordered sequences at every column offset of a packet
+  task automatic run_ordered_sequences();
+    real start;
+
+    apb_write(REG_OS_INTERVAL, 17);
+    partner.os_interval = 17;
+    bring_up();
+    partner.dut_os_interval_previous = 1024;
+    partner.dut_os_interval = 17;
+    partner.idle_percent = 100;
+
+    // the interval written before the link came up applies after the next ordered sequence
+    start = $realtime;
+    while (partner.ordered_spacing_seen == 0 && $realtime - start < 12000.0) begin
+      #100;
+    end
+    if (partner.ordered_spacing_seen == 0) begin
+      fail("ordered sequences: OS_INTERVAL of 17 never took effect");
+    end
+
+    for (int i = 0; i < 40; i++) begin
+      send_in(i % VC_COUNT, MAX_BYTES);
+      send_out((i + 3) % VC_COUNT, MAX_BYTES);
+    end
+    drain(12000.0, "ordered sequences");
+
+    // a new interval takes effect at the next ordered sequence
+    apb_write(REG_OS_INTERVAL, 23);
+    partner.dut_os_interval_previous = 17;
+    partner.dut_os_interval = 23;
+    partner.os_interval = 19;
+    for (int i = 0; i < 40; i++) begin
+      send_in(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+      send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+    end
+    drain(12000.0, "ordered sequences, second interval");
+    if (partner.ordered_spacing_seen < 10) begin
+      fail($sformatf("ordered sequences: only %0d spacings checked", partner.ordered_spacing_seen));
+    end
+    if (partner.os_offsets_tx != 9'h1FF) begin
+      fail($sformatf("ordered sequences sent inside 276-byte packets at offsets %b only", partner.os_offsets_tx));
+    end
+    if (partner.os_offsets_rx != 9'h1FF) begin
+      fail($sformatf("ordered sequences received inside 276-byte packets at offsets %b only", partner.os_offsets_rx));
+    end
+    note($sformatf("ordered sequences inside packets, offsets sent %b, received %b", partner.os_offsets_tx,
+                   partner.os_offsets_rx));
+    check_vc_state("ordered sequences");
+    check_error_flags('0, "ordered sequences");
+  endtask
+
+  // idle and traffic in turn
+  task automatic run_idle_traffic();
+    logic [31:0] data;
+
+    apb_write(REG_OS_INTERVAL, 64);
+    partner.os_interval = 40;
+    bring_up();
+    partner.dut_os_interval_previous = 1024;
+    partner.dut_os_interval = 64;
+
+    for (int round = 0; round < 10; round++) begin
+      #(200 + random_below(900));
+      apb_read(REG_LINK_STATUS, data);
+      if (data[8:0] != 9'h1FF) begin
+        fail($sformatf("idle_traffic: LINK_STATUS %h while idle", data));
+      end
+      for (int i = random_below(6); i >= 0; i--) begin
+        send_in(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+        if (round % 2 == 0) begin
+          send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+        end
+      end
+      drain(6000.0, "idle_traffic");
+    end
+    check_vc_state("idle_traffic");
+    apb_read(REG_ERROR_FLAGS, data);
+    if (data[7:4] != 0) begin
+      fail($sformatf("idle_traffic: ERROR_FLAGS %h reports a transmit underflow", data));
+    end
+    check_error_flags('0, "idle_traffic");
+  endtask
+
+  // injected errors in both directions
+  task automatic run_crc_errors();
+    logic [31:0] data;
+    int earlier;
+    int requests;
+    real start;
+
+    apb_write(REG_OS_INTERVAL, 48);
+    apb_write(REG_ACK_TIMEOUT, 1024);
+    partner.os_interval = 32;
+    bring_up();
+
+    // crc-32 errors into the block, repeated on VC 2 with packets in flight behind each
+    for (int round = 0; round < 4; round++) begin
+      earlier = partner.rewinds[2];
+      partner.inject(2, INJECT_DATA_BIT);
+      for (int i = 0; i < 6; i++) begin
+        send_out(2, random_range(100, MAX_BYTES));
+        send_in(2, random_range(1, MAX_BYTES));
+      end
+      for (int i = 0; i < 3; i++) begin
+        send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+      end
+      drain(8000.0, "crc_errors, crc-32 into the block");
+      if (partner.rewinds[2] != earlier + 1) begin
+        fail($sformatf("crc_errors: VC 2 was refused %0d times for one crc-32 error", partner.rewinds[2] - earlier));
+      end
+    end
+    apb_read(REG_ERROR_COUNT, data);
+    if (data[15:0] != 4 || data[31:16] != 0) begin
+      fail($sformatf("crc_errors: ERROR_COUNT %h after four crc-32 errors, 00000004 expected", data));
+    end
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_CRC32] || !data[FLAG_REFUSAL_SENT]) begin
+      fail($sformatf("crc_errors: ERROR_FLAGS %h lacks CRC32 or REFUSAL_SENT", data));
+    end
+    check_error_flags(flag(FLAG_CRC32) | flag(FLAG_REFUSAL_SENT), "crc_errors, crc-32 into the block");
+    clear_errors();
+
+    // crc-24 errors into the block: a start delimiter, an end delimiter and a plain symbol
+    partner.inject(3, INJECT_SOP_BIT);
+    for (int i = 0; i < 4; i++) begin
+      send_out(3, random_range(1, MAX_BYTES));
+    end
+    drain(8000.0, "crc_errors, start delimiter");
+    partner.inject(4, INJECT_EOP_BIT);
+    for (int i = 0; i < 4; i++) begin
+      send_out(4, random_range(1, MAX_BYTES));
+    end
+    drain(8000.0, "crc_errors, end delimiter");
+    partner.symbol_faults = 1;
+    #600;
+    drain(8000.0, "crc_errors, plain symbol");
+    apb_read(REG_ERROR_COUNT, data);
+    if (data[31:16] != 3 || data[15:0] != 0) begin
+      fail($sformatf("crc_errors: ERROR_COUNT %h after three crc-24 errors, 00030000 expected", data));
+    end
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_CRC24]) begin
+      fail($sformatf("crc_errors: ERROR_FLAGS %h lacks CRC24", data));
+    end
+    clear_errors();
+
+    // a bad kind, a bad header, a cut packet and illegal lengths into the block
+    partner.inject(5, INJECT_BAD_KIND);
+    send_out(5, 200);
+    send_out(5, 40);
+    drain(8000.0, "crc_errors, bad kind");
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_BAD_CODEWORD]) begin
+      fail($sformatf("crc_errors: ERROR_FLAGS %h lacks BAD_CODEWORD after a control codeword of a bad kind", data));
+    end
+    partner.inject(5, INJECT_HEADER);
+    send_out(5, 200);
+    send_out(5, 40);
+    drain(8000.0, "crc_errors, bad header");
+    partner.inject(6, INJECT_EXTRA_WORD);
+    send_out(6, MAX_BYTES);
+    send_out(6, 30);
+    drain(8000.0, "crc_errors, 36 data codewords");
+    partner.inject(6, INJECT_BAD_PAD);
+    send_out(6, 1);
+    send_out(6, 2);
+    drain(8000.0, "crc_errors, negative length");
+    partner.inject(1, INJECT_CUT);
+    send_out(1, 150);
+    send_out(1, 20);
+    drain(8000.0, "crc_errors, cut packet");
+
+    // the partner refuses the block's packets, repeatedly on VC 2
+    for (int round = 0; round < 4; round++) begin
+      partner.refuse_requests[2] = 1;
+      for (int i = 0; i < 6; i++) begin
+        send_in(2, random_range(150, MAX_BYTES));
+      end
+      send_in(random_below(VC_COUNT), 64);
+      drain(8000.0, "crc_errors, refusals of VC 2");
+    end
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_REWIND]) begin
+      fail($sformatf("crc_errors: ERROR_FLAGS %h lacks REWIND after refusals", data));
+    end
+    check_vc_state("crc_errors, after refusals of VC 2");
+
+    // a bad crc-24 in the block's start delimiter, seen by the partner
+    partner.corrupt_sop_requests[4] = 1;
+    for (int i = 0; i < 3; i++) begin
+      send_in(4, random_range(1, MAX_BYTES));
+    end
+    drain(8000.0, "crc_errors, start delimiter into the partner");
+
+    // a damaged last packet on a VC, with no later traffic
+    partner.inject(5, INJECT_SOP_BIT);
+    send_out(5, 120);
+    drain(8000.0, "crc_errors, damaged last packet into the block");
+    apb_write(REG_ACK_TIMEOUT, 100);
+    requests = partner.link_requests_received[6];
+    partner.lose_requests[6] = 1;
+    send_in(6, 90);
+    drain(8000.0, "crc_errors, lost last packet from the block");
+    if (partner.link_requests_received[6] == requests) begin
+      fail("crc_errors: the block sent no link-request for a lost last packet");
+    end
+    partner.corrupt_sop_requests[7] = 1;
+    send_in(7, 60);
+    drain(8000.0, "crc_errors, damaged last packet from the block");
+    apb_write(REG_ACK_TIMEOUT, 1024);
+
+    // link-requests from the partner
+    earlier = partner.rewinds[3];
+    partner.request_link(3, partner.sender_tag[3]);
+    #1500;
+    if (partner.rewinds[3] != earlier + 1) begin
+      fail($sformatf("crc_errors: a link-request with the receiver's tag gave %0d refusals", partner.rewinds[3] - earlier));
+    end
+    earlier = partner.rewinds[3];
+    partner.request_link(3, ~partner.sender_tag[3]);
+    #1500;
+    if (partner.rewinds[3] != earlier) begin
+      fail("crc_errors: a link-request with a stale tag started a refusal");
+    end
+
+    // a damaged packet under the receiver's own tag renews a refusal that is still set
+    apb_write(REG_ACK_TIMEOUT, 16'hFFFF);
+    partner.link_request_timeout_ns = 60000.0;
+    partner.symbol_faults = 1;
+    #800;
+    earlier = partner.rewinds[1];
+    partner.inject(1, INJECT_DATA_BIT);
+    send_out(1, 200);
+    send_out(1, 60);
+    drain(3000.0, "crc_errors, damaged packet on a VC still refusing");
+    if (partner.rewinds[1] != earlier + 1) begin
+      fail($sformatf("crc_errors: a damaged packet on a refusing VC gave %0d refusals, 1 expected",
+                     partner.rewinds[1] - earlier));
+    end
+
+    // one packet damaged in three transmissions
+    earlier = partner.rewinds[2];
+    for (int i = 0; i < 3; i++) begin
+      partner.inject(2, INJECT_DATA_BIT);
+    end
+    send_out(2, 150);
+    drain(4000.0, "crc_errors, one packet damaged three times");
+    if (partner.rewinds[2] != earlier + 3) begin
+      fail($sformatf("crc_errors: a packet damaged three times gave %0d refusals, 3 expected",
+                     partner.rewinds[2] - earlier));
+    end
+    partner.link_request_timeout_ns = 1500.0;
+    apb_write(REG_ACK_TIMEOUT, 1024);
+
+    // acknowledgements of several VCs arriving during one long packet
+    apb_write(REG_ACK_TIMEOUT, 16'hFFFF);
+    partner.suppress_acks = 1;
+    for (int i = 0; i < 13; i++) begin
+      send_in(0, MAX_BYTES);
+    end
+    for (int v = 2; v <= 4; v++) begin
+      send_in(v, 100);
+      send_in(v, 100);
+    end
+    start = $realtime;
+    while ((expect_partner[0].size() > 0 || expect_partner[2].size() > 0 || expect_partner[3].size() > 0 ||
+            expect_partner[4].size() > 0 || fab_in_space[0]) && $realtime - start < 8000.0) begin
+      #20;
+    end
+    if (fab_in_space[0]) begin
+      fail("crc_errors: fab_in_space of VC 0 stayed high with 13 unacknowledged packets");
+    end
+    partner.ack_release_list = '{0, 2, 3, 4};
+    partner.ack_release_vc = 1;
+    send_in(1, MAX_BYTES);
+    start = $realtime;
+    while (!fab_in_space[0] && $realtime - start < 3000.0) begin
+      #10;
+    end
+    if (!fab_in_space[0]) begin
+      fail("crc_errors: fab_in_space of VC 0 did not return after acknowledgements during a long packet");
+    end
+    partner.suppress_acks = 0;
+    drain(8000.0, "crc_errors, acknowledgements during a long packet");
+    apb_write(REG_ACK_TIMEOUT, 1024);
+
+    drain(8000.0, "crc_errors");
+    check_vc_state("crc_errors");
+    check_error_flags(flag(FLAG_CRC24) | flag(FLAG_CRC32) | flag(FLAG_REALIGN) | flag(FLAG_BAD_CODEWORD) |
+                      flag(FLAG_REWIND) | flag(FLAG_REFUSAL_SENT), "crc_errors");
+  endtask
+
+  // no credit and no fabric room on VC 3 while VC 0 runs at line rate
+  task automatic run_credit_block();
+    logic [31:0] data;
+    int base_tx;
+    int base_rx;
+    int stored;
+    real start;
+    real tx_cycles;
+    real rx_cycles;
+
+    partner.os_interval = 16;
+    bring_up();
+    partner.os_interval = 1024;
+
+    partner.hold(3, 1);
+    sink_vc_mask[3] = 0;
+    for (int i = 0; i < 20; i++) begin
+      send_in(3, MAX_BYTES);
+      send_out(3, MAX_BYTES);
+    end
+    #2500;
+    if (fab_in_space[3]) begin
+      fail("credit_block: fab_in_space of VC 3 is high with its bank full");
+    end
+    base_tx = partner.accepted_times.size();
+    base_rx = sop_cycles.size();
+    for (int i = 0; i < 40; i++) begin
+      send_in(0, MAX_BYTES);
+      send_out(0, MAX_BYTES);
+    end
+    start = $realtime;
+    while ((partner.accepted_times.size() < base_tx + 40 || sop_cycles.size() < base_rx + 40) &&
+           $realtime - start < 10000.0) begin
+      #50;
+    end
+    if (partner.accepted_times.size() < base_tx + 40 || sop_cycles.size() < base_rx + 40) begin
+      fail($sformatf("credit_block: VC 0 stalled behind VC 3: %0d packets sent, %0d received of 40",
+                     partner.accepted_times.size() - base_tx, sop_cycles.size() - base_rx));
+    end else begin
+      tx_cycles = (partner.accepted_times[base_tx+39] - partner.accepted_times[base_tx]) / core_period / 39.0;
+      rx_cycles = real'(sop_cycles[base_rx+39] - sop_cycles[base_rx]) / 39.0;
+      note($sformatf("credit_block: VC 0 took %0.1f core cycles a packet out and %0.1f in with VC 3 blocked", tx_cycles,
+                     rx_cycles));
+      if (tx_cycles > 67.5 || rx_cycles > 67.5) begin
+        fail($sformatf("credit_block: VC 0 below line rate with VC 3 blocked: %0.1f and %0.1f core cycles a packet",
+                       tx_cycles, rx_cycles));
+      end
+    end
+    partner.hold(3, 0);
+    sink_vc_mask[3] = 1;
+    drain(12000.0, "credit_block");
+    check_vc_state("credit_block");
+
+    // fab_in_space at its edge: VC 3's bank with exactly 21 free beats
+    partner.hold(3, 1);
+    for (int i = 0; i < 6; i++) begin
+      send_in(3, MAX_BYTES);
+    end
+    send_in(3, 208);
+    start = $realtime;
+    forever begin
+      apb_read(REG_TX_VC_STATUS + 12, data);
+      if ((data[7:0] == 0 && data[17:13] == data[22:18]) || $realtime - start > 6000.0) begin
+        break;
+      end
+      #100;
+    end
+    if (data[7:0] != 0 || data[17:13] != data[22:18]) begin
+      fail($sformatf("credit_block: TX_VC_STATUS of VC 3 is %h, no credit and no unacknowledged packet expected", data));
+    end
+    stored = dut_stored[3];
+    for (int i = 0; i < 12; i++) begin
+      send_in(3, MAX_BYTES);
+    end
+    send_in(3, 96);
+    while (dut_stored[3] < stored + 13 && $realtime - start < 12000.0) begin
+      #20;
+    end
+    #20;
+    if (!fab_in_space[3]) begin
+      fail("credit_block: fab_in_space of VC 3 is low with 21 free beats");
+    end
+    send_in(3, 16);
+    send_in(3, MAX_BYTES);
+    while (dut_stored[3] < stored + 15 && $realtime - start < 14000.0) begin
+      #10;
+    end
+    #20;
+    if (fab_in_space[3]) begin
+      fail("credit_block: fab_in_space of VC 3 is high with a full bank");
+    end
+    partner.hold(3, 0);
+    drain(12000.0, "credit_block, space edge");
+    check_vc_state("credit_block");
+    check_error_flags('0, "credit_block");
+  endtask
+
+  // lane faults, maximum skew and a slow partner clock
+  task automatic run_lock_skew();
+    logic [31:0] data;
+
+    apb_write(REG_OS_INTERVAL, 32);
+    partner.os_interval = 24;
+    bring_up();
+    traffic_depth = 4;
+    traffic_on = 1;
+    #2500;
+
+    // a bit slip on lane 2
+    partner.slip_lane(2);
+    #3000;
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_REALIGN]) begin
+      fail($sformatf("lock_skew: ERROR_FLAGS %h lacks REALIGN after a bit slip on lane 2", data));
+    end
+    wait_link_up(6000.0);
+
+    // bad headers on lane 1
+    partner.header_faults[1] = 24;
+    #3000;
+    wait_link_up(6000.0);
+
+    // a slip on the most delayed lane
+    partner.slip_lane(1);
+    #3000;
+    wait_link_up(6000.0);
+    traffic_on = 0;
+    drain(12000.0, "lock_skew");
+    check_vc_state("lock_skew");
+    check_error_flags(flag(FLAG_CRC24) | flag(FLAG_CRC32) | flag(FLAG_REALIGN) | flag(FLAG_BAD_CODEWORD) |
+                      flag(FLAG_REWIND) | flag(FLAG_REFUSAL_SENT), "lock_skew");
+  endtask
+
+  // resets of the lane and transmit domains in mid-traffic
+  task automatic run_resets();
+    int rewinds_before[8];
+    int refused;
+
+    apb_write(REG_OS_INTERVAL, 32);
+    partner.os_interval = 24;
+    bring_up();
+    traffic_depth = 4;
+    traffic_on = 1;
+
+    for (int round = 0; round < 8; round++) begin
+      #(500 + random_below(400));
+      for (int v = 0; v < VC_COUNT; v++) begin
+        rewinds_before[v] = partner.rewinds[v];
+      end
+      @(posedge core_clk);
+      #((round / 4) * core_period / 2.0 + (round % 4) * 0.37);
+      lane_reset_pulse(round % 4);
+      wait_link_up(6000.0);
+      #600;
+      refused = 0;
+      for (int v = 0; v < VC_COUNT; v++) begin
+        refused += partner.rewinds[v] - rewinds_before[v];
+      end
+      if (refused == 0) begin
+        fail($sformatf("resets: no refusal after a reset of lane %0d", round % 4));
+      end
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      #(500 + random_below(400));
+      @(posedge core_clk);
+      #(round * tx_period / 4.0);
+      partner.errors_allowed++;
+      tx_reset_pulse();
+      #1500;
+      if (!partner.rx_aligned) begin
+        fail("resets: the partner did not realign after a transmit reset");
+      end
+      wait_link_up(6000.0);
+      partner.errors_allowed--;
+    end
+
+    traffic_on = 0;
+    drain(12000.0, "resets of lanes");
+    check_vc_state("resets of lanes");
+  endtask
+
+  // core, apb and all resets in mid-traffic
+  task automatic program_registers();
+    apb_write(REG_OS_INTERVAL, 32);
+    apb_write(REG_VC_WEIGHT, 32'h2131_2121);
+    apb_write(REG_ACK_TIMEOUT, 3000);
+  endtask
+
+  task automatic after_core_reset(input string what);
+    #100;
+    apb_expect(REG_VC_WEIGHT, 32'h1111_1111, {what, ": VC_WEIGHT after a core reset"});
+    wait_link_up(8000.0);
+    program_registers();
+    #400;
+    clear_errors();
+  endtask
+
+  task automatic run_resets_core();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    int waits;
+    int rewinds_before[8];
+
+    partner.os_interval = 24;
+    program_registers();
+    bring_up();
+    traffic_depth = 4;
+    traffic_on = 1;
+
+    // core reset alone, stepped over a column
+    for (int round = 0; round < 4; round++) begin
+      #(700 + random_below(500));
+      @(posedge tx_clk);
+      #(round * 1.13);
+      core_reset_pulse();
+
+      // an access in the first pclk cycle after the reset, while pclk may still see it
+      apb_transfer(0, REG_ID, '0, data, error, waits);
+      if (!(error && data == 0) && !(!error && data == ID_VALUE)) begin
+        fail($sformatf("resets: ID read right after a core reset gave %h, pslverr %0d", data, error));
+      end
+      after_core_reset("resets, core");
+    end
+
+    // apb reset alone, with accesses right after it
+    apb_expect(REG_VC_WEIGHT, 32'h2131_2121, "resets: VC_WEIGHT before an APB reset");
+    for (int v = 0; v < VC_COUNT; v++) begin
+      rewinds_before[v] = partner.rewinds[v];
+    end
+    @(posedge pclk);
+    presetn = 0;
+    #(APB_RESET_CYCLES * pclk_period);
+    presetn = 1;
+    apb_expect(REG_VC_WEIGHT, 32'h2131_2121, "resets: VC_WEIGHT right after an APB reset");
+    apb_expect(REG_ACK_TIMEOUT, 3000, "resets: ACK_TIMEOUT after an APB reset");
+
+    // an apb reset that abandons a write
+    @(posedge pclk);
+    apb_psel <= 1;
+    apb_pwrite <= 1;
+    apb_paddr <= REG_VC_WEIGHT;
+    apb_pwdata <= 32'h3333_3333;
+    @(posedge pclk);
+    apb_penable <= 1;
+    #(pclk_period * 0.3);
+    presetn = 0;
+    @(posedge pclk);
+    apb_psel <= 0;
+    apb_penable <= 0;
+    #(APB_RESET_CYCLES * pclk_period);
+    presetn = 1;
+    apb_transfer(0, REG_VC_WEIGHT, '0, value, error, waits);
+    if (error || (value != 32'h2131_2121 && value != 32'h3333_3333)) begin
+      fail($sformatf("resets: VC_WEIGHT %h (pslverr %0d) after an abandoned write", value, error));
+    end
+    apb_write(REG_VC_WEIGHT, 32'h2131_2121);
+    for (int v = 0; v < VC_COUNT; v++) begin
+      if (partner.rewinds[v] != rewinds_before[v]) begin
+        fail($sformatf("resets: an APB reset disturbed the link on VC %0d", v));
+      end
+    end
+
+    // every reset at once
+    for (int round = 0; round < 2; round++) begin
+      #(700 + random_below(500));
+      @(posedge rx_rclk1);
+      #(round * 0.77);
+      partner.errors_allowed++;
+      all_reset_pulse();
+      after_core_reset("resets, all");
+      partner.errors_allowed--;
+    end
+
+    traffic_on = 0;
+    drain(12000.0, "resets of core");
+    check_vc_state("resets of core");
+    check_error_flags('0, "resets of core");
+  endtask
+
+  // registers
+  task automatic run_apb();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int counted;
+    int lower;
+    int upper;
+    real write_start;
+    real write_end;
+    logic [11:0] unmapped[6];
+
+    // reset values, before the partner starts
+    apb_expect(REG_ID, ID_VALUE, "apb: ID");
+    apb_expect(REG_CONTROL, 32'h1, "apb: CONTROL reset value");
+    apb_expect(REG_OS_INTERVAL, 1024, "apb: OS_INTERVAL reset value");
+    apb_expect(REG_VC_WEIGHT, 32'h1111_1111, "apb: VC_WEIGHT reset value");
+    apb_expect(REG_ACK_TIMEOUT, 2048, "apb: ACK_TIMEOUT reset value");
+    apb_expect(REG_LINK_STATUS, 0, "apb: LINK_STATUS reset value");
+    apb_expect(REG_ERROR_FLAGS, 0, "apb: ERROR_FLAGS reset value");
+    apb_expect(REG_ERROR_COUNT, 0, "apb: ERROR_COUNT reset value");
+    for (int v = 0; v < VC_COUNT; v++) begin
+      apb_expect(REG_TX_VC_STATUS + 4 * v, 32'h80, "apb: TX_VC_STATUS reset value");
+      apb_expect(REG_RX_VC_STATUS + 4 * v, 0, "apb: RX_VC_STATUS reset value");
+    end
+
+    // read and write
+    apb_write(REG_CONTROL, 32'hFFFF_FFF1);
+    apb_expect(REG_CONTROL, 32'hF1, "apb: CONTROL fields");
+    apb_write(REG_CONTROL, 32'h1);
+    apb_write(REG_OS_INTERVAL, 5);
+    apb_expect(REG_OS_INTERVAL, 16, "apb: OS_INTERVAL below 16");
+    apb_write(REG_OS_INTERVAL, 32'hFFFF_F7FF);
+    apb_expect(REG_OS_INTERVAL, 32'h7FF, "apb: OS_INTERVAL field");
+    apb_write(REG_OS_INTERVAL, 1024);
+    apb_write(REG_VC_WEIGHT, 32'h0F1E_2D3C);
+    apb_expect(REG_VC_WEIGHT, 32'h0F1E_2D3C, "apb: VC_WEIGHT");
+    apb_write(REG_VC_WEIGHT, 32'h1111_1111);
+    apb_write(REG_ACK_TIMEOUT, 17);
+    apb_expect(REG_ACK_TIMEOUT, 256, "apb: ACK_TIMEOUT below 256");
+    apb_write(REG_ACK_TIMEOUT, 32'h0001_F00D);
+    apb_expect(REG_ACK_TIMEOUT, 32'hF00D, "apb: ACK_TIMEOUT field");
+    apb_write(REG_ACK_TIMEOUT, 2048);
+
+    // read-only registers ignore writes, without an error
+    apb_write(REG_ID, 32'h1234_5678);
+    apb_write(REG_LINK_STATUS, '1);
+    apb_write(REG_TX_VC_STATUS + 8, 32'h5555_5555);
+    apb_write(REG_RX_VC_STATUS + 20, '1);
+    apb_expect(REG_ID, ID_VALUE, "apb: ID after a write");
+    apb_expect(REG_LINK_STATUS, 0, "apb: LINK_STATUS after a write");
+    apb_expect(REG_TX_VC_STATUS + 8, 32'h80, "apb: TX_VC_STATUS after a write");
+    apb_expect(REG_RX_VC_STATUS + 20, 0, "apb: RX_VC_STATUS after a write");
+
+    // address bits 1:0 are ignored
+    apb_expect(REG_ID | 12'h3, ID_VALUE, "apb: ID at a byte address");
+    apb_expect(REG_ACK_TIMEOUT | 12'h2, 2048, "apb: ACK_TIMEOUT at a byte address");
+
+    // unmapped addresses
+    unmapped = '{12'h060, 12'h07C, 12'h100, 12'h404, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_transfer(1, unmapped[i], 32'hDEAD_BEEF, data, error, waits);
+      if (!error) begin
+        fail($sformatf("apb: write to unmapped %h without pslverr", unmapped[i]));
+      end
+      apb_transfer(0, unmapped[i], '0, data, error, waits);
+      if (!error || data != 0) begin
+        fail($sformatf("apb: read of unmapped %h gave %h, pslverr %0d", unmapped[i], data, error));
+      end
+    end
+    apb_expect(REG_CONTROL, 32'h1, "apb: CONTROL after unmapped writes");
+    apb_expect(REG_OS_INTERVAL, 1024, "apb: OS_INTERVAL after unmapped writes");
+    apb_expect(REG_VC_WEIGHT, 32'h1111_1111, "apb: VC_WEIGHT after unmapped writes");
+    apb_expect(REG_ACK_TIMEOUT, 2048, "apb: ACK_TIMEOUT after unmapped writes");
+
+    // accesses during a core reset
+    apb_write(REG_VC_WEIGHT, 32'h2222_2222);
+    core_rst_n = 0;
+    #100;
+    apb_transfer(1, REG_VC_WEIGHT, 32'h4444_4444, data, error, waits);
+    if (!error) begin
+      fail("apb: write during core reset without pslverr");
+    end
+    apb_transfer(0, REG_ID, '0, data, error, waits);
+    if (!error || data != 0) begin
+      fail($sformatf("apb: read during core reset gave %h, pslverr %0d", data, error));
+    end
+    #100;
+    core_rst_n = 1;
+    #50;
+    apb_expect(REG_VC_WEIGHT, 32'h1111_1111, "apb: VC_WEIGHT after a core reset");
+
+    // link up for event registers
+    apb_write(REG_OS_INTERVAL, 40);
+    partner.os_interval = 30;
+    partner.start();
+    bring_up();
+
+    // one-bit flags clear on a written 1
+    partner.symbol_faults = 1;
+    #800;
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_CRC24]) begin
+      fail($sformatf("apb: ERROR_FLAGS %h after a crc-24 error", data));
+    end
+    apb_write(REG_ERROR_FLAGS, ~flag(FLAG_CRC24));
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_CRC24]) begin
+      fail("apb: ERROR_FLAGS.CRC24 cleared by a written 0");
+    end
+    apb_write(REG_ERROR_FLAGS, flag(FLAG_CRC24));
+    apb_read(REG_ERROR_FLAGS, data);
+    if (data[FLAG_CRC24]) begin
+      fail("apb: ERROR_FLAGS.CRC24 not cleared by a written 1");
+    end
+    apb_read(REG_ERROR_COUNT, data);
+    if (data != 32'h0001_0000) begin
+      fail($sformatf("apb: ERROR_COUNT %h after one crc-24 error", data));
+    end
+    apb_write(REG_ERROR_COUNT, 32'h1234);
+    apb_expect(REG_ERROR_COUNT, 0, "apb: ERROR_COUNT after a write");
+
+    // clears that meet a stream of crc-24 errors
+    partner.idle_percent = 0;
+    partner.symbol_fault_times.delete();
+    partner.symbol_faults = 100000;
+    for (int i = 0; i < 12; i++) begin
+      #(37.0 + i * 1.7);
+      write_start = $realtime;
+      apb_write(REG_ERROR_COUNT, 0);
+      apb_write(REG_ERROR_FLAGS, flag(FLAG_CRC24));
+      write_end = $realtime;
+      apb_read(REG_ERROR_FLAGS, data);
+      if (!data[FLAG_CRC24]) begin
+        fail("apb: ERROR_FLAGS.CRC24 low while crc-24 errors keep arriving");
+      end
+    end
+    #(30.0);
+    partner.symbol_faults = 0;
+    #500;
+    apb_read(REG_ERROR_COUNT, data);
+    lower = 0;
+    upper = 0;
+    foreach (partner.symbol_fault_times[i]) begin
+      if (partner.symbol_fault_times[i] > write_start - 150.0) begin
+        upper++;
+      end
+      if (partner.symbol_fault_times[i] > write_end + 150.0) begin
+        lower++;
+      end
+    end
+    counted = data[31:16];
+    note($sformatf("apb: %0d crc-24 errors counted after the last clear, %0d to %0d sent", counted, lower, upper));
+    if (counted < lower || counted > upper) begin
+      fail($sformatf("apb: ERROR_COUNT counted %0d crc-24 errors after its clear, %0d to %0d expected", counted,
+                     lower, upper));
+    end
+    partner.idle_percent = 50;
+    wait_link_up(6000.0);
+    clear_errors();
+
+    // received words inverted on lanes 0 and 2
+    apb_write(REG_CONTROL, 32'h51);
+    partner.lane_invert[0] = 1;
+    partner.lane_invert[2] = 1;
+    wait_link_up(8000.0);
+    for (int i = 0; i < 10; i++) begin
+      send_in(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+      send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+    end
+    drain(8000.0, "apb, inverted lanes");
+    apb_write(REG_CONTROL, 32'h1);
+    partner.lane_invert[0] = 0;
+    partner.lane_invert[2] = 0;
+    wait_link_up(8000.0);
+
+    // transmitters stopped and started again
+    partner.errors_allowed++;
+    apb_write(REG_CONTROL, 32'h0);
+    #600;
+    apb_write(REG_CONTROL, 32'h1);
+    #1500;
+    wait_link_up(8000.0);
+    partner.errors_allowed--;
+    for (int i = 0; i < 10; i++) begin
+      send_in(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+      send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+    end
+    drain(8000.0, "apb, transmitters restarted");
+    check_vc_state("apb");
+  endtask
+
+  // replay latency, no contention
+  task automatic run_replay_latency();
+    real worst;
+    int lengths[6];
+    int vc;
+
+    apb_write(REG_ACK_TIMEOUT, 4096);
+    partner.os_interval = 64;
+    bring_up();
+
+    lengths = '{MAX_BYTES, 1, 64, 200, 17, MAX_BYTES};
+    worst = 0.0;
+    for (int i = 0; i < 6; i++) begin
+      vc = (3 * i + 1) % VC_COUNT;
+      #(300 + random_below(100));
+      partner.latency_done = 0;
+      partner.latency_armed = 1;
+      partner.refuse_requests[vc] = 1;
+      send_in(vc, lengths[i]);
+      drain(6000.0, "replay_latency");
+      if (!partner.latency_done) begin
+        fail($sformatf("replay_latency: no replay of VC %0d measured", vc));
+      end else begin
+        note($sformatf("replay_latency: VC %0d, %0d bytes, %0.2f ns from the refusal at the input pins to the replay at the output pins",
+                       vc, lengths[i], partner.latency_ns));
+        if (partner.latency_ns > worst) begin
+          worst = partner.latency_ns;
+        end
+        if (partner.latency_copies != 1) begin
+          fail($sformatf("replay_latency: VC %0d replayed %0d times for one refusal", vc, partner.latency_copies));
+        end
+      end
+    end
+    $display("FIGURE replay_latency_pin_ns %0.2f", worst);
+    check_vc_state("replay_latency");
+    check_error_flags(flag(FLAG_REWIND), "replay_latency");
+  endtask
+
+  // run settings
+  task automatic configure();
+    string period_text;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    core_period = 0.8888;
+    if ($value$plusargs("period_ns=%s", period_text)) begin
+      core_period = period_text.atoreal();
+    end
+    random_state = seed * 32'h9E3779B1 + 32'h6A09E667;
+    ppm = 0;
+    if (test_name == "workload" || test_name == "crc_errors" || test_name == "resets") begin
+      ppm = 100;
+    end else if (test_name == "lock_skew" || test_name == "credit_block" || test_name == "resets_core") begin
+      ppm = -100;
+    end
+    tx_period = 3.1029;
+    rx_period = tx_period / (1.0 + ppm * 1.0e-6);
+    pclk_period = 10.0;
+    rx_phase[0] = 0.0;
+    rx_phase[1] = 0.71;
+    rx_phase[2] = 1.63;
+    rx_phase[3] = 2.42;
+  endtask
+
+  // lane skew of up to eight codewords, set before the partner starts
+  function automatic void prepare_partner();
+    partner.skew_bits = '{0, 3 * 67 + 11, 5 * 67 + 50, 2 * 67 + 3};
+    if (test_name == "lock_skew") begin
+      partner.skew_bits = '{0, 8 * 67 - 20, 3 * 67 + 11, 5 * 67 + 50};
+    end else if (test_name == "workload") begin
+      partner.skew_bits = '{67, 0, 4 * 67 + 21, 7 * 67 + 7};
+    end
+  endfunction
+
+  initial begin
+    configure();
+    partner = new("link partner", seed);
+    partner.rx_period_ns = rx_period;
+    partner.tx_period_ns = tx_period;
+    partner.errors_allowed = 1;
+    for (int v = 0; v < VC_COUNT; v++) begin
+      dut_stored[v] = 0;
+      freed_out[v] = 0;
+    end
+    for (int i = 0; i < 5; i++) begin
+      vc_ready_history[i] = 8'hFF;
+    end
+    delivered_partner = 0;
+    delivered_out = 0;
+    lost_at_reset = 0;
+    weighted_check = 0;
+    weighted_run_vc = -1;
+    weighted_run = 0;
+    weighted_runs_checked = 0;
+    weights = 32'h1111_1111;
+    note($sformatf("run %s, seed %0d, core_clk %0.4f ns, rx_rclk %0.5f ns (%0d ppm), tx_clk %0.4f ns, pclk %0.1f ns",
+                   test_name, seed, core_period, rx_period, ppm, tx_period, pclk_period));
+    fork
+      core_clock();
+      rx_clocks();
+      tx_clock();
+      apb_clock();
+    join_none
+    prepare_partner();
+    if (test_name != "apb") begin
+      partner.start();
+    end
+    power_on();
+    partner.errors_allowed = 0;
+    case (test_name)
+      "workload": run_workload();
+      "lengths": run_lengths();
+      "ordered_sequences": run_ordered_sequences();
+      "idle_traffic": run_idle_traffic();
+      "crc_errors": run_crc_errors();
+      "credit_block": run_credit_block();
+      "lock_skew": run_lock_skew();
+      "resets": run_resets();
+      "resets_core": run_resets_core();
+      "apb": run_apb();
+      "replay_latency": run_replay_latency();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (partner.unexpected_faults > 0) begin
+      fail($sformatf("link partner reported %0d faults", partner.unexpected_faults));
+    end
+    note($sformatf("%0d packets to the partner, %0d packets at fab_out, %0d lost to core resets, %0d partner faults expected",
+                   delivered_partner, delivered_out, lost_at_reset, partner.expected_faults));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #150000;
+    fail("watchdog: the run did not end within 150 us");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
