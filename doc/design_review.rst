@@ -163,8 +163,8 @@ them with ``+test=``.
        apart, one lane underflows and sends a slot late for good.
      - serious
      - tx_sequencer decides every slot for all lanes at once, asking for idle
-       codewords while any lane's FIFO holds fewer than three codewords, so
-       all lanes start reading in one slot.
+       codewords while any lane's FIFO holds too little for the reads already
+       decided, so all lanes start reading in one slot.
      - ``resets``: core reset alone in mid-traffic, the partner checking
        alignment and CRC-32 afterwards
    * - 2

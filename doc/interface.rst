@@ -205,7 +205,9 @@ follow in column order. The first codeword after them is a control symbol with
 the end flag (``eop``). It may also carry ``sop`` for the next packet. The
 codewords after it up to the end of its column are idle codewords or control
 symbols without ``sop``. So a packet of n data codewords takes
-ceil((n + 1) / 4) columns when packets follow each other. When nothing is
+ceil((n + 1) / 4) columns when packets follow each other. A column of four idle codewords may stand anywhere, inside a packet too,
+because the transmitter inserts one in any slot where a lane's FIFO runs low;
+the receiver drops it without effect on framing. When nothing is
 waiting, the transmitter may send control columns (four control symbols) to
 carry acknowledgements and credits, and otherwise idle columns.
 
@@ -625,9 +627,9 @@ right behind its pin.
      - send a local codeword in the next slot instead of reading the FIFO:
        0 idle, 1 seed, 2 status, 3 skip
    * - ``txs_avail``
-     - 1
+     - 2
      - tx_clk
-     - the FIFO holds at least three codewords
+     - codewords held in the FIFO, as seen from tx_clk, saturating at 3
    * - ``cfg_lane_id``, ``cfg_rx_invert``
      - 2, 1
      - static
@@ -652,7 +654,8 @@ lane discards codewords until its head is a marker, and then holds it.
 
 tx_sequencer makes every transmit decision for all four lanes at once, so the
 lanes stay column-aligned. In each slot it asks for an ordered sequence when
-one is due, for an idle codeword when some lane's ``txs_avail`` is low, and
-otherwise lets all four lanes read their FIFOs. A lane that finds its FIFO
+one is due, for an idle codeword when some lane's ``txs_avail`` does not cover
+the reads already decided for the two slots before, and otherwise lets all four
+lanes read their FIFOs. A lane that finds its FIFO
 empty at a read sends an idle codeword and pulses ``sts_underflow``; the
 design never does this.

@@ -39,12 +39,13 @@ Clocks and resets
 Every run applies the specified periods: ``core_clk`` from the ``+period_ns``
 argument (0.8888 ns), ``tx_clk`` 3.1029 ns and ``pclk`` 10.0 ns. The four
 ``rx_rclk`` clocks come from one partner oscillator, with phases of 0, 0.71,
-1.63 and 2.42 ns. Their period is 3.1029 ns less 100 ppm (3.10259 ns), more
-100 ppm (3.10321 ns) or equal, depending on the run. Clock edges are
+1.63 and 2.42 ns. Their period is that of tx_clk shortened by 100 ppm
+(3.10259 ns), lengthened by 100 ppm (3.10321 ns) or equal, depending on the
+run. Clock edges are
 computed from the real-valued period, so no rounding error builds up.
 
 All resets are asserted at time zero and released after 100 ns in a random
-order, a few hundred picoseconds apart. Later resets are applied at their
+order, within a few nanoseconds. Later resets are applied at their
 minimum lengths: 64 core_clk cycles, 16 rx_rclk or tx_clk cycles and 8 pclk
 cycles.
 
@@ -63,8 +64,9 @@ Transmitter
 Codewords are produced one column at a time, when the first lane needs one.
 Each lane has its own scrambler state and takes a fresh random seed at about
 every fourth seed ordered sequence. The inversion bit is random. Lanes are
-delayed against each other by a run-specific number of bits, up to 516 bits
-(7.7 codewords) plus the clock phase. An ordered-sequence column (seed,
+delayed against each other by a run-specific number of bits: 0, 212, 385 and
+137 bits on lanes 0 to 3 in most runs, up to 516 bits (7.7 codewords, 7.8
+with the clock phase) in ``lock_skew``, and none in ``replay_latency``. An ordered-sequence column (seed,
 status and skip in turn) is sent every ``os_interval`` columns, wherever it
 falls, and the first column after a start or a link reset is a seed column.
 
@@ -90,8 +92,10 @@ Receiver
 The receiver searches each lane for block lock as the block does, but it
 buffers the bits, so that it decodes from the first of the 64 good headers.
 It therefore catches the seed column that the block sends first after its
-transmitters start. It unlocks when 16 of the last 64 headers are bad,
-descrambles from every seed, and aligns the lanes on their latest markers.
+transmitters start. It unlocks when 16 of the last 64 headers are bad and
+then searches again from the first bad header of that window, so that the
+seed with which the block restarts its transmitters is not lost. It
+descrambles from every seed and aligns the lanes on their latest markers.
 After that it checks every column:
 
 * the four codewords of a column arrive within 6 ns of each other;
@@ -110,9 +114,12 @@ After that it checks every column:
 * acknowledgements fall inside the window of packets sent, and credit counts
   never go back.
 
-The receiver follows the receiving rules of the link protocol: it accepts,
-drops silently or refuses, starts link-wide refusals on errors of unknown VC,
-and answers link-requests. It can also be told to refuse, or to lose without
+The receiver follows the receiving rules of the link protocol: a packet with
+a stale tag is dropped silently, a packet under the receiver's tag that
+fails a check or carries an unexpected ackID starts a refusal that inverts
+the tag even while the VC is already refusing, an error of unknown VC starts
+a refusal of every VC that is not refusing, and a link-request with the
+receiver's tag inverts the tag. It can also be told to refuse, or to lose without
 a refusal, the next packet of a VC, to treat the next start delimiter of a VC
 as corrupted, and to hold delivery on a VC. Accepted packets go to the
 partner's own fabric, where they free credit.
@@ -141,8 +148,8 @@ packet starts only on a VC whose ready bit was 1 in one of the last five
 cycles, that packets do not interleave, and that every beat, sop, eop, empty
 and unused byte is as the reference model gives.
 
-The APB master makes transfers with one setup cycle and checks that each
-normal transfer has at least one wait state.
+The APB master makes transfers with one setup cycle, and every read whose
+value is checked must also show at least one wait state.
 
 Scoreboards
 ~~~~~~~~~~~
@@ -159,7 +166,9 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. A run passes when its last line is
-``BENCH PASS``. A watchdog ends a run at 150 us of simulated time.
+``BENCH PASS``. A run stops at its tenth failure, and a
+watchdog ends it at 150 us of simulated time. The runs last from 10 to 45 us of
+simulated time.
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +193,9 @@ Each run is selected by ``+test=NAME``. A run passes when its last line is
      - 0
      - 276-byte packets back to back with ordered sequences every 17
        columns at both ends, so that they fall at each of the nine column
-       offsets inside a packet in both directions; then a new
-       ``OS_INTERVAL`` of 23
+       offsets inside a packet in both directions; traffic starts once the
+       written interval has taken effect, at the sequence after the first;
+       then a new ``OS_INTERVAL`` of 23
    * - ``idle_traffic``
      - 0
      - ten rounds of idle time (200 to 1,100 ns) and short bursts, with
@@ -196,14 +206,19 @@ Each run is selected by ``+test=NAME``. A run passes when its last line is
      - four CRC-32 errors on VC 2, each with packets in flight behind it,
        each refused exactly once and counted in ``ERROR_COUNT``; CRC-24
        errors in a start delimiter, an end delimiter and a plain symbol,
-       counted; a bad header, a cut packet and illegal lengths; four
-       refusals of the block's packets on VC 2; a corrupted start delimiter
-       from the block; damaged last packets in both directions (recovered by
-       a link-wide refusal or by the block's link-request after
-       ``ACK_TIMEOUT``); link-requests with the receiver's tag and with a
-       stale one; acknowledgements of VCs 0, 2, 3 and 4 sent together while
-       the block sends a 276-byte packet, after which ``fab_in_space[0]``
-       must rise again
+       counted; a control codeword of a bad kind (``BAD_CODEWORD``), a bad
+       header, a cut packet and illegal lengths; four refusals of the
+       block's packets on VC 2; a corrupted start delimiter from the block;
+       damaged last packets in both directions (recovered by a link-wide
+       refusal or by the block's link-request after ``ACK_TIMEOUT``);
+       link-requests with the receiver's tag and with a stale one; a
+       damaged packet on a VC that is still refusing after an error of
+       unknown VC, and one packet damaged in three transmissions, each of
+       which must renew the refusal within 3 us (``ACK_TIMEOUT`` and the
+       partner's link-request timer are set far beyond that);
+       acknowledgements of VCs 0, 2, 3 and 4 sent together while the block
+       sends a 276-byte packet, after which ``fab_in_space[0]`` must rise
+       again
    * - ``credit_block``
      - -100 ppm
      - VC 3 without partner credit and with ``fab_out_vc_ready[3]`` low,
@@ -220,8 +235,8 @@ Each run is selected by ``+test=NAME``. A run passes when its last line is
      - +100 ppm
      - each ``rx_rstN_n`` twice and ``tx_rst_n`` four times at minimum
        length in mid-traffic, with the assertion stepped across core_clk and
-       tx_clk cycles; no packet lost or duplicated, and at most one refusal
-       of each VC after a lane reset
+       tx_clk cycles; no packet lost or duplicated, a refusal after every
+       lane reset, and the partner realigned after every transmit reset
    * - ``resets_core``
      - -100 ppm
      - ``core_rst_n`` four times at minimum length, stepped across a column;
@@ -275,14 +290,22 @@ and the wait for a column slot, so it is printed and not judged against 14.
 Running
 -------
 
-From the repository root::
+The bench needs behavioural models of the SRAM macro and of the clock-gate
+cell, which are not part of the repository: a ``fakeram_256x128`` that
+writes rather than ORs into the old word, and an ``ICGx1_ASAP7_75t_R`` with a
+latch on the low phase of the clock. With those in ``MODELS``, from the
+repository root::
 
-    verilator --binary --timing -Wno-fatal -j 2 --top-module calmar_ll_tb \
-        rtl/calmar_pkg.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv SRAM_AND_CELL_MODELS \
-        tb/calmar_model.sv tb/partner_model.sv tb/calmar_ll_tb.sv -o calmar_ll_tb
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 2 \
+        --top-module calmar_ll_tb -o calmar_ll_tb \
+        rtl/calmar_pkg.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv $MODELS \
+        tb/calmar_model.sv tb/partner_model.sv tb/calmar_ll_tb.sv
     obj_dir/calmar_ll_tb +test=workload +period_ns=0.8888
 
-``signoff run signoff/calmar_ll.toml --only bench`` builds and runs all runs.
+``+seed=N`` changes the random choices of a run. ``signoff run
+signoff/calmar_ll.toml --only bench`` builds the bench with the tool's own
+models and runs every run. All eleven runs take about 10 s of processor time
+together.
 
 What the bench does not check
 -----------------------------
@@ -293,8 +316,12 @@ What the bench does not check
   cycle the clear and the event shared.
 * The replay latency inside the block (see above).
 * Scan. Scan inputs are held at zero.
-* Link-request replies to a link-request that the block sends while its own
-  refusal of the same VC is pending at the partner.
+* The order of acknowledgements and credit counts in the block's control
+  symbols (changed VC on even symbols, rotation on odd ones). The partner
+  accepts any order.
+* Weighted round robin when a VC lacks credit; the check in ``lengths``
+  judges only packets sent while another VC had at least four stored
+  packets.
 * The block's choice of inversion bit; any choice is valid.
 * Elastic-buffer overflow (``RX_OVERFLOW``), which a partner within 100 ppm
   cannot cause.

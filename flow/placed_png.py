@@ -35,6 +35,8 @@ cell = picture.create_cell(top.name)
 outline = picture.layer(1000, 0)
 blocks = picture.layer(1001, 0)
 logic = picture.layer(1002, 0)
+labels = picture.layer(1003, 0)
+centres = {}
 register_masters = re.compile(r"^(SDF|DFF|ASYNC|ICG)")
 unit_name = re.compile(r"^(?:u_lane\.)?(u_[A-Za-z0-9_]+)\.")
 
@@ -50,6 +52,10 @@ for instance in top.each_inst():
     match = unit_name.match(name)
     if register_masters.match(child.name) and match:
         layer = units.setdefault(match.group(1), picture.layer(len(units) + 1, 0))
+        centre = centres.setdefault(match.group(1), [0, 0, 0])
+        centre[0] += box.center().x
+        centre[1] += box.center().y
+        centre[2] += 1
     else:
         layer = logic
     cell.shapes(layer).insert(box)
@@ -62,10 +68,20 @@ if len(points) == 2:
 else:
     cell.shapes(outline).insert(db.Polygon(points))
 
+# units with a few dozen registers or more are named at their centre
+for unit, (x, y, count) in centres.items():
+    if count >= 40:
+        label = db.Text(unit.replace("u_", "", 1), db.Trans(db.Point(x // count, y // count)))
+        label.halign = db.HAlign.HAlignCenter
+        label.valign = db.VAlign.VAlignCenter
+        cell.shapes(labels).insert(label)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-font", "0")
+view.set_config("text-color", "#000000")
 index = view.show_layout(picture, True)
 view.max_hier()
 view.clear_layers()
@@ -86,6 +102,7 @@ def show(layer, fill, frame, pattern=0):
 show(outline, "#ffffff", "#000000", 1)
 show(logic, "#b0b0b0", "#b0b0b0")
 show(blocks, "#d8d8d8", "#404040", 1)
+show(labels, "#000000", "#000000")
 for number, (unit, layer) in enumerate(sorted(units.items())):
     show(layer, palette[number % len(palette)], palette[number % len(palette)])
 view.zoom_fit()

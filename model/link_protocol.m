@@ -59,6 +59,8 @@ type
     freed : count_t;
     held : 0..BUFFER_BEATS;
     held_beats : array [0..BUFFER_BEATS-1] of beats_t;
+    -- set when a packet with the receiver's tag is dropped, cleared when
+    -- the sender rewinds; only the checker reads it
     owed : boolean;
   end;
 

@@ -4,7 +4,7 @@ const
   ACKIDS : 4;
   WINDOW : 2;
   INDICES : 8;
-  BANK_BEATS : 6;
+  BANK_BEATS : 5;
   BUFFER_BEATS : 2;
   MAX_BEATS : 2;
   SPACE_BEATS : 4;
@@ -38,6 +38,7 @@ type
     stored : array [stored_t] of beats_t;
     taken : 0..BANK_BEATS;
     space : boolean;
+    seen : boolean;
   end;
 
   reader_t : record
@@ -85,8 +86,7 @@ type
     refusing : boolean;
     tag : tag_t;
     freed : position_t;
-    held : 0..BUFFER_BEATS;
-    held_beats : array [0..BUFFER_BEATS-1] of beats_t;
+    reported : position_t;
     next_out : index_t;
   end;
 
@@ -143,19 +143,6 @@ begin
   return total;
 end;
 
-function occupancy(var w : world_t; v : vc_t) : 0..BUFFER_BEATS * MAX_BEATS;
-var
-  total : 0..BUFFER_BEATS * MAX_BEATS;
-begin
-  total := 0;
-  for k := 0 to BUFFER_BEATS - 1 do
-    if k < w.receive[v].held then
-      total := total + w.receive[v].held_beats[k];
-    end;
-  end;
-  return total;
-end;
-
 -- the link partner, with the receiver rules
 procedure start_refusal(var w : world_t; v : vc_t; seen : boolean);
 begin
@@ -176,12 +163,12 @@ begin
     offset := distance(ackid(packet.index), ackid(r.expected), ACKIDS);
     if offset = 0 then
       assert packet.index = r.expected "packet taken for another with its ackID";
-      assert occupancy(w, packet.vc) + packet.beats <= BUFFER_BEATS "receive buffer overrun";
+      assert distance((r.freed + packet.beats) % BANK_BEATS, r.reported, BANK_BEATS) <= BUFFER_BEATS
+        "receive buffer overrun";
       if damaged then
         start_refusal(w, packet.vc, true);
       else
-        r.held_beats[r.held] := packet.beats;
-        r.held := r.held + 1;
+        r.freed := (r.freed + packet.beats) % BANK_BEATS;
         r.expected := (r.expected + 1) % INDICES;
         r.refusing := false;
       end;
@@ -203,20 +190,6 @@ begin
   undefine w.line[w.line_count];
 end;
 
-procedure take_packet(var w : world_t; v : vc_t);
-begin
-  alias r : w.receive[v] do
-    r.freed := (r.freed + r.held_beats[0]) % BANK_BEATS;
-    for k := 0 to BUFFER_BEATS - 1 do
-      if k + 1 < r.held then
-        r.held_beats[k] := r.held_beats[k + 1];
-      end;
-    end;
-    r.held := r.held - 1;
-    undefine r.held_beats[r.held];
-  end;
-end;
-
 procedure present_symbol(var w : world_t; acknowledged : vc_t; credited : vc_t);
 begin
   alias c : w.control do
@@ -233,6 +206,7 @@ begin
     end;
     c.credit_vc := credited;
     c.credit_count := w.receive[credited].freed;
+    w.receive[credited].reported := w.receive[credited].freed;
   end;
 end;
 
@@ -437,7 +411,8 @@ begin
       undefine w.fabric;
       w.fabric.active := false;
     end;
-  elsif start then
+  end;
+  if start then
     w.fabric.active := true;
     w.fabric.vc := start_vc;
     w.fabric.beats := start_beats;
@@ -452,6 +427,7 @@ begin
   -- registered flow control
   w.ready := w.staging_count < STAGING_BEATS;
   for v : vc_t do
+    w.transmit[v].seen := w.transmit[v].space;
     w.transmit[v].space := BANK_BEATS - w.transmit[v].taken >= SPACE_BEATS;
   end;
 
@@ -504,6 +480,7 @@ begin
     r.expected := distance(r.expected, shift, INDICES);
     r.next_out := distance(r.next_out, shift, INDICES);
     r.freed := distance(r.freed, place, BANK_BEATS);
+    r.reported := distance(r.reported, place, BANK_BEATS);
     r.tag := 0;
   end;
   if w.reader.active then
@@ -552,13 +529,12 @@ begin
     & !w.fabric.active
     & forall v : vc_t do
         w.transmit[v].oldest = w.transmit[v].next
-        & w.receive[v].held = 0
         & w.transmit[v].partner_count = w.transmit[v].send_position
       end;
 end;
 
 -- From the given state, run the pipeline with a partner that makes no error:
--- the line delivers at once, the fabric takes every packet, a symbol is
+-- the line delivers at once, a symbol is
 -- presented for each VC in turn and the fabric stores nothing more. Within
 -- DRAIN_CYCLES every stored packet must be delivered and the credit restored.
 function drains(var start : world_t) : boolean;
@@ -576,9 +552,6 @@ begin
         packet := w.line[0];
         pop_line(w);
         receive_packet(w, packet, false);
-      end;
-      while w.receive[v].held > 0 do
-        take_packet(w, v);
       end;
       if !w.control.valid then
         present_symbol(w, v, v);
@@ -603,13 +576,14 @@ begin
       t.partner_count := 0;
       t.taken := 0;
       t.space := true;
+      t.seen := true;
     end;
     alias r : world.receive[v] do
       r.expected := 0;
       r.refusing := false;
       r.tag := 0;
       r.freed := 0;
-      r.held := 0;
+      r.reported := 0;
       r.next_out := 0;
     end;
   end;
@@ -632,13 +606,15 @@ ruleset preferred : vc_t do
   end;
 end;
 
--- The fabric decides to start from fab_in_space in this cycle and offers the
--- first beat in the next, one cycle of its own register.
+-- The fabric decides on the next packet in the cycle in which the last beat
+-- of the current one moves, or later, and offers its first beat in the next
+-- cycle. It may decide from fab_in_space of this cycle or, through its own
+-- register, of the cycle before.
 ruleset preferred : vc_t; start_vc : vc_t; start_beats : beats_t do
   rule "core_clk cycle, fabric starts a packet"
     world.line_count < LINE_SLOTS
-    & !world.fabric.active
-    & world.transmit[start_vc].space
+    & (!world.fabric.active | (world.fabric.remaining = 1 & world.ready))
+    & (world.transmit[start_vc].space | world.transmit[start_vc].seen)
   ==>
   begin
     cycle(world, preferred, true, start_vc, start_beats);
@@ -681,21 +657,14 @@ begin
   normalize_all(world);
 end;
 
-ruleset v : vc_t do
-  rule "partner fabric takes a packet"
-    world.receive[v].held > 0
-  ==>
-  begin
-    take_packet(world, v);
-  end;
-end;
-
-ruleset acknowledged : vc_t; credited : vc_t do
+-- To keep the state space small, a symbol's acknowledgement and credit count
+-- name the same VC here; the link model lets them differ.
+ruleset acknowledged : vc_t do
   rule "rx_control presents a control symbol"
     !world.control.valid
   ==>
   begin
-    present_symbol(world, acknowledged, credited);
+    present_symbol(world, acknowledged, acknowledged);
   end;
 end;
 
@@ -720,8 +689,8 @@ begin
         end;
       end;
       assert w.receive[v].freed
-        = distance((t.oldest_position + position(w, v, distance(w.receive[v].expected, t.oldest, INDICES)))
-                     % BANK_BEATS, occupancy(w, v), BANK_BEATS)
+        = (t.oldest_position + position(w, v, distance(w.receive[v].expected, t.oldest, INDICES)))
+          % BANK_BEATS
         "freed count differs from the sender's positions";
       assert distance(t.send_position, t.partner_count, BANK_BEATS) <= BUFFER_BEATS
         "credit beyond the receive buffer";
@@ -734,8 +703,7 @@ end;
 invariant "pointers, table and credit"
   consistent(world);
 
--- Checked only where the line and the partner's buffers are empty, which is
--- where the drain from any other state arrives after its first step.
+-- Checked only where the line is empty, which is where the drain from any
+-- other state arrives after its first step.
 invariant "pipeline drains once errors stop"
-  (world.line_count = 0 & forall v : vc_t do world.receive[v].held = 0 end)
-  -> drains(world);
+  world.line_count = 0 -> drains(world);

@@ -53,11 +53,13 @@ reason = "transmit settings change only on a register write, and tx_sequencer ta
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["core_rst_n", "tx_rst_n", "presetn"]
 reason = "each reset is asserted asynchronously and released through the top's own reset synchronizer of its clock"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["u_core_reset_sync.stage2_q", "u_apb_reset_sync.stage2_q"]
 reason = "the core and APB reset states cross into the other side of the register handshake, so that an access during a core reset ends with an error"
 

@@ -51,13 +51,15 @@ reason = "static settings, written while the link is idle, sampled through a syn
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rx_rst_n"]
 reason = "the receive reset is asserted asynchronously and released through the lane's own reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_lane.core_srst_q", "u_lane.u_elastic_buffer.write_clear_q", "u_lane.u_tx_fifo.read_clear_q"]
-reason = "each FIFO takes the reset of its other clock through a synchronizer, so that either reset clears both pointers"
+modes = ["func"]
+from = ["u_lane.core_srst_q", "u_lane.tx_srst_q", "u_lane.u_rx_reset_sync.stage2_q", "u_lane.u_elastic_buffer.write_clear_q", "u_lane.u_tx_fifo.read_clear_q"]
+reason = "each FIFO and each status pulse takes the reset of its other clock through a synchronizer, so that a reset of either side alone clears both"
 
 [[crossing]]
 scheme = "qualified"

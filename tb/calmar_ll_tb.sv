@@ -1125,7 +1125,7 @@ module calmar_ll_tb;
     end
     check_vc_state("idle_traffic");
     apb_read(REG_ERROR_FLAGS, data);
-    if (data[7:4] != 0) begin
+    if (data[FLAG_TX_UNDERFLOW +: 4] != 0) begin
       fail($sformatf("idle_traffic: ERROR_FLAGS %h reports a transmit underflow", data));
     end
     check_error_flags('0, "idle_traffic");
@@ -1758,7 +1758,7 @@ module calmar_ll_tb;
         fail("apb: ERROR_FLAGS.CRC24 low while crc-24 errors keep arriving");
       end
     end
-    #(30.0);
+    #(400.0);
     partner.symbol_faults = 0;
     #500;
     apb_read(REG_ERROR_COUNT, data);
@@ -1881,11 +1881,13 @@ module calmar_ll_tb;
     rx_phase[3] = 2.42;
   endtask
 
-  // lane skew of up to eight codewords, set before the partner starts
+  // lane skew of up to eight codewords, set before the partner starts; none for the latency figure
   function automatic void prepare_partner();
     partner.skew_bits = '{0, 3 * 67 + 11, 5 * 67 + 50, 2 * 67 + 3};
     if (test_name == "lock_skew") begin
       partner.skew_bits = '{0, 8 * 67 - 20, 3 * 67 + 11, 5 * 67 + 50};
+    end else if (test_name == "replay_latency") begin
+      partner.skew_bits = '{0, 0, 0, 0};
     end else if (test_name == "workload") begin
       partner.skew_bits = '{67, 0, 4 * 67 + 21, 7 * 67 + 7};
     end
@@ -1947,8 +1949,11 @@ module calmar_ll_tb;
     if (partner.unexpected_faults > 0) begin
       fail($sformatf("link partner reported %0d faults", partner.unexpected_faults));
     end
-    note($sformatf("%0d packets to the partner, %0d packets at fab_out, %0d lost to core resets, %0d partner faults expected",
-                   delivered_partner, delivered_out, lost_at_reset, partner.expected_faults));
+    note($sformatf("%0d packets to the partner, %0d packets at fab_out, %0d lost to core resets, %0d malformed at fab_in",
+                   delivered_partner, delivered_out, lost_at_reset, source_malformed));
+    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d lock losses, %0d alignments, %0d faults expected",
+                   partner.column_number, partner.packets_started, partner.packets_received, partner.stale_dropped,
+                   partner.link_requests_sent, partner.lock_losses, partner.alignments, partner.expected_faults));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

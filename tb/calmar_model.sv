@@ -7,7 +7,6 @@ package calmar_model;
   localparam int VC_COUNT = 8;
   localparam int BEAT_BYTES = 16;
   localparam int RX_VC_BEATS = 128;
-  localparam int SPACE_BEATS = 21;
 
   localparam logic [1:0] TYPE_DATA = 2'b01;
   localparam logic [1:0] TYPE_CONTROL = 2'b10;
@@ -43,7 +42,6 @@ package calmar_model;
   localparam int FLAG_REALIGN = 2;
   localparam int FLAG_BAD_CODEWORD = 3;
   localparam int FLAG_TX_UNDERFLOW = 4;
-  localparam int FLAG_RX_OVERFLOW = 8;
   localparam int FLAG_FAB_IN = 12;
   localparam int FLAG_REWIND = 13;
   localparam int FLAG_REFUSAL_SENT = 14;
@@ -98,10 +96,6 @@ package calmar_model;
 
   function automatic int bank_beats(int length);
     return fabric_beats(length) + 1;
-  endfunction
-
-  function automatic int packet_columns(int length);
-    return (data_codewords(length) + 1 + 3) / 4;
   endfunction
 
   // packet bytes

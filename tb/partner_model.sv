@@ -62,7 +62,6 @@ package partner_model;
     // scoreboard outputs
     packet_t delivered[$];
     real accepted_times[$];
-    int accepted_count;
 
     // random
     int unsigned random_state;
@@ -81,7 +80,6 @@ package partner_model;
     int columns_since_os;
     int os_kind_index;
     bit os_request;
-    int ordered_columns_sent;
 
     // transmit packet stream
     int tx_state;
@@ -135,7 +133,6 @@ package partner_model;
     int buffer_beats[8];
     packet_t receive_buffer[8][$];
     bit hold_delivery[8];
-    int refusals_started[8];
     int refuse_requests[8];
     int lose_requests[8];
     bit lost_pending[8];
@@ -143,7 +140,6 @@ package partner_model;
     int link_requests_received[8];
     int stale_dropped;
     int packets_received;
-    int crc24_errors;
 
     // acknowledgement and credit rotation
     int symbol_number;
@@ -169,7 +165,6 @@ package partner_model;
     int lock_losses;
     int rx_columns_since_os;
     int rx_os_kind_next;
-    int ordered_columns_received;
     int ordered_spacing_seen;
 
     // receive packet stream
@@ -223,22 +218,18 @@ package partner_model;
       unexpected_faults = 0;
       expected_faults = 0;
       last_time = 0.0;
-      accepted_count = 0;
       tx_started = 0;
       mark_time = 0.0;
       mark_seen = 0;
       column_number = 0;
-      ordered_columns_sent = 0;
       os_offsets_tx = 0;
       os_offsets_rx = 0;
       packets_started = 0;
       link_requests_sent = 0;
       stale_dropped = 0;
       packets_received = 0;
-      crc24_errors = 0;
       alignments = 0;
       lock_losses = 0;
-      ordered_columns_received = 0;
       ordered_spacing_seen = 0;
       rx_aligned = 0;
       for (int lane = 0; lane < 4; lane++) begin
@@ -257,7 +248,6 @@ package partner_model;
         send_hold[v] = 0;
         hold_delivery[v] = 0;
         rewinds[v] = 0;
-        refusals_started[v] = 0;
         link_requests_received[v] = 0;
       end
       latency_armed = 0;
@@ -503,7 +493,6 @@ package partner_model;
       os_kind_index = (os_kind_index + 1) % 3;
       os_request = 0;
       columns_since_os = 0;
-      ordered_columns_sent++;
       offset = -1;
       if (tx_start_next) begin
         offset = 0;
@@ -544,8 +533,8 @@ package partner_model;
         tx_state = TX_IDLE;
       end
       start_lane = random_below(4);
-      // Each arm hands its slot straight to emit. When both arms of an if assign one wide variable from
-      // impure functions, the simulator (Verilator 5.046) evaluates both.
+      // each arm hands its slot straight to emit, because the simulator (Verilator 5.046) evaluates both
+      // arms of an if whose arms assign one wide variable from impure functions
       for (int lane = 0; lane < 4; lane++) begin
         if (tx_state == TX_DATA && tx_word_index < tx_word_count) begin
           emit(lane, data_slot());
@@ -898,7 +887,6 @@ package partner_model;
           if (symbol.ack_tag == receiver_tag[v]) begin
             refusing[v] = 1;
             receiver_tag[v] = ~receiver_tag[v];
-            refusals_started[v]++;
           end
         end
         default: begin
@@ -939,7 +927,6 @@ package partner_model;
       end
       refusing[v] = 1;
       receiver_tag[v] = ~receiver_tag[v];
-      refusals_started[v]++;
       if (marked && latency_armed) begin
         latency_armed = 0;
         latency_vc = v;
@@ -971,7 +958,6 @@ package partner_model;
       buffer_beats[v] += bank_beats(packet.length);
       receive_buffer[v].push_back(packet);
       accepted_times.push_back(rx_start_time);
-      accepted_count++;
       deliver(v);
     endfunction
 
@@ -1112,7 +1098,6 @@ package partner_model;
         injected = 1;
       end
       if (!good) begin
-        crc24_errors++;
         rx_in_packet = 0;
         rx_start_pending = 0;
         orphan_start();
@@ -1283,6 +1268,15 @@ package partner_model;
       rx_time[lane].push_back(time_ns);
     endfunction
 
+    function bit idle_column(entry_t column [4]);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (column[lane].bad || column[lane].type_bits != TYPE_CONTROL || column[lane].payload[63:60] != KIND_IDLE) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
     function bit entry_marker(entry_t entry);
       return !entry.bad && entry.type_bits == TYPE_CONTROL &&
              (entry.payload[63:60] == KIND_SEED || entry.payload[63:60] == KIND_STATUS);
@@ -1356,7 +1350,6 @@ package partner_model;
         end
       end
       rx_columns_since_os = 0;
-      ordered_columns_received++;
       if (rx_start_pending) begin
         rx_offsets_current |= 1;
       end else if (rx_in_packet) begin
@@ -1416,6 +1409,11 @@ package partner_model;
         rx_columns_since_os++;
       end
       if (link_reset_active) begin
+        return;
+      end
+
+      // whole idle columns may stand anywhere, inside packets too
+      if (idle_column(column)) begin
         return;
       end
 

@@ -60,7 +60,10 @@ set lower_arm [snap [expr {$base_height - $notch + $band}] 0.27]
 set width [snap [expr {$left_arm + $notch}] 0.054]
 set height [snap [expr {$lower_arm + $notch}] 0.27]
 set outline [list 0 0 $width 0 $width $lower_arm $left_arm $lower_arm $left_arm $height 0 $height]
-initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
+# the core starts one row up, so that the first ground rail lies inside the die
+set core [lreplace $outline 1 1 0.27]
+set core [lreplace $core 3 3 0.27]
+initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 puts [format "outline %.2f x %.2f um, notch %.2f um, logic band %.2f um, L-shaped core %.1f um2, instances %.1f um2" \
@@ -140,6 +143,28 @@ foreach pair_index {0 1} lane [list $near_north $far_north] {
 # and partition boundary registers.
 cut_rows -halo_width_x 2 -halo_width_y 2
 
+# the channels between partitions carry wires only
+proc gap_between {first second} {
+  set box {}
+  foreach low {xMin yMin} high {xMax yMax} {
+    set inner_low [expr {max([$first $low], [$second $low])}]
+    set inner_high [expr {min([$first $high], [$second $high])}]
+    lappend box [expr {min($inner_low, $inner_high)}] [expr {max($inner_low, $inner_high)}]
+  }
+  lassign $box x_low x_high y_low y_high
+  return [list $x_low $y_low $x_high $y_high]
+}
+foreach pair [list $east $north] {
+  lassign [gap_between [[lindex $pair 0] getBBox] [[lindex $pair 1] getBBox]] x_low y_low x_high y_high
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+      odb::dbRow_destroy $row
+    }
+  }
+  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
+}
+
 # pins
 # PHY ports sit on the partitions' own PHY pins, so each lane's words cross
 # the boundary without a top wire.
@@ -156,23 +181,42 @@ foreach lane [concat $east $north] {
     set layer [expr {[$lane getMaster] eq $lane_master ? "M4" : "M5"}]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location [list $x $y]
   }
 }
 
 # core_clk enters below the hub, tx_clk at the notch's inner corner
 set hub_center [expr {$left_arm - $lane_short / 2}]
-place_pin -pin_name core_clk -layer M5 -location [list $hub_center 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$hub_center + 2}] 0] -force_to_die_boundary
-place_pin -pin_name tx_clk -layer M4 -location [list $left_arm [expr {$lower_arm + 1}]] -force_to_die_boundary
-place_pin -pin_name tx_rst_n -layer M4 -location [list $left_arm [expr {$lower_arm + 3}]] -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list $hub_center 0]
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$hub_center + 2}] 0]
+place_pin -pin_name tx_clk -layer M4 -location [list $left_arm [expr {$lower_arm + 1}]]
+place_pin -pin_name tx_rst_n -layer M4 -location [list $left_arm [expr {$lower_arm + 3}]]
 
+# The pin placer does not follow an L-shaped edge, so the remaining ports are
+# spread evenly along their stretch of edge in bus order.
+proc place_pin_row {ports side from to {avoid {}}} {
+  set names [lsort -dictionary [lmap port $ports {get_name $port}]]
+  set step [expr {($to - $from - 2.0 * [llength $avoid]) / ([llength $names] + 1)}]
+  set position $from
+  foreach name $names {
+    set position [expr {$position + $step}]
+    foreach point $avoid {
+      if {abs($position - $point) < 1.0} {
+        set position [expr {$point + 1.0}]
+      }
+    }
+    switch $side {
+      bottom {place_pin -pin_name $name -layer M5 -location [list $position 0]}
+      top {place_pin -pin_name $name -layer M5 -location [list $position $::height]}
+      left {place_pin -pin_name $name -layer M4 -location [list 0 $position]}
+    }
+  }
+}
 set middle [expr {$width / 2}]
-set_io_pin_constraint -region bottom:0-$middle -pin_names [get_ports fab_in_*]
-set_io_pin_constraint -region bottom:$middle-$width -pin_names [get_ports fab_out_*]
-set_io_pin_constraint -region top:0-$pair_width -pin_names [get_ports {apb_* pclk presetn}]
-set_io_pin_constraint -region left:0-[expr {$bank_row + $sram_height}] -pin_names [get_ports {scan_* test_mode}]
-place_pins -hor_layers M4 -ver_layers M5 -annealing
+place_pin_row [get_ports fab_in_*] bottom 1 $middle [list $hub_center [expr {$hub_center + 2}]]
+place_pin_row [get_ports fab_out_*] bottom $middle [expr {$width - 1}]
+place_pin_row [get_ports {apb_* pclk presetn}] top 1 [expr {$pair_width - 1}]
+place_pin_row [get_ports {scan_* test_mode}] left 1 [expr {$bank_row + $sram_height}]
 
 # taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L

@@ -16,12 +16,22 @@ if {$level eq "calmar_ll"} {
 }
 
 # synthesis buffers
+# The top's PHY ports lie on the partitions' pins and stay unbuffered.
 remove_buffers
+if {$level eq "calmar_ll"} {
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(phy_|rx_rclk|rx_rst)} [$port getName]]} {
+      [$port getNet] setDoNotTouch 1
+    }
+  }
+}
 buffer_ports
 
 # rough placement for stitching
 set area [area_summary]
-set density [expr {min(0.90, [dict get $area cells] / [dict get $area rows] + 0.12)}]
+# At the top the cells fill a fifth of the rows; a floor of 0.6 keeps them
+# clustered at their banks and partitions instead of spread over the arms.
+set density [expr {min(0.90, max(0.60, [dict get $area cells] / [dict get $area rows] + 0.12))}]
 global_placement -skip_io -density $density
 
 # scan stitching

@@ -23,7 +23,7 @@ module lane_east
   input  logic        txs_start,
   input  logic        txs_os_insert,
   input  logic [1:0]  txs_os_kind,
-  output logic        txs_avail,
+  output logic [1:0]  txs_avail,
 
   input  logic [1:0]  cfg_lane_id,
   input  logic        cfg_rx_invert,

@@ -15,7 +15,7 @@ module tx_fifo
   input  logic        read,
   output logic        read_hit,
   output logic [65:0] read_data,
-  output logic        avail,
+  output logic [1:0]  avail,
   output logic        underflow
 );
 
@@ -60,7 +60,7 @@ module tx_fifo
   logic                    fetch;
   logic                    read_hit_q;
   logic [65:0]             read_data_q;
-  logic                    avail_q;
+  logic [1:0]              avail_q;
   logic                    underflow_q;
 
   // resets: either side clears both pointers, and the write side leaves
@@ -205,11 +205,11 @@ module tx_fifo
   always_ff @(posedge read_clk) begin
     if (!read_clear_q) begin
       read_hit_q <= 1'b0;
-      avail_q <= 1'b0;
+      avail_q <= 2'd0;
       underflow_q <= 1'b0;
     end else begin
       read_hit_q <= fetch;
-      avail_q <= held_seen >= (WIDTH + 1)'(3);
+      avail_q <= (held_seen >= (WIDTH + 1)'(3)) ? 2'd3 : 2'(held_seen);
       underflow_q <= read && empty;
     end
   end

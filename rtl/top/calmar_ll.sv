@@ -112,7 +112,7 @@ module calmar_ll
   logic              txs_start;
   logic              txs_os_insert;
   logic [1:0]        txs_os_kind;
-  logic [3:0]        txs_avail;
+  logic [3:0][1:0]   txs_avail;
   logic [3:0]        cfg_rx_invert;
   logic [3:0]        sts_locked;
   logic [3:0]        sts_seeded;

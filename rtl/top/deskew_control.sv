@@ -55,6 +55,9 @@ module deskew_control
   logic       decide;
   logic       misaligned;
   logic       pop_marker;
+  logic [3:0] head_idle;
+  logic       all_idle;
+  logic       pop_idle;
   logic       release_column;
   logic       lock_column;
   logic       hold_expired;
@@ -92,6 +95,7 @@ module deskew_control
       lane_number = 2'(head_q[i] >> 56);
       head_marker[i] = head_valid[i] & marker_q[i];
       head_data[i] = head_valid[i] & !marker_q[i];
+      head_idle[i] = head_data[i] & (2'(head_q[i] >> 64) == TYPE_CONTROL) & (kind == KIND_IDLE);
       lane_number_good[i] = (kind != KIND_STATUS) || (lane_number == 2'(i));
     end
   end
@@ -114,7 +118,12 @@ module deskew_control
                        | (all_valid & any_marker & !all_marker)
                        | (all_marker & !markers_agree));
   assign pop_marker = aligned_q & decide & !misaligned & all_marker;
-  assign release_column = aligned_q & decide & !misaligned & all_valid & !any_marker & column_ready;
+
+  // tx_sequencer sends whole idle columns wherever a transmit FIFO runs low,
+  // inside packets too, so they are dropped here like markers
+  assign all_idle = &head_idle;
+  assign pop_idle = aligned_q & decide & !misaligned & all_idle;
+  assign release_column = aligned_q & decide & !misaligned & all_valid & !any_marker & !all_idle & column_ready;
 
   // aligning state
   assign lock_column = !aligned_q & decide & all_marker & markers_agree & all_locked;
@@ -125,7 +134,7 @@ module deskew_control
     realign_next = '0;
     if (start_q || misaligned) begin
       realign_next = 4'hF;
-    end else if (pop_marker || release_column || lock_column) begin
+    end else if (pop_marker || pop_idle || release_column || lock_column) begin
       pop_next = 4'hF;
     end else if (!aligned_q && decide) begin
       if (all_marker) begin

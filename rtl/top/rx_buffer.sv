@@ -56,20 +56,45 @@ module rx_buffer
   logic [2:0] write_vc_q;
   logic [7:0] write_header_q;
   logic [7:0] write_position_q;
+  logic [7:0] write_left_q;
   logic       no_room_q;
 
   logic [2:0] beat_vc;
   logic [7:0] beat_position;
   logic [7:0] beat_header;
-  logic       beat_outside;
+  logic [7:0] beat_room;
+  logic       beat_fits;
   logic       push_beat;
   logic       push_header;
+
+  // Free positions behind each VC's tail, counted a cycle ahead from the
+  // tail's next value so that a packet can start right after a commit. The
+  // freed pointer only grows, so the count is never too large.
+  logic [7:0][7:0] tail_next;
+  logic [7:0][7:0] room_q;
+
+  always_comb begin
+    for (int v = 0; v < VC_COUNT; v++) begin
+      tail_next[v] = (push_header && (write_vc_q == 3'(v))) ? write_position_q : tail_q[v];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      room_q <= '0;
+    end else begin
+      for (int v = 0; v < VC_COUNT; v++) begin
+        room_q[v] <= 8'(RX_VC_BEATS) - (tail_next[v] - rx_freed[v]);
+      end
+    end
+  end
 
   assign beat_vc = beat_first ? packet_vc : write_vc_q;
   assign beat_header = beat_first ? tail_q[packet_vc] : write_header_q;
   assign beat_position = beat_first ? tail_q[packet_vc] + 8'd1 : write_position_q;
-  assign beat_outside = 8'(beat_position - rx_freed[beat_vc]) >= 8'd128;
-  assign push_beat = beat_valid && !beat_outside && !full && (beat_first || !no_room_q);
+  assign beat_room = room_q[packet_vc];
+  assign beat_fits = beat_first ? (beat_room >= 8'd2) : (!no_room_q && (write_left_q != 8'd0));
+  assign push_beat = beat_valid && beat_fits && !full;
   assign push_header = commit_valid && commit_accept;
 
   always_ff @(posedge clk) begin
@@ -77,6 +102,7 @@ module rx_buffer
       write_vc_q <= '0;
       write_header_q <= '0;
       write_position_q <= '0;
+      write_left_q <= '0;
       no_room_q <= 1'b0;
       tail_q <= '0;
     end else begin
@@ -84,11 +110,10 @@ module rx_buffer
         write_vc_q <= beat_vc;
         write_header_q <= beat_header;
         write_position_q <= beat_position + 8'd1;
+        write_left_q <= beat_first ? beat_room - 8'd2 : write_left_q - 8'd1;
         no_room_q <= !push_beat;
       end
-      if (push_header) begin
-        tail_q[write_vc_q] <= write_position_q;
-      end
+      tail_q <= tail_next;
     end
   end
 
@@ -184,12 +209,14 @@ module rx_buffer
   logic [2:0] last_vc_q;
 
   logic [7:0] eligible;
+  logic [7:0] complete_q;
+  logic       started_q;
   logic       pick;
   logic [2:0] pick_vc;
 
   always_comb begin
     for (int v = 0; v < VC_COUNT; v++) begin
-      eligible[v] = (head_q[v] != published_q[v]) && vc_ready_q[v];
+      eligible[v] = complete_q[v] && vc_ready_q[v];
     end
     pick = 1'b0;
     pick_vc = '0;
@@ -216,6 +243,8 @@ module rx_buffer
   logic       drop;
   logic       header_read;
   logic       active_read;
+  logic       active_reading;
+  logic       data_possible;
   logic       data_read;
   logic [6:0] data_position;
   logic [2:0] data_vc;
@@ -234,10 +263,13 @@ module rx_buffer
   assign start = (candidate_state_q == CANDIDATE_READY) && path_idle && vc_ready_q[candidate_vc_q];
   assign drop = (candidate_state_q == CANDIDATE_READY) && !vc_ready_q[candidate_vc_q];
 
-  assign active_read = (active_left_q != 5'd0) && ((flight_q != 3'(SKID_BEATS + 1)) || taken_q);
+  assign active_read = active_reading && ((flight_q != 3'(SKID_BEATS + 1)) || taken_q);
   assign data_read = start || active_read;
-  assign data_position = start ? candidate_data_q : active_position_q;
-  assign data_vc = start ? candidate_vc_q : active_vc_q;
+  // data read from the active packet, else from the candidate
+  assign active_reading = active_left_q != 5'd0;
+  assign data_possible = active_read || ((candidate_state_q == CANDIDATE_READY) && path_idle);
+  assign data_position = active_reading ? active_position_q : candidate_data_q;
+  assign data_vc = active_reading ? active_vc_q : candidate_vc_q;
   assign data_sop = start;
   assign data_eop = start ? (candidate_beats == 5'd1) : (active_left_q == 5'd1);
   assign data_empty = !data_eop ? 4'd0 : start ? candidate_empty : active_empty_q;
@@ -246,14 +278,13 @@ module rx_buffer
   // in this cycle, judged from registers only, to keep the bank pins shallow.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_busy[b] = (active_read && (active_position_q[1:0] == 2'(b)))
-                   || ((candidate_state_q == CANDIDATE_READY) && path_idle && (candidate_data_q[1:0] == 2'(b)))
+      bank_busy[b] = (data_possible && (data_position[1:0] == 2'(b)))
                    || ((candidate_state_q == CANDIDATE_FETCH) && (candidate_position_q[1:0] == 2'(b)));
     end
   end
 
   assign header_read = (candidate_state_q == CANDIDATE_FETCH)
-                     && !(active_read && (active_position_q[1:0] == candidate_position_q[1:0]));
+                     && !(data_possible && (data_position[1:0] == candidate_position_q[1:0]));
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -267,14 +298,14 @@ module rx_buffer
     end else begin
       case (candidate_state_q)
         CANDIDATE_IDLE: begin
-          if (pick) begin
+          if (pick && !started_q) begin
             candidate_state_q <= CANDIDATE_FETCH;
             candidate_vc_q <= pick_vc;
             candidate_position_q <= head_q[pick_vc];
-            candidate_data_q <= 7'(head_q[pick_vc] + 8'd1);
           end
         end
         CANDIDATE_FETCH: begin
+          candidate_data_q <= 7'(candidate_position_q + 8'd1);
           if (header_read) begin
             candidate_state_q <= CANDIDATE_WAIT;
           end
@@ -293,6 +324,20 @@ module rx_buffer
           end
         end
       endcase
+    end
+  end
+
+  // The complete flags are registered, so the VC that has just started looks
+  // complete for one more cycle and no candidate is picked in that cycle.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      complete_q <= '0;
+      started_q <= 1'b0;
+    end else begin
+      for (int v = 0; v < VC_COUNT; v++) begin
+        complete_q[v] <= head_q[v] != published_q[v];
+      end
+      started_q <= start;
     end
   end
 
@@ -337,9 +382,9 @@ module rx_buffer
                      || (header_read && (candidate_position_q[1:0] == 2'(b)))
                      || write_here;
       bank_write[b] = write_here;
-      if (data_read && (data_position[1:0] == 2'(b))) begin
+      if (data_possible && (data_position[1:0] == 2'(b))) begin
         bank_address[b] = {data_vc, data_position[6:2]};
-      end else if (header_read && (candidate_position_q[1:0] == 2'(b))) begin
+      end else if ((candidate_state_q == CANDIDATE_FETCH) && (candidate_position_q[1:0] == 2'(b))) begin
         bank_address[b] = {candidate_vc_q, candidate_position_q[6:2]};
       end else begin
         bank_address[b] = stage_address_q[stage_read_q];

@@ -216,7 +216,6 @@ module rx_control
   // packet outcome, once the CRC-32 of its last beat has settled
   logic [4:0] ackid_distance;
   logic       ackid_match_q;
-  logic       ackid_behind_q;
   logic       tag_match_q;
   logic       crc_good;
   logic       outcome;
@@ -229,7 +228,6 @@ module rx_control
   always_ff @(posedge clk) begin
     if (stage3_q) begin
       ackid_match_q <= ackid_distance == 5'd0;
-      ackid_behind_q <= ackid_distance[4];
       tag_match_q <= packet_tag_q == rx_tag[packet_vc_q];
     end
   end
@@ -238,7 +236,7 @@ module rx_control
   assign outcome = stage4_q && end_q;
   assign accept = outcome && packet_known_q && ackid_match_q && tag_match_q
                 && end_complete_q && crc_good && !buffer_no_room && !buffer_full;
-  assign refuse = outcome && packet_known_q && tag_match_q && !ackid_behind_q && !accept;
+  assign refuse = outcome && packet_known_q && tag_match_q && !accept;
 
   // the buffer takes the outcome a cycle later, before the next packet's first beat
   always_ff @(posedge clk) begin
@@ -262,6 +260,7 @@ module rx_control
 
   always_comb begin
     for (int v = 0; v < VC_COUNT; v++) begin
+      logic [3:0][1:0] row;
       for (int entry = 0; entry < 4; entry++) begin
         logic refusing;
         logic tag;
@@ -277,8 +276,9 @@ module rx_control
             tag = !tag;
           end
         end
-        event_table[v][entry] = {refusing, tag};
+        row[entry] = {refusing, tag};
       end
+      event_table[v] = row;
     end
   end
 
@@ -307,7 +307,9 @@ module rx_control
         rx_expected[packet_vc_q] <= rx_expected[packet_vc_q] + 5'd1;
         rx_refusing[packet_vc_q] <= 1'b0;
       end
-      if (refuse && !rx_refusing[packet_vc_q]) begin
+      // a packet under the current tag shows that the sender has seen the
+      // current refusal, so the tag is inverted again even while refusing
+      if (refuse) begin
         rx_refusing[packet_vc_q] <= 1'b1;
         rx_tag[packet_vc_q] <= !rx_tag[packet_vc_q];
       end

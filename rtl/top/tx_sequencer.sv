@@ -5,7 +5,7 @@ module tx_sequencer
   input  logic        tx_srst_n,
   input  logic        cfg_tx_enable,
   input  logic [10:0] cfg_os_interval,
-  input  logic [3:0]  lane_avail,
+  input  logic [3:0][1:0] lane_avail,
   output logic        txs_start,
   output logic        txs_os_insert,
   output logic [1:0]  txs_os_kind
@@ -18,7 +18,10 @@ module tx_sequencer
   logic [10:0] interval_sample_q;
   logic [10:0] interval_q;
   logic        interval_taken_q;
-  logic [3:0]  avail_q;
+  logic [3:0][1:0] avail_q;
+  logic        read_before_q;
+  logic [1:0]  reads_pending;
+  logic [3:0]  lane_ready;
   logic        start_q;
   logic [6:0]  slot_fill_q;
   logic        slot;
@@ -68,6 +71,16 @@ module tx_sequencer
     end
   end
 
+  // a lane's level leaves out the reads decided for this slot and the one
+  // before, so the next slot reads only where the level covers them
+  assign reads_pending = 2'(!insert_q) + 2'(read_before_q);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_ready[i] = avail_q[i] > reads_pending;
+    end
+  end
+
   // the slot schedule is the lanes' request schedule one cycle early,
   // because each lane registers txs_ on entry
   assign slot = start_q && (slot_fill_q < 7'd32);
@@ -96,17 +109,19 @@ module tx_sequencer
   always_ff @(posedge tx_clk) begin
     if (!tx_srst_n || !start_q) begin
       insert_q <= 1'b1;
+      read_before_q <= 1'b0;
       kind_q <= OS_SEED;
       next_kind_q <= OS_STATUS;
       countdown_q <= interval_q - 11'd1;
     end else if (slot) begin
+      read_before_q <= !insert_q;
       if (countdown_q == '0) begin
         insert_q <= 1'b1;
         kind_q <= next_kind_q;
         next_kind_q <= (next_kind_q == OS_SKIP) ? OS_SEED : next_kind_q + 2'd1;
         countdown_q <= interval_q - 11'd1;
       end else begin
-        insert_q <= !(&avail_q);
+        insert_q <= !(&lane_ready);
         kind_q <= OS_IDLE;
         countdown_q <= countdown_q - 11'd1;
       end
