@@ -129,11 +129,15 @@ SRAMs and its own logic.
      - APB3 on pclk, request and acknowledge handshake into core_clk where
        the registers are kept
 
-BUFFER_BLOCKS is a package parameter, 16 as planned, to be set within 12 to 24
-after the first synthesis so that a lane comes nearest 22,000 placed cells.
-Throughput does not change with depth. The largest lane skew that the partner
-may present is eight codewords, which leaves half of a 16-block deskew buffer
-for the crossing and the pop latency.
+BUFFER_BLOCKS is a package parameter, set within 12 to 24 after the first
+synthesis. It is 20. The first synthesis at 16 blocks gave a lane of 14,041
+cells (3,905 flops), far below the estimate of 22,000, so the depth was raised.
+At 24 blocks the two receive-clock chains held 1,013 and 1,014 flops, over the
+1,000-flop limit, so 20 is the deepest buffer that six chains can scan. At 20
+blocks a lane synthesizes to 15,050 cells (4,463 flops), and its chains hold
+416 to 882 flops. Throughput does not change with depth. The largest lane skew
+that the partner may present is eight codewords, which leaves twelve blocks of
+the deskew buffer for the crossing and the pop latency.
 
 Clocks and modes
 ----------------
@@ -402,8 +406,9 @@ Scan
 ----
 
 Chains never mix clock domains and hold at most 1,000 flops. A lane at 16
-blocks holds about 1,750 core_clk and 1,290 rx_rclk flops, so a lane has six
-chains (three on core_clk, two on rx_rclk, one on tx_clk), which covers every
-depth up to 24 blocks. At the top each lane chain has its own scan port pair,
+blocks was planned at about 1,750 core_clk and 1,290 rx_rclk flops, so a lane
+has six chains (three on core_clk, two on rx_rclk, one on tx_clk). The RTL as
+built holds more receive-clock flops than planned, and six chains reach only
+20 blocks, not 24. At the top each lane chain has its own scan port pair,
 beside the top's eight chains (six on core_clk, one on tx_clk, one on pclk), 32
 in all.

@@ -58,7 +58,7 @@ build/$(1)/synth.hash: FORCE
 
 build/$(1)/synth.v: build/$(1)/synth.hash
 	rm -rf build/$(1)/orfs
-	$(PIN) $$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO_ROOT)/flow/$(1).mk REPO_ROOT=$(REPO_ROOT) \
+	$(PIN) $$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(REPO_ROOT)/flow/$(1).mk REPO_ROOT=$(REPO_ROOT) \
 	  WORK_HOME=$(BUILD_ROOT)/$(1)/orfs LANE_RTL=$(LANE_RTL) TOP_RTL=$(TOP_RTL) \
 	  LANE_FLOW_SDC=$(LANE_FLOW_SDC) TOP_FLOW_SDC=$(TOP_FLOW_SDC) NUM_CORES=1 \
 	  DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys > build/$(1)/logs/synth.log 2>&1 \

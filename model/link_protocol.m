@@ -32,6 +32,8 @@ type
     beats : beats_t;
   end;
 
+  -- There is no packet-retry: a receiver without room refuses the packet
+  -- like any other that fails its checks.
   ack_kind_t : enum { ACCEPTED, NOT_ACCEPTED };
   symbol_t : record
     ack_kind : ack_kind_t;

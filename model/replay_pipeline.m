@@ -534,9 +534,9 @@ begin
 end;
 
 -- From the given state, run the pipeline with a partner that makes no error:
--- the line delivers at once, a symbol is
--- presented for each VC in turn and the fabric stores nothing more. Within
--- DRAIN_CYCLES every stored packet must be delivered and the credit restored.
+-- the line delivers at once, a symbol is presented for each VC in turn and
+-- the fabric stores nothing more. Within DRAIN_CYCLES every stored packet must
+-- be delivered and the credit restored.
 function drains(var start : world_t) : boolean;
 var
   w : world_t;

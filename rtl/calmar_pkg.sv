@@ -1,7 +1,7 @@
 package calmar_pkg;
 
   // lane buffers
-  parameter int BUFFER_BLOCKS = 24;
+  parameter int BUFFER_BLOCKS = 20;
   parameter int TX_FIFO_BLOCKS = 8;
 
   // codeword
