@@ -326,3 +326,14 @@ What the bench does not check
 * Elastic-buffer overflow (``RX_OVERFLOW``), which a partner within 100 ppm
   cannot cause.
 * Four-state behaviour: Verilator is a two-state simulator.
+
+Gray pointer check
+------------------
+
+``make gray-check`` runs ``tests/gray_pointer_tb.sv`` on the lane's
+``gray_pointer`` at depths 8 and 12 to 24, six laps each. Every step must
+change exactly one bit, the wrap included, no code may repeat within a lap,
+the pointer must wrap after 2B steps, and its decode and storage address must
+agree with its index. It runs in continuous integration. With the pointer's
+Gray encoding removed (a plain binary count) it reported 1,446 errors and
+failed, which shows that it can fail.

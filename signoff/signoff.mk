@@ -59,7 +59,7 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 
 # continuous integration
 # Each item runs to its end and leaves one line in results.txt; an item with no line failed.
-CI_FUNCTION := design-lane_east design-lane_north design-calmar_ll
+CI_FUNCTION := design-lane_east design-lane_north design-calmar_ll gray-check
 CI_PHYSICAL := ci-flow early-lane_east check-floorplan-lane_east \
   global-place-lane_north early-lane_north check-floorplan-lane_north \
   synth-calmar_ll early-calmar_ll check-floorplan-bad

@@ -8,11 +8,25 @@ check_constraints
 set_flow_parasitics
 set_flow_dont_use
 
+# scan flops
+scan_swap scan_en
+
 # outline
-# Both footprints hold the same 4,736 um2; lane_north is lane_east turned by a
-# quarter, so its PHY face is the north edge.
-set short 64.0
-set long 74.0
+# Both footprints hold the same cells at 58%, with the long side 74/64 of the
+# short one; lane_north is lane_east turned by a quarter, so its PHY face is
+# the north edge. Sides are kept on a 0.54 um grid.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set utilization 0.58
+set aspect [expr {74.0 / 64.0}]
+set margin 1.08
+set core_short [expr {sqrt($cell_area / $utilization / $aspect)}]
+set short [expr {ceil(($core_short + 2 * $margin) / 0.54) * 0.54}]
+set long [expr {ceil(($core_short * $aspect + 2 * $margin) / 0.54) * 0.54}]
 if {$level eq "lane_east"} {
   set width $short
   set height $long
@@ -20,15 +34,12 @@ if {$level eq "lane_east"} {
   set width $long
   set height $short
 }
-set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+puts [format "outline %.2f x %.2f um for %.1f um2 of cells" $width $height $cell_area]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
-
-# scan flops
-scan_swap scan_en
 
 # pins
 # The PHY face carries the receive half (rx_rclk, its reset and phy_rx_data)

@@ -154,15 +154,32 @@ proc gap_between {first second} {
   lassign $box x_low x_high y_low y_high
   return [list $x_low $y_low $x_high $y_high]
 }
-foreach pair [list $east $north] {
-  lassign [gap_between [[lindex $pair 0] getBBox] [[lindex $pair 1] getBBox]] x_low y_low x_high y_high
+proc remove_rows_in {x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
-      odb::dbRow_destroy $row
+    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || [$box yMax] <= $y_low || [$box yMin] >= $y_high} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set origin [$box xMin]
+    set resume [expr {$origin + int(ceil(($x_high - $origin) / double($site_width))) * $site_width}]
+    set pieces [list $origin [expr {min($x_low, [$box xMax])}] [expr {max($resume, $origin)}] [$box xMax]]
+    odb::dbRow_destroy $row
+    foreach {start end} $pieces suffix {left right} {
+      set sites [expr {($end - $start) / $site_width}]
+      if {$sites >= 8} {
+        odb::dbRow_create $block ${name}_$suffix $site $start $y $orient HORIZONTAL $sites $site_width
+      }
     }
   }
-  odb::dbBlockage_create $block $x_low $y_low $x_high $y_high
+}
+foreach pair [list $east $north] {
+  remove_rows_in {*}[gap_between [[lindex $pair 0] getBBox] [[lindex $pair 1] getBBox]]
 }
 
 # pins
