@@ -38,8 +38,8 @@ DRC counts are not yet available.
      - -13.5 ps (3 endpoints)
      - not routed
      - not routed
-     - 13,539 expected
-     - 54.6% expected
+     - 13,546 (689 taps)
+     - 2,422.4 um2, 54.5%
    * - s-top
      - calmar_ll
      - synthesis

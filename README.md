@@ -28,10 +28,10 @@ them).
 | transmit throughput, 100 packets of 276 bytes | 6,650 core cycles | 6,588 (bench run `workload`) | met |
 | bench runs passing | 11 of 11 | 10 of 11; `credit_block` fails | open |
 | replay latency, lane input register to transmit FIFO output | 14 core cycles | 12 in the transmit unit's own bench; pin-to-pin 81.05 ns in run `replay_latency` | not measured at the top |
-| core_clk setup at placement, lane | WNS no worse than -44 ps | +184 ps (lane_east, 16 blocks) | met at 16 blocks |
+| core_clk setup at placement, lane | WNS no worse than -44 ps | +184.3 ps detailed placement at 16 blocks, +183.7 ps global placement at 20 blocks (lane_east) | met for the lane |
 | lane utilization at the start | 58% | 60.1% at 20 blocks | open |
 | lane cells | about 22,000 | 15,050 synthesized at 20 blocks | below plan |
-| top synthesized cells | at most 51,000 (1.5 x 34,000) | 63,255 | open |
+| top synthesized cells | at most 51,000 (1.5 x 34,000) | 64,154 | open |
 | scan chains, lane | at most 1,000 flops, one clock each | 416 to 882 flops, six chains | met at placement |
 | core_clk insertion, skew; lane clocks; tx_clk | 595/100, 350/80, 595/100 ps | no clock tree yet | open |
 | Gray bus spread and launch-to-synchronizer | 150 ps, 700 ps | not measured yet | open |
@@ -51,7 +51,7 @@ Open, each listed in `signoff/pending` where a check judges it:
 - `credit_block`: with VC 3 blocked, VC 0 into the fabric runs at 69.6 core
   cycles a packet, because credit returns reach the partner too seldom, and
   `fab_in_space` falls at 27 free beats where the specification allows 21.
-- The top synthesizes to 63,255 cells, well over its estimate of 17,000 own
+- The top synthesizes to 64,154 cells, well over its estimate of 17,000 own
   cells and over the 1.5 x 34,000 size bar; the replay queue (20,700 cells) and
   the transmit control (11,300) are the largest units.
 - The lane outline is still the plan's first estimate and gives 60.1%
