@@ -43,8 +43,9 @@ them with ``+test=``.
      - serious
      - Pointers step through the 2B codes in the middle of the reflected code
        of the next power of two.
-     - check at every depth from 12 to 24 that successive pointer values
-       differ in one bit, wrap included; Gray bus report
+     - ``tests/gray_pointer_tb.sv`` (``make gray-check``, in continuous
+       integration): every depth from 12 to 24, one bit a step, wrap
+       included; the per-crossing Gray bus report is not built yet
    * - 4
      - rx_rst2_n alone makes the write pointer jump and the core read a fill
        of 23; core_rst_n alone replays stale codewords; tx_rst_n alone leaves
@@ -62,8 +63,9 @@ them with ``+test=``.
      - serious
      - Six lane chains (three core_clk, two rx_rclk, one tx_clk) on
        scan_in[5:0] and scan_out[5:0].
-     - scan shift simulation through every chain; the floorplan and scan
-       check script holds chain length and domain
+     - the floorplan and scan check script holds chain length and domain
+       (six lane chains of 416 to 882 flops at 20 blocks); the scan shift
+       simulation is not built yet
    * - 6
      - Both directions at line rate: a packet-accepted and a credit return per
        packet as separate control codewords make 37 codewords, 10 columns and
@@ -121,7 +123,8 @@ them with ``+test=``.
      - minor
      - A partition's core_clk and tx_clk trees are held to 400 ps and 50 ps,
        its rx_rclk tree to 330 ps.
-     - clock script on the routed design, flat across both levels
+     - clock script on the routed design, flat across both levels (not
+       built yet, no clock tree exists)
    * - 13
      - A limit of 68 cycles a packet lets a design send an idle column every
        3.3 packets, 3.4% below line rate.
@@ -207,4 +210,5 @@ them with ``+test=``.
      - fab_in_space is 1 only with 21 free beats, counting every beat taken up
        to the previous cycle, derived in the plan.
      - ``credit_block``: a one-beat packet then at once an 18-beat packet at
-       the threshold
+       the threshold; the run fails because the RTL drops fab_in_space at 27
+       free beats, a safe but stricter threshold than specified

@@ -367,6 +367,12 @@ partitions. The left arm is 128 um wide: a 64 um column of mirrored SRAM pairs
    * - fabric ports
      - bottom edge, fab_in on the left half and fab_out on the right half
 
+The lane floorplan script derives the lane outline from the synthesized cell
+area at 58%, keeping the 74 to 64 ratio of the sides. At 20 blocks that gives
+65.88 x 75.60 um for lane_east and 75.60 x 65.88 um for lane_north, a little
+larger than the first estimate. The top outline is still the first estimate and
+is to be re-derived from these figures.
+
 Lane PHY pins on the notch edges sit at the same coordinates as the top's PHY
 ports. A lane's core-side pins are on the face opposite its PHY pins. Channels
 between partitions are at most 12 um. SRAMs and partitions take only R0, MX, MY

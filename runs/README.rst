@@ -70,6 +70,16 @@ DRC counts are not yet available.
      - not routed
      - 15,050 synthesized
      - 60.1%
+   * - g20-east-area
+     - lane_east, 20 blocks, outline from the synthesized area
+     - global placement
+     - +194.5 ps
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 15,050 synthesized
+     - 2,669 of 4,680 um2, 57.0%
 
 The lane's placed picture is ``lane_east_placed.png`` (run p16-east), coloured
 by unit. The choice of 20 blocks is recorded in ``buffer_depth.rst``.

@@ -64,6 +64,8 @@ The bench gave the same verdicts at 16, 24 and 20 blocks (ten of eleven runs
 pass, workload 6,577 and 6,588 core cycles). A lane at 20 blocks is still well
 under the planned 22,000 cells, and its starting utilization is 0.1 point over
 the 60% that the check allows, because the outline is still the plan's first
-estimate. Re-deriving the lane outline from this area is open, as is the top
-outline that follows from it. Timing at 20 blocks was read only at global
+estimate. The lane outline was then derived from this area at 58%: 65.88 x 75.60 um
+for lane_east (75.60 x 65.88 um for lane_north), which gave 57.0% at global
+placement and core_clk slack of +194.5 ps. The top outline that follows from
+it is still to be re-derived. Timing at 20 blocks was read only at global
 placement in the continuous-integration flow.

@@ -29,7 +29,7 @@ them).
 | bench runs passing | 11 of 11 | 10 of 11; `credit_block` fails | open |
 | replay latency, lane input register to transmit FIFO output | 14 core cycles | 12 in the transmit unit's own bench; pin-to-pin 81.05 ns in run `replay_latency` | not measured at the top |
 | core_clk setup at placement, lane | WNS no worse than -44 ps | +184.3 ps detailed placement at 16 blocks, +183.7 ps global placement at 20 blocks (lane_east) | met for the lane |
-| lane utilization at the start | 58% | 60.1% at 20 blocks | open |
+| lane utilization at the start | 58% | 57.0% at global placement, outline 65.88 x 75.60 um derived from the synthesized area | met |
 | lane cells | about 22,000 | 15,050 synthesized at 20 blocks | below plan |
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 64,154 | open |
 | scan chains, lane | at most 1,000 flops, one clock each | 416 to 882 flops, six chains | met at placement |
@@ -54,11 +54,15 @@ Open, each listed in `signoff/pending` where a check judges it:
 - The top synthesizes to 64,154 cells, well over its estimate of 17,000 own
   cells and over the 1.5 x 34,000 size bar; the replay queue (20,700 cells) and
   the transmit control (11,300) are the largest units.
-- The lane outline is still the plan's first estimate and gives 60.1%
-  starting utilization.
-- On an idle link a control column can wait in the transmit FIFOs until later
-  columns arrive, so acknowledgements may be delayed by up to about 70 core
-  cycles.
+- The lane outline is now derived from the synthesized area (65.88 x 75.60 um
+  for lane_east), larger than the plan's 64 x 74 um, and the top's outline has
+  not yet been re-derived from it.
+- Three changes made after the plan's review have not had a review of their
+  own: the refusal rule that the link model corrected, whole idle columns
+  inside packets, and the two-bit transmit FIFO level that tx_sequencer reads.
+- Not built yet: the scan shift simulation, the four-state reset simulation
+  script, flat timing, the Gray bus report, the clock, SLVT, utilization and IR
+  scripts on final layouts, coverage and mutants in CI.
 - No clock tree, routing, GDS, power grid analysis or whole sign-off run yet,
   and so no figures for the clock, Gray bus, IR and timing targets.
 
