@@ -19,8 +19,9 @@ not yet.
 
 ## Targets and results
 
-Figures come from commit `620b051` (see runs/README.rst for the runs that made
-them).
+Bench figures come from commit `620b051` and placement figures from the CI
+flow at commit `3dd7a6a`; the RTL is the same in both and at the head of main.
+runs/README.rst lists the runs that made them.
 
 | target | limit | measured | state |
 |---|---|---|---|
