@@ -51,6 +51,7 @@ floorplan-$(1): build/$(1)/floorplan.odb
 pdn-$(1): build/$(1)/pdn.odb
 global-place-$(1): build/$(1)/global_place.odb
 place-$(1): build/$(1)/placed.odb build/$(1)/reports/place_timing.rpt build/$(1)/placed.png
+report-$(1): build/$(1)/reports/place_timing.rpt
 
 # synthesis
 build/$(1)/synth.hash: FORCE
@@ -93,11 +94,17 @@ build/$(1)/placed.odb: build/$(1)/placed.hash
 	$$(call openroad_stage,$(1),,detail_place.tcl,detail_place)
 
 # reports and picture
-build/$(1)/reports/place_timing.rpt: build/$(1)/placed.odb flow/tcl/report_timing.tcl
+build/$(1)/report.hash: FORCE | build/$(1)/placed.odb
+	$$(call hash_inputs,build/$(1)/placed.hash flow/tcl/report_timing.tcl)
+
+build/$(1)/reports/place_timing.rpt: build/$(1)/report.hash
 	@mkdir -p build/$(1)/reports
 	$$(call openroad_stage,$(1),,report_timing.tcl,report_timing)
 
-build/$(1)/placed.png: build/$(1)/placed.odb flow/placed_png.py
+build/$(1)/picture.hash: FORCE | build/$(1)/placed.odb
+	$$(call hash_inputs,build/$(1)/placed.hash flow/placed_png.py)
+
+build/$(1)/placed.png: build/$(1)/picture.hash
 	$(PIN) klayout -zz -r flow/placed_png.py -rd def_file=build/$(1)/placed.def -rd out=$$@ -rd width=1400 \
 	  -rd lefs="$(if $(filter calmar_ll,$(1)),$(foreach lane,$(LANES),build/$(lane)/$(lane).lef))" > build/$(1)/logs/image.log 2>&1
 	$(PIN) klayout -zz -r flow/placed_png.py -rd def_file=build/$(1)/placed.def -rd out=build/$(1)/placed_small.png -rd width=500 \

@@ -24,7 +24,7 @@ top = source.top_cell()
 sizes = {}
 for lef in options.lefdef_config.lef_files:
     with open(lef) as text:
-        for name, size_x, size_y in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text.read(), re.S):
+        for name, size_x, size_y in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text.read(), re.S | re.M):
             sizes[name] = (round(float(size_x) / source.dbu), round(float(size_y) / source.dbu))
 
 # registers keep their unit's name after synthesis; other cells are drawn grey
@@ -79,6 +79,7 @@ for unit, (x, y, count) in centres.items():
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "true")
 view.set_config("text-font", "0")
 view.set_config("text-color", "#000000")

@@ -81,12 +81,50 @@ DRC counts are not yet available.
      - 15,050 synthesized
      - 2,669 of 4,680 um2, 57.0%
 
-The lane's placed picture is ``lane_east_placed.png`` (run p16-east), coloured
-by unit. The choice of 20 blocks is recorded in ``buffer_depth.rst``.
+   * - p20-east
+     - lane_east, 20 blocks, 65.88 x 75.60 um
+     - detailed placement
+     - +182.2 ps
+     - 0
+     - -8.5 ps (2 endpoints)
+     - 0 (global route estimate)
+     - not routed
+     - 14,586 (818 taps)
+     - 2,692.6 um2, 57.5%
+   * - p20-north
+     - lane_north, 20 blocks, 75.60 x 65.88 um
+     - detailed placement
+     - +182.3 ps
+     - 0
+     - -9.2 ps (3 endpoints)
+     - 0 (global route estimate)
+     - not routed
+     - 14,603 (710 taps)
+     - 2,690.8 um2, 57.5%
+   * - p-top
+     - calmar_ll, 311.09 x 368.01 um L, 161.20 um notch
+     - detailed placement
+     - +0.3 ps
+     - 0
+     - +12.2 ps
+     - 0 (global route estimate)
+     - not routed
+     - 63,168 (12,930 taps), 12 SRAMs, 4 partitions
+     - 9,247.4 um2 of cells, 52.0% with all instances
+
+The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
+``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
+coloured by unit, other cells grey and blocks as outlines. The choice of 20
+blocks is recorded in ``buffer_depth.rst``, the top's outline and floorplan in
+``calmar_ll_floorplan.rst`` and its first placement in
+``calmar_ll_placement.rst``.
 
 The top synthesizes to nearly four times its planned 17,000 cells of its own,
 and over the size bar of 1.5 times the locked 34,000. The transmit side alone
 maps to about 33,000 cells in a unit synthesis (replay_queue 20,745, of which
 the eight-entry write staging buffer, the 8 x 16 entry packet table and the
-8:1 read and write multiplexers are most; tx_control 11,276). Reducing it is
-the next work at the top, ahead of its placement.
+8:1 read and write multiplexers are most; tx_control 11,276). The top was
+placed at this size all the same (run p-top), with the outline derived from
+the synthesized area, and it meets core_clk at placement. Its 9,533 core_clk
+scan flops need 1,589 in each of the six core_clk chains, against 1,000, so
+reducing the register count remains the next work at the top.

@@ -43,9 +43,9 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 
 # pins
 # The PHY face carries the receive half (rx_rclk, its reset and phy_rx_data)
-# and the transmit half (tx_clk and phy_tx_data); the opposite face carries the
-# core side, with rxl and status across from the receive half and txl and txs
-# across from the transmit half, so each path crosses the block in a straight line.
+# and the transmit half (phy_tx_data); the opposite face carries the core side,
+# with rxl and status across from the receive half and txl and txs across from
+# the transmit half, so each path crosses the block in a straight line.
 set receive_phy [get_ports {rx_rst_n phy_rx_data*}]
 set transmit_phy [get_ports phy_tx_data*]
 set receive_core [get_ports {rxl_* sts_*}]
@@ -67,14 +67,17 @@ if {$level eq "lane_east"} {
   set_io_pin_constraint -region bottom:[expr {$half - 6}]-[expr {$half + 6}] -pin_names $common_core
 }
 # clock pins sit in the middle of the logic that they drive
+# The PHY face lies on the notch edge, where the top reaches a pin only through
+# a port on top of it, so tx_clk, which the top also drives to tx_sequencer,
+# enters on the core face across from the transmit half.
 if {$level eq "lane_east"} {
   place_pin -pin_name core_clk -layer M4 -location [list 0 $half] -force_to_die_boundary
   place_pin -pin_name rx_rclk -layer M4 -location [list $width [expr {$height * 0.75}]] -force_to_die_boundary
-  place_pin -pin_name tx_clk -layer M4 -location [list $width [expr {$height * 0.25}]] -force_to_die_boundary
+  place_pin -pin_name tx_clk -layer M4 -location [list 0 [expr {$height * 0.25}]] -force_to_die_boundary
 } else {
   place_pin -pin_name core_clk -layer M5 -location [list $half 0] -force_to_die_boundary
   place_pin -pin_name rx_rclk -layer M5 -location [list [expr {$width * 0.25}] $height] -force_to_die_boundary
-  place_pin -pin_name tx_clk -layer M5 -location [list [expr {$width * 0.75}] $height] -force_to_die_boundary
+  place_pin -pin_name tx_clk -layer M5 -location [list [expr {$width * 0.75}] 0] -force_to_die_boundary
 }
 place_pins -hor_layers M4 -ver_layers M5 -annealing
 

@@ -206,8 +206,10 @@ foreach lane [concat $east $north] {
 set hub_center [expr {$left_arm - $lane_short / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $hub_center 0]
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$hub_center + 2}] 0]
-place_pin -pin_name tx_clk -layer M4 -location [list $left_arm [expr {$lower_arm + 1}]]
-place_pin -pin_name tx_rst_n -layer M4 -location [list $left_arm [expr {$lower_arm + 3}]]
+# Partitions cover both notch edges at the corner up to M5, so these two ports
+# come in on M6 over u_lane1.
+place_pin -pin_name tx_clk -layer M6 -location [list $left_arm [expr {$lower_arm + 1}]]
+place_pin -pin_name tx_rst_n -layer M6 -location [list $left_arm [expr {$lower_arm + 3}]]
 
 # The pin placer does not follow an L-shaped edge, so the remaining ports are
 # spread evenly along their stretch of edge in bus order.

@@ -12,13 +12,11 @@ proc value_or {values key fallback} {
 file mkdir $build/reports
 
 # congestion estimate
-# The estimate runs ahead of the reports, because a redirected report leaves
-# the logger without output.
 set top_layer [expr {$level eq "calmar_ll" ? "M7" : "M5"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 utl::teeStringBegin
-global_route -allow_congestion -congestion_report_file $build/reports/place_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build/reports/place_congestion.rpt
 set route_log [utl::teeStringEnd]
 set report [open $build/reports/place_timing.rpt w]
 puts $report "$level after detailed placement, slow corner, ideal clocks, 5% OCV\n"
@@ -82,30 +80,37 @@ proc unit_of {name} {
   }
   return top
 }
-puts $report [format "%-8s %-9s %6s %-18s %-18s %s" slack clock levels from to "start -> end"]
-set worst_paths [lrange [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19]
-foreach path_end $worst_paths {
-  # pins run from the endpoint back to the clock source; keep the data part
-  set pins [lreverse [[$path_end path] pins]]
-  set clock_pins [lsearch -all -regexp [lmap pin $pins {get_full_name $pin}] {/CLK$}]
-  if {[llength $clock_pins] > 0} {
-    set pins [lrange $pins [lindex $clock_pins end] end]
-  }
-  set cells {}
-  foreach pin $pins {
-    regsub {/[^/]*$} [get_full_name $pin] {} inst
-    if {$inst ni $cells} {
-      lappend cells $inst
+proc describe_paths {report path_ends} {
+  puts $report [format "%-8s %-9s %6s %-18s %-18s %s" slack clock levels from to "start -> end"]
+  foreach path_end $path_ends {
+    # pins run from the endpoint back to the clock source; keep the data part
+    set pins [lreverse [[$path_end path] pins]]
+    set clock_pins [lsearch -all -regexp [lmap pin $pins {get_full_name $pin}] {/CLK$}]
+    if {[llength $clock_pins] > 0} {
+      set pins [lrange $pins [lindex $clock_pins end] end]
     }
+    set cells {}
+    foreach pin $pins {
+      regsub {/[^/]*$} [get_full_name $pin] {} inst
+      if {$inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+    set start [lindex $cells 0]
+    set end [get_full_name [lindex $pins end]]
+    puts $report [format "%-8.1f %-9s %6d %-18s %-18s %s -> %s" [expr {[$path_end slack] * 1e12}] \
+      [get_name [$path_end target_clk]] [expr {max(0, [llength $cells] - 2)}] \
+      [unit_of $start] [unit_of $end] $start $end]
   }
-  set start [lindex $cells 0]
-  set end [get_full_name [lindex $pins end]]
-  puts $report [format "%-8.1f %-9s %6d %-18s %-18s %s -> %s" [expr {[$path_end slack] * 1e12}] \
-    [get_name [$path_end target_clk]] [expr {max(0, [llength $cells] - 2)}] \
-    [unit_of $start] [unit_of $end] $start $end]
 }
+puts $report "worst paths"
+describe_paths $report [lrange [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19]
+puts $report "\nworst register-to-register paths"
+describe_paths $report [lrange [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] 0 19]
 puts $report "\nglobal route estimate"
-puts $report [join [regexp -all -inline -line {^\s*(Layer|Total|M[0-9]) .*$} $route_log] \n]
+set final_route [string range $route_log [string first "Final congestion report" $route_log] end]
+puts $report [join [regexp -all -inline -line {^\s*(?:Layer|Total|M[0-9]) .*$} $final_route] \n]
 close $report
 
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
