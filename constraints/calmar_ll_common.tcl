@@ -23,7 +23,7 @@ set chain_clocks {}
 foreach lane {0 1 2 3} {
     lappend chain_clocks core_clk core_clk core_clk rx_rclk$lane rx_rclk$lane tx_clk
 }
-lappend chain_clocks core_clk core_clk core_clk core_clk core_clk core_clk tx_clk pclk
+lappend chain_clocks {*}[lrepeat 14 core_clk] tx_clk pclk
 foreach clock [lsort -unique $chain_clocks] {
     set inside [expr {0.5 * [get_property [get_clocks $clock] period]}]
     set outside [at_mean_arrival $clock]

@@ -547,10 +547,10 @@ Where requests meet inside the block
 Scan and test
 -------------
 
-``scan_en``, ``test_mode``, ``scan_in[31:0]`` and ``scan_out[31:0]``. Chains
+``scan_en``, ``test_mode``, ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains
 never mix clocks and hold at most 1,000 flops. Chains 0 to 23 are the lanes',
-six per lane in lane order (three core_clk, two rx_rclk, one tx_clk); chains
-24 to 29 are the top's core_clk chains, 30 its tx_clk chain and 31 its pclk
+six per lane in lane order (three core_clk, two rx_rclk, one tx_clk). Chains
+24 to 37 are the top's core_clk chains, 38 its tx_clk chain and 39 its pclk
 chain. In shift every clock runs at 100 MHz with scan_en and test_mode at 1.
 test_mode bypasses the reset synchronizers and forces clock gates on.
 

@@ -416,5 +416,7 @@ blocks was planned at about 1,750 core_clk and 1,290 rx_rclk flops, so a lane
 has six chains (three on core_clk, two on rx_rclk, one on tx_clk). The RTL as
 built holds more receive-clock flops than planned, and six chains reach only
 20 blocks, not 24. At the top each lane chain has its own scan port pair,
-beside the top's eight chains (six on core_clk, one on tx_clk, one on pclk), 32
-in all.
+beside the top's 16 chains (14 on core_clk, one on tx_clk, one on pclk), 40 in
+all. The first placed top held 9,538 core_clk flops, which six chains could not
+take (1,589 a chain), so the top has 14 core_clk chains with room for 14,000
+flops.

@@ -40,7 +40,7 @@ package calmar_pkg;
 
   // scan
   parameter int LANE_CHAINS = 6;
-  parameter int TOP_CHAINS = 8;
+  parameter int TOP_CHAINS = 16;
   parameter int SCAN_CHAINS = 4 * LANE_CHAINS + TOP_CHAINS;
 
 endpackage

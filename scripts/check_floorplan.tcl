@@ -30,7 +30,11 @@ set widest_channel 12.0
 set longest_chain 1000
 set top_signal_layer [expr {$top ? "M7" : "M5"}]
 if {$top} {
-    set chain_clocks {24 core_clk 25 core_clk 26 core_clk 27 core_clk 28 core_clk 29 core_clk 30 tx_clk 31 pclk}
+    set chain_clocks {}
+    for {set chain 24} {$chain < 38} {incr chain} {
+        lappend chain_clocks $chain core_clk
+    }
+    lappend chain_clocks 38 tx_clk 39 pclk
 } else {
     set chain_clocks {0 core_clk 1 core_clk 2 core_clk 3 rx_rclk 4 rx_rclk 5 tx_clk}
 }

@@ -83,8 +83,8 @@ module calmar_ll_tb;
 
   // scan, held off
   logic scan_en = 0;
-  logic [31:0] scan_in = '0;
-  logic [31:0] scan_out;
+  logic [calmar_pkg::SCAN_CHAINS-1:0] scan_in = '0;
+  logic [calmar_pkg::SCAN_CHAINS-1:0] scan_out;
   logic test_mode = 0;
 
   calmar_ll dut (

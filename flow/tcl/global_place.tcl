@@ -8,9 +8,9 @@ set_flow_derates
 
 # chains
 # A lane's chains 0 to 2 run on core_clk, 3 and 4 on rx_rclk and 5 on tx_clk;
-# the top's own are 24 to 29 on core_clk, 30 on tx_clk and 31 on pclk.
+# the top's own are 24 to 37 on core_clk, 38 on tx_clk and 39 on pclk.
 if {$level eq "calmar_ll"} {
-  set chains {{core_clk 24 6} {tx_clk 30 1} {pclk 31 1}}
+  set chains {{core_clk 24 14} {tx_clk 38 1} {pclk 39 1}}
 } else {
   set chains {{core_clk 0 3} {rx_rclk 3 2} {tx_clk 5 1}}
 }

@@ -53,8 +53,8 @@ module calmar_ll
   output logic         apb_pslverr,
 
   input  logic         scan_en,
-  input  logic [31:0]  scan_in,
-  output logic [31:0]  scan_out,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
   input  logic         test_mode
 );
 
@@ -265,7 +265,7 @@ module calmar_ll
   );
 
   // the top's own chains are stitched by the flow
-  assign scan_out[31:24] = '0;
+  assign scan_out[SCAN_CHAINS-1:4*LANE_CHAINS] = '0;
 
   // receive path
   logic             column_ready;
