@@ -499,6 +499,7 @@ module calmar_ll
   replay_queue u_replay_queue (
     .clk               (core_clk),
     .srst_n            (core_srst_n),
+    .test_mode         (test_mode),
     .fab_in_valid      (fab_in_valid),
     .fab_in_ready      (fab_in_ready),
     .fab_in_data       (fab_in_data),
@@ -558,6 +559,7 @@ module calmar_ll
   tx_control u_tx_control (
     .clk               (core_clk),
     .srst_n            (core_srst_n),
+    .test_mode         (test_mode),
     .tx_desc_valid     (tx_desc_valid),
     .tx_desc_vc        (tx_desc_vc),
     .tx_desc_ackid     (tx_desc_ackid),
@@ -585,6 +587,7 @@ module calmar_ll
   striper u_striper (
     .clk          (core_clk),
     .srst_n       (core_srst_n),
+    .test_mode    (test_mode),
     .column_valid (tx_column_valid),
     .column_block (tx_column_block),
     .column_ready (tx_column_ready),

@@ -1,11 +1,12 @@
 module replay_queue
   import calmar_pkg::*;
 #(
-  parameter int BEAT_SLOTS = 4,
+  parameter int BEAT_SLOTS = 2,
   parameter int PACKET_SLOTS = 4
 ) (
   input  logic             clk,
   input  logic             srst_n,
+  input  logic             test_mode,
 
   input  logic             fab_in_valid,
   output logic             fab_in_ready,
@@ -55,15 +56,14 @@ module replay_queue
   output logic             ev_fab_in_error
 );
 
-  localparam int STAGING_DEPTH = 8;
+  localparam int STAGING_DEPTH = 4;
   localparam int PACKET_BEATS_MAX = (MAX_PACKET_BYTES + 15) / 16;
 
-  // a packet is taken only into a bank with room for its largest size and two beats
-  // more, because the fill is a cycle old
-  localparam logic [7:0] TAKE_FILL_MAX = 8'(BANK_WORDS - PACKET_BEATS_MAX - 1 - 2);
+  // a packet is taken only into a bank with room for its largest size
+  localparam logic [8:0] TAKE_FILL_MAX = 9'(BANK_WORDS - PACKET_BEATS_MAX - 1);
 
-  // fab_in_space also covers a beat that may be taken in this cycle and the fill's age
-  localparam logic [7:0] SPACE_FILL_MAX = 8'(BANK_WORDS - SPACE_BEATS - 6);
+  // fab_in_space counts every beat up to the one moving at the port in this cycle
+  localparam logic [8:0] SPACE_FILL_MAX = 9'(BANK_WORDS - SPACE_BEATS);
   localparam logic [4:0] SPACE_PACKETS_MAX = 5'(MAX_OUTSTANDING - 4);
 
   // fabric input registers
@@ -101,15 +101,15 @@ module replay_queue
   logic [2:0]   staged_vc_q [STAGING_DEPTH];
   logic [7:0]   staged_address_q [STAGING_DEPTH];
   logic         staged_last_q [STAGING_DEPTH];
-  logic [2:0]   staged_read_q;
-  logic [2:0]   staged_write_q;
+  logic [1:0]   staged_read_q;
+  logic [1:0]   staged_write_q;
   logic [3:0]   staged_count_q;
   logic [3:0]   staged_count_next;
   logic [2:0]   header_vc_q [STAGING_DEPTH];
   logic [7:0]   header_address_q [STAGING_DEPTH];
   logic [8:0]   header_length_q [STAGING_DEPTH];
-  logic [2:0]   header_read_q;
-  logic [2:0]   header_write_q;
+  logic [1:0]   header_read_q;
+  logic [1:0]   header_write_q;
   logic         header_turn_q;
 
   logic         write_candidate;
@@ -151,13 +151,14 @@ module replay_queue
   logic [7:0]   taken_end_q [8];
   logic [7:0]   retire_position_q [8];
   logic [7:0]   fill_q [8];
+  logic [1:0]   last_positions_q [8];
+  logic [7:0]   room;
   logic [15:0]  timer_q [8];
   logic [7:0]   term_stored_q;
   logic [7:0]   term_window_q;
   logic [7:0]   term_credit_q;
 
   logic [7:0]   hit;
-  logic [7:0]   accepted;
   logic [7:0]   refused;
   logic [7:0]   retire;
   logic [7:0]   retire_moves;
@@ -165,7 +166,18 @@ module replay_queue
   logic [7:0]   rewind;
   logic [7:0]   stored_now;
   logic [7:0]   commit_now;
-  logic [4:0]   oldest_next [8];
+  logic [4:0]   ack_oldest;
+  logic [4:0]   ack_offset;
+  logic [4:0]   ack_sent;
+  logic         ack_accepted;
+  logic         ack_refused;
+  logic         ack_retire;
+  logic         ack_rewind;
+  logic [4:0]   ack_oldest_next;
+  logic         ack_retire_moves;
+  logic [2:0]   select_vc;
+  logic [4:0]   select_following;
+  logic [7:0]   select_following_end;
 
   // selection and read
   logic [7:0]   select_q;
@@ -221,7 +233,7 @@ module replay_queue
   end
 
   // checks and bank position of the beat
-  assign take_room = (fill_q[in_vc_q] <= TAKE_FILL_MAX) && (5'(taken_q[in_vc_q] - oldest_q[in_vc_q]) < 5'(MAX_OUTSTANDING));
+  assign take_room = room[in_vc_q] && (5'(taken_q[in_vc_q] - oldest_q[in_vc_q]) < 5'(MAX_OUTSTANDING));
   assign take_beats = in_sop_q ? 5'd1 : stream_beats_q + 5'd1;
   assign take_length = {take_beats, 4'd0} - 9'(in_empty_q);
   // only an eighteenth beat can end past the largest length, so no length compare is needed
@@ -295,12 +307,19 @@ module replay_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_push) begin
-      stream_vc_q <= in_vc_q;
-      stream_start_q <= take_start;
-      stream_address_q <= take_address + 8'd1;
-    end
+  logic stream_clk;
+
+  clock_gate u_stream_gate (
+    .clk       (clk),
+    .enable    (take_push),
+    .test_mode (test_mode),
+    .gclk      (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
+    stream_vc_q <= in_vc_q;
+    stream_start_q <= take_start;
+    stream_address_q <= take_address + 8'd1;
   end
 
   // staging queues
@@ -316,16 +335,16 @@ module replay_queue
       ready_q <= 1'b0;
     end else begin
       if (take_push) begin
-        staged_write_q <= staged_write_q + 3'd1;
+        staged_write_q <= staged_write_q + 2'd1;
       end
       if (staged_pop) begin
-        staged_read_q <= staged_read_q + 3'd1;
+        staged_read_q <= staged_read_q + 2'd1;
       end
       if (take_commit) begin
-        header_write_q <= header_write_q + 3'd1;
+        header_write_q <= header_write_q + 2'd1;
       end
       if (header_pop) begin
-        header_read_q <= header_read_q + 3'd1;
+        header_read_q <= header_read_q + 2'd1;
       end
       staged_count_q <= staged_count_next;
 
@@ -336,18 +355,55 @@ module replay_queue
 
   assign fab_in_ready = ready_q;
 
-  always_ff @(posedge clk) begin
-    if (take_push) begin
-      staged_data_q[staged_write_q] <= take_data;
-      staged_vc_q[staged_write_q] <= in_vc_q;
-      staged_address_q[staged_write_q] <= take_address;
-      staged_last_q[staged_write_q] <= in_eop_q;
+  // each entry loads through its own clock gate instead of a mux per bit
+  for (genvar e = 0; e < STAGING_DEPTH; e++) begin : g_staging
+    logic staged_clk;
+    logic header_clk;
+
+    clock_gate u_staged_gate (
+      .clk       (clk),
+      .enable    (take_push && (staged_write_q == 2'(e))),
+      .test_mode (test_mode),
+      .gclk      (staged_clk)
+    );
+
+    logic [127:0] data_q;
+    logic [2:0]   vc_q;
+    logic [7:0]   address_q;
+    logic         last_q;
+
+    always_ff @(posedge staged_clk) begin
+      data_q <= take_data;
+      vc_q <= in_vc_q;
+      address_q <= take_address;
+      last_q <= in_eop_q;
     end
-    if (take_commit) begin
-      header_vc_q[header_write_q] <= in_vc_q;
-      header_address_q[header_write_q] <= take_start;
-      header_length_q[header_write_q] <= take_length;
+
+    assign staged_data_q[e] = data_q;
+    assign staged_vc_q[e] = vc_q;
+    assign staged_address_q[e] = address_q;
+    assign staged_last_q[e] = last_q;
+
+    clock_gate u_header_gate (
+      .clk       (clk),
+      .enable    (take_commit && (header_write_q == 2'(e))),
+      .test_mode (test_mode),
+      .gclk      (header_clk)
+    );
+
+    logic [2:0] header_vc_entry_q;
+    logic [7:0] header_address_entry_q;
+    logic [8:0] header_length_entry_q;
+
+    always_ff @(posedge header_clk) begin
+      header_vc_entry_q <= in_vc_q;
+      header_address_entry_q <= take_start;
+      header_length_entry_q <= take_length;
     end
+
+    assign header_vc_q[e] = header_vc_entry_q;
+    assign header_address_q[e] = header_address_entry_q;
+    assign header_length_q[e] = header_length_entry_q;
   end
 
   // bank writes wait for any transmit read of the same bank
@@ -377,17 +433,41 @@ module replay_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_go) begin
-      write_data_q <= write_candidate_data;
-    end
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk       (clk),
+    .enable    (write_go),
+    .test_mode (test_mode),
+    .gclk      (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= write_candidate_data;
   end
 
-  // packet table
-  always_ff @(posedge clk) begin
-    if (take_commit) begin
-      start_table_q[in_vc_q][taken_q[in_vc_q][3:0]] <= take_start;
-      length_table_q[in_vc_q][taken_q[in_vc_q][3:0]] <= take_length[3:0];
+  // packet table, one clock gate per entry
+  for (genvar v = 0; v < 8; v++) begin : g_table
+    for (genvar i = 0; i < 16; i++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (take_commit && (in_vc_q == 3'(v)) && (taken_q[v][3:0] == 4'(i))),
+        .test_mode (test_mode),
+        .gclk      (entry_clk)
+      );
+
+      logic [7:0] start_q;
+      logic [3:0] length_q;
+
+      always_ff @(posedge entry_clk) begin
+        start_q <= take_start;
+        length_q <= take_length[3:0];
+      end
+
+      assign start_table_q[v][i] = start_q;
+      assign length_table_q[v][i] = length_q;
     end
   end
 
@@ -421,29 +501,45 @@ module replay_queue
   assign ack_start = (ack_ackid_q == taken_q[ack_vc_q]) ? taken_end_q[ack_vc_q] : ack_view_start[ack_ackid_q[3:0]];
   assign ack_end = (ack_ackid_q + 5'd1 == taken_q[ack_vc_q]) ? taken_end_q[ack_vc_q] : ack_view_start[ack_ackid_q[3:0] + 4'd1];
 
+  // one acknowledgement a cycle, so its window checks are made once on the VC's state
+  assign ack_oldest = oldest_q[ack_vc_q];
+  assign ack_offset = ack_ackid_q - ack_oldest;
+  assign ack_sent = send_q[ack_vc_q] - ack_oldest;
+  assign ack_accepted = (ack_kind_q == ACK_ACCEPTED) && (ack_offset < ack_sent);
+  assign ack_refused = ack_kind_q == ACK_NOT_ACCEPTED;
+  assign ack_retire = ack_accepted || (ack_refused && (ack_offset <= ack_sent));
+  assign ack_rewind = ack_refused && (ack_offset <= ack_sent) && (ack_tag_q != tag_q[ack_vc_q]);
+  assign ack_oldest_next = ack_accepted ? ack_ackid_q + 5'd1 : ack_ackid_q;
+  assign ack_retire_moves = ack_retire && (ack_oldest_next != ack_oldest);
+
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      logic [4:0] offset;
-      logic [4:0] sent;
-      offset = ack_ackid_q - oldest_q[v];
-      sent = send_q[v] - oldest_q[v];
       hit[v] = ack_valid_q && (ack_vc_q == 3'(v));
-      accepted[v] = hit[v] && (ack_kind_q == ACK_ACCEPTED) && (offset < sent);
-      refused[v] = hit[v] && (ack_kind_q == ACK_NOT_ACCEPTED);
-      retire[v] = accepted[v] || (refused[v] && (offset <= sent));
-      rewind[v] = refused[v] && (offset <= sent) && (ack_tag_q != tag_q[v]);
-      oldest_next[v] = accepted[v] ? ack_ackid_q + 5'd1 : ack_ackid_q;
-      retire_moves[v] = retire[v] && (oldest_next[v] != oldest_q[v]);
+      refused[v] = hit[v] && ack_refused;
+      retire[v] = hit[v] && ack_retire;
+      rewind[v] = hit[v] && ack_rewind;
+      retire_moves[v] = hit[v] && ack_retire_moves;
       stored_now[v] = header_pop && (write_vc == 3'(v));
       commit_now[v] = take_commit && (in_vc_q == 3'(v));
     end
   end
 
+  // end of the packet after the one being selected, read once for the selected VC
+  always_comb begin
+    select_vc = '0;
+    for (int v = 0; v < 8; v++) begin
+      if (select_q[v]) begin
+        select_vc = 3'(v);
+      end
+    end
+  end
+
+  assign select_following = send_q[select_vc] + 5'd2;
+  assign select_following_end = (select_following == taken_q[select_vc]) ? taken_end_q[select_vc] : start_table_q[select_vc][select_following[3:0]];
+
   // per-VC sender state
   for (genvar v = 0; v < 8; v++) begin : g_vc
     logic [4:0] send_next;
-    logic [4:0] following;
-    logic [7:0] following_end;
     logic [4:0] unacknowledged;
     logic       stored;
     logic       window;
@@ -451,26 +547,97 @@ module replay_queue
     logic       forced;
 
     assign send_next = select_q[v] ? send_q[v] + 5'd1 : send_q[v];
-    assign following = send_q[v] + 5'd2;
-    assign following_end = (following == taken_q[v]) ? taken_end_q[v] : start_table_q[v][following[3:0]];
+
+    // pointers that move on their own events load through clock gates
+    logic       retire_clk;
+    logic       taken_clk;
+    logic       stored_clk;
+    logic       freed_clk;
+    logic [4:0] oldest_entry_q;
+    logic [7:0] retire_position_entry_q;
+    logic [4:0] taken_entry_q;
+    logic [7:0] taken_end_entry_q;
+    logic [4:0] stored_entry_q;
+    logic [7:0] freed_entry_q;
+
+    clock_gate u_retire_gate (
+      .clk       (clk),
+      .enable    (retire[v] || !srst_n),
+      .test_mode (test_mode),
+      .gclk      (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      if (!srst_n) begin
+        oldest_entry_q <= '0;
+        retire_position_entry_q <= '0;
+      end else begin
+        oldest_entry_q <= ack_oldest_next;
+        retire_position_entry_q <= ack_accepted ? ack_end : ack_start;
+      end
+    end
+
+    clock_gate u_taken_gate (
+      .clk       (clk),
+      .enable    (commit_now[v] || !srst_n),
+      .test_mode (test_mode),
+      .gclk      (taken_clk)
+    );
+
+    always_ff @(posedge taken_clk) begin
+      if (!srst_n) begin
+        taken_entry_q <= '0;
+        taken_end_entry_q <= '0;
+      end else begin
+        taken_entry_q <= taken_entry_q + 5'd1;
+        taken_end_entry_q <= take_address + 8'd1;
+      end
+    end
+
+    clock_gate u_stored_gate (
+      .clk       (clk),
+      .enable    (stored_now[v] || !srst_n),
+      .test_mode (test_mode),
+      .gclk      (stored_clk)
+    );
+
+    always_ff @(posedge stored_clk) begin
+      if (!srst_n) begin
+        stored_entry_q <= '0;
+      end else begin
+        stored_entry_q <= stored_entry_q + 5'd1;
+      end
+    end
+
+    clock_gate u_freed_gate (
+      .clk       (clk),
+      .enable    ((credit_valid_q && (credit_vc_q == 3'(v))) || !srst_n),
+      .test_mode (test_mode),
+      .gclk      (freed_clk)
+    );
+
+    always_ff @(posedge freed_clk) begin
+      if (!srst_n) begin
+        freed_entry_q <= '0;
+      end else begin
+        freed_entry_q <= credit_count_q;
+      end
+    end
+
+    assign oldest_q[v] = oldest_entry_q;
+    assign retire_position_q[v] = retire_position_entry_q;
+    assign taken_q[v] = taken_entry_q;
+    assign taken_end_q[v] = taken_end_entry_q;
+    assign stored_q[v] = stored_entry_q;
+    assign freed_q[v] = freed_entry_q;
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
-        oldest_q[v] <= '0;
         send_q[v] <= '0;
-        stored_q[v] <= '0;
-        taken_q[v] <= '0;
         tag_q[v] <= 1'b0;
         send_position_q[v] <= '0;
         send_end_q[v] <= '0;
-        freed_q[v] <= '0;
-        taken_end_q[v] <= '0;
-        retire_position_q[v] <= '0;
       end else begin
-        if (retire[v]) begin
-          oldest_q[v] <= oldest_next[v];
-          retire_position_q[v] <= accepted[v] ? ack_end : ack_start;
-        end
 
         // a rewind overrides the update of a grant in flight; it is decided late,
         // so both outcomes are prepared and the rewind picks one
@@ -489,19 +656,8 @@ module replay_queue
           if (commit_now[v] && (taken_q[v] == send_next)) begin
             send_end_q[v] <= take_address + 8'd1;
           end else if (select_q[v]) begin
-            send_end_q[v] <= following_end;
+            send_end_q[v] <= select_following_end;
           end
-        end
-
-        if (stored_now[v]) begin
-          stored_q[v] <= stored_q[v] + 5'd1;
-        end
-        if (commit_now[v]) begin
-          taken_q[v] <= taken_q[v] + 5'd1;
-          taken_end_q[v] <= take_address + 8'd1;
-        end
-        if (credit_valid_q && (credit_vc_q == 3'(v))) begin
-          freed_q[v] <= credit_count_q;
         end
       end
     end
@@ -536,11 +692,30 @@ module replay_queue
       end
     end
 
+    // Bank positions of the beats that fill_q does not count yet: the beat of
+    // the cycle before, the one in the input register and the one at the port.
+    // The port term only selects among compares prepared from registers.
+    logic [1:0] in_positions;
+    logic [1:0] port_positions;
+    logic [2:0] pending;
+    logic [2:0] space_after;
+
+    assign in_positions = (in_valid_q && (in_vc_q == 3'(v))) ? (in_sop_q ? 2'd2 : 2'd1) : 2'd0;
+    assign port_positions = (fab_in_valid && ready_q && (fab_in_vc == 3'(v))) ? (fab_in_sop ? 2'd2 : 2'd1) : 2'd0;
+    assign pending = 3'(last_positions_q[v]) + 3'(in_positions);
+    assign room[v] = (9'(fill_q[v]) + 9'(last_positions_q[v])) <= TAKE_FILL_MAX;
+
+    for (genvar k = 0; k < 3; k++) begin : g_space
+      assign space_after[k] = (9'(fill_q[v]) + 9'(pending) + 9'(k)) <= SPACE_FILL_MAX;
+    end
+
     always_ff @(posedge clk) begin
       if (!srst_n) begin
+        last_positions_q[v] <= '0;
         fab_in_space[v] <= 1'b0;
       end else begin
-        fab_in_space[v] <= (fill_q[v] <= SPACE_FILL_MAX) && (5'(taken_q[v] - oldest_q[v]) <= SPACE_PACKETS_MAX);
+        last_positions_q[v] <= in_positions;
+        fab_in_space[v] <= space_after[port_positions] && (5'(taken_q[v] - oldest_q[v]) <= SPACE_PACKETS_MAX);
       end
     end
 
@@ -675,13 +850,26 @@ module replay_queue
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic address_clk;
+
+    clock_gate u_address_gate (
+      .clk       (clk),
+      .enable    (read_here || write_here),
+      .test_mode (test_mode),
+      .gclk      (address_clk)
+    );
+
+    logic [7:0] address_q;
+
+    always_ff @(posedge address_clk) begin
       if (read_here) begin
-        bank_address_q[v] <= select_q[v] ? send_position_q[v] + 8'd1 : read_next_q;
-      end else if (write_here) begin
-        bank_address_q[v] <= write_address;
+        address_q <= read_address;
+      end else begin
+        address_q <= write_address;
       end
     end
+
+    assign bank_address_q[v] = address_q;
 
     sram_256x128 u_bank (
       .clk        (clk),
@@ -701,11 +889,18 @@ module replay_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetched_valid_q) begin
-      tx_beat_data <= fetched_data;
-      tx_beat_last <= fetched_last_q;
-    end
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (fetched_valid_q),
+    .test_mode (test_mode),
+    .gclk      (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    tx_beat_data <= fetched_data;
+    tx_beat_last <= fetched_last_q;
   end
 
   // descriptor of the selected packet, taken before its state moves

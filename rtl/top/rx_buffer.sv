@@ -423,7 +423,10 @@ module rx_buffer
 
   assign arrive_data = bank_read_data[arrive_bank_q];
 
-  // skid buffer behind the port register; only these use fab_out_ready unregistered
+  // Skid buffer behind the port register. Every arriving beat is written into
+  // it, also one that goes straight on to the port register, so that
+  // fab_out_ready reaches only the port register's enables and the read side
+  // counters, and never the wide skid entries.
   logic [SKID_BEATS-1:0][127:0] skid_data_q;
   logic [SKID_BEATS-1:0][8:0]   skid_tag_q;
   logic [1:0]                   skid_read_q;
@@ -431,13 +434,13 @@ module rx_buffer
   logic [1:0]                   skid_count_q;
 
   logic       advance;
-  logic       skid_pop;
-  logic       skid_push;
+  logic       skid_held;
+  logic       port_load;
   logic [8:0] arrive_tag;
 
   assign advance = !fab_out_valid || fab_out_ready;
-  assign skid_pop = advance && (skid_count_q != 2'd0);
-  assign skid_push = arrive_q && !(advance && (skid_count_q == 2'd0));
+  assign skid_held = skid_count_q != 2'd0;
+  assign port_load = advance && (skid_held || arrive_q);
   assign arrive_tag = {arrive_vc_q, arrive_sop_q, arrive_eop_q, arrive_empty_q};
 
   function automatic logic [1:0] skid_next(input logic [1:0] pointer);
@@ -450,18 +453,18 @@ module rx_buffer
       skid_write_q <= '0;
       skid_count_q <= '0;
     end else begin
-      if (skid_pop) begin
+      if (port_load) begin
         skid_read_q <= skid_next(skid_read_q);
       end
-      if (skid_push) begin
+      if (arrive_q) begin
         skid_write_q <= skid_next(skid_write_q);
       end
-      skid_count_q <= skid_count_q + {1'b0, skid_push} - {1'b0, skid_pop};
+      skid_count_q <= skid_count_q + {1'b0, arrive_q} - {1'b0, port_load};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push) begin
+    if (arrive_q) begin
       skid_data_q[skid_write_q] <= arrive_data;
       skid_tag_q[skid_write_q] <= arrive_tag;
     end
@@ -475,17 +478,16 @@ module rx_buffer
       fab_out_sop <= 1'b0;
       fab_out_eop <= 1'b0;
       fab_out_empty <= '0;
-    end else if (advance) begin
-      if (skid_count_q != 2'd0) begin
-        fab_out_valid <= 1'b1;
+    end else begin
+      if (advance) begin
+        fab_out_valid <= skid_held || arrive_q;
+      end
+      if (port_load && skid_held) begin
         fab_out_data <= skid_data_q[skid_read_q];
         {fab_out_vc, fab_out_sop, fab_out_eop, fab_out_empty} <= skid_tag_q[skid_read_q];
-      end else if (arrive_q) begin
-        fab_out_valid <= 1'b1;
+      end else if (port_load) begin
         fab_out_data <= arrive_data;
         {fab_out_vc, fab_out_sop, fab_out_eop, fab_out_empty} <= arrive_tag;
-      end else begin
-        fab_out_valid <= 1'b0;
       end
     end
   end
@@ -498,7 +500,7 @@ module rx_buffer
       for (int b = 0; b < 4; b++) begin
         assert (!(stage_pop && (stage_bank_q[stage_read_q] == 2'(b)) && data_read && (data_position[1:0] == 2'(b))));
       end
-      assert (!(skid_push && !skid_pop && (skid_count_q == 2'(SKID_BEATS))));
+      assert (!(arrive_q && !port_load && (skid_count_q == 2'(SKID_BEATS))));
     end
   end
 

@@ -1,6 +1,7 @@
 module striper (
   input  logic             clk,
   input  logic             srst_n,
+  input  logic             test_mode,
 
   input  logic             column_valid,
   input  logic [3:0][66:0] column_block,
@@ -39,13 +40,19 @@ module striper (
     end
   end
 
+  // the codewords count only with txl_write, so they load through a clock gate without a reset
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk       (clk),
+    .enable    (column_valid && column_ready),
+    .test_mode (test_mode),
+    .gclk      (block_clk)
+  );
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (!srst_n) begin
-        txl_block[lane] <= '0;
-      end else if (column_valid && column_ready) begin
-        txl_block[lane] <= {1'b0, column_block[lane][65:0]};
-      end
+    always_ff @(posedge block_clk) begin
+      txl_block[lane] <= {1'b0, column_block[lane][65:0]};
     end
   end
 

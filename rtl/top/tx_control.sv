@@ -1,11 +1,12 @@
 module tx_control
   import calmar_pkg::*;
 #(
-  parameter int BEAT_SLOTS = 4,
+  parameter int BEAT_SLOTS = 2,
   parameter int PACKET_SLOTS = 4
 ) (
   input  logic             clk,
   input  logic             srst_n,
+  input  logic             test_mode,
 
   input  logic             tx_desc_valid,
   input  logic [2:0]       tx_desc_vc,
@@ -44,6 +45,40 @@ module tx_control
   localparam logic [1:0] TAIL_EXTRA = 2'd2;
 
   localparam logic [63:0] IDLE_PAYLOAD = {KIND_IDLE, 60'h0};
+
+  localparam logic [23:0] CRC24_POLYNOMIAL = 24'h864CFB;
+  localparam logic [23:0] CRC24_INITIAL = 24'hB704CE;
+
+  typedef logic [24*36-1:0] crc_masks_t;
+
+  // serial CRC-24 of the 40 symbol bits above the CRC, bit 39 first
+  function automatic logic [23:0] symbol_crc(input logic [39:0] fields, input logic [23:0] start);
+    logic [23:0] state;
+    logic feedback;
+    state = start;
+    for (int i = 39; i >= 0; i--) begin
+      feedback = state[23] ^ fields[i];
+      state = {state[22:0], 1'b0} ^ (feedback ? CRC24_POLYNOMIAL : 24'h0);
+    end
+    return state;
+  endfunction
+
+  // parity masks of the delimiter and report bits for each CRC bit
+  function automatic crc_masks_t symbol_crc_masks();
+    crc_masks_t masks;
+    logic [23:0] column;
+    masks = '0;
+    for (int i = 0; i < 36; i++) begin
+      column = symbol_crc(40'(1) << i, 24'h0);
+      for (int j = 0; j < 24; j++) begin
+        masks[j * 36 + i] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam crc_masks_t CRC24_MASKS = symbol_crc_masks();
+  localparam logic [23:0] CRC24_OFFSET = symbol_crc({KIND_SYMBOL, 36'h0}, CRC24_INITIAL);
 
   // descriptors of packets handed over, oldest first
   logic [2:0]                   desc_vc_q [PACKET_SLOTS];
@@ -122,11 +157,12 @@ module tx_control
   logic [1:0]                   s1_type_q [4];
   logic [63:0]                  s1_payload_q [4];
   logic [3:0]                   s1_symbol_q;
+  logic [13:0]                  s1_delimiter_q;
+  logic [23:0]                  delimiter_crc;
+  logic [23:0]                  symbol_crc_value [4];
   logic                         s2_valid_q;
   logic [1:0]                   s2_type_q [4];
-  logic [23:0]                  s2_low_q [4];
-  logic [3:0]                   s2_symbol_q;
-  logic [63:0]                  s2_checked [4];
+  logic [63:0]                  s2_payload_q [4];
   logic                         s1_advance;
   logic                         s2_advance;
 
@@ -193,11 +229,26 @@ module tx_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (input_stored) begin
-      beat_data_q[beat_write_q] <= tx_beat_data;
-      beat_last_q[beat_write_q] <= tx_beat_last;
+  for (genvar e = 0; e < BEAT_SLOTS; e++) begin : g_beat
+    logic beat_clk;
+
+    clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (input_stored && (beat_write_q == BEAT_BITS_INDEX'(e))),
+      .test_mode (test_mode),
+      .gclk      (beat_clk)
+    );
+
+    logic [127:0] data_q;
+    logic         last_q;
+
+    always_ff @(posedge beat_clk) begin
+      data_q <= tx_beat_data;
+      last_q <= tx_beat_last;
     end
+
+    assign beat_data_q[e] = data_q;
+    assign beat_last_q[e] = last_q;
   end
 
   // packet CRC over the beats as they arrive
@@ -243,10 +294,23 @@ module tx_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (crc_push) begin
-      crc_saved_q[crc_write_q] <= ~crc;
+  for (genvar e = 0; e < PACKET_SLOTS; e++) begin : g_crc
+    logic crc_clk;
+
+    clock_gate u_crc_gate (
+      .clk       (clk),
+      .enable    (crc_push && (crc_write_q == PACKET_BITS_INDEX'(e))),
+      .test_mode (test_mode),
+      .gclk      (crc_clk)
+    );
+
+    logic [31:0] saved_q;
+
+    always_ff @(posedge crc_clk) begin
+      saved_q <= ~crc;
     end
+
+    assign crc_saved_q[e] = saved_q;
   end
 
   // acknowledgement and credit fields for the next four symbols
@@ -472,36 +536,40 @@ module tx_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_advance && form) begin
-      s1_symbol_q <= slot_symbol;
-      for (int s = 0; s < 4; s++) begin
-        if (slot_symbol[s]) begin
-          s1_type_q[s] <= TYPE_CONTROL;
-          s1_payload_q[s] <= {KIND_SYMBOL, form_control ? 14'h0 : delimiter, report[form_control ? s : 0], 24'h0};
-        end else begin
-          s1_type_q[s] <= slot_type[s];
-          s1_payload_q[s] <= slot_payload[s];
-        end
+  logic s1_clk;
+
+  clock_gate u_s1_gate (
+    .clk       (clk),
+    .enable    (s1_advance && form),
+    .test_mode (test_mode),
+    .gclk      (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_symbol_q <= slot_symbol;
+    s1_delimiter_q <= form_control ? 14'h0 : delimiter;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_symbol[s]) begin
+        s1_type_q[s] <= TYPE_CONTROL;
+        s1_payload_q[s] <= {KIND_SYMBOL, form_control ? 14'h0 : delimiter, report[form_control ? s : 0], 24'h0};
+      end else begin
+        s1_type_q[s] <= slot_type[s];
+        s1_payload_q[s] <= slot_payload[s];
       end
     end
   end
 
-  // second stage: CRC-24 of each symbol; data codewords pass the same
-  // registers and keep their low bits beside them
-  for (genvar s = 0; s < 4; s++) begin : g_slot
-    logic unused_valid;
-    logic unused_good;
-
-    ctl_crc24 u_ctl_crc24_gen (
-      .clk        (clk),
-      .srst_n     (srst_n),
-      .in_valid   (s1_valid_q && s2_advance),
-      .in_symbol  (s1_payload_q[s]),
-      .out_valid  (unused_valid),
-      .out_symbol (s2_checked[s]),
-      .out_good   (unused_good)
-    );
+  // second stage: CRC-24 of each symbol. A column carries one delimiter at
+  // most, so its share of the CRC is computed once and added to every slot.
+  always_comb begin
+    for (int j = 0; j < 24; j++) begin
+      delimiter_crc[j] = ^(s1_delimiter_q & CRC24_MASKS[j * 36 + 22 +: 14]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 24; j++) begin
+        symbol_crc_value[s][j] = CRC24_OFFSET[j] ^ delimiter_crc[j] ^ (^(s1_payload_q[s][45:24] & CRC24_MASKS[j * 36 +: 22]));
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -512,13 +580,19 @@ module tx_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_advance && s1_valid_q) begin
-      s2_symbol_q <= s1_symbol_q;
-      for (int s = 0; s < 4; s++) begin
-        s2_type_q[s] <= s1_type_q[s];
-        s2_low_q[s] <= s1_payload_q[s][23:0];
-      end
+  logic s2_clk;
+
+  clock_gate u_s2_gate (
+    .clk       (clk),
+    .enable    (s2_advance && s1_valid_q),
+    .test_mode (test_mode),
+    .gclk      (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      s2_type_q[s] <= s1_type_q[s];
+      s2_payload_q[s] <= {s1_payload_q[s][63:24], s1_symbol_q[s] ? symbol_crc_value[s] : s1_payload_q[s][23:0]};
     end
   end
 
@@ -526,7 +600,7 @@ module tx_control
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      column_block[s] = {1'b0, s2_type_q[s], s2_checked[s][63:24], s2_symbol_q[s] ? s2_checked[s][23:0] : s2_low_q[s]};
+      column_block[s] = {1'b0, s2_type_q[s], s2_payload_q[s]};
     end
   end
 

@@ -55,7 +55,13 @@ module tx_field_queue (
   logic [3:0][2:0] queue_ack_vc_q;
   logic [3:0][2:0] queue_credit_vc_q;
   logic [3:0] queue_news_q;
+  logic [3:0] queue_ack_news_q;
+  logic [3:0] queue_credit_news_q;
+  logic [3:0] queue_ack_cleared_q;
+  logic [3:0] queue_credit_cleared_q;
   logic [2:0] count_q;
+  logic [2:0] ack_sent_last_q;
+  logic [2:0] credit_sent_last_q;
 
   logic [7:0] ack_changed_now;
   logic [7:0] credit_changed_now;
@@ -74,6 +80,15 @@ module tx_field_queue (
   logic [2:0] pick_credit_vc;
   logic [7:0] ack_sent;
   logic [7:0] credit_sent;
+
+  logic       refresh;
+  logic [7:0] ack_restore;
+  logic [7:0] credit_restore;
+  logic [7:0] link_restore;
+  logic [2:0] ack_rotated;
+  logic [2:0] credit_rotated;
+  logic [2:0] ack_sent_last;
+  logic [2:0] credit_sent_last;
 
   // receiver state, registered on entry
   always_ff @(posedge clk) begin
@@ -103,7 +118,7 @@ module tx_field_queue (
 
   // fields of the next symbol
   assign kept = count_q - pop;
-  assign push = kept != 3'd4;
+  assign push = (kept != 3'd4) && !refresh;
 
   assign link_first = first_after(link_pending_q, 3'd7);
   assign ack_first = first_after(ack_changed_q, ack_last_q);
@@ -140,6 +155,47 @@ module tx_field_queue (
     end
   end
 
+  // A state change that no flag holds yet discards the unsent picks and takes
+  // back their effect, so that the next even symbol reports it. Otherwise a
+  // change would wait behind up to four picks made before it.
+  assign refresh = |((ack_changed_now & ~ack_changed_q) | (credit_changed_now & ~credit_changed_q)
+                     | (link_request & ~link_pending_q));
+
+  always_comb begin
+    ack_restore = '0;
+    credit_restore = '0;
+    link_restore = '0;
+    ack_rotated = '0;
+    credit_rotated = '0;
+    ack_sent_last = ack_sent_last_q;
+    credit_sent_last = credit_sent_last_q;
+    for (int e = 0; e < 4; e++) begin
+      if (3'(e) < pop) begin
+        if (queue_ack_news_q[e]) begin
+          ack_sent_last = queue_ack_vc_q[e];
+        end
+        if (queue_credit_news_q[e]) begin
+          credit_sent_last = queue_credit_vc_q[e];
+        end
+      end else if (3'(e) < count_q) begin
+        if (queue_link_request_q[e]) begin
+          link_restore[queue_ack_vc_q[e]] = 1'b1;
+        end else if (!queue_ack_news_q[e]) begin
+          ack_rotated = ack_rotated + 3'd1;
+        end
+        if (queue_ack_cleared_q[e]) begin
+          ack_restore[queue_ack_vc_q[e]] = 1'b1;
+        end
+        if (!queue_credit_news_q[e]) begin
+          credit_rotated = credit_rotated + 3'd1;
+        end
+        if (queue_credit_cleared_q[e]) begin
+          credit_restore[queue_credit_vc_q[e]] = 1'b1;
+        end
+      end
+    end
+  end
+
   // change flags and pointers
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -151,9 +207,24 @@ module tx_field_queue (
       credit_last_q <= 3'd7;
       credit_rotation_q <= 3'd7;
       odd_q <= 1'b0;
+      ack_sent_last_q <= 3'd7;
+      credit_sent_last_q <= 3'd7;
+    end else if (refresh) begin
+      ack_changed_q <= ack_changed_q | ack_restore | ack_changed_now;
+      credit_changed_q <= credit_changed_q | credit_restore | credit_changed_now;
+      link_pending_q <= link_pending_q | link_restore | link_request;
+      odd_q <= odd_q ^ kept[0];
+      ack_last_q <= ack_sent_last;
+      credit_last_q <= credit_sent_last;
+      ack_rotation_q <= ack_rotation_q - ack_rotated;
+      credit_rotation_q <= credit_rotation_q - credit_rotated;
+      ack_sent_last_q <= ack_sent_last;
+      credit_sent_last_q <= credit_sent_last;
     end else begin
       ack_changed_q <= (ack_changed_q & ~ack_sent) | ack_changed_now;
       credit_changed_q <= (credit_changed_q & ~credit_sent) | credit_changed_now;
+      ack_sent_last_q <= ack_sent_last;
+      credit_sent_last_q <= credit_sent_last;
 
       if (push && pick_link_request) begin
         link_pending_q <= (link_pending_q & ~(8'd1 << link_first[2:0])) | link_request;
@@ -185,6 +256,10 @@ module tx_field_queue (
       count_q <= '0;
       queue_link_request_q <= '0;
       queue_news_q <= '0;
+      queue_ack_news_q <= '0;
+      queue_credit_news_q <= '0;
+      queue_ack_cleared_q <= '0;
+      queue_credit_cleared_q <= '0;
       for (int e = 0; e < 4; e++) begin
         queue_ack_vc_q[e] <= '0;
         queue_credit_vc_q[e] <= '0;
@@ -194,16 +269,24 @@ module tx_field_queue (
         if (3'(e) < kept) begin
           queue_link_request_q[e] <= queue_link_request_q[2'(3'(e) + pop)];
           queue_news_q[e] <= queue_news_q[2'(3'(e) + pop)];
+          queue_ack_news_q[e] <= queue_ack_news_q[2'(3'(e) + pop)];
+          queue_credit_news_q[e] <= queue_credit_news_q[2'(3'(e) + pop)];
+          queue_ack_cleared_q[e] <= queue_ack_cleared_q[2'(3'(e) + pop)];
+          queue_credit_cleared_q[e] <= queue_credit_cleared_q[2'(3'(e) + pop)];
           queue_ack_vc_q[e] <= queue_ack_vc_q[2'(3'(e) + pop)];
           queue_credit_vc_q[e] <= queue_credit_vc_q[2'(3'(e) + pop)];
         end else if (3'(e) == kept) begin
           queue_link_request_q[e] <= pick_link_request;
           queue_news_q[e] <= pick_link_request || pick_ack_changed || pick_credit_changed;
+          queue_ack_news_q[e] <= !pick_link_request && pick_ack_changed;
+          queue_credit_news_q[e] <= pick_credit_changed;
+          queue_ack_cleared_q[e] <= !pick_link_request && ack_changed_q[pick_ack_vc];
+          queue_credit_cleared_q[e] <= credit_changed_q[pick_credit_vc];
           queue_ack_vc_q[e] <= pick_ack_vc;
           queue_credit_vc_q[e] <= pick_credit_vc;
         end
       end
-      count_q <= kept + 3'(push);
+      count_q <= refresh ? 3'd0 : kept + 3'(push);
     end
   end
 

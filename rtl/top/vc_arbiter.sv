@@ -16,8 +16,8 @@ module vc_arbiter (
   logic [3:0]      remaining_q;
 
   logic [7:0]      request;
-  logic [7:0][7:0] ahead;
-  logic [7:0][3:0] remaining_if_granted;
+  logic [7:0]      ahead [8];
+  logic [3:0]      remaining_if_granted [8];
   logic [7:0]      stay_if_granted;
   logic            granted;
   logic [7:0]      first_next;
