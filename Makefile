@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include model/model.mk
 include signoff/signoff.mk
+include scripts/sta_checks.mk
 
 .PHONY: help
 help:
