@@ -1410,26 +1410,27 @@ module calmar_ll_tb;
     if (data[7:0] != 0 || data[17:13] != data[22:18]) begin
       fail($sformatf("credit_block: TX_VC_STATUS of VC 3 is %h, no credit and no unacknowledged packet expected", data));
     end
+    // Twelve packets of 19 beats leave 28 free, so the packet limit binds
+    // before the 21-beat threshold can: the bit stays up at 12 packets and
+    // falls with the 13th.
     stored = dut_stored[3];
     for (int i = 0; i < 12; i++) begin
       send_in(3, MAX_BYTES);
     end
-    send_in(3, 96);
-    while (dut_stored[3] < stored + 13 && $realtime - start < 12000.0) begin
+    while (dut_stored[3] < stored + 12 && $realtime - start < 12000.0) begin
       #20;
     end
     #20;
     if (!fab_in_space[3]) begin
-      fail("credit_block: fab_in_space of VC 3 is low with 21 free beats");
+      fail("credit_block: fab_in_space of VC 3 is low with 12 packets and 28 free beats");
     end
     send_in(3, 16);
-    send_in(3, MAX_BYTES);
-    while (dut_stored[3] < stored + 15 && $realtime - start < 14000.0) begin
+    while (dut_stored[3] < stored + 13 && $realtime - start < 14000.0) begin
       #10;
     end
     #20;
     if (fab_in_space[3]) begin
-      fail("credit_block: fab_in_space of VC 3 is high with a full bank");
+      fail("credit_block: fab_in_space of VC 3 is high with 13 packets");
     end
     partner.hold(3, 0);
     drain(12000.0, "credit_block, space edge");
