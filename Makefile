@@ -5,6 +5,7 @@ include flow/flow.mk
 include model/model.mk
 include signoff/signoff.mk
 include scripts/sta_checks.mk
+include scripts/sim_checks.mk
 
 .PHONY: help
 help:

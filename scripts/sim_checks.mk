@@ -1,0 +1,87 @@
+SIM_BUILD ?= build/sim_checks
+SIM_TIMEOUT ?= 60m
+SIM_PIN := $(if $(SIM_CPUS),taskset -c $(SIM_CPUS)) timeout $(SIM_TIMEOUT)
+FLOW_HOME ?= /opt/orfs/flow
+
+ASAP7_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+ASAP7_CELL_MODELS := $(addprefix $(ASAP7_VERILOG)/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_SRAM_MODEL := tests/cases/fakeram_256x128.sv
+
+.PHONY: reset-x-check reset-x-check-bad scan-shift scan-shift-bad scan-shift-lane_east scan-shift-lane_north scan-shift-calmar_ll
+
+# reset and unknown outputs
+RESET_X_RTL ?= rtl/calmar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+# the package comes first and the bench second, so that the RTL takes its time scale
+RESET_X_FILES = rtl/calmar_pkg.sv tests/reset_x_tb.sv $(filter-out rtl/calmar_pkg.sv,$(RESET_X_RTL)) $(SIM_SRAM_MODEL) $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Icarus cannot run the concurrent assertions, so -gsupported-assertions leaves them out.
+define reset_x_build
+	@mkdir -p $(SIM_BUILD)/$(1)
+	$(SIM_PIN) iverilog -g2012 -gsupported-assertions -s reset_x_tb -o $(SIM_BUILD)/$(1)/sim.vvp $(2) \
+	  $(RESET_X_FILES) $(3) > $(SIM_BUILD)/$(1)/build.log 2>&1 \
+	  || { grep -v "sorry: constant selects\|cannot be synthesized\|ifnone" $(SIM_BUILD)/$(1)/build.log | tail -20; exit 1; }
+endef
+
+reset-x-check:
+	$(call reset_x_build,reset_x)
+	$(SIM_PIN) vvp -n $(SIM_BUILD)/reset_x/sim.vvp > $(SIM_BUILD)/reset_x/run.log 2>&1 \
+	  || { grep -E "FAIL|FATAL|error" $(SIM_BUILD)/reset_x/run.log; exit 1; }
+	@grep "^RESET-X PASS" $(SIM_BUILD)/reset_x/run.log
+
+# bad case: one bit of fab_in_space comes from a register without reset
+reset-x-check-bad:
+	$(call reset_x_build,reset_x_bad,-DRESET_X_DUT=calmar_ll_missing_reset -DRESET_X_CORE=dut.u_calmar_ll,tests/cases/reset_x_missing_reset.sv)
+	! $(SIM_PIN) vvp -n $(SIM_BUILD)/reset_x_bad/sim.vvp > $(SIM_BUILD)/reset_x_bad/run.log 2>&1
+	grep "^FAIL reset-x: fab_in_space is unknown" $(SIM_BUILD)/reset_x_bad/run.log
+	@grep -q "RESET-X FAIL: 1 outputs" $(SIM_BUILD)/reset_x_bad/run.log
+	@echo "reset-x-check-bad: the missing reset was found, as expected"
+
+# scan shift through every chain of a netlist
+SCAN_STAGE ?= final
+SCAN_NETLIST_lane_east ?= build/lane_east/$(SCAN_STAGE).v
+SCAN_NETLIST_lane_north ?= build/lane_north/$(SCAN_STAGE).v
+SCAN_NETLIST_calmar_ll ?= build/calmar_ll/$(SCAN_STAGE).v
+SCAN_LINK_calmar_ll ?= $(SCAN_NETLIST_lane_east) $(SCAN_NETLIST_lane_north)
+SCAN_MODELS = $(ASAP7_CELL_MODELS) $(SIM_SRAM_MODEL)
+
+# The trace writes the bench's chain table; a chain that fails the trace is
+# left out of the simulation, and the run fails on either.
+define scan_shift_run
+rm -rf $(SIM_BUILD)/$(2) && mkdir -p $(SIM_BUILD)/$(2); \
+status=0; \
+$(SIM_PIN) /usr/bin/python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST_$(1)) --link $(SCAN_LINK_$(1)) --top $(1) \
+  --out $(SIM_BUILD)/$(2) --models $(SCAN_MODELS) $(3) > $(SIM_BUILD)/$(2)/trace.log 2>&1 || status=1; \
+cat $(SIM_BUILD)/$(2)/trace.log; \
+test -f $(SIM_BUILD)/$(2)/files.f || exit 1; \
+$(SIM_PIN) iverilog -g2012 -s scan_shift_tb -I $(SIM_BUILD)/$(2) -o $(SIM_BUILD)/$(2)/sim.vvp \
+  -f $(SIM_BUILD)/$(2)/files.f tests/scan_shift_tb.sv > $(SIM_BUILD)/$(2)/build.log 2>&1 \
+  || { grep -v ifnone $(SIM_BUILD)/$(2)/build.log | tail -20; exit 1; }; \
+$(SIM_PIN) vvp -n $(SIM_BUILD)/$(2)/sim.vvp > $(SIM_BUILD)/$(2)/run.log 2>&1 || status=1; \
+grep -E "^(FAIL|chain|SCAN SHIFT)" $(SIM_BUILD)/$(2)/run.log; \
+grep -q "^SCAN SHIFT PASS" $(SIM_BUILD)/$(2)/run.log || status=1; \
+exit $$status
+endef
+
+scan-shift-lane_east:
+	@$(call scan_shift_run,lane_east,scan_lane_east)
+
+scan-shift-lane_north:
+	@$(call scan_shift_run,lane_north,scan_lane_north)
+
+scan-shift-calmar_ll:
+	@$(call scan_shift_run,calmar_ll,scan_calmar_ll)
+
+scan-shift: scan-shift-lane_east scan-shift-lane_north scan-shift-calmar_ll
+
+# bad cases on lane_east: a scan enable held low, which only the simulation
+# sees, and a cut chain, which the trace sees
+scan-shift-bad:
+	@mkdir -p $(SIM_BUILD)
+	! ( $(call scan_shift_run,lane_east,scan_bad_enable,--edit tests/cases/scan_enable_stuck.edit) ) \
+	  > $(SIM_BUILD)/scan_bad_enable.log 2>&1
+	grep -E "^FAIL scan chain 4: " $(SIM_BUILD)/scan_bad_enable.log
+	! ( $(call scan_shift_run,lane_east,scan_bad_cut,--edit tests/cases/scan_link_cut.edit) ) \
+	  > $(SIM_BUILD)/scan_bad_cut.log 2>&1
+	grep -F "FAIL scan trace: chain 2 (scan_in[2]) broken after 499 flops" $(SIM_BUILD)/scan_bad_cut.log
+	@echo "scan-shift-bad: both bad netlists failed, as expected"

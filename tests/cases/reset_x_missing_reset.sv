@@ -1,0 +1,121 @@
+module calmar_ll_missing_reset
+  import calmar_pkg::*;
+(
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic rx_rclk0,
+  input  logic rx_rclk1,
+  input  logic rx_rclk2,
+  input  logic rx_rclk3,
+  input  logic rx_rst0_n,
+  input  logic rx_rst1_n,
+  input  logic rx_rst2_n,
+  input  logic rx_rst3_n,
+  input  logic tx_clk,
+  input  logic tx_rst_n,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic [31:0] phy_rx0_data,
+  input  logic [31:0] phy_rx1_data,
+  input  logic [31:0] phy_rx2_data,
+  input  logic [31:0] phy_rx3_data,
+  output logic [31:0] phy_tx0_data,
+  output logic [31:0] phy_tx1_data,
+  output logic [31:0] phy_tx2_data,
+  output logic [31:0] phy_tx3_data,
+  input  logic fab_in_valid,
+  output logic fab_in_ready,
+  input  logic [127:0] fab_in_data,
+  input  logic [2:0] fab_in_vc,
+  input  logic fab_in_sop,
+  input  logic fab_in_eop,
+  input  logic [3:0] fab_in_empty,
+  output logic [7:0] fab_in_space,
+  output logic fab_out_valid,
+  input  logic fab_out_ready,
+  output logic [127:0] fab_out_data,
+  output logic [2:0] fab_out_vc,
+  output logic fab_out_sop,
+  output logic fab_out_eop,
+  output logic [3:0] fab_out_empty,
+  input  logic [7:0] fab_out_vc_ready,
+  input  logic apb_psel,
+  input  logic apb_penable,
+  input  logic apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic apb_pready,
+  output logic apb_pslverr,
+  input  logic scan_en,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out,
+  input  logic test_mode
+);
+
+  logic [7:0] space;
+  logic       space_held_q;
+
+  calmar_ll u_calmar_ll (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .rx_rclk0         (rx_rclk0),
+    .rx_rclk1         (rx_rclk1),
+    .rx_rclk2         (rx_rclk2),
+    .rx_rclk3         (rx_rclk3),
+    .rx_rst0_n        (rx_rst0_n),
+    .rx_rst1_n        (rx_rst1_n),
+    .rx_rst2_n        (rx_rst2_n),
+    .rx_rst3_n        (rx_rst3_n),
+    .tx_clk           (tx_clk),
+    .tx_rst_n         (tx_rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .phy_rx0_data     (phy_rx0_data),
+    .phy_rx1_data     (phy_rx1_data),
+    .phy_rx2_data     (phy_rx2_data),
+    .phy_rx3_data     (phy_rx3_data),
+    .phy_tx0_data     (phy_tx0_data),
+    .phy_tx1_data     (phy_tx1_data),
+    .phy_tx2_data     (phy_tx2_data),
+    .phy_tx3_data     (phy_tx3_data),
+    .fab_in_valid     (fab_in_valid),
+    .fab_in_ready     (fab_in_ready),
+    .fab_in_data      (fab_in_data),
+    .fab_in_vc        (fab_in_vc),
+    .fab_in_sop       (fab_in_sop),
+    .fab_in_eop       (fab_in_eop),
+    .fab_in_empty     (fab_in_empty),
+    .fab_in_space     (space),
+    .fab_out_valid    (fab_out_valid),
+    .fab_out_ready    (fab_out_ready),
+    .fab_out_data     (fab_out_data),
+    .fab_out_vc       (fab_out_vc),
+    .fab_out_sop      (fab_out_sop),
+    .fab_out_eop      (fab_out_eop),
+    .fab_out_empty    (fab_out_empty),
+    .fab_out_vc_ready (fab_out_vc_ready),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .test_mode        (test_mode)
+  );
+
+  // bit 5 taken from a register that loads only on a fabric beat and has no reset
+  always_ff @(posedge core_clk) begin
+    if (fab_in_valid && fab_in_ready) begin
+      space_held_q <= space[5];
+    end
+  end
+
+  assign fab_in_space = {space[7:6], space_held_q, space[4:0]};
+
+endmodule
