@@ -5,8 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it
 and reported the faults that they could show. The plan was then changed. A
 second reading of the plan raised six more cases, which are in the second
-table. Runs are named as the top-level testbench (``tb/calmar_ll_tb.sv``) names
-them with ``+test=``.
+table, and a review of three later changes gave the third. Runs are named as
+the top-level testbench (``tb/calmar_ll_tb.sv``) names them with ``+test=``.
 
 .. list-table:: First review
    :header-rows: 1
@@ -127,7 +127,7 @@ them with ``+test=``.
        built yet, no clock tree exists)
    * - 13
      - A limit of 68 cycles a packet lets a design send an idle column every
-       3.3 packets, 3.4% below line rate.
+       3.4 packets, 3.3% below line rate.
      - minor
      - 6,650 core cycles for 100 packets, 1% above line rate.
      - ``workload``
@@ -212,3 +212,173 @@ them with ``+test=``.
      - ``credit_block``: a one-beat packet then at once an 18-beat packet at
        the threshold; the run fails because the RTL drops fab_in_space at 27
        free beats, a safe but stricter threshold than specified
+
+Three changes made after these readings were reviewed in the same way: the
+per-VC refusal tag with link-wide refusal and link-requests after
+``ACK_TIMEOUT``, whole idle columns anywhere in the column stream, and the
+two-bit transmit FIFO level ``txs_avail`` with the reads in flight counted in
+tx_sequencer. The reviewers had only the requirements, the plan and the
+interface manual. They recomputed the budgets and worked cases through by hand,
+taking the fewest registers that the documents required. Each finding was then
+worked through the RTL cycle by cycle. Where the RTL already behaved correctly,
+the documents were changed to state what it does, and where it did not, the
+row names the change. The review also corrected two budget figures: 100
+packets at line rate take 6,584.5 core cycles, not the rounded 6,586, and a
+limit of 68 cycles a packet allows an idle column every 3.4 packets, not 3.3.
+
+.. list-table:: Review of the refusal tag, idle columns and transmit FIFO level
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A link-request in the end delimiter of a packet of the same VC, or an
+       error of unknown VC inside a packet that survives an idle column,
+       inverts the receiver's tag between the packet's start and its
+       acceptance. The flag then clears with the receiver's tag unlike the
+       sender's, and the VC deadlocks.
+     - serious
+     - None in the RTL. rx_control judges a packet at its end against the tag
+       that every earlier column has left, and applies the link-requests and
+       errors of the packet's end column after the packet. Any codeword other
+       than data before the end delimiter cuts the packet, so a damaged idle
+       column inside a packet refuses it. The interface now states this order
+       and defines a cut packet.
+     - ``crc_errors`` covers a packet cut by an idle codeword. A link-request
+       in an end delimiter and a bad codeword in an idle column inside a
+       packet are not covered yet.
+   * - 2
+     - A packet granted just before a rewind gets its start delimiter after
+       it, with the old ackID and the new tag, so the receiver refuses again
+       and the rewinds can repeat.
+     - serious
+     - The case as given cannot occur, because replay_queue takes a packet's
+       ackID and tag together at its selection, so such a packet keeps the old
+       tag and is dropped. Worked through the RTL, the window has a fault of
+       its own: a link-request of the same VC formed after the rewind takes
+       the sender's new tag and can reach the receiver ahead of the old-tag
+       packet, inverting the receiver's tag back. If that packet's ackID is
+       E, it is accepted and the flag clears under a tag unlike the sender's,
+       the deadlock of row 1. The interface now states the binding at
+       selection and that a link-request sent before or in the start
+       delimiter of such a packet carries its old tag. The change to
+       tx_control is not made yet.
+     - not covered yet
+   * - 3
+     - Eight FIFO entries with ``txl_ready`` at four free give a lead of five
+       slots against a loop of nine of the ten tx_clk cycles available, so
+       one more register inserts idle columns at several times the goal's
+       allowance.
+     - serious
+     - No RTL change. The plan now derives the loop from the RTL's registers:
+       a refill codeword reaches tx_sequencer seven tx_clk cycles after the
+       read that allows it, in every phase of the two clocks and with 0.80 ns
+       to spare, which leaves 0 or 1 tx_clk cycle of slack and needs no idle
+       column. The plan fixes the loop's registers and names twelve entries
+       as the remedy if one is ever added.
+     - ``workload``: 6,588 core cycles for 100 packets, 900 packet columns and
+       one ordered-sequence column
+   * - 4
+     - Read literally, an idle codeword only when ``txs_avail`` "does not
+       cover" the reads in flight lets an empty FIFO with no read in flight
+       be read, so every idle slot underflows.
+     - serious
+     - No RTL change: tx_sequencer reads only when every lane's level is
+       greater than the reads in flight. The interface now says so.
+     - ``idle_traffic``: idle rounds with every column checked for alignment
+       and ``TX_UNDERFLOW`` clear; most other runs also end with
+       ``TX_UNDERFLOW`` clear
+   * - 5
+     - Reads in flight are counted in slots while the loop's latency is not
+       stated. With seven cycles, three reads are in flight, one lane
+       underflows and the lanes stay a codeword apart for good.
+     - serious
+     - No RTL change. A read reaches tx_sequencer three tx_clk cycles after it
+       is made, never within one slot and always within two, so the two reads
+       that tx_sequencer subtracts are exact at every slot and a level
+       saturating at 3 is enough. The interface gives the latencies at the
+       lane pins and the plan derives them. An underflow cannot occur while
+       the core side runs, so no recovery is defined.
+     - ``workload`` and ``idle_traffic``: the partner checks that the four
+       codewords of every column arrive within 6 ns, and ``TX_UNDERFLOW``
+       stays clear
+   * - 6
+     - ``txl_ready`` and ``txl_low`` have no stated latency. Filler control
+       columns overshoot to six entries and hold up a replay (about 29 cycles
+       against 14), and data writes back to back reach nine of eight entries.
+     - serious
+     - No RTL change. The top writes only two cycles after ``txl_ready`` was
+       1, and ``txl_ready`` counts the write of its own cycle, so four free
+       entries cover the writes on their way and at most eight are held.
+       Filler control columns wait for ``txl_low`` and for nine cycles after
+       the previous column, by when its write is counted, so at most two
+       codewords are held when a refusal arrives on an idle link. The
+       interface now states what each flag counts and when.
+     - Overflow: every run, because a write into a full FIFO would drop a
+       codeword on one lane and fail the partner's column and CRC-32 checks
+       (``workload`` writes data columns back to back). The two-codeword
+       bound under filler columns is not covered yet: ``replay_latency``
+       prints the pin latency on an idle link but does not judge it.
+   * - 7
+     - No minimum rate of control symbols. A partner may send only idle
+       columns, so acknowledgements and credit never come and the block
+       stalls after 128 beats on a VC.
+     - serious
+     - No RTL change: when no packet is waiting, tx_control sends a control
+       column 64 core cycles after its last control symbol, and every packet
+       carries a symbol at each end. The interface now makes this a rule of
+       the link, binding on the partner too.
+     - not covered yet
+   * - 8
+     - The floor of ``ACK_TIMEOUT`` (256) is below the 1,053 cycles that 16
+       symbols of 276-byte packets take, and the timer's start is not
+       defined, so fault-free traffic gets link-requests and rewinds.
+     - serious
+     - No RTL change. The timer stays at zero while the VC has nothing
+       unacknowledged and restarts after every retire that moves O and every
+       rewind. The floor stays: the plan derives the longest acknowledgement
+       (about 1,300 core cycles), which the reset value of 2,048 covers, and
+       the interface says that a lower setting is safe but costs replays.
+     - ``workload``: the reset value with 276-byte packets on every VC in
+       both directions, and ``ERROR_FLAGS`` must stay clear, which a
+       link-request's rewind would break. The timer's start after an idle
+       period longer than ``ACK_TIMEOUT`` is not covered yet.
+   * - 9
+     - A link-wide refusal skips VCs whose refusal was answered long ago, so
+       a lost packet on an idle, refusing VC waits for ``ACK_TIMEOUT``, and
+       after a lane reset the replays sent into the dead lane get no new
+       refusal. The stated reason for the rule is wrong.
+     - minor
+     - No RTL change. Inverting a refusing VC again could bring its one-bit
+       tag back to the sender's before the sender answers, so the rule stays.
+       The interface now gives that reason and the recovery (the VC's next
+       packet, or the sender's link-request), also after a lane reset.
+     - ``resets``: every lane reset in mid-traffic, no loss or duplicate and
+       a refusal after each. A lost packet on an idle, refusing VC is not
+       covered yet.
+   * - 10
+     - A core reset alone: reads decided before it reach lanes whose FIFO is
+       being cleared, giving a mixed column and ``sts_underflow``, against
+       the statement that the design never underflows.
+     - minor
+     - No RTL change. The lanes may send one mixed column as they enter reset
+       up to a tx_clk cycle apart. The partner sees a cut packet, and it must
+       be reset with the block anyway. No underflow is reported while a read
+       side is in reset. The interface now says both.
+     - ``resets_core``: four core resets alone, stepped across a column, with
+       no partner fault afterwards. That ``TX_UNDERFLOW`` stays clear is not
+       covered yet, because the run clears ``ERROR_FLAGS`` before it reads
+       them.
+   * - 11
+     - "Control column" is not defined for a packet's all-control delimiter
+       column. If that column waited for ``txl_low``, packets of a multiple of
+       four data codewords would lose about a third of line rate.
+     - minor
+     - No RTL change: only filler columns wait for ``txl_low``, and a packet's
+       delimiter column waits only for ``txl_ready``. The plan now says so.
+     - ``lengths`` sends every length, these included, and checks their
+       content but not their rate, which is not covered yet.

@@ -57,17 +57,23 @@ clock sees it and every pipeline that it clears is flushed.
      - Clears the link layer: every buffer, replay queue, credit count, ackID,
        register and the core side of every lane FIFO. The lanes' transmit
        FIFOs are emptied at both ends, and the transmitters send idle
-       codewords until the core writes again. Packets in flight are lost, and
-       the link partner must be reset with it. APB accesses end with
+       codewords until the core writes again. The lanes see the reset up to
+       one tx_clk cycle apart, so the column in flight can leave with data
+       on some lanes and idle codewords on others. No transmit underflow is
+       reported. Packets in flight are lost, and the link partner must be
+       reset with it. APB accesses end with
        ``apb_pslverr`` while it lasts. ``fab_in_ready`` and ``fab_out_valid``
        are low from the first core_clk edge of the reset until the first
        beat can be taken or given.
    * - ``rx_rstN_n``
      - 16 rx_rclkN cycles (49.6 ns)
      - Lane N loses block lock and its elastic buffer is emptied at both
-       ends. The top sees the lane go out of lock, realigns all four lanes,
-       and refuses every VC once (a link-wide refusal), so that the partner
-       replays what was lost. No packet is lost or duplicated at the fabric.
+       ends. The top sees the lane go out of lock, ends any packet that was
+       arriving as cut, refuses every VC that is not already refusing (a
+       link-wide refusal) and realigns all four lanes. Replays that the
+       partner sends before the lanes are aligned again are lost as well,
+       and are recovered like any loss on a refusing VC (Link protocol). No
+       packet is lost or duplicated at the fabric.
    * - ``tx_rst_n``
      - 16 tx_clk cycles (49.6 ns)
      - Stops all four transmitters and empties the four transmit FIFOs at
@@ -205,11 +211,22 @@ follow in column order. The first codeword after them is a control symbol with
 the end flag (``eop``). It may also carry ``sop`` for the next packet. The
 codewords after it up to the end of its column are idle codewords or control
 symbols without ``sop``. So a packet of n data codewords takes
-ceil((n + 1) / 4) columns when packets follow each other. A column of four idle codewords may stand anywhere, inside a packet too,
-because the transmitter inserts one in any slot where a lane's FIFO runs low;
-the receiver drops it without effect on framing. When nothing is
-waiting, the transmitter may send control columns (four control symbols) to
-carry acknowledgements and credits, and otherwise idle columns.
+ceil((n + 1) / 4) columns when packets follow each other. When nothing is
+waiting, the transmitter sends control columns (four control symbols) to carry
+acknowledgements and credits (Link protocol), and otherwise idle columns.
+
+A column of four idle codewords may stand anywhere, inside a packet too.
+tx_sequencer inserts one in every slot in which some lane's transmit FIFO
+cannot cover a read (Lane partition pins). While a packet is sent this happens
+only when the top has fallen behind the line, as at the start of a packet sent
+after the FIFOs ran empty. The receiver drops whole idle columns and
+ordered-sequence columns before framing. After that, a packet ends at the
+first codeword after its data that is not a data codeword. It is complete when
+that codeword is a control symbol with ``eop`` and a good CRC-24 and the length
+is legal. It is cut when that codeword is anything else (an idle codeword, a
+bad codeword, or a symbol without ``eop`` or with a bad CRC-24), or when the
+lanes are realigned before its end. A cut packet is judged like one whose
+CRC-32 fails.
 
 Control symbols
 ---------------
@@ -301,26 +318,50 @@ Receiving a packet on VC v, whose start delimiter passed its CRC-24:
      - dropped; a refusal of v is started
 
 A control symbol with a bad CRC-24, a bad codeword, a realignment, or a lane
-out of lock is an error of unknown VC, and starts a refusal of every VC.
+out of lock is an error of unknown VC, and starts a refusal of every VC that is
+not already refusing (a link-wide refusal).
+
+The receiver applies what it receives in the order of the column stream, after
+whole idle columns and ordered-sequence columns have been removed. A packet is
+judged when its end arrives, against the E, tag and flag that everything before
+it has left, the link-requests and errors of its start column included. In the
+column that holds a packet's end, that packet is judged first, and then the
+column's link-requests and errors are applied in lane order, so a link-request
+in the end delimiter itself comes after the packet.
 
 A refusal of v caused by a packet of v that carries the receiver's current tag
 sets the refusal flag and inverts the tag, even when the flag is already set.
 Such a packet shows that the sender has already seen the current refusal, so
 the new tag asks for a new rewind. An error of unknown VC sets the flag and
-inverts the tag only on VCs whose flag is clear, because a VC already refusing
-has a rewind pending that the sender has not yet answered. While the flag is
-set, every acknowledgement that the receiver sends for v is
+inverts the tag only on VCs whose flag is clear. The receiver cannot tell
+whether the sender has answered a refusal, and a tag inverted twice before the
+answer would be back at the sender's own tag, so a refusing VC is left as it
+is. The flag clears only when a packet is accepted, so on a VC without traffic
+it stays set after the sender has answered. A packet of such a VC that is lost
+with an error of unknown VC is recovered by the VC's next packet, whose ackID
+shows the gap, or by the sender's link-request after ``ACK_TIMEOUT``.
+
+While the flag is set, every acknowledgement that the receiver sends for v is
 packet-not-accepted (v, E, tag); otherwise it is packet-accepted (v, E - 1,
 tag). A link-request (v, S) with S equal to the receiver's tag sets the flag
 and inverts the tag, even when the flag is set. A link-request whose S differs
 is ignored, because a refusal that the sender has not yet seen is pending.
 
-Acknowledgements are sent in every control symbol. Even-numbered symbols carry
-the lowest-numbered VC, after the last one sent, whose state has changed since
-it was last sent; odd-numbered symbols, and even ones when nothing has
-changed, carry the next VC in plain rotation. A VC's state is therefore
-repeated at least once every 16 symbols, and a lost acknowledgement is made
-good by a later one.
+Acknowledgements are sent in every control symbol that does not carry a
+link-request. Even-numbered symbols carry the lowest-numbered VC, after the
+last one sent, whose state has changed since it was last sent; odd-numbered
+symbols, and even ones when nothing has changed, carry the next VC in plain
+rotation. A VC's state is therefore
+repeated at least once in every 16 symbols that carry an acknowledgement, and
+a lost acknowledgement is made good by a later one.
+
+Control symbols are sent often enough for this reporting. A packet carries
+one at each end. When no packet is waiting, the block sends a control column
+(four control symbols) whenever an acknowledgement or a credit count has
+changed and every transmit FIFO holds at most one codeword, and in any case
+once it has formed no control symbol for 64 core cycles. A link partner must
+send control symbols at least as often, because the sender waits for its
+acknowledgements and credit in them.
 
 At the sender:
 
@@ -330,7 +371,8 @@ At the sender:
    * - message
      - outcome
    * - packet-accepted (v, a), a between O and R - 1
-     - packets O to a are retired and their bank space freed; O = a + 1
+     - packets O to a are retired and their bank space freed; O = a + 1;
+       the tag is not used
    * - packet-not-accepted (v, e, t), e between O and R
      - packets O to e - 1 are retired; if t differs from S, then S = t and
        the VC rewinds: R = e, and the credit of every packet from e to the
@@ -340,11 +382,24 @@ At the sender:
    * - link-request
      - handled by the receiver side, as above
 
-When a VC has unacknowledged packets and nothing has been retired or rewound
-for ``ACK_TIMEOUT`` core cycles, the sender sends link-request (v, S) in its
-next control symbol and starts the timer again. Packets sent after a rewind
-carry the new tag. A packet that is being sent when its VC rewinds is finished
-and then dropped by the receiver, because its tag is old.
+A packet takes its ackID and tag when it is selected, in the cycle after its
+grant. A packet-not-accepted of v blocks a grant of v in the cycle in which it
+arrives. A packet selected before a rewind of its VC is still sent, with the
+ackID and tag that it took, and the receiver drops it because its tag is old.
+The rewound packets follow with the new tag. So that the receiver never sees
+the new tag ahead of such a packet, a link-request of v that is sent before or
+in the start delimiter of such a packet carries that packet's old tag instead
+of S. The receiver ignores it, because its own tag is already the new one.
+
+The acknowledgement timer of a VC stays at zero while the VC has no
+unacknowledged packets. It counts core cycles otherwise, and restarts from zero
+after a retire that moves O and after a rewind. When it reaches
+``ACK_TIMEOUT``, the sender sends link-request (v, S) in its next control
+symbol, after any link-requests of lower-numbered VCs that are waiting, and
+the timer starts again. A setting below the longest acknowledgement delay
+(about 1,300 core cycles with 276-byte packets on every VC, derived in the
+plan) is safe, but it sends link-requests in fault-free traffic, and each of
+them makes the VC replay its unacknowledged packets.
 
 Credits
 -------
@@ -537,6 +592,13 @@ Where requests meet inside the block
    * - a rewind and a grant of the same VC
      - the rewind wins; the grant is made from the rewound state in the
        next cycle
+   * - a rewind of a VC in the cycle after its grant, or later before the
+       packet is sent
+     - the packet is sent with the ackID and tag that it took at its
+       selection and is dropped by the receiver
+   * - the end of a packet and a link-request or an error of unknown VC in
+       the same column
+     - the packet is judged first, then the link-request or error is applied
    * - a packet-accepted and a rewind of the same VC in one symbol
      - cannot meet: one symbol carries one acknowledgement
    * - a credit count and a grant of the same VC
@@ -612,11 +674,12 @@ right behind its pin.
    * - ``txl_ready``
      - 1
      - core_clk
-     - at least four of the eight FIFO entries are free
+     - at least four of the eight FIFO entries were free in the cycle before,
+       counting the write of that cycle
    * - ``txl_low``
      - 1
      - core_clk
-     - the FIFO holds at most one codeword
+     - the FIFO held at most one codeword in the cycle before
    * - ``txs_start``
      - 1
      - tx_clk
@@ -629,7 +692,8 @@ right behind its pin.
    * - ``txs_avail``
      - 2
      - tx_clk
-     - codewords held in the FIFO, as seen from tx_clk, saturating at 3
+     - codewords that the FIFO held in the cycle before, as seen from
+       tx_clk, saturating at 3
    * - ``cfg_lane_id``, ``cfg_rx_invert``
      - 2, 1
      - static
@@ -652,10 +716,27 @@ head appears at the top's input register three cycles later. The top pops
 again only after that. ``rxl_realign`` is a one-cycle pulse, after which the
 lane discards codewords until its head is a marker, and then holds it.
 
+The transmit FIFO counts a write when the lane's input register passes it on,
+and a read as soon as it is made on its own side. On the other side, a count
+waits for the two-stage synchronizer of the pointer and, on the core_clk side,
+for a decode register. So a write at ``txl_write`` in cycle c counts in
+``txl_ready`` from cycle c + 2 and in ``txl_low`` from cycle c + 3, and a read
+counts in both three core_clk cycles after the first synchronizer stage has
+sampled it. A read in tx_clk cycle r counts in ``txs_avail`` from cycle r + 2,
+and a write two tx_clk cycles after the first synchronizer stage has sampled
+it. The top may assert ``txl_write`` in cycle c only if ``txl_ready`` was 1 in
+cycle c - 2. Four free entries then cover the writes on their way, and the FIFO
+is never written while full.
+
 tx_sequencer makes every transmit decision for all four lanes at once, so the
-lanes stay column-aligned. In each slot it asks for an ordered sequence when
-one is due, for an idle codeword when some lane's ``txs_avail`` does not cover
-the reads already decided for the two slots before, and otherwise lets all four
-lanes read their FIFOs. A lane that finds its FIFO
-empty at a read sends an idle codeword and pulses ``sts_underflow``; the
-design never does this.
+lanes stay column-aligned. It registers ``txs_avail`` on entry, and in each
+slot it decides what every lane sends in the next slot: an ordered sequence
+when one is due, otherwise a read of every FIFO if each lane's registered
+``txs_avail`` is greater than the number of reads already decided for the
+current and the previous slot, and otherwise an idle codeword on every lane.
+A read reaches the decision three tx_clk cycles after it is made, which is
+after the decision of the next slot and no later than that of the slot after,
+so those two reads are exactly the ones that ``txs_avail`` does not yet show.
+A lane that finds its FIFO empty at a read sends an idle codeword and pulses
+``sts_underflow``. The rule above prevents this, and the pulse is not raised
+while the FIFO's read side is in reset.

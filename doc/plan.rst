@@ -40,13 +40,15 @@ the only control codeword a packet needs. A packet of n data codewords takes
 ceil((n + 1) / 4) columns.
 
 Throughput goal. The sustained workload sends 101 packets of 276 bytes in each
-direction at once. At line rate 100 packets take 900 columns, and one column in
-1,024 is an ordered sequence, so they take 100 x 9 x 7.31 x 1.001 = 6,586 core
-cycles. The goal is at most 6,650 core cycles for 100 packets in each
-direction, 1% above that, printed by the testbench as
-``rx_cycles_per_100_packets`` and ``tx_cycles_per_100_packets``. A limit of 68
-cycles a packet would have allowed one idle column every 3.3 packets, which is
-why the goal is set this tight.
+direction at once. At line rate 100 packets take 900 columns of 7.309 core
+cycles, and one column in 1,024 is an ordered sequence, so they take
+900 x 7.309 x (1 + 1/1024) = 6,584.5 core cycles. The goal is at most 6,650
+core cycles for 100 packets in each direction, 1% above that, printed by the
+testbench as ``rx_cycles_per_100_packets`` and ``tx_cycles_per_100_packets``.
+The 65.5 cycles between them are 8.96 column times, so the goal allows at most
+eight idle columns in 100 packets. A limit of 68 cycles a packet would have
+allowed one idle column every 3.4 packets, which is why the goal is set this
+tight.
 
 Levels and units
 ----------------
@@ -319,10 +321,146 @@ transmit FIFOs, with no contention:
      - 12, against a limit of 14
 
 The table holds only when the transmit FIFOs have room for a delimiter column
-and a data column at once. The top therefore writes a control column only while
-every lane reports ``txl_low`` (at most one codeword held), and never writes
-idle columns to keep the FIFOs full, because tx_sequencer inserts idle
-codewords in the lanes itself.
+and a data column at once. The top never writes idle columns, because
+tx_sequencer inserts them in the lanes itself. It writes a filler control
+column (four symbols, sent only when no packet is waiting) only while every
+lane reports ``txl_low`` and at least nine cycles after it formed its previous
+column. A column formed in cycle t is written into the lanes in cycle t + 4 and
+shows in ``txl_low`` at the top's entry register in cycle t + 7, so the next
+filler column sees it. Each FIFO therefore holds at most two codewords when a
+refusal arrives on an idle link, and the replay's delimiter column and first
+data column are written without waiting. A packet's own delimiter column,
+which is all control symbols and idle codewords when the packet has a multiple
+of four data codewords, waits only for ``txl_ready``. The control column that
+the top sends 64 cycles after its last control symbol does not wait for
+``txl_low``, because the FIFOs have drained by then while the transmitters
+run.
+
+Transmit FIFO loop
+------------------
+
+Each lane's transmit FIFO holds eight codewords. The top writes whole columns
+into the four FIFOs on core_clk, and tx_sequencer decides on tx_clk, for all
+four lanes at once, whether the next slot reads them. The refill loop runs
+through these registers, where codeword k is the first one that the read of
+codeword k - 5 in slot j lets the top write, and e is the core_clk edge at
+which that read is first sampled. Slot j falls in tx_clk cycle s(j) at
+tx_sequencer, which decides in it what the lanes send in slot j + 1. The lanes
+act one cycle later, so they read for slot j in cycle s(j) + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - register
+     - edge
+   * - read of codeword k - 5 (tx_clk cycle s(j) + 1)
+     - read pointer
+     - tx_clk s(j) + 2
+   * - synchronizer, two stages
+     - ``u_read_pointer_sync``
+     - core_clk e, e + 1
+   * - decode
+     - read index register
+     - core_clk e + 2
+   * - ``txl_ready``
+     - lane output register
+     - core_clk e + 3
+   * - top entry
+     - striper ready register
+     - core_clk e + 4
+   * - write of codeword k
+     - striper write register
+     - core_clk e + 5
+   * - lane entry
+     - lane input register
+     - core_clk e + 6
+   * - write pointer
+     - ``u_write_pointer``
+     - core_clk e + 7
+   * - synchronizer, two stages
+     - ``u_write_pointer_sync``
+     - tx_clk s(j) + 5, s(j) + 6
+   * - ``txs_avail``
+     - lane output register
+     - tx_clk s(j) + 7
+   * - tx_sequencer entry
+     - level register
+     - tx_clk s(j) + 8
+
+Thresholds. The lane computes both flags on core_clk from the writes that its
+input register has passed on and the reads that its synchronizer has decoded.
+``txl_ready`` is 1 while at least four of the eight entries are free, the
+write of the current cycle counted, and ``txl_low`` while at most one codeword
+is held, not counting it. Both are registered at the lane's output and again
+at the top's entry.
+
+Timing. Take the tx_clk edge s(j) + 2, at which the read pointer moves, as
+time zero. The first core_clk stage samples the pointer no later than the
+crossing's 0.7 ns plus one core_clk period, at 1.59 ns. The write pointer then
+moves seven core_clk cycles later, between 6.22 ns and 7.81 ns, and reaches the
+tx_clk synchronizer by 8.51 ns. The tx_clk edges on either side of that window
+are at 6.21 ns and 9.31 ns, so the first tx_clk stage samples the write at
+edge s(j) + 5 in every phase of the two clocks, with 0.80 ns to spare in the
+worst one. tx_sequencer sees codeword k from cycle s(j) + 8.
+
+Refill. ``txl_ready`` asks for four free entries, so the top writes codeword k
+only once the read of codeword k - 5 has been seen. While the top has columns
+waiting, each FIFO swings between four and eight codewords and is refilled four
+at a time, one write per core_clk cycle. Codeword k is read in slot j + 5,
+which is decided at s(j + 4). The reads of k - 2 and k - 1 are in flight then,
+so ``txs_avail`` must already show three codewords, k included. Slots are two
+or three tx_clk cycles apart (29 of two and 3 of three in every 67 cycles), so
+s(j + 4) - s(j) is 8 or 9. The slack is 0 tx_clk cycles at the slowest slot
+(four slots of two cycles) and 1 where a three-cycle slot falls in between.
+Codewords k + 1 to k + 3, written a core_clk cycle apart, have at least one
+cycle each. No idle column is needed while the top keeps up. One more core_clk
+register anywhere on the loop (0.89 ns against the 0.80 ns to spare) would cost
+an idle column at refills in some phases of the two clocks, and two more in
+many, so the registers of the table must not grow. Twelve entries with the same
+threshold would give four slots of lead more, at 264 core_clk flops a lane.
+
+Reads in flight. A read in slot j (cycle s(j) + 1) moves the read pointer at
+s(j) + 2 and reaches ``txs_avail`` at s(j) + 3 and tx_sequencer's level
+register at s(j) + 4. The decision taken in slot j + 1, at most three cycles
+after s(j), cannot see it, and the one taken in slot j + 2, at least four
+cycles after, always does. At every decision exactly the reads of the current
+and the previous slot are in flight, at most two, and tx_sequencer counts them
+from its own two previous decisions. A level that saturates at 3 is therefore
+enough.
+
+Underflow and overflow. A read is decided only while every lane holds more
+codewords than the reads in flight, and until the read the level can only grow
+by writes, so no lane finds its FIFO empty while the core side runs. During a
+core reset alone the read sides are cleared and report nothing. A
+``txl_ready`` computed in core_clk cycle c counts the writes up to c. The
+writes of cycles c + 1 to c + 3 were allowed by earlier values and the one
+that it allows comes in c + 4, so at most eight codewords are ever held, and a
+full FIFO is never written. ``txl_low`` gates only filler control columns.
+
+Workload. The workload run measured 6,588 core cycles for 100 packets at the
+``phy_tx`` pins. At the testbench's tx_clk of 3.1029 ns a column takes 7.3095
+core cycles, so that is 901.3 column times: the 900 packet columns and one
+ordered-sequence column, which falls in 900 of every 1,024 such windows, to
+within the measurement's granularity of one tx_clk cycle (0.48 column). This
+agrees with the derivation, which needs no idle column. An RTL simulation has
+no crossing delay, but its writes are sampled at the same tx_clk edge
+(s(j) + 5) as in the worst phase, so the run has the same slack.
+
+Acknowledgement timeout
+-----------------------
+
+The acknowledgement timer must outlast the longest fault-free acknowledgement,
+or it sends link-requests that cost replays. The partner reports a VC's new
+state in one of its next 16 symbols that carry an acknowledgement. With
+276-byte packets on every VC in both directions, symbols come one a packet, so
+16 of them take 16 x 65.8 = 1,053 core cycles. The packet itself takes 66
+more, and each direction's path from the selection registers through the
+transmit FIFO, the line, the receiver's lane buffers and its rx_control takes
+at most about 100. An acknowledgement can therefore take about 1,300 core
+cycles. The reset value of ``ACK_TIMEOUT``, 2,048, covers it. The lower limit
+of 256 is kept for links that carry only short packets, where acknowledgements
+come sooner.
 
 Floorplan
 ---------
