@@ -265,9 +265,12 @@ limit of 68 cycles a packet allows an idle column every 3.4 packets, not 3.3.
        E, it is accepted and the flag clears under a tag unlike the sender's,
        the deadlock of row 1. The interface now states the binding at
        selection and that a link-request sent before or in the start
-       delimiter of such a packet carries its old tag. The change to
-       tx_control is not made yet.
-     - not covered yet
+       delimiter of such a packet carries its old tag. tx_control now gives
+       such a link-request the tag of the oldest selected packet of its VC
+       whose start delimiter is not yet formed.
+     - not covered yet: a run needs an ACK_TIMEOUT expiry in the packet
+       ahead of the old-tag packet's start delimiter, which the bench's
+       partner cannot yet align
    * - 3
      - Eight FIFO entries with ``txl_ready`` at four free give a lead of five
        slots against a loop of nine of the ten tx_clk cycles available, so

@@ -90,6 +90,8 @@ module tx_control
   logic [PACKET_BITS_INDEX:0]   desc_count_q;
   logic [PACKET_BITS_INDEX-1:0] desc_following;
   logic                         desc_pop;
+  logic [PACKET_SLOTS-1:0]      desc_unstarted_q;
+  logic                         request_tag;
 
   // beat queue with its input as the youngest entry
   logic [127:0]                 beat_data_q [BEAT_SLOTS];
@@ -182,6 +184,21 @@ module tx_control
         desc_read_q <= desc_following;
       end
       desc_count_q <= desc_count_q + (PACKET_BITS_INDEX + 1)'(tx_desc_valid) - (PACKET_BITS_INDEX + 1)'(desc_pop);
+    end
+  end
+
+  // descriptors still to start, counted as such in the column that starts them
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      desc_unstarted_q <= '0;
+    end else begin
+      for (int e = 0; e < PACKET_SLOTS; e++) begin
+        if (tx_desc_valid && (desc_write_q == PACKET_BITS_INDEX'(e))) begin
+          desc_unstarted_q[e] <= 1'b1;
+        end else if ((start_from_head && (desc_read_q == PACKET_BITS_INDEX'(e))) || (start_following && (desc_following == PACKET_BITS_INDEX'(e)))) begin
+          desc_unstarted_q[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -334,6 +351,22 @@ module tx_control
     .freed_q            (freed_q)
   );
 
+  // A packet selected before a rewind of its VC still carries the old tag.
+  // Until its start delimiter has been formed, a link-request of that VC takes
+  // the old tag too, so that the receiver cannot turn its tag back to the
+  // packet's and accept it under a tag unlike the sender's. Only the first
+  // entry needs this, because a control column waits for an empty queue.
+  always_comb begin
+    logic [2:0] request_vc;
+    logic       stale;
+    request_vc = entry_ack_vc[0];
+    stale = tx_desc_valid && (tx_desc_vc == request_vc) && (tx_desc_tag != tx_vc_tag[request_vc]);
+    for (int e = 0; e < PACKET_SLOTS; e++) begin
+      stale = stale || (desc_unstarted_q[e] && (desc_vc_q[e] == request_vc) && (desc_tag_q[e] != tx_vc_tag[request_vc]));
+    end
+    request_tag = tx_vc_tag[request_vc] ^ stale;
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [2:0] ack_vc;
@@ -342,7 +375,7 @@ module tx_control
       credit_vc = entry_credit_vc[i];
       report_refusal[i] = !entry_link_request[i] && refusing_q[ack_vc];
       if (entry_link_request[i]) begin
-        report[i] = {ACK_LINK_REQUEST, ack_vc, 5'd0, tx_vc_tag[ack_vc], credit_vc, freed_q[credit_vc]};
+        report[i] = {ACK_LINK_REQUEST, ack_vc, 5'd0, (i == 0) ? request_tag : tx_vc_tag[ack_vc], credit_vc, freed_q[credit_vc]};
       end else if (refusing_q[ack_vc]) begin
         report[i] = {ACK_NOT_ACCEPTED, ack_vc, expected_q[ack_vc], tag_q[ack_vc], credit_vc, freed_q[credit_vc]};
       end else begin
@@ -601,6 +634,15 @@ module tx_control
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       column_block[s] = {1'b0, s2_type_q[s], s2_payload_q[s]};
+    end
+  end
+
+  // a descriptor never lands on one still to start, and a control column never
+  // forms beside a descriptor, whose link-request tag would then be wrong
+  always_ff @(posedge clk) begin
+    if (srst_n) begin
+      assert (!(tx_desc_valid && desc_unstarted_q[desc_write_q]));
+      assert (!(form_control && (tx_desc_valid || (desc_count_q != '0))));
     end
   end
 
