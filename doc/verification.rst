@@ -44,10 +44,11 @@ argument (0.8888 ns), ``tx_clk`` 3.1029 ns and ``pclk`` 10.0 ns. The four
 run. Clock edges are
 computed from the real-valued period, so no rounding error builds up.
 
-All resets are asserted at time zero and released after 100 ns in a random
-order, within a few nanoseconds. Later resets are applied at their
-minimum lengths: 64 core_clk cycles, 16 rx_rclk or tx_clk cycles and 8 pclk
-cycles.
+Every reset falls at time zero, so that the reset synchronizers see an edge
+whatever the start state, and each is released at its minimum length plus up
+to 4 ns, which varies their order from run to run. Every later reset is also
+applied at its minimum length: 64 core_clk cycles, 16 rx_rclk or tx_clk cycles
+and 8 pclk cycles.
 
 Link partner
 ------------
@@ -65,10 +66,12 @@ Codewords are produced one column at a time, when the first lane needs one.
 Each lane has its own scrambler state and takes a fresh random seed at about
 every fourth seed ordered sequence. The inversion bit is random. Lanes are
 delayed against each other by a run-specific number of bits: 0, 212, 385 and
-137 bits on lanes 0 to 3 in most runs, up to 516 bits (7.7 codewords, 7.8
-with the clock phase) in ``lock_skew``, and none in ``replay_latency``. An ordered-sequence column (seed,
-status and skip in turn) is sent every ``os_interval`` columns, wherever it
-falls, and the first column after a start or a link reset is a seed column.
+137 bits on lanes 0 to 3 in most runs, up to 528 bits in ``lock_skew`` (with
+the 0.71 ns clock phase of lane 1, 535 bits or 7.99 codewords, the most that
+the specification allows), and none in ``replay_latency``. An
+ordered-sequence column (seed, status and skip in turn) is sent every
+``os_interval`` columns, wherever it falls, and the first column after a start
+or a link reset is a seed column.
 
 Packets are striped as the specification states: the start delimiter in a
 control symbol, data from lane 0 of the next column, and the end delimiter in
@@ -83,7 +86,8 @@ Faults are put in on request: a flipped data bit (CRC-32 error), a flipped bit
 in a start or end delimiter or in a plain symbol (CRC-24 error), a flipped
 type bit (bad codeword), a 36th data codeword, a pad field that gives a
 negative length, an idle codeword instead of the end delimiter, a run of bad
-headers on a lane, and a bit slip on a lane. A fault is applied to one
+headers on a lane, a bit slip on a lane, and a status column with a wrong
+lane number. A fault is applied to one
 transmission of a packet, so the replay is clean.
 
 Receiver
@@ -96,7 +100,11 @@ transmitters start. It unlocks when 16 of the last 64 headers are bad and
 then searches again from the first bad header of that window, so that the
 seed with which the block restarts its transmitters is not lost. It
 descrambles from every seed and aligns the lanes on their latest markers.
-After that it checks every column:
+From block lock on, it keeps each lane's running disparity (ones less zeros
+of the line bits, inversion bit and header included) at every codeword
+boundary. Because the block chooses the inversion bit to keep the line DC
+balanced, the disparity must stay within a span of four codewords (268 bits)
+until the lane next loses lock. After alignment it checks every column:
 
 * the four codewords of a column arrive within 6 ns of each other;
 * an ordered sequence fills a whole column, status sequences carry the lane
@@ -137,7 +145,11 @@ Fabric and APB
 
 The fabric source offers one beat per cycle, or leaves random gaps. It starts
 a packet on VC v only when ``fab_in_space[v]`` was 1 in the cycle before, as a
-registered fabric does, keeps each VC's packets in order, and fills unused
+registered fabric does, except for the first packet after a core reset, which
+it offers in the very cycle in which ``fab_in_space`` rises. That first beat
+must move in the first cycle in which ``fab_in_ready`` is 1, and
+``fab_in_space`` must then be 1 on every VC. The source keeps each VC's packets
+in order, and fills unused
 bytes of the last beat with a pattern that the block must not pass on. It can
 also offer malformed packets: longer than 276 bytes, a VC that changes, a beat
 without sop and a second sop inside a packet.
@@ -149,7 +161,8 @@ cycles, that packets do not interleave, and that every beat, sop, eop, empty
 and unused byte is as the reference model gives.
 
 The APB master makes transfers with one setup cycle, and every read whose
-value is checked must also show at least one wait state.
+value is checked must also show at least one wait state. ``apb_pready`` must
+stay 0 from the first pclk edge of an APB reset to its end.
 
 Scoreboards
 ~~~~~~~~~~~
@@ -167,7 +180,7 @@ Runs
 
 Each run is selected by ``+test=NAME``. A run passes when its last line is
 ``BENCH PASS``. A run stops at its tenth failure, and a
-watchdog ends it at 150 us of simulated time. The runs last from 10 to 45 us of
+watchdog ends it at 150 us of simulated time. The runs last from 9 to 87 us of
 simulated time.
 
 .. list-table::
@@ -183,7 +196,9 @@ simulated time.
        at most 6,650 core cycles
    * - ``lengths``
      - 0
-     - every length from 1 to 276 bytes in each direction on random VCs,
+     - every length from 1 to 276 bytes in each direction in random order,
+       with the VCs chosen so that every count of data codewords from 1 to 35
+       reaches the far end on each of the eight VCs (checked at the end),
        with random weights, fabric gaps, ``fab_out_ready`` and
        ``fab_out_vc_ready`` backpressure; malformed fab_in packets dropped
        and ``ERROR_FLAGS.FAB_IN`` set; weighted round robin (weights 3, 0,
@@ -223,14 +238,17 @@ simulated time.
      - -100 ppm
      - VC 3 without partner credit and with ``fab_out_vc_ready[3]`` low,
        while 40 packets of 276 bytes on VC 0 in each direction keep line
-       rate (at most 67.5 core cycles a packet); then VC 3's bank filled to
-       21 free beats, a one-beat packet followed at once by an 18-beat
-       packet, and ``fab_in_space[3]`` checked on both sides of the edge
+       rate (at most 67.5 core cycles a packet); then VC 3's bank filled
+       with 12 packets of 19 beats, where ``fab_in_space[3]`` must still be
+       1 (the packet limit binds before the 21-beat threshold), and a 13th,
+       after which it must be 0
    * - ``lock_skew``
      - -100 ppm
-     - lanes skewed by up to 7.8 codewords, then a bit slip on lane 2, 24
-       bad headers on lane 1 and a bit slip on lane 1 during traffic; the
-       link must recover without loss
+     - lanes skewed by up to 8 codewords, then a bit slip on lane 2, 24
+       bad headers on lane 1, a bit slip on lane 1 and a status column that
+       gives lane 3 the number of lane 1, all during traffic; the wrong lane
+       number must set ``ERROR_FLAGS.REALIGN``, and the link must recover
+       without loss
    * - ``resets``
      - +100 ppm
      - each ``rx_rstN_n`` twice and ``tx_rst_n`` four times at minimum
@@ -242,14 +260,25 @@ simulated time.
      - ``core_rst_n`` four times at minimum length, stepped across a column;
        an APB write during the reset ends with pslverr and takes no effect;
        registers return to their reset values and the partner is reset too;
-       ``presetn`` alone keeps the registers, and an access right after it
-       works; a write abandoned by ``presetn``; all resets together twice;
-       no partner fault after any reset (lanes not offset, good CRCs)
+       ``presetn`` alone, once the link has settled, keeps the registers and
+       causes no refusal, and an access right after it works; a write
+       abandoned by ``presetn``; all resets together twice;
+       no partner fault after any reset (lanes not offset, good CRCs); after
+       every core reset a fab_in beat in the first cycle that allows one
    * - ``apb``
      - 0
      - every register's reset value, read and write with field masks and
        lower limits, writes to read-only registers, byte addresses,
-       unmapped addresses, accesses during a core reset, RW1C flags, the
+       unmapped addresses, a write of ones and a read at every address one
+       index bit away from a writable register (writable registers, flags
+       and counts unchanged), accesses during a core reset; a core reset and
+       an APB reset asserted in 24 steps of 3.7 ns across a read and across
+       a write (for the APB reset, with either value of the request toggle),
+       so that each meets every pclk cycle of the transfer and of
+       the handshake into core_clk (a transfer met by a core reset must end,
+       read the register or 0 with ``pslverr``, and leave no write behind;
+       the first transfer after an APB reset, started 0 to 3 cycles after
+       the release, must not see the abandoned one); RW1C flags, the
        error counter cleared by a write, clears that meet a stream of CRC-24
        errors, ``RX_INVERT`` on lanes 0 and 2, and ``TX_ENABLE`` off and on
    * - ``replay_latency``
@@ -304,7 +333,7 @@ repository root::
 
 ``+seed=N`` changes the random choices of a run. ``signoff run
 signoff/calmar_ll.toml --only bench`` builds the bench with the tool's own
-models and runs every run. All eleven runs take about 10 s of processor time
+models and runs every run. All eleven runs take about 15 s of processor time
 together.
 
 What the bench does not check
@@ -326,6 +355,14 @@ What the bench does not check
 * Elastic-buffer overflow (``RX_OVERFLOW``), which a partner within 100 ppm
   cannot cause.
 * Four-state behaviour: Verilator is a two-state simulator.
+* A random start state in RTL. The runs start from zeros in the design's
+  flops and memories. From random contents (``+verilator+rand+reset+2``) the
+  lanes' registered transmit reset is random for the first tx_clk edges, and
+  the transmit gearbox's assertion stops the run at 2 ns in most seeds, so
+  random starts are left to the gate-level runs of the sign-off command.
+* Control symbols on an idle link at least once in 64 core cycles, and the
+  latency of credit counts. The partner only sees their effect on its
+  sending.
 
 Gray pointer check
 ------------------

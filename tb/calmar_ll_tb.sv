@@ -35,13 +35,14 @@ module calmar_ll_tb;
   logic rx_rclk3 = 0;
   logic tx_clk = 0;
   logic pclk = 0;
-  logic core_rst_n = 0;
-  logic rx_rst0_n = 0;
-  logic rx_rst1_n = 0;
-  logic rx_rst2_n = 0;
-  logic rx_rst3_n = 0;
-  logic tx_rst_n = 0;
-  logic presetn = 0;
+  // resets fall at time zero, so that the reset synchronizers see an edge from a random start
+  logic core_rst_n = 1;
+  logic rx_rst0_n = 1;
+  logic rx_rst1_n = 1;
+  logic rx_rst2_n = 1;
+  logic rx_rst3_n = 1;
+  logic tx_rst_n = 1;
+  logic presetn = 1;
 
   // phy
   logic [31:0] phy_rx0_data = '0;
@@ -273,6 +274,8 @@ module calmar_ll_tb;
   int freed_out[8];
   int delivered_partner;
   int delivered_out;
+  logic [MAX_CODEWORDS:0][7:0] shape_seen_partner;
+  logic [MAX_CODEWORDS:0][7:0] shape_seen_out;
   int lost_at_reset;
   bit weighted_check;
   logic [31:0] weights;
@@ -299,6 +302,7 @@ module calmar_ll_tb;
       end else begin
         void'(expect_partner[packet.vc].pop_front());
         delivered_partner++;
+        shape_seen_partner[data_codewords(packet.length)][packet.vc] = 1;
         weighted_order(packet.vc);
       end
     end
@@ -486,6 +490,62 @@ module calmar_ll_tb;
     end
   end
 
+  // the first fab_in beat after each core reset; the banks are empty then, so every VC must have space
+  bit first_beat_watch = 0;
+  bit first_beat_queued;
+  int first_beat_cycles;
+  int first_ready_cycles;
+  int first_beats_checked = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      first_beat_watch = 1;
+      first_beat_cycles = 0;
+      first_ready_cycles = -1;
+    end else if (first_beat_watch) begin
+      first_beat_cycles++;
+      if (first_beat_cycles == 1) begin
+        first_beat_queued = source_queue.size() > 0;
+      end
+      if (fab_in_ready && first_ready_cycles < 0) begin
+        first_ready_cycles = first_beat_cycles;
+        if (fab_in_space != 8'hFF) begin
+          fail($sformatf("fab_in_space %b when fab_in_ready first rose after a core reset", fab_in_space));
+        end
+      end
+      if (fab_in_valid && fab_in_ready) begin
+        first_beat_watch = 0;
+        if (first_beat_queued) begin
+          first_beats_checked++;
+          if (first_beat_cycles != first_ready_cycles) begin
+            fail($sformatf("first fab_in beat after a core reset taken %0d cycles after the release, fab_in_ready up after %0d",
+                           first_beat_cycles, first_ready_cycles));
+          end
+        end
+      end
+    end
+  end
+
+  // after a core reset the source offers its first sop beat in the cycle in which fab_in_space rises
+  always @(posedge core_clk) begin
+    int choice;
+
+    if (core_rst_n && first_beat_watch) begin
+      #(core_period / 4.0);
+      choice = source_active || fab_in_valid ? -1 : source_choice();
+      if (choice >= 0 && core_rst_n) begin
+        source_packet = source_queue[choice];
+        source_shape = source_shape_queue[choice];
+        source_queue.delete(choice);
+        source_shape_queue.delete(choice);
+        source_active = 1;
+        source_beat = 0;
+        source_beats = shape_beats(source_packet, source_shape);
+        source_drive(source_beat_value(source_packet, source_shape, 0, source_beats));
+      end
+    end
+  end
+
   // fabric sink
   int sink_ready_percent = 100;
   int sink_vc_block_percent = 0;
@@ -542,6 +602,7 @@ module calmar_ll_tb;
       if (sink_packet_good) begin
         void'(expect_out[sink_vc].pop_front());
         delivered_out++;
+        shape_seen_out[data_codewords(sink_expected.length)][sink_vc] = 1;
         freed_out[sink_vc] += bank_beats(sink_expected.length);
       end
     end
@@ -646,6 +707,20 @@ module calmar_ll_tb;
     end
   end
 
+  // the apb side is held in reset while presetn is low, so it gives no pready
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_reset_edges >= 1 && apb_pready) begin
+        fail("apb_pready high during an APB reset");
+      end
+      apb_reset_edges++;
+    end else begin
+      apb_reset_edges = 0;
+    end
+  end
+
   // apb master
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output int waits);
@@ -712,7 +787,13 @@ module calmar_ll_tb;
   endtask
 
   // resets
+
+  // every reset from the start state, each released at its minimum length plus up to 4 ns, so the order varies
   task automatic power_on();
+    real release_at[5];
+    bit released[5];
+    int next;
+
     core_rst_n = 0;
     tx_rst_n = 0;
     rx_rst0_n = 0;
@@ -720,17 +801,35 @@ module calmar_ll_tb;
     rx_rst2_n = 0;
     rx_rst3_n = 0;
     presetn = 0;
-    #(100.0 + random_below(20));
-    tx_rst_n = 1;
-    #(random_below(7) * 0.41);
-    rx_rst2_n = 1;
-    rx_rst0_n = 1;
-    #(random_below(7) * 0.29);
-    rx_rst3_n = 1;
-    rx_rst1_n = 1;
-    #(random_below(5) * 0.53);
-    core_rst_n = 1;
-    presetn = 1;
+    release_at[0] = LANE_RESET_CYCLES * rx_period + random_below(9) * 0.5;
+    release_at[1] = LANE_RESET_CYCLES * rx_period + random_below(9) * 0.5;
+    release_at[2] = LANE_RESET_CYCLES * tx_period + random_below(9) * 0.5;
+    release_at[3] = CORE_RESET_CYCLES * core_period + random_below(9) * 0.5;
+    release_at[4] = APB_RESET_CYCLES * pclk_period + random_below(9) * 0.5;
+    released = '{default: 0};
+    for (int k = 0; k < 5; k++) begin
+      next = -1;
+      for (int i = 0; i < 5; i++) begin
+        if (!released[i] && (next < 0 || release_at[i] < release_at[next])) begin
+          next = i;
+        end
+      end
+      #(release_at[next] - $realtime);
+      released[next] = 1;
+      case (next)
+        0: begin
+          rx_rst0_n = 1;
+          rx_rst2_n = 1;
+        end
+        1: begin
+          rx_rst1_n = 1;
+          rx_rst3_n = 1;
+        end
+        2: tx_rst_n = 1;
+        3: core_rst_n = 1;
+        default: presetn = 1;
+      endcase
+    end
   endtask
 
   task automatic core_reset_pulse();
@@ -986,6 +1085,10 @@ module calmar_ll_tb;
   task automatic run_lengths();
     int in_lengths[$];
     int out_lengths[$];
+    int in_vcs[$];
+    int out_vcs[$];
+    int in_offset;
+    int out_offset;
     int index;
     logic [31:0] data;
 
@@ -1017,17 +1120,34 @@ module calmar_ll_tb;
     source_gap_percent = 10;
     sink_ready_percent = 80;
     sink_vc_block_percent = 15;
+    // eight lengths in a row share a count of data codewords, so length plus offset puts each count on every VC
+    in_offset = random_below(VC_COUNT);
+    out_offset = random_below(VC_COUNT);
     for (int length = 1; length <= MAX_BYTES; length++) begin
       in_lengths.push_back(length);
+      in_vcs.push_back((length + in_offset) % VC_COUNT);
       out_lengths.push_back(length);
+      out_vcs.push_back((length + out_offset) % VC_COUNT);
     end
+
+    // one data codeword holds 1 to 4 bytes only, so those lengths come again on the other four VCs
+    for (int length = 1; length <= 4; length++) begin
+      in_lengths.push_back(length);
+      in_vcs.push_back((length + 4 + in_offset) % VC_COUNT);
+      out_lengths.push_back(length);
+      out_vcs.push_back((length + 4 + out_offset) % VC_COUNT);
+    end
+    shape_seen_partner = '0;
+    shape_seen_out = '0;
     while (in_lengths.size() > 0) begin
       index = random_below(in_lengths.size());
-      send_in(random_below(VC_COUNT), in_lengths[index]);
+      send_in(in_vcs[index], in_lengths[index]);
       in_lengths.delete(index);
+      in_vcs.delete(index);
       index = random_below(out_lengths.size());
-      send_out(random_below(VC_COUNT), out_lengths[index]);
+      send_out(out_vcs[index], out_lengths[index]);
       out_lengths.delete(index);
+      out_vcs.delete(index);
       if (source_queue.size() % 40 == 39) begin
         send_in_malformed(random_below(VC_COUNT), SHAPE_LONG + random_below(4));
       end
@@ -1038,6 +1158,12 @@ module calmar_ll_tb;
       send_in(shape, 100);
     end
     drain(30000.0, "lengths");
+    for (int count = 1; count <= MAX_CODEWORDS; count++) begin
+      if (shape_seen_partner[count] != 8'hFF || shape_seen_out[count] != 8'hFF) begin
+        fail($sformatf("lengths: packets of %0d data codewords reached the partner on VCs %b and fab_out on VCs %b only",
+                       count, shape_seen_partner[count], shape_seen_out[count]));
+      end
+    end
     sink_vc_block_percent = 0;
     sink_vc_random = 8'hFF;
     check_vc_state("lengths");
@@ -1441,6 +1567,7 @@ module calmar_ll_tb;
   // lane faults, maximum skew and a slow partner clock
   task automatic run_lock_skew();
     logic [31:0] data;
+    real start;
 
     apb_write(REG_OS_INTERVAL, 32);
     partner.os_interval = 24;
@@ -1466,6 +1593,20 @@ module calmar_ll_tb;
     // a slip on the most delayed lane
     partner.slip_lane(1);
     #3000;
+    wait_link_up(6000.0);
+
+    // a status column that gives lane 3 the number of lane 1 does not match as a marker
+    clear_errors();
+    partner.status_lane_faults = 1;
+    start = $realtime;
+    while (partner.status_lane_faults > 0 && $realtime - start < 6000.0) begin
+      #100;
+    end
+    #1500;
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_REALIGN]) begin
+      fail($sformatf("lock_skew: ERROR_FLAGS %h lacks REALIGN after a status column with a wrong lane number", data));
+    end
     wait_link_up(6000.0);
     traffic_on = 0;
     drain(12000.0, "lock_skew");
@@ -1567,7 +1708,12 @@ module calmar_ll_tb;
       after_core_reset("resets, core");
     end
 
-    // apb reset alone, with accesses right after it
+    // apb reset alone, with accesses right after it; the link first settles, because replays lost to the last
+    // core reset are recovered by refusals that could otherwise fall in this window
+    traffic_on = 0;
+    drain(12000.0, "resets, before the APB reset");
+    traffic_on = 1;
+    #300;
     apb_expect(REG_VC_WEIGHT, 32'h2131_2121, "resets: VC_WEIGHT before an APB reset");
     for (int v = 0; v < VC_COUNT; v++) begin
       rewinds_before[v] = partner.rewinds[v];
@@ -1620,6 +1766,163 @@ module calmar_ll_tb;
     drain(12000.0, "resets of core");
     check_vc_state("resets of core");
     check_error_flags('0, "resets of core");
+  endtask
+
+  // a fork with join here trips a code generation fault of Verilator 5.046 when functions are split, so the
+  // reset runs beside the transfer with join_none and this flag
+  bit sweep_reset_done;
+
+  // a core reset asserted in each pclk cycle of a transfer, in steps of 3.7 ns
+  task automatic core_reset_sweep();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit write;
+    int waits;
+
+    for (int step = 0; step < 48; step++) begin
+      write = step % 2;
+      apb_write(REG_VC_WEIGHT, 32'h2222_2222);
+      sweep_reset_done = 0;
+      fork
+        begin
+          @(posedge pclk);
+          #((step / 2) * 3.7 + 0.3);
+          core_rst_n = 0;
+          #(CORE_RESET_CYCLES * core_period);
+          core_rst_n = 1;
+          sweep_reset_done = 1;
+        end
+      join_none
+      apb_transfer(write, write ? REG_VC_WEIGHT : REG_ID, 32'h4444_4444, data, error, waits);
+      wait (sweep_reset_done);
+      if (error && data != 0) begin
+        fail($sformatf("apb: transfer met by a core reset at step %0d ended with pslverr and read %h", step, data));
+      end
+      if (!write && !error && data != ID_VALUE) begin
+        fail($sformatf("apb: ID read met by a core reset at step %0d gave %h", step, data));
+      end
+
+      // the core reset state reaches pclk through a synchronizer
+      #(3 * pclk_period);
+      apb_transfer(0, REG_VC_WEIGHT, '0, value, error, waits);
+      // the reset meets or follows every transfer of the sweep, so no write may survive it
+      if (error || value != 32'h1111_1111) begin
+        fail($sformatf("apb: VC_WEIGHT %h (pslverr %0d) after a core reset at step %0d of a %s", value, error, step,
+                       write ? "write" : "read"));
+      end
+      apb_expect(REG_ACK_TIMEOUT, 2048, $sformatf("apb: ACK_TIMEOUT after a core reset at step %0d", step));
+    end
+  endtask
+
+  // an apb reset asserted in each pclk cycle of a transfer; the master abandons the transfer with it
+  task automatic apb_reset_sweep();
+    logic [31:0] value;
+    bit write;
+    bit error;
+    int waits;
+
+    apb_write(REG_ACK_TIMEOUT, 3000);
+    for (int step = 0; step < 96; step++) begin
+      write = step % 2;
+
+      // an extra read flips the request toggle, so that each offset meets a transfer of either toggle value
+      if ((step / 2) % 2 == 1) begin
+        apb_read(REG_ID, value);
+      end
+      apb_write(REG_VC_WEIGHT, 32'h2222_2222);
+      sweep_reset_done = 0;
+      fork
+        begin
+          @(posedge pclk);
+          #((step / 4) * 3.7 + 0.3);
+          presetn = 0;
+          #(APB_RESET_CYCLES * pclk_period);
+          presetn = 1;
+          sweep_reset_done = 1;
+        end
+      join_none
+
+      // the master abandons the transfer when the reset comes
+      @(posedge pclk);
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= write;
+      apb_paddr <= write ? REG_VC_WEIGHT : REG_ID;
+      apb_pwdata <= 32'h5555_5555;
+      @(posedge pclk);
+      if (presetn) begin
+        apb_penable <= 1;
+        do begin
+          @(posedge pclk);
+        end while (presetn && !apb_pready);
+      end
+      if (presetn && apb_pready && !write && (apb_pslverr || apb_prdata != ID_VALUE)) begin
+        fail($sformatf("apb: ID read before an APB reset at step %0d gave %h, pslverr %0d", step, apb_prdata,
+                       apb_pslverr));
+      end
+      apb_psel <= 0;
+      apb_penable <= 0;
+      apb_pwrite <= 0;
+      wait (sweep_reset_done);
+
+      // the first transfer after the reset must not see the abandoned one; it starts 0 to 3 cycles after the
+      // release, so that a late completion of the abandoned transfer would meet its access phase
+      repeat ((step / 4) % 4) @(posedge pclk);
+      apb_transfer(0, REG_ACK_TIMEOUT, '0, value, error, waits);
+      if (error || value != 3000) begin
+        fail($sformatf("apb: ACK_TIMEOUT read right after an APB reset at step %0d gave %h, pslverr %0d", step, value,
+                       error));
+      end
+      apb_transfer(0, REG_VC_WEIGHT, '0, value, error, waits);
+      if (error || (value != 32'h2222_2222 && !(write && value == 32'h5555_5555))) begin
+        fail($sformatf("apb: VC_WEIGHT %h (pslverr %0d) after an APB reset at step %0d of a %s", value, error, step,
+                       write ? "write" : "read"));
+      end
+    end
+    apb_write(REG_VC_WEIGHT, 32'h1111_1111);
+    apb_write(REG_ACK_TIMEOUT, 2048);
+  endtask
+
+  // every address one index bit away from a writable register takes a write of ones and a read, and the
+  // writable registers keep their values; run with ERROR_FLAGS.CRC24 set and one crc-24 error counted
+  task automatic alias_sweep();
+    logic [9:0] writable[6];
+    logic [9:0] index;
+    logic [31:0] data;
+    bit error;
+    int waits;
+    int count;
+
+    writable = '{10'd1, 10'd2, 10'd3, 10'd4, 10'd6, 10'd7};
+    count = 0;
+    foreach (writable[w]) begin
+      for (int b = 0; b < 10; b++) begin
+        index = writable[w] ^ (10'd1 << b);
+        if (index inside {10'd1, 10'd2, 10'd3, 10'd4, 10'd6, 10'd7}) begin
+          continue;
+        end
+        count++;
+        apb_transfer(1, {index, 2'b00}, '1, data, error, waits);
+        if (error != (index >= 10'd24)) begin
+          fail($sformatf("apb: write to %h ended with pslverr %0d", {index, 2'b00}, error));
+        end
+        apb_transfer(0, {index, 2'b00}, '0, data, error, waits);
+        if (error != (index >= 10'd24) || (error && data != 0) || (index == 10'd0 && data != ID_VALUE)) begin
+          fail($sformatf("apb: read of %h gave %h, pslverr %0d", {index, 2'b00}, data, error));
+        end
+      end
+    end
+    apb_expect(REG_CONTROL, 32'h1, "apb: CONTROL after writes to its neighbours");
+    apb_expect(REG_OS_INTERVAL, 40, "apb: OS_INTERVAL after writes to its neighbours");
+    apb_expect(REG_VC_WEIGHT, 32'h1111_1111, "apb: VC_WEIGHT after writes to its neighbours");
+    apb_expect(REG_ACK_TIMEOUT, 2048, "apb: ACK_TIMEOUT after writes to its neighbours");
+    apb_read(REG_ERROR_FLAGS, data);
+    if (!data[FLAG_CRC24]) begin
+      fail($sformatf("apb: ERROR_FLAGS %h lost CRC24 to writes at other addresses", data));
+    end
+    apb_expect(REG_ERROR_COUNT, 32'h0001_0000, "apb: ERROR_COUNT after writes to its neighbours");
+    note($sformatf("apb: %0d neighbouring addresses written", count));
   endtask
 
   // registers
@@ -1714,6 +2017,10 @@ module calmar_ll_tb;
     #50;
     apb_expect(REG_VC_WEIGHT, 32'h1111_1111, "apb: VC_WEIGHT after a core reset");
 
+    // resets that meet a transfer in each of its cycles
+    core_reset_sweep();
+    apb_reset_sweep();
+
     // link up for event registers
     apb_write(REG_OS_INTERVAL, 40);
     partner.os_interval = 30;
@@ -1727,6 +2034,7 @@ module calmar_ll_tb;
     if (!data[FLAG_CRC24]) begin
       fail($sformatf("apb: ERROR_FLAGS %h after a crc-24 error", data));
     end
+    alias_sweep();
     apb_write(REG_ERROR_FLAGS, ~flag(FLAG_CRC24));
     apb_read(REG_ERROR_FLAGS, data);
     if (!data[FLAG_CRC24]) begin
@@ -1886,7 +2194,7 @@ module calmar_ll_tb;
   function automatic void prepare_partner();
     partner.skew_bits = '{0, 3 * 67 + 11, 5 * 67 + 50, 2 * 67 + 3};
     if (test_name == "lock_skew") begin
-      partner.skew_bits = '{0, 8 * 67 - 20, 3 * 67 + 11, 5 * 67 + 50};
+      partner.skew_bits = '{0, 8 * 67 - 8, 3 * 67 + 11, 5 * 67 + 50};
     end else if (test_name == "replay_latency") begin
       partner.skew_bits = '{0, 0, 0, 0};
     end else if (test_name == "workload") begin
@@ -1952,9 +2260,10 @@ module calmar_ll_tb;
     end
     note($sformatf("%0d packets to the partner, %0d packets at fab_out, %0d lost to core resets, %0d malformed at fab_in",
                    delivered_partner, delivered_out, lost_at_reset, source_malformed));
-    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d lock losses, %0d alignments, %0d faults expected",
+    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d lock losses, %0d alignments, %0d faults expected, running disparity spans %0d bits at most",
                    partner.column_number, partner.packets_started, partner.packets_received, partner.stale_dropped,
-                   partner.link_requests_sent, partner.lock_losses, partner.alignments, partner.expected_faults));
+                   partner.link_requests_sent, partner.lock_losses, partner.alignments, partner.expected_faults,
+                   partner.disparity_span_worst));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

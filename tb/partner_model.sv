@@ -74,6 +74,7 @@ package partner_model;
     bit tx_marks[4][$];
     int mark_countdown[4];
     int header_faults[4];
+    int status_lane_faults;
     real mark_time;
     bit mark_seen;
     int column_number;
@@ -161,6 +162,11 @@ package partner_model;
     entry_t rx_fifo[4][$];
     real rx_time[4][$];
     bit rx_aligned;
+    int disparity[4];
+    int disparity_low[4];
+    int disparity_high[4];
+    int disparity_span_limit;
+    int disparity_span_worst;
     int alignments;
     int lock_losses;
     int rx_columns_since_os;
@@ -210,6 +216,8 @@ package partner_model;
       reseed_at_seed = 1;
       link_request_timeout_ns = 1500.0;
       column_skew_limit_ns = 6.0;
+      disparity_span_limit = 4 * 67;
+      disparity_span_worst = 0;
       dut_os_interval = 0;
       dut_os_interval_previous = 0;
       suppress_acks = 0;
@@ -231,6 +239,7 @@ package partner_model;
       alignments = 0;
       lock_losses = 0;
       ordered_spacing_seen = 0;
+      status_lane_faults = 0;
       rx_aligned = 0;
       for (int lane = 0; lane < 4; lane++) begin
         tx_scrambler[lane] = random_seed();
@@ -507,7 +516,13 @@ package partner_model;
           tx_scrambler[lane] = random_seed();
         end
         slot = control_slot(ordered_payload(kind, lane, tx_scrambler[lane]));
+        if (kind == KIND_STATUS && status_lane_faults > 0 && lane == 3) begin
+          slot.payload = ordered_payload(kind, 1, tx_scrambler[lane]);
+        end
         emit(lane, slot);
+      end
+      if (kind == KIND_STATUS && status_lane_faults > 0) begin
+        status_lane_faults--;
       end
     endfunction
 
@@ -1174,6 +1189,9 @@ package partner_model;
             if (rx_good[lane] == 64) begin
               rx_locked[lane] = 1;
               rx_bad_history[lane] = '0;
+              disparity[lane] = 0;
+              disparity_low[lane] = 0;
+              disparity_high[lane] = 0;
               rx_recent[lane].delete();
               break;
             end
@@ -1191,6 +1209,7 @@ package partner_model;
           line[b] = rx_bits[lane].pop_front();
         end
         bad = line[65] == line[64];
+        line_disparity(lane, line);
         rx_bad_history[lane] = {rx_bad_history[lane][62:0], bad};
         rx_recent[lane].push_back(line);
         if (rx_recent[lane].size() > 64) begin
@@ -1213,6 +1232,35 @@ package partner_model;
           return;
         end
         lane_decode(lane, line, bad, time_ns);
+      end
+    endfunction
+
+    // the block chooses the inversion bit so that the line stays dc balanced, so the running disparity at codeword
+    // boundaries must stay within a few codewords
+    function void line_disparity(int lane, logic [66:0] line);
+      int span;
+
+      disparity[lane] += 2 * $countones(line) - 67;
+
+      // a transmitter restart starts its disparity afresh, so nothing is judged while faults are expected
+      if (errors_allowed > 0 || link_reset_active) begin
+        disparity_low[lane] = disparity[lane];
+        disparity_high[lane] = disparity[lane];
+      end
+      if (disparity[lane] < disparity_low[lane]) begin
+        disparity_low[lane] = disparity[lane];
+      end
+      if (disparity[lane] > disparity_high[lane]) begin
+        disparity_high[lane] = disparity[lane];
+      end
+      span = disparity_high[lane] - disparity_low[lane];
+      if (span > disparity_span_worst) begin
+        disparity_span_worst = span;
+      end
+      if (span > disparity_span_limit) begin
+        fault($sformatf("running disparity of lane %0d spans %0d bits", lane, span), 0);
+        disparity_low[lane] = disparity[lane];
+        disparity_high[lane] = disparity[lane];
       end
     endfunction
 
