@@ -412,7 +412,12 @@ many beats it has freed, as packets leave at its fabric output. The sender
 starts packet R only while its position plus the packet's beats, less the
 partner's count, is at most 128 (modulo 256). A rewind restores credit
 because R moves back. Credit counts are sent like acknowledgements, by
-changed VC on even symbols and by rotation on odd ones.
+changed VC on even symbols and by rotation on odd ones, except that an even
+symbol takes a VC whose count has changed at least twice since it was last
+sent ahead of one whose count has changed once. Within each group the order is
+the same, the lowest-numbered VC after the last one sent. A VC that is being
+drained therefore gets its count in about every second symbol, although a
+packet carries only one symbol and several VCs may be waiting.
 
 Fabric streams
 --------------

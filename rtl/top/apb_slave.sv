@@ -85,14 +85,19 @@ module apb_slave (
             pslverr <= 1'b1;
           end else if (acknowledge_seen == request_toggle) begin
             state_q <= STATE_CAPTURE;
+            prdata <= response_data;
           end
         end
         default: begin
-          // one cycle after the toggle arrives, the held response has settled
+          // A core reset sets response_error. The error is taken a cycle
+          // after the data, so a reset that reached the data first is caught
+          // here, before the reset state synchronizer can show it.
           state_q <= STATE_IDLE;
-          prdata <= response_data;
           pready <= 1'b1;
-          pslverr <= response_error;
+          if (response_error || !core_running) begin
+            prdata <= '0;
+            pslverr <= 1'b1;
+          end
         end
       endcase
     end

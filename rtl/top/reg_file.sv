@@ -216,7 +216,7 @@ module reg_file
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       response_data <= '0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else if (access) begin
       response_data <= (mapped && !write_q) ? read_value : 32'h0;
       response_error <= !mapped;

@@ -68,6 +68,7 @@ module tx_field_queue (
   logic [3:0] link_first;
   logic [3:0] ack_first;
   logic [3:0] credit_first;
+  logic [3:0] credit_urgent_first;
   logic [2:0] ack_next;
   logic [2:0] credit_next;
   logic [2:0] kept;
@@ -80,6 +81,11 @@ module tx_field_queue (
   logic [2:0] pick_credit_vc;
   logic [7:0] ack_sent;
   logic [7:0] credit_sent;
+
+  logic [7:0] credit_unsent_q;
+  logic [7:0] credit_urgent_q;
+  logic [7:0] credit_popped;
+  logic [7:0] credit_rising;
 
   logic       refresh;
   logic [7:0] ack_restore;
@@ -123,6 +129,7 @@ module tx_field_queue (
   assign link_first = first_after(link_pending_q, 3'd7);
   assign ack_first = first_after(ack_changed_q, ack_last_q);
   assign credit_first = first_after(credit_changed_q, credit_last_q);
+  assign credit_urgent_first = first_after(credit_changed_q & credit_urgent_q, credit_last_q);
   assign ack_next = ack_rotation_q + 3'd1;
   assign credit_next = credit_rotation_q + 3'd1;
 
@@ -139,7 +146,9 @@ module tx_field_queue (
       pick_ack_vc = ack_next;
     end
 
-    if (pick_credit_changed) begin
+    if (pick_credit_changed && credit_urgent_first[3]) begin
+      pick_credit_vc = credit_urgent_first[2:0];
+    end else if (pick_credit_changed) begin
       pick_credit_vc = credit_first[2:0];
     end else begin
       pick_credit_vc = credit_next;
@@ -158,7 +167,7 @@ module tx_field_queue (
   // A state change that no flag holds yet discards the unsent picks and takes
   // back their effect, so that the next even symbol reports it. Otherwise a
   // change would wait behind up to four picks made before it.
-  assign refresh = |((ack_changed_now & ~ack_changed_q) | (credit_changed_now & ~credit_changed_q)
+  assign refresh = |((ack_changed_now & ~ack_changed_q) | (credit_changed_now & ~credit_changed_q) | credit_rising
                      | (link_request & ~link_pending_q));
 
   always_comb begin
@@ -193,6 +202,31 @@ module tx_field_queue (
           credit_restore[queue_credit_vc_q[e]] = 1'b1;
         end
       end
+    end
+  end
+
+  // One symbol a packet leaves too few changed turns to go round every VC
+  // in time, so a VC whose count has changed twice since it was last sent
+  // goes ahead of the others on even symbols. Such a VC is the one being
+  // drained, and its partner can be waiting for the credit.
+  always_comb begin
+    credit_popped = '0;
+    for (int e = 0; e < 4; e++) begin
+      if (3'(e) < pop) begin
+        credit_popped[queue_credit_vc_q[e]] = 1'b1;
+      end
+    end
+  end
+
+  assign credit_rising = credit_changed_now & credit_unsent_q & ~credit_urgent_q & ~credit_popped;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      credit_unsent_q <= '0;
+      credit_urgent_q <= '0;
+    end else begin
+      credit_unsent_q <= (credit_unsent_q & ~credit_popped) | credit_changed_now;
+      credit_urgent_q <= (credit_urgent_q & ~credit_popped) | credit_rising;
     end
   end
 
@@ -242,7 +276,7 @@ module tx_field_queue (
           end
         end
         if (pick_credit_changed) begin
-          credit_last_q <= credit_first[2:0];
+          credit_last_q <= pick_credit_vc;
         end else begin
           credit_rotation_q <= credit_next;
         end
