@@ -11,7 +11,7 @@ EARLY_DATABASE_calmar_ll ?= build/calmar_ll/synth.v
 FLOORPLAN_STAGE ?= global_place
 FLOORPLAN_LEVELS ?= $(SIGNOFF_LEVELS)
 
-.PHONY: ci ci-function ci-physical early check-floorplan check-floorplan-bad signoff \
+.PHONY: ci ci-function ci-physical early check-floorplan check-floorplan-bad signoff bench-calmar_ll \
   $(foreach level,$(SIGNOFF_LEVELS),design-$(level) early-$(level) check-floorplan-$(level) signoff-$(level))
 
 # function
@@ -20,6 +20,12 @@ design-$(1):
 	signoff run signoff/$(1).toml --only lock,design,bench --out build/signoff_ci/design_$(1) -j $(SIGNOFF_CORES)
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call function_rules,$(level))))
+
+# The top's design holds the partitions' RTL, so its coverage and its draw of
+# mutants take in every module.
+MUTANT_CORES ?= 6
+bench-calmar_ll:
+	signoff run signoff/calmar_ll.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci/bench_calmar_ll -j $(MUTANT_CORES)
 
 # constraints and taps before routing
 define early_rules
@@ -49,8 +55,11 @@ check-floorplan-bad:
 	@echo "the floorplan check refused the bad lane"
 
 # whole runs, on the layout that the flow has built
+# Each level is built to GDS first; the top needs the partitions' views and layouts.
+signoff_inputs = $(if $(filter calmar_ll,$(1)),final-calmar_ll,final-$(1) abstract-$(1))
+
 define signoff_rules
-signoff-$(1):
+signoff-$(1): $(call signoff_inputs,$(1))
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
@@ -61,7 +70,7 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 
 # continuous integration
 # Each item runs to its end and leaves one line in results.txt; an item with no line failed.
-CI_FUNCTION := design-lane_east design-lane_north design-calmar_ll gray-check reset-x-check reset-x-check-bad
+CI_FUNCTION := bench-calmar_ll design-lane_east design-lane_north gray-check reset-x-check reset-x-check-bad
 CI_PHYSICAL := ci-flow early-lane_east check-floorplan-lane_east \
   global-place-lane_north early-lane_north check-floorplan-lane_north \
   synth-calmar_ll early-calmar_ll check-floorplan-bad sta-checks-bad scan-shift-bad
