@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/top.mk
 include model/model.mk
 include signoff/signoff.mk
 include scripts/sta_checks.mk

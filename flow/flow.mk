@@ -42,8 +42,9 @@ define hash_inputs
 endef
 
 FORCE:
-.PHONY: FORCE place synth floorplan abstract ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) \
-  pdn-$(level) global-place-$(level) place-$(level) report-$(level)) $(foreach lane,$(LANES),abstract-$(lane))
+.PHONY: FORCE place synth floorplan abstract route final ci-flow $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) \
+  pdn-$(level) global-place-$(level) place-$(level) report-$(level)) $(foreach lane,$(LANES),abstract-$(lane) \
+  cts-$(lane) global-route-$(lane) route-$(lane) final-$(lane))
 
 define level_rules
 synth-$(1): build/$(1)/synth.v
@@ -112,19 +113,79 @@ build/$(1)/placed.png: build/$(1)/picture.hash
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# lane views for the top
+# clock tree, routing and finishing of the lanes
+# Repair stages hold the slow and the fast corner in one session.
+REPAIR_CORNERS := slow fast
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define route_rules
+cts-$(1): build/$(1)/cts.odb
+global-route-$(1): build/$(1)/global_route.odb
+route-$(1): build/$(1)/detail_route.odb
+final-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/routed.png
+
+build/$(1)/cts.hash: FORCE | build/$(1)/placed.odb
+	$$(call hash_inputs,build/$(1)/placed.hash flow/tcl/cts.tcl)
+
+build/$(1)/cts.odb: build/$(1)/cts.hash
+	$$(call openroad_stage,$(1),FLOW_CORNERS='$(REPAIR_CORNERS)',cts.tcl,cts)
+
+build/$(1)/global_route.hash: FORCE | build/$(1)/cts.odb
+	$$(call hash_inputs,build/$(1)/cts.hash flow/tcl/global_route.tcl)
+
+build/$(1)/global_route.odb: build/$(1)/global_route.hash
+	$$(call openroad_stage,$(1),FLOW_CORNERS='$(REPAIR_CORNERS)',global_route.tcl,global_route)
+
+build/$(1)/detail_route.hash: FORCE | build/$(1)/global_route.odb
+	$$(call hash_inputs,build/$(1)/global_route.hash flow/tcl/detail_route.tcl)
+
+build/$(1)/detail_route.odb: build/$(1)/detail_route.hash
+	$$(call openroad_stage,$(1),,detail_route.tcl,detail_route)
+
+build/$(1)/final.hash: FORCE | build/$(1)/detail_route.odb
+	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/finish.tcl)
+
+build/$(1)/final.odb: build/$(1)/final.hash
+	$$(call openroad_stage,$(1),FLOW_CORNERS='$(REPAIR_CORNERS)',finish.tcl,finish)
+
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb ;
+
+# The technology file names its LEFs relative to the DEF's folder, or the
+# merged GDS loses its vias.
+build/$(1)/gds.hash: FORCE | build/$(1)/final.odb
+	$$(call hash_inputs,build/$(1)/final.hash,$(KIT_LEFS) $(KIT_GDS))
+
+build/$(1)/final.gds: build/$(1)/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) --lef-files $(KIT_LEFS)
+	$(PIN) klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=build/$(1)/klayout.lyt -rd out_file=$$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 || { tail -20 build/$(1)/logs/gds.log; exit 1; }
+
+build/$(1)/routed_picture.hash: FORCE | build/$(1)/final.odb
+	$$(call hash_inputs,build/$(1)/final.hash flow/placed_png.py)
+
+build/$(1)/routed.png: build/$(1)/routed_picture.hash
+	$(PIN) klayout -zz -r flow/placed_png.py -rd def_file=build/$(1)/final.def -rd out=$$@ -rd width=1400 -rd wires=1 \
+	  -rd lefs= > build/$(1)/logs/routed_image.log 2>&1
+endef
+$(foreach lane,$(LANES),$(eval $(call route_rules,$(lane))))
+
+# lane views for the top, from the routed lane and its extracted parasitics
 define abstract_rules
 abstract-$(1): build/$(1)/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/$(1)_$(corner).lib)
 
-build/$(1)/abstract.hash: FORCE | build/$(1)/placed.odb
-	$$(call hash_inputs,build/$(1)/placed.hash flow/tcl/abstract.tcl $(LANE_VIEW_SDC))
+build/$(1)/abstract.hash: FORCE | build/$(1)/final.odb
+	$$(call hash_inputs,build/$(1)/final.hash flow/tcl/abstract.tcl $(LANE_VIEW_SDC))
 
 build/$(1)/$(1).lef: build/$(1)/abstract.hash
-	$$(call openroad_stage,$(1),FLOW_CORNER=slow FLOW_VIEW_SDC=$(REPO_ROOT)/$(LANE_VIEW_SDC) FLOW_VIEW=lef,abstract.tcl,abstract_lef)
+	$$(call openroad_stage,$(1),FLOW_CORNERS=slow FLOW_VIEW_SDC=$(REPO_ROOT)/$(LANE_VIEW_SDC) FLOW_VIEW=lef,abstract.tcl,abstract_lef)
 
 $(foreach corner,$(CORNERS),
 build/$(1)/$(1)_$(corner).lib: build/$(1)/abstract.hash
-	$$(call openroad_stage,$(1),FLOW_CORNER=$(corner) FLOW_VIEW_SDC=$(REPO_ROOT)/$(LANE_VIEW_SDC) FLOW_VIEW=lib,abstract.tcl,abstract_$(corner))
+	$$(call openroad_stage,$(1),FLOW_CORNERS=$(corner) FLOW_VIEW_SDC=$(REPO_ROOT)/$(LANE_VIEW_SDC) FLOW_VIEW=lib,abstract.tcl,abstract_$(corner))
 )
 endef
 $(foreach lane,$(LANES),$(eval $(call abstract_rules,$(lane))))
@@ -133,4 +194,6 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 abstract: $(foreach lane,$(LANES),abstract-$(lane))
 place: $(foreach level,$(LEVELS),place-$(level))
+route: $(foreach lane,$(LANES),route-$(lane))
+final: $(foreach lane,$(LANES),final-$(lane) abstract-$(lane))
 ci-flow: global-place-lane_east

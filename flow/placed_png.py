@@ -4,7 +4,7 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-# klayout -zz -r flow/placed_png.py -rd def_file=PLACED.def -rd out=PNG -rd width=PIXELS [-rd lefs="A.lef B.lef"]
+# klayout -zz -r flow/placed_png.py -rd def_file=PLACED.def -rd out=PNG -rd width=PIXELS [-rd lefs="A.lef B.lef"] [-rd wires=1]
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 options = db.LoadLayoutOptions()
@@ -42,7 +42,7 @@ unit_name = re.compile(r"^(?:u_lane\.)?(u_[A-Za-z0-9_]+)\.")
 
 for instance in top.each_inst():
     child = instance.cell
-    if child.name not in sizes or child.name.startswith("TAPCELL"):
+    if child.name not in sizes or child.name.startswith(("TAPCELL", "FILLER")):
         continue
     box = db.Box(0, 0, *sizes[child.name]).transformed(instance.trans)
     if child.name.startswith(("fakeram", "lane_")):
@@ -59,6 +59,15 @@ for instance in top.each_inst():
     else:
         layer = logic
     cell.shapes(layer).insert(box)
+
+# routed signal wires of M2 to M5, drawn under the cells
+routing = {}
+if globals().get("wires") == "1":
+    for index in source.layer_indexes():
+        name = source.get_info(index).name
+        if name in ("M2", "M3", "M4", "M5"):
+            routing[name] = picture.layer(1010 + int(name[1]), 0)
+            cell.shapes(routing[name]).insert(top.shapes(index))
 
 with open(def_file) as text:  # noqa: F821
     die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text.read())
@@ -106,6 +115,10 @@ show(blocks, "#d8d8d8", "#404040", 1)
 show(labels, "#000000", "#000000")
 for number, (unit, layer) in enumerate(sorted(units.items())):
     show(layer, palette[number % len(palette)], palette[number % len(palette)])
+# wires are drawn last, stippled, so that the cells show through them
+wire_colours = {"M2": "#1f4e9c", "M3": "#2e7d32", "M4": "#b35900", "M5": "#6a1b9a"}
+for name in sorted(routing):
+    show(routing[name], wire_colours[name], wire_colours[name], 5)
 view.zoom_fit()
 pixels = int(width)  # noqa: F821
 bbox = cell.bbox()

@@ -71,6 +71,11 @@ scheme = "qualified"
 from = ["u_lane.u_tx_fifo.g_entry[*].entry_q"]
 reason = "a transmit FIFO entry is read only after the synchronized write pointer has passed it"
 
+[[allow]]
+what = "unread_input"
+names = ["txl_block[66]"]
+reason = "bit 66 of txl_block is unused, because the lane chooses each codeword's inversion bit itself from the running disparity"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

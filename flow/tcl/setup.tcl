@@ -2,6 +2,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
+# FLOW_CORNERS names the corners of a session that repairs at several, slow
+# first; otherwise the session has the one corner FLOW_CORNER.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+set corner [lindex $corners 0]
 
 # physical views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -15,20 +19,29 @@ if {$level eq "calmar_ll"} {
   }
 }
 
-# timing views of one corner
+# timing views
 source $platform/liberty_suppressions.tcl
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                 SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner_tag]
-  }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  # The FF and SS views of a few XOR, XNOR and half-adder cells list their
+  # arcs under different conditions; each corner still times its own view.
+  suppress_message STA 1111
 }
-if {$level eq "calmar_ll"} {
-  # the SRAM has a typical view only, used at every corner
-  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-  foreach footprint {lane_east lane_north} {
-    read_liberty $::env(FLOW_BUILD_ROOT)/$footprint/${footprint}_$corner.lib
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  set corner_tag [dict get {slow SS typical TT fast FF} $view_corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner_tag]
+    }
+  }
+  if {$level eq "calmar_ll"} {
+    # the SRAM has a typical view only, used at every corner
+    read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+    foreach footprint {lane_east lane_north} {
+      read_liberty {*}$corner_option $::env(FLOW_BUILD_ROOT)/$footprint/${footprint}_$view_corner.lib
+    }
   }
 }
 
@@ -71,6 +84,13 @@ proc set_flow_parasitics {} {
   source $::platform/setRC.tcl
   # clock nets are routed on M5, not at the platform's average clock wire
   set_wire_rc -clock -layer M5
+}
+
+# extracted parasitics, the same rules at every corner
+proc read_flow_spef {spef} {
+  foreach view_corner $::corners {
+    read_spef {*}[expr {[llength $::corners] > 1 ? [list -corner $view_corner] : {}}] $spef
+  }
 }
 
 proc set_flow_derates {} {
@@ -146,4 +166,50 @@ proc area_summary {} {
     set core [expr {$core + [[$row getBBox] area] / $dbu / $dbu}]
   }
   return [dict create cells $cells blocks $blocks rows $core]
+}
+
+# setup and hold at each corner, and each clock's latency once the tree is built
+proc report_stage {stage} {
+  file mkdir $::build/reports
+  set report [open $::build/reports/$stage.rpt w]
+  puts $report "$::level after $stage, 5% OCV\n"
+  puts $report [format "%-8s %-6s %10s %12s %9s" corner check "WNS (ps)" "TNS (ps)" failing]
+  foreach view_corner $::corners {
+    set scene [expr {[llength $::corners] > 1 ? [list -scenes $view_corner] : {}}]
+    foreach delay {max min} {
+      # path ends live only until the next search, so the slack is taken at once
+      set worst 1e6
+      foreach path_end [find_timing_paths {*}$scene -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+      }
+      set total 0.0
+      set failing 0
+      foreach path_end [find_timing_paths {*}$scene -path_delay $delay -slack_max 0 -group_path_count 1000000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set total [expr {$total + [$path_end slack] * 1e12}]
+        incr failing
+      }
+      set line [format "%-8s %-6s %10.1f %12.1f %9d" $view_corner [dict get {max setup min hold} $delay] \
+        $worst $total $failing]
+      puts $report $line
+      puts "$stage: $line"
+    }
+  }
+
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    puts $report "\nclock latency from the port to the register clock pins, rising edge (ps)"
+    puts $report [format "%-8s %-9s %8s %10s %8s" corner clock shortest insertion skew]
+    foreach view_corner $::corners {
+      foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        utl::teeStringBegin
+        report_clock_latency -clocks $clock {*}[expr {[llength $::corners] > 1 ? [list -scenes $view_corner] : {}}]
+        set listing [utl::teeStringEnd]
+        regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $listing -> shortest longest skew
+        set line [format "%-8s %-9s %8.1f %10.1f %8.1f" $view_corner $clock $shortest $longest $skew]
+        puts $report $line
+        puts "$stage: $line"
+      }
+    }
+  }
+  close $report
 }
