@@ -15,7 +15,7 @@ LANE_VIEW_SDC ?= constraints/lane_func.sdc
 # cpu use: one job runs on PD_THREADS threads pinned to PD_CPUS
 PD_CPUS ?= 9-14
 PD_THREADS ?= 6
-PD_TIMEOUT ?= 3h
+PD_TIMEOUT ?= 6h
 PIN := taskset -c $(PD_CPUS) timeout $(PD_TIMEOUT)
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line. Scan

@@ -17,6 +17,18 @@ proc um {value} {
 # scan flops
 scan_swap scan_en
 
+# The top's own scan outputs are tied low in the RTL, on the tie net of other
+# constants, which takes a port's name. Once stitching moves the port, the
+# netlist writer would merge that net with the port bit, so it is renamed.
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> chain] && $chain >= 24} {
+    set net [$port getNet]
+    if {[$net getName] eq [$port getName]} {
+      $net rename "scan_tie_$chain"
+    }
+  }
+}
+
 # outline
 # An L: the bounding box less its upper-right corner, where the SerDes quad
 # sits. The left arm holds the column of SRAM pairs and the east partitions,

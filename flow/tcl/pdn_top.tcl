@@ -38,6 +38,56 @@ add_pdn_connect -grid partition -layers {M5 M6}
 
 pdngen
 
+# edge pins
+# The M5 straps run out to the bottom and top edges, and a fabric or APB pin
+# that lands on one has no access for the router. Such a pin moves just past
+# the strap.
+set block [ord::get_db_block]
+set height [[$block getDieArea] yMax]
+set strap_ends {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" &&
+          ([$box yMin] <= 1000 || [$box yMax] >= $height - 1000)} {
+        lappend strap_ends [list [expr {[$box xMin] - 150}] [expr {[$box xMax] + 150}]]
+      }
+    }
+  }
+}
+set strap_ends [lsort -integer -index 0 $strap_ends]
+set zones {}
+foreach strap $strap_ends {
+  lassign $strap left right
+  if {[llength $zones] && $left <= [lindex $zones end 1]} {
+    lset zones end 1 [expr {max($right, [lindex $zones end 1])}]
+  } else {
+    lappend zones $strap
+  }
+}
+set blocked {}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5" || ([$box yMin] > 1000 && [$box yMax] < $height - 1000)} {
+        continue
+      }
+      foreach strap $zones {
+        lassign $strap left right
+        if {[$box xMax] > $left && [$box xMin] < $right} {
+          lappend blocked [list [$port getName] [expr {($right + 100) / 1000.0}] [expr {[$box yMin] < 1000 ? 0 : $height / 1000.0}]]
+          break
+        }
+      }
+    }
+  }
+}
+foreach item $blocked {
+  lassign $item name x y
+  place_pin -pin_name $name -layer M5 -location [list $x $y]
+}
+puts "pdn: [llength $blocked] edge pins moved off the M5 straps"
+
 # the platform gives M8 and M9 no resistance, which stops the grid analysis
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1

@@ -1,0 +1,20 @@
+source $::env(FLOW_DIR)/tcl/setup.tcl
+load_stage global_route
+
+# route on M2 to M7, M1 holding only the cells' own pins
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt]
+detailed_route {*}$route_args
+
+# antennas
+set antenna_rounds 0
+while {[check_antennas -report_file $build/reports/detail_route_antennas.rpt] > 0 && $antenna_rounds < 3} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+save_stage detail_route

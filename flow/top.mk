@@ -1,0 +1,57 @@
+# clock tree, routing and finishing of the top
+# The top's own stages carry the SRAMs' clock pins and the M7 routing; the
+# partitions enter as their views and, in the GDS, as their own layouts.
+TOP_GDS_INPUTS := $(foreach lane,$(LANES),build/$(lane)/final.gds)
+
+.PHONY: cts-calmar_ll global-route-calmar_ll route-calmar_ll final-calmar_ll
+
+cts-calmar_ll: build/calmar_ll/cts.odb
+global-route-calmar_ll: build/calmar_ll/global_route.odb
+route-calmar_ll: build/calmar_ll/detail_route.odb
+final-calmar_ll: build/calmar_ll/final.odb build/calmar_ll/final.gds build/calmar_ll/routed.png
+
+build/calmar_ll/cts.hash: FORCE | build/calmar_ll/placed.odb
+	$(call hash_inputs,build/calmar_ll/placed.hash flow/tcl/cts_top.tcl $(foreach lane,$(LANES),build/$(lane)/abstract.hash))
+
+build/calmar_ll/cts.odb: build/calmar_ll/cts.hash
+	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',cts_top.tcl,cts)
+
+build/calmar_ll/global_route.hash: FORCE | build/calmar_ll/cts.odb
+	$(call hash_inputs,build/calmar_ll/cts.hash flow/tcl/global_route_top.tcl)
+
+build/calmar_ll/global_route.odb: build/calmar_ll/global_route.hash
+	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',global_route_top.tcl,global_route)
+
+build/calmar_ll/detail_route.hash: FORCE | build/calmar_ll/global_route.odb
+	$(call hash_inputs,build/calmar_ll/global_route.hash flow/tcl/detail_route_top.tcl)
+
+build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
+	$(call openroad_stage,calmar_ll,,detail_route_top.tcl,detail_route)
+
+build/calmar_ll/final.hash: FORCE | build/calmar_ll/detail_route.odb
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/finish.tcl)
+
+build/calmar_ll/final.odb: build/calmar_ll/final.hash
+	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',finish.tcl,finish)
+
+build/calmar_ll/final.def build/calmar_ll/final.v build/calmar_ll/final.spef: build/calmar_ll/final.odb ;
+
+# The SRAMs have no layout in the kit, so their cells stay empty in the GDS.
+build/calmar_ll/gds.hash: FORCE | build/calmar_ll/final.odb $(TOP_GDS_INPUTS)
+	$(call hash_inputs,build/calmar_ll/final.hash $(TOP_GDS_INPUTS),$(KIT_LEFS) $(KIT_GDS))
+
+build/calmar_ll/final.gds: build/calmar_ll/gds.hash
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output build/calmar_ll/klayout.lyt --reference-dir build/calmar_ll \
+	  --lef-files $(KIT_LEFS) $(KIT)/lef/fakeram_256x128.lef $(foreach lane,$(LANES),build/$(lane)/$(lane).lef)
+	GDS_ALLOW_EMPTY='fakeram.*' $(PIN) klayout -zz -rd design_name=calmar_ll -rd in_def=build/calmar_ll/final.def \
+	  -rd in_files="$(KIT_GDS) $(TOP_GDS_INPUTS)" -rd seal_file= -rd layer_map= -rd tech_file=build/calmar_ll/klayout.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > build/calmar_ll/logs/gds.log 2>&1 \
+	  || { tail -20 build/calmar_ll/logs/gds.log; exit 1; }
+
+build/calmar_ll/routed_picture.hash: FORCE | build/calmar_ll/final.odb
+	$(call hash_inputs,build/calmar_ll/final.hash flow/placed_png.py)
+
+build/calmar_ll/routed.png: build/calmar_ll/routed_picture.hash
+	$(PIN) klayout -zz -r flow/placed_png.py -rd def_file=build/calmar_ll/final.def -rd out=$@ -rd width=1400 -rd wires=1 \
+	  -rd lefs="$(foreach lane,$(LANES),build/$(lane)/$(lane).lef)" > build/calmar_ll/logs/routed_image.log 2>&1

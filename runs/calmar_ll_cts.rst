@@ -1,0 +1,74 @@
+calmar_ll clock tree
+====================
+
+The top's tree (``flow/tcl/cts_top.tcl``) was built three times on the placed
+database of commit ``dfd1380``'s RTL (49,101 cells, 8,595 core_clk register
+clock pins, 188 clock gates, 12 SRAMs, four partitions). Latencies below are
+from the port at the slow corner with placement-estimated wires, from the
+stage's own report (``build/calmar_ll/reports/cts_tree.rpt``).
+
+First tree: stale partition views
+---------------------------------
+
+The partitions' timing views were still those of the placed partitions, whose
+clock nets had no tree. The tree builder balanced the register tree against
+the macro branch and put a string of 30 delay buffers ahead of it:
+
+.. code-block:: text
+
+   24.1  785.9 ^ delaybuf_243_core_clk/Y (BUFx12_ASAP7_75t_L)
+   23.8  809.8 ^ clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+    0.1 1062.7 ^ u_deskew_control.column_codeword[262]$_SDFF_PN0_/CLK
+
+Building with ``-no_insertion_delay`` removed the string but left the
+partitions, the SRAMs and the gated branches unbalanced (core_clk 317 to
+695 ps at the registers). Neither was kept. The partition views were written
+again from the partitions' own clock tree stage (core_clk 177 to 234 ps inside
+a partition), and the tree builder was left to balance against them.
+
+SRAM clock pins
+---------------
+
+The tree builder puts SRAMs on the macro tree with the partitions. Their clock
+pins are disconnected before the tree and each is then hung on the leaf net of
+the nearest ungated core_clk register. In the first attempt two replay banks
+had no such register within 100 um and were clocked at 696 ps. An SRAM whose
+nearest leaf is more than 25 um away now gets a leaf buffer of its own at its
+clock pin, fed from the level above that leaf.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core_clk latency (slow)
+     - setup WNS (slow)
+     - hold WNS (slow / fast)
+     - failing endpoints
+   * - tree, before repair
+     - 322.8 to 666.0 ps
+     - -194.4 ps
+     - -103.1 / -75.6 ps
+     - 332 setup, 1,625 hold (slow)
+   * - after repair and legalization
+     - 321.1 to 667.4 ps
+     - -105.1 ps
+     - -103.1 / -75.0 ps
+     - 183 setup, 128 hold (slow)
+
+The shortest latency is a partition's clock pin, whose own tree adds about
+200 ps behind it. What is left after repair:
+
+- Hold at every partition's ``phy_rx_data`` pins, -103 ps. The partition
+  times that input against its registers' mean clock arrival, so its own hold
+  repair leaves the partition's tree (about 100 ps at the fast corner)
+  uncovered, while the top times the PHY data from the pin. The partition's
+  constraints must time ``phy_rx_data`` against the pin so that the partition
+  carries its own hold delay.
+- Setup at the clock gate ``u_tx_control.u_s1_gate`` (-105 ps): the gate is
+  clocked at the root of its branch, ahead of the registers it feeds, so its
+  enable has less time than a register's data.
+- Setup on the fabric ports (``fab_in_space`` -67 ps, ``fab_out_*`` -60 ps)
+  and on the partitions' ``scan_in`` pins in functional mode (-82 ps).
