@@ -75,8 +75,18 @@ scan-shift-calmar_ll:
 scan-shift: scan-shift-lane_east scan-shift-lane_north scan-shift-calmar_ll
 
 # bad cases on lane_east: a scan enable held low, which only the simulation
-# sees, and a cut chain, which the trace sees
-scan-shift-bad:
+# sees, and a cut chain, which the trace sees. They take the netlist of the
+# lane's global placement, where the chains are already stitched, so that CI
+# can run them.
+SCAN_BAD_NETLIST ?= build/lane_east/global_place.v
+
+build/lane_east/global_place.v: build/lane_east/global_place.odb
+	@mkdir -p $(SIM_BUILD)
+	echo 'read_db build/lane_east/global_place.odb; write_verilog $@' > $(SIM_BUILD)/write_global_place.tcl
+	$(SIM_PIN) openroad -no_init -exit $(SIM_BUILD)/write_global_place.tcl > $(SIM_BUILD)/write_global_place.log 2>&1
+
+scan-shift-bad: SCAN_NETLIST_lane_east = $(SCAN_BAD_NETLIST)
+scan-shift-bad: $(SCAN_BAD_NETLIST)
 	@mkdir -p $(SIM_BUILD)
 	! ( $(call scan_shift_run,lane_east,scan_bad_enable,--edit tests/cases/scan_enable_stuck.edit) ) \
 	  > $(SIM_BUILD)/scan_bad_enable.log 2>&1
