@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, newest last. Timing is at the
-slow corner with 5% derates and the uncertainty of the limits, with ideal
-clocks (no tree is built yet). Hold is read with ideal clocks too, before any
-hold repair. No run has reached global or detailed routing, so overflow and
-DRC counts are not yet available.
+slow corner with 5% derates and the uncertainty of the limits. Up to detailed
+placement clocks are ideal; from the clock tree on they are propagated, with
+placement or global-route estimates until extraction. Hold is read before any
+hold repair where no tree is built.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,57 @@ DRC counts are not yet available.
      - 63,168 (12,930 taps), 12 SRAMs, 4 partitions
      - 9,247.4 um2 of cells, 52.0% with all instances
 
+   * - p-top2
+     - calmar_ll, RTL of 086777a, 40 scan chains
+     - detailed placement
+     - -5.9 ps
+     - -7.2 ps
+     - +28.3 ps
+     - 0 (global route estimate)
+     - not routed
+     - 49,101 (12,601 taps), 12 SRAMs, 4 partitions
+     - 52.3% of the L with all instances
+   * - cts-top
+     - calmar_ll
+     - clock tree and repair
+     - -105.1 ps
+     - -8,766.9 ps
+     - -103.1 ps (fast -75.0 ps)
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+   * - gr-top
+     - calmar_ll
+     - global routing and repair; detailed routing stopped on DRT-0255
+     - -68.4 ps
+     - -8,205.8 ps
+     - -103.3 ps (fast -75.0 ps)
+     - 0
+     - not reached
+     - not recorded
+     - not recorded
+   * - r-east
+     - lane_east
+     - GDS and whole sign-off run
+     - +113.0 ps (extracted)
+     - 0
+     - +14.8 ps (fast +2.1 ps)
+     - 0
+     - 0 (router and deck)
+     - 18,525 placed
+     - 3,146.9 of 4,679.6 um2, 67.2%
+   * - gr-north
+     - lane_north
+     - global routing; detailed routing stopped at the stage limit
+     - +72.6 ps
+     - 0
+     - +14.5 ps (fast +4.8 ps)
+     - 0
+     - 6 router violations at the stop
+     - not recorded
+     - not recorded
+
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
 coloured by unit, other cells grey and blocks as outlines. The choice of 20
@@ -119,12 +170,15 @@ blocks is recorded in ``buffer_depth.rst``, the top's outline and floorplan in
 ``calmar_ll_floorplan.rst`` and its first placement in
 ``calmar_ll_placement.rst``.
 
-The top synthesizes to nearly four times its planned 17,000 cells of its own,
-and over the size bar of 1.5 times the locked 34,000. The transmit side alone
-maps to about 33,000 cells in a unit synthesis (replay_queue 20,745, of which
-the eight-entry write staging buffer, the 8 x 16 entry packet table and the
-8:1 read and write multiplexers are most; tx_control 11,276). The top was
-placed at this size all the same (run p-top), with the outline derived from
-the synthesized area, and it meets core_clk at placement. Its 9,533 core_clk
-scan flops need 1,589 in each of the six core_clk chains, against 1,000, so
-reducing the register count remains the next work at the top.
+The first top synthesized to 64,154 cells, over the size bar of 1.5 times the
+locked 34,000. Wide registers that loaded through a multiplexer a bit now load
+through clock gates, the four CRC-24 generators of tx_control became one
+linear sum a column, per-VC logic that serves one VC a cycle is shared, and the
+staging buffer holds four beats; the top then synthesized to 49,019 cells
+(8,741 registers, 188 clock gates), and to 49,723 with the later fixes (CI
+synthesis at e8bc51d). Its 16 own chains hold at most 613 flops. The clock
+tree is recorded in ``calmar_ll_cts.rst``, the top's routing stop in
+``calmar_ll_route.rst``, the lanes' routing in ``lane_route.rst`` and
+lane_east's sign-off run in ``lane_east_signoff.rst``. ``signoff.csv`` holds
+the sign-off command's figures of lane_east, written by ``signoff run
+signoff/lane_east.toml --record``.

@@ -1,0 +1,58 @@
+lane_east sign-off
+==================
+
+``signoff run signoff/lane_east.toml -j 8`` ran whole on the routed lane of
+``lane_route.rst`` (flow at commit ``5cdc357``), in 19 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  gatesim      0 of 22 items passed
+   SIGNOFF FAIL lane_east (not signed off): 25 passed; failed: gatesim
+
+The first whole run, before it, had also failed structure (``txl_block[66]``,
+which the lane does not read, now under ``[[allow]]``) and shift-mode slack
+(rx_rst_n held a 5.5 ns input delay against its 0.7 ns crossing bound, now
+removed from ``constraints/lane_shift.sdc``). Both passed in the second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +113.0 / +227.3 / +268.2 ps
+   * - hold slack, func, SS / TT / FF
+     - +14.8 / +8.1 / +2.1 ps
+   * - core_clk latency and skew at the registers (SS)
+     - 195.1 ps, 22.0 ps
+   * - static IR drop
+     - 1.09 mV, 0.16%
+   * - power at the workload
+     - 2.78 mW
+   * - DRC
+     - 0 violations; 13,757 markers in 13 rules that stock blocks break too
+   * - coverage, mutants
+     - 100% of lines, 99.3% of branches; 86.7% and 85% of mutants
+
+Every gate-level run fails at 2 ns from the all-ones start, on the slot
+assertion of tx_gearbox in one of the lanes that stay RTL in this run
+(``u_lane2``). An all-ones start holds a registered reset high for the first
+edges, before the reset synchronizer's output reaches it, and the assertions
+of the lane and top units are judged then. The gate-level netlists themselves
+were not reached. The assertions need a guard that holds them off until a
+reset has been seen; since that changes the lane RTL, it waits for the lanes'
+next rebuild, together with the partition's ``phy_rx_data`` hold fix.
+
+The project's own checks on the same layout, with the sign-off command's
+extracted parasitics: Gray buses at most 53.8 ps of spread and 139.3 ps from
+launch (``make gray-bus-lane_east``), clock trees within 400/50 ps for core_clk
+and tx_clk and 330/80 ps for rx_rclk at both corners and modes
+(``make clock-tree-lane_east``), SLVT 5.5% of 18,525 cells, utilization 57.0%
+at placement and 67.2% at the end, and a scan shift through all six chains of
+the final netlist with no wrong bit (``make scan-shift-lane_east``).
