@@ -206,6 +206,12 @@ overrides its writes to R, the position and S. The packet granted this way
 carries the old tag and is dropped by the receiver. A grant computed before
 the rewind must never write R or the position after it.
 
+The model gives a packet its tag when it enters the line, so a link-request
+formed after a rewind can never overtake a packet selected before it. The
+design's selection comes a few cycles ahead of the start delimiter, and that
+overtaking case (a deadlock, found by reading the RTL) is outside what the
+model checks; the third table of the design review records it and its fix.
+
 The receiver rules, as checked, are:
 
 .. list-table::

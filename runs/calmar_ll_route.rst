@@ -32,7 +32,12 @@ run out to the edges, so a second attempt moved every such pin just past its
 strap on the global-route database (46 pins, by a scratch script that
 ``flow/tcl/pdn_top.tcl`` now repeats after the grid). The same error came back
 on 43 nets, among them neighbours of pins that route, so the straps are not
-the whole cause. The next run places the edge pins with the pin placer on its
-own tracks, within each stretch of edge, as the partitions' pins are placed.
+the whole cause. A third attempt unplaced the edge pins on the global-route
+database and gave them to the pin placer, each group restricted to its stretch
+of edge with the PHY and clock pins held; ``place_pins`` stopped at once with
+``vector::_M_range_check`` on this L-shaped die. The next run places the edge
+pins with the pin placer from the floorplan on, as the partitions' pins are
+placed, or snaps each pin to a routing track and gives it the length of a
+track's minimum area.
 Nothing after global routing exists for the top, so it has no DRC count, GDS
 or whole sign-off run.
