@@ -10,7 +10,7 @@ and replayed on refusal. The block has two levels: the lane partition, hardened
 as `lane_east` and `lane_north` and placed four times, and the top `calmar_ll`
 with 12 SRAMs.
 
-![calmar_ll after placement: SRAMs and the four partitions outlined, registers coloured by unit](runs/calmar_ll_placed.png)
+![calmar_ll after placement: SRAMs and the four partitions outlined, registers coloured by unit](runs/calmar_ll_placed_small.png)
 
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow of every level are in. lane_east has been taken to
