@@ -54,7 +54,9 @@ tables (`doc/design_review.rst`, including the review of the three changes
 made after the first review), the two Murphi models, the RTL of every unit,
 the self-checking testbench with its link partner and reference model (every
 run passes), coverage and mutants in CI, the per-mode constraints at both
-levels, the flow of every stage, and lane_east through GDS and sign-off.
+levels, the flow of every stage, and lane_east through GDS and sign-off. A
+run of `.ci/run` on a clean clone of commit `f001522`, held to six CPUs,
+printed 17 passed, 0 failed in 28 minutes.
 
 Open, each listed in `signoff/pending`:
 - lane_east's gate-level runs stop at 2 ns because the RTL assertions of the
