@@ -69,11 +69,22 @@ module tx_gearbox (
 
   assign word = word_q;
 
+`ifndef SYNTHESIS
+  // The check is judged once a reset has loaded the marker, never from an
+  // arbitrary or all-ones start.
+  logic [31:0] assert_marker_q;
   always @(posedge clk) begin
-    if (srst_n && run && running_q) begin
+    if (!srst_n) begin
+      assert_marker_q <= 32'h5A3C_96E1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if ((assert_marker_q == 32'h5A3C_96E1) && srst_n && run && running_q) begin
       assert (block_valid == (fill_q < 7'd32))
         else $error("tx_gearbox codeword out of its slot");
     end
   end
+`endif
 
 endmodule

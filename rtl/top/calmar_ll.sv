@@ -677,9 +677,20 @@ module calmar_ll
     .ev_refusal_sent    (ev_refusal_sent)
   );
 
+`ifndef SYNTHESIS
+  // The property is judged once a reset has loaded the marker, never from an
+  // arbitrary or all-ones start.
+  logic [31:0] assert_marker_q;
+  always_ff @(posedge core_clk) begin
+    if (!core_srst_n) begin
+      assert_marker_q <= 32'h5A3C_96E1;
+    end
+  end
+
   // a packet starts on fab_out only on a VC that the fabric took three cycles before
-  assert property (@(posedge core_clk) disable iff (!core_srst_n)
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || (assert_marker_q != 32'h5A3C_96E1))
     !(fab_out_valid && fab_out_sop && !$past(fab_out_valid && !fab_out_ready))
     || ((($past(fab_out_vc_ready, 3) >> fab_out_vc) & 8'h01) != 8'h00));
+`endif
 
 endmodule

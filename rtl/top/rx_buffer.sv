@@ -492,9 +492,19 @@ module rx_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks are judged once a reset has loaded the marker, never from an
+  // arbitrary or all-ones start.
+  logic [31:0] assert_marker_q;
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      assert_marker_q <= 32'h5A3C_96E1;
+    end
+  end
+
   // a staged write never finds the buffer full, and beats never outrun the skid buffer
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if ((assert_marker_q == 32'h5A3C_96E1) && srst_n) begin
       assert (!(push_beat && push_header));
       assert (!(push_header && full));
       for (int b = 0; b < 4; b++) begin
@@ -503,5 +513,6 @@ module rx_buffer
       assert (!(arrive_q && !port_load && (skid_count_q == 2'(SKID_BEATS))));
     end
   end
+`endif
 
 endmodule

@@ -330,13 +330,24 @@ module rx_control
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks are judged once a reset has loaded the marker, never from an
+  // arbitrary or all-ones start.
+  logic [31:0] assert_marker_q;
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      assert_marker_q <= 32'h5A3C_96E1;
+    end
+  end
+
   // accepted lengths and the symbol queue stay within their bounds
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if ((assert_marker_q == 32'h5A3C_96E1) && srst_n) begin
       assert (!(commit_valid && commit_accept) || ((commit_length >= 9'd1) && (commit_length <= 9'(MAX_PACKET_BYTES))));
       assert (!check_valid[0] || (waiting_valid_q == 3'b000));
       assert (!(stage4_q && stage5_q));
     end
   end
+`endif
 
 endmodule

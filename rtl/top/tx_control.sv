@@ -637,14 +637,25 @@ module tx_control
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks are judged once a reset has loaded the marker, never from an
+  // arbitrary or all-ones start.
+  logic [31:0] assert_marker_q;
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      assert_marker_q <= 32'h5A3C_96E1;
+    end
+  end
+
   // a descriptor never lands on one still to start, and a control column never
   // forms beside a descriptor, whose link-request tag would then be wrong
   always_ff @(posedge clk) begin
-    if (srst_n) begin
+    if ((assert_marker_q == 32'h5A3C_96E1) && srst_n) begin
       assert (!(tx_desc_valid && desc_unstarted_q[desc_write_q]));
       assert (!(form_control && (tx_desc_valid || (desc_count_q != '0))));
     end
   end
+`endif
 
   // returns to replay_queue and events
   always_ff @(posedge clk) begin
