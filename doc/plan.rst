@@ -546,6 +546,13 @@ PHY ports keep the top's budgets plus 30 ps for the top's wire: 1.43 ns of input
 delay on phy_rx_data after rx_rclk and 1.27 ns of output delay on phy_tx_data
 to tx_clk.
 
+The PHY launches phy_rx_data with rx_rclk, and both reach the partition's pins
+side by side, so the lane times that input against the rx_rclk pin itself and
+not against its registers' mean clock arrival. The lane's hold repair then
+covers its own receive tree (about 100 ps at the fast corner). The top sees a
+partition only through its timing view, where the tree is part of the hold
+arc, and its PHY ports sit on the partition's pins with no room for delay.
+
 Scan
 ----
 

@@ -21,6 +21,7 @@ name = "fakeram_256x128"
 name = ["phy_rx_data"]
 modes = ["func"]
 input_ns = [0.0, 1.43]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_tx_data"]
