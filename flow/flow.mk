@@ -124,6 +124,7 @@ define route_rules
 cts-$(1): build/$(1)/cts.odb
 global-route-$(1): build/$(1)/global_route.odb
 route-$(1): build/$(1)/detail_route.odb
+eco-$(1): build/$(1)/eco.odb
 final-$(1): build/$(1)/final.odb build/$(1)/final.gds build/$(1)/routed.png
 
 build/$(1)/cts.hash: FORCE | build/$(1)/placed.odb
@@ -144,8 +145,15 @@ build/$(1)/detail_route.hash: FORCE | build/$(1)/global_route.odb
 build/$(1)/detail_route.odb: build/$(1)/detail_route.hash
 	$$(call openroad_stage,$(1),,detail_route.tcl,detail_route)
 
-build/$(1)/final.hash: FORCE | build/$(1)/detail_route.odb
-	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/finish.tcl)
+# the last misses, repaired on the routed database
+build/$(1)/eco.hash: FORCE | build/$(1)/detail_route.odb
+	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/eco.tcl)
+
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	$$(call openroad_stage,$(1),FLOW_CORNERS='$(REPAIR_CORNERS)',eco.tcl,eco)
+
+build/$(1)/final.hash: FORCE | build/$(1)/eco.odb
+	$$(call hash_inputs,build/$(1)/eco.hash flow/tcl/finish.tcl)
 
 build/$(1)/final.odb: build/$(1)/final.hash
 	$$(call openroad_stage,$(1),FLOW_CORNERS='$(REPAIR_CORNERS)',finish.tcl,finish)

@@ -3,11 +3,12 @@
 # partitions enter as their views and, in the GDS, as their own layouts.
 TOP_GDS_INPUTS := $(foreach lane,$(LANES),build/$(lane)/final.gds)
 
-.PHONY: cts-calmar_ll global-route-calmar_ll route-calmar_ll final-calmar_ll
+.PHONY: cts-calmar_ll global-route-calmar_ll route-calmar_ll eco-calmar_ll final-calmar_ll
 
 cts-calmar_ll: build/calmar_ll/cts.odb
 global-route-calmar_ll: build/calmar_ll/global_route.odb
 route-calmar_ll: build/calmar_ll/detail_route.odb
+eco-calmar_ll: build/calmar_ll/eco.odb
 final-calmar_ll: build/calmar_ll/final.odb build/calmar_ll/final.gds build/calmar_ll/routed.png
 
 build/calmar_ll/cts.hash: FORCE | build/calmar_ll/placed.odb
@@ -28,8 +29,15 @@ build/calmar_ll/detail_route.hash: FORCE | build/calmar_ll/global_route.odb
 build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 	$(call openroad_stage,calmar_ll,,detail_route_top.tcl,detail_route)
 
-build/calmar_ll/final.hash: FORCE | build/calmar_ll/detail_route.odb
-	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/finish.tcl)
+# the last misses, repaired on the routed database
+build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco.tcl)
+
+build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
+	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',eco.tcl,eco)
+
+build/calmar_ll/final.hash: FORCE | build/calmar_ll/eco.odb
+	$(call hash_inputs,build/calmar_ll/eco.hash flow/tcl/finish.tcl)
 
 build/calmar_ll/final.odb: build/calmar_ll/final.hash
 	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',finish.tcl,finish)

@@ -1,6 +1,15 @@
 source $::env(FLOW_DIR)/tcl/setup.tcl
 load_stage global_route
 
+# interior pins on their tracks
+# The floorplan now places them so; this mends a database placed before.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach name {tx_clk tx_rst_n} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  place_pin_on_track $name [[$box getTechLayer] getName] \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
 # route on M2 to M7, M1 holding only the cells' own pins
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt]

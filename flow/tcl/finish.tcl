@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/tcl/setup.tcl
-load_stage detail_route
+load_stage eco
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break spacing

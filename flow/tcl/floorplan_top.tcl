@@ -216,15 +216,17 @@ foreach lane [concat $east $north] {
 
 # core_clk enters below the hub, tx_clk at the notch's inner corner
 set hub_center [expr {$left_arm - $lane_short / 2}]
-place_pin -pin_name core_clk -layer M5 -location [list $hub_center 0]
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$hub_center + 2}] 0]
+place_pin -pin_name core_clk -layer M5 -location [list $hub_center 0] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$hub_center + 2}] 0] -force_to_die_boundary
 # Partitions cover both notch edges at the corner up to M5, so these two ports
 # come in on M6 over u_lane1.
-place_pin -pin_name tx_clk -layer M6 -location [list $left_arm [expr {$lower_arm + 1}]]
-place_pin -pin_name tx_rst_n -layer M6 -location [list $left_arm [expr {$lower_arm + 3}]]
+place_pin_on_track tx_clk M6 $left_arm [expr {$lower_arm + 1}]
+place_pin_on_track tx_rst_n M6 $left_arm [expr {$lower_arm + 3}]
 
 # The pin placer does not follow an L-shaped edge, so the remaining ports are
-# spread evenly along their stretch of edge in bus order.
+# spread evenly along their stretch of edge in bus order. Each is snapped to
+# the nearest routing track and lies inside the die, since a pin off its
+# track has no access for the router (DRT-0422, then DRT-0255).
 proc place_pin_row {ports side from to {avoid {}}} {
   set names [lsort -dictionary [lmap port $ports {get_name $port}]]
   set step [expr {($to - $from - 2.0 * [llength $avoid]) / ([llength $names] + 1)}]
@@ -237,9 +239,9 @@ proc place_pin_row {ports side from to {avoid {}}} {
       }
     }
     switch $side {
-      bottom {place_pin -pin_name $name -layer M5 -location [list $position 0]}
-      top {place_pin -pin_name $name -layer M5 -location [list $position $::height]}
-      left {place_pin -pin_name $name -layer M4 -location [list 0 $position]}
+      bottom {place_pin -pin_name $name -layer M5 -location [list $position 0] -force_to_die_boundary}
+      top {place_pin -pin_name $name -layer M5 -location [list $position $::height] -force_to_die_boundary}
+      left {place_pin -pin_name $name -layer M4 -location [list 0 $position] -force_to_die_boundary}
     }
   }
 }

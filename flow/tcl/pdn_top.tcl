@@ -84,7 +84,7 @@ foreach port [$block getBTerms] {
 }
 foreach item $blocked {
   lassign $item name x y
-  place_pin -pin_name $name -layer M5 -location [list $x $y]
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
 }
 puts "pdn: [llength $blocked] edge pins moved off the M5 straps"
 

@@ -213,3 +213,31 @@ proc report_stage {stage} {
   }
   close $report
 }
+
+# A pin inside the die is not snapped to a track by the pin placer, and one
+# off its track has no access for the router. This moves such a pin's centre
+# onto the nearest track of its layer, across the layer's direction.
+proc place_pin_on_track {name layer x y} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+    set position [expr {round($y * $dbu)}]
+  } else {
+    set tracks [$grid getGridX]
+    set position [expr {round($x * $dbu)}]
+  }
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $position) < abs($best - $position)} {
+      set best $track
+    }
+  }
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    set y [expr {double($best) / $dbu}]
+  } else {
+    set x [expr {double($best) / $dbu}]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y]
+}

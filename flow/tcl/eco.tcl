@@ -1,0 +1,113 @@
+source $::env(FLOW_DIR)/tcl/setup.tcl
+load_stage detail_route
+
+# The last setup and hold misses are repaired on the routed database against
+# extracted parasitics. Only new and resized cells move, and the nets on their
+# pins lose their wires.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_flow_parasitics
+set_flow_dont_use
+set_flow_derates
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_flow_spef $build/eco_before.spef
+report_stage eco_before
+
+set block [ord::get_db_block]
+if {$level eq "calmar_ll"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  set_routing_layers -signal M2-M5 -clock M4-M5
+}
+
+# where every cell stood, and its master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -skip_last_gasp -max_utilization 90
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_utilization 90 -max_buffer_percent 10
+set_flow_dont_use
+report_stage eco_repaired
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# nets of new, resized or moved cells lose their wires
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# nets in the router's own violations are routed again too
+set violations 0
+set report [open $build/reports/detail_route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    foreach name $sources {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $name $net
+      }
+    }
+  }
+}
+close $report
+puts "eco: $violations router violations left by detailed routing"
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed new, resized or moved cells, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# Global routing gives every net a guide, and the router then routes each net
+# with a guide again over its old wires. Only the nets that lost their wires
+# keep their guides.
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+if {$changed > 0 || $violations > 0} {
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco_drc.rpt
+}
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+save_stage eco
