@@ -100,7 +100,8 @@
       "+test=resets",
       "+test=resets_core",
       "+test=apb",
-      "+test=replay_latency"
+      "+test=replay_latency",
+      "+test=overflow"
     ]
   },
   "spec": "doc/interface.rst",

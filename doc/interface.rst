@@ -134,9 +134,11 @@ Block lock searches the 67 bit offsets for valid type bits. It locks after 64
 consecutive good headers at one offset, and unlocks when 16 of the last 64
 headers are bad.
 
-The transmitter chooses the inversion bit from the running disparity of what
-it has sent, so that the line stays DC balanced. The receiver only undoes it,
-so any choice of inversion is valid input.
+The transmitter keeps the running disparity of what it has sent (ones less
+zeros of the line bits) and inverts a codeword whose weight has the sign of a
+non-zero running disparity, so that the line stays DC balanced. At a
+disparity of zero either choice is allowed. The receiver only undoes the
+inversion, so any choice of inversion is valid input.
 
 Control payloads have a kind in bits 63:60, which is never scrambled.
 

@@ -102,9 +102,11 @@ seed with which the block restarts its transmitters is not lost. It
 descrambles from every seed and aligns the lanes on their latest markers.
 From block lock on, it keeps each lane's running disparity (ones less zeros
 of the line bits, inversion bit and header included) at every codeword
-boundary. Because the block chooses the inversion bit to keep the line DC
-balanced, the disparity must stay within a span of four codewords (268 bits)
-until the lane next loses lock. After alignment it checks every column:
+boundary. It finds each restart of a transmitter (the first one after at
+least 128 zero bits) and, from there on, checks that no codeword has the sign
+of weight of a non-zero running disparity and that the disparity stays within
+65. Where no restart was seen, the disparity must stay within a span of 130
+bits until the lane next loses lock. After alignment it checks every column:
 
 * the four codewords of a column arrive within 6 ns of each other;
 * an ordered sequence fills a whole column, status sequences carry the lane
@@ -120,7 +122,11 @@ until the lane next loses lock. After alignment it checks every column:
   restarts without a new refusal is caught;
 * no packet arrives beyond the credit that the partner has given;
 * acknowledgements fall inside the window of packets sent, and credit counts
-  never go back.
+  never go back;
+* the acknowledgement VC and the credit VC of each control symbol follow the
+  block's order, plain rotation on odd symbols and a changed VC or the
+  rotation's turn on even ones, under one of the two possible symbol
+  parities, from the partner's lock on and from 200 ns after each core reset.
 
 The receiver follows the receiving rules of the link protocol: a packet with
 a stale tag is dropped silently, a packet under the receiver's tag that
@@ -248,7 +254,9 @@ simulated time.
        bad headers on lane 1, a bit slip on lane 1 and a status column that
        gives lane 3 the number of lane 1, all during traffic; the wrong lane
        number must set ``ERROR_FLAGS.REALIGN``, and the link must recover
-       without loss
+       without loss; on every lane 15 bad headers, 64 good ones and 15 bad
+       again must keep block lock, and 16 bad headers one in four must lose
+       it on every lane
    * - ``resets``
      - +100 ppm
      - each ``rx_rstN_n`` twice and ``tx_rst_n`` four times at minimum
@@ -281,11 +289,19 @@ simulated time.
        the release, must not see the abandoned one); RW1C flags, the
        error counter cleared by a write, clears that meet a stream of CRC-24
        errors, ``RX_INVERT`` on lanes 0 and 2, and ``TX_ENABLE`` off and on
+       four times at varied points
    * - ``replay_latency``
      - 0
      - six single packets, each refused once by the partner on an idle link,
        with the refusal repeated in eight symbols; each must be replayed
        exactly once
+   * - ``overflow``
+     - partner clock 1.2 ns
+     - four rounds in which the partner's clock runs at 2.6 times its rate
+       for 800 ns, far outside its tolerance, so that every elastic buffer
+       overflows and ``RX_OVERFLOW`` is set on all four lanes; after the
+       flags are cleared, a reset of all four receive domains together must
+       not report an overflow; the link then drains as in every run
 
 Figures
 ~~~~~~~
@@ -333,8 +349,7 @@ repository root::
 
 ``+seed=N`` changes the random choices of a run. ``signoff run
 signoff/calmar_ll.toml --only bench`` builds the bench with the tool's own
-models and runs every run. All eleven runs take about 15 s of processor time
-together.
+models and runs every run.
 
 What the bench does not check
 -----------------------------
@@ -345,15 +360,11 @@ What the bench does not check
   cycle the clear and the event shared.
 * The replay latency inside the block (see above).
 * Scan. Scan inputs are held at zero.
-* The order of acknowledgements and credit counts in the block's control
-  symbols (changed VC on even symbols, rotation on odd ones). The partner
-  accepts any order.
 * Weighted round robin when a VC lacks credit; the check in ``lengths``
   judges only packets sent while another VC had at least four stored
   packets.
-* The block's choice of inversion bit; any choice is valid.
-* Elastic-buffer overflow (``RX_OVERFLOW``), which a partner within 100 ppm
-  cannot cause.
+* Which codewords an elastic buffer loses when it overflows, and how early it
+  reports itself full; the specification defines neither.
 * Four-state behaviour: Verilator is a two-state simulator.
 * A random start state in RTL. The runs start from zeros in the design's
   flops and memories. From random contents (``+verilator+rand+reset+2``) the

@@ -9,6 +9,9 @@ module calmar_ll_tb;
   localparam int LANE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 8;
   localparam int WORKLOAD_LIMIT = 6650;
+  localparam int OVERFLOW_ROUNDS = 4;
+  localparam real OVERFLOW_PERIOD = 1.2;
+  localparam real OVERFLOW_NS = 800.0;
 
   localparam int SHAPE_LEGAL = 0;
   localparam int SHAPE_LONG = 1;
@@ -265,6 +268,13 @@ module calmar_ll_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
+  end
+
+  // the block numbers its control symbols afresh after a core reset, and symbols formed before it may still arrive
+  always @(core_rst_n) begin
+    if (partner != null) begin
+      partner.order_hold_until = core_rst_n ? $realtime + 200.0 : 1.0e9;
+    end
   end
 
   // scoreboards
@@ -1595,6 +1605,35 @@ module calmar_ll_tb;
     #3000;
     wait_link_up(6000.0);
 
+    // fifteen bad headers in a row on every lane, twice, with 64 good ones between them, keep block lock
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 64; i++) begin
+        partner.header_pattern[lane].push_back(0);
+      end
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int i = 0; i < 15; i++) begin
+          partner.header_pattern[lane].push_back(1);
+        end
+        for (int i = 0; i < 64; i++) begin
+          partner.header_pattern[lane].push_back(0);
+        end
+      end
+    end
+    watch_lock(1, "fifteen bad headers in 64");
+    wait_link_up(6000.0);
+
+    // sixteen bad headers, one in four, unlock every lane at the sixteenth
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 16; i++) begin
+        partner.header_pattern[lane].push_back(1);
+        for (int k = 0; k < 3; k++) begin
+          partner.header_pattern[lane].push_back(0);
+        end
+      end
+    end
+    watch_lock(0, "sixteen bad headers in 64");
+    wait_link_up(8000.0);
+
     // a status column that gives lane 3 the number of lane 1 does not match as a marker
     clear_errors();
     partner.status_lane_faults = 1;
@@ -1613,6 +1652,43 @@ module calmar_ll_tb;
     check_vc_state("lock_skew");
     check_error_flags(flag(FLAG_CRC24) | flag(FLAG_CRC32) | flag(FLAG_REALIGN) | flag(FLAG_BAD_CODEWORD) |
                       flag(FLAG_REWIND) | flag(FLAG_REFUSAL_SENT), "lock_skew");
+  endtask
+
+  // LINK_STATUS while header patterns go out on the lanes and for 1,500 ns after them: every lane keeps block lock
+  // throughout, or every lane loses it
+  task automatic watch_lock(input bit held, input string what);
+    logic [31:0] data;
+    logic [3:0] lost;
+    real start;
+    real quiet;
+    bit pending;
+
+    start = $realtime;
+    quiet = -1.0;
+    lost = '0;
+    while ($realtime - start < 6000.0 && (quiet < 0.0 || $realtime - quiet < 1500.0)) begin
+      apb_read(REG_LINK_STATUS, data);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!data[lane] && !lost[lane]) begin
+          lost[lane] = 1;
+          if (held) begin
+            fail($sformatf("lock_skew: lane %0d lost block lock after %s, LINK_STATUS %h", lane, what, data));
+          end
+        end
+      end
+      pending = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        pending |= partner.header_pattern[lane].size() > 0;
+      end
+      if (quiet < 0.0 && !pending) begin
+        quiet = $realtime;
+      end
+    end
+    if (quiet < 0.0) begin
+      fail($sformatf("lock_skew: the header patterns for %s did not go out", what));
+    end else if (!held && lost != 4'hF) begin
+      fail($sformatf("lock_skew: lanes %b only lost block lock after %s", lost, what));
+    end
   endtask
 
   // resets of the lane and transmit domains in mid-traffic
@@ -1662,6 +1738,65 @@ module calmar_ll_tb;
     traffic_on = 0;
     drain(12000.0, "resets of lanes");
     check_vc_state("resets of lanes");
+  endtask
+
+  // The top pops a column every fourth core cycle at most, so the elastic buffers overflow only when the
+  // partner's clock runs far above its tolerance. Each round overflows every lane, then resets the four receive
+  // domains together, which must not report an overflow.
+  task automatic run_overflow();
+    logic [31:0] data;
+    real nominal;
+
+    apb_write(REG_OS_INTERVAL, 32);
+    partner.os_interval = 24;
+    bring_up();
+    traffic_depth = 2;
+    traffic_on = 1;
+    nominal = rx_period;
+    for (int round = 0; round < OVERFLOW_ROUNDS; round++) begin
+      #(300 + random_below(300));
+      apb_read(REG_ERROR_FLAGS, data);
+      if (data[FLAG_RX_OVERFLOW +: 4] != 0) begin
+        fail($sformatf("overflow: ERROR_FLAGS %h reports an overflow with the partner clock in tolerance", data));
+      end
+      note($sformatf("overflow: partner clock at %0.3f ns", OVERFLOW_PERIOD));
+      rx_period = OVERFLOW_PERIOD;
+      partner.rx_period_ns = OVERFLOW_PERIOD;
+      #(OVERFLOW_NS);
+      rx_period = nominal;
+      partner.rx_period_ns = nominal;
+      wait_link_up(8000.0);
+      apb_read(REG_ERROR_FLAGS, data);
+      if (data[FLAG_RX_OVERFLOW +: 4] != 4'hF) begin
+        fail($sformatf("overflow: ERROR_FLAGS %h after every lane overflowed, RX_OVERFLOW of all four lanes expected",
+                       data));
+      end
+      #300;
+      clear_errors();
+
+      @(posedge rx_rclk2);
+      #(round * 0.41);
+      note("rx_rst0_n to rx_rst3_n asserted");
+      rx_rst0_n = 0;
+      rx_rst1_n = 0;
+      rx_rst2_n = 0;
+      rx_rst3_n = 0;
+      #(LANE_RESET_CYCLES * rx_period);
+      rx_rst0_n = 1;
+      rx_rst1_n = 1;
+      rx_rst2_n = 1;
+      rx_rst3_n = 1;
+      wait_link_up(8000.0);
+      #300;
+      apb_read(REG_ERROR_FLAGS, data);
+      if (data[FLAG_RX_OVERFLOW +: 4] != 0) begin
+        fail($sformatf("overflow: ERROR_FLAGS %h reports an overflow after a reset of the receive domains", data));
+      end
+      clear_errors();
+    end
+    traffic_on = 0;
+    drain(12000.0, "overflow");
+    check_vc_state("overflow");
   endtask
 
   // core, apb and all resets in mid-traffic
@@ -2106,19 +2241,23 @@ module calmar_ll_tb;
     partner.lane_invert[2] = 0;
     wait_link_up(8000.0);
 
-    // transmitters stopped and started again
-    partner.errors_allowed++;
-    apb_write(REG_CONTROL, 32'h0);
-    #600;
-    apb_write(REG_CONTROL, 32'h1);
-    #1500;
-    wait_link_up(8000.0);
-    partner.errors_allowed--;
-    for (int i = 0; i < 10; i++) begin
-      send_in(random_below(VC_COUNT), random_range(1, MAX_BYTES));
-      send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+    // transmitters stopped and started again, at varied points of the line, because each restart must begin
+    // from a disparity of zero whatever the disparity was when the transmitters stopped
+    for (int round = 0; round < 4; round++) begin
+      #(random_below(200));
+      partner.errors_allowed++;
+      apb_write(REG_CONTROL, 32'h0);
+      #(300 + random_below(300));
+      apb_write(REG_CONTROL, 32'h1);
+      #1500;
+      wait_link_up(8000.0);
+      partner.errors_allowed--;
+      for (int i = 0; i < 5; i++) begin
+        send_in(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+        send_out(random_below(VC_COUNT), random_range(1, MAX_BYTES));
+      end
+      drain(8000.0, "apb, transmitters restarted");
     end
-    drain(8000.0, "apb, transmitters restarted");
     check_vc_state("apb");
   endtask
 
@@ -2249,6 +2388,7 @@ module calmar_ll_tb;
       "resets_core": run_resets_core();
       "apb": run_apb();
       "replay_latency": run_replay_latency();
+      "overflow": run_overflow();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
@@ -2260,10 +2400,10 @@ module calmar_ll_tb;
     end
     note($sformatf("%0d packets to the partner, %0d packets at fab_out, %0d lost to core resets, %0d malformed at fab_in",
                    delivered_partner, delivered_out, lost_at_reset, source_malformed));
-    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d lock losses, %0d alignments, %0d faults expected, running disparity spans %0d bits at most",
+    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d lock losses, %0d alignments, %0d faults expected, running disparity spans %0d bits at most and reaches %0d from the start, %0d rotation turns checked",
                    partner.column_number, partner.packets_started, partner.packets_received, partner.stale_dropped,
                    partner.link_requests_sent, partner.lock_losses, partner.alignments, partner.expected_faults,
-                   partner.disparity_span_worst));
+                   partner.disparity_span_worst, partner.disparity_worst, partner.order_checked));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

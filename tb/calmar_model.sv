@@ -42,6 +42,7 @@ package calmar_model;
   localparam int FLAG_REALIGN = 2;
   localparam int FLAG_BAD_CODEWORD = 3;
   localparam int FLAG_TX_UNDERFLOW = 4;
+  localparam int FLAG_RX_OVERFLOW = 8;
   localparam int FLAG_FAB_IN = 12;
   localparam int FLAG_REWIND = 13;
   localparam int FLAG_REFUSAL_SENT = 14;

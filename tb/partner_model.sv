@@ -74,6 +74,7 @@ package partner_model;
     bit tx_marks[4][$];
     int mark_countdown[4];
     int header_faults[4];
+    bit header_pattern[4][$];
     int status_lane_faults;
     real mark_time;
     bit mark_seen;
@@ -167,6 +168,14 @@ package partner_model;
     int disparity_high[4];
     int disparity_span_limit;
     int disparity_span_worst;
+    int disparity_limit;
+    int disparity_worst;
+    longint rx_line_bits[4];
+    int zero_run[4];
+    bit restart_seen[4];
+    longint restart_at[4];
+    int restart_sum[4];
+    bit disparity_from_start[4];
     int alignments;
     int lock_losses;
     int rx_columns_since_os;
@@ -190,6 +199,14 @@ package partner_model;
     bit sequence_valid[8];
     bit sequence_tag[8];
     int sequence_ackid[8];
+
+    // order of the block's acknowledgement and credit fields, judged under both symbol parities
+    bit order_live[2];
+    real order_hold_until;
+    int order_symbols;
+    logic [7:0] ack_reach[2];
+    logic [7:0] credit_reach[2];
+    int order_checked;
 
     // replay latency
     bit latency_armed;
@@ -216,8 +233,13 @@ package partner_model;
       reseed_at_seed = 1;
       link_request_timeout_ns = 1500.0;
       column_skew_limit_ns = 6.0;
-      disparity_span_limit = 4 * 67;
+      disparity_span_limit = 130;
       disparity_span_worst = 0;
+      disparity_limit = 65;
+      disparity_worst = 0;
+      order_checked = 0;
+      order_hold_until = 0.0;
+      order_restart();
       dut_os_interval = 0;
       dut_os_interval_previous = 0;
       suppress_acks = 0;
@@ -247,6 +269,12 @@ package partner_model;
         lane_invert[lane] = 0;
         mark_countdown[lane] = 0;
         header_faults[lane] = 0;
+        rx_line_bits[lane] = 0;
+        zero_run[lane] = 0;
+        restart_seen[lane] = 0;
+        restart_at[lane] = 0;
+        restart_sum[lane] = 0;
+        disparity_from_start[lane] = 0;
         rx_locked[lane] = 0;
         rx_good[lane] = 0;
         rx_bad_history[lane] = '0;
@@ -439,6 +467,10 @@ package partner_model;
         if (header_faults[lane] > 0) begin
           line[65] = line[64];
           header_faults[lane]--;
+        end else if (header_pattern[lane].size() > 0) begin
+          if (header_pattern[lane].pop_front()) begin
+            line[65] = line[64];
+          end
         end
         for (int b = 66; b >= 0; b--) begin
           tx_bits[lane].push_back(line[b]);
@@ -922,6 +954,61 @@ package partner_model;
       partner_credit[v] = symbol.credit_count;
     endfunction
 
+    // The block's symbols are numbered from its reset, and a link-request takes a number too. An odd symbol
+    // carries the VC after the last rotation turn, and an even one may take a turn as well when nothing has
+    // changed. The partner sees the symbols only from its lock on, so it follows both parities and fails when
+    // neither of them fits. A reach holds every VC that the last rotation turn can have been.
+    function void order_restart();
+      for (int h = 0; h < 2; h++) begin
+        order_live[h] = 1;
+        ack_reach[h] = '0;
+        credit_reach[h] = '0;
+      end
+      order_symbols = 0;
+    endfunction
+
+    function bit rotation_turn(inout logic [7:0] reach, input int vc, input bit odd);
+      logic [7:0] following;
+
+      following = {reach[6:0], reach[7]};
+      if (odd) begin
+        if (reach != '0 && !following[vc]) begin
+          return 0;
+        end
+        if (reach != '0) begin
+          order_checked++;
+        end
+        reach = 8'h01 << vc;
+      end else if (following[vc]) begin
+        reach[vc] = 1;
+      end
+      return 1;
+    endfunction
+
+    function void symbol_order(symbol_t symbol, real time_ns);
+      bit odd;
+
+      if (errors_allowed > 0 || link_reset_active || time_ns < order_hold_until) begin
+        order_restart();
+        return;
+      end
+      for (int h = 0; h < 2; h++) begin
+        odd = ((order_symbols + h) % 2) == 1;
+        if (order_live[h] && symbol.ack_kind != ACK_LINK_REQUEST) begin
+          order_live[h] = rotation_turn(ack_reach[h], symbol.ack_vc, odd);
+        end
+        if (order_live[h]) begin
+          order_live[h] = rotation_turn(credit_reach[h], symbol.credit_vc, odd);
+        end
+      end
+      order_symbols++;
+      if (!order_live[0] && !order_live[1]) begin
+        fault($sformatf("symbol with acknowledgement VC %0d and credit VC %0d breaks the rotation order under either parity",
+                        symbol.ack_vc, symbol.credit_vc), 0);
+        order_restart();
+      end
+    endfunction
+
     // receiver
     function void deliver(int v);
       packet_t packet;
@@ -1106,6 +1193,11 @@ package partner_model;
       end
       good = symbol_crc_good(entry.payload);
       symbol = symbol_fields(entry.payload);
+      if (good) begin
+        symbol_order(symbol, time_ns);
+      end else begin
+        order_restart();
+      end
       injected = 0;
       if (good && symbol.sop && corrupt_sop_requests[symbol.sop_vc] > 0) begin
         corrupt_sop_requests[symbol.sop_vc]--;
@@ -1170,6 +1262,7 @@ package partner_model;
       for (int lane = 0; lane < 4; lane++) begin
         for (int b = 31; b >= 0; b--) begin
           rx_bits[lane].push_back(words[lane][b]);
+          line_start(lane, words[lane][b]);
         end
         lane_receive(lane, time_ns);
       end
@@ -1192,6 +1285,7 @@ package partner_model;
               disparity[lane] = 0;
               disparity_low[lane] = 0;
               disparity_high[lane] = 0;
+              disparity_at_lock(lane);
               rx_recent[lane].delete();
               break;
             end
@@ -1235,12 +1329,86 @@ package partner_model;
       end
     endfunction
 
-    // the block chooses the inversion bit so that the line stays dc balanced, so the running disparity at codeword
-    // boundaries must stay within a few codewords
+    // A stopped transmitter sends zeros, so the first one after a long run of them is where the transmitter
+    // started again, from its start state and a disparity of zero.
+    function void line_start(int lane, bit value);
+      if (value) begin
+        if (zero_run[lane] >= 128) begin
+          restart_seen[lane] = 1;
+          restart_at[lane] = rx_line_bits[lane];
+          restart_sum[lane] = 0;
+        end
+        zero_run[lane] = 0;
+      end else if (zero_run[lane] < 128) begin
+        zero_run[lane]++;
+        if (zero_run[lane] == 128) begin
+          restart_seen[lane] = 0;
+          disparity_from_start[lane] = 0;
+        end
+      end
+      if (restart_seen[lane]) begin
+        restart_sum[lane] += value ? 1 : -1;
+      end
+      rx_line_bits[lane]++;
+    endfunction
+
+    // The first codeword after a restart begins at most two bits before its first one, because one of its type
+    // bits is a one. At lock the disparity from there to the locked codeword boundary is known.
+    function void disparity_at_lock(int lane);
+      longint start;
+      int lead;
+      int sum;
+
+      disparity_from_start[lane] = 0;
+      if (!restart_seen[lane]) begin
+        return;
+      end
+      start = rx_line_bits[lane] - rx_bits[lane].size();
+      lead = int'(((restart_at[lane] - start) % 67 + 67) % 67);
+      if (lead > 2) begin
+        return;
+      end
+      if (start >= restart_at[lane]) begin
+        sum = restart_sum[lane];
+        foreach (rx_bits[lane][i]) begin
+          sum -= rx_bits[lane][i] ? 1 : -1;
+        end
+        disparity[lane] = sum - lead;
+      end else if (start == restart_at[lane] - lead) begin
+        disparity[lane] = 0;
+      end else begin
+        return;
+      end
+      disparity_low[lane] = disparity[lane];
+      disparity_high[lane] = disparity[lane];
+      disparity_from_start[lane] = 1;
+    endfunction
+
+    // The block inverts a codeword whose weight has the sign of the running disparity, so that the line stays dc
+    // balanced. Counted from the start of transmission, no codeword then moves a disparity other than zero away
+    // from zero, and the disparity at codeword boundaries never leaves one codeword weight (65 bits) of zero. Where
+    // the start was not seen, it spans at most two codeword weights.
     function void line_disparity(int lane, logic [66:0] line);
       int span;
+      int magnitude;
+      int weight;
 
-      disparity[lane] += 2 * $countones(line) - 67;
+      weight = 2 * $countones(line) - 67;
+      if (disparity_from_start[lane] && disparity[lane] != 0 && ((weight > 0) == (disparity[lane] > 0))) begin
+        fault($sformatf("lane %0d sent a codeword of weight %0d at a running disparity of %0d", lane, weight,
+                        disparity[lane]), 0);
+      end
+      disparity[lane] += weight;
+      if (disparity_from_start[lane]) begin
+        magnitude = disparity[lane] < 0 ? -disparity[lane] : disparity[lane];
+        if (magnitude > disparity_worst && errors_allowed == 0 && !link_reset_active) begin
+          disparity_worst = magnitude;
+        end
+        if (magnitude > disparity_limit) begin
+          fault($sformatf("running disparity of lane %0d is %0d bits since its transmitter started", lane,
+                          disparity[lane]), 0);
+        end
+      end
 
       // a transmitter restart starts its disparity afresh, so nothing is judged while faults are expected
       if (errors_allowed > 0 || link_reset_active) begin
@@ -1361,6 +1529,7 @@ package partner_model;
         if (ready) begin
           rx_aligned = 1;
           alignments++;
+          order_restart();
           rx_os_kind_next = -1;
           rx_columns_since_os = -1;
         end
@@ -1457,6 +1626,7 @@ package partner_model;
         rx_columns_since_os++;
       end
       if (link_reset_active) begin
+        order_restart();
         return;
       end
 
