@@ -29,11 +29,31 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Only a check that fails is repaired, since every repair costs a route of
+# the touched nets.
+proc worst_slack_of {delay} {
+  set worst 1e6
+  foreach view_corner $::corners {
+    set scene [expr {[llength $::corners] > 1 ? [list -scenes $view_corner] : {}}]
+    foreach path_end [find_timing_paths {*}$scene -path_delay $delay -group_path_count 1 -sort_by_slack] {
+      set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+set setup_failing [expr {[worst_slack_of max] < 0}]
+set hold_failing [expr {[worst_slack_of min] < 0}]
+puts "eco: setup [expr {$setup_failing ? "fails" : "met"}], hold [expr {$hold_failing ? "fails" : "met"}]"
+
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp -max_utilization 90
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
-repair_timing -hold -hold_margin 5 -max_utilization 90 -max_buffer_percent 10
-set_flow_dont_use
+if {$setup_failing} {
+  repair_timing -setup -skip_last_gasp -max_utilization 90
+}
+if {$hold_failing} {
+  unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 5 -max_utilization 90 -max_buffer_percent 10
+  set_flow_dont_use
+}
 report_stage eco_repaired
 
 # Only new and resized cells move in legalisation.
