@@ -147,9 +147,10 @@ build/$(1)/detail_route.odb: build/$(1)/detail_route.hash
 
 # the last misses, repaired on the routed database
 build/$(1)/eco.hash: FORCE | build/$(1)/detail_route.odb
-	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/eco.tcl)
+	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.hash
+	$$(call openroad_stage,$(1),,eco_extract.tcl,eco_extract)
 	$$(call openroad_stage,$(1),FLOW_CORNERS='$(REPAIR_CORNERS)',eco.tcl,eco)
 
 build/$(1)/final.hash: FORCE | build/$(1)/eco.odb

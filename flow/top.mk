@@ -31,9 +31,10 @@ build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 
 # the last misses, repaired on the routed database
 build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
-	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco.tcl)
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl)
 
 build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
+	$(call openroad_stage,calmar_ll,,eco_extract.tcl,eco_extract)
 	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',eco.tcl,eco)
 
 build/calmar_ll/final.hash: FORCE | build/calmar_ll/eco.odb

@@ -10,9 +10,6 @@ set_propagated_clock [all_clocks]
 set_flow_parasitics
 set_flow_dont_use
 set_flow_derates
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
 read_flow_spef $build/eco_before.spef
 report_stage eco_before
 
@@ -44,6 +41,25 @@ proc worst_slack_of {delay} {
 set setup_failing [expr {[worst_slack_of max] < 0}]
 set hold_failing [expr {[worst_slack_of min] < 0}]
 puts "eco: setup [expr {$setup_failing ? "fails" : "met"}], hold [expr {$hold_failing ? "fails" : "met"}]"
+
+# nets in the router's own violations
+set violations 0
+set violating {}
+set report [open $build/reports/detail_route_drc.rpt]
+foreach line [split [read $report] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr violations
+  }
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    lappend violating {*}$sources
+  }
+}
+close $report
+puts "eco: $violations router violations left by detailed routing"
+if {!$setup_failing && !$hold_failing && $violations == 0} {
+  save_stage eco
+  exit
+}
 
 global_route -start_incremental
 if {$setup_failing} {
@@ -88,24 +104,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# nets in the router's own violations are routed again too
-set violations 0
-set report [open $build/reports/detail_route_drc.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
-  }
-  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    foreach name $sources {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $name $net
-      }
-    }
+foreach name $violating {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
   }
 }
-close $report
-puts "eco: $violations router violations left by detailed routing"
 
 foreach net [dict values $touched] {
   set wire [$net getWire]
