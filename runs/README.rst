@@ -162,6 +162,46 @@ hold repair where no tree is built.
      - 6 router violations at the stop
      - not recorded
      - not recorded
+   * - r2-east
+     - lane_east, phy_rx_data timed against the pin, routed again
+     - GDS and whole sign-off run
+     - +108.4 ps (extracted)
+     - 0
+     - +15.7 ps (fast +2.1 ps)
+     - 0
+     - 0 (router and deck)
+     - 18,621 placed
+     - 3,156.7 of 4,679.6 um2, 67.5%
+   * - r2-north
+     - lane_north, phy_rx_data timed against the pin, routed again
+     - GDS and whole sign-off run
+     - +108.7 ps (extracted)
+     - 0
+     - +14.9 ps (fast +2.9 ps)
+     - 0
+     - 0 from the router; 3 shorts and M5.AUX.3 where edge pins meet straps
+     - 18,627 placed
+     - 3,157.5 of 4,679.6 um2, 67.5%
+   * - p-top3
+     - calmar_ll, RTL of 3016b45, edge pins on tracks
+     - detailed placement
+     - -3.4 ps
+     - -9.1 ps
+     - not read
+     - 0 (global route estimate)
+     - not routed
+     - 49,723 synthesized
+     - 51.9% of the L at the floorplan
+   * - gr-top3
+     - calmar_ll
+     - tree, global routing and repair; detailed routing not converged
+     - -102.3 ps
+     - -6,537.3 ps
+     - -103.2 ps (fast -75.0 ps); +4.6 / -6.7 ps on the partitions' final views
+     - 0
+     - 19,303 router violations after the first iteration
+     - not recorded
+     - not recorded
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -179,6 +219,9 @@ staging buffer holds four beats; the top then synthesized to 49,019 cells
 synthesis at e8bc51d). Its 16 own chains hold at most 613 flops. The clock
 tree is recorded in ``calmar_ll_cts.rst``, the top's routing stop in
 ``calmar_ll_route.rst``, the lanes' routing in ``lane_route.rst`` and
-lane_east's sign-off run in ``lane_east_signoff.rst``. ``signoff.csv`` holds
-the sign-off command's figures of lane_east, written by ``signoff run
-signoff/lane_east.toml --record``.
+the partitions' sign-off runs in ``lane_east_signoff.rst`` and
+``lane_north_signoff.rst``. ``signoff.csv`` holds the sign-off command's
+figures of both partitions, written by ``signoff run signoff/LEVEL.toml
+--record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
+routed partitions of runs r2-east and r2-north, and ``calmar_ll_placed.png``
+now shows the placement of run p-top3.

@@ -72,3 +72,28 @@ The shortest latency is a partition's clock pin, whose own tree adds about
   enable has less time than a register's data.
 - Setup on the fabric ports (``fab_in_space`` -67 ps, ``fab_out_*`` -60 ps)
   and on the partitions' ``scan_in`` pins in functional mode (-82 ps).
+
+Second tree, on the current RTL
+-------------------------------
+
+The top was synthesized again from the RTL with the later fixes (49,723 cells)
+and placed with the edge pins on their tracks (setup WNS -3.4 ps with ideal
+clocks). The tree was built with the same script on lane_east's views from its
+first routed layout and lane_north's views from its global-route database:
+
+.. code-block:: text
+
+   corner   clock     shortest  insertion     skew
+   slow     core_clk     318.8      697.9    379.1
+   fast     core_clk     257.6      432.4    174.8
+
+The shortest latency is again a partition's clock pin, behind which the
+partition's own tree adds about 225 ps at the slow corner. 6,345 of the top's
+8,615 core_clk sinks are reached later than 595 ps (placement estimates). The
+latest are the replay banks (697.9 ps) and the registers behind replay_queue's
+per-VC clock gates (683 to 691 ps). The tree builder reports the 188 clock
+gates and the four partition pins as one macro net of 192 sinks, beside the
+free register net of 4,567 sinks (CTS-0011), and the gated branches end later
+than the free ones. A tree that meets 595 ps at every register must be
+shallower below the gates, or be built as a trunk that reaches the partitions
+and the gate roots first. That work is open.

@@ -41,3 +41,68 @@ placed, or snaps each pin to a routing track and gives it the length of a
 track's minimum area.
 Nothing after global routing exists for the top, so it has no DRC count, GDS
 or whole sign-off run.
+
+Second pass
+-----------
+
+The router's warnings named the cause: 235 edge pins had no routing track
+through their centre (DRT-0422), and the 43 that failed were among them. The
+floorplan now places every edge pin with ``-force_to_die_boundary``, which
+snaps it to the nearest track inside the die, and the two tx_clk pins inside
+the die go onto an M6 track (``place_pin_on_track`` in
+``flow/tcl/setup.tcl``). The top was synthesized again from the current RTL
+(49,723 cells) and taken through floorplan, placement, tree, global and
+detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (slow)
+     - hold WNS (slow / fast)
+     - notes
+   * - placement, ideal clocks
+     - -3.4 ps (3 endpoints)
+     - not read
+     - 51.9% of the L-shaped core at the floorplan
+   * - tree, repaired
+     - -74.0 ps (184)
+     - -103.1 / -75.0 ps
+     - partition views of the first pass
+   * - global route, repaired
+     - -102.3 ps (162)
+     - -103.2 / -75.0 ps
+     - no overflow (M3 24.0%, M2 16.0% of resources)
+   * - global route, partitions' final views
+     - -88.9 ps (155)
+     - +4.6 / -6.7 ps (4)
+     - the same database, timed again
+
+The last row comes from a timing session on the global-route database with
+the partitions' views of this pass read in place of the first ones (the
+flow's ``setup.tcl``, the flow SDC, ``estimate_parasitics -global_routing``
+and ``report_checks``). The PHY receive pins, which missed hold by 103 ps,
+now meet it with 138 ps to spare at the slow corner (``u_lane0/phy_rx_data[4]``
+is the closest).
+
+Of the 162 setup endpoints at global routing, 128 are the fab_out data
+registers of rx_buffer, fed from the receive banks, whose clock pins are the
+latest of the tree (see ``calmar_ll_cts.rst``); 8 are partition ``scan_in``
+pins, 5 SRAM write-data pins and 5 bits of ``fab_in_space``.
+
+Detailed routing found every pin this time (no DRT-0422 or DRT-0255). Its
+first iteration took 1 h 20 min on eight threads, which shared the cores with
+both partitions' runs, and left 19,303 violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0    983      0    232      0     90      0     18
+   Metal Spacing       22    432      0    990      0    289      0    176
+   Short                0   1814     73    609     17    197     24    106
+   eolKeepOut           0   5787      0    781      0    397      0     65
+
+The second iteration brought the count to 2,797 (in 72 minutes), and the
+third was running when the pass ended, so the top has no routed database yet.
+The partitions took three to five more iterations from a count of that size
+to reach zero.

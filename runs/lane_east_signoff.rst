@@ -56,3 +56,56 @@ and tx_clk and 330/80 ps for rx_rclk at both corners and modes
 (``make clock-tree-lane_east``), SLVT 5.5% of 18,525 cells, utilization 57.0%
 at placement and 67.2% at the end, and a scan shift through all six chains of
 the final netlist with no wrong bit (``make scan-shift-lane_east``).
+
+Second pass
+-----------
+
+The lane was routed again with ``phy_rx_data`` timed against the pin (see
+``lane_route.rst``), and the assertions now wait for a reset. Its first whole
+run on the new layout (``signoff run signoff/lane_east.toml -j 5``, flow at
+``938fda9``) passed 25 checks and every gate-level run (24 of 24: twelve runs
+on two netlists). gatesim still failed on one item, because the run had read
+``signoff/pending`` while it still held the row for the gate-level runs:
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed
+           fail pending/*: nothing fails under the pending row lane_east:gatesim: remove the row
+   SIGNOFF FAIL lane_east (not signed off): 25 passed; failed: gatesim
+
+With the row removed, the whole run was repeated (``signoff run
+signoff/lane_east.toml -j 5 --record --out build/signoff_runs/lane_east_whole``):
+
+.. code-block:: text
+
+   SIGNOFF PASS lane_east: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +108.3 / +227.6 / +268.5 ps
+   * - hold slack, func, SS / TT / FF
+     - +15.7 / +7.6 / +2.1 ps
+   * - mean core_clk arrival at the registers, skew (SS)
+     - 195.0 ps, 21.8 ps
+   * - static IR drop
+     - 1.09 mV, 0.16%
+   * - power at the workload
+     - 2.79 mW
+   * - cells, area
+     - 18,621 placed, 3,156.7 of 4,679.6 um2
+   * - DRC
+     - 0 violations
+   * - coverage, mutants
+     - 100% of lines, 99.3% of branches; 29 of 30 and 18 of 20 caught
+
+The own checks on the layout of the first run (``make gray-bus-lane_east
+clock-tree-lane_east slvt-lane_east utilization-lane_east
+scan-shift-lane_east``) pass: Gray buses at most 53.7 ps of spread and 139.2
+ps from launch, clock trees core_clk 223.8/22.6, rx_rclk 219.6/25.9 and tx_clk
+124.1/6.4 ps (slow corner, func mode), SLVT 5.5% of 18,621 cells, utilization
+57.0% at placement and 67.5% at the end, and a scan shift through all six
+chains of the final netlist with no wrong bit.

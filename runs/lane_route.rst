@@ -236,3 +236,82 @@ as did placement, size, design, equivalence, grid, LVS, routing (no router
 marker), crossings, corners and electrical. The other checks had not ended
 when this record was written, and lane_north had not finished detailed
 routing, so neither lane has a complete sign-off run yet.
+
+Second pass: PHY receive data timed against the pin
+---------------------------------------------------
+
+The top's first tree showed hold misses of 103 ps at every partition's
+``phy_rx_data`` pin. The partitions timed that input against the mean clock
+arrival of their own registers, so their tree (about 100 ps at the fast
+corner) was outside the hold check, while the top, which sees a partition only
+through its timing view, met the tree inside the view's hold arc. The lane
+constraints now time ``phy_rx_data`` against the ``rx_rclk`` pin (commit
+``7e0a19b``), and sign-off's port entry says ``against = "pin"``. Read on
+lane_east's first routed layout, the change shows the misses the lane must
+carry:
+
+.. code-block:: text
+
+   corner   check    WNS (ps)     TNS (ps)   failing
+   slow     hold      -112.3      -3462.6        32
+   fast     hold       -80.4      -2504.1        32
+
+Both lanes were routed again from their clock-tree databases, whose stages
+are unchanged, with these constraints (global routing, detailed routing, eco
+and finish, ``make final-LANE abstract-LANE`` with the earlier stages held by
+``-o``). Hold repair at global routing added 344 cells on lane_east (280
+endpoints) and 409 on lane_north (345), against 248 and 313 before. Setup and
+hold after repair read as before (lane_east +91.1 / +16.6 ps slow, +5.0 ps
+fast hold; lane_north +72.6 / +14.5 / +4.8 ps).
+
+.. list-table:: Router violations after each iteration, second pass
+   :header-rows: 1
+
+   * - lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - later
+     - time, threads
+   * - lane_east
+     - 7,162
+     - 834
+     - 763
+     - 64
+     - 9, 4, 4, 0
+     - 2 h 56 min, 5
+   * - lane_north
+     - 7,591
+     - 1,150
+     - 951
+     - 86
+     - 26, then 10 for 16 iterations, 0 at the 22nd
+     - 2 h 19 min, 7
+
+The machine ran both lanes and the top's routing side by side, with more
+threads than cores, so the times are long.
+
+The eco stage
+-------------
+
+A stage between detailed routing and finishing now repairs what is still
+failing against extracted parasitics (``flow/tcl/eco.tcl``). Its first form
+repaired to the flow's margins and rerouted the touched nets in the same
+session. Three things came out of its runs:
+
+* Given a guide for every net by incremental global routing, the router takes
+  up every net again over its old wires (211,450 violations at 30% of the
+  first iteration on lane_east). With the guides of untouched nets cleared it
+  routed only 993 guides, but still counted 222,099 violations at 30% on
+  lane_north, so rerouting after a repair is not usable yet. Both runs were
+  stopped.
+* Extraction drops the router's patches from the database, and the stage
+  saved the database after it. lane_north's first sign-off run then read no
+  patch at all (10,387 V1 enclosure markers, 8,068 M2 minimum-area markers).
+  Extraction now runs in a session of its own (``flow/tcl/eco_extract.tcl``),
+  whose database is not kept.
+* Both lanes met setup and hold with extracted parasitics before any repair
+  (lane_north +108.7 ps setup, +2.9 ps fast hold), and the flow's own 5 ps
+  margin had called for 71 hold cells. The stage now repairs only a check that
+  fails, and passes the routed database on unchanged otherwise.
