@@ -15,8 +15,9 @@ with 12 SRAMs.
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow of every level are in. Both partitions are routed,
 written to GDS and through whole sign-off runs in both modes: lane_east is
-signed off (SIGNOFF PASS), and lane_north fails only on three edge pins that overlap the
-ends of its M5 supply straps and on one scan output without a port buffer. The
+signed off (SIGNOFF PASS), and lane_north fails only on three edge pins that
+overlap the ends of its M5 supply straps and on one scan output without a port
+buffer. The
 top is placed, its clock tree is built and it is routed globally with no
 overflow, but its detailed routing had not converged when this pass ended, so
 it has no GDS or sign-off run yet.
@@ -24,11 +25,14 @@ it has no GDS or sign-off run yet.
 ## Targets and results
 
 Bench, coverage and mutant figures come from the clean-clone CI run at commit
-`938fda9` (12 runs). The partitions' layouts were built by the flow up to the
-clock tree at `5cdc357` and from global routing on at `938fda9`, with the
-constraints of `7e0a19b`; their sign-off figures come from the whole runs at
-`938fda9` and are in `runs/signoff.csv`. The top's figures come from the flow
-at `938fda9` on the RTL of `3016b45`. runs/README.rst lists the runs.
+`938fda9` (12 runs). The partitions' layouts were built up to the clock tree
+by the flow and constraints of `5cdc357`, and from global routing on by the
+flow of `938fda9` with the constraints of `7e0a19b`; their sign-off figures
+come from the whole runs at `938fda9` and are in `runs/signoff.csv`. Their
+netlists were synthesized from the lane RTL of `3f40ba2`; the one later lane
+change (`3016b45`) touches only simulation code, and the sign-off command's
+equivalence checks pass on it. The top's figures come from the flow at
+`938fda9` on the RTL of `3016b45`. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -36,7 +40,7 @@ at `938fda9` on the RTL of `3016b45`. runs/README.rst lists the runs.
 | transmit throughput, 100 packets of 276 bytes | 6,650 core cycles | 6,588 (bench run `workload`) | met |
 | bench runs passing | 12 of 12 | 12 of 12, and on both partitions' netlists from random and all-ones starts | met |
 | coverage, all runs together | 90% of lines and branches | 99.7% of lines, 99.3% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | top's bench 29 of 30 and 19 of 20; lane_north 29 of 30 and 18 of 20 | met, survivors listed below |
+| mutants caught | 26 of 30, 14 of 20 in control | top's bench 29 of 30 and 19 of 20; lane_east and lane_north 29 of 30 and 18 of 20 each | met, survivors listed below |
 | replay latency, lane input register to transmit FIFO output | 14 core cycles | 12 in the plan's derivation; pin to pin 77.94 ns in run `replay_latency` | not measured at the top's internal points |
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 49,723 | met, 2.5% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
@@ -88,8 +92,8 @@ Open, each listed in `signoff/pending`:
 - Mutants that survive: in the top's bench a read-pointer decode bit of the
   elastic buffer (it makes the buffer report full two entries early, which
   the specification does not define) and a start-position select in
-  `replay_queue` whose two inputs are equal whenever it is used; in
-  lane_north's draw a gearbox select bit that is never reached, a change that
+  `replay_queue` whose two inputs are equal whenever it is used; in the
+  partitions' draw a gearbox select bit that is never reached, a change that
   delays a filler column by one codeword on a signal seen only inside the
   block, and an entry enable that matters only in an overflow. The bench's
   `overflow` run drives the partner's clock at 2.6 times its rate, outside the
