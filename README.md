@@ -82,8 +82,9 @@ Open, each listed in `signoff/pending`:
   found. After global routing the top has setup WNS -102.3 ps (162 endpoints,
   slow corner); read with the partitions' final views, -88.9 ps, with hold
   met at the PHY pins.
-- The top's core_clk tree reaches its sinks 337 to 713 ps after the port,
-  over the 595 ps limit at 6,345 of its 8,615 sinks. The clock gates' branches
+- The top's core_clk tree reaches its sinks 337 to 713 ps after the port
+  after global routing, over the 595 ps limit (6,345 of its 8,615 sinks were
+  over it after the tree). The clock gates' branches
   end later than the free register tree, and the receive banks are the
   latest; 128 of the 162 setup misses are the fab_out registers fed from those
   banks. Flat insertion and skew across the levels are not measured yet.
