@@ -102,7 +102,8 @@ both partitions' runs, and left 19,303 violations, most of them on M2:
    Short                0   1814     73    609     17    197     24    106
    eolKeepOut           0   5787      0    781      0    397      0     65
 
-The second iteration brought the count to 2,797 (in 72 minutes), and the
-third was running when the pass ended, so the top has no routed database yet.
+The second iteration brought the count to 2,797 (in 72 minutes) and the
+third to 1,949 (in 45 minutes); the fourth was running when the pass ended,
+so the top has no routed database yet.
 The partitions took three to five more iterations from a count of that size
 to reach zero.

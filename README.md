@@ -76,8 +76,8 @@ Open, each listed in `signoff/pending`:
   power grid. Its `scan_out[2]` has no port buffer, because the scan
   stitching connects the port after the flow has buffered the ports.
 - The top's detailed routing had not converged when the pass ended (19,303
-  router violations after its first iteration and 2,797 after its second, on
-  threads shared with the partitions). Its edge pins, which the
+  router violations after its first iteration, 2,797 after its second and
+  1,949 after its third, on threads shared with the partitions). Its edge pins, which the
   router could not reach in the first pass, are now on their tracks and all
   found. After global routing the top has setup WNS -102.3 ps (162 endpoints,
   slow corner); read with the partitions' final views, -88.9 ps, with hold
