@@ -268,9 +268,14 @@ limit of 68 cycles a packet allows an idle column every 3.4 packets, not 3.3.
        delimiter of such a packet carries its old tag. tx_control now gives
        such a link-request the tag of the oldest selected packet of its VC
        whose start delimiter is not yet formed.
-     - not covered yet: a run needs an ACK_TIMEOUT expiry in the packet
-       ahead of the old-tag packet's start delimiter, which the bench's
-       partner cannot yet align
+     - ``replay_latency``, in its second phase: the transmitters are
+       stopped while packets wait, a refusal is let go and ``ACK_TIMEOUT``
+       expires after the rewind; 11 of 14 rounds form the link-request in
+       the window, 3 of them ahead of the packet that the receiver expects
+       next, and every link-request of the bench's runs must carry the tag
+       of the packet behind it. With the tx_control before the change, the
+       run finds a link-request with the sender's new tag ahead of an
+       old-tag packet in 10 rounds, and the VC deadlocks in 2 of them.
    * - 3
      - Eight FIFO entries with ``txl_ready`` at four free give a lead of five
        slots against a loop of nine of the ten tx_clk cycles available, so

@@ -82,12 +82,12 @@ delimiter on a random lane. Every control symbol carries an acknowledgement
 and a credit count, chosen by changed VC on even symbols and by rotation on
 odd ones.
 
-Faults are put in on request: a flipped data bit (CRC-32 error), a flipped bit
-in a start or end delimiter or in a plain symbol (CRC-24 error), a flipped
-type bit (bad codeword), a 36th data codeword, a pad field that gives a
-negative length, an idle codeword instead of the end delimiter, a run of bad
-headers on a lane, a bit slip on a lane, and a status column with a wrong
-lane number. A fault is applied to one
+Faults are put in on request: a flipped bit in a data byte or in the CRC-32 of
+a packet (CRC-32 error), a flipped bit in a start or end delimiter or in a
+plain symbol (CRC-24 error), a flipped type bit (bad codeword), a 36th data
+codeword, a pad field that gives a negative length, an idle codeword instead
+of the end delimiter, a run of bad headers on a lane, a bit slip on a lane,
+and a status column with a wrong lane number. A fault is applied to one
 transmission of a packet, so the replay is clean.
 
 Receiver
@@ -135,8 +135,23 @@ the tag even while the VC is already refusing, an error of unknown VC starts
 a refusal of every VC that is not refusing, and a link-request with the
 receiver's tag inverts the tag. It can also be told to refuse, or to lose without
 a refusal, the next packet of a VC, to treat the next start delimiter of a VC
-as corrupted, and to hold delivery on a VC. Accepted packets go to the
+as corrupted, and to hold delivery on a VC. It can hold back the
+acknowledgements of a VC, which then repeat the state that the VC had, and
+sends the VC's state at once when they are let go. Accepted packets go to the
 partner's own fabric, where they free credit.
+
+Every link-request of the block is judged at the next start delimiter of its
+VC, which must carry the request's tag. A link-request may carry a tag other
+than the sender's only ahead of a packet selected before a rewind, and such a
+packet carries that tag. The two tags may differ only when the partner sent a
+refusal of the VC with the packet's tag after the request can have been formed
+and before the packet can have been selected. That is from 1,000 ns before the
+request arrived, or before the partner last lost alignment if it aligned again
+within that time, to 30 ns before the packet arrived. The bounds are far wider
+than the link's delays (about 70 ns from a refusal's forming to the block's
+rewind), so a correct block never fails the check. It also counts while faults
+are expected, and it is dropped at an error of unknown VC, because a start
+delimiter may have been lost.
 
 Sender
 ~~~~~~
@@ -186,8 +201,8 @@ Runs
 
 Each run is selected by ``+test=NAME``. A run passes when its last line is
 ``BENCH PASS``. A run stops at its tenth failure, and a
-watchdog ends it at 150 us of simulated time. The runs last from 9 to 87 us of
-simulated time.
+watchdog ends it at 150 us of simulated time. The runs last from 10 to 95 us
+of simulated time.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +309,24 @@ simulated time.
      - 0
      - six single packets, each refused once by the partner on an idle link,
        with the refusal repeated in eight symbols; each must be replayed
-       exactly once
+       exactly once. A second phase then checks the tag of the block's
+       link-requests after a rewind, with the lanes still unskewed:
+       fourteen rounds with ``ACK_TIMEOUT`` at 1,024, each on two VCs; the
+       transmitters are stopped (``TX_ENABLE`` 0), 4 to 6 packets of 1 to
+       12 bytes are queued, and the partner holds back the refusals that its
+       loss of lock starts; 300 ns later it lets the lower VC's refusal go,
+       so that the block rewinds that VC while packets selected before the
+       rewind wait, and the transmitters start again 1,600 ns after the
+       packets were queued; the block's link-request of that VC must then
+       carry the old tag of the packet behind it (judged as above); a round
+       reaches the window when that request arrives with a tag other than
+       the refusal's, ahead of a packet with its own tag, and the refusal
+       went out at least 400 ns before the request can have been formed
+       (``ACK_TIMEOUT`` after the packets were queued); the run fails unless
+       some round reaches it and some round reaches it ahead of the packet
+       that the partner expects next (11 and 3 of the 14 do);
+       both VCs then carry three more packets, which a VC that took an
+       old-tag packet under a turned-back tag would never deliver
    * - ``overflow``
      - partner clock 1.2 ns
      - four rounds in which the partner's clock runs at 2.6 times its rate
@@ -374,6 +406,20 @@ What the bench does not check
 * Control symbols on an idle link at least once in 64 core cycles, and the
   latency of credit counts. The partner only sees their effect on its
   sending.
+* A link-request of the block that no packet of its VC follows, and one that
+  carries an old tag where the sender's tag is due. The partner judges a
+  request only at the next start delimiter of its VC. A request with a stale
+  tag is ignored by the receiver, so it would show only as a lost packet that
+  is never recovered (``crc_errors`` recovers one by ``ACK_TIMEOUT``).
+* The window while the transmitters run. The second phase of
+  ``replay_latency`` reaches it with the transmitters stopped, and only when the stopped transmit path holds all
+  but one of the queued packets, so that the block can select a packet again
+  after the rewind. In this design that takes five short packets. Rounds with
+  four and six packets are kept, so that the run still reaches the window if
+  that depth changes by one, and the run fails if no round does.
+* A packet whose pad bytes are not zero. The CRC-32 does not cover them and
+  the specification's outcome rules do not look at them, so the partner
+  never flips a bit there when it puts in a CRC-32 error.
 
 Gray pointer check
 ------------------

@@ -12,6 +12,13 @@ module calmar_ll_tb;
   localparam int OVERFLOW_ROUNDS = 4;
   localparam real OVERFLOW_PERIOD = 1.2;
   localparam real OVERFLOW_NS = 800.0;
+  localparam int REQUEST_ROUNDS = 14;
+  localparam int REQUEST_FILLERS[REQUEST_ROUNDS] = '{0, 1, 2, 3, 4, 4, 3, 2, 1, 0, 4, 3, 5, 4};
+  localparam int REQUEST_SUBJECTS[REQUEST_ROUNDS] = '{5, 4, 3, 2, 1, 1, 2, 3, 4, 5, 1, 1, 1, 2};
+  localparam int REQUEST_TIMEOUT = 1024;
+  localparam real REQUEST_STOP_NS = 1600.0;
+  localparam real REQUEST_REFUSAL_NS = 300.0;
+  localparam real RECEIVE_LATENCY_MAX_NS = 400.0;
 
   localparam int SHAPE_LEGAL = 0;
   localparam int SHAPE_LONG = 1;
@@ -2261,6 +2268,119 @@ module calmar_ll_tb;
     check_vc_state("apb");
   endtask
 
+  // The VC was idle and acknowledged before its packets were queued, so its first link-request after that is
+  // formed at least ACK_TIMEOUT later. A refusal formed RECEIVE_LATENCY_MAX_NS before then has rewound the
+  // block by then. A request that carries the other tag, ahead of a packet with that tag, was therefore formed
+  // after the rewind and before the start delimiter of a packet selected before it.
+  function automatic bit request_window(int vc, real queued_at, output bit at_expected, output string text);
+    request_record_t record;
+    real sent_by;
+
+    at_expected = 0;
+    sent_by = queued_at + REQUEST_TIMEOUT * core_period - RECEIVE_LATENCY_MAX_NS;
+    for (int i = 0; i < partner.request_records.size(); i++) begin
+      record = partner.request_records[i];
+      if (record.vc == vc && record.request_time > queued_at) begin
+        text = $sformatf("VC %0d link-request tag %0d at %0.1f ns, next packet ackID %0d tag %0d, %0d expected",
+                         vc, record.request_tag, record.request_time, record.packet_ackid, record.packet_tag,
+                         record.expected);
+        if (record.request_tag != record.packet_tag ||
+            !partner.refused_with_other_tag(vc, record.request_tag, sent_by, record.request_time)) begin
+          return 0;
+        end
+        at_expected = record.packet_ackid == record.expected;
+        return 1;
+      end
+    end
+    text = $sformatf("VC %0d no link-request", vc);
+    return 0;
+  endfunction
+
+  // The transmitters are stopped, so that packets wait selected and not started. The partner holds back the
+  // refusals of both VCs that its loss of lock starts, and lets the subject VC's refusal go once the packets
+  // wait. The block rewinds that VC and selects its first packet again, which starts ACK_TIMEOUT afresh, and
+  // forms the link-request when the transmitters run again, ahead of the packets that still carry the old tag.
+  // A packet can only be selected again if the stopped transmit path holds all but one of the queued packets,
+  // so the rounds vary the count around the five that this takes. The subject VC is the lower-numbered one,
+  // so that its request goes first.
+  task automatic run_link_request_tag();
+    int subject_vc;
+    int filler_vc;
+    int fillers;
+    int subjects;
+    int windows;
+    int windows_expected;
+    bit at_expected;
+    string text;
+    real queued_at;
+
+    apb_write(REG_ACK_TIMEOUT, REQUEST_TIMEOUT);
+    // the partner's default interval again after the replay latency rounds; the lanes stay without skew
+    partner.os_interval = 32;
+    bring_up();
+    windows = 0;
+    windows_expected = 0;
+    for (int round = 0; round < REQUEST_ROUNDS; round++) begin
+      subject_vc = round % 4;
+      filler_vc = 7 - round % 4;
+      fillers = REQUEST_FILLERS[round];
+      subjects = REQUEST_SUBJECTS[round];
+
+      // a packet accepted on each VC clears a refusal left by an earlier loss of lock, so that this one turns
+      // the tag; then every acknowledgement has reached the block
+      send_in(subject_vc, random_range(1, 12));
+      send_in(filler_vc, random_range(1, 12));
+      drain(8000.0, "link_request_tag, before the round");
+      #1500;
+      partner.request_records.delete();
+      partner.hold_acknowledgements(subject_vc, 1);
+      partner.hold_acknowledgements(filler_vc, 1);
+      partner.errors_allowed++;
+      apb_write(REG_CONTROL, 32'h0);
+      #40;
+      queued_at = $realtime;
+      for (int i = 0; i < fillers; i++) begin
+        send_in(filler_vc, random_range(1, 12));
+      end
+      for (int i = 0; i < subjects; i++) begin
+        send_in(subject_vc, random_range(1, 12));
+      end
+      #(REQUEST_REFUSAL_NS);
+      partner.hold_acknowledgements(subject_vc, 0);
+      #(REQUEST_STOP_NS - REQUEST_REFUSAL_NS);
+      apb_write(REG_CONTROL, 32'h1);
+      wait_link_up(8000.0);
+      partner.hold_acknowledgements(filler_vc, 0);
+      partner.errors_allowed--;
+      drain(8000.0, "link_request_tag, transmitters restarted");
+
+      // a VC that took an old-tag packet under a turned-back tag would stall here
+      for (int i = 0; i < 3; i++) begin
+        send_in(subject_vc, random_range(1, MAX_BYTES));
+        send_in(filler_vc, random_range(1, MAX_BYTES));
+      end
+      drain(8000.0, "link_request_tag, traffic after the link-requests");
+
+      if (request_window(subject_vc, queued_at, at_expected, text)) begin
+        windows++;
+        windows_expected += at_expected;
+        text = {text, ", in the window"};
+      end
+      note($sformatf("link_request_tag: round %0d, %0d packets on VC %0d then %0d on VC %0d: %s", round, fillers,
+                     filler_vc, subjects, subject_vc, text));
+    end
+    note($sformatf("link_request_tag: %0d link-requests formed after a rewind ahead of an old-tag packet, %0d of them ahead of the packet that the partner expected next",
+                   windows, windows_expected));
+    if (windows == 0) begin
+      fail("link_request_tag: no link-request was formed in the window after a rewind");
+    end
+    if (windows_expected == 0) begin
+      fail("link_request_tag: no link-request was formed ahead of an old-tag packet that the partner expected next");
+    end
+    check_vc_state("link_request_tag");
+    check_error_flags(flag(FLAG_REWIND), "link_request_tag");
+  endtask
+
   // replay latency, no contention
   task automatic run_replay_latency();
     real worst;
@@ -2387,7 +2507,10 @@ module calmar_ll_tb;
       "resets": run_resets();
       "resets_core": run_resets_core();
       "apb": run_apb();
-      "replay_latency": run_replay_latency();
+      "replay_latency": begin
+        run_replay_latency();
+        run_link_request_tag();
+      end
       "overflow": run_overflow();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
@@ -2400,9 +2523,9 @@ module calmar_ll_tb;
     end
     note($sformatf("%0d packets to the partner, %0d packets at fab_out, %0d lost to core resets, %0d malformed at fab_in",
                    delivered_partner, delivered_out, lost_at_reset, source_malformed));
-    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d lock losses, %0d alignments, %0d faults expected, running disparity spans %0d bits at most and reaches %0d from the start, %0d rotation turns checked",
+    note($sformatf("partner: %0d columns sent, %0d packets started, %0d received, %0d with a stale tag, %0d link-requests sent, %0d link-requests of the block judged, %0d lock losses, %0d alignments, %0d faults expected, running disparity spans %0d bits at most and reaches %0d from the start, %0d rotation turns checked",
                    partner.column_number, partner.packets_started, partner.packets_received, partner.stale_dropped,
-                   partner.link_requests_sent, partner.lock_losses, partner.alignments, partner.expected_faults,
+                   partner.link_requests_sent, partner.requests_judged, partner.lock_losses, partner.alignments, partner.expected_faults,
                    partner.disparity_span_worst, partner.disparity_worst, partner.order_checked));
     if (failures == 0) begin
       $display("BENCH PASS");

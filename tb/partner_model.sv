@@ -21,6 +21,13 @@ package partner_model;
 
   localparam logic [7:0] NO_FLIP = 8'hFF;
 
+  // Bounds on the link's delays, for judging the block's link-requests from the pins. While both receivers
+  // stay aligned, a symbol out and a symbol back take well under REQUEST_SPAN_NS together, and a refusal
+  // takes more than ROUND_TRIP_MIN_NS to bring back a start delimiter.
+  localparam real REQUEST_SPAN_NS = 1000.0;
+  localparam real ROUND_TRIP_MIN_NS = 30.0;
+  localparam real REFUSAL_HISTORY_NS = 20000.0;
+
   typedef struct packed {
     logic [1:0] type_bits;
     logic [63:0] payload;
@@ -33,6 +40,16 @@ package partner_model;
     logic [1:0] type_bits;
     logic [63:0] payload;
   } entry_t;
+
+  // a link-request of the block and the next start delimiter of its VC
+  typedef struct {
+    int vc;
+    bit request_tag;
+    real request_time;
+    bit packet_tag;
+    int packet_ackid;
+    int expected;
+  } request_record_t;
 
   class link_partner;
 
@@ -140,6 +157,17 @@ package partner_model;
     bit lost_pending[8];
     int corrupt_sop_requests[8];
     int link_requests_received[8];
+
+    // link-requests of the block, judged at the next start delimiter of their VC
+    real refusal_times[8][$];
+    bit refusal_tags[8][$];
+    bit request_tags[8][$];
+    real request_times[8][$];
+    real request_lows[8][$];
+    real aligned_since;
+    real unaligned_at;
+    request_record_t request_records[$];
+    int requests_judged;
     int stale_dropped;
     int packets_received;
 
@@ -150,6 +178,8 @@ package partner_model;
     int credit_rotation;
     int credit_changed_last;
     logic [6:0] ack_sent_state[8];
+    bit ack_hold[8];
+    logic [6:0] ack_held_state[8];
     logic [7:0] credit_sent[8];
 
     // receive lanes
@@ -256,6 +286,9 @@ package partner_model;
       os_offsets_rx = 0;
       packets_started = 0;
       link_requests_sent = 0;
+      requests_judged = 0;
+      aligned_since = 0.0;
+      unaligned_at = 0.0;
       stale_dropped = 0;
       packets_received = 0;
       alignments = 0;
@@ -318,8 +351,9 @@ package partner_model;
     endfunction
 
     // faults
-    function void fault(string text, bit injected);
-      if (injected || errors_allowed > 0 || link_reset_active) begin
+    // a binding fault counts even while faults are expected, because the check behind it stays sound then
+    function void fault(string text, bit injected, bit binding = 0);
+      if (injected || link_reset_active || (errors_allowed > 0 && !binding)) begin
         expected_faults++;
         return;
       end
@@ -353,7 +387,13 @@ package partner_model;
         lose_requests[v] = 0;
         lost_pending[v] = 0;
         corrupt_sop_requests[v] = 0;
+        refusal_times[v].delete();
+        refusal_tags[v].delete();
+        request_tags[v].delete();
+        request_times[v].delete();
+        request_lows[v].delete();
         ack_sent_state[v] = '0;
+        ack_hold[v] = 0;
         credit_sent[v] = '0;
         sequence_valid[v] = 0;
         sequence_tag[v] = 0;
@@ -428,6 +468,17 @@ package partner_model;
 
     function void slip_lane(int lane);
       tx_bits[lane].push_back(random_below(2));
+    endfunction
+
+    // while held, a VC's acknowledgements repeat the state it had, and on release its state goes out at once
+    function void hold_acknowledgements(int vc, bit value);
+      if (value) begin
+        ack_held_state[vc] = ack_state(vc);
+      end
+      ack_hold[vc] = value;
+      for (int i = 0; i < 4 && !value; i++) begin
+        forced_ack_vcs.push_back(vc);
+      end
     endfunction
 
     function void request_link(int vc, bit tag);
@@ -611,13 +662,24 @@ package partner_model;
       slot.mark = 0;
       if (tx_word_index == tx_fault_index) begin
         if (tx_inject == INJECT_DATA_BIT) begin
-          slot.flip = 8'(random_below(64));
+          do begin
+            slot.flip = 8'(random_below(64));
+          end while (pad_bit(tx_word_index, slot.flip));
         end else if (tx_inject == INJECT_HEADER) begin
           slot.flip = 8'(64 + random_below(2));
         end
       end
       tx_word_index++;
       return slot;
+    endfunction
+
+    // The CRC-32 does not cover the pad bytes, so a flip there would leave a good packet. A flip that lands
+    // there is drawn again, which ends because every codeword holds a byte of data or of the CRC-32.
+    function bit pad_bit(int word, int bit_index);
+      int position;
+
+      position = 8 * word + (63 - bit_index) / 8;
+      return position >= int'(tx_packet.length) && position < 8 * tx_word_count - 4;
     endfunction
 
     function slot_t end_slot(real now);
@@ -660,7 +722,7 @@ package partner_model;
         return 1;
       end
       for (int v = 0; v < VC_COUNT; v++) begin
-        if (link_request_pending[v] || ack_state(v) != ack_sent_state[v] || freed[v] != credit_sent[v]) begin
+        if (link_request_pending[v] || reported_state(v) != ack_sent_state[v] || freed[v] != credit_sent[v]) begin
           return 1;
         end
       end
@@ -709,6 +771,10 @@ package partner_model;
       return {refusing[v], receiver_tag[v], 5'(expected_ackid[v])};
     endfunction
 
+    function logic [6:0] reported_state(int v);
+      return ack_hold[v] ? ack_held_state[v] : ack_state(v);
+    endfunction
+
     function int choose_ack_vc();
       int v;
 
@@ -718,7 +784,7 @@ package partner_model;
       if (symbol_number % 2 == 0) begin
         for (int i = 1; i <= VC_COUNT; i++) begin
           v = (ack_changed_last + i) % VC_COUNT;
-          if (ack_state(v) != ack_sent_state[v]) begin
+          if (reported_state(v) != ack_sent_state[v]) begin
             ack_changed_last = v;
             return v;
           end
@@ -746,6 +812,7 @@ package partner_model;
 
     function symbol_t make_symbol(real now);
       symbol_t symbol;
+      logic [6:0] state;
       int v;
 
       symbol = '0;
@@ -775,16 +842,18 @@ package partner_model;
         link_requests_sent++;
       end else if (!suppress_acks) begin
         v = choose_ack_vc();
+        state = reported_state(v);
         symbol.ack_vc = 3'(v);
-        symbol.ack_tag = receiver_tag[v];
-        if (refusing[v]) begin
+        symbol.ack_tag = state[5];
+        if (state[6]) begin
           symbol.ack_kind = ACK_NOT_ACCEPTED;
-          symbol.ack_ackid = 5'(expected_ackid[v]);
+          symbol.ack_ackid = state[4:0];
+          refusal_sent(v, state[5], now);
         end else begin
           symbol.ack_kind = ACK_ACCEPTED;
-          symbol.ack_ackid = 5'(expected_ackid[v] - 1);
+          symbol.ack_ackid = state[4:0] - 5'd1;
         end
-        ack_sent_state[v] = ack_state(v);
+        ack_sent_state[v] = state;
         if (latency_mark_pending && v == latency_vc && refusing[v]) begin
           symbol_marked = 1;
           latency_mark_pending = 0;
@@ -931,6 +1000,7 @@ package partner_model;
         end
         ACK_LINK_REQUEST: begin
           link_requests_received[v]++;
+          request_seen(v, symbol.ack_tag, now);
           if (symbol.ack_tag == receiver_tag[v]) begin
             refusing[v] = 1;
             receiver_tag[v] = ~receiver_tag[v];
@@ -1009,6 +1079,88 @@ package partner_model;
       end
     endfunction
 
+    // A link-request of v carries the sender's tag, or the old tag of a packet of v selected before a rewind
+    // whose start delimiter follows. So the next start delimiter of v carries the request's tag, unless a
+    // refusal of v with the packet's tag can have rewound the block after the request was formed and before
+    // the packet was selected.
+    function void refusal_sent(int v, bit tag, real now);
+      while (refusal_times[v].size() > 0 && refusal_times[v][0] < now - REFUSAL_HISTORY_NS) begin
+        void'(refusal_times[v].pop_front());
+        void'(refusal_tags[v].pop_front());
+      end
+      refusal_times[v].push_back(now);
+      refusal_tags[v].push_back(tag);
+    endfunction
+
+    function bit refused_between(int v, bit tag, real earliest, real latest);
+      for (int i = 0; i < refusal_times[v].size(); i++) begin
+        if (refusal_tags[v][i] == tag && refusal_times[v][i] >= earliest && refusal_times[v][i] <= latest) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // a refusal of v with the other tag went out by sent_by, and none with this tag from then until arrived
+    function bit refused_with_other_tag(int v, bit tag, real sent_by, real arrived);
+      real latest;
+
+      latest = -1.0;
+      for (int i = 0; i < refusal_times[v].size(); i++) begin
+        if (refusal_tags[v][i] != tag && refusal_times[v][i] <= sent_by && refusal_times[v][i] > latest) begin
+          latest = refusal_times[v][i];
+        end
+      end
+      if (latest < 0.0) begin
+        return 0;
+      end
+      return !refused_between(v, tag, latest, arrived);
+    endfunction
+
+    // codewords formed before the block's transmitters stopped arrive just after the partner aligns again
+    function void request_seen(int v, bit tag, real now);
+      real low;
+
+      low = now - REQUEST_SPAN_NS;
+      if (aligned_since > now - REQUEST_SPAN_NS) begin
+        low = unaligned_at - REQUEST_SPAN_NS;
+      end
+      request_tags[v].push_back(tag);
+      request_times[v].push_back(now);
+      request_lows[v].push_back(low);
+    endfunction
+
+    function void request_forget(int v);
+      request_tags[v].delete();
+      request_times[v].delete();
+      request_lows[v].delete();
+    endfunction
+
+    function void request_judge(symbol_t symbol, real now);
+      request_record_t record;
+      int v;
+
+      v = symbol.sop_vc;
+      while (request_tags[v].size() > 0) begin
+        record.vc = v;
+        record.request_tag = request_tags[v].pop_front();
+        record.request_time = request_times[v].pop_front();
+        record.packet_tag = symbol.sop_tag;
+        record.packet_ackid = symbol.sop_ackid;
+        record.expected = expected_ackid[v];
+        request_records.push_back(record);
+        requests_judged++;
+
+        // a request older than the refusal history is let pass
+        if (record.request_tag != symbol.sop_tag && request_lows[v][0] > now - REFUSAL_HISTORY_NS &&
+            !refused_between(v, symbol.sop_tag, request_lows[v][0], now - ROUND_TRIP_MIN_NS)) begin
+          fault($sformatf("link-request of VC %0d with tag %0d at %0.3f ns ahead of ackID %0d with tag %0d, which no refusal had asked for",
+                          v, record.request_tag, record.request_time, symbol.sop_ackid, symbol.sop_tag), 0, 1);
+        end
+        void'(request_lows[v].pop_front());
+      end
+    endfunction
+
     // receiver
     function void deliver(int v);
       packet_t packet;
@@ -1047,6 +1199,7 @@ package partner_model;
     function void error_unknown_vc(string text, bit injected);
       fault(text, injected);
       for (int v = 0; v < VC_COUNT; v++) begin
+        request_forget(v);
         start_refusal(v, 0, 0);
         sequence_valid[v] = 0;
         lost_pending[v] = 1;
@@ -1236,6 +1389,7 @@ package partner_model;
       sender_acknowledge(symbol, time_ns);
       sender_credit(symbol);
       if (symbol.sop) begin
+        request_judge(symbol, time_ns);
         rx_start_pending = 1;
         rx_sop = symbol;
         rx_offsets_current = 0;
@@ -1319,6 +1473,7 @@ package partner_model;
           lock_losses++;
           if (rx_aligned) begin
             rx_aligned = 0;
+            unaligned_at = time_ns;
             rx_in_packet = 0;
             rx_start_pending = 0;
             error_unknown_vc($sformatf("lane %0d lost block lock", lane), 0);
@@ -1528,6 +1683,7 @@ package partner_model;
         end
         if (ready) begin
           rx_aligned = 1;
+          aligned_since = time_ns;
           alignments++;
           order_restart();
           rx_os_kind_next = -1;
@@ -1617,6 +1773,7 @@ package partner_model;
       end
       if (ordered != 0) begin
         rx_aligned = 0;
+        unaligned_at = last_time;
         rx_in_packet = 0;
         rx_start_pending = 0;
         error_unknown_vc("ordered sequence that is not a whole column", 0);
