@@ -24,18 +24,22 @@ build/calmar_ll/global_route.odb: build/calmar_ll/global_route.hash
 	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',global_route_top.tcl,global_route)
 
 build/calmar_ll/detail_route.hash: FORCE | build/calmar_ll/global_route.odb
-	$(call hash_inputs,build/calmar_ll/global_route.hash flow/tcl/detail_route_top.tcl)
+	$(call hash_inputs,build/calmar_ll/global_route.hash flow/tcl/detail_route_top.tcl $(foreach lane,$(LANES),build/$(lane)/$(lane).lef))
 
 build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 	$(call openroad_stage,calmar_ll,,detail_route_top.tcl,detail_route)
 
 # the last misses, repaired on the routed database
+# In this pass the top's eco stage only takes the partitions' current masters.
+# Its timing misses are left to its clock tree, where most of them start (late
+# SRAM and clock-gate branches), and its router violations to the next pass,
+# since each repair here costs two full passes of the router over the die.
 build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
-	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl)
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/top.mk $(foreach lane,$(LANES),build/$(lane)/$(lane).lef))
 
 build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
 	$(call openroad_stage,calmar_ll,,eco_extract.tcl,eco_extract)
-	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',eco.tcl,eco)
+	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_ECO_REPAIR=0,eco.tcl,eco)
 
 build/calmar_ll/final.hash: FORCE | build/calmar_ll/eco.odb
 	$(call hash_inputs,build/calmar_ll/eco.hash flow/tcl/finish.tcl)

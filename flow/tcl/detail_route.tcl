@@ -14,7 +14,9 @@ while {[check_antennas -report_file $build/reports/detail_route_antennas.rpt] > 
   incr antenna_rounds
 }
 
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
+# A layout with open nets is kept for the eco stage and for sign-off, which
+# reports them.
 save_stage detail_route
+if {![design_is_routed]} {
+  puts "WARNING: unrouted nets remain after detailed routing"
+}

@@ -1,6 +1,13 @@
 source $::env(FLOW_DIR)/tcl/setup.tcl
 load_stage detail_route
 
+# the partitions as they now stand
+if {$level eq "calmar_ll"} {
+  refresh_block_masters [lmap footprint {lane_east lane_north} {
+    file join $::env(FLOW_BUILD_ROOT) $footprint $footprint.lef
+  }]
+}
+
 # The last setup and hold misses are repaired on the routed database against
 # extracted parasitics. Only new and resized cells move, and the nets on their
 # pins lose their wires.
@@ -42,6 +49,7 @@ set setup_failing [expr {[worst_slack_of max] < 0}]
 set hold_failing [expr {[worst_slack_of min] < 0}]
 puts "eco: setup [expr {$setup_failing ? "fails" : "met"}], hold [expr {$hold_failing ? "fails" : "met"}]"
 
+
 # nets in the router's own violations
 set violations 0
 set violating {}
@@ -51,17 +59,46 @@ foreach line [split [read $report] \n] {
     incr violations
   }
   if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    lappend violating {*}$sources
+    foreach source $sources {
+      lappend violating [regsub {^net:} $source {}]
+    }
   }
 }
 close $report
 puts "eco: $violations router violations left by detailed routing"
-if {!$setup_failing && !$hold_failing && $violations == 0} {
+
+# A level may leave its timing misses and router violations to a later pass,
+# since every repair here costs two full passes of the router.
+if {[info exists ::env(FLOW_ECO_REPAIR)] && !$::env(FLOW_ECO_REPAIR) && ($setup_failing || $hold_failing || $violations > 0)} {
+  puts "eco: timing misses and router violations left unrepaired at this level"
+  set setup_failing 0
+  set hold_failing 0
+  set violations 0
+  set violating {}
+}
+
+# Supply straps that touch an edge pin stop short of it; this needs no routing.
+set straps_cut [clear_straps_at_pins]
+
+# Output ports driven straight from logic take a port buffer.
+set bare [unbuffered_output_ports]
+puts "eco: [llength $bare] output ports without a port buffer: [lmap port $bare {$port getName}]"
+
+if {!$setup_failing && !$hold_failing && $violations == 0 && [llength $bare] == 0} {
   save_stage eco
   exit
 }
 
 global_route -start_incremental
+set core [$block getCoreArea]
+foreach port $bare {
+  # beside the pin, inside the core; legalisation then finds it a site
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * [$block getDbUnitsPerMicron])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * [$block getDbUnitsPerMicron])}]
+  set inst [buffer_output_port $port $x $y]
+  puts "eco: [$inst getName] buffers [$port getName]"
+}
 if {$setup_failing} {
   repair_timing -setup -skip_last_gasp -max_utilization 90
 }
@@ -128,8 +165,33 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
+# Two passes of the router (its iterations 0 and 1). It reads the untouched
+# nets back with spacing markers on M1 and M2 (577 in lane_north, whose routed
+# layout passes sign-off's deck) that it does not mend, since those nets have
+# no guides, and every pass over them takes as long as the first. Markers left
+# on the rerouted nets are reported, and sign-off's routing and DRC checks
+# judge them.
 if {$changed > 0 || $violations > 0} {
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco_drc.rpt
+  detailed_route -droute_end_iter 1 -verbose 1 -output_drc $build/reports/eco_drc.rpt
+  set markers 0
+  set own 0
+  set report [open $build/reports/eco_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        regsub {^net:} $source {} source
+        if {[dict exists $touched $source]} {
+          incr own
+          break
+        }
+      }
+    }
+  }
+  close $report
+  puts "eco: $markers router markers after rerouting, $own on rerouted nets"
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"

@@ -38,6 +38,8 @@ global_placement -skip_io -density $density
 scan_stitch $chains
 if {$level ne "calmar_ll"} {
   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+  # The pin placer keeps pins off the supply straps but not at spacing from them.
+  clear_straps_at_pins
 }
 
 # timing-driven placement

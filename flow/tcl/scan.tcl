@@ -162,6 +162,11 @@ proc scan_stitch {chains {max_length 1000}} {
       $out disconnect
       $out connect $net
       remove_tie_driver $old
+      # The last flop's output also feeds its own logic: the port takes a
+      # buffer of its own, as buffer_ports gave the other outputs.
+      if {$out in [unbuffered_output_ports]} {
+        buffer_output_port $out {*}[[lindex $members end] getLocation]
+      }
       lappend report [format "chain %2d  %-10s %5d flops  %s -> %s" $index $root \
         [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
     }

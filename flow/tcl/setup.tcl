@@ -241,3 +241,240 @@ proc place_pin_on_track {name layer x y} {
   }
   place_pin -pin_name $name -layer $layer -location [list $x $y]
 }
+
+# Supply straps that run out to an edge end short of the edge pins beside
+# them. A pin placed on the track next to a strap touches it (a short, and a
+# bent shape on that layer). A strap closer than near um to a pin (the wide-wire
+# spacing on M5 is 0.072 um) then stops clearance um before the pin's inner end,
+# and the vias under the removed piece go with it. Returns the number of
+# straps cut.
+proc clear_straps_at_pins {{near 0.08} {clearance 0.12}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($clearance * $dbu)}]
+  set reach [expr {round($near * $dbu)}]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [$bterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set edits {}
+  set doomed [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [$sbox getTechLayer]
+        set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
+        set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+        set keep [list $x0 $y0 $x1 $y1]
+        set hit {}
+        foreach pin $pins {
+          lassign $pin name pin_layer px0 py0 px1 py1
+          if {$pin_layer ne $layer} {
+            continue
+          }
+          # touching, or closer than near
+          if {$px0 >= $x1 + $reach || $px1 <= $x0 - $reach || $py0 >= $y1 + $reach || $py1 <= $y0 - $reach} {
+            continue
+          }
+          lassign $keep kx0 ky0 kx1 ky1
+          if {$vertical} {
+            if {($py0 + $py1) < ($y0 + $y1)} {
+              set ky0 [expr {max($ky0, $py1 + $gap)}]
+            } else {
+              set ky1 [expr {min($ky1, $py0 - $gap)}]
+            }
+          } else {
+            if {($px0 + $px1) < ($x0 + $x1)} {
+              set kx0 [expr {max($kx0, $px1 + $gap)}]
+            } else {
+              set kx1 [expr {min($kx1, $px0 - $gap)}]
+            }
+          }
+          set keep [list $kx0 $ky0 $kx1 $ky1]
+          lappend hit $name
+        }
+        if {[llength $hit] == 0} {
+          continue
+        }
+        lassign $keep kx0 ky0 kx1 ky1
+        if {$kx1 <= $kx0 || $ky1 <= $ky0} {
+          error "clear_straps_at_pins: [join $hit {, }] would leave nothing of a [$net getName] strap"
+        }
+        # vias on this strap outside the piece that stays
+        foreach via [$swire getWires] {
+          if {![$via isVia]} {
+            continue
+          }
+          set vx [expr {([$via xMin] + [$via xMax]) / 2}]
+          set vy [expr {([$via yMin] + [$via yMax]) / 2}]
+          if {$vx >= $x0 && $vx <= $x1 && $vy >= $y0 && $vy <= $y1 &&
+              !($vx >= $kx0 && $vx <= $kx1 && $vy >= $ky0 && $vy <= $ky1)} {
+            dict set doomed $via 1
+          }
+        }
+        lappend edits [list $net $swire $sbox $layer $keep $hit]
+      }
+    }
+  }
+  # The supply pins on the removed pieces go, and those along a whole strap
+  # are cut back with it.
+  set pin_edits {}
+  foreach net [lsort -unique [lmap edit $edits {lindex $edit 0}]] {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set boxes {}
+        set modified 0
+        foreach box [$bpin getBoxes] {
+          set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          foreach edit $edits {
+            lassign $edit edit_net swire sbox layer keep hit
+            lassign $keep kx0 ky0 kx1 ky1
+            lassign $shape box_layer bx0 by0 bx1 by1
+            if {$edit_net ne $net || $box_layer ne $layer || $bx0 < [$sbox xMin] || $bx1 > [$sbox xMax] ||
+                $by0 < [$sbox yMin] || $by1 > [$sbox yMax]} {
+              continue
+            }
+            if {$bx1 <= $kx0 || $bx0 >= $kx1 || $by1 <= $ky0 || $by0 >= $ky1} {
+              set shape {}
+            } else {
+              set shape [list $layer [expr {max($bx0, $kx0)}] [expr {max($by0, $ky0)}] \
+                [expr {min($bx1, $kx1)}] [expr {min($by1, $ky1)}]]
+            }
+            break
+          }
+          if {$shape ne [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            incr modified
+          }
+          if {$shape ne {}} {
+            lappend boxes $shape
+          }
+        }
+        if {$modified} {
+          lappend pin_edits [list $bterm $bpin $boxes $modified]
+        }
+      }
+    }
+  }
+
+  # Shapes change only once all are read.
+  foreach via [dict keys $doomed] {
+    odb::dbSBox_destroy $via
+  }
+  set pin_shapes 0
+  foreach pin_edit $pin_edits {
+    lassign $pin_edit bterm bpin boxes modified
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $boxes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+    incr pin_shapes $modified
+  }
+  foreach edit $edits {
+    lassign $edit net swire sbox layer keep hit
+    lassign $keep kx0 ky0 kx1 ky1
+    set x0 [$sbox xMin]; set y0 [$sbox yMin]; set x1 [$sbox xMax]; set y1 [$sbox yMax]
+    set type [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    odb::dbSBox_create $swire $layer $kx0 $ky0 $kx1 $ky1 $type
+    puts [format "clear_straps_at_pins: %s strap on %s at %.3f %.3f %.3f %.3f um now %.3f %.3f %.3f %.3f um (pins %s)" \
+      [$net getName] [$layer getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+      [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$kx0 / double($dbu)}] \
+      [expr {$ky0 / double($dbu)}] [expr {$kx1 / double($dbu)}] [expr {$ky1 / double($dbu)}] [join $hit {, }]]
+  }
+  puts "clear_straps_at_pins: [llength $edits] straps cut, [dict size $doomed] vias removed, $pin_shapes supply pin shapes cut or removed"
+  return [llength $edits]
+}
+
+# Output ports driven by a cell other than a buffer (or a tie cell): a port
+# buffer isolates the block's own logic from the port (sign-off's port-buffer
+# rule).
+proc unbuffered_output_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    # a partition's or an SRAM's pin is its own boundary
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ![$master isBlock] && ![regexp {^(BUF|TIE)} [$master getName]]} {
+        lappend ports $bterm
+      }
+    }
+  }
+  return $ports
+}
+
+# A buffer between a port and its net; the buffer stands at (x, y) in dbu.
+proc buffer_output_port {bterm x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set base "port_buffer_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+  set inst [odb::dbInst_create $block $master $base]
+  # The port's own name goes to the net between buffer and port, or the
+  # netlist would join the port to the buffer's input.
+  set net [$bterm getNet]
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "${base}_in"
+  }
+  set port_net [$block findNet [$bterm getName]]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+  } else {
+    set port_net [odb::dbNet_create $block "${base}_out"]
+  }
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The partitions as their current LEF gives them. A database keeps the masters
+# of the LEFs it was built from, so a partition repaired later (such as supply
+# straps cut back at its edge pins) reaches the top's database only when its
+# instances take the master of the LEF read again.
+proc refresh_block_masters {lef_files} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach lef_file $lef_files {
+    set lib [odb::read_lef $db $lef_file]
+    if {$lib eq "NULL" || $lib eq ""} {
+      error "refresh_block_masters: $lef_file could not be read"
+    }
+    foreach master [$lib getMasters] {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq [$master getName] && [$inst getMaster] ne $master} {
+          if {![$inst swapMaster $master]} {
+            error "refresh_block_masters: [$inst getName] cannot take the master of $lef_file"
+          }
+          incr swapped
+        }
+      }
+    }
+  }
+  puts "refresh_block_masters: $swapped instances take the masters of [join $lef_files {, }]"
+  return $swapped
+}
