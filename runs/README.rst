@@ -202,6 +202,26 @@ hold repair where no tree is built.
      - 19,303 router violations after the first iteration
      - not recorded
      - not recorded
+   * - e-north
+     - lane_north, eco stage on r2-north: straps cut back at edge pins, port buffer on scan_out[2]
+     - GDS and whole sign-off run (SIGNOFF PASS)
+     - +108.7 ps (extracted)
+     - 0
+     - +14.9 ps (fast +2.9 ps)
+     - 0
+     - 0 (deck); 575 router markers read back on untouched nets
+     - 18,628 placed
+     - 3,157.6 of 4,679.6 um2, 67.5%
+   * - dr-top3
+     - calmar_ll, detailed routing of gr-top3 on eleven threads
+     - all 64 router iterations; database lost
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 7 router markers, all at lane_north's edge pins
+     - not recorded
+     - not recorded
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -223,5 +243,5 @@ the partitions' sign-off runs in ``lane_east_signoff.rst`` and
 ``lane_north_signoff.rst``. ``signoff.csv`` holds the sign-off command's
 figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
-routed partitions of runs r2-east and r2-north, and ``calmar_ll_placed.png``
+routed partitions of runs r2-east and e-north, and ``calmar_ll_placed.png``
 now shows the placement of run p-top3.

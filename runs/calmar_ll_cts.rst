@@ -97,3 +97,43 @@ free register net of 4,567 sinks (CTS-0011), and the gated branches end later
 than the free ones. A tree that meets 595 ps at every register must be
 shallower below the gates, or be built as a trunk that reaches the partitions
 and the gate roots first. That work is open.
+
+Where the late branches come from
+---------------------------------
+
+Two trees were built again on the same placed database, only up to the tree
+itself (no repair), to find what sets the top's insertion. With
+``-balance_levels`` added, the tree came out as before (core_clk 327.4 to
+682.4 ps, slow corner, against 329.7 to 683.9). With ``-no_insertion_delay``
+it spread further (329.3 to 827.2 ps), as in the first tree. The clock path
+of the latest register with ``-balance_levels`` shows the cause:
+
+.. code-block:: text
+
+    40.0   94.7 ^ clkbuf_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+    26.6  121.3 ^ delaybuf_84_core_clk/Y (BUFx12_ASAP7_75t_L)
+   ...                    (two levels of the trunk, ten more delay buffers)
+    22.1  474.8 ^ delaybuf_17_core_clk/Y (BUFx12_ASAP7_75t_L)
+    29.9  504.7 ^ clkbuf_leaf_33_core_clk/Y (BUFx8_ASAP7_75t_L)
+    39.8  544.5 ^ u_replay_queue.g_vc[3].u_stored_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+    32.1  576.5 ^ clkbuf_0_u_replay_queue.g_vc[3].stored_clk/Y (BUFx12_ASAP7_75t_L)
+    22.9  599.4 ^ clkbuf_1_0__f_u_replay_queue.g_vc[3].stored_clk/Y (BUFx12_ASAP7_75t_L)
+     0.7  600.1 ^ u_replay_queue.g_vc[3].stored_entry_q[1]$_SDFF_PN0_/CLK
+
+(minimum-delay listing; the maximum reaches 682.4 ps). The tree builder pads
+the register tree with delay buffers until it meets the partitions' registers,
+which its views put about 200 ps behind their clock pins, and takes each clock
+gate's pin as a sink. The gate and the two buffer levels that it then builds
+below the gate for five registers add about 100 ps after the padding, so every
+gated register ends that much behind the free ones, and even the earliest
+register of the top is reached at 485.7 ps.
+
+A third tree held the partitions' core_clk pins back as well as the SRAMs'.
+Its registers were still reached at 500.9 to 669.5 ps, so the padding is not
+set by the partitions' views: the tree builder counts the 188 clock gates as
+macro sinks and balances the register tree against them, and overshoots. The
+next tree must take the gated branches' own delay out of the padding, for
+example by building the gated branches first and feeding each gate from a
+tap of the trunk that matches its branch, or by letting a gate drive its few
+registers directly. tx_clk has the same fault on a smaller scale (158.9 to
+337.4 ps, 178.5 ps of skew, slow corner).

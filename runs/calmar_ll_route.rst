@@ -107,3 +107,53 @@ third to 1,949 (in 45 minutes); the fourth was running when the pass ended,
 so the top has no routed database yet.
 The partitions took three to five more iterations from a count of that size
 to reach zero.
+
+Third pass
+----------
+
+Detailed routing was run again on the same global-route database, on eleven
+threads with the cores to itself, and ran to its last iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - time
+   * - 0
+     - 19,303
+     - 45 min
+   * - 1
+     - 2,797
+     - 42 min
+   * - 2
+     - 1,949
+     - 33 min
+   * - 3
+     - 126
+     - 21 min
+   * - 4
+     - 13
+     - 14 min
+   * - 5 to 64
+     - 6 to 8 (7 at the end)
+     - 2 min or less each
+
+The seven markers left all lie on lane_north's edge at y = 136.4 um, at its M5
+pins beside the ends of its supply straps:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+        srcs: net:txl_block\[161\] net:VSS
+        bbox = (196.6320, 136.3500) - (196.6560, 136.4340) on Layer M5
+   violation type: Short
+        srcs: inst:u_lane2 net:txl_block\[172\]
+        bbox = (196.0320, 136.4340) - (196.0560, 136.4910) on Layer M5
+
+These are the abstract's view of the fault that lane_north's own sign-off
+found (pins touching or closer than 0.072 um to the strap ends), and no route
+could clear them. The stage then stopped on its test for unrouted nets before
+saving, and the routed database was lost. The stage now saves first and warns,
+and the top's routing reads the partitions' current LEFs, in which
+lane_north's straps stop 0.12 um short of its edge pins.

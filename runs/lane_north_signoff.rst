@@ -83,3 +83,47 @@ scan shift through all six chains of the final netlist with no wrong bit. In
 shift mode the clock tree script leaves out the 2,067 core_clk and 1,320
 rx_rclk clock pins behind clock gates that OpenSTA gives no edge while their
 enable is held by a constant.
+
+Repaired by the eco stage
+-------------------------
+
+Both faults were repaired on the routed database by the eco stage of commit
+``ad94e07``, without routing the partition again, so its pins and its
+timing views stay as the top placed them:
+
+.. code-block:: text
+
+   clear_straps_at_pins: 16 straps cut, 0 vias removed, 28 supply pin shapes cut or removed
+   eco: 1 output ports without a port buffer: {scan_out[2]}
+   eco: port_buffer_scan_out_2_ buffers scan_out[2]
+   eco: 1 new, resized or moved cells, 2 nets routed again
+   eco: 575 router markers after rerouting, 0 on rerouted nets
+
+Every supply strap within 0.072 um of an edge pin now stops 0.12 um short of
+it, and the supply pin shapes on it with it; ``scan_out[2]`` has a BUFx2 of
+its own, and the port keeps its net name. The router's two passes over the
+whole die took an hour on four threads. The 575 markers are M1 and M2
+spacing on nets that the stage did not touch and whose wires it kept; the
+router reads them back so from the database, and sign-off's deck (on its 36
+sampled windows of 56) finds none of them. A first try named the new net after the buffer and left the port's
+name on the buffer's input, so the written netlist joined the port to that
+input (a loop, and an equivalence miss); the stage now renames the nets.
+
+``signoff run signoff/lane_north.toml -j 8 --record`` on the repaired layout:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 489 s
+   PASS  lvs          7 of 7 items passed, 125 s
+   PASS  electrical   13 of 13 items passed, 90 s
+   PASS  drc          3 of 3 items passed, 1094 s
+   PASS  gatesim      24 of 24 items passed, 950 s
+   SIGNOFF PASS lane_north: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup and hold are unchanged (+108.7 ps and +2.9 ps at FF), static drop
+0.14%, power 2.83 mW, 18,628 cells; coverage 100% of lines and 99.3% of
+branches, mutants 29 of 30 and 18 of 20, with the bench of commit
+``a4279c8``. The project's own checks on this layout pass with the same
+figures as above (Gray buses at most 54.8 ps and 141.4 ps, clock trees
+core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps, SLVT 5.5%,
+utilization 57.1% and 67.5%, scan shift through all six chains).

@@ -18,7 +18,7 @@ lane_east,wire_length_um,81697.7
 lane_north,bench_replay_latency_pin_ns,77.94
 lane_north,bench_rx_cycles_per_100_packets,6601
 lane_north,bench_tx_cycles_per_100_packets,6588
-lane_north,cell_area_um2,3157.49
+lane_north,cell_area_um2,3157.56
 lane_north,core_area_um2,4679.6
 lane_north,die_area_um2,4980.53
 lane_north,excepted_endpoints,672
@@ -26,8 +26,8 @@ lane_north,exceptions,12
 lane_north,hold_slack_ns,0.002891
 lane_north,max_delays_ns,0.7
 lane_north,period_ns,0.8888
-lane_north,power_mw,2.82637
-lane_north,setup_slack_ns,0.108691
+lane_north,power_mw,2.82642
+lane_north,setup_slack_ns,0.108688
 lane_north,synth_cells,15050
 lane_north,timed_endpoints,18182
-lane_north,wire_length_um,86765.1
+lane_north,wire_length_um,86767.9

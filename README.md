@@ -14,25 +14,26 @@ with 12 SRAMs.
 
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow of every level are in. Both partitions are routed,
-written to GDS and through whole sign-off runs in both modes: lane_east is
-signed off (SIGNOFF PASS), and lane_north fails only on three edge pins that
-overlap the ends of its M5 supply straps and on one scan output without a port
-buffer. The
+written to GDS and signed off (SIGNOFF PASS in whole runs, both modes). The
 top is placed, its clock tree is built and it is routed globally with no
-overflow, but its detailed routing had not converged when this pass ended, so
-it has no GDS or sign-off run yet.
+overflow. Its detailed routing ran to the router's last iteration with seven
+markers left, all at lane_north's old strap ends, and the database was then
+lost to the stage's unrouted-net test, so the top has no GDS or sign-off run
+yet; its clock tree misses the insertion limit.
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from the clean-clone CI run at commit
-`938fda9` (12 runs). The partitions' layouts were built up to the clock tree
+`ad94e07` (12 runs). The partitions' layouts were built up to the clock tree
 by the flow and constraints of `5cdc357`, and from global routing on by the
-flow of `938fda9` with the constraints of `7e0a19b`; their sign-off figures
-come from the whole runs at `938fda9` and are in `runs/signoff.csv`. Their
-netlists were synthesized from the lane RTL of `3f40ba2`; the one later lane
-change (`3016b45`) touches only simulation code, and the sign-off command's
-equivalence checks pass on it. The top's figures come from the flow at
-`938fda9` on the RTL of `3016b45`. runs/README.rst lists the runs.
+flow of `938fda9` with the constraints of `7e0a19b`; lane_north's layout was
+then repaired by the eco stage of `ad94e07`. Their sign-off figures come from
+the whole runs at `938fda9` (lane_east) and `ad94e07` (lane_north) and are in
+`runs/signoff.csv`. Their netlists were synthesized from the lane RTL of
+`3f40ba2`; the one later lane change (`3016b45`) touches only simulation code,
+and the sign-off command's equivalence checks pass on it. The top's figures
+come from the flow at `938fda9` on the RTL of `3016b45`, its tree studies
+from `ad94e07`. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -47,10 +48,10 @@ equivalence checks pass on it. The top's figures come from the flow at
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
 | scan shift through every chain | no wrong bit | both partitions' final netlists: 6 chains each pass | top not run |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
-| lane_north sign-off | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; routing, drc, lvs and electrical fail on the edge pins and scan_out[2] (listed) | open |
+| lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | top tree 337.1 to 712.9 ps at its sinks after global routing (estimates) | open |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | top's registers 485.7 to 682.4 ps after the tree, all sinks 337.1 to 712.9 ps after global routing (estimates) | open |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
 | SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5% (own script) | met in both partitions |
 | starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1% (own script), top 51.9% at floorplan | met |
@@ -64,30 +65,33 @@ tables (`doc/design_review.rst`), the two Murphi models, the RTL of every unit,
 the self-checking testbench with its link partner and reference model (every
 run passes at RTL and on both partitions' netlists), coverage and mutants in
 CI, the per-mode constraints at both levels, the flow of every stage, and both
-partitions through GDS and whole sign-off runs. A run of `.ci/run` on a clean
-clone of commit `938fda9` printed 17 passed, 0 failed in 30 minutes, on a
-machine that was routing at the same time.
+partitions through GDS and whole sign-off runs, both signed off. A run of
+`.ci/run` on a clean clone of commit `ad94e07` printed 17 passed, 0 failed in
+32 minutes, on a machine that was routing at the same time.
 
 Open, each listed in `signoff/pending`:
-- lane_north's PHY pin `phy_rx_data[23]` and transmit pins `txl_ready` and
-  `txl_block[15]` sit on the M5 edges where the partition's M5 supply straps
-  end, and short to them (lvs, routing, and M5.AUX.3 in drc). The straps must
-  stop short of the edge pins, which needs a rebuild of lane_north from its
-  power grid. Its `scan_out[2]` has no port buffer, because the scan
-  stitching connects the port after the flow has buffered the ports.
-- The top's detailed routing had not converged when the pass ended (19,303
-  router violations after its first iteration, 2,797 after its second and
-  1,949 after its third, on threads shared with the partitions). Its edge pins, which the
-  router could not reach in the first pass, are now on their tracks and all
-  found. After global routing the top has setup WNS -102.3 ps (162 endpoints,
-  slow corner); read with the partitions' final views, -88.9 ps, with hold
-  met at the PHY pins.
-- The top's core_clk tree reaches its sinks 337 to 713 ps after the port
-  after global routing, over the 595 ps limit (6,345 of its 8,615 sinks were
-  over it after the tree). The clock gates' branches
-  end later than the free register tree, and the receive banks are the
-  latest; 128 of the 162 setup misses are the fab_out registers fed from those
-  banks. Flat insertion and skew across the levels are not measured yet.
+- The top has no routed database. Its detailed routing ran all 64 iterations
+  (19,303 markers after the first, 13 after the fifth) and ended with seven,
+  all on lane_north's M5 edge pins beside the old ends of its supply straps,
+  where the top had the partition's first LEF. The stage then stopped on its
+  unrouted-net test before saving. It now saves first, and the top's routing
+  and eco stage read the partitions' current LEFs. After global routing the
+  top has setup WNS -102.3 ps (162 endpoints, slow corner); read with the
+  partitions' final views, -88.9 ps, with hold met at the PHY pins.
+- The top's core_clk tree reaches its registers 485.7 to 682.4 ps after the
+  port (after the tree, estimates), over the 595 ps limit. The tree builder
+  takes the 188 clock gates as macro sinks, pads the register tree with
+  strings of delay buffers to balance against them, and the gated branches
+  still end about 100 ps behind; holding the partitions' pins back changes
+  little, and `-balance_levels` nothing (`runs/calmar_ll_cts.rst`). tx_clk
+  has 178.5 ps of skew for the same reason. 128 of the 162 setup misses are
+  the fab_out registers fed from the late receive banks. The top's eco stage
+  leaves timing misses to the tree. Flat insertion and skew across the levels
+  are not measured yet.
+- The eco stage's reroute is two full passes of the router (an hour on
+  lane_north with four threads), because the router reads the untouched
+  nets back with spacing markers that it does not mend (575 on lane_north,
+  none of them in sign-off's deck).
 - Flat timing, the summed IR drop and the top's scan shift have not run,
   because the top has no routed layout.
 - Mutants that survive: in the top's bench a read-pointer decode bit of the
@@ -99,9 +103,11 @@ Open, each listed in `signoff/pending`:
   block, and an entry enable that matters only in an overflow. The bench's
   `overflow` run drives the partner's clock at 2.6 times its rate, outside the
   specification's tolerance, to reach `RX_OVERFLOW` at all.
-- The link-request case of the third review table (a request formed after a
-  rewind overtaking an old-tag packet) is fixed in tx_control but not covered
-  by a run.
+- The link-request case of the third review table is now covered by the
+  second phase of `replay_latency`, but only with the transmitters stopped
+  while packets wait (11 of 14 rounds reach the window); the check that every
+  link-request carries the tag of the packet behind it is one-sided, and no
+  run now sends a packet with non-zero pad bytes (`doc/verification.rst`).
 - RTL freeze is not declared: the top's clock tree and setup misses may still
   call for RTL changes.
 
