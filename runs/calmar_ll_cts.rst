@@ -137,3 +137,86 @@ example by building the gated branches first and feeding each gate from a
 tap of the trunk that matches its branch, or by letting a gate drive its few
 registers directly. tx_clk has the same fault on a smaller scale (158.9 to
 337.4 ps, 178.5 ps of skew, slow corner).
+
+SRAM clocks behind clock gates
+------------------------------
+
+Walking the built tree from the port showed that six of the twelve SRAMs had
+been hung on leaves behind clock gates: the script took the leaf of the
+nearest core_clk register, gated or not, and so clocked replay banks 0, 1, 3
+and 5 from replay_queue's address and retire gates and banks 6 and 7, through
+leaf buffers of their own, from the striper's block gate. In the RTL every
+bank's clock is the free core clock, so each of those banks would have
+stopped whenever its gate was off. The database that the third route started
+from had this fault. ``flow/tcl/clock_tree.tcl`` now takes only leaves that
+reach the port through buffers alone (``hang_sram_clocks``), and the top's
+detailed routing stage first moves any SRAM clock pin that a gate feeds to the
+nearest free leaf and routes those nets globally again
+(``mend_sram_clocks``). On the global-route database of the third route it
+moved the six pins, removed the two stranded leaf buffers and added two new
+ones; the fourth route runs on that.
+
+Fourth tree: strong gates, trimmed delay buffers, padded early sinks
+--------------------------------------------------------------------
+
+A walk of the third tree (slow corner, placement estimates, flat arrival: a
+partition's pin plus the ``max_clock_tree_path`` of its slow view, 196.4 ps in
+lane_east and 196.6 ps in lane_north) gave core_clk 486.2 to 683.9 ps. The
+latest registers sat behind the striper's block gate, an ICGx1 that drove
+the root of its 264-register subtree over 60 um (107 ps from CLK to GCLK);
+the tx_control stage gates took 91 and 68 ps the same way. Without its delay
+buffers the latest sink would still have been reached at 627.8 ps, so the
+delay buffers alone could not be trimmed below that.
+
+``flow/tcl/cts_top.tcl`` now
+
+* makes every clock gate that feeds more than 32 registers an ICGx4 before
+  the tree (15 gates);
+* hangs the SRAMs on free leaves, a far bank through a buffer of its own fed
+  two levels above its leaf;
+* walks the tree from each clock port and takes out the tree builder's delay
+  buffers from the root down wherever every sink below stays within 90 ps of
+  the latest one (``trim_clock_delays``), in up to three rounds;
+* puts a BUFx4 in front of the sinks of a net that are still earlier than the
+  latest sink less 90 ps (``pad_clock_sinks``), in up to three rounds.
+
+Built on the same placed database in a build folder of its own (stage log
+lines, slow corner, placement estimates):
+
+.. code-block:: text
+
+   clock_trim: core_clk flat arrivals 434.5 to 619.9 ps (spread 185.4), latest without delay buffers 541.6
+   clock_trim: core_clk sinks 434.5 to 619.9 ps, floor 541.6, target 551.6, taking out 9 delay buffers
+   clock_trim: core_clk sinks 439.1 to 575.3 ps, floor 546.2, target 556.2, taking out 2 delay buffers
+   clock_trim: core_clk sinks 439.1 to 552.5 ps, padding 2 groups below 462.5 ps
+   clock_trim: core_clk flat arrivals 470.4 to 552.5 ps (spread 82.1), latest without delay buffers 546.2
+   clock_trim: tx_clk sinks 276.1 to 391.3 ps, padding 1 groups below 301.3 ps
+   clock_trim: tx_clk flat arrivals 333.6 to 391.3 ps (spread 57.7), latest without delay buffers 391.3
+
+The stage's own report after repair and legalization, against the tree that
+the third route used:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - setup WNS, slow (failing)
+     - hold WNS, slow / fast (failing, fast)
+     - core_clk insertion, slow
+     - tx_clk skew, slow (pins)
+   * - third route's tree
+     - -74.0 ps (184)
+     - -103.1 / -75.0 ps (145)
+     - 667.4 ps
+     - 178.5 ps
+   * - fourth tree
+     - -33.0 ps (89)
+     - +4.1 / -1.1 ps (3)
+     - 560.8 ps
+     - 43.0 ps
+
+The report's core_clk "skew" column counts the partitions' pins, which lie a
+partition's own tree ahead of its registers; the flat spread above is the
+figure against the 100 ps limit. These are placement estimates: the flat
+figure on routed layouts comes from the project's clock-tree script. The
+fourth tree has not been routed yet.

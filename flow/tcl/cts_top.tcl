@@ -5,6 +5,7 @@ set_flow_parasitics
 set_flow_dont_use
 set_flow_derates
 
+source $::env(FLOW_DIR)/tcl/clock_tree.tcl
 set block [ord::get_db_block]
 
 # clock sinks
@@ -28,6 +29,22 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins held back"
 set sram_leaves {}
 
+# strong clock gates for wide branches
+# A gate that feeds many registers drives the root of its own subtree, which
+# the tree builder places among those registers, often tens of microns away;
+# an ICGx1 took up to 107 ps over such a wire (slow corner).
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$loads > 32} {
+    $inst swapMaster $strong_gate
+    puts "cts: [$inst getName] feeds $loads registers and becomes an ICGx4"
+  }
+}
+
 # tree
 # The partitions' clock pins are balanced by the insertion delay that their
 # timing views give.
@@ -36,58 +53,44 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
-# Each SRAM takes the leaf net of the nearest ungated core_clk register. Where
-# that leaf lies far from the bank, the SRAM gets a leaf buffer of its own,
-# placed at its clock pin and fed from the same level as that leaf buffer.
-set leaves {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == CLK"] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    lappend leaves [list {*}[[$iterm getInst] getLocation] [$iterm getNet]]
-  }
-}
-set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set sram_leaf_distance 25000
-foreach pin $sram_pins {
-  set box [$pin getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set best {}
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set name [[$pin getInst] getName]
-  if {$best_distance <= $sram_leaf_distance} {
-    $pin connect $best
-    puts "cts: $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
-    continue
-  }
-  set feed [[[$best getFirstOutput] getInst] findITerm A]
-  set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_[llength $sram_leaves]"]
-  set net [odb::dbNet_create $block "clknet_sram_[llength $sram_leaves]"]
-  $net setSigType CLOCK
-  set macro [[$pin getInst] getBBox]
-  set side [expr {$x - [$macro xMin] < [$macro xMax] - $x ? -2000 : 2000}]
-  $buffer setLocation [expr {$x + $side}] $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$feed getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lappend sram_leaves $buffer
-  puts "cts: $name clocked from its own leaf buffer on [[$feed getNet] getName]"
-}
+# Each SRAM takes the leaf net of the nearest free core_clk register (one
+# that no clock gate feeds). Where that leaf lies far from the bank, the SRAM
+# gets a leaf buffer of its own, placed at its clock pin and fed from two
+# levels above that leaf.
+set sram_leaves [hang_sram_clocks $sram_pins core_clk core_clk 25000 2]
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# delay buffers that the balance does not need
+# Latencies of the partitions' own trees, from their slow timing views.
+estimate_parasitics -placement
+set block_latency {}
+foreach footprint {lane_east lane_north} {
+  foreach pin {core_clk tx_clk} {
+    dict set block_latency $footprint $pin [liberty_clock_tree_path \
+      [file join $::env(FLOW_BUILD_ROOT) $footprint ${footprint}_slow.lib] $pin]
+  }
+}
+foreach port {core_clk tx_clk} {
+  report_clock_flat $port $block_latency
+  foreach round {1 2 3} {
+    if {[trim_clock_delays $port $block_latency 90 10] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach round {1 2 3} {
+    if {[pad_clock_sinks $port $block_latency 90] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  report_clock_flat $port $block_latency
+}
+
 estimate_parasitics -placement
 report_stage cts_tree
 save_stage cts_tree

@@ -17,6 +17,21 @@ foreach name {tx_clk tx_rst_n} {
 
 # route on M2 to M7, M1 holding only the cells' own pins
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SRAM clocks on free leaves
+# A tree stage that hung an SRAM's clock pin on a leaf behind a clock gate
+# left the bank stopped whenever that gate is off. Such pins are moved to the
+# nearest free leaf here, and their nets routed globally again.
+source $::env(FLOW_DIR)/tcl/clock_tree.tcl
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+if {[mend_sram_clocks fakeram_256x128 core_clk core_clk 25000] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental -congestion_report_file $build/reports/detail_route_sram_clocks.rpt
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt]
 detailed_route {*}$route_args
 

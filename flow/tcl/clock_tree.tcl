@@ -1,0 +1,439 @@
+# Clock tree procedures
+#
+# Trimming the tree builder's delay buffers
+#
+# The tree builder balances the free registers against its "macro" sinks (the
+# partitions' clock pins and the clock gates) by strings of delay buffers
+# (delaybuf_*). It overshoots: it pads the free registers for the partitions'
+# whole internal latency and then pads the gates' branches to that again, so
+# that every register of the top comes out late. These procedures walk the
+# built tree from the clock port, take each sink's flat arrival (a register's
+# or SRAM's clock pin; a partition's pin plus the max_clock_tree_path of its
+# timing view), and take out delay buffers from the root down wherever every
+# sink below them stays later than the skew floor. Only delay buffers are
+# removed; the tree builder's own levels and leaf buffers stay.
+
+# max_clock_tree_path (rise) of a pin in a Liberty file, in the file's units
+proc liberty_clock_tree_path {lib_file pin_name} {
+  set fh [open $lib_file r]
+  set text [read $fh]
+  close $fh
+  set start [string first "pin(\"$pin_name\")" $text]
+  if {$start < 0} {
+    error "clock_trim: pin $pin_name not found in $lib_file"
+  }
+  set text [string range $text $start end]
+  set at [string first "max_clock_tree_path" $text]
+  if {$at < 0} {
+    error "clock_trim: pin $pin_name has no max_clock_tree_path in $lib_file"
+  }
+  if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} [string range $text $at end] -> value]} {
+    error "clock_trim: no cell_rise value for $pin_name in $lib_file"
+  }
+  return $value
+}
+
+proc clock_trim_arrival {inst_name mterm_name} {
+  set pins [get_pins -quiet "$inst_name/$mterm_name"]
+  if {[llength $pins] != 1} {
+    error "clock_trim: pin $inst_name/$mterm_name not found in the timing graph"
+  }
+  set value [get_property $pins arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "clock_trim: no arrival at $inst_name/$mterm_name"
+  }
+  return $value
+}
+
+# The tree below a net, as a list of nodes:
+#   {buffer inst in_arrival out_arrival child_nodes}  a buffer or inverter
+#   {gate   inst child_nodes}                         a clock gate
+#   {sink   name arrival}                             flat arrival
+proc clock_trim_walk {net block_latency depth} {
+  if {$depth > 64} {
+    error "clock_trim: tree deeper than 64 levels at [$net getName]"
+  }
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set name [$inst getName]
+    # the tree builder's dummy loads carry no clock
+    if {[string match {clkload*} $name]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      if {![dict exists $block_latency $master_name $pin_name]} {
+        lappend nodes [list sink "$name/$pin_name" [clock_trim_arrival $name $pin_name]]
+        continue
+      }
+      set arrival [expr {[clock_trim_arrival $name $pin_name] + [dict get $block_latency $master_name $pin_name]}]
+      lappend nodes [list sink "$name/$pin_name" $arrival]
+      continue
+    }
+    if {[string match {BUF*} $master_name] || [string match {INV*} $master_name]} {
+      set out [$inst findITerm Y]
+      set out_net [$out getNet]
+      set children {}
+      if {$out_net ne "NULL"} {
+        set children [clock_trim_walk $out_net $block_latency [expr {$depth + 1}]]
+      }
+      lappend nodes [list buffer $inst [clock_trim_arrival $name A] [clock_trim_arrival $name Y] $children]
+      continue
+    }
+    if {[string match {ICG*} $master_name] && $pin_name eq "CLK"} {
+      set out_net [[$inst findITerm GCLK] getNet]
+      set children {}
+      if {$out_net ne "NULL"} {
+        set children [clock_trim_walk $out_net $block_latency [expr {$depth + 1}]]
+      }
+      lappend nodes [list gate $inst $children]
+      continue
+    }
+    lappend nodes [list sink "$name/$pin_name" [clock_trim_arrival $name $pin_name]]
+  }
+  return $nodes
+}
+
+# latest and earliest flat arrival below a node list, and the delay that the
+# delay buffers on the way add (the most that trimming can take out)
+proc clock_trim_bounds {nodes} {
+  set latest -1e9
+  set earliest 1e9
+  set floor -1e9
+  foreach node $nodes {
+    switch [lindex $node 0] {
+      sink {
+        set arrival [lindex $node 2]
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+        set floor [expr {max($floor, $arrival)}]
+      }
+      gate {
+        lassign [clock_trim_bounds [lindex $node 2]] l e f
+        set latest [expr {max($latest, $l)}]
+        set earliest [expr {min($earliest, $e)}]
+        set floor [expr {max($floor, $f)}]
+      }
+      buffer {
+        lassign $node - inst in_arrival out_arrival children
+        lassign [clock_trim_bounds $children] l e f
+        if {[string match {delaybuf_*} [$inst getName]]} {
+          set f [expr {$f - ($out_arrival - $in_arrival)}]
+        }
+        set latest [expr {max($latest, $l)}]
+        set earliest [expr {min($earliest, $e)}]
+        set floor [expr {max($floor, $f)}]
+      }
+    }
+  }
+  return [list $latest $earliest $floor]
+}
+
+# choose the delay buffers to take out, from the root down
+proc clock_trim_select {nodes target low shift} {
+  set selected {}
+  foreach node $nodes {
+    switch [lindex $node 0] {
+      gate {
+        lappend selected {*}[clock_trim_select [lindex $node 2] $target $low $shift]
+      }
+      buffer {
+        lassign $node - inst in_arrival out_arrival children
+        set below $shift
+        if {[string match {delaybuf_*} [$inst getName]]} {
+          lassign [clock_trim_bounds $children] latest earliest
+          set delay [expr {$out_arrival - $in_arrival}]
+          if {$latest - $shift > $target && $earliest - $shift - $delay >= $low} {
+            lappend selected $inst
+            set below [expr {$shift + $delay}]
+          }
+        }
+        lappend selected {*}[clock_trim_select $children $target $low $below]
+      }
+    }
+  }
+  return $selected
+}
+
+# take a buffer out: its loads move to its input net
+proc clock_trim_remove {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  foreach bterm [$out_net getBTerms] {
+    error "clock_trim: [$inst getName] drives the port [$bterm getName]"
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# one round on one clock; returns the number of buffers taken out
+#   port         the clock's input port
+#   block_latency dict master -> pin -> internal latency of a partition view
+#   skew         the widest spread that trimming may leave
+#   margin       kept above the latest sink that trimming cannot bring earlier
+proc trim_clock_delays {port block_latency skew margin} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set tree [clock_trim_walk $net $block_latency 0]
+  lassign [clock_trim_bounds $tree] latest earliest floor
+  set target [expr {$floor + $margin}]
+  set low [expr {$target - $skew}]
+  set selected [clock_trim_select $tree $target $low 0.0]
+  puts [format "clock_trim: %s sinks %.1f to %.1f ps, floor %.1f, target %.1f, taking out %d delay buffers" \
+    $port $earliest $latest $floor $target [llength $selected]]
+  foreach inst $selected {
+    clock_trim_remove $inst
+  }
+  return [llength $selected]
+}
+
+# flat arrivals of one clock, for the stage's log
+proc report_clock_flat {port block_latency} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  lassign [clock_trim_bounds [clock_trim_walk $net $block_latency 0]] latest earliest floor
+  puts [format "clock_trim: %s flat arrivals %.1f to %.1f ps (spread %.1f), latest without delay buffers %.1f" \
+    $port $earliest $latest [expr {$latest - $earliest}] $floor]
+}
+
+# SRAM clock pins
+# The tree builder puts SRAMs on its macro tree with the partitions and the
+# clock gates, which clocks them well ahead of the registers around them, so
+# their pins are taken off before the tree and hung on a leaf of the register
+# tree afterwards. The SRAMs' clock is the free core clock: a leaf behind a
+# clock gate would stop the bank whenever that gate is off, so only leaves
+# that reach the port through buffers alone are taken.
+
+# whether a clock net reaches the port through buffers and inverters alone
+proc clock_net_is_free {net port} {
+  set seen 0
+  while {$net ne "NULL" && $seen < 128} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![string match {BUF*} $master_name] && ![string match {INV*} $master_name]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    incr seen
+  }
+  return 0
+}
+
+# Hang each SRAM clock pin (a disconnected dbITerm) on the leaf net of the
+# nearest free register of the clock. Where that register lies more than
+# max_distance (DBU) away, the SRAM gets a BUFx8 of its own beside its clock
+# pin, fed from the net that feeds that leaf buffer (or the level above it,
+# with feed_levels 2). Returns the new buffers.
+proc hang_sram_clocks {pins clock port max_distance {feed_levels 1}} {
+  set block [ord::get_db_block]
+  set free {}
+  set leaves {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $free $name]} {
+      dict set free $name [clock_net_is_free $net $port]
+    }
+    if {[dict get $free $name]} {
+      lappend leaves [list {*}[[$iterm getInst] getLocation] $net]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "clock_tree: no free $clock leaf to hang the SRAMs on"
+  }
+  set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set buffers {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best {}
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf leaf_x leaf_y net
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set name [[$pin getInst] getName]
+    if {$best_distance <= $max_distance} {
+      $pin connect $best
+      puts "clock_tree: $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
+      continue
+    }
+    # With feed_levels 2 it is fed a level above that leaf's own feed, since
+    # the SRAM's buffer sits further from it than the leaf buffer does.
+    set feed [[[$best getFirstOutput] getInst] findITerm A]
+    if {$feed_levels > 1} {
+      set upper [[$feed getNet] getFirstOutput]
+      if {$upper ne "NULL" && [string match {BUF*} [[[$upper getInst] getMaster] getName]] &&
+          [[[$upper getInst] findITerm A] getNet] ne "NULL" &&
+          [clock_net_is_free [[[$upper getInst] findITerm A] getNet] $port]} {
+        set feed [[$upper getInst] findITerm A]
+      }
+    }
+    set index 0
+    while {[$block findInst "clkbuf_sram_$index"] ne "NULL" || [$block findNet "clknet_sram_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $leaf_master "clkbuf_sram_$index"]
+    set net [odb::dbNet_create $block "clknet_sram_$index"]
+    $net setSigType CLOCK
+    set macro [[$pin getInst] getBBox]
+    set side [expr {$x - [$macro xMin] < [$macro xMax] - $x ? -2000 : 2000}]
+    $buffer setLocation [expr {$x + $side}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$feed getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend buffers $buffer
+    puts "clock_tree: $name clocked from its own leaf buffer on [[$feed getNet] getName]"
+  }
+  return $buffers
+}
+
+# Move every SRAM clock pin that a clock gate feeds back onto a free leaf.
+# Returns the number of pins moved.
+proc mend_sram_clocks {sram_master clock port max_distance} {
+  set block [ord::get_db_block]
+  set moved {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    incr count
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net ne "NULL" && [clock_net_is_free $net $port]} {
+      continue
+    }
+    puts "clock_tree: [$inst getName] is clocked from [expr {$net eq "NULL" ? "nothing" : [$net getName]}], behind a clock gate"
+    $pin disconnect
+    lappend moved $pin
+    # a leaf buffer that fed only this pin goes with it
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match {clkbuf_sram_*} [[$driver getInst] getName]]} {
+        puts "clock_tree: [[$driver getInst] getName] removed with it"
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  puts "clock_tree: [llength $moved] of $count SRAM clock pins to move"
+  if {[llength $moved] > 0} {
+    hang_sram_clocks $moved $clock $port $max_distance
+  }
+  return [llength $moved]
+}
+
+# Padding the early sinks
+# Trimming only takes delay out. Sinks still earlier than the latest sink less
+# the skew budget get a buffer in front of them, one round at a time, grouped
+# by the net that clocks them, so that a partition's clock pin or a short
+# branch under a clock gate comes up to the rest.
+
+proc clock_pad_collect {nodes net low} {
+  set groups {}
+  foreach node $nodes {
+    switch [lindex $node 0] {
+      sink {
+        lassign $node - name arrival
+        if {$arrival < $low} {
+          dict lappend groups [$net getName] [list $name $arrival]
+        }
+      }
+      gate {
+        set inst [lindex $node 1]
+        set groups [dict merge $groups [clock_pad_collect [lindex $node 2] [[$inst findITerm GCLK] getNet] $low]]
+      }
+      buffer {
+        set inst [lindex $node 1]
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL"} {
+          set groups [dict merge $groups [clock_pad_collect [lindex $node 4] $out_net $low]]
+        }
+      }
+    }
+  }
+  return $groups
+}
+
+# one round on one clock; returns the number of buffers put in
+proc pad_clock_sinks {port block_latency skew} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set tree [clock_trim_walk $net $block_latency 0]
+  lassign [clock_trim_bounds $tree] latest earliest
+  set low [expr {$latest - $skew}]
+  set groups [clock_pad_collect $tree $net $low]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  dict for {net_name sinks} $groups {
+    set feed [$block findNet $net_name]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign $sink name
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set pin [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set box [$pin getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      lappend pins $pin
+    }
+    set index 0
+    while {[$block findInst "clkpad_$index"] ne "NULL" || [$block findNet "clknet_pad_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master "clkpad_$index"]
+    set pad_net [odb::dbNet_create $block "clknet_pad_$index"]
+    $pad_net setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $pad_net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $pad_net
+    }
+    incr count
+  }
+  puts [format "clock_trim: %s sinks %.1f to %.1f ps, padding %d groups below %.1f ps" \
+    $port $earliest $latest $count $low]
+  return $count
+}
