@@ -171,7 +171,7 @@ delay buffers alone could not be trimmed below that.
 ``flow/tcl/cts_top.tcl`` now
 
 * makes every clock gate that feeds more than 32 registers an ICGx4 before
-  the tree (15 gates);
+  the tree (11 gates);
 * hangs the SRAMs on free leaves, a far bank through a buffer of its own fed
   two levels above its leaf;
 * walks the tree from each clock port and takes out the tree builder's delay
