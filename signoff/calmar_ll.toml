@@ -84,61 +84,66 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, and functional comparison holds scan off"
 
-# written by OUTLINE="285.44 342 158" tclsh scripts/power_sources.tcl, from the planned outline;
-# once the top has its grid, DATABASE=build/calmar_ll/pdn.odb openroad -exit scripts/power_sources.tcl puts them on the straps
+# written by DATABASE=build/calmar_ll/pdn.odb openroad -exit scripts/power_sources.tcl:
+# the bump array (each rail every 50 um, 16 um pads) with each bump on the M9 strap of its rail
 [power]
 sources.VDD = [
-    ["M9", 25.00, 25.00],
-    ["M9", 25.00, 75.00],
-    ["M9", 25.00, 125.00],
-    ["M9", 25.00, 175.00],
-    ["M9", 25.00, 225.00],
-    ["M9", 25.00, 275.00],
-    ["M9", 25.00, 325.00],
-    ["M9", 75.00, 25.00],
-    ["M9", 75.00, 75.00],
-    ["M9", 75.00, 125.00],
-    ["M9", 75.00, 175.00],
-    ["M9", 75.00, 225.00],
-    ["M9", 75.00, 275.00],
-    ["M9", 75.00, 325.00],
-    ["M9", 125.00, 25.00],
-    ["M9", 125.00, 75.00],
-    ["M9", 125.00, 125.00],
-    ["M9", 125.00, 175.00],
-    ["M9", 175.00, 25.00],
-    ["M9", 175.00, 75.00],
-    ["M9", 175.00, 125.00],
-    ["M9", 175.00, 175.00],
-    ["M9", 225.00, 25.00],
-    ["M9", 225.00, 75.00],
-    ["M9", 225.00, 125.00],
-    ["M9", 225.00, 175.00],
-    ["M9", 275.00, 25.00],
-    ["M9", 275.00, 75.00],
-    ["M9", 275.00, 125.00],
-    ["M9", 275.00, 175.00],
+    ["M9", 32.20, 25.00],
+    ["M9", 32.20, 75.00],
+    ["M9", 32.20, 125.00],
+    ["M9", 32.20, 175.00],
+    ["M9", 32.20, 225.00],
+    ["M9", 32.20, 275.00],
+    ["M9", 32.20, 325.00],
+    ["M9", 82.20, 25.00],
+    ["M9", 82.20, 75.00],
+    ["M9", 82.20, 125.00],
+    ["M9", 82.20, 175.00],
+    ["M9", 82.20, 225.00],
+    ["M9", 82.20, 275.00],
+    ["M9", 82.20, 325.00],
+    ["M9", 132.20, 25.00],
+    ["M9", 132.20, 75.00],
+    ["M9", 132.20, 125.00],
+    ["M9", 132.20, 175.00],
+    ["M9", 132.20, 225.00],
+    ["M9", 132.20, 275.00],
+    ["M9", 132.20, 325.00],
+    ["M9", 182.20, 25.00],
+    ["M9", 182.20, 75.00],
+    ["M9", 182.20, 125.00],
+    ["M9", 182.20, 175.00],
+    ["M9", 232.20, 25.00],
+    ["M9", 232.20, 75.00],
+    ["M9", 232.20, 125.00],
+    ["M9", 232.20, 175.00],
+    ["M9", 282.20, 25.00],
+    ["M9", 282.20, 75.00],
+    ["M9", 282.20, 125.00],
+    ["M9", 282.20, 175.00],
 ]
 sources.VSS = [
-    ["M9", 50.00, 50.00],
-    ["M9", 50.00, 100.00],
-    ["M9", 50.00, 150.00],
-    ["M9", 50.00, 200.00],
-    ["M9", 50.00, 250.00],
-    ["M9", 50.00, 300.00],
-    ["M9", 100.00, 50.00],
-    ["M9", 100.00, 100.00],
-    ["M9", 100.00, 150.00],
-    ["M9", 100.00, 200.00],
-    ["M9", 100.00, 250.00],
-    ["M9", 100.00, 300.00],
-    ["M9", 150.00, 50.00],
-    ["M9", 150.00, 100.00],
-    ["M9", 150.00, 150.00],
-    ["M9", 200.00, 50.00],
-    ["M9", 200.00, 100.00],
-    ["M9", 200.00, 150.00],
-    ["M9", 250.00, 50.00],
-    ["M9", 250.00, 100.00],
-    ["M9", 250.00, 150.00],
+    ["M9", 54.00, 50.00],
+    ["M9", 54.00, 100.00],
+    ["M9", 54.00, 150.00],
+    ["M9", 54.00, 200.00],
+    ["M9", 54.00, 250.00],
+    ["M9", 54.00, 300.00],
+    ["M9", 54.00, 350.00],
+    ["M9", 104.00, 50.00],
+    ["M9", 104.00, 100.00],
+    ["M9", 104.00, 150.00],
+    ["M9", 104.00, 200.00],
+    ["M9", 104.00, 250.00],
+    ["M9", 104.00, 300.00],
+    ["M9", 104.00, 350.00],
+    ["M9", 154.00, 50.00],
+    ["M9", 154.00, 100.00],
+    ["M9", 154.00, 150.00],
+    ["M9", 204.00, 50.00],
+    ["M9", 204.00, 100.00],
+    ["M9", 204.00, 150.00],
+    ["M9", 254.00, 50.00],
+    ["M9", 254.00, 100.00],
+    ["M9", 254.00, 150.00],
 ]
