@@ -109,3 +109,25 @@ ps from launch, clock trees core_clk 223.8/22.6, rx_rclk 219.6/25.9 and tx_clk
 124.1/6.4 ps (slow corner, func mode), SLVT 5.5% of 18,621 cells, utilization
 57.0% at placement and 67.5% at the end, and a scan shift through all six
 chains of the final netlist with no wrong bit.
+
+Repeated on the current bench
+-----------------------------
+
+The bench gained the second phase of ``replay_latency`` and the link-request
+tag check after the run above, so the whole run was repeated on the same
+layout at commit ``dcfc644`` (``signoff run signoff/lane_east.toml -j 4
+--record --out build/signoff/lane_east``, 51 minutes on four cores while the
+top was routing):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 564 s
+   PASS  bench        17 of 17 items passed, 1943 s
+   PASS  coverage     3 of 3 items passed, 1945 s
+   PASS  ir           2 of 2 items passed, 2423 s
+   PASS  drc          3 of 3 items passed, 2789 s
+   PASS  gatesim      24 of 24 items passed, 2800 s
+   PASS  mutants      2 of 2 items passed, 3033 s
+   SIGNOFF PASS lane_east: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The 16 recorded figures in ``signoff.csv`` came out unchanged.
