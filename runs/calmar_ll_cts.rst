@@ -217,6 +217,27 @@ the third route used:
 
 The report's core_clk "skew" column counts the partitions' pins, which lie a
 partition's own tree ahead of its registers; the flat spread above is the
-figure against the 100 ps limit. These are placement estimates: the flat
-figure on routed layouts comes from the project's clock-tree script. The
-fourth tree has not been routed yet.
+figure against the 100 ps limit.
+
+The fourth tree was then routed globally in the same folder with
+``flow/tcl/global_route_top.tcl`` (four threads, 35 minutes), with no overflow
+(12.9% of the resources used, 720,307 um). Its stage report and, read again
+from that database with global-route parasitics, the flat arrivals at the
+slow corner:
+
+.. code-block:: text
+
+   corner   check    WNS (ps)     TNS (ps)   failing
+   slow     setup       -28.9      -1235.6        97
+   slow     hold          9.1          0.0         0
+   fast     setup       107.7          0.0         0
+   fast     hold          5.0          0.0         0
+
+   clock_trim: core_clk flat arrivals 486.8 to 578.3 ps (spread 91.6), latest without delay buffers 568.5
+   clock_trim: tx_clk flat arrivals 355.2 to 415.7 ps (spread 60.6), latest without delay buffers 415.7
+
+against setup -102.3 ps (162) and hold -103.2 / -75.0 ps for the third
+route's tree at the same stage. No SRAM clock pin of it lies behind a gate.
+The fast corner's flat figures were not read (that needs a session with only
+the fast corner loaded), and the fourth tree has not been routed in detail
+yet: the fourth route below runs on the third tree.
