@@ -238,6 +238,13 @@ slow corner:
 
 against setup -102.3 ps (162) and hold -103.2 / -75.0 ps for the third
 route's tree at the same stage. No SRAM clock pin of it lies behind a gate.
-The fast corner's flat figures were not read (that needs a session with only
-the fast corner loaded), and the fourth tree has not been routed in detail
-yet: the fourth route below runs on the third tree.
+Read in a session with only the fast corner loaded (the partitions' fast views
+give 116.4 and 115.6 ps of internal core_clk latency):
+
+.. code-block:: text
+
+   clock_trim: core_clk flat arrivals 296.5 to 366.7 ps (spread 70.2), latest without delay buffers 362.1
+   clock_trim: tx_clk flat arrivals 200.9 to 277.5 ps (spread 76.7), latest without delay buffers 277.5
+
+The fourth tree has not been routed in detail yet: the fourth route runs on
+the third tree.
