@@ -157,3 +157,66 @@ could clear them. The stage then stopped on its test for unrouted nets before
 saving, and the routed database was lost. The stage now saves first and warns,
 and the top's routing reads the partitions' current LEFs, in which
 lane_north's straps stop 0.12 um short of its edge pins.
+
+Fourth route
+------------
+
+The fourth route started from the third route's global-route database (the
+third tree, flow of ``938fda9``), with the partitions' current LEFs and the
+six SRAM clock pins moved to free leaves first (``runs/calmar_ll_cts.rst``).
+``make route-calmar_ll`` ran on eleven threads for 4 hours 4 minutes (peak
+30.8 GB); the machine showed about a quarter of its time stolen by the host
+while it ran. Markers after each iteration:
+
+.. code-block:: text
+
+   19626 2624 1956 69 13 13 1 1 ... (1 to 5 up to the 51st iteration) ... 1
+
+The router stopped after 51 iterations with one marker, no antenna violation
+and a warning that nets remain unrouted:
+
+.. code-block:: text
+
+   violation type: Short
+        srcs: net:txl_block\[141\] net:VDD
+        bbox = (190.6560, 136.2130) - (190.6800, 136.2540) on Layer M5
+
+The short lies between lane_north's edge pin ``u_lane2/txl_block[7]`` (M5,
+x 190.656 to 190.680 um, at the partition's lower edge y = 136.35 um) and the
+top's own M5 VDD strap at x 190.632 to 190.752 um, which runs up to
+y = 136.254 um, 0.1 um short of the partition, right under the pin. The
+route can reach that pin only along the strap. The partitions' straps were cut
+back from their own edge pins; the top's straps beside the partitions' pins
+are not yet, and the next route needs that cut at the top's grid stage.
+
+The 264 nets without wires are the PHY ports, whose top pins lie on the
+partitions' edge pins and join them without a route.
+
+Read in the eco stage against the extracted layout (``reports/eco_before.rpt``):
+
+.. code-block:: text
+
+   corner   check    WNS (ps)     TNS (ps)   failing
+   slow     setup       -33.8      -1087.6       136
+   slow     hold        -18.7        -40.1         3
+   fast     setup       138.3          0.0         0
+   fast     hold        -37.5      -1286.7       112
+
+   corner   clock     shortest  insertion     skew
+   slow     core_clk     288.8      647.8    359.0
+   slow     tx_clk       134.4      331.7    197.2
+
+The eco stage left timing and the marker unrepaired (``FLOW_ECO_REPAIR=0``),
+as planned for this pass: the fourth tree removes most of the hold misses
+and the late branches at their source.
+
+The eco stage stopped once on its first try, since the routed database already
+held a library named after the partitions' LEF files from the routing stage:
+
+.. code-block:: text
+
+   [WARNING ODB-0229] Error: library (lane_east.lef) already exists
+   Error: eco.tcl, 9 refresh_block_masters: /work/main/build/lane_east/lane_east.lef could not be read
+
+``refresh_block_masters`` now reads a renamed copy of a LEF whose library the
+database already holds.

@@ -460,6 +460,19 @@ proc refresh_block_masters {lef_files} {
   set db [ord::get_db]
   set swapped 0
   foreach lef_file $lef_files {
+    # A database that took these masters once already holds a library of the
+    # file's name, so a later refresh reads a copy under a new name.
+    set name [file tail $lef_file]
+    set copy 0
+    while {[$db findLib $name] ne "NULL"} {
+      incr copy
+      set name "[file rootname [file tail $lef_file]]_$copy.lef"
+    }
+    if {$copy > 0} {
+      file mkdir $::build/refreshed_lefs
+      file copy -force $lef_file $::build/refreshed_lefs/$name
+      set lef_file $::build/refreshed_lefs/$name
+    }
     set lib [odb::read_lef $db $lef_file]
     if {$lib eq "NULL" || $lib eq ""} {
       error "refresh_block_masters: $lef_file could not be read"
