@@ -220,3 +220,12 @@ held a library named after the partitions' LEF files from the routing stage:
 
 ``refresh_block_masters`` now reads a renamed copy of a LEF whose library the
 database already holds.
+
+``clear_straps_at_pins`` now takes an optional clearance for the signal pins
+of hardened blocks; the top's routing and eco stages cut its straps 1 um
+short of every partition pin that lies within 1 um of a strap end on the same
+layer. On the fourth route's database, in a session whose database was not
+kept, it cut 25 M5 straps under lane_north's lower edge (13 VDD, 12 VSS),
+among them the VDD strap at x = 190.632 um of the short, each to end at
+y = 135.35 um, and removed 20 vias at their ends. The fourth route's layout
+does not have that cut: it reaches the next route.

@@ -18,6 +18,11 @@ foreach name {tx_clk tx_rst_n} {
 # route on M2 to M7, M1 holding only the cells' own pins
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The top's M5 straps end 0.1 um under lane_north's edge pins, some on the
+# pin's own track; they stop 1 um short of every partition pin, so that the
+# route can come in on M5 (the fourth route left one short there).
+clear_straps_at_pins 0.08 0.12 1.0
+
 # SRAM clocks on free leaves
 # A tree stage that hung an SRAM's clock pin on a leaf behind a clock gate
 # left the bank stopped whenever that gate is off. Such pins are moved to the

@@ -78,7 +78,13 @@ if {[info exists ::env(FLOW_ECO_REPAIR)] && !$::env(FLOW_ECO_REPAIR) && ($setup_
 }
 
 # Supply straps that touch an edge pin stop short of it; this needs no routing.
-set straps_cut [clear_straps_at_pins]
+# At the top, the partitions' edge pins count too: a top strap that ends
+# under such a pin on its own track leaves the route no way in.
+if {$level eq "calmar_ll"} {
+  set straps_cut [clear_straps_at_pins 0.08 0.12 1.0]
+} else {
+  set straps_cut [clear_straps_at_pins]
+}
 
 # Output ports driven straight from logic take a port buffer.
 set bare [unbuffered_output_ports]

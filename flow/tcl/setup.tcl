@@ -248,7 +248,7 @@ proc place_pin_on_track {name layer x y} {
 # spacing on M5 is 0.072 um) then stops clearance um before the pin's inner end,
 # and the vias under the removed piece go with it. Returns the number of
 # straps cut.
-proc clear_straps_at_pins {{near 0.08} {clearance 0.12}} {
+proc clear_straps_at_pins {{near 0.08} {clearance 0.12} {block_clearance 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gap [expr {round($clearance * $dbu)}]
@@ -260,9 +260,39 @@ proc clear_straps_at_pins {{near 0.08} {clearance 0.12}} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend pins [list [$bterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend pins [list [$bterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $gap $reach]
       }
     }
+  }
+  # With block_clearance, the signal pins of hardened blocks count too. A
+  # strap that runs on a block pin's own track has to stop far enough short of
+  # it for the route to come in on that layer from the side, so these pins
+  # take the wider clearance, and a strap that ends within it is cut too.
+  if {$block_clearance > 0} {
+    set block_gap [expr {round($block_clearance * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set mpins [[$iterm getMTerm] getMPins]
+        if {[llength $mpins] == 0} {
+          continue
+        }
+        set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
+        set box [$iterm getBBox]
+        lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $layer [$box xMin] [$box yMin] \
+          [$box xMax] [$box yMax] $block_gap $block_gap]
+      }
+    }
+  }
+  # pins by layer, so that a strap is held only against pins on its own layer
+  set pins_on {}
+  foreach pin $pins {
+    dict lappend pins_on [[lindex $pin 1] getName] $pin
   }
   set edits {}
   set doomed [dict create]
@@ -280,11 +310,11 @@ proc clear_straps_at_pins {{near 0.08} {clearance 0.12}} {
         set vertical [expr {$y1 - $y0 > $x1 - $x0}]
         set keep [list $x0 $y0 $x1 $y1]
         set hit {}
-        foreach pin $pins {
-          lassign $pin name pin_layer px0 py0 px1 py1
-          if {$pin_layer ne $layer} {
-            continue
-          }
+        if {![dict exists $pins_on [$layer getName]]} {
+          continue
+        }
+        foreach pin [dict get $pins_on [$layer getName]] {
+          lassign $pin name pin_layer px0 py0 px1 py1 gap reach
           # touching, or closer than near
           if {$px0 >= $x1 + $reach || $px1 <= $x0 - $reach || $py0 >= $y1 + $reach || $py1 <= $y0 - $reach} {
             continue
