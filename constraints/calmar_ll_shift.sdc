@@ -14,13 +14,15 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] calmar_ll_common.tcl]
 
 # The tester drives and samples every port on the shift clock, and gives the outside half the period.
-# Its resets come from the same clock, so in this mode they are timed as inputs.
+# The resets keep no input delay here, as in functional mode. Their paths into the reset synchronizers
+# carry the 0.7 ns crossing bound, which would count a 5 ns input delay into the path and could never
+# be met (the first whole run on the top's layout missed by 4.9 to 5.3 ns there).
 
 # rx_rclk ports
 foreach lane {0 1 2 3} {
     set inside [expr {0.5 * [get_property [get_clocks rx_rclk$lane] period]}]
     set outside [at_mean_arrival rx_rclk$lane]
-    set receive_inputs [get_ports "phy_rx${lane}_data* rx_rst${lane}_n"]
+    set receive_inputs [get_ports "phy_rx${lane}_data*"]
     set_input_delay {*}$outside -max $inside $receive_inputs
     set_input_delay {*}$outside -min 0 $receive_inputs
 }
@@ -28,15 +30,13 @@ foreach lane {0 1 2 3} {
 # tx_clk ports
 set inside [expr {0.5 * [get_property [get_clocks tx_clk] period]}]
 set outside [at_mean_arrival tx_clk]
-set_input_delay {*}$outside -max $inside [get_ports tx_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports tx_rst_n]
 set_output_delay {*}$outside -max $inside [get_ports phy_tx*]
 set_output_delay {*}$outside -min 0 [get_ports phy_tx*]
 
 # core_clk ports
 set inside [expr {0.5 * [get_property [get_clocks core_clk] period]}]
 set outside [at_mean_arrival core_clk]
-set core_inputs [concat [get_ports core_rst_n] [get_ports -filter "direction == input" fab_*]]
+set core_inputs [get_ports -filter "direction == input" fab_*]
 set core_outputs [get_ports -filter "direction == output" fab_*]
 set_input_delay {*}$outside -max $inside $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
@@ -46,7 +46,7 @@ set_output_delay {*}$outside -min 0 $core_outputs
 # pclk ports
 set inside [expr {0.5 * [get_property [get_clocks pclk] period]}]
 set outside [at_mean_arrival pclk]
-set apb_inputs [concat [get_ports presetn] [get_ports -filter "direction == input" apb_*]]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
 set apb_outputs [get_ports -filter "direction == output" apb_*]
 set_input_delay {*}$outside -max $inside $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs

@@ -43,7 +43,21 @@ SCAN_NETLIST_lane_east ?= build/lane_east/$(SCAN_STAGE).v
 SCAN_NETLIST_lane_north ?= build/lane_north/$(SCAN_STAGE).v
 SCAN_NETLIST_calmar_ll ?= build/calmar_ll/$(SCAN_STAGE).v
 SCAN_LINK_calmar_ll ?= $(SCAN_NETLIST_lane_east) $(SCAN_NETLIST_lane_north)
-SCAN_MODELS = $(ASAP7_CELL_MODELS) $(SIM_SRAM_MODEL)
+# In a simulation without delays, a flop behind a deeper clock tree (the top's
+# tree has strings of delay buffers) takes its clock edge after its neighbour
+# up the chain has already changed, and takes that new bit: the chain loses
+# bits that a real shift keeps. The scan shift therefore reads the kit's
+# sequential models with 10 ps from clock to Q. The copy is written under
+# build/ at run time from the kit's own file; clock gates keep their
+# undelayed outputs.
+ASAP7_SEQ_MODEL := $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SCAN_SEQ_MODEL := $(SIM_BUILD)/models/asap7sc7p5t_SEQ_RVT_TT_q_delay.v
+$(SCAN_SEQ_MODEL): $(ASAP7_SEQ_MODEL)
+	@mkdir -p $(@D)
+	sed -E 's/^([[:space:]]*)buf \((QN?), /\1buf #0.01 (\2, /' $< > $@
+	@test $$(grep -c 'buf #0.01 (' $@) -eq $$(grep -cE '^[[:space:]]*buf \(QN?, ' $<) || { echo "$@: not every flop output delayed"; exit 1; }
+	@test $$(grep -c 'buf #0.01 (' $@) -gt 0 || { echo "$@: no flop output found"; exit 1; }
+SCAN_MODELS = $(filter-out $(ASAP7_SEQ_MODEL),$(ASAP7_CELL_MODELS)) $(SCAN_SEQ_MODEL) $(SIM_SRAM_MODEL)
 
 # The trace writes the bench's chain table; a chain that fails the trace is
 # left out of the simulation, and the run fails on either.
@@ -63,13 +77,13 @@ grep -q "^SCAN SHIFT PASS" $(SIM_BUILD)/$(2)/run.log || status=1; \
 exit $$status
 endef
 
-scan-shift-lane_east:
+scan-shift-lane_east: $(SCAN_SEQ_MODEL)
 	@$(call scan_shift_run,lane_east,scan_lane_east)
 
-scan-shift-lane_north:
+scan-shift-lane_north: $(SCAN_SEQ_MODEL)
 	@$(call scan_shift_run,lane_north,scan_lane_north)
 
-scan-shift-calmar_ll:
+scan-shift-calmar_ll: $(SCAN_SEQ_MODEL)
 	@$(call scan_shift_run,calmar_ll,scan_calmar_ll)
 
 scan-shift: scan-shift-lane_east scan-shift-lane_north scan-shift-calmar_ll
@@ -86,7 +100,7 @@ build/lane_east/global_place.v: build/lane_east/global_place.odb
 	$(SIM_PIN) openroad -no_init -exit $(SIM_BUILD)/write_global_place.tcl > $(SIM_BUILD)/write_global_place.log 2>&1
 
 scan-shift-bad: SCAN_NETLIST_lane_east = $(SCAN_BAD_NETLIST)
-scan-shift-bad: $(SCAN_BAD_NETLIST)
+scan-shift-bad: $(SCAN_BAD_NETLIST) $(SCAN_SEQ_MODEL)
 	@mkdir -p $(SIM_BUILD)
 	! ( $(call scan_shift_run,lane_east,scan_bad_enable,--edit tests/cases/scan_enable_stuck.edit) ) \
 	  > $(SIM_BUILD)/scan_bad_enable.log 2>&1

@@ -78,6 +78,11 @@ scheme = "qualified"
 from = ["u_reg_file.response_data", "u_reg_file.response_error"]
 reason = "the response words are held in core_clk while the acknowledge toggle crosses, and the APB side reads them a cycle after its synchronizer"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address of 32-bit registers and its bits 1:0 are ignored (Interface, APB registers)"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

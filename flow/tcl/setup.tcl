@@ -489,6 +489,7 @@ proc buffer_output_port {bterm x y} {
 proc refresh_block_masters {lef_files} {
   set db [ord::get_db]
   set swapped 0
+  set fresh {}
   foreach lef_file $lef_files {
     # A database that took these masters once already holds a library of the
     # file's name, so a later refresh reads a copy under a new name.
@@ -508,6 +509,7 @@ proc refresh_block_masters {lef_files} {
       error "refresh_block_masters: $lef_file could not be read"
     }
     foreach master [$lib getMasters] {
+      dict set fresh [$master getName] $master
       foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] eq [$master getName] && [$inst getMaster] ne $master} {
           if {![$inst swapMaster $master]} {
@@ -518,6 +520,24 @@ proc refresh_block_masters {lef_files} {
       }
     }
   }
-  puts "refresh_block_masters: $swapped instances take the masters of [join $lef_files {, }]"
+  # The old masters of those names go once no instance uses them, so that a
+  # reader of the database that looks a master up by name finds the new one
+  # (with the old one still in the database, sign-off's macros check found
+  # lane_north's VDD and VSS pins different from its LEF).
+  set removed 0
+  set used {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set used [$inst getMaster] 1
+  }
+  foreach lib [$db getLibs] {
+    foreach master [$lib getMasters] {
+      if {[dict exists $fresh [$master getName]] && [dict get $fresh [$master getName]] ne $master &&
+          ![dict exists $used $master]} {
+        odb::dbMaster_destroy $master
+        incr removed
+      }
+    }
+  }
+  puts "refresh_block_masters: $swapped instances take the masters of [join $lef_files {, }]; $removed old masters removed"
   return $swapped
 }

@@ -15,11 +15,11 @@ with 12 SRAMs.
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow of every level are in. Both partitions are routed,
 written to GDS and signed off (SIGNOFF PASS in whole runs, both modes). The
-top is placed, its clock tree is built and it is routed globally with no
-overflow. Its detailed routing ran to the router's last iteration with seven
-markers left, all at lane_north's old strap ends, and the database was then
-lost to the stage's unrouted-net test, so the top has no GDS or sign-off run
-yet; its clock tree misses the insertion limit.
+top is routed (one short left), written to GDS, and its first whole sign-off
+run is under way; the checks it has reported so far and their misses are in
+`signoff/pending` and `runs/calmar_ll_signoff.rst`. The top's routed clock
+tree misses the insertion limit; a new tree that meets it at global routing is
+built but not yet routed in detail. RTL freeze is declared at `3016b45`.
 
 ## Targets and results
 
@@ -31,9 +31,11 @@ then repaired by the eco stage of `ad94e07`. Their sign-off figures come from
 the whole runs at `938fda9` (lane_east) and `ad94e07` (lane_north) and are in
 `runs/signoff.csv`. Their netlists were synthesized from the lane RTL of
 `3f40ba2`; the one later lane change (`3016b45`) touches only simulation code,
-and the sign-off command's equivalence checks pass on it. The top's figures
-come from the flow at `938fda9` on the RTL of `3016b45`, its tree studies
-from `ad94e07`. runs/README.rst lists the runs.
+and the sign-off command's equivalence checks pass on it. lane_east's whole run was repeated at `dcfc644` on the current bench
+(SIGNOFF PASS, figures unchanged). The top was built up to global routing by
+the flow of `938fda9` on the RTL of `3016b45`, and routed, finished and
+written to GDS by the flow of `4971c35`; its fourth clock tree comes from the
+flow of `48a1b95`. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -46,15 +48,15 @@ from `ad94e07`. runs/README.rst lists the runs.
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 49,723 | met, 2.5% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | both partitions' final netlists: 6 chains each pass | top not run |
+| scan shift through every chain | no wrong bit | the top's final netlist with both partitions' final netlists: 40 chains, no wrong bit; lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | top's registers 485.7 to 682.4 ps after the tree, all sinks 337.1 to 712.9 ps after global routing (estimates) | open |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | routed top (third tree): 288.8 to 647.8 ps at the top's clock pins (SS, extracted); fourth tree at global routing, flat: 486.8 to 578.3 ps (SS), 296.5 to 366.7 ps (FF) | open: the fourth tree meets both at global routing, not routed yet |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5% (own script) | met in both partitions |
-| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1% (own script), top 51.9% at floorplan | met |
+| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 10.1% of 56,202 (own script, final layouts) | met |
+| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 51.7% at placement (own script); channels 10.22 and 10.08 um | met |
 | static IR drop | 3% per rail over both levels | both partitions pass alone | top not run |
 | protocol models | no error | both pass (`make model`) | met |
 
@@ -70,30 +72,43 @@ partitions through GDS and whole sign-off runs, both signed off. A run of
 32 minutes, on a machine that was routing at the same time.
 
 Open, each listed in `signoff/pending`:
-- The top has no routed database. Its detailed routing ran all 64 iterations
-  (19,303 markers after the first, 13 after the fifth) and ended with seven,
-  all on lane_north's M5 edge pins beside the old ends of its supply straps,
-  where the top had the partition's first LEF. The stage then stopped on its
-  unrouted-net test before saving. It now saves first, and the top's routing
-  and eco stage read the partitions' current LEFs. After global routing the
-  top has setup WNS -102.3 ps (162 endpoints, slow corner); read with the
-  partitions' final views, -88.9 ps, with hold met at the PHY pins.
-- The top's core_clk tree reaches its registers 485.7 to 682.4 ps after the
-  port (after the tree, estimates), over the 595 ps limit. The tree builder
-  takes the 188 clock gates as macro sinks, pads the register tree with
-  strings of delay buffers to balance against them, and the gated branches
-  still end about 100 ps behind; holding the partitions' pins back changes
-  little, and `-balance_levels` nothing (`runs/calmar_ll_cts.rst`). tx_clk
-  has 178.5 ps of skew for the same reason. 128 of the 162 setup misses are
-  the fab_out registers fed from the late receive banks. The top's eco stage
-  leaves timing misses to the tree. Flat insertion and skew across the levels
-  are not measured yet.
+- The top's fourth route (third clock tree, SRAM clocks mended) ended with
+  one short: the top's M5 VDD strap ends 0.1 um under lane_north's edge pin
+  `txl_block[7]` on its own track (`runs/calmar_ll_route.rst`). Extracted, it
+  has setup WNS -33.8 ps (136 endpoints, SS) and hold -18.7 / -37.5 ps
+  (SS / FF). The routing and eco stages now stop the top's straps 1 um short
+  of partition pins; that is not in this layout.
+- The top's first whole sign-off run (`signoff run signoff/calmar_ll.toml
+  -j 14 --record`) failed so far on structure (apb_paddr[1:0] unread, now
+  under `[[allow]]` with the specification's reason), parasitics (the 264 PHY
+  nets join the partitions' pins through the ports' own shapes, without a
+  wire), electrical (slew on the unbuffered core_rst_n net; port buffers,
+  which the check looks for outside the partitions, listed as a tool row),
+  slack (fab_out_ready setup -35.3 ps; hold at replay bank 3's SRAM address
+  pins; shift-mode reset paths, whose input delays are now taken out), lvs
+  (the one short) and macros (two partitions 0.006 and 0.042 um over the die
+  edge; lane_north's first master still in the database). Its other checks
+  had not reported when these records were written. `runs/calmar_ll_signoff.rst`
+  holds the tool's lines.
+- The top's routed core_clk tree reaches its clock pins at 288.8 to 647.8 ps
+  (SS, extracted), over the 595 ps limit. A fourth tree (strong gates for
+  wide branches, trimmed delay buffers, padded early sinks) meets 595/100 ps
+  flat at global routing (486.8 to 578.3 ps at SS, 296.5 to 366.7 ps at FF),
+  with setup -28.9 ps and hold met; it is not routed in detail yet
+  (`runs/calmar_ll_cts.rst`). Six of the twelve SRAMs had been hung on gated
+  leaves by the tree script; the routed layout has them mended, and the new
+  tree hangs them on free leaves only.
 - The eco stage's reroute is two full passes of the router (an hour on
   lane_north with four threads), because the router reads the untouched
   nets back with spacing markers that it does not mend (575 on lane_north,
   none of them in sign-off's deck).
-- Flat timing, the summed IR drop and the top's scan shift have not run,
-  because the top has no routed layout.
+- Flat timing, the flat clock-tree figure and the summed IR drop read the
+  top's whole sign-off run and have not run yet.
+- lane_east's build folder lost its early stages (synthesis, floorplan, power
+  grid and scan report were rebuilt by a make target's prerequisites, and the
+  rebuild was stopped before placement). Its final layout, views and GDS are
+  untouched, but its scan-shift trace now fails its comparison with the
+  rewritten scan report, although the final netlist shifts every chain.
 - Mutants that survive: in the top's bench a read-pointer decode bit of the
   elastic buffer (it makes the buffer report full two entries early, which
   the specification does not define) and a start-position select in
@@ -108,8 +123,11 @@ Open, each listed in `signoff/pending`:
   while packets wait (11 of 14 rounds reach the window); the check that every
   link-request carries the tag of the packet behind it is one-sided, and no
   run now sends a packet with non-zero pad bytes (`doc/verification.rst`).
-- RTL freeze is not declared: the top's clock tree and setup misses may still
-  call for RTL changes.
+
+RTL freeze is declared at commit `3016b45`, the last RTL change: the misses of
+the top's routed layout come from its clock tree, constraints and floorplan,
+not from the RTL. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ## Running
 
