@@ -222,6 +222,26 @@ hold repair where no tree is built.
      - 7 router markers, all at lane_north's edge pins
      - not recorded
      - not recorded
+   * - dr-top4
+     - calmar_ll, detailed routing of gr-top3 with the SRAM clocks mended, eleven threads; eco (masters only) and finish
+     - GDS; first whole sign-off run (failures in ``calmar_ll_signoff.rst``)
+     - -33.8 ps (extracted)
+     - -1,087.6 ps
+     - -18.7 ps (fast -37.5 ps)
+     - 0
+     - 1 router marker (a short at a top strap end under a partition pin)
+     - 56,202 in the top
+     - 45,054 of 85,453 um2, 52.7%
+   * - gr-top4
+     - calmar_ll, fourth clock tree (strong gates, trimmed delay buffers, padded early sinks) and global routing, in a build folder of its own
+     - global routing
+     - -28.9 ps
+     - -1,235.6 ps
+     - +9.1 ps (fast +5.0 ps)
+     - 0
+     - not routed in detail
+     - not recorded
+     - not recorded
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -243,5 +263,7 @@ the partitions' sign-off runs in ``lane_east_signoff.rst`` and
 ``lane_north_signoff.rst``. ``signoff.csv`` holds the sign-off command's
 figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
-routed partitions of runs r2-east and e-north, and ``calmar_ll_placed.png``
-now shows the placement of run p-top3.
+routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
+shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
+own routing of run dr-top4 (the partitions as outlines). The top's first
+sign-off run is in ``calmar_ll_signoff.rst``.
