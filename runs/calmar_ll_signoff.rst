@@ -51,6 +51,18 @@ the run had reported when this record was written:
            fail inside: 2 macros are not placed inside the die: u_lane0 at (79.65, 288.096), u_lane3 at (231.216, 136.35)
            fail lef/lane_north: 2 differences from the LEF that the layout was made with: pin VSS, pin VDD
    PASS  power        9 of 9 items passed, 2853 s
+   FAIL  clocks       17 of 22 items passed, 3565 s
+           fail port_skew/func/SS/core_clk: 0.074765 ns (at most 0.04444), u_tx_control.s2_payload_q[3][2]$_DFF_P_/CLK at 0.4614, mean 0.5362; 3 of 325 port registers over
+           fail slew/func/TT: 88.854 ps (at most 60), u_replay_queue.in_data_q[31]$_DFF_P_/CLK; 11 of 8761 pins over
+           fail port_skew/func/TT/core_clk: 0.057474 ns (at most 0.04444), u_striper.txl_block[141]$_DFF_P_/CLK at 0.343, mean 0.4005; 3 of 325 port registers over
+           fail port_skew/func/FF/core_clk: 0.051 ns (at most 0.04444), u_striper.txl_block[141]$_DFF_P_/CLK at 0.2735, mean 0.3245; 3 of 325 port registers over
+           fail slew/shift/TT: 88.854 ps (at most 60), u_replay_queue.in_data_q[31]$_DFF_P_/CLK; 11 of 8761 pins over
+   FAIL  constrained  18 of 19 items passed, 3566 s
+           fail input_delay/shift: 4 inputs have no set_input_delay: rx_rst0_n, rx_rst1_n, rx_rst2_n, rx_rst3_n
+   PASS  sdc          28 of 28 items passed, 3569 s
+   FAIL  rtl          4 of 6 items passed, 3817 s
+           fail registers: 3191 of 8636 registers' next states differ from the RTL: u_replay_queue.fill_q[1][0], u_replay_queue.fill_q[1][1], u_replay_queue.fill_q[1][2], u_replay_queue.fill_q[1][3], u_replay_queue.fill_q[1][4] and 3
+           fail macros: 9 of 2168 macro inputs differ from the RTL: u_lane3/core_srst_n, u_lane3/tx_srst_n, u_lane3/txl_write, u_lane2/core_srst_n, u_lane2/tx_srst_n and 4 more
 
 What each failure is:
 
@@ -71,6 +83,21 @@ What each failure is:
   5 ns input delay into the 0.7 ns crossing bound (-4.7 to -5.3 ns); the top's
   shift constraints now leave the resets without input delay, as the
   partitions' do, and as the top's functional constraints do.
+* clocks: three port registers stand more than 44.4 ps from the clock's mean
+  port arrival (worst 74.8 ps at SS), and 11 clock pins see 88.9 ps of slew at
+  TT against 60 ps, on the third tree.
+* constrained: this check ran after the shift constraints had been edited
+  during the run, and it read the edit, which had also taken the receive
+  resets' input delays out. Those go straight to the partitions and keep
+  their input delays again; ``signoff run --only constrained,structure`` on
+  the same layout checks that (``build/signoff_runs/calmar_ll_constrained``).
+* rtl: the comparison with the RTL found no partner for 161 RTL registers
+  (among them ``u_destriper.beat_data`` and ``u_replay_queue.fill_q``, which
+  synthesis merges or renames) and 132 netlist registers (among them
+  ``_88254_``), and 3,191 next states and 9 partition inputs could not be
+  proved through them. equiv (synthesized against final netlist) and the 24
+  gate-level runs on the final netlist pass; the names that synthesis loses
+  must be kept for this check.
 * lvs: the one short of the route.
 * macros: the floorplan places the far partitions with ``place_macro``,
   which snapped u_lane0 0.006 um above the die's top edge and u_lane3 0.042 um

@@ -86,9 +86,13 @@ Open, each listed in `signoff/pending`:
   which the check looks for outside the partitions, listed as a tool row),
   slack (fab_out_ready setup -35.3 ps; hold at replay bank 3's SRAM address
   pins; shift-mode reset paths, whose input delays are now taken out), lvs
-  (the one short) and macros (two partitions 0.006 and 0.042 um over the die
-  edge; lane_north's first master still in the database). Its other checks
-  had not reported when these records were written. `runs/calmar_ll_signoff.rst`
+  (the one short), macros (two partitions 0.006 and 0.042 um over the die
+  edge; lane_north's first master still in the database), clocks (three port
+  registers off the mean arrival, clock slew at TT), constrained (it read a
+  shift-constraint edit made during the run, since corrected) and rtl (161 RTL
+  and 132 netlist registers without a partner, so 3,191 next states are not
+  proved; equiv and the gate-level runs pass). Its other checks had not
+  reported when these records were written. `runs/calmar_ll_signoff.rst`
   holds the tool's lines.
 - The top's routed core_clk tree reaches its clock pins at 288.8 to 647.8 ps
   (SS, extracted), over the 595 ps limit. A fourth tree (strong gates for
