@@ -7,8 +7,8 @@ First whole run
 ``signoff run signoff/calmar_ll.toml -j 14 --record --out build/signoff/calmar_ll``
 started on the top's fourth route (``runs/calmar_ll_route.rst``: third clock
 tree, SRAM clocks mended, one short) with the partitions' signed-off layouts
-and views, at commit ``4971c35``. The lines below are the tool's, as far as
-the run had reported when this record was written:
+and views, at commit ``4971c35``, and ended after 89 minutes on 14 cores.
+The tool's lines (the shift-mode repeats of a failure left out):
 
 .. code-block:: text
 
@@ -63,6 +63,19 @@ the run had reported when this record was written:
    FAIL  rtl          4 of 6 items passed, 3817 s
            fail registers: 3191 of 8636 registers' next states differ from the RTL: u_replay_queue.fill_q[1][0], u_replay_queue.fill_q[1][1], u_replay_queue.fill_q[1][2], u_replay_queue.fill_q[1][3], u_replay_queue.fill_q[1][4] and 3
            fail macros: 9 of 2168 macro inputs differ from the RTL: u_lane3/core_srst_n, u_lane3/tx_srst_n, u_lane3/txl_write, u_lane2/core_srst_n, u_lane2/tx_srst_n and 4 more
+   FAIL  ir           0 of 2 items passed, 3553 s
+           fail drop/VDD: 3.2917 % (at most 2), 23 mV at clkbuf_leaf_580_core_clk_regs (70.956, 51.3)
+           fail drop/VSS: 4.3124 % (at most 2), 30.2 mV at u_replay_queue.g_bank[2].u_bank.u_ram (18.36, 61.92)
+   FAIL  drc          3 of 4 items passed, 5018 s
+           fail rule/M5.AUX.3: 2 of 'M5 may not bend' at (190.66, 136.25) in calmar_ll, (190.68, 136.25) in calmar_ll; stock blocks have none
+   FAIL  routing      4 of 6 items passed, 5351 s
+           fail rules/Short/M5: 1 in /var/cache/calmar-ll/build/signoff/calmar_ll/routing/violations.txt: VDD and txl_block[141] at 190.668 136.233 um
+           fail shorts: 1 shorts: VDD to txl_block[141] on M5 at 190.668 136.239 um
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL calmar_ll (not signed off): 17 passed; failed: rtl, structure, macros, routing, ir, drc, lvs, parasitics, slack, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
 
 What each failure is:
 
@@ -98,7 +111,12 @@ What each failure is:
   proved through them. equiv (synthesized against final netlist) and the 24
   gate-level runs on the final netlist pass; the names that synthesis loses
   must be kept for this check.
-* lvs: the one short of the route.
+* lvs, routing and drc: the one short of the route, and two 'M5 may not bend'
+  markers at the same spot.
+* ir: static drop 3.29% on VDD and 4.31% on VSS against 2%, worst at a leaf
+  clock buffer and at replay bank 2's SRAM beside the left edge, 30 um from the
+  nearest VSS bump column. Each bump is one source point on the one M9 strap
+  of its rail that runs under it.
 * macros: the floorplan places the far partitions with ``place_macro``,
   which snapped u_lane0 0.006 um above the die's top edge and u_lane3 0.042 um
   past its right edge. The LEF difference of lane_north is in its supply pins:

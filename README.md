@@ -15,9 +15,9 @@ with 12 SRAMs.
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow of every level are in. Both partitions are routed,
 written to GDS and signed off (SIGNOFF PASS in whole runs, both modes). The
-top is routed (one short left), written to GDS, and its first whole sign-off
-run is under way; the checks it has reported so far and their misses are in
-`signoff/pending` and `runs/calmar_ll_signoff.rst`. The top's routed clock
+top is routed (one short left) and written to GDS, and its first whole
+sign-off run ended SIGNOFF FAIL with 17 checks passed and 12 failed; each
+miss is in `signoff/pending` and `runs/calmar_ll_signoff.rst`. The top's routed clock
 tree misses the insertion limit; a new tree that meets it at global routing is
 built but not yet routed in detail. RTL freeze is declared at `3016b45`.
 
@@ -51,13 +51,14 @@ flow of `48a1b95`. runs/README.rst lists the runs.
 | scan shift through every chain | no wrong bit | the top's final netlist with both partitions' final netlists: 40 chains, no wrong bit; lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 passed, 12 failed (first whole run with `--record`, on the layout of `4971c35`) | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | routed top (third tree): 288.8 to 647.8 ps at the top's clock pins (SS, extracted); fourth tree at global routing, flat: 486.8 to 578.3 ps (SS), 296.5 to 366.7 ps (FF) | open: the fourth tree meets both at global routing, not routed yet |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
 | SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 10.1% of 56,202 (own script, final layouts) | met |
 | starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 51.7% at placement (own script); channels 10.22 and 10.08 um | met |
-| static IR drop | 3% per rail over both levels | both partitions pass alone | top not run |
+| static IR drop | 3% per rail over both levels | VDD 3.43%, VSS 4.47% (top 3.29% and 4.31% in its first whole run, partitions 0.14% and 0.16%) | open |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
@@ -79,7 +80,7 @@ Open, each listed in `signoff/pending`:
   (SS / FF). The routing and eco stages now stop the top's straps 1 um short
   of partition pins; that is not in this layout.
 - The top's first whole sign-off run (`signoff run signoff/calmar_ll.toml
-  -j 14 --record`) failed so far on structure (apb_paddr[1:0] unread, now
+  -j 14 --record`, SIGNOFF FAIL, 17 passed) failed on structure (apb_paddr[1:0] unread, now
   under `[[allow]]` with the specification's reason), parasitics (the 264 PHY
   nets join the partitions' pins through the ports' own shapes, without a
   wire), electrical (slew on the unbuffered core_rst_n net; port buffers,
@@ -91,8 +92,10 @@ Open, each listed in `signoff/pending`:
   registers off the mean arrival, clock slew at TT), constrained (it read a
   shift-constraint edit made during the run, since corrected) and rtl (161 RTL
   and 132 netlist registers without a partner, so 3,191 next states are not
-  proved; equiv and the gate-level runs pass). Its other checks had not
-  reported when these records were written. `runs/calmar_ll_signoff.rst`
+  proved; equiv and the gate-level runs pass), routing, lvs and drc (the one
+  short) and ir (VDD 3.29%, VSS 4.31% against 2%). bench, coverage, mutants,
+  gatesim (24 runs on the final netlist), equiv, crossings, grid, power, sdc
+  and exceptions passed. `runs/calmar_ll_signoff.rst`
   holds the tool's lines.
 - The top's routed core_clk tree reaches its clock pins at 288.8 to 647.8 ps
   (SS, extracted), over the 595 ps limit. A fourth tree (strong gates for
@@ -106,8 +109,13 @@ Open, each listed in `signoff/pending`:
   lane_north with four threads), because the router reads the untouched
   nets back with spacing markers that it does not mend (575 on lane_north,
   none of them in sign-off's deck).
-- Flat timing, the flat clock-tree figure and the summed IR drop read the
-  top's whole sign-off run and have not run yet.
+- The own checks on the top's first whole run fail: summed IR drop VDD 3.43%
+  and VSS 4.47% over 3% (the top's own 3.29% and 4.31% fail sign-off's 2%);
+  the flat clock tree core_clk 647.8 ps insertion and 207.7 ps skew, tx_clk
+  134.4 ps skew (slow, func); flat timing -740.8 ps setup and -312.5 ps hold,
+  but at crossings inside the partitions that the flat run leaves unexcepted,
+  since it reads only the top's constraints (the script must apply the
+  partitions' own exceptions first).
 - lane_east's build folder lost its early stages (synthesis, floorplan, power
   grid and scan report were rebuilt by a make target's prerequisites, and the
   rebuild was stopped before placement). Its final layout, views and GDS are
@@ -147,6 +155,6 @@ OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
 | `make final` | the lanes to GDS with their timing views; `make final-calmar_ll` the top |
 | `make signoff` | every level to GDS, the sign-off command on each, then the floorplan, clock tree, Gray bus, flat timing, SLVT, utilization, IR, reset and scan shift checks |
 
-The sign-off command's figures for both partitions are recorded in
+The sign-off command's figures for every level are recorded in
 `runs/signoff.csv`, written by `signoff run signoff/LEVEL.toml --record`.
 `build/` holds every product and is not committed.
