@@ -31,12 +31,54 @@ source $::env(FLOW_DIR)/tcl/clock_tree.tcl
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+set_flow_parasitics
+set_flow_dont_use
+set_flow_derates
+
+# slew with margin
+# Sign-off's extracted slews ran up to 10% over the global route's estimate
+# on long nets, so slew is repaired here to 80% of the limit. The tie nets
+# are left to the next step. (The global routes are read back by an empty
+# incremental round first; repair_design then builds its trees from them.)
 global_route -start_incremental
-if {[mend_sram_clocks fakeram_256x128 core_clk core_clk 25000] > 0} {
-  detailed_placement
-  check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+set tie_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        [$iterm getNet] setDoNotTouch 1
+        lappend tie_nets [$iterm getNet]
+      }
+    }
+  }
 }
-global_route -end_incremental -congestion_report_file $build/reports/detail_route_sram_clocks.rpt
+repair_design -slew_margin 20
+foreach net $tie_nets {
+  $net setDoNotTouch 0
+}
+
+global_route -start_incremental
+set mended [mend_sram_clocks fakeram_256x128 core_clk core_clk 25000]
+
+# constants
+# Synthesis left one TIEHI and one TIELO for the whole top, each wired across
+# 120 to 200 um of die to 8 or 13 pins (the reset synchronizers' D and SETN
+# among them), and sign-off read 0.46 ns of slew there against 0.32. Each
+# tie pin now gets a tie cell of its own beside it.
+set ties 0
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+  set before_ties [llength [[ord::get_db_block] getInsts]]
+  repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
+  incr ties [expr {[llength [[ord::get_db_block] getInsts]] - $before_ties}]
+}
+puts "detail_route: $mended SRAM clock pins moved, $ties tie cells added"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/detail_route_repairs.rpt
+estimate_parasitics -global_routing
+report_stage detail_route_repaired
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt]
 detailed_route {*}$route_args
 

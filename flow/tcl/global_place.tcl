@@ -42,6 +42,15 @@ if {$level ne "calmar_ll"} {
   clear_straps_at_pins
 }
 
+# constants
+# The top's netlist has one TIEHI and one TIELO for all its constant pins,
+# which sit as far as 200 um apart, so each pin gets a tie cell of its own.
+if {$level eq "calmar_ll"} {
+  foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1.0 [get_lib_pins */$tie]
+  }
+}
+
 # timing-driven placement
 global_placement -timing_driven -density $density
 global_connect

@@ -19,7 +19,9 @@ estimate_parasitics -global_routing
 report_stage global_route_initial
 
 # repair on routed wires
-repair_design
+# Extracted slews ran up to 10% over this estimate on long nets, so slew is
+# repaired to 80% of the limit.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_design.rpt
