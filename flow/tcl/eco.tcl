@@ -8,6 +8,267 @@ if {$level eq "calmar_ll"} {
   }]
 }
 
+# The die reaches the partitions
+# place_macro snaps a partition to its pins' track grid, rounding up, so that a
+# partition placed flush with the die's top or right edge can stand a few nm
+# past it. The outline then grows to the partition's edge, and the ports on
+# that edge are drawn out to it.
+proc cover_blocks_with_die {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [$die xMax]
+  set height [$die yMax]
+  set new_width $width
+  set new_height $height
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set new_width [expr {max($new_width, [$box xMax])}]
+    set new_height [expr {max($new_height, [$box yMax])}]
+  }
+  if {$new_width == $width && $new_height == $height} {
+    puts "eco: every partition lies inside the die"
+    return 0
+  }
+  set polygon [$block getDieAreaPolygon]
+  set points [$polygon getPoints]
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    if {[$point getX] == $width} {
+      $point setX $new_width
+    }
+    if {[$point getY] == $height} {
+      $point setY $new_height
+    }
+    $points set $i $point
+  }
+  $polygon setPoints $points
+  $block setDieArea $polygon
+  set moved 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$box yMax] == $height && $new_height > $height} {
+          odb::dbBox_create $pin $layer [$box xMin] $height [$box xMax] $new_height
+          incr moved
+        } elseif {[$box xMax] == $width && $new_width > $width} {
+          odb::dbBox_create $pin $layer $width [$box yMin] $new_width [$box yMax]
+          incr moved
+        }
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "eco: die grown from %.3f x %.3f to %.3f x %.3f um to reach the partitions; %d port shapes drawn out to the edge" \
+    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [expr {$new_width / double($dbu)}] [expr {$new_height / double($dbu)}] $moved]
+  return 1
+}
+
+# PHY stubs
+# A PHY port lies on its partition's own pin, so the router sees the net
+# joined and draws nothing, and extraction then finds no wire. Each such net
+# gets a stub on the pin's layer along the shared shape, the top's wire of the
+# plan's port budgets.
+proc draw_port_stubs {} {
+  set block [ord::get_db_block]
+  set drawn 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set layer [$pin_box getTechLayer]
+    set block_box {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] eq $layer} {
+          set block_box [$iterm getBBox]
+        }
+      }
+    }
+    if {$block_box eq {}} {
+      error "draw_port_stubs: [$port getName] and its partition pin share no layer"
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    set x0 [expr {max([$pin_box xMin], [$block_box xMin])}]
+    set y0 [expr {max([$pin_box yMin], [$block_box yMin])}]
+    set x1 [expr {min([$pin_box xMax], [$block_box xMax])}]
+    set y1 [expr {min([$pin_box yMax], [$block_box yMax])}]
+    if {$x1 - $x0 < 2 * $half || $y1 - $y0 < 2 * $half} {
+      error "draw_port_stubs: [$port getName] does not lie on its partition pin"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set y [expr {($y0 + $y1) / 2}]
+      $encoder addPoint [expr {$x0 + $half}] $y
+      $encoder addPoint [expr {$x1 - $half}] $y
+    } else {
+      set x [expr {($x0 + $x1) / 2}]
+      $encoder addPoint $x [expr {$y0 + $half}]
+      $encoder addPoint $x [expr {$y1 - $half}]
+    }
+    $encoder end
+    incr drawn
+  }
+  puts "eco: $drawn port nets that lie on partition pins got a stub"
+  return $drawn
+}
+
+# upper mesh
+# The grid stage now draws M8 and M9 at half the pitch that the first top
+# layouts were given; a database built before takes the missing straps and
+# their vias here. Only supply nets live above M7, so this needs no routing.
+proc fill_upper_mesh {pitch_um} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set pitch [expr {round($pitch_um * [$block getDbUnitsPerMicron])}]
+  set die [$block getDieAreaPolygon]
+  set added_straps 0
+  set added_vias 0
+  set ::upper_straps {M8 {} M9 {}}
+  foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] in {M8 M9}} {
+          dict lappend ::upper_straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set straps {M7 {} M8 {} M9 {}}
+    set vias {}
+    set via_masters {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via ne "NULL" && [regexp {^via([78])_} [$via getName] -> lower]} {
+            dict set via_masters $lower $via
+            dict set vias [list $lower [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {[dict exists $straps $layer]} {
+          dict lappend straps $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+
+    # straps at half the old pitch, where none stands yet
+    foreach layer {M8 M9} {
+      set tech_layer [$tech findLayer $layer]
+      set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
+      foreach strap [dict get $straps $layer] {
+        lassign $strap x0 y0 x1 y1
+        if {$horizontal} {
+          set candidate [list $x0 [expr {$y0 + $pitch}] $x1 [expr {$y1 + $pitch}]]
+        } else {
+          set candidate [list [expr {$x0 + $pitch}] $y0 [expr {$x1 + $pitch}] $y1]
+        }
+        lassign $candidate cx0 cy0 cx1 cy1
+        set bounds [$block getDieArea]
+        set cx0 [expr {max($cx0, [$bounds xMin])}]
+        set cy0 [expr {max($cy0, [$bounds yMin])}]
+        set cx1 [expr {min($cx1, [$bounds xMax])}]
+        set cy1 [expr {min($cy1, [$bounds yMax])}]
+        set candidate [list $cx0 $cy0 $cx1 $cy1]
+        if {$cx1 <= $cx0 || $cy1 <= $cy0 || ![inside_die $die $cx0 $cy0 $cx1 $cy1]} {
+          continue
+        }
+        set taken 0
+        foreach other [dict get $::upper_straps $layer] {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$ox0 < $cx1 && $ox1 > $cx0 && $oy0 < $cy1 && $oy1 > $cy0} {
+            set taken 1
+          }
+        }
+        if {$taken} {
+          continue
+        }
+        odb::dbSBox_create $swire $tech_layer $cx0 $cy0 $cx1 $cy1 STRIPE
+        dict lappend straps $layer $candidate
+        dict lappend ::upper_straps $layer $candidate
+        incr added_straps
+      }
+    }
+
+    # vias at every crossing of a rail's straps on neighbouring layers
+    foreach {lower upper} {M7 M8 M8 M9} number {7 8} {
+      if {![dict exists $via_masters $number]} {
+        error "fill_upper_mesh: no via$number on $net_name to copy"
+      }
+      set via [dict get $via_masters $number]
+      foreach bottom [dict get $straps $lower] {
+        lassign $bottom bx0 by0 bx1 by1
+        foreach top [dict get $straps $upper] {
+          lassign $top tx0 ty0 tx1 ty1
+          set x0 [expr {max($bx0, $tx0)}]
+          set y0 [expr {max($by0, $ty0)}]
+          set x1 [expr {min($bx1, $tx1)}]
+          set y1 [expr {min($by1, $ty1)}]
+          if {$x1 <= $x0 || $y1 <= $y0} {
+            continue
+          }
+          set present 0
+          foreach key [dict keys $vias] {
+            lassign $key via_number vx0 vy0 vx1 vy1
+            if {$via_number == $number && $vx0 < $x1 && $vx1 > $x0 && $vy0 < $y1 && $vy1 > $y0} {
+              set present 1
+              break
+            }
+          }
+          if {$present} {
+            continue
+          }
+          set box [odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE]
+          dict set vias [list $number [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+          incr added_vias
+        }
+      }
+    }
+  }
+  puts "eco: upper mesh at [format %.1f $pitch_um] um, $added_straps M8 and M9 straps and $added_vias vias added"
+}
+
+proc inside_die {polygon x0 y0 x1 y1} {
+  set points [$polygon getPoints]
+  set xs {}
+  set ys {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    lappend xs [[$points get $i] getX]
+    lappend ys [[$points get $i] getY]
+  }
+  # an L: the bounding box less the corner notch
+  set width [tcl::mathfunc::max {*}$xs]
+  set height [tcl::mathfunc::max {*}$ys]
+  if {$x0 < 0 || $y0 < 0 || $x1 > $width || $y1 > $height} {
+    return 0
+  }
+  foreach x $xs y $ys {
+    if {$x > 0 && $x < $width && $y > 0 && $y < $height} {
+      return [expr {$x1 <= $x || $y1 <= $y}]
+    }
+  }
+  return 1
+}
+
 # The last setup and hold misses are repaired on the routed database against
 # extracted parasitics. Only new and resized cells move, and the nets on their
 # pins lose their wires.
@@ -84,6 +345,12 @@ if {$level eq "calmar_ll"} {
   set straps_cut [clear_straps_at_pins 0.08 0.12 1.0]
 } else {
   set straps_cut [clear_straps_at_pins]
+}
+
+if {$level eq "calmar_ll"} {
+  cover_blocks_with_die
+  draw_port_stubs
+  fill_upper_mesh 12.5
 }
 
 # Output ports driven straight from logic take a port buffer.

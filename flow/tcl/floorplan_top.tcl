@@ -111,10 +111,22 @@ if {[llength $east] != 2 || [llength $north] != 2} {
 }
 lassign $east far_east near_east
 lassign $north near_north far_north
+# place_macro rounds a partition up onto the 48 nm grid of its pins' tracks, so
+# the far pair, flush with the die's top and right edges, is rounded down first.
+proc below {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
 place_block $near_east [expr {$left_arm - $lane_short}] $lower_arm R0
-place_block $far_east [expr {$left_arm - $lane_short}] [expr {$height - $lane_long}] R0
+place_block $far_east [expr {$left_arm - $lane_short}] [below [expr {$height - $lane_long}] 0.048] R0
 place_block $near_north $left_arm [expr {$lower_arm - $lane_short}] R0
-place_block $far_north [expr {$width - $lane_long}] [expr {$lower_arm - $lane_short}] R0
+place_block $far_north [below [expr {$width - $lane_long}] 0.048] [expr {$lower_arm - $lane_short}] R0
+set die [$block getDieArea]
+foreach lane [concat $east $north] {
+  set box [$lane getBBox]
+  if {[$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "[$lane getName] stands past the die's edge"
+  }
+}
 
 # SRAMs
 # Banks stand in mirrored pairs whose pins face a shared channel, where the

@@ -10,16 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Rails feed M5 and M6 as in the partitions; M7 to M9 carry the mesh up to the
-# bump array, whose pads sit over the M9 straps. The M9 pitch of 25 um puts a
-# strap of each rail under every staggered row of 50 um bumps.
+# bump array, whose pads sit over the M9 straps. M8 and M9 carry no signal, so
+# they run at a 12.5 um pitch, which puts two straps of a rail under most 16 um
+# pads; at 25 um the SRAM column at the left edge, 30 um from the nearest VSS
+# bump, dropped 3% on VSS.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
