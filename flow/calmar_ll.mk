@@ -12,3 +12,5 @@ export SDC_FILE = $(REPO_ROOT)/$(TOP_FLOW_SDC)
 export SYNTH_BLACKBOXES = lane_east lane_north
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# Register arrays, vectors and equal registers keep their RTL names and flops.
+export SYNTH_CANONICALIZE_TCL = $(REPO_ROOT)/flow/tcl/synth_registers.tcl

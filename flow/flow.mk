@@ -26,7 +26,7 @@ rtl_files = rtl/calmar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildc
   $(if $(filter calmar_ll,$(1)),$(sort $(wildcard $(TOP_RTL)/*.sv)))
 flow_sdc = $(if $(filter calmar_ll,$(1)),$(TOP_FLOW_SDC),$(LANE_FLOW_SDC))
 constraint_files = $(sort $(wildcard $(dir $(call flow_sdc,$(1)))*.sdc $(dir $(call flow_sdc,$(1)))*.tcl))
-orfs_config = flow/asap7.mk flow/$(1).mk $(if $(filter calmar_ll,$(1)),,flow/lane.mk)
+orfs_config = flow/asap7.mk flow/$(1).mk $(if $(filter calmar_ll,$(1)),flow/tcl/synth_registers.tcl,flow/lane.mk)
 stage_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(REPO_ROOT)/flow FLOW_LEVEL=$(1) \
   FLOW_BUILD=$(BUILD_ROOT)/$(1) FLOW_BUILD_ROOT=$(BUILD_ROOT) FLOW_SDC=$(REPO_ROOT)/$(call flow_sdc,$(1))
 openroad_stage = cd $(BUILD_ROOT)/$(1) && $(call stage_env,$(1)) $(2) \
