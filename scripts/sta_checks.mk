@@ -91,14 +91,17 @@ clock-tree-calmar_ll: $(STA_FLAT_INPUTS)
 clock-tree: $(foreach level,$(STA_LEVELS),clock-tree-$(level))
 
 # flat timing of both levels, a session for each mode and corner
+# Each partition's exceptions of the mode are applied to its instances.
+STA_FLAT_PARTITION_SDC = $(foreach level,$(STA_PARTITIONS),$(level)=$(call sta_sdc,$(level),$$mode))
 flat-timing: $(STA_FLAT_INPUTS)
 	@mkdir -p build/calmar_ll/reports $(STA_OUT)/calmar_ll
 	@status=0; for mode in $(STA_MODES); do for corner in $(STA_CORNERS); do \
 	  log=$(STA_OUT)/calmar_ll/flat_timing_$${mode}_$$corner.log; $(call corner_spef,$(STA_FLAT_SPEF)); \
 	  NETLISTS="$(STA_NETLISTS)" DESIGN=calmar_ll PARASITICS="$$spef" CORNER=$$corner MODE=$$mode \
-	  SDC=constraints/calmar_ll_$$mode.sdc REPORT=build/calmar_ll/reports/flat_timing_$${mode}_$$corner.rpt \
+	  SDC=constraints/calmar_ll_$$mode.sdc PARTITION_SDC="$(STA_FLAT_PARTITION_SDC)" \
+	  REPORT=build/calmar_ll/reports/flat_timing_$${mode}_$$corner.rpt \
 	  $(STA_RUN) sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
-	  grep -h "^FAIL\|^setup\|^hold\|^flat" $$log; done; done; exit $$status
+	  grep -h "^FAIL\|^note\|^setup\|^hold\|^flat" $$log; done; done; exit $$status
 
 # SLVT share and utilization, from the databases
 define level_check_rules
@@ -140,7 +143,9 @@ clock-tree-bad:
 flat-timing-bad:
 	@$(call expect_failure,NETLISTS=tests/cases/flat_timing_bad.v DESIGN=flat_bad \
 	  PARASITICS="tests/cases/flat_timing_bad_top.spef u_lane0=tests/cases/flat_timing_bad_lane.spef" \
-	  CORNER=slow MODE=func SDC=tests/cases/flat_timing_bad.sdc $(STA_RUN) sta -no_init -exit scripts/flat_timing.tcl,flat_timing, \
+	  CORNER=slow MODE=func SDC=tests/cases/flat_timing_bad.sdc PARTITION_SDC=flat_bad_lane=tests/cases/flat_timing_bad_lane.sdc \
+	  $(STA_RUN) sta -no_init -exit scripts/flat_timing.tcl,flat_timing, \
+	  'note u_lane0: 1 exception commands of .* applied' '3 clock and port commands dropped' \
 	  'FAIL setup slack at slow/func is .* at u_lane0/u_capture/D')
 
 slvt-bad:
