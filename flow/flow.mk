@@ -5,6 +5,8 @@ CORNERS := slow typical fast
 REPO_ROOT := $(abspath .)
 BUILD_ROOT := $(REPO_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
+# the check scripts read it from the environment
+export FLOW_HOME
 
 LANE_RTL ?= rtl/lane
 TOP_RTL ?= rtl/top
