@@ -78,6 +78,48 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/detail_route_repairs.rpt
 estimate_parasitics -global_routing
+
+# hold leftovers
+# repair_timing -hold leaves a few endpoints whose only fix is on their own
+# input (RSZ-0064), such as scan inputs fed straight from a flop's output.
+# Each gets a hold buffer in front of that pin alone.
+proc mend_hold_leftovers {cell margin_ps} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # path ends live only until the next change, so the pins are taken first
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 100 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    set name [get_full_name $pin]
+    if {![get_property $pin is_port] && [lsearch -exact -index 0 $found $name] < 0} {
+      lappend found [list $name [expr {[$path_end slack] * 1e12}]]
+    }
+  }
+  set mended 0
+  foreach item $found {
+    lassign $item name slack
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    incr mended
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    puts [format "hold mend: %s at %.1f ps takes %s" $name $slack $cell]
+  }
+  return $mended
+}
+
+global_route -start_incremental
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
+set held [mend_hold_leftovers HB2xp67_ASAP7_75t_R 5]
+set_flow_dont_use
+if {$held > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental -congestion_report_file $build/reports/detail_route_hold.rpt
+estimate_parasitics -global_routing
 report_stage detail_route_repaired
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt]
 detailed_route {*}$route_args
