@@ -70,63 +70,6 @@ proc cover_blocks_with_die {} {
   return 1
 }
 
-# PHY stubs
-# A PHY port lies on its partition's own pin, so the router sees the net
-# joined and draws nothing, and extraction then finds no wire. Each such net
-# gets a stub on the pin's layer along the shared shape, the top's wire of the
-# plan's port budgets.
-proc draw_port_stubs {} {
-  set block [ord::get_db_block]
-  set drawn 0
-  foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [$net getWire] ne "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set layer [$pin_box getTechLayer]
-    set block_box {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach geometry [$mpin getGeometry] {
-        if {[$geometry getTechLayer] eq $layer} {
-          set block_box [$iterm getBBox]
-        }
-      }
-    }
-    if {$block_box eq {}} {
-      error "draw_port_stubs: [$port getName] and its partition pin share no layer"
-    }
-    set half [expr {[$layer getWidth] / 2}]
-    set x0 [expr {max([$pin_box xMin], [$block_box xMin])}]
-    set y0 [expr {max([$pin_box yMin], [$block_box yMin])}]
-    set x1 [expr {min([$pin_box xMax], [$block_box xMax])}]
-    set y1 [expr {min([$pin_box yMax], [$block_box yMax])}]
-    if {$x1 - $x0 < 2 * $half || $y1 - $y0 < 2 * $half} {
-      error "draw_port_stubs: [$port getName] does not lie on its partition pin"
-    }
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [odb::dbWire_create $net]
-    $encoder newPath $layer ROUTED
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      set y [expr {($y0 + $y1) / 2}]
-      $encoder addPoint [expr {$x0 + $half}] $y
-      $encoder addPoint [expr {$x1 - $half}] $y
-    } else {
-      set x [expr {($x0 + $x1) / 2}]
-      $encoder addPoint $x [expr {$y0 + $half}]
-      $encoder addPoint $x [expr {$y1 - $half}]
-    }
-    $encoder end
-    incr drawn
-  }
-  puts "eco: $drawn port nets that lie on partition pins got a stub"
-  return $drawn
-}
-
 # upper mesh
 # The grid stage now draws M8 and M9 at half the pitch that the first top
 # layouts were given; a database built before takes the missing straps and
@@ -349,7 +292,6 @@ if {$level eq "calmar_ll"} {
 
 if {$level eq "calmar_ll"} {
   cover_blocks_with_die
-  draw_port_stubs
   fill_upper_mesh 12.5
 }
 
