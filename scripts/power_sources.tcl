@@ -52,9 +52,9 @@ proc on_die {x0 y0 x1 y1} {
 }
 
 # source points
-# With straps, a point lies on each M9 strap of the rail under the pad, at the
-# pad's middle row; without them, at the pad's centre, where the grid must then
-# run a strap of that rail.
+# With straps, points lie every 2 um along each M9 strap of the rail under the
+# pad, over the pad's whole height; without them, one at the pad's centre,
+# where the grid must then run a strap of that rail.
 puts "\[power\]"
 foreach {rail offset} $rails {
     set found {}
@@ -72,7 +72,14 @@ foreach {rail offset} $rails {
             foreach strap [expr {[dict exists $straps $rail] ? [dict get $straps $rail] : {}}] {
                 lassign $strap sx0 sy0 sx1 sy1
                 if {$sx1 > $x - $half && $sx0 < $x + $half && $sy0 <= $y && $sy1 >= $y} {
-                    lappend found [format {["M9", %.2f, %.2f]} [expr {($sx0 + $sx1) / 2}] $y]
+                    # the pad touches the strap along its whole height: a point
+                    # every 2 um of the strap under the pad
+                    for {set dy [expr {1 - $half}]} {$dy < $half} {set dy [expr {$dy + 2.0}]} {
+                        set py [expr {$y + $dy}]
+                        if {$py >= $sy0 && $py <= $sy1} {
+                            lappend found [format {["M9", %.2f, %.2f]} [expr {($sx0 + $sx1) / 2}] $py]
+                        }
+                    }
                     incr under
                 }
             }
@@ -81,5 +88,10 @@ foreach {rail offset} $rails {
             }
         }
     }
-    puts "sources.$rail = \[\n    [join $found ",\n    "],\n\]"
+    # one line a puts: openroad's output garbles a long string
+    puts "sources.$rail = \["
+    foreach point $found {
+        puts "    $point,"
+    }
+    puts "\]"
 }
