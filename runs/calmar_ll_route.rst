@@ -229,3 +229,79 @@ kept, it cut 25 M5 straps under lane_north's lower edge (13 VDD, 12 VSS),
 among them the VDD strap at x = 190.632 um of the short, each to end at
 y = 135.35 um, and removed 20 vias at their ends. The fourth route's layout
 does not have that cut: it reaches the next route.
+
+Fifth route
+-----------
+
+The fifth route takes the fourth clock tree (``runs/calmar_ll_cts.rst``),
+built and routed globally by the committed tree and global-route scripts of
+``48a1b95`` on the same placed database as the fourth route. Its tree and
+global-route databases were copied into the top's build folder and their
+stage hashes written by the flow's own rule; detailed routing, eco, finishing
+and the GDS then ran by ``make`` (``be666aa`` for routing).
+
+Before detailed routing the stage now repairs what the first whole sign-off
+run found at the top's constants and long nets. Synthesis had left one TIEHI
+and one TIELO, wired across 120 to 200 um to 13 and 8 pins, among them the D
+and SETN pins of the reset synchronizers (0.46 ns of slew against 0.32):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 36 slew violations.
+   [INFO RSZ-0039] Resized 19 instances.
+   [INFO RSZ-0038] Inserted 11 buffers in 18 nets.
+   [INFO RSZ-0042] Inserted 13 tie TIEHIx1_ASAP7_75t_L instances.
+   [INFO RSZ-0042] Inserted 8 tie TIELOx1_ASAP7_75t_L instances.
+   detail_route: 0 SRAM clock pins moved, 19 tie cells added
+
+Slew is repaired there to 80% of the limit, since sign-off's extraction read
+up to 10% more than the global route's estimate on long nets. A first try
+repaired inside the incremental routing round and stopped (``RSZ-0074 Failed
+to build tree from global routes``); the repair now runs on the routes read
+back by an empty round, and the ties follow in a round of their own.
+
+Detailed routing took 3 h 17 min on eleven threads and ended clean after
+seven iterations, against 51 iterations and one short for the fourth route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 18937.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 66.      (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 6)
+   [INFO DRT-0267] cpu time = 31:25:56, elapsed time = 03:17:22, memory = 26322.59 (MB), peak = 30839.88 (MB)
+   Total wire length = 618092 um.
+
+Read in the eco stage against the extracted layout (``reports/eco_before.rpt``):
+
+.. code-block:: text
+
+   corner   check    WNS (ps)     TNS (ps)   failing
+   slow     setup       -22.5       -181.1        33
+   slow     hold        -41.5       -108.2        16
+   fast     setup       132.9          0.0         0
+   fast     hold        -31.7       -586.3        74
+
+   corner   clock     shortest  insertion     skew
+   slow     core_clk     380.6      522.2    141.6
+   slow     tx_clk       186.1      318.9    132.8
+
+The latency figures stop at the top's clock pins, the partitions' own tree
+not included. The eco stage left timing unrepaired again
+(``FLOW_ECO_REPAIR=0``), since its reroute costs two full passes of the router.
+It grew the die by 0.042 um to the right and 0.006 um upwards, to the edges
+of u_lane3 and u_lane0, drew the 83 APB ports on the top edge out to it, and
+added the M8 and M9 straps at 12.5 um (52 straps, 1,431 vias).
+
+A first eco stage also drew a stub on each of the 264 PHY nets, along the
+shape that the port shares with its partition pin. The finishing stage's
+extraction then stopped:
+
+.. code-block:: text
+
+   [ERROR ODB-0420] tmg_conn::detachTilePins: tilepin inside iterm.
+   Error: finish.tcl, 24 ODB-0420
+
+OpenRCX refuses a wired net whose port lies inside an instance pin, so the
+stubs were taken out and the PHY nets stay without a wire in this layout. The
+cure is in the floorplan: the partitions set back from the notch edge, so
+that each port has its own shape at the edge and the router draws the wire.
