@@ -11,8 +11,9 @@ if {$level eq "calmar_ll"} {
 # The die reaches the partitions
 # place_macro snaps a partition to its pins' track grid, rounding up, so that a
 # partition placed flush with the die's top or right edge can stand a few nm
-# past it. The outline then grows to the partition's edge, and the ports on
-# that edge are drawn out to it.
+# past it. The outline then grows to the partition's edge. The ports on that
+# edge stay where they are, a few nm inside it: a second shape drawn out to the
+# edge left extraction 81 APB nets with partial parasitics.
 proc cover_blocks_with_die {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -46,27 +47,9 @@ proc cover_blocks_with_die {} {
   }
   $polygon setPoints $points
   $block setDieArea $polygon
-  set moved 0
-  foreach port [$block getBTerms] {
-    if {[$port getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach pin [$port getBPins] {
-      foreach box [$pin getBoxes] {
-        set layer [$box getTechLayer]
-        if {[$box yMax] == $height && $new_height > $height} {
-          odb::dbBox_create $pin $layer [$box xMin] $height [$box xMax] $new_height
-          incr moved
-        } elseif {[$box xMax] == $width && $new_width > $width} {
-          odb::dbBox_create $pin $layer $width [$box yMin] $new_width [$box yMax]
-          incr moved
-        }
-      }
-    }
-  }
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "eco: die grown from %.3f x %.3f to %.3f x %.3f um to reach the partitions; %d port shapes drawn out to the edge" \
-    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [expr {$new_width / double($dbu)}] [expr {$new_height / double($dbu)}] $moved]
+  puts [format "eco: die grown from %.3f x %.3f to %.3f x %.3f um to reach the partitions" \
+    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [expr {$new_width / double($dbu)}] [expr {$new_height / double($dbu)}]]
   return 1
 }
 
