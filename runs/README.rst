@@ -242,6 +242,26 @@ hold repair where no tree is built.
      - not routed in detail
      - not recorded
      - not recorded
+   * - dr-top5
+     - calmar_ll, detailed routing of gr-top4 after tie cells for every constant pin and slew repair to 80%, eleven threads; eco (die to the partitions, M8 and M9 at 12.5 um) and finish
+     - GDS; second whole sign-off run (``calmar_ll_signoff.rst``)
+     - -22.5 ps (extracted; sign-off -34.3 ps)
+     - -181.1 ps
+     - -41.5 ps (fast -31.7 ps; sign-off -28.3 ps)
+     - 0
+     - 0 router markers; no marker in sign-off's deck (230 of 1,147 windows)
+     - 56,024 in the top
+     - 45,026 of 85,453 um2, 52.7%
+   * - gr-next
+     - calmar_ll from synthesis with the register-keeping hook, far partitions inside the die, tie cells at placement, M8 and M9 at 12.5 um; up to global routing in a build folder of its own, two threads
+     - global routing
+     - -44.6 ps
+     - -2,142.6 ps
+     - -17.9 ps, 1 endpoint (fast -17.8 ps)
+     - 0
+     - not routed in detail
+     - 55,895
+     - not recorded
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -265,5 +285,5 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top4 (the partitions as outlines). The top's first
-sign-off run is in ``calmar_ll_signoff.rst``.
+own routing of run dr-top5 (the partitions as outlines). The top's whole
+sign-off runs are in ``calmar_ll_signoff.rst``.

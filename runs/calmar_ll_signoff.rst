@@ -138,3 +138,110 @@ a copy of the kit's sequential models, written under build/ at run time, with
 ``make scan-shift-bad`` still fail (a stuck scan enable and a cut chain), and
 lane_east's final netlist still shifts all six chains (its trace no longer matches the
 flow's rewritten scan report, see the README).
+
+Second whole run
+----------------
+
+``signoff run signoff/calmar_ll.toml -j 14 --record --out build/signoff/calmar_ll``
+on the fifth route (``runs/calmar_ll_route.rst``), at commit ``dfc9959``,
+took 68 minutes on 14 cores. The tool's lines (shift-mode repeats and the
+pending rows' texts left out):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 173 s
+   PASS  crossings    9 of 9 items passed, 243 s
+   PASS  bench        21 of 21 items passed, 532 s
+   PASS  coverage     3 of 3 items passed, 579 s
+   PASS  gatesim      24 of 24 items passed, 627 s
+   PASS  mutants      2 of 2 items passed, 927 s
+   PASS  power        9 of 9 items passed, 1042 s
+   OPEN  parasitics   0 of 3 items passed, 1229 s
+           fail SS: 345 of 57504 loaded nets have no or partial parasitics (unrouted or open?): apb_pwdata[3], apb_pwdata[31], apb_prdata[10], apb_prdata[11], apb_prdata[12] and 340 more [open: the pending row]
+           fail TT: 345 of 57504 loaded nets have no or partial parasitics (unrouted or open?): apb_pwdata[3], apb_pwdata[31], apb_prdata[10], apb_prdata[11], apb_prdata[12] and 340 more [open: the pending row]
+           fail FF: 345 of 57504 loaded nets have no or partial parasitics (unrouted or open?): apb_pwdata[3], apb_pwdata[31], apb_prdata[10], apb_prdata[11], apb_prdata[12] and 340 more [open: the pending row]
+   OPEN  electrical   10 of 13 items passed, 1229 s
+           fail slew/func/SS: 5 pins over; worst _49793_/Y 0.3774 ns (at most 0.32), _49788_/Y 0.3645 ns (at most 0.32) [open: the pending row]
+           fail port_buffers: 260 ports meet logic with no buffer or pad between: phy_rx0_data[0], phy_rx0_data[10], phy_rx0_data[11], phy_rx0_data[12], phy_rx0_data[13] and 255 more [open: the pending row]
+   OPEN  slack        35 of 42 items passed, 1232 s
+           fail setup/func/SS: -0.034289 ns (at least 0), fab_in_vc[0] to u_replay_queue.fab_in_space[5]$_SDFF_PN0_/D; 97 of 19817 endpoints miss, by 0.5372 ns in all [open: the pending row]
+           fail hold/func/SS: -0.028308 ns (at least 0), scan_in[24] to u_replay_queue.g_bank[3].address_q[2]$_DFF_P_/SI; 15 of 19797 endpoints miss, by 0.07291 ns in all [open: the pending row]
+           fail hold/func/TT: -0.026199 ns (at least 0), scan_in[24] to u_replay_queue.g_bank[3].address_q[2]$_DFF_P_/SI; 30 of 19797 endpoints miss, by 0.1431 ns in all [open: the pending row]
+           fail hold/func/FF: -0.02466 ns (at least 0), scan_in[24] to u_replay_queue.g_bank[3].address_q[2]$_DFF_P_/SI; 72 of 19797 endpoints miss, by 0.5425 ns in all [open: the pending row]
+   PASS  corners      11 of 11 items passed, 1232 s
+   PASS  grid         7 of 7 items passed, 1397 s
+   PASS  placement    4 of 4 items passed, 1455 s
+   FAIL  lvs          7 of 8 items passed, 1827 s
+           fail pending/*: nothing fails under the pending row calmar_ll:lvs: remove the row
+   FAIL  ir           2 of 3 items passed, 2369 s
+           fail pending/*: nothing fails under the pending row calmar_ll:ir: remove the row
+   FAIL  macros       15 of 16 items passed, 2514 s
+           fail pending/*: nothing fails under the pending row calmar_ll:macros: remove the row
+   PASS  constrained  19 of 19 items passed, 2797 s
+   OPEN  clocks       20 of 22 items passed, 2797 s
+           fail slew/func/TT: 94.919 ps (at most 60), u_replay_queue.in_data_q[31]$_DFF_P_/CLK; 11 of 8761 pins over [open: the pending row]
+   PASS  exceptions   3 of 3 items passed, 2797 s
+   PASS  sdc          28 of 28 items passed, 2799 s
+   OPEN  rtl          4 of 6 items passed, 2801 s
+           fail registers: 3192 of 8636 registers' next states differ from the RTL: u_replay_queue.fill_q[1][0], u_replay_queue.fill_q[1][1], u_replay_queue.fill_q[1][2], u_replay_queue.fill_q[1][3], u_replay_queue.fill_q[1][4] and 3187 more [open: the pending row]
+           fail macros: 9 of 2168 macro inputs differ from the RTL: u_lane3/core_srst_n, u_lane3/tx_srst_n, u_lane3/txl_write, u_lane2/core_srst_n, u_lane2/tx_srst_n and 4 more [open: the pending row]
+   FAIL  drc          3 of 4 items passed, 3600 s
+           fail pending/*: nothing fails under the pending row calmar_ll:drc: remove the row
+   FAIL  routing      6 of 7 items passed, 3655 s
+           fail pending/*: nothing fails under the pending row calmar_ll:routing: remove the row
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL calmar_ll (not signed off): 19 passed; failed: macros, routing, ir, drc, lvs; open: rtl, parasitics, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+lvs, ir, macros, drc and routing failed only on their pending rows, which the
+tool refuses once nothing fails under them: every other item of those checks
+passed. The routed layout has no short, open or DRC marker in the judged
+rules (the deck ran on 230 of the die's 1,147 windows), both partitions lie
+inside the grown die, lane_north's old master is gone, and the static drop is
+0.99% on VDD (6.9 mV) and 1.13% on VSS (7.9 mV, at replay bank 2's SRAM)
+against 2%. The five rows were removed after the run; the run was not repeated
+with them removed. structure, constrained and the port skew of clocks pass too.
+
+Still open, each in ``signoff/pending``: rtl (the registers that synthesis
+reshaped, for which the synthesis hook is in the flow but not in this layout),
+parasitics (264 PHY nets without a wire, and 81 APB nets that the eco stage's
+second port shape left with partial parasitics, which it no longer draws),
+slack (setup -34.3 ps from a fabric input, hold -28.3 ps at scan inputs fed
+from ports and flop outputs; the top's eco stage repairs no timing), clocks
+(clock slew 94.9 ps at TT on 11 pins against 60 ps) and electrical (5 pins at
+up to 0.377 ns of slew; port buffers as a tool row, tried again in this run
+with the same result).
+
+The project's own checks on this layout:
+
+.. code-block:: text
+
+   SLVT share of calmar_ll: 9.9% of 56024 cells, at most 32%
+   utilization of calmar_ll at placement: 51.7% (44174 of 85453 um2), target 52% within 1 point
+   utilization of calmar_ll at the end: 52.7% (45026 of 85453 um2), reported only
+   SCAN SHIFT PASS: 40 chains, 1138 shifts at 10 ns
+   VDD      0.992%     0.142%   1.133%  build/signoff/lane_north/report.json
+   VSS      1.132%     0.156%   1.288%  build/signoff/lane_east/report.json
+   static drop over both levels: every rail within 3.0%
+   core_clk   slow   func     17731      551.9    119.3    595/100  FAIL
+   core_clk   fast   func     17731      337.6     71.4    595/100  PASS
+   tx_clk     slow   func      1747      401.7     85.1    595/100  PASS
+   core_clk   slow   shift     5439      539.5    107.0    595/100  FAIL
+   FAIL setup slack at slow/func is -54.5 ps, at u_replay_queue.fab_in_space[5]$_SDFF_PN0_/D
+   FAIL hold slack at slow/func is -11.5 ps, at u_replay_queue.g_bank[3].address_q[2]$_DFF_P_/SI
+   FAIL hold slack at fast/func is -23.9 ps, at u_tx_control.s2_payload_q[0][56]$_DFF_P_/SI
+   FAIL setup slack at slow/shift is -4607.4 ps, at u_lane0/u_lane.u_bad_header_sync.u_toggle_sync.stage1_q[1]$_DFF_P_/D
+
+The flat timing run now applies each partition's own exceptions inside its
+instances; its shift-mode miss comes from the top's shift constraints, which
+give the receive resets half the period as input delay, against the
+partitions' 0.7 ns synchronizer bounds.

@@ -2,19 +2,19 @@ name,figure,value
 calmar_ll,bench_replay_latency_pin_ns,77.94
 calmar_ll,bench_rx_cycles_per_100_packets,6601
 calmar_ll,bench_tx_cycles_per_100_packets,6588
-calmar_ll,cell_area_um2,8277.88
+calmar_ll,cell_area_um2,8249.73
 calmar_ll,core_area_um2,111488
-calmar_ll,die_area_um2,111571
+calmar_ll,die_area_um2,111588
 calmar_ll,excepted_endpoints,400
 calmar_ll,exceptions,14
-calmar_ll,hold_slack_ns,-0.037476
+calmar_ll,hold_slack_ns,-0.028308
 calmar_ll,max_delays_ns,0.7
 calmar_ll,period_ns,0.8888
-calmar_ll,power_mw,111.636
-calmar_ll,setup_slack_ns,-5.29397
+calmar_ll,power_mw,111.444
+calmar_ll,setup_slack_ns,-0.034289
 calmar_ll,synth_cells,49723
-calmar_ll,timed_endpoints,40337
-calmar_ll,wire_length_um,619238
+calmar_ll,timed_endpoints,40341
+calmar_ll,wire_length_um,618092
 lane_east,bench_replay_latency_pin_ns,77.94
 lane_east,bench_rx_cycles_per_100_packets,6601
 lane_east,bench_tx_cycles_per_100_packets,6588

@@ -15,11 +15,12 @@ with 12 SRAMs.
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints and the flow of every level are in. Both partitions are routed,
 written to GDS and signed off (SIGNOFF PASS in whole runs, both modes). The
-top is routed (one short left) and written to GDS, and its first whole
-sign-off run ended SIGNOFF FAIL with 17 checks passed and 12 failed; each
-miss is in `signoff/pending` and `runs/calmar_ll_signoff.rst`. The top's routed clock
-tree misses the insertion limit; a new tree that meets it at global routing is
-built but not yet routed in detail. RTL freeze is declared at `3016b45`.
+top's fifth route is clean and written to GDS; its second whole sign-off run
+passed 24 checks in substance (lvs, ir, macros, drc and routing failed only on
+pending rows that no longer had a failure under them, since removed) and left
+five open: rtl, parasitics, slack, clocks and electrical, each in
+`signoff/pending` and `runs/calmar_ll_signoff.rst`. RTL freeze is declared at
+`3016b45`.
 
 ## Targets and results
 
@@ -32,10 +33,12 @@ the whole runs at `938fda9` (lane_east) and `ad94e07` (lane_north) and are in
 `runs/signoff.csv`. Their netlists were synthesized from the lane RTL of
 `3f40ba2`; the one later lane change (`3016b45`) touches only simulation code,
 and the sign-off command's equivalence checks pass on it. lane_east's whole run was repeated at `dcfc644` on the current bench
-(SIGNOFF PASS, figures unchanged). The top was built up to global routing by
-the flow of `938fda9` on the RTL of `3016b45`, and routed, finished and
-written to GDS by the flow of `4971c35`; its fourth clock tree comes from the
-flow of `48a1b95`. runs/README.rst lists the runs.
+(SIGNOFF PASS, figures unchanged). The top was placed by the flow of `938fda9` on the RTL of `3016b45`; its
+fourth clock tree and global route come from the flow of `48a1b95`. The top's fifth route took that tree's global-route
+database and was routed, finished and written to GDS by the flow of `be666aa`
+(routing) and `876383d` (eco and finishing); its whole sign-off run is at
+`dfc9959`. A clean-clone run of `.ci/run` at `c99fdea` printed 17 passed,
+0 failed. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -48,17 +51,17 @@ flow of `48a1b95`. runs/README.rst lists the runs.
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 49,723 | met, 2.5% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | the top's final netlist with both partitions' final netlists: 40 chains, no wrong bit; lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
+| scan shift through every chain | no wrong bit | the top's fifth-route netlist with both partitions' final netlists: 40 chains, no wrong bit; lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 17 passed, 12 failed (first whole run with `--record`, on the layout of `4971c35`) | open |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; lvs, ir, macros, drc and routing failed only on stale pending rows (removed since); rtl, parasitics, slack, clocks and electrical open (second whole run with `--record`, fifth route, at `dfc9959`) | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | routed top (third tree): 288.8 to 647.8 ps at the top's clock pins (SS, extracted); fourth tree at global routing, flat: 486.8 to 578.3 ps (SS), 296.5 to 366.7 ps (FF) | open: the fourth tree meets both at global routing, not routed yet |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | fifth route, flat (own script, sign-off extraction): 551.9 ps and 119.3 ps skew at SS func (539.5 and 107.0 ps in shift), 337.6 and 71.4 ps at FF; tx_clk 401.7 and 85.1 ps | insertion met; skew open at SS |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 10.1% of 56,202 (own script, final layouts) | met |
-| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 51.7% at placement (own script); channels 10.22 and 10.08 um | met |
-| static IR drop | 3% per rail over both levels | VDD 3.43%, VSS 4.47% (top 3.29% and 4.31% in its first whole run, partitions 0.14% and 0.16%) | open |
+| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.9% of 56,024 (own script, final layouts; the top's fifth route) | met |
+| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 51.7% at placement, 52.7% at the end of the fifth route (own script); channels 10.22 and 10.08 um | met |
+| static IR drop | 3% per rail over both levels | VDD 1.13%, VSS 1.29% (top 0.99% and 1.13% in its second whole run against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
@@ -68,54 +71,51 @@ tables (`doc/design_review.rst`), the two Murphi models, the RTL of every unit,
 the self-checking testbench with its link partner and reference model (every
 run passes at RTL and on both partitions' netlists), coverage and mutants in
 CI, the per-mode constraints at both levels, the flow of every stage, and both
-partitions through GDS and whole sign-off runs, both signed off. A run of
-`.ci/run` on a clean clone of commit `ad94e07` printed 17 passed, 0 failed in
-32 minutes, on a machine that was routing at the same time.
+partitions through GDS and whole sign-off runs, both signed off. At the top:
+routing, LVS, DRC, static IR drop (top and summed), macro placement,
+structure, constraints and port skew. A run of `.ci/run` on a clean clone of
+commit `c99fdea` printed 17 passed, 0 failed in about an hour on two cores,
+on a machine that was routing at the same time.
 
 Open, each listed in `signoff/pending`:
-- The top's fourth route (third clock tree, SRAM clocks mended) ended with
-  one short: the top's M5 VDD strap ends 0.1 um under lane_north's edge pin
-  `txl_block[7]` on its own track (`runs/calmar_ll_route.rst`). Extracted, it
-  has setup WNS -33.8 ps (136 endpoints, SS) and hold -18.7 / -37.5 ps
-  (SS / FF). The routing and eco stages now stop the top's straps 1 um short
-  of partition pins; that is not in this layout.
-- The top's first whole sign-off run (`signoff run signoff/calmar_ll.toml
-  -j 14 --record`, SIGNOFF FAIL, 17 passed) failed on structure (apb_paddr[1:0] unread, now
-  under `[[allow]]` with the specification's reason), parasitics (the 264 PHY
-  nets join the partitions' pins through the ports' own shapes, without a
-  wire), electrical (slew on the unbuffered core_rst_n net; port buffers,
-  which the check looks for outside the partitions, listed as a tool row),
-  slack (fab_out_ready setup -35.3 ps; hold at replay bank 3's SRAM address
-  pins; shift-mode reset paths, whose input delays are now taken out), lvs
-  (the one short), macros (two partitions 0.006 and 0.042 um over the die
-  edge; lane_north's first master still in the database), clocks (three port
-  registers off the mean arrival, clock slew at TT), constrained (it read a
-  shift-constraint edit made during the run, since corrected) and rtl (161 RTL
-  and 132 netlist registers without a partner, so 3,191 next states are not
-  proved; equiv and the gate-level runs pass), routing, lvs and drc (the one
-  short) and ir (VDD 3.29%, VSS 4.31% against 2%). bench, coverage, mutants,
-  gatesim (24 runs on the final netlist), equiv, crossings, grid, power, sdc
-  and exceptions passed. `runs/calmar_ll_signoff.rst`
-  holds the tool's lines.
-- The top's routed core_clk tree reaches its clock pins at 288.8 to 647.8 ps
-  (SS, extracted), over the 595 ps limit. A fourth tree (strong gates for
-  wide branches, trimmed delay buffers, padded early sinks) meets 595/100 ps
-  flat at global routing (486.8 to 578.3 ps at SS, 296.5 to 366.7 ps at FF),
-  with setup -28.9 ps and hold met; it is not routed in detail yet
-  (`runs/calmar_ll_cts.rst`). Six of the twelve SRAMs had been hung on gated
-  leaves by the tree script; the routed layout has them mended, and the new
-  tree hangs them on free leaves only.
+- The top's fifth route (fourth clock tree, tie cells for every constant pin,
+  slew repaired to 80% before routing) routed clean in 3 h 17 min and was
+  written to GDS (`runs/calmar_ll_route.rst`). Its second whole sign-off run
+  (`signoff run signoff/calmar_ll.toml -j 14 --record`) left open: rtl (3,192
+  next states unproved, since synthesis widened five replay_queue arrays,
+  recoded one state and merged equal registers, so that one flop drives all
+  four lanes' reset and write strobes), parasitics (the 264 PHY nets, whose
+  ports lie on the partitions' own pins, carry no wire, and a stub along the
+  shared shape stops OpenRCX; 81 APB nets had partial parasitics from a second
+  port shape that the eco stage drew and no longer draws), slack (setup
+  -34.3 ps from a fabric input, hold -28.3 ps at scan inputs fed straight from
+  ports and flop outputs), clocks (clock slew 94.9 ps at TT on 11 pins against
+  60 ps) and electrical (5 pins at up to 0.377 ns of slew; port buffers as a
+  tool row, tried again with the same result). lvs, ir, macros, drc, routing,
+  structure, constrained, sdc, exceptions and port skew pass.
+- The fixes for the next top build are in the flow but not in this layout: a
+  synthesis hook that keeps register arrays, vectors and equal registers with
+  their RTL flops and names (`flow/tcl/synth_registers.tcl`; every
+  non-constant RTL register had a flop of its name in a scratch synthesis,
+  49,777 cells), far partitions rounded inside the die, tie cells split at
+  placement, M8 and M9 at 12.5 um in the grid stage, slew repair with a margin
+  at global routing, and a hold buffer in front of each pin that
+  repair_timing leaves failing. A build with all of them reached global
+  routing (setup -44.6 ps, one hold endpoint at -17.9 ps, which the new
+  routing step mended in a scratch session), not yet routed in detail. The
+  PHY nets still need the partitions set back from the notch edge.
 - The eco stage's reroute is two full passes of the router (an hour on
-  lane_north with four threads), because the router reads the untouched
-  nets back with spacing markers that it does not mend (575 on lane_north,
-  none of them in sign-off's deck).
-- The own checks on the top's first whole run fail: summed IR drop VDD 3.43%
-  and VSS 4.47% over 3% (the top's own 3.29% and 4.31% fail sign-off's 2%);
-  the flat clock tree core_clk 647.8 ps insertion and 207.7 ps skew, tx_clk
-  134.4 ps skew (slow, func); flat timing -740.8 ps setup and -312.5 ps hold,
-  but at crossings inside the partitions that the flat run leaves unexcepted,
-  since it reads only the top's constraints (the script must apply the
-  partitions' own exceptions first).
+  lane_north with four threads, longer at the top), because the router reads
+  the untouched nets back with spacing markers that it does not mend (575 on
+  lane_north, none of them in sign-off's deck), so the top's timing is not
+  repaired after routing.
+- The own checks on the fifth route: the flat clock tree has core_clk skew
+  119.3 ps at slow/func and 107.0 ps at slow/shift against 100 ps (insertion
+  551.9 ps within 595); flat timing, which now applies each partition's own
+  exceptions, fails setup at -54.5 ps (a fabric input) and hold at -23.9 ps
+  (fast, scan inputs fed from flop outputs), and in shift mode at -4.6 ns,
+  where the top's shift constraints give the receive resets half the period
+  as input delay against the partitions' 0.7 ns synchronizer bounds.
 - lane_east's build folder lost its early stages (synthesis, floorplan, power
   grid and scan report were rebuilt by a make target's prerequisites, and the
   rebuild was stopped before placement). Its final layout, views and GDS are
