@@ -37,8 +37,7 @@ and the sign-off command's equivalence checks pass on it. lane_east's whole run 
 fourth clock tree and global route come from the flow of `48a1b95`. The top's fifth route took that tree's global-route
 database and was routed, finished and written to GDS by the flow of `be666aa`
 (routing) and `876383d` (eco and finishing); its whole sign-off run is at
-`dfc9959`. A clean-clone run of `.ci/run` at `c99fdea` printed 17 passed,
-0 failed. runs/README.rst lists the runs.
+`dfc9959`. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -74,8 +73,8 @@ CI, the per-mode constraints at both levels, the flow of every stage, and both
 partitions through GDS and whole sign-off runs, both signed off. At the top:
 routing, LVS, DRC, static IR drop (top and summed), macro placement,
 structure, constraints and port skew. A run of `.ci/run` on a clean clone of
-commit `c99fdea` printed 17 passed, 0 failed in about an hour on two cores,
-on a machine that was routing at the same time.
+commit `cefdd42` printed 17 passed, 0 failed in 24 minutes on 13 cores (and at
+`c99fdea` in about an hour on two cores, while the top was routing).
 
 Open, each listed in `signoff/pending`:
 - The top's fifth route (fourth clock tree, tie cells for every constant pin,
