@@ -14,19 +14,23 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] calmar_ll_common.tcl]
 
 # The tester drives and samples every port on the shift clock, and gives the outside half the period.
-# The top's own resets (core_rst_n, tx_rst_n, presetn) keep no input delay here, as in functional mode.
-# Their paths into the top's reset synchronizers carry the 0.7 ns crossing bound, which would count a
-# 5 ns input delay into the path and could never be met (the first whole run on the top's layout missed
-# by 4.9 to 5.3 ns there). The receive resets go straight to the partitions and keep theirs.
+# The asynchronous resets (core_rst_n, tx_rst_n, presetn and rx_rst0_n to rx_rst3_n) keep no input delay here, as in
+# functional mode. Their paths into the reset synchronizers carry the 0.7 ns crossing bound, which would count a
+# 5 ns input delay into the path and could never be met (the first whole run on the top's layout missed by 4.9 to
+# 5.3 ns there, and flat timing by 4.6 ns at the partitions' own synchronizers).
 
 # rx_rclk ports
 foreach lane {0 1 2 3} {
     set inside [expr {0.5 * [get_property [get_clocks rx_rclk$lane] period]}]
     set outside [at_mean_arrival rx_rclk$lane]
-    set receive_inputs [get_ports "phy_rx${lane}_data* rx_rst${lane}_n"]
-    set_input_delay {*}$outside -max $inside $receive_inputs
-    set_input_delay {*}$outside -min 0 $receive_inputs
+    set_input_delay {*}$outside -max $inside [get_ports phy_rx${lane}_data*]
+    set_input_delay {*}$outside -min 0 [get_ports phy_rx${lane}_data*]
 }
+
+# lane resets
+# Each lane's receive reset is asynchronous and is synchronized inside the lane, so the path to the lane is held to the crossing bound and has no hold check.
+set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst*_n]
+set_false_path -hold -from [get_ports rx_rst*_n]
 
 # tx_clk ports
 set inside [expr {0.5 * [get_property [get_clocks tx_clk] period]}]
