@@ -32,6 +32,11 @@ foreach lane {0 1 2 3} {
 set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst*_n]
 set_false_path -hold -from [get_ports rx_rst*_n]
 
+# top resets
+# With test_mode at 1 the reset synchronizers are bypassed, so core_rst_n, tx_rst_n and presetn also reach the D pins of the registers behind them (the lanes' distributed resets, deskew_control's start). Those paths carry the same crossing bound and no hold check.
+set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n tx_rst_n presetn}]
+set_false_path -hold -from [get_ports {core_rst_n tx_rst_n presetn}]
+
 # tx_clk ports
 set inside [expr {0.5 * [get_property [get_clocks tx_clk] period]}]
 set outside [at_mean_arrival tx_clk]
