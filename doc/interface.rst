@@ -385,10 +385,13 @@ At the sender:
      - handled by the receiver side, as above
 
 A packet takes its ackID and tag when it is selected, in the cycle after its
-grant. A packet-not-accepted of v blocks a grant of v in the cycle in which it
-arrives. A packet selected before a rewind of its VC is still sent, with the
-ackID and tag that it took, and the receiver drops it because its tag is old.
-The rewound packets follow with the new tag. So that the receiver never sees
+grant. A grant of v in the cycle in which a rewind of v arrives therefore
+selects the first rewound packet with the new tag. A packet-not-accepted whose
+tag already equals S repeats a refusal that has been applied: it retires as
+above, and neither rewinds nor holds back a grant. A packet selected before a
+rewind of its VC is still sent, with the ackID and tag that it took, and the
+receiver drops it because its tag is old. The rewound packets follow with the
+new tag. So that the receiver never sees
 the new tag ahead of such a packet, a link-request of v that is sent before or
 in the start delimiter of such a packet carries that packet's old tag instead
 of S. The receiver ignores it, because its own tag is already the new one.
@@ -462,11 +465,11 @@ Fabric streams
    * - ``fab_out_valid``
      - 1
      - out
-     - a beat is offered
+     - a beat moves in this cycle
    * - ``fab_out_ready``
      - 1
      - in
-     - the fabric takes the beat in this cycle if valid is 1
+     - the fabric takes a beat in the next cycle
    * - ``fab_out_data``, ``fab_out_vc``, ``fab_out_sop``, ``fab_out_eop``, ``fab_out_empty``
      - 128, 3, 1, 1, 4
      - out
@@ -476,27 +479,93 @@ Fabric streams
      - in
      - bit v: the fabric takes packets of VC v
 
-A beat moves in a cycle in which valid and ready are both 1. The offering side
-holds valid and the beat until it moves. Packets of different VCs never
-interleave on one stream.
+Every fabric input goes into exactly one register of the block and every
+fabric output comes from one, so the fabric sees registers on both sides of
+each port. Packets of different VCs never interleave on one stream.
 
-``fab_in_ready`` depends only on the fill of the shared staging buffer.
-``fab_in_space[v]`` is 1 while VC v's replay bank has at least 21 free beats,
-counting every beat taken up to the previous cycle, and holds at most 12
-packets, because a VC keeps at most 16 packets in its table and up to two more
-can arrive before the fabric sees the bit fall. The fabric may start a
-packet on VC v (offer its sop beat) only in a cycle in which
-``fab_in_space[v]`` is 1. This covers the 18 data beats, the header beat, one
-beat taken in the cycle before, and one cycle of the fabric's own register.
+fab_in is a valid/ready stream. A beat moves in a cycle in which
+``fab_in_valid`` and ``fab_in_ready`` are both 1, and the fabric holds valid
+and the beat until it moves. ``fab_in_ready`` depends only on the fill of the
+shared staging buffer.
+
+``fab_in_space[v]`` is 1 while VC v's replay bank has at least 24 free beats
+and holds at most 12 packets. In cycle t it counts the beats taken up to cycle
+t - 2 and the packets whose last beat was taken up to cycle t - 3, so a beat
+taken in cycle p is counted from cycle p + 2 on and a packet that ends in
+cycle p from cycle p + 3 on. The fabric
+may start a packet on VC v (offer its sop beat) in cycle t only if
+``fab_in_space[v]`` was 1 in cycle t - 1 or in cycle t, so a fabric that
+registers the bit can use it as it is. The 24 beats cover the packet's 18 data
+beats and its header beat, two one-beat packets taken in cycles t - 2 and
+t - 1 with their header beats, and one position that keeps the bank from
+filling completely. The 12 packets leave room in the VC's table of 16 for the
+three packets that can end in cycles t - 3 to t - 1 and the new one.
 
 A fab_in packet longer than 276 bytes, one whose VC changes, or a beat with
 sop inside a packet or without sop outside one, is dropped whole and sets
 ``ERROR_FLAGS.FAB_IN``.
 
+fab_out has a ready latency of one. The block asserts ``fab_out_valid`` in
+cycle t only if ``fab_out_ready`` was 1 in cycle t - 1, and a beat moves in
+every cycle in which ``fab_out_valid`` is 1. The fabric therefore cannot hold
+a beat back once it is offered, and a fabric that must stop has to lower
+``fab_out_ready`` one cycle ahead. A sink built for a ready latency of zero,
+which lowers ready in the cycle of a beat that it cannot take, loses that
+beat. ``fab_out_ready`` held at 1 lets the block send a beat in every cycle,
+and once a packet has started its beats follow in every cycle after one with
+``fab_out_ready`` at 1. ``fab_out_ready`` being 1 does not oblige the block to
+start a packet. In the example below the fabric lowers ready for cycles 4 and
+5 in the middle of packet A.
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - cycle
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``fab_out_ready``
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+   * - ``fab_out_valid``
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+   * - beat that moves
+     -
+     - A0 (sop)
+     - A1
+     - A2
+     -
+     -
+     - A3
+     - A4
+
 The block starts a packet on fab_out only on a VC whose
-``fab_out_vc_ready`` bit was 1 when the packet was chosen, at most three
-cycles before its sop beat is offered. Once started, a packet's beats follow
-as ``fab_out_ready`` allows. The block chooses among VCs with complete packets
+``fab_out_vc_ready`` bit was 1 when the packet was chosen. The sop beat of a
+packet on VC v may be offered in cycle t only if ``fab_out_vc_ready[v]`` was 1
+in some cycle c no later than t - 3, and ``fab_out_ready`` was 0 in every
+cycle from c + 2 to t - 2. A fabric that clears bit v in cycle t therefore
+gets no new packet of VC v after cycle t + 2, provided ``fab_out_ready`` is 1
+in cycle t + 1. Once started, a packet's beats follow as ``fab_out_ready``
+allows. The block chooses among VCs with complete packets
 in round-robin order, and keeps each VC's packets in order. Only packets whose
 CRC-32 passed reach fab_out.
 
@@ -597,8 +666,8 @@ Where requests meet inside the block
    * - a fabric read and a link write to one receive bank
      - the read goes first; the write waits in the four-beat staging buffer
    * - a rewind and a grant of the same VC
-     - the rewind wins; the grant is made from the rewound state in the
-       next cycle
+     - both take effect; the packet is selected in the next cycle from the
+       rewound state
    * - a rewind of a VC in the cycle after its grant, or later before the
        packet is sent
      - the packet is sent with the ackID and tag that it took at its
@@ -722,6 +791,22 @@ After ``rxl_pop`` is asserted for one cycle at the top's register, the next
 head appears at the top's input register three cycles later. The top pops
 again only after that. ``rxl_realign`` is a one-cycle pulse, after which the
 lane discards codewords until its head is a marker, and then holds it.
+
+The elastic buffer holds ``BUFFER_BLOCKS`` codewords (20). Its write side
+counts a codeword as held until the read that removes it has passed the
+two-stage synchronizer of the read pointer into rx_rclk. A codeword from the
+descrambler that arrives while 20 are held in this count is lost, and
+``sts_overflow`` pulses once for it (``RX_OVERFLOW`` of the lane). A skip
+sequence is never written, so it is not lost and reports nothing. Behind the
+elastic buffer the lane holds one codeword in the buffer's read register, 20 in
+the deskew buffer, one in the deskew buffer's next register and the head. So
+while ``rxl_pop`` and ``rxl_realign`` stay low, the lane holds exactly
+2 x ``BUFFER_BLOCKS`` + 3 codewords (43) from the descrambler, counted from the
+head, and every further codeword other than a skip sequence is lost and
+reported. The top pops at most one column every four core cycles, faster than a
+lane delivers within the clock tolerance, and holds a marker for at most
+(``BUFFER_BLOCKS`` - 2) x 7 core cycles while it aligns, so in normal operation
+the buffers do not fill.
 
 The transmit FIFO counts a write when the lane's input register passes it on,
 and a read as soon as it is made on its own side. On the other side, a count

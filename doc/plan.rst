@@ -264,12 +264,41 @@ beat (length and VC) before its data, at both ends, so the receive buffer
 needs no descriptor table and credit can be counted by position. Timing and
 power that rest on the typical-only SRAM view are estimates.
 
-``fab_in_space`` threshold. The fabric decides to start a packet at edge t from
-``fab_in_space`` sampled at that edge, which the block computed at edge t - 1
-from the beats taken up to cycle t - 2. One more beat can have been taken in
-cycle t - 1, and the new packet takes up to 18 data beats and its header beat,
-so the threshold is 18 + 1 + 1 = 20 beats. The block uses 21, one beat of
-margin for the staging buffer's write of the header.
+``fab_in_space`` threshold. The fabric inputs reach only their port registers
+(Port budgets), so a beat taken at the port in cycle p is in the input register
+in cycle p + 1. The bank fill register takes the beat in from cycle p + 3. The
+compare behind the bit adds the bank positions of the beat in the input
+register and of the one that left it in the cycle before, so the compare in
+cycle p + 1 counts the beat, and the bit shown from cycle p + 2 on includes it.
+The bit shown in cycle t therefore counts every beat taken up to cycle t - 2.
+
+A fabric that registers the bit offers a sop beat in cycle t from the value of
+cycle t - 1, which counts the beats taken up to cycle t - 3. Beats of the same
+VC can then have been taken in cycles t - 2 and t - 1. At worst each of them
+is a one-beat packet, which takes two bank positions with its header beat, so
+four positions arrive beyond the count. The new packet takes up to 18 data
+beats and its header beat. The bank positions are counted modulo 256, and a
+bank that held all 256 would read as empty, so one position must stay free.
+The threshold is therefore 19 + 4 + 1 = 24 free beats, and no smaller one
+holds: twelve held packets of 19 positions and a 3-beat packet bring the count
+to 232, and one-beat packets in the next two cycles and an 18-beat packet in
+the cycle after them leave exactly one position free. The replay queue's own
+check on a sop beat refuses a packet that would leave fewer than one position
+free, which a fabric that keeps to the rule never meets. The design before the
+port registers counted the beat at the port as well, which by this rule needs
+19 + 2 + 1 = 22. Its threshold of 21 kept no position free, because it counted
+the one uncounted beat as a single position and not as a one-beat packet with
+its header beat.
+
+The packet limit of the same bit is derived the same way. The packet count
+takes in a packet in the cycle after its last beat leaves the input register,
+one cycle later than the beat count, so the bit of cycle t - 1 counts the
+packets that ended at the port up to cycle t - 4. Three one-beat packets can
+end in cycles t - 3 to t - 1, and with the new one the table of 16 then holds
+12 + 4 = 16. The limit of 12 packets was already set for this lag and is
+unchanged. Twelve packets take at most 228 positions, so the beat threshold
+binds only on the beats of a thirteenth packet that the packet count does not
+include yet.
 
 Credit loop and replay
 ----------------------
@@ -286,47 +315,79 @@ packets that it delivers. The loop is placed as one cluster beside the hub, and
 the selection fans out to the banks through one register stage beside each
 bank.
 
-Replay latency, from a packet-not-accepted codeword at the top's lane input
-registers to the first replayed data codeword at the top's outputs to the
-transmit FIFOs, with no contention:
+Replay latency is counted from the core_clk edge at which the top's lane input
+register takes the packet-not-accepted codeword to the edge at which a
+partition's input register takes the first replayed data codeword, with no
+contention. deskew_control releases a column only when its last codeword has
+arrived. The four lanes cross into core_clk from their own recovered clocks,
+so that codeword can come d cycles after the refusal's own. With the column
+sent in one slot on all four lanes, d is 1 to 3 for the lane clock phases of
+the testbench. Lane skew from the partner adds about 7.3 cycles a codeword to
+d when the refusal's lane leads, and the limit of 14 holds only while d is at
+most 3.
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - cycles
-   * - lane input register
-     - 1
-   * - deskew release and destripe
-     - 1
-   * - CRC-24 check
-     - 1
-   * - decode, rewind of the VC's read pointer
-     - 1
-   * - arbiter grant into the selection registers
-     - 1
+   * - register that takes the refusal or the replay
+     - core cycle
+   * - lane input register, refusal codeword
+     - 0
+   * - lane input register, last codeword of the column
+     - d
+   * - destriper column register (deskew release)
+     - d + 1
+   * - rx_control acknowledgement register (CRC-24 checked)
+     - d + 2
+   * - replay_queue pointers (rewind of the VC's read pointer)
+     - d + 3
+   * - selection registers (arbiter grant)
+     - d + 4
    * - bank address register
-     - 1
-   * - SRAM read into the read register
-     - 1
-   * - VC read mux register
-     - 1
-   * - ackID insertion and delimiter merge
-     - 1
-   * - striper column register, delimiter slot
-     - 2
-   * - output register
-     - 1
-   * - total
-     - 12, against a limit of 14
+     - d + 5
+   * - SRAM read
+     - d + 6
+   * - VC read mux register, first beat
+     - d + 7
+   * - VC read mux register, second beat of the first column
+     - d + 8
+   * - tx_control column register (ackID insertion, delimiter merge)
+     - d + 9
+   * - striper write register (symbol CRC-24)
+     - d + 10
+   * - partition's transmit FIFO input register
+     - d + 11
+
+The latency is d + 11 core cycles, at most 14, and a packet of one beat needs
+no second beat and takes d + 10. Four choices give it:
+
+- rx_control takes the acknowledgement and credit fields of a column's first
+  symbol into its output registers in the cycle in which the symbol is
+  checked, from the comparison of the slot 0 checker ahead of that checker's
+  own register. The sender decodes them in the next cycle and has no entry
+  register of its own.
+- A grant of the refused VC may be made in the cycle of its rewind, because
+  the selection in the next cycle reads the rewound pointers. A refusal whose
+  tag the sender already holds repeats one that has been applied, and neither
+  rewinds nor holds back a grant, so the repeats in the later symbols of a
+  column cost nothing.
+- The CRC-24 of transmitted symbols, about eight levels of XOR, is computed
+  between tx_control's column register and the striper's write register,
+  without a register stage of its own.
+- The column that holds a packet's CRC-32 takes it from the generator's next
+  state when the packet's last beat arrives in the same cycle and no other
+  packet waits, instead of waiting a cycle for the generator's register. Under
+  load it still waits, because the cycle lets its end delimiter carry the next
+  packet's start, and without that the sustained workload took 6,951 core
+  cycles for 100 packets instead of 6,588.
 
 The table holds only when the transmit FIFOs have room for a delimiter column
 and a data column at once. The top never writes idle columns, because
 tx_sequencer inserts them in the lanes itself. It writes a filler control
 column (four symbols, sent only when no packet is waiting) only while every
 lane reports ``txl_low`` and at least nine cycles after it formed its previous
-column. A column formed in cycle t is written into the lanes in cycle t + 4 and
-shows in ``txl_low`` at the top's entry register in cycle t + 7, so the next
+column. A column formed in cycle t is written into the lanes in cycle t + 3 and
+shows in ``txl_low`` at the top's entry register in cycle t + 6, so the next
 filler column sees it. Each FIFO therefore holds at most two codewords when a
 refusal arrives on an idle link, and the replay's delimiter column and first
 data column are written without waiting. A packet's own delimiter column,
@@ -508,11 +569,49 @@ partitions. The left arm is 128 um wide: a 64 um column of mirrored SRAM pairs
 The lane floorplan script derives the lane outline from the synthesized cell
 area at 58%, keeping the 74 to 64 ratio of the sides. At 20 blocks that gives
 65.88 x 75.60 um for lane_east and 75.60 x 65.88 um for lane_north, a little
-larger than the first estimate. The top outline is still the first estimate and
-is to be re-derived from these figures.
+larger than the first estimate.
 
-Lane PHY pins on the notch edges sit at the same coordinates as the top's PHY
-ports. A lane's core-side pins are on the face opposite its PHY pins. Channels
+The top floorplan script derives the outline from the synthesized netlist in
+the same way. Both arms hold their fixed parts (the SRAM column or bank row with
+its halos, the 6 um of lane-side rows in the lower arm, a partition and the
+1.08 um port buffer strip), and a logic band of the same width is added to both
+arms until all instance area fills 52% of the L-shaped core. The band is
+rounded up to 1.08 um, and the arms to the site and row grid. The notch is two
+partitions and a 10 um channel, 161.20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - as built, synthesized netlist with fabric port registers
+   * - left arm
+     - 63.44 (SRAM pairs and halos) + 14.04 (band) + 65.88 + 1.08 = 144.45 um
+   * - lower arm
+     - 10 + 10 + 84 + 10 + 6 + 14.04 (band) + 65.88 + 1.08 = 201.15 um
+   * - outline
+     - 305.69 x 362.61 um, 110,848 um2 of bounding box
+   * - L-shaped core
+     - 84,862 um2
+   * - instance area
+     - 44,039 um2 as synthesized, 44,441 um2 with taps and end caps (cells
+       7,665 um2, SRAMs and partitions 36,776 um2)
+   * - utilization
+     - 52.4% with taps and end caps, at the floorplan
+
+The outline frozen with the RTL allows 112,500 um2 of bounding box, so one more
+step of the band (about 720 um2) still fits.
+
+The partitions stand back from the notch edges by a strip of 1.08 um (20 sites,
+four rows). The top's PHY ports lie on the notch edges, each in line with its
+partition's PHY pin, and every PHY data port and receive reset crosses the
+strip through a port buffer of the top (BUFx2, 0.27 um wide), so that each PHY
+net has a wire and a driver of its own at the top. The east strip takes two
+buffers in each of its short rows, the north strip two rows along both north
+partitions, and a pair of M5 straps down the east strip and of M6 straps along
+the north strip feeds them. Each rx_rclk crosses the strip as a wire of about
+1 um, far inside its 20 ps. The strip adds 1.08 um to both arms, and the logic
+band that brings the top to 52% came out one step (1.08 um) narrower. A lane's core-side pins are on
+the face opposite its PHY pins. Channels
 between partitions are at most 12 um. SRAMs and partitions take only R0, MX, MY
 and R180. Partitions route on M1 to M5 and bring their supplies out as M5
 straps. The top routes on M1 to M7, and M8 and M9 carry its power mesh, fed from
@@ -551,7 +650,31 @@ side by side, so the lane times that input against the rx_rclk pin itself and
 not against its registers' mean clock arrival. The lane's hold repair then
 covers its own receive tree (about 100 ps at the fast corner). The top sees a
 partition only through its timing view, where the tree is part of the hold
-arc, and its PHY ports sit on the partition's pins with no room for delay.
+arc. At the top each PHY data port has its buffer and about 1 um of wire in
+the strip, which the 30 ps for the top's wire covers.
+
+Fabric ports. With core_clk at 888.8 ps, the fabric's 480 ps input delay and
+the 27 ps setup uncertainty leave an input about 380 ps inside the block,
+enough for a register beside its pin and little else. Every ``fab_`` input
+therefore goes into exactly one register and every ``fab_`` output comes from
+one, and these port registers are placed in the rows along the bottom edge.
+The only gates in front of them are two ANDs: ``fab_in_valid`` with the
+registered ``fab_in_ready``, and ``fab_out_ready`` with the offer of the next
+beat, which comes from registers. fab_in keeps its valid/ready handshake,
+because its ready and its input register were already in place, so no beat
+is added in flight and the staging buffer's ready threshold is unchanged.
+What changes there is a cycle of lag in ``fab_in_space``, which its threshold
+covers (Memories). fab_out gets a ready latency of one, because
+``fab_out_ready`` can no longer hold a beat that the port register already
+offers. The rx_buffer's three-entry skid buffer keeps the beats behind the
+port, and its pointers learn from ``fab_out_valid``, a cycle later, that a
+beat has left. A beat read from a bank in cycle r arrives in cycle r + 1 and
+is offered at the port in cycle r + 2, and the read side counts it as gone in
+its ``fab_out_valid`` cycle. While ``fab_out_ready`` stays 1, a packet
+therefore holds two entries and leaves one beat a cycle. The read side learns
+that ``fab_out_ready`` has fallen only from the missing ``fab_out_valid`` a
+cycle later, and by then a third beat has been read, which the third entry
+takes.
 
 Scan
 ----

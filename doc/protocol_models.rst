@@ -89,8 +89,10 @@ per rule. The model holds, for each VC, O, R, N and S, the credit counter
 (the bank position of R), the partner's count, the table of start positions of
 the packets sent, and the beats of the stored packets as their header beats
 give them. It also holds the selection register that reads one beat a cycle,
-the shared staging buffer with its registered fab_in_ready, and fab_in_space
-with the fabric's own register. Every decision in a cycle reads the registers
+the shared staging buffer with its registered fab_in_ready, and fab_in_space,
+which counts a beat a cycle after it is taken because the fabric inputs reach
+only their port registers. The fabric decides from its own registered copy of
+fab_in_space. Every decision in a cycle reads the registers
 from the start of that cycle. The stalls and bypasses are those of the
 specification:
 
@@ -148,13 +150,18 @@ Results
      - 237 s
      - no error
    * - replay pipeline
-     - 1,068,861
-     - 5,233,045
-     - 161 s
+     - 999,741
+     - 4,767,941
+     - 117 s
      - no error
    * - replay pipeline, threshold largest packet + 1
-     - 3,022
-     - 7,828
+     - 2,466
+     - 6,420
+     - below 1 s
+     - replay bank overrun
+   * - replay pipeline, fabric deciding from a second register
+     - 3,661
+     - 9,425
      - 1 s
      - replay bank overrun
    * - replay pipeline, two-cycle credit loop
@@ -170,7 +177,7 @@ Results
 
 The first and fourth rows are ``make model``. The second and third rows ran
 the link model with the refusal rule as first issued, the third at the same
-sizes but before the progress check was added. The last three rows ran the
+sizes but before the progress check was added. The last four rows ran the
 pipeline model with one rule changed, to show that each of these checks can
 fail.
 
@@ -191,8 +198,13 @@ refusing VC as it is.
 **fab_in_space threshold.** With a threshold of the largest packet plus one
 beat, the fabric decides on the next packet in the cycle in which the last
 beat of the previous one moves. It decides from its registered copy of
-fab_in_space, so two beats it has already taken are not yet counted, and the
-bank overruns. Largest packet plus two (21 beats in the design) holds.
+fab_in_space, which the block computed before the input register had passed
+on the last two beats, so they are not yet counted, and the bank overruns.
+Largest packet plus two holds. In the design each of those two beats can be a
+one-beat packet with its header beat, and one position stays free, so the
+threshold there is 24 beats (derived in the plan). A fabric that decides from
+a second register of the bit overruns the bank at the model's threshold, so
+the Interface manual allows the bit of the cycle before and no older one.
 
 **Credit loop and restore.** A grant that sees the credit counter one cycle
 late lets back-to-back single-beat packets overrun the receive buffer, so the
@@ -258,8 +270,8 @@ Each counterexample becomes a run of the top-level testbench.
      - Fill VC 1's bank with 276-byte packets back to back while its link
        partner grants no credit, from a fabric that decides from fab_in_space
        one cycle late and starts each packet right after the previous eop.
-       The bank never takes more than 256 beats, and fab_in_space falls when
-       fewer than 21 beats are free.
+       The bank never holds more than 255 beats, and fab_in_space falls when
+       fewer than 24 beats are free.
    * - ``credit_loop_back_to_back``
      - Give VC 0 exactly enough partner credit for one more 16-byte packet,
        with several such packets stored and weight 8. Exactly one is sent

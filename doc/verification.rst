@@ -8,7 +8,9 @@ fabric streams, and reads and writes the registers over APB. Every packet is
 checked end to end against a reference model, and every lane word that the
 block sends is decoded and checked for legal coding, column alignment and
 protocol. The bench uses no DPI, writes no files and reaches into no internal
-signal of the design.
+signal of the design. The one measurement that needs internal points, the
+replay latency in core cycles, is made by a separate probe that reads the
+ports of the four lane partitions (Replay latency below).
 
 Structure
 ---------
@@ -176,9 +178,13 @@ also offer malformed packets: longer than 276 bytes, a VC that changes, a beat
 without sop and a second sop inside a packet.
 
 The fabric sink drives ``fab_out_ready`` and ``fab_out_vc_ready`` at random or
-as a run sets them. It checks that a beat is held until it moves, that a
-packet starts only on a VC whose ready bit was 1 in one of the last five
-cycles, that packets do not interleave, and that every beat, sop, eop, empty
+as a run sets them, and takes every beat offered, for a ready latency of one.
+It checks that a beat is offered only after a cycle in which
+``fab_out_ready`` was 1, that a packet starts only on a VC whose ready bit
+allowed it by the rule of the Interface manual (three cycles before, or
+earlier while ``fab_out_ready`` was held at 0), that a started packet leaves
+a beat in every cycle after one with ``fab_out_ready`` at 1, that packets do
+not interleave, and that every beat, sop, eop, empty
 and unused byte is as the reference model gives.
 
 The APB master makes transfers with one setup cycle, and every read whose
@@ -261,8 +267,18 @@ of simulated time.
        while 40 packets of 276 bytes on VC 0 in each direction keep line
        rate (at most 67.5 core cycles a packet); then VC 3's bank filled
        with 12 packets of 19 beats, where ``fab_in_space[3]`` must still be
-       1 (the packet limit binds before the 21-beat threshold), and a 13th,
-       after which it must be 0
+       1 (the packet limit binds before the 24-beat threshold), and a 13th,
+       after which it must be 0; VC 5 at the beat threshold with nothing
+       retired: twelve 19-beat packets and a 3-beat packet (232 positions),
+       then one-beat packets and an 18-beat packet as soon as
+       ``fab_in_space[5]`` allows, which must start two, three and four cycles
+       after the 3-beat packet ends and all be taken, with the bit falling
+       exactly two cycles after the first one-beat packet; the same with a
+       source that ignores the bit and sends a third one-beat packet first,
+       whose 18-beat packet must be refused with ``ERROR_FLAGS.FAB_IN``; six
+       276-byte packets held in the receive buffer by ``fab_out_vc_ready[6]``
+       and then released, each of which must leave fab_out in 18
+       consecutive cycles
    * - ``lock_skew``
      - -100 ppm
      - lanes skewed by up to 8 codewords, then a bit slip on lane 2, 24
@@ -285,7 +301,10 @@ of simulated time.
        registers return to their reset values and the partner is reset too;
        ``presetn`` alone, once the link has settled, keeps the registers and
        causes no refusal, and an access right after it works; a write
-       abandoned by ``presetn``; all resets together twice;
+       abandoned by ``presetn``; all resets together twice, each followed
+       by a packet from the partner on every VC, which ends the link-wide
+       refusal that the first columns after the reset start (only ``REWIND``
+       and ``REFUSAL_SENT`` may be set by then);
        no partner fault after any reset (lanes not offset, good CRCs); after
        every core reset a fab_in beat in the first cycle that allows one
    * - ``apb``
@@ -307,9 +326,14 @@ of simulated time.
        four times at varied points
    * - ``replay_latency``
      - 0
-     - six single packets, each refused once by the partner on an idle link,
-       with the refusal repeated in eight symbols; each must be replayed
-       exactly once. A second phase then checks the tag of the block's
+     - single packets, each refused once by the partner on an idle link,
+       on VCs 1, 4, 7, 2, 5, 0, 3 and 6 in turn, 276, 1, 64, 200, 17 and
+       120 bytes in turn, with the refusal in one symbol and in eight
+       symbols by turns; each must be replayed exactly once. Before each
+       refusal the partner's clocks run fast for 32 cycles, which moves
+       them three eighths of a transmit slot against tx_clk, and the rounds
+       go on from 32 to at most 64 until refusals have arrived in all eight
+       phases of the slot. A second phase then checks the tag of the block's
        link-requests after a rewind, with the lanes still unskewed:
        fourteen rounds with ``ACK_TIMEOUT`` at 1,024, each on two VCs; the
        transmitters are stopped (``TX_ENABLE`` 0), 4 to 6 packets of 1 to
@@ -354,15 +378,83 @@ Figures
        to that of packet 101, in core cycles
    * - ``replay_latency_pin_ns``
      - replay_latency
-     - the largest of six times from the rx_rclk edge at which the block
-       captures the last bit of the first packet-not-accepted to the
-       tx_clk edge after which the last bit of the first replayed data
-       codeword is at the ``phy_tx`` pins
+     - the largest time over the refusal rounds from the rx_rclk edge at
+       which the block captures the last bit of the first
+       packet-not-accepted to the tx_clk edge after which the last bit of
+       the first replayed data codeword is at the ``phy_tx`` pins
+   * - ``replay_latency_cycles``
+     - replay_latency, with the probe (``make replay-latency``)
+     - the largest count of core cycles over the refusal rounds, measured at
+       the top's lane ports as described below
 
-The specification's replay limit of 14 core cycles runs from the top's lane
-input registers to its transmit FIFO outputs, inside the block. The pin
-figure adds the lane receive path, the transmit FIFO crossing, the gearbox
-and the wait for a column slot, so it is printed and not judged against 14.
+The pin figure adds the lane receive path, the transmit FIFO crossing, the
+gearbox and the wait for a column slot to the latency inside the block, so it
+is printed and not judged against 14.
+
+Replay latency
+~~~~~~~~~~~~~~
+
+The specification's limit of 14 core cycles is measured at the top's lane
+ports. The count starts at the core_clk edge at which the top's lane input
+register takes the first codeword of the packet-not-accepted from a
+partition's ``rxl_block``, and ends at the edge at which a partition's input
+register takes, with ``txl_write``, the first data codeword of the replayed
+packet from ``txl_block``. That codeword must be on lane 0 and equal the first
+data codeword of the refused packet. The sign-off command does not let the
+bench reach inside the design, so the bench keeps to the pins and gives the
+state of each round in variables of its own. The probe
+``tests/replay_latency_probe.sv`` is bound into the bench by
+``make replay-latency``, reads the ports of ``u_lane0`` to ``u_lane3``, and
+prints ``FIGURE replay_latency_cycles``. The transmit slot of a round is the
+position of the refusal's last bit at the ``phy_rx`` pins within the codeword
+slot of lane 0 at the ``phy_tx`` pins, in eighths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet length (refusal)
+     - rounds over seeds 1 to 10
+     - core cycles
+   * - 1 byte (one symbol)
+     - 60
+     - 12 to 13
+   * - 17 bytes (eight symbols)
+     - 50
+     - 13 to 14
+   * - 64 bytes (eight symbols)
+     - 50
+     - 13 to 14
+   * - 120 bytes (one symbol)
+     - 50
+     - 13 to 14
+   * - 200 bytes (one symbol)
+     - 50
+     - 13 to 14
+   * - 276 bytes (eight symbols)
+     - 60
+     - 13 to 14
+
+Every seed measures 14 core cycles at worst, in both kinds of refusal, so the
+design meets the limit with no cycle to spare. The
+latency does not depend on the transmit slot, because the transmit FIFOs of an
+idle link are nearly empty and ``txl_ready`` stays 1. It varies with the spread
+of the refusal's column over the four lanes: the refusal is on lane 0, whose
+recovered clock leads, and the column is released when its codeword on lane 3
+arrives, 1 to 3 cycles later. A one-beat packet needs no second beat before
+its first data column and is one cycle sooner. The stages are those of the
+plan's latency table. A trace of the top's internal signals at seed 1, taken
+before the last change below, showed the column complete at cycle 3, the
+rewind at 6 and the selection at 7 in the rounds with the widest spread. The
+traced signals are not part of any check.
+
+Before the replay path was shortened, the same runs measured 15 to 17 cycles
+for a refusal in one symbol and 18 to 20 for one in eight symbols. The sender
+then had an entry register of its own for acknowledgements, every refusal of a
+VC held back its grant for a cycle even when it repeated one already applied,
+the transmit CRC-24 had a register stage of its own, and a packet's last
+column waited a cycle for the CRC-32 register. With the first three of those
+changes the worst case was 15, in the rounds with a 17-byte packet, whose CRC-32
+falls in the first data column.
 
 Running
 -------
@@ -379,9 +471,41 @@ repository root::
         tb/calmar_model.sv tb/partner_model.sv tb/calmar_ll_tb.sv
     obj_dir/calmar_ll_tb +test=workload +period_ns=0.8888
 
-``+seed=N`` changes the random choices of a run. ``signoff run
-signoff/calmar_ll.toml --only bench`` builds the bench with the tool's own
-models and runs every run.
+``+seed=N`` changes the random choices of a run, and seed 1 is the default.
+``signoff run signoff/calmar_ll.toml --only bench`` builds the bench with the
+tool's own models and runs every run at seed 1. The project's own targets use
+``tests/cases/fakeram_256x128.sv`` and ``tests/cases/ICGx1_ASAP7_75t_R.sv``
+as the two models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it runs
+   * - ``make bench-seeds``
+     - every run of the design's bench list at seeds 1 to 10
+       (``BENCH_SEEDS``), four at a time (``BENCH_JOBS``); fails if any run
+       fails at any seed, and lists every verdict in
+       ``build/sim_checks/bench_seeds/bench_seeds.txt``
+   * - ``make replay-latency``
+     - ``replay_latency`` with the probe at the same seeds; fails unless
+       every seed measures at most 14 core cycles
+   * - ``make lane-elastic-check``
+     - the lane alone in Icarus (Lane elastic buffer check below)
+
+Every run draws random values, from ``+seed`` through the bench and the link
+partner, so each is run at ten seeds. The sign-off command's bench list holds
+at most twelve runs, and the design's bench has twelve, so the seeds are run
+by ``make bench-seeds`` and not by the command.
+
+All 120 runs pass at seeds 1 to 10. Before the resets together in
+``resets_core`` were followed by a packet on every VC, seed 10 of that run
+failed on ``REFUSAL_SENT``. VC 1 still refused after the flags were cleared,
+because the random traffic carried no packet of VC 1 from the partner after
+the second reset, and by the Link protocol a refusal flag clears only when a
+packet is accepted. That was a fault of the bench, not of the design. The
+twelve runs at seed 1 take 14.3 s on one thread before the changes to
+``replay_latency`` and ``resets_core`` and 15.7 s after them.
 
 What the bench does not check
 -----------------------------
@@ -390,13 +514,14 @@ What the bench does not check
   ``apb`` lands clears among a dense stream of CRC-24 errors and checks the
   count against bounds taken from the pins, but the pins cannot show which
   cycle the clear and the event shared.
-* The replay latency inside the block (see above).
 * Scan. Scan inputs are held at zero.
 * Weighted round robin when a VC lacks credit; the check in ``lengths``
   judges only packets sent while another VC had at least four stored
   packets.
-* Which codewords an elastic buffer loses when it overflows, and how early it
-  reports itself full; the specification defines neither.
+* The point at which an elastic buffer reports itself full, at the top's
+  pins. The top drains the lanes faster than they fill, so only ``overflow``
+  fills them, and only by rate. ``make lane-elastic-check`` tests the point
+  at the lane's own pins.
 * Four-state behaviour: Verilator is a two-state simulator.
 * A random start state in RTL. The runs start from zeros in the design's
   flops and memories. From random contents (``+verilator+rand+reset+2``) the
@@ -420,6 +545,60 @@ What the bench does not check
 * A packet whose pad bytes are not zero. The CRC-32 does not cover them and
   the specification's outcome rules do not look at them, so the partner
   never flips a bit there when it puts in a CRC-32 error.
+
+Lane elastic buffer check
+-------------------------
+
+``make lane-elastic-check`` runs ``tests/lane_elastic_tb.sv`` on the lane
+alone in Icarus, at the specified clock periods. The bench sends random data
+codewords until the lane holds block lock, then a seed sequence and status
+sequences, with skip sequences in every other slot, and holds ``rxl_pop`` and
+``rxl_realign`` low. It takes four rounds, each from a receive reset, in which
+it pops the head 0 to 3 times, so that the stalled read pointer ends at four
+different codes. In every round the lane must report no overflow with 43
+codewords held and its head valid, exactly one overflow for the 44th, and one
+more for the 45th sent after a skip sequence, which is not counted. It runs in
+under two seconds. With bit 1 of the elastic buffer's decoded read pointer
+held at 0 (a survivor of the sign-off command's draw, below) it found
+overflows that the specification does not allow in two of the four rounds,
+and failed.
+
+Surviving mutants
+-----------------
+
+The sign-off command draws its mutants over the design's bench only. Two
+mutants of the top's draw survive it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why it survives
+   * - bit 1 of ``u_read_pointer_decode.binary`` in lane 0's elastic buffer
+       stuck at 0
+     - the write side then sees the buffer two codewords fuller whenever that
+       bit of the read pointer is 1, and reports full at 18 held codewords.
+       The top's runs never hold a lane long enough to reach that point
+       (Lane elastic buffer check), which catches it.
+   * - in ``replay_queue``, the select ``in_sop_q ? taken_end_q[in_vc_q] :
+       stream_start_q`` held at its first input
+     - both inputs are equal whenever the select is used, as shown below.
+       It changes no output, but the command's proof gives up on it.
+
+``take_start`` is loaded only where a beat is pushed: into
+``stream_start_q`` with every pushed beat, and into the packet table and the
+header queue with a pushed beat that carries eop (a commit). A beat without
+sop is pushed only while ``stream_in_packet_q`` is set and its VC equals
+``stream_vc_q``. That flag is set only by a pushed sop beat without eop, and
+it is cleared by a reset, by every pushed eop and by every error. So the beat
+continues a packet whose sop beat was pushed on the same VC, and that beat
+loaded ``stream_start_q`` with ``taken_end_q`` of the VC. ``taken_end_q`` of a
+VC changes only at a commit of that VC, and every beat pushed since the sop
+beat belongs to the same packet and carries no eop, so no commit has come
+between. Each continuing beat loads ``stream_start_q`` with its own value
+again. The equality is an invariant of the stream registers over the cycles
+of a packet, which is why a proof from a start of zeros within a bounded time
+does not settle it. The mutant stays listed as surviving.
 
 Gray pointer check
 ------------------

@@ -38,7 +38,6 @@ type
     stored : array [stored_t] of beats_t;
     taken : 0..BANK_BEATS;
     space : boolean;
-    seen : boolean;
   end;
 
   reader_t : record
@@ -281,12 +280,15 @@ var
   emit : boolean;
   emitted : packet_t;
   entry : staging_t;
+  moved : boolean;
+  moved_vc : vc_t;
 begin
   control := w.control;
   undefine w.control;
   w.control.valid := false;
   rewound := false;
   retired := 0;
+  moved := false;
 
   -- acknowledgement decode
   if control.valid then
@@ -401,6 +403,8 @@ begin
       assert t.taken < BANK_BEATS "replay bank overrun";
       t.taken := t.taken + 1;
     end;
+    moved := true;
+    moved_vc := w.fabric.vc;
     entry.vc := w.fabric.vc;
     entry.beats := w.fabric.beats;
     entry.last := w.fabric.remaining = 1;
@@ -424,11 +428,16 @@ begin
     retire(w, control.ack_vc, retired);
   end;
 
-  -- registered flow control
+  -- Registered flow control. fab_in_space counts the beats up to the one in
+  -- the input register, so the beat taken in this cycle is not counted yet.
   w.ready := w.staging_count < STAGING_BEATS;
   for v : vc_t do
-    w.transmit[v].seen := w.transmit[v].space;
     w.transmit[v].space := BANK_BEATS - w.transmit[v].taken >= SPACE_BEATS;
+    if moved then
+      if moved_vc = v then
+        w.transmit[v].space := BANK_BEATS - w.transmit[v].taken + 1 >= SPACE_BEATS;
+      end;
+    end;
   end;
 
   -- transmit line
@@ -576,7 +585,6 @@ begin
       t.partner_count := 0;
       t.taken := 0;
       t.space := true;
-      t.seen := true;
     end;
     alias r : world.receive[v] do
       r.expected := 0;
@@ -607,14 +615,14 @@ ruleset preferred : vc_t do
 end;
 
 -- The fabric decides on the next packet in the cycle in which the last beat
--- of the current one moves, or later, and offers its first beat in the next
--- cycle. It may decide from fab_in_space of this cycle or, through its own
--- register, of the cycle before.
+-- of the current one moves, or later, from fab_in_space of that cycle, and
+-- offers its first beat in the next cycle, as a fabric that registers the
+-- bit does.
 ruleset preferred : vc_t; start_vc : vc_t; start_beats : beats_t do
   rule "core_clk cycle, fabric starts a packet"
     world.line_count < LINE_SLOTS
     & (!world.fabric.active | (world.fabric.remaining = 1 & world.ready))
-    & (world.transmit[start_vc].space | world.transmit[start_vc].seen)
+    & world.transmit[start_vc].space
   ==>
   begin
     cycle(world, preferred, true, start_vc, start_beats);

@@ -36,7 +36,7 @@ package calmar_pkg;
   parameter int BEAT_BITS = 128;
   parameter int BANK_WORDS = 256;
   parameter int RX_VC_BEATS = 128;
-  parameter int SPACE_BEATS = 21;
+  parameter int SPACE_BEATS = 24;
 
   // scan
   parameter int LANE_CHAINS = 6;

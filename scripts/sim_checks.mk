@@ -109,3 +109,72 @@ scan-shift-bad: $(SCAN_BAD_NETLIST) $(SCAN_SEQ_MODEL)
 	  > $(SIM_BUILD)/scan_bad_cut.log 2>&1
 	grep -F "FAIL scan trace: chain 2 (scan_in[2]) broken after 499 flops" $(SIM_BUILD)/scan_bad_cut.log
 	@echo "scan-shift-bad: both bad netlists failed, as expected"
+
+# every bench run at ten seeds
+# The runs are those of designs/calmar_ll.json, and seed 1 is the bench's
+# default, the one that the sign-off command runs. A run that fails at any
+# seed fails the target, and bench_seeds.txt lists every verdict. The build
+# also binds in the replay-latency probe, which only reads the lane ports. The
+# sign-off command's build of the bench leaves it out, because that bench may
+# not reach inside the design.
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+BENCH_JOBS ?= 4
+BENCH_RUN_TIMEOUT ?= 600
+BENCH_SEED_DIR := $(SIM_BUILD)/bench_seeds
+BENCH_BINARY := $(BENCH_SEED_DIR)/obj/bench
+BENCH_PIN := $(if $(SIM_CPUS),taskset -c $(SIM_CPUS)) timeout $(BENCH_RUN_TIMEOUT)
+BENCH_RUNS = $(shell /usr/bin/python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("designs/calmar_ll.json"))["bench"]["plusargs"]))')
+BENCH_FILES := rtl/calmar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  $(SIM_SRAM_MODEL) tests/cases/ICGx1_ASAP7_75t_R.sv tb/calmar_model.sv tb/partner_model.sv tb/calmar_ll_tb.sv tests/replay_latency_probe.sv
+
+.PHONY: bench-seeds replay-latency lane-elastic-check
+
+$(BENCH_BINARY): $(BENCH_FILES)
+	@mkdir -p $(BENCH_SEED_DIR)
+	$(SIM_PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  -j $(BENCH_JOBS) --Mdir $(BENCH_SEED_DIR)/obj --top-module calmar_ll_tb -o bench -CFLAGS -O1 \
+	  $(BENCH_FILES) > $(BENCH_SEED_DIR)/build.log 2>&1 || { tail -20 $(BENCH_SEED_DIR)/build.log; exit 1; }
+
+bench-seeds: $(BENCH_BINARY)
+	@test -n "$(strip $(BENCH_RUNS))" || { echo "bench-seeds: no runs read from designs/calmar_ll.json"; exit 1; }
+	@rm -rf $(BENCH_SEED_DIR)/runs && mkdir -p $(BENCH_SEED_DIR)/runs
+	@for run in $(BENCH_RUNS); do for seed in $(BENCH_SEEDS); do echo "$$run $$seed"; done; done \
+	  | xargs -P $(BENCH_JOBS) -L 1 sh -c 'log=$(BENCH_SEED_DIR)/runs/$$0.seed$$1.log; \
+	    $(BENCH_PIN) $(BENCH_BINARY) +test=$$0 +seed=$$1 +period_ns=0.8888 > $$log 2>&1; \
+	    status=$$?; verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log; then echo "PASS $$0 seed $$1"; \
+	    else echo "FAIL $$0 seed $$1 (exit $$status): $${verdict:-no verdict}"; fi' \
+	  | sort -k2,2 -k4,4n > $(BENCH_SEED_DIR)/bench_seeds.txt
+	@grep "^FAIL" $(BENCH_SEED_DIR)/bench_seeds.txt || true
+	@passed=$$(grep -c "^PASS" $(BENCH_SEED_DIR)/bench_seeds.txt); \
+	expected=$$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_SEEDS)) )); \
+	echo "bench-seeds: $$passed of $$expected runs passed"; \
+	[ $$passed -eq $$expected ]
+
+# replay latency in core cycles at the top's lane ports, against the
+# specification's 14, at every seed
+replay-latency: $(BENCH_BINARY)
+	@rm -rf $(SIM_BUILD)/replay_latency && mkdir -p $(SIM_BUILD)/replay_latency
+	@status=0; worst=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  log=$(SIM_BUILD)/replay_latency/seed$$seed.log; \
+	  $(BENCH_PIN) $(BENCH_BINARY) +test=replay_latency +seed=$$seed +period_ns=0.8888 > $$log 2>&1; \
+	  cycles=$$(sed -n 's/^FIGURE replay_latency_cycles //p' $$log); \
+	  grep "replay latency probe: .* rounds, worst" $$log | sed "s/^/seed $$seed: /"; \
+	  grep -q "^REPLAY LATENCY PASS" $$log && ! grep -q "^BENCH FAIL" $$log || status=1; \
+	  [ -n "$$cycles" ] || { echo "seed $$seed: no figure"; status=1; continue; }; \
+	  [ $$cycles -gt $$worst ] && worst=$$cycles; \
+	done; \
+	echo "replay-latency: worst $$worst core cycles over seeds $(BENCH_SEEDS), limit 14"; \
+	exit $$status
+
+# the elastic buffer's full point at the lane's own pins
+lane-elastic-check:
+	@mkdir -p $(SIM_BUILD)/lane_elastic
+	$(SIM_PIN) iverilog -g2012 -gsupported-assertions -s lane_elastic_tb -o $(SIM_BUILD)/lane_elastic/sim.vvp \
+	  rtl/calmar_pkg.sv tests/lane_elastic_tb.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
+	  $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(SIM_BUILD)/lane_elastic/build.log 2>&1 \
+	  || { grep -v "sorry: constant selects\|cannot be synthesized\|ifnone" $(SIM_BUILD)/lane_elastic/build.log | tail -20; exit 1; }
+	$(SIM_PIN) vvp -n $(SIM_BUILD)/lane_elastic/sim.vvp > $(SIM_BUILD)/lane_elastic/run.log 2>&1 || true
+	@grep -E "^(FAIL|round)" $(SIM_BUILD)/lane_elastic/run.log || true
+	@grep -q "^LANE ELASTIC PASS" $(SIM_BUILD)/lane_elastic/run.log

@@ -25,6 +25,7 @@ module calmar_ll_tb;
   localparam int SHAPE_VC_CHANGE = 2;
   localparam int SHAPE_NO_SOP = 3;
   localparam int SHAPE_SOP_INSIDE = 4;
+  localparam int SHAPE_REFUSED = 5;
 
   // run settings
   string test_name;
@@ -376,6 +377,8 @@ module calmar_ll_tb;
   int source_gap_percent = 0;
   int source_reset_edges = 0;
   int source_malformed = 0;
+  int source_refused = 0;
+  bit source_ignore_space = 0;
 
   function automatic void send_in(int vc, int length);
     source_queue.push_back(make_packet(serial, vc, length));
@@ -386,6 +389,13 @@ module calmar_ll_tb;
   function automatic void send_in_malformed(int vc, int shape);
     source_queue.push_back(make_packet(serial, vc, 276));
     source_shape_queue.push_back(shape);
+    serial++;
+  endfunction
+
+  // a well-formed packet that the block must refuse for want of room
+  function automatic void send_in_refused(int vc, int length);
+    source_queue.push_back(make_packet(serial, vc, length));
+    source_shape_queue.push_back(SHAPE_REFUSED);
     serial++;
   endfunction
 
@@ -435,7 +445,7 @@ module calmar_ll_tb;
 
     seen = '0;
     for (int i = 0; i < source_queue.size(); i++) begin
-      if (!seen[source_queue[i].vc] && fab_in_space[source_queue[i].vc]) begin
+      if (!seen[source_queue[i].vc] && (fab_in_space[source_queue[i].vc] || source_ignore_space)) begin
         return i;
       end
       seen[source_queue[i].vc] = 1;
@@ -478,6 +488,8 @@ module calmar_ll_tb;
           if (source_shape == SHAPE_LEGAL) begin
             expect_partner[source_packet.vc].push_back(source_packet);
             dut_stored[source_packet.vc]++;
+          end else if (source_shape == SHAPE_REFUSED) begin
+            source_refused++;
           end else begin
             source_malformed++;
           end
@@ -504,6 +516,29 @@ module calmar_ll_tb;
           source_idle();
         end
       end
+    end
+  end
+
+  // fab_in of one VC cycle by cycle, for the threshold cases
+  bit trace_on = 0;
+  int trace_vc = 0;
+  bit trace_space[$];
+  bit trace_ready[$];
+  int trace_sops[$];
+  int trace_offers[$];
+  bit trace_held = 0;
+
+  always @(posedge core_clk) begin
+    if (trace_on) begin
+      if (fab_in_valid && fab_in_sop && fab_in_vc == 3'(trace_vc) && !trace_held) begin
+        trace_offers.push_back(trace_space.size());
+      end
+      trace_held = fab_in_valid && !fab_in_ready;
+      if (fab_in_valid && fab_in_ready && fab_in_sop && fab_in_vc == 3'(trace_vc)) begin
+        trace_sops.push_back(trace_space.size());
+      end
+      trace_space.push_back(fab_in_space[trace_vc]);
+      trace_ready.push_back(fab_in_ready);
     end
   end
 
@@ -573,12 +608,14 @@ module calmar_ll_tb;
   int sink_vc;
   int sink_index;
   packet_t sink_expected;
-  bit sink_prev_valid = 0;
-  bit sink_prev_ready = 0;
-  beat_t sink_prev_beat;
+  bit sink_ready_history[2];
+  logic [7:0] sink_start_allowed = '0;
   int sink_reset_edges = 0;
   int sop_cycles[$];
   logic [7:0] sink_vc_random = 8'hFF;
+  int sink_cycle = 0;
+  int burst_sops[$];
+  int burst_eops[$];
 
   function automatic void sink_take(beat_t beat);
     beat_t expected;
@@ -644,28 +681,42 @@ module calmar_ll_tb;
       end
       sink_reset_edges++;
       sink_in_packet = 0;
-      sink_prev_valid = 0;
+      sink_start_allowed = '0;
     end else begin
       sink_reset_edges = 0;
-      if (sink_prev_valid && !sink_prev_ready && (!fab_out_valid || beat != sink_prev_beat)) begin
-        fail("fab_out beat withdrawn or changed before it moved");
+      // ready latency of one: every beat offered moves, and only after fab_out_ready in the cycle before
+      if (fab_out_valid && !sink_ready_history[0]) begin
+        fail("fab_out beat offered although fab_out_ready was low in the cycle before");
       end
-      if (fab_out_valid && fab_out_sop && !(sink_prev_valid && !sink_prev_ready)) begin
-        allowed = 0;
-        for (int i = 0; i < 5; i++) begin
-          allowed |= vc_ready_history[i][fab_out_vc];
-        end
+      // a VC's ready bit three cycles before the sop beat, or earlier while fab_out_ready was held low
+      for (int v = 0; v < VC_COUNT; v++) begin
+        sink_start_allowed[v] = vc_ready_history[3][v] || (sink_start_allowed[v] && !sink_ready_history[1]);
+      end
+      if (fab_out_valid && fab_out_sop) begin
+        allowed = sink_start_allowed[fab_out_vc];
         if (!allowed) begin
           fail($sformatf("fab_out started a packet on VC %0d while fab_out_vc_ready was low", fab_out_vc));
         end
       end
-      if (fab_out_valid && fab_out_ready) begin
+
+      // a packet bursts from the buffer: once started, a beat follows every cycle with fab_out_ready 1 before it
+      if (sink_in_packet && !fab_out_valid && sink_ready_history[0]) begin
+        fail($sformatf("fab_out paused inside a packet on VC %0d after beat %0d although fab_out_ready was 1",
+                       sink_vc, sink_index));
+      end
+      if (fab_out_valid && fab_out_sop) begin
+        burst_sops.push_back(sink_cycle);
+      end
+      if (fab_out_valid && fab_out_eop) begin
+        burst_eops.push_back(sink_cycle);
+      end
+      if (fab_out_valid) begin
         sink_take(beat);
       end
-      sink_prev_valid = fab_out_valid;
-      sink_prev_ready = fab_out_ready;
-      sink_prev_beat = beat;
     end
+    sink_cycle++;
+    sink_ready_history[1] = sink_ready_history[0];
+    sink_ready_history[0] = fab_out_ready;
     if (sink_vc_block_percent > 0 && random_below(64) == 0) begin
       for (int v = 0; v < VC_COUNT; v++) begin
         sink_vc_random[v] = random_below(100) >= sink_vc_block_percent;
@@ -1536,7 +1587,7 @@ module calmar_ll_tb;
     drain(12000.0, "credit_block");
     check_vc_state("credit_block");
 
-    // fab_in_space at its edge: VC 3's bank with exactly 21 free beats
+    // fab_in_space at its packet limit: VC 3 without partner credit
     partner.hold(3, 1);
     for (int i = 0; i < 6; i++) begin
       send_in(3, MAX_BYTES);
@@ -1554,7 +1605,7 @@ module calmar_ll_tb;
       fail($sformatf("credit_block: TX_VC_STATUS of VC 3 is %h, no credit and no unacknowledged packet expected", data));
     end
     // Twelve packets of 19 beats leave 28 free, so the packet limit binds
-    // before the 21-beat threshold can: the bit stays up at 12 packets and
+    // before the 24-beat threshold can: the bit stays up at 12 packets and
     // falls with the 13th.
     stored = dut_stored[3];
     for (int i = 0; i < 12; i++) begin
@@ -1579,6 +1630,202 @@ module calmar_ll_tb;
     drain(12000.0, "credit_block, space edge");
     check_vc_state("credit_block");
     check_error_flags('0, "credit_block");
+
+    space_threshold_case(0);
+    space_threshold_case(1);
+    fab_out_burst_case();
+  endtask
+
+  // fab_in_space at its beat threshold on VC 5, with nothing retired and fab_in_ready 1.
+  // Twelve held packets of 19 beats and a 3-beat packet bring the count to 232 positions,
+  // 24 free. The source then starts two one-beat packets and an 18-beat packet as soon
+  // as the bit allows, which leaves exactly one position free. With ignore_rule the
+  // thirteenth packet has 4 beats (233 positions, so the bit must fall), and the source
+  // sends three one-beat packets and an 18-beat packet regardless of the bit. The block
+  // must take the first two and refuse the rest.
+  task automatic space_threshold_case(input bit ignore_rule);
+    logic [31:0] data;
+    string what;
+    string text;
+    int stored;
+    int count;
+    int first;
+    int sop;
+    int allowed;
+    int short_beats;
+    real start;
+
+    what = ignore_rule ? "credit_block, threshold ignored" : "credit_block, threshold";
+    partner.hold(5, 1);
+    for (int i = 0; i < 6; i++) begin
+      send_in(5, MAX_BYTES);
+    end
+    send_in(5, 208);
+    start = $realtime;
+    forever begin
+      apb_read(REG_TX_VC_STATUS + 20, data);
+      if ((data[7:0] == 0 && data[17:13] == data[22:18]) || $realtime - start > 6000.0) begin
+        break;
+      end
+      #100;
+    end
+    if (data[7:0] != 0 || data[17:13] != data[22:18]) begin
+      fail($sformatf("%s: TX_VC_STATUS of VC 5 is %h, no credit and no unacknowledged packet expected", what, data));
+    end
+
+    stored = dut_stored[5];
+    for (int i = 0; i < 12; i++) begin
+      send_in(5, MAX_BYTES);
+    end
+    while (dut_stored[5] < stored + 12 && $realtime - start < 12000.0) begin
+      #20;
+    end
+    #100;
+    if (!fab_in_space[5]) begin
+      fail($sformatf("%s: fab_in_space of VC 5 is low with 12 packets and 28 free beats", what));
+    end
+
+    trace_vc = 5;
+    trace_space.delete();
+    trace_ready.delete();
+    trace_sops.delete();
+    trace_offers.delete();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    trace_on = 1;
+    source_ignore_space = ignore_rule;
+    short_beats = ignore_rule ? 4 : 3;
+    send_in(5, 16 * short_beats);
+    send_in(5, 16);
+    send_in(5, 16);
+    if (ignore_rule) begin
+      send_in_refused(5, 16);
+      send_in_refused(5, MAX_BYTES);
+    end else begin
+      send_in(5, MAX_BYTES);
+    end
+    while ((source_queue.size() > 0 || source_active) && $realtime - start < 14000.0) begin
+      #10;
+    end
+    #50;
+    trace_on = 0;
+    source_ignore_space = 0;
+
+    // the packets that the rule allows are offered back to back and move at once
+    count = ignore_rule ? 5 : 4;
+    allowed = ignore_rule ? 3 : 4;
+    if (trace_sops.size() != count || trace_offers.size() != count) begin
+      fail($sformatf("%s: %0d sop beats offered and %0d taken on VC 5, %0d expected", what, trace_offers.size(),
+                     trace_sops.size(), count));
+    end else begin
+      first = trace_offers[0];
+      text = "";
+      for (int c = first - 1; c <= first + 7; c++) begin
+        text = {text, $sformatf(" [c%0s%0d space %0d ready %0d", c < first ? "-" : "+", c < first ? first - c : c - first,
+                                trace_space[c], trace_ready[c])};
+        foreach (trace_offers[k]) begin
+          if (trace_offers[k] == c) begin
+            text = {text, " sop offered"};
+          end
+        end
+        foreach (trace_sops[k]) begin
+          if (trace_sops[k] == c) begin
+            text = {text, " sop taken"};
+          end
+        end
+        text = {text, "]"};
+      end
+      note($sformatf("%s: VC 5 with 228 positions held, a %0d-beat packet from cycle c:%s", what, short_beats, text));
+      for (int k = 0; k < allowed; k++) begin
+        if (trace_offers[k] != first + (k == 0 ? 0 : short_beats - 1 + k) || trace_sops[k] != trace_offers[k]) begin
+          fail($sformatf("%s: sop beat %0d offered in cycle c + %0d and taken in c + %0d, not both in c + %0d, so the worst case was not driven",
+                         what, k, trace_offers[k] - first, trace_sops[k] - first, k == 0 ? 0 : short_beats - 1 + k));
+        end
+        sop = trace_offers[k];
+        if (!trace_space[sop - 1]) begin
+          fail($sformatf("%s: sop beat %0d in cycle c + %0d came after fab_in_space low", what, k, sop - first));
+        end
+      end
+
+      // Cycle c + 4 counts the beats up to c + 2 and c + 5 those up to c + 3: 232 and 234 positions
+      // with the 3-beat packet, 232 and 233 with the 4-beat one, whose fall comes from the beat
+      // count alone because its packet ends in c + 3.
+      if (!trace_space[first + 4] || trace_space[first + 5]) begin
+        fail($sformatf("%s: fab_in_space of VC 5 is %0d in cycle c + 4 and %0d in c + 5, expected 1 and 0", what,
+                       trace_space[first + 4], trace_space[first + 5]));
+      end
+      if (ignore_rule && trace_space[trace_offers[3] - 1]) begin
+        fail($sformatf("%s: the third one-beat packet was allowed by fab_in_space", what));
+      end
+    end
+    if (fab_in_space[5]) begin
+      fail($sformatf("%s: fab_in_space of VC 5 is high with 16 packets held", what));
+    end
+    apb_read(REG_ERROR_FLAGS, data);
+    if (data[FLAG_FAB_IN] != ignore_rule) begin
+      fail($sformatf("%s: ERROR_FLAGS.FAB_IN is %0d after the sequence", what, data[FLAG_FAB_IN]));
+    end
+
+    partner.hold(5, 0);
+    drain(12000.0, what);
+    check_vc_state(what);
+    check_error_flags(ignore_rule ? flag(FLAG_FAB_IN) : '0, what);
+    clear_errors();
+  endtask
+
+  // Six 18-beat packets wait in the receive buffer on VC 6 while the fabric keeps
+  // its ready bit low, and then leave with fab_out_ready held 1. Each packet must take
+  // 18 consecutive cycles at fab_out.
+  task automatic fab_out_burst_case();
+    logic [31:0] data;
+    logic [4:0] base;
+    int first_sop;
+    int first_eop;
+    int span;
+    int gap_most;
+    real start;
+
+    sink_vc_mask[6] = 0;
+    apb_read(REG_RX_VC_STATUS + 24, data);
+    base = data[4:0];
+    for (int i = 0; i < 6; i++) begin
+      send_out(6, MAX_BYTES);
+    end
+    start = $realtime;
+    do begin
+      #100;
+      apb_read(REG_RX_VC_STATUS + 24, data);
+    end while (5'(data[4:0] - base) < 5'd6 && $realtime - start < 6000.0);
+    if (5'(data[4:0] - base) != 5'd6) begin
+      fail($sformatf("credit_block, fab_out burst: %0d of 6 packets received on VC 6", 5'(data[4:0] - base)));
+    end
+    #200;
+
+    first_sop = burst_sops.size();
+    first_eop = burst_eops.size();
+    sink_vc_mask[6] = 1;
+    start = $realtime;
+    while (expect_out[6].size() > 0 && $realtime - start < 4000.0) begin
+      #20;
+    end
+    if (burst_sops.size() - first_sop != 6 || burst_eops.size() - first_eop != 6) begin
+      fail($sformatf("credit_block, fab_out burst: %0d sop and %0d eop beats, 6 expected", burst_sops.size() - first_sop,
+                     burst_eops.size() - first_eop));
+    end else begin
+      gap_most = 0;
+      for (int k = 0; k < 6; k++) begin
+        span = burst_eops[first_eop + k] - burst_sops[first_sop + k] + 1;
+        if (span != 18) begin
+          fail($sformatf("credit_block, fab_out burst: packet %0d took %0d cycles at fab_out for 18 beats", k, span));
+        end
+        if (k > 0 && burst_sops[first_sop + k] - burst_eops[first_eop + k - 1] - 1 > gap_most) begin
+          gap_most = burst_sops[first_sop + k] - burst_eops[first_eop + k - 1] - 1;
+        end
+      end
+      note($sformatf("credit_block, fab_out burst: 108 beats of six packets in %0d cycles, each packet in 18, at most %0d idle between packets",
+                     burst_eops[first_eop + 5] - burst_sops[first_sop] + 1, gap_most));
+    end
+    drain(4000.0, "credit_block, fab_out burst");
   endtask
 
   // lane faults, maximum skew and a slow partner clock
@@ -1902,6 +2149,17 @@ module calmar_ll_tb;
       all_reset_pulse();
       after_core_reset("resets, all");
       partner.errors_allowed--;
+
+      // The first columns after the reset start a link-wide refusal, which ends on a VC only when the VC accepts a
+      // packet, so every VC gets one before the flags are read and cleared.
+      traffic_on = 0;
+      for (int v = 0; v < VC_COUNT; v++) begin
+        send_out(v, random_range(1, MAX_BYTES));
+      end
+      drain(12000.0, "resets, all");
+      check_error_flags(flag(FLAG_REWIND) | flag(FLAG_REFUSAL_SENT), "resets, all");
+      clear_errors();
+      traffic_on = 1;
     end
 
     traffic_on = 0;
@@ -2381,39 +2639,123 @@ module calmar_ll_tb;
     check_error_flags(flag(FLAG_REWIND), "link_request_tag");
   endtask
 
+  // replay latency rounds
+  localparam int LATENCY_ROUNDS_MIN = 32;
+  localparam int LATENCY_ROUNDS_MAX = 64;
+  localparam int LATENCY_LENGTHS[6] = '{MAX_BYTES, 1, 64, 200, 17, 120};
+  localparam int SLOT_PHASES = 8;
+  localparam int SLOT_STEP_CYCLES = 32;
+
+  // the state of the current round, which the lane-port probe of the replay-latency check reads
+  bit latency_round_open = 0;
+  int latency_round_vc;
+  int latency_round_length;
+  int latency_round_repeats;
+  int latency_round_phase;
+  logic [63:0] latency_round_first_word;
+  bit latency_rounds_done = 0;
+
+  // The transmit slot is taken from lane 0 at the phy_tx pins. Once the partner holds block lock, the bits of
+  // the codeword that it has begun end the word that left at the last tx_clk edge, which places the boundary.
+  real slot_boundary = 0.0;
+
+  always @(negedge tx_clk) begin
+    if (partner != null && partner.rx_locked[0]) begin
+      slot_boundary = $realtime - tx_period / 2.0 - partner.rx_bits[0].size() * tx_period / 32.0;
+    end
+  end
+
+  function automatic int slot_phase(real at);
+    real slot;
+    real offset;
+
+    slot = 67.0 * tx_period / 32.0;
+    offset = at - slot_boundary;
+    offset = offset - slot * $floor(offset / slot);
+    return int'($floor(offset / slot * SLOT_PHASES)) % SLOT_PHASES;
+  endfunction
+
   // replay latency, no contention
   task automatic run_replay_latency();
     real worst;
-    int lengths[6];
     int vc;
+    int length;
+    int repeats;
+    int rounds;
+    int uncovered;
+    int phase;
+    bit covered[SLOT_PHASES];
+    real nominal;
 
     apb_write(REG_ACK_TIMEOUT, 4096);
     partner.os_interval = 64;
     bring_up();
 
-    lengths = '{MAX_BYTES, 1, 64, 200, 17, MAX_BYTES};
     worst = 0.0;
-    for (int i = 0; i < 6; i++) begin
-      vc = (3 * i + 1) % VC_COUNT;
-      #(300 + random_below(100));
+    for (int p = 0; p < SLOT_PHASES; p++) begin
+      covered[p] = 0;
+    end
+    nominal = rx_period;
+
+    // at least LATENCY_ROUNDS_MIN rounds, and on until refusals have met every phase of the slot
+    rounds = 0;
+    uncovered = SLOT_PHASES;
+    while (rounds < LATENCY_ROUNDS_MAX && (rounds < LATENCY_ROUNDS_MIN || uncovered > 0)) begin
+      vc = (3 * rounds + 1) % VC_COUNT;
+      length = LATENCY_LENGTHS[rounds % 6];
+      repeats = (rounds % 2 == 0) ? 8 : 1;
+      rounds++;
+      #(20 + random_below(60));
+
+      // With equal partner and transmit clocks a refusal would meet the transmit slot at nearly one phase, so the
+      // partner's clocks run fast for 32 cycles and come back three eighths of a slot later.
+      rx_period = nominal - 3.0 * (67.0 * tx_period / 32.0) / SLOT_PHASES / SLOT_STEP_CYCLES;
+      partner.rx_period_ns = rx_period;
+      #(SLOT_STEP_CYCLES * rx_period);
+      rx_period = nominal;
+      partner.rx_period_ns = nominal;
+      #20;
+
       partner.latency_done = 0;
       partner.latency_armed = 1;
+      partner.latency_repeats = repeats;
       partner.refuse_requests[vc] = 1;
-      send_in(vc, lengths[i]);
+      send_in(vc, length);
+      latency_round_vc = vc;
+      latency_round_length = length;
+      latency_round_repeats = repeats;
+      latency_round_first_word = packet_word(packet_codewords(source_queue[$]), 0);
+      latency_round_open = 1;
       drain(6000.0, "replay_latency");
       if (!partner.latency_done) begin
         fail($sformatf("replay_latency: no replay of VC %0d measured", vc));
+        latency_round_phase = -1;
       end else begin
-        note($sformatf("replay_latency: VC %0d, %0d bytes, %0.2f ns from the refusal at the input pins to the replay at the output pins",
-                       vc, lengths[i], partner.latency_ns));
+        phase = slot_phase(partner.mark_time);
+        latency_round_phase = phase;
+        note($sformatf("replay_latency: VC %0d, %0d bytes, refusal in %0d symbols, slot phase %0d, %0.2f ns from the refusal at the input pins to the replay at the output pins",
+                       vc, length, repeats, phase, partner.latency_ns));
         if (partner.latency_ns > worst) begin
           worst = partner.latency_ns;
         end
         if (partner.latency_copies != 1) begin
           fail($sformatf("replay_latency: VC %0d replayed %0d times for one refusal", vc, partner.latency_copies));
         end
+        if (!covered[phase]) begin
+          covered[phase] = 1;
+          uncovered--;
+        end
+      end
+      latency_round_open = 0;
+    end
+    for (int p = 0; p < SLOT_PHASES; p++) begin
+      if (!covered[p]) begin
+        fail($sformatf("replay_latency: no refusal met phase %0d of %0d of the transmit slot in %0d rounds", p,
+                       SLOT_PHASES, rounds));
       end
     end
+    note($sformatf("replay_latency: %0d rounds", rounds));
+    latency_rounds_done = 1;
     $display("FIGURE replay_latency_pin_ns %0.2f", worst);
     check_vc_state("replay_latency");
     check_error_flags(flag(FLAG_REWIND), "replay_latency");

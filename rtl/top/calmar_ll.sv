@@ -349,6 +349,7 @@ module calmar_ll
   );
 
   // one checker per symbol slot of a column
+  logic [3:0]       symbol_good;
   logic [3:0]       check_valid;
   logic [3:0][63:0] check_symbol;
   logic [3:0]       check_good;
@@ -358,6 +359,7 @@ module calmar_ll
     .srst_n     (core_srst_n),
     .in_valid   (symbol_valid),
     .in_symbol  (symbol),
+    .in_good    (symbol_good),
     .out_valid  (check_valid),
     .out_symbol (check_symbol),
     .out_good   (check_good)
@@ -371,7 +373,8 @@ module calmar_ll
     .in_valid (beat_valid),
     .in_first (beat_first),
     .in_data  (beat_data),
-    .crc      (packet_crc)
+    .crc      (packet_crc),
+    .crc_next ()
   );
 
   logic             buffer_no_room;
@@ -410,6 +413,9 @@ module calmar_ll
     .info_end_legal   (info_end_legal),
     .info_end_length  (info_end_length),
     .info_end_crc     (info_end_crc),
+    .first_valid      (symbol_valid[0]),
+    .first_field      (symbol[0][45:24]),
+    .first_good       (symbol_good[0]),
     .check_valid      (check_valid),
     .check_symbol     (check_symbol),
     .check_good       (check_good),
@@ -687,10 +693,32 @@ module calmar_ll
     end
   end
 
-  // a packet starts on fab_out only on a VC that the fabric took three cycles before
+  // A packet starts on fab_out only on a VC whose ready bit was 1 three cycles
+  // before its sop beat, or in an earlier cycle c with fab_out_ready low from
+  // cycle c + 2 on.
+  logic [2:0][7:0] vc_ready_history_q;
+  logic [1:0]      ready_history_q;
+  logic [7:0]      start_allowed_q;
+  logic [7:0]      start_allowed;
+
+  assign start_allowed = vc_ready_history_q[2] | (start_allowed_q & {8{!ready_history_q[1]}});
+
+  always_ff @(posedge core_clk) begin
+    vc_ready_history_q <= {vc_ready_history_q[1:0], fab_out_vc_ready};
+    ready_history_q <= {ready_history_q[0], fab_out_ready};
+    if (!core_srst_n) begin
+      start_allowed_q <= '0;
+    end else begin
+      start_allowed_q <= start_allowed;
+    end
+  end
+
   assert property (@(posedge core_clk) disable iff (!core_srst_n || (assert_marker_q != 32'h5A3C_96E1))
-    !(fab_out_valid && fab_out_sop && !$past(fab_out_valid && !fab_out_ready))
-    || ((($past(fab_out_vc_ready, 3) >> fab_out_vc) & 8'h01) != 8'h00));
+    !(fab_out_valid && fab_out_sop) || (((start_allowed >> fab_out_vc) & 8'h01) != 8'h00));
+
+  // fab_out has a ready latency of one
+  assert property (@(posedge core_clk) disable iff (!core_srst_n || (assert_marker_q != 32'h5A3C_96E1))
+    !fab_out_valid || $past(fab_out_ready));
 `endif
 
 endmodule

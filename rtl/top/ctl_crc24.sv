@@ -3,6 +3,7 @@ module ctl_crc24 (
   input  logic        srst_n,
   input  logic        in_valid,
   input  logic [63:0] in_symbol,
+  output logic        in_good,
   output logic        out_valid,
   output logic [63:0] out_symbol,
   output logic        out_good
@@ -50,6 +51,8 @@ module ctl_crc24 (
     end
   end
 
+  assign in_good = in_symbol[23:0] == crc;
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       out_valid <= 1'b0;
@@ -61,7 +64,7 @@ module ctl_crc24 (
   always_ff @(posedge clk) begin
     if (in_valid) begin
       out_symbol <= {in_symbol[63:24], crc};
-      out_good <= (in_symbol[23:0] == crc);
+      out_good <= in_good;
     end
   end
 

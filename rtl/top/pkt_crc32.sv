@@ -4,7 +4,8 @@ module pkt_crc32 (
   input  logic         in_valid,
   input  logic         in_first,
   input  logic [127:0] in_data,
-  output logic [31:0]  crc
+  output logic [31:0]  crc,
+  output logic [31:0]  crc_next
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
@@ -51,6 +52,8 @@ module pkt_crc32 (
       next[j] = ^(state_and_data & MASKS[j * 160 +: 160]);
     end
   end
+
+  assign crc_next = next;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin

@@ -59,10 +59,11 @@ module replay_queue
   localparam int STAGING_DEPTH = 4;
   localparam int PACKET_BEATS_MAX = (MAX_PACKET_BYTES + 15) / 16;
 
-  // a packet is taken only into a bank with room for its largest size
-  localparam logic [8:0] TAKE_FILL_MAX = 9'(BANK_WORDS - PACKET_BEATS_MAX - 1);
+  // A packet is taken only into a bank with room for its largest size and one
+  // position more, because a ring of 256 positions that is full reads as empty.
+  localparam logic [8:0] TAKE_FILL_MAX = 9'(BANK_WORDS - PACKET_BEATS_MAX - 2);
 
-  // fab_in_space counts every beat up to the one moving at the port in this cycle
+  // fab_in_space counts every beat up to the one in the input register
   localparam logic [8:0] SPACE_FILL_MAX = 9'(BANK_WORDS - SPACE_BEATS);
   localparam logic [4:0] SPACE_PACKETS_MAX = 5'(MAX_OUTSTANDING - 4);
 
@@ -125,15 +126,15 @@ module replay_queue
   logic [7:0]   start_table_q [8][16];
   logic [3:0]   length_table_q [8][16];
 
-  // acknowledgement and credit entry registers
-  logic         ack_valid_q;
-  logic [1:0]   ack_kind_q;
-  logic [2:0]   ack_vc_q;
-  logic [4:0]   ack_ackid_q;
-  logic         ack_tag_q;
-  logic         credit_valid_q;
-  logic [2:0]   credit_vc_q;
-  logic [7:0]   credit_count_q;
+  // acknowledgement and credit, from the registers at rx_control's output
+  logic         ack_valid;
+  logic [1:0]   ack_kind;
+  logic [2:0]   ack_vc;
+  logic [4:0]   ack_ackid;
+  logic         ack_tag;
+  logic         credit_valid;
+  logic [2:0]   credit_vc;
+  logic [7:0]   credit_count;
 
   logic [7:0]   ack_view_start [16];
   logic [7:0]   ack_start;
@@ -159,7 +160,6 @@ module replay_queue
   logic [7:0]   term_credit_q;
 
   logic [7:0]   hit;
-  logic [7:0]   refused;
   logic [7:0]   retire;
   logic [7:0]   retire_moves;
   logic [7:0]   restart_q;
@@ -215,7 +215,8 @@ module replay_queue
   logic         fetched_last_q;
   logic [127:0] fetched_data;
 
-  // fabric input, registered on entry
+  // Fabric port registers. Each fab_in input goes into its own register and
+  // nowhere else, because the input delay leaves no time for logic.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       in_valid_q <= 1'b0;
@@ -471,51 +472,40 @@ module replay_queue
     end
   end
 
-  // acknowledgements and credits, registered on entry
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      ack_valid_q <= 1'b0;
-      credit_valid_q <= 1'b0;
-    end else begin
-      ack_valid_q <= rx_ack_valid;
-      credit_valid_q <= rx_credit_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    ack_kind_q <= rx_ack_kind;
-    ack_vc_q <= rx_ack_vc;
-    ack_ackid_q <= rx_ack_ackid;
-    ack_tag_q <= rx_ack_tag;
-    credit_vc_q <= rx_credit_vc;
-    credit_count_q <= rx_credit_count;
-  end
+  // acknowledgements and credits, decoded straight from rx_control's registers
+  assign ack_valid = rx_ack_valid;
+  assign ack_kind = rx_ack_kind;
+  assign ack_vc = rx_ack_vc;
+  assign ack_ackid = rx_ack_ackid;
+  assign ack_tag = rx_ack_tag;
+  assign credit_valid = rx_credit_valid;
+  assign credit_vc = rx_credit_vc;
+  assign credit_count = rx_credit_count;
 
   // start of the acknowledged packet and of the one after it
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      ack_view_start[i] = start_table_q[ack_vc_q][i];
+      ack_view_start[i] = start_table_q[ack_vc][i];
     end
   end
 
-  assign ack_start = (ack_ackid_q == taken_q[ack_vc_q]) ? taken_end_q[ack_vc_q] : ack_view_start[ack_ackid_q[3:0]];
-  assign ack_end = (ack_ackid_q + 5'd1 == taken_q[ack_vc_q]) ? taken_end_q[ack_vc_q] : ack_view_start[ack_ackid_q[3:0] + 4'd1];
+  assign ack_start = (ack_ackid == taken_q[ack_vc]) ? taken_end_q[ack_vc] : ack_view_start[ack_ackid[3:0]];
+  assign ack_end = (ack_ackid + 5'd1 == taken_q[ack_vc]) ? taken_end_q[ack_vc] : ack_view_start[ack_ackid[3:0] + 4'd1];
 
   // one acknowledgement a cycle, so its window checks are made once on the VC's state
-  assign ack_oldest = oldest_q[ack_vc_q];
-  assign ack_offset = ack_ackid_q - ack_oldest;
-  assign ack_sent = send_q[ack_vc_q] - ack_oldest;
-  assign ack_accepted = (ack_kind_q == ACK_ACCEPTED) && (ack_offset < ack_sent);
-  assign ack_refused = ack_kind_q == ACK_NOT_ACCEPTED;
+  assign ack_oldest = oldest_q[ack_vc];
+  assign ack_offset = ack_ackid - ack_oldest;
+  assign ack_sent = send_q[ack_vc] - ack_oldest;
+  assign ack_accepted = (ack_kind == ACK_ACCEPTED) && (ack_offset < ack_sent);
+  assign ack_refused = ack_kind == ACK_NOT_ACCEPTED;
   assign ack_retire = ack_accepted || (ack_refused && (ack_offset <= ack_sent));
-  assign ack_rewind = ack_refused && (ack_offset <= ack_sent) && (ack_tag_q != tag_q[ack_vc_q]);
-  assign ack_oldest_next = ack_accepted ? ack_ackid_q + 5'd1 : ack_ackid_q;
+  assign ack_rewind = ack_refused && (ack_offset <= ack_sent) && (ack_tag != tag_q[ack_vc]);
+  assign ack_oldest_next = ack_accepted ? ack_ackid + 5'd1 : ack_ackid;
   assign ack_retire_moves = ack_retire && (ack_oldest_next != ack_oldest);
 
   always_comb begin
     for (int v = 0; v < 8; v++) begin
-      hit[v] = ack_valid_q && (ack_vc_q == 3'(v));
-      refused[v] = hit[v] && ack_refused;
+      hit[v] = ack_valid && (ack_vc == 3'(v));
       retire[v] = hit[v] && ack_retire;
       rewind[v] = hit[v] && ack_rewind;
       retire_moves[v] = hit[v] && ack_retire_moves;
@@ -611,7 +601,7 @@ module replay_queue
 
     clock_gate u_freed_gate (
       .clk       (clk),
-      .enable    ((credit_valid_q && (credit_vc_q == 3'(v))) || !srst_n),
+      .enable    ((credit_valid && (credit_vc == 3'(v))) || !srst_n),
       .test_mode (test_mode),
       .gclk      (freed_clk)
     );
@@ -620,7 +610,7 @@ module replay_queue
       if (!srst_n) begin
         freed_entry_q <= '0;
       end else begin
-        freed_entry_q <= credit_count_q;
+        freed_entry_q <= credit_count;
       end
     end
 
@@ -642,10 +632,10 @@ module replay_queue
         // a rewind overrides the update of a grant in flight; it is decided late,
         // so both outcomes are prepared and the rewind picks one
         if (rewind[v]) begin
-          tag_q[v] <= ack_tag_q;
-          send_q[v] <= ack_ackid_q;
+          tag_q[v] <= ack_tag;
+          send_q[v] <= ack_ackid;
           send_position_q[v] <= ack_start;
-          send_end_q[v] <= (commit_now[v] && (taken_q[v] == ack_ackid_q)) ? take_address + 8'd1 : ack_end;
+          send_end_q[v] <= (commit_now[v] && (taken_q[v] == ack_ackid)) ? take_address + 8'd1 : ack_end;
         end else begin
           send_q[v] <= send_next;
           if (select_q[v]) begin
@@ -669,7 +659,7 @@ module replay_queue
     assign credit = 8'(send_end_q[v] - freed_q[v]) <= 8'(RX_VC_BEATS);
 
     // a rewound packet was sent before, so it has credit and is stored
-    assign forced = rewind[v] && ((ack_ackid_q != send_q[v]) || select_q[v]);
+    assign forced = rewind[v] && ((ack_ackid != send_q[v]) || select_q[v]);
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
@@ -692,22 +682,14 @@ module replay_queue
       end
     end
 
-    // Bank positions of the beats that fill_q does not count yet: the beat of
-    // the cycle before, the one in the input register and the one at the port.
-    // The port term only selects among compares prepared from registers.
+    // bank positions of the beats that fill_q does not count yet: the beat of
+    // the cycle before and the one in the input register
     logic [1:0] in_positions;
-    logic [1:0] port_positions;
     logic [2:0] pending;
-    logic [2:0] space_after;
 
     assign in_positions = (in_valid_q && (in_vc_q == 3'(v))) ? (in_sop_q ? 2'd2 : 2'd1) : 2'd0;
-    assign port_positions = (fab_in_valid && ready_q && (fab_in_vc == 3'(v))) ? (fab_in_sop ? 2'd2 : 2'd1) : 2'd0;
     assign pending = 3'(last_positions_q[v]) + 3'(in_positions);
     assign room[v] = (9'(fill_q[v]) + 9'(last_positions_q[v])) <= TAKE_FILL_MAX;
-
-    for (genvar k = 0; k < 3; k++) begin : g_space
-      assign space_after[k] = (9'(fill_q[v]) + 9'(pending) + 9'(k)) <= SPACE_FILL_MAX;
-    end
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
@@ -715,7 +697,7 @@ module replay_queue
         fab_in_space[v] <= 1'b0;
       end else begin
         last_positions_q[v] <= in_positions;
-        fab_in_space[v] <= space_after[port_positions] && (5'(taken_q[v] - oldest_q[v]) <= SPACE_PACKETS_MAX);
+        fab_in_space[v] <= ((9'(fill_q[v]) + 9'(pending)) <= SPACE_FILL_MAX) && (5'(taken_q[v] - oldest_q[v]) <= SPACE_PACKETS_MAX);
       end
     end
 
@@ -759,11 +741,13 @@ module replay_queue
     assign tx_vc_tag[v] = tag_q[v];
   end
 
-  // arbiter interface: terms are registers, the block adds a grant in flight and a refusal now
+  // Arbiter interface: terms are registers, and a grant in flight blocks its
+  // VC. A refusal does not, because a grant in the cycle of a rewind selects
+  // from the rewound pointers, and the rewound packet is stored and has credit.
   assign vc_stored = term_stored_q;
   assign vc_window = term_window_q;
   assign vc_credit = term_credit_q;
-  assign vc_blocked = select_q | refused;
+  assign vc_blocked = select_q;
   assign select_enable = read_free_q && packet_ok_q;
   assign granted = |grant;
 

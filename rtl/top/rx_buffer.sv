@@ -178,20 +178,14 @@ module rx_buffer
   assign full = stage_count_q == 3'(STAGING_BEATS);
   assign link_ready = stage_count_q <= 3'd1;
 
-  // fabric side inputs on entry
+  // fab_out_vc_ready port register
   logic [7:0] vc_ready_q;
-  logic       taken_q;
-  logic       taken_eop_q;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       vc_ready_q <= '0;
-      taken_q <= 1'b0;
-      taken_eop_q <= 1'b0;
     end else begin
       vc_ready_q <= fab_out_vc_ready;
-      taken_q <= fab_out_valid && fab_out_ready;
-      taken_eop_q <= fab_out_valid && fab_out_ready && fab_out_eop;
     end
   end
 
@@ -258,12 +252,13 @@ module rx_buffer
   assign candidate_empty = 4'd0 - candidate_length_q[3:0];
 
   // A packet starts only with the output path empty, so that its sop beat goes
-  // straight from the bank to the port register, three cycles after vc_ready.
-  assign path_idle = (active_left_q == 5'd0) && ((flight_q == 3'd0) || ((flight_q == 3'd1) && taken_q));
+  // straight from the bank to the port register, three cycles after vc_ready,
+  // unless fab_out_ready holds it back. A beat at the port always moves.
+  assign path_idle = (active_left_q == 5'd0) && ((flight_q == 3'd0) || ((flight_q == 3'd1) && fab_out_valid));
   assign start = (candidate_state_q == CANDIDATE_READY) && path_idle && vc_ready_q[candidate_vc_q];
   assign drop = (candidate_state_q == CANDIDATE_READY) && !vc_ready_q[candidate_vc_q];
 
-  assign active_read = active_reading && ((flight_q != 3'(SKID_BEATS + 1)) || taken_q);
+  assign active_read = active_reading && ((flight_q - 3'(fab_out_valid)) < 3'(SKID_BEATS));
   assign data_read = start || active_read;
   // data read from the active packet, else from the candidate
   assign active_reading = active_left_q != 5'd0;
@@ -360,7 +355,7 @@ module rx_buffer
         active_left_q <= active_left_q - 5'd1;
         active_position_q <= active_position_q + 7'd1;
       end
-      flight_q <= flight_q + {2'b00, data_read} - {2'b00, taken_q};
+      flight_q <= flight_q + {2'b00, data_read} - {2'b00, fab_out_valid};
     end
   end
 
@@ -368,7 +363,7 @@ module rx_buffer
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       rx_freed <= '0;
-    end else if (taken_eop_q) begin
+    end else if (fab_out_valid && fab_out_eop) begin
       rx_freed[active_vc_q] <= rx_freed[active_vc_q] + {3'b000, active_beats_q} + 8'd1;
     end
   end
@@ -423,29 +418,33 @@ module rx_buffer
 
   assign arrive_data = bank_read_data[arrive_bank_q];
 
-  // Skid buffer behind the port register. Every arriving beat is written into
-  // it, also one that goes straight on to the port register, so that
-  // fab_out_ready reaches only the port register's enables and the read side
-  // counters, and never the wide skid entries.
+  // Skid buffer ahead of the port registers, for a ready latency of one.
+  // fab_out_ready goes only into the valid register, so the queue learns of a
+  // load from fab_out_valid a cycle later: the head is the entry after the
+  // one at the port, and the count still holds the beat at the port.
   logic [SKID_BEATS-1:0][127:0] skid_data_q;
   logic [SKID_BEATS-1:0][8:0]   skid_tag_q;
   logic [1:0]                   skid_read_q;
   logic [1:0]                   skid_write_q;
   logic [1:0]                   skid_count_q;
 
-  logic       advance;
-  logic       skid_held;
-  logic       port_load;
-  logic [8:0] arrive_tag;
-
-  assign advance = !fab_out_valid || fab_out_ready;
-  assign skid_held = skid_count_q != 2'd0;
-  assign port_load = advance && (skid_held || arrive_q);
-  assign arrive_tag = {arrive_vc_q, arrive_sop_q, arrive_eop_q, arrive_empty_q};
+  logic [1:0]   skid_head;
+  logic         skid_held;
+  logic         offer;
+  logic [8:0]   arrive_tag;
+  logic [127:0] offer_data;
+  logic [8:0]   offer_tag;
 
   function automatic logic [1:0] skid_next(input logic [1:0] pointer);
     return (pointer == 2'(SKID_BEATS - 1)) ? 2'd0 : pointer + 2'd1;
   endfunction
+
+  assign skid_head = fab_out_valid ? skid_next(skid_read_q) : skid_read_q;
+  assign skid_held = skid_count_q != 2'(fab_out_valid);
+  assign offer = skid_held || arrive_q;
+  assign arrive_tag = {arrive_vc_q, arrive_sop_q, arrive_eop_q, arrive_empty_q};
+  assign offer_data = skid_held ? skid_data_q[skid_head] : arrive_data;
+  assign offer_tag = skid_held ? skid_tag_q[skid_head] : arrive_tag;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -453,13 +452,13 @@ module rx_buffer
       skid_write_q <= '0;
       skid_count_q <= '0;
     end else begin
-      if (port_load) begin
+      if (fab_out_valid) begin
         skid_read_q <= skid_next(skid_read_q);
       end
       if (arrive_q) begin
         skid_write_q <= skid_next(skid_write_q);
       end
-      skid_count_q <= skid_count_q + {1'b0, arrive_q} - {1'b0, port_load};
+      skid_count_q <= skid_count_q + {1'b0, arrive_q} - {1'b0, fab_out_valid};
     end
   end
 
@@ -470,6 +469,7 @@ module rx_buffer
     end
   end
 
+  // fab_out port registers; the beat is loaded whether or not ready allows it
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       fab_out_valid <= 1'b0;
@@ -479,15 +479,10 @@ module rx_buffer
       fab_out_eop <= 1'b0;
       fab_out_empty <= '0;
     end else begin
-      if (advance) begin
-        fab_out_valid <= skid_held || arrive_q;
-      end
-      if (port_load && skid_held) begin
-        fab_out_data <= skid_data_q[skid_read_q];
-        {fab_out_vc, fab_out_sop, fab_out_eop, fab_out_empty} <= skid_tag_q[skid_read_q];
-      end else if (port_load) begin
-        fab_out_data <= arrive_data;
-        {fab_out_vc, fab_out_sop, fab_out_eop, fab_out_empty} <= arrive_tag;
+      fab_out_valid <= offer && fab_out_ready;
+      if (offer) begin
+        fab_out_data <= offer_data;
+        {fab_out_vc, fab_out_sop, fab_out_eop, fab_out_empty} <= offer_tag;
       end
     end
   end
@@ -510,7 +505,7 @@ module rx_buffer
       for (int b = 0; b < 4; b++) begin
         assert (!(stage_pop && (stage_bank_q[stage_read_q] == 2'(b)) && data_read && (data_position[1:0] == 2'(b))));
       end
-      assert (!(arrive_q && !port_load && (skid_count_q == 2'(SKID_BEATS))));
+      assert (!(arrive_q && (skid_count_q - 2'(fab_out_valid) == 2'(SKID_BEATS))));
     end
   end
 `endif

@@ -17,6 +17,10 @@ module rx_control
   input  logic [8:0]           info_end_length,
   input  logic [31:0]          info_end_crc,
 
+  input  logic                 first_valid,
+  input  logic [21:0]          first_field,
+  input  logic                 first_good,
+
   input  logic [3:0]           check_valid,
   input  logic [3:0][63:0]     check_symbol,
   input  logic [3:0]           check_good,
@@ -50,53 +54,76 @@ module rx_control
   // symbol fields 45:24: ack kind, vc, ackid, tag, credit vc, credit count
   localparam int FIELD_BITS = 22;
 
-  // symbols after the first of a column wait here, one leaves per cycle
-  logic [2:0]                   waiting_valid_q;
-  logic [2:0]                   waiting_good_q;
-  logic [2:0][FIELD_BITS-1:0]   waiting_field_q;
+  // The acknowledgement and credit fields leave through registers, so that
+  // the sender decodes them in the cycle after the CRC-24 check. The first
+  // symbol of a column is taken while it is checked, the second from the check
+  // registers, and the last two wait here.
+  logic [1:0]                   waiting_valid_q;
+  logic [1:0]                   waiting_good_q;
+  logic [1:0][FIELD_BITS-1:0]   waiting_field_q;
+  logic                         shown_valid_q;
+  logic                         shown_good_q;
+  logic                         shown_ack_q;
+  logic [FIELD_BITS-1:0]        shown_field_q;
+
+  logic                  next_valid;
+  logic                  next_good;
+  logic [FIELD_BITS-1:0] next_field;
+
+  always_comb begin
+    if (first_valid) begin
+      next_valid = 1'b1;
+      next_good = first_good;
+      next_field = first_field;
+    end else if (check_valid[0]) begin
+      next_valid = check_valid[1];
+      next_good = check_good[1];
+      next_field = 22'(check_symbol[1] >> 24);
+    end else begin
+      next_valid = waiting_valid_q[0];
+      next_good = waiting_good_q[0];
+      next_field = waiting_field_q[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       waiting_valid_q <= '0;
       waiting_good_q <= '0;
-    end else if (check_valid[0]) begin
-      waiting_valid_q <= check_valid[3:1];
-      waiting_good_q <= check_good[3:1];
+      shown_valid_q <= 1'b0;
+      shown_good_q <= 1'b0;
     end else begin
-      waiting_valid_q <= {1'b0, waiting_valid_q[2:1]};
-      waiting_good_q <= {1'b0, waiting_good_q[2:1]};
+      if (check_valid[0]) begin
+        waiting_valid_q <= check_valid[3:2];
+        waiting_good_q <= check_good[3:2];
+      end else begin
+        waiting_valid_q <= {1'b0, waiting_valid_q[1]};
+        waiting_good_q <= {1'b0, waiting_good_q[1]};
+      end
+      shown_valid_q <= next_valid;
+      shown_good_q <= next_valid && next_good;
     end
   end
 
   always_ff @(posedge clk) begin
     if (check_valid[0]) begin
-      for (int k = 0; k < 3; k++) begin
-        waiting_field_q[k] <= 22'(check_symbol[k + 1] >> 24);
-      end
+      waiting_field_q[0] <= 22'(check_symbol[2] >> 24);
+      waiting_field_q[1] <= 22'(check_symbol[3] >> 24);
     end else begin
       waiting_field_q[0] <= waiting_field_q[1];
-      waiting_field_q[1] <= waiting_field_q[2];
     end
+    shown_field_q <= next_field;
+    shown_ack_q <= next_field[21] ^ next_field[20];
   end
 
-  // symbol passed to the transmit side in this cycle
-  logic                  shown_valid;
-  logic                  shown_good;
-  logic [FIELD_BITS-1:0] shown_field;
-
-  assign shown_valid = check_valid[0] | waiting_valid_q[0];
-  assign shown_good = (check_valid[0] & check_good[0]) | (waiting_valid_q[0] & waiting_good_q[0]);
-  assign shown_field = ({FIELD_BITS{check_valid[0]}} & check_symbol[0][45:24])
-                     | ({FIELD_BITS{waiting_valid_q[0]}} & waiting_field_q[0]);
-
-  assign rx_ack_valid = shown_good & (shown_field[21] ^ shown_field[20]);
-  assign rx_ack_kind = shown_field[21:20];
-  assign rx_ack_vc = shown_field[19:17];
-  assign rx_ack_ackid = shown_field[16:12];
-  assign rx_ack_tag = shown_field[11];
-  assign rx_credit_valid = shown_good;
-  assign rx_credit_vc = shown_field[10:8];
-  assign rx_credit_count = shown_field[7:0];
+  assign rx_ack_valid = shown_good_q & shown_ack_q;
+  assign rx_ack_kind = shown_field_q[21:20];
+  assign rx_ack_vc = shown_field_q[19:17];
+  assign rx_ack_ackid = shown_field_q[16:12];
+  assign rx_ack_tag = shown_field_q[11];
+  assign rx_credit_valid = shown_good_q;
+  assign rx_credit_vc = shown_field_q[10:8];
+  assign rx_credit_count = shown_field_q[7:0];
 
   // column events in lane order
   logic [3:0]       lane_request;
@@ -325,7 +352,7 @@ module rx_control
       ev_crc24_error <= 1'b0;
       ev_crc32_error <= 1'b0;
     end else begin
-      ev_crc24_error <= shown_valid && !shown_good;
+      ev_crc24_error <= shown_valid_q && !shown_good_q;
       ev_crc32_error <= outcome && end_complete_q && !crc_good;
     end
   end
@@ -344,7 +371,7 @@ module rx_control
   always_ff @(posedge clk) begin
     if ((assert_marker_q == 32'h5A3C_96E1) && srst_n) begin
       assert (!(commit_valid && commit_accept) || ((commit_length >= 9'd1) && (commit_length <= 9'(MAX_PACKET_BYTES))));
-      assert (!check_valid[0] || (waiting_valid_q == 3'b000));
+      assert (!first_valid || (!check_valid[0] && (waiting_valid_q == 2'b00)));
       assert (!(stage4_q && stage5_q));
     end
   end

@@ -110,6 +110,10 @@ module tx_control
   logic                         beat_first_q;
   logic [31:0]                  crc;
   logic                         crc_fresh_q;
+  logic [31:0]                  crc_next;
+  logic                         crc_arriving;
+  logic                         crc_early;
+  logic                         crc_taken_arriving;
   logic [31:0]                  crc_saved_q [PACKET_SLOTS];
   logic [PACKET_BITS_INDEX-1:0] crc_read_q;
   logic [PACKET_BITS_INDEX-1:0] crc_write_q;
@@ -162,11 +166,7 @@ module tx_control
   logic [13:0]                  s1_delimiter_q;
   logic [23:0]                  delimiter_crc;
   logic [23:0]                  symbol_crc_value [4];
-  logic                         s2_valid_q;
-  logic [1:0]                   s2_type_q [4];
-  logic [63:0]                  s2_payload_q [4];
   logic                         s1_advance;
-  logic                         s2_advance;
 
   // descriptor queue
   assign desc_following = desc_read_q + PACKET_BITS_INDEX'(1);
@@ -277,7 +277,7 @@ module tx_control
       if (tx_beat_valid) begin
         beat_first_q <= tx_beat_last;
       end
-      crc_fresh_q <= tx_beat_valid && tx_beat_last;
+      crc_fresh_q <= crc_arriving && !crc_taken_arriving;
     end
   end
 
@@ -287,12 +287,20 @@ module tx_control
     .in_valid (tx_beat_valid),
     .in_first (beat_first_q),
     .in_data  (tx_beat_data),
-    .crc      (crc)
+    .crc      (crc),
+    .crc_next (crc_next)
   );
 
-  // the CRC of a packet that just ended is used from the register before it is queued
-  assign crc_available = (crc_count_q != '0) || crc_fresh_q;
-  assign crc_value = (crc_count_q != '0) ? crc_saved_q[crc_read_q] : ~crc;
+  // The CRC of a packet that just ended is used from the register before it
+  // is queued. While no other packet waits, that of a packet whose last beat
+  // arrives now is taken from the generator's next state, so that its last
+  // column does not wait for the register. Under load the column waits a
+  // cycle, which lets its end delimiter carry the next packet's start.
+  assign crc_arriving = tx_beat_valid && tx_beat_last;
+  assign crc_early = crc_arriving && !tx_packet_waiting;
+  assign crc_available = (crc_count_q != '0) || crc_fresh_q || crc_early;
+  assign crc_value = (crc_count_q != '0) ? crc_saved_q[crc_read_q] : (crc_fresh_q ? ~crc : ~crc_next);
+  assign crc_taken_arriving = crc_pop && (crc_count_q == '0) && !crc_fresh_q;
   assign crc_push = crc_fresh_q && !(crc_pop && (crc_count_q == '0));
 
   always_ff @(posedge clk) begin
@@ -557,9 +565,8 @@ module tx_control
     end
   end
 
-  // first stage: the column before its CRC-24
-  assign s2_advance = !s2_valid_q || column_ready;
-  assign s1_advance = !s1_valid_q || s2_advance;
+  // column register, the column before its CRC-24
+  assign s1_advance = !s1_valid_q || column_ready;
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
@@ -592,8 +599,9 @@ module tx_control
     end
   end
 
-  // second stage: CRC-24 of each symbol. A column carries one delimiter at
-  // most, so its share of the CRC is computed once and added to every slot.
+  // CRC-24 of each symbol, on the way into the striper's write register. A
+  // column carries one delimiter at most, so its share of the CRC is computed
+  // once and added to every slot.
   always_comb begin
     for (int j = 0; j < 24; j++) begin
       delimiter_crc[j] = ^(s1_delimiter_q & CRC24_MASKS[j * 36 + 22 +: 14]);
@@ -605,35 +613,11 @@ module tx_control
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      s2_valid_q <= 1'b0;
-    end else if (s2_advance) begin
-      s2_valid_q <= s1_valid_q;
-    end
-  end
-
-  logic s2_clk;
-
-  clock_gate u_s2_gate (
-    .clk       (clk),
-    .enable    (s2_advance && s1_valid_q),
-    .test_mode (test_mode),
-    .gclk      (s2_clk)
-  );
-
-  always_ff @(posedge s2_clk) begin
-    for (int s = 0; s < 4; s++) begin
-      s2_type_q[s] <= s1_type_q[s];
-      s2_payload_q[s] <= {s1_payload_q[s][63:24], s1_symbol_q[s] ? symbol_crc_value[s] : s1_payload_q[s][23:0]};
-    end
-  end
-
-  assign column_valid = s2_valid_q;
+  assign column_valid = s1_valid_q;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      column_block[s] = {1'b0, s2_type_q[s], s2_payload_q[s]};
+      column_block[s] = {1'b0, s1_type_q[s], s1_payload_q[s][63:24], s1_symbol_q[s] ? symbol_crc_value[s] : s1_payload_q[s][23:0]};
     end
   end
 

@@ -23,7 +23,7 @@ module vc_arbiter (
   logic [7:0]      first_next;
   logic [3:0]      remaining_next;
 
-  // eligibility from registered terms; blocked covers a grant in flight and a refusal just received
+  // eligibility from registered terms; blocked covers a grant in flight
   assign request = vc_stored & vc_window & vc_credit & ~vc_blocked & {8{select_enable}};
 
   // u is ahead of v when it comes between the first VC and v in round-robin order

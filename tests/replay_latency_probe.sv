@@ -1,0 +1,130 @@
+module replay_latency_probe;
+
+  import calmar_model::*;
+
+  localparam int LIMIT_CYCLES = 14;
+  localparam int SLOT_PHASES = 8;
+
+  int cycle = 0;
+  int refusal_cycle = -1;
+  int refusal_lane;
+  int replay_cycle = -1;
+  int replay_lane;
+  logic [63:0] replay_word;
+  int rounds = 0;
+  int worst = 0;
+  int worst_single = 0;
+  int phase_worst[2][SLOT_PHASES];
+  int failures = 0;
+
+  initial begin
+    for (int p = 0; p < SLOT_PHASES; p++) begin
+      phase_worst[0][p] = -1;
+      phase_worst[1][p] = -1;
+    end
+  end
+
+  function automatic bit refusal(logic [66:0] block, int vc);
+    symbol_t symbol;
+
+    symbol = symbol_fields(block[63:0]);
+    return block[66] && (block[65:64] == TYPE_CONTROL) && (block[63:60] == KIND_SYMBOL) &&
+           symbol_crc_good(block[63:0]) && (symbol.ack_kind == ACK_NOT_ACCEPTED) && (symbol.ack_vc == 3'(vc));
+  endfunction
+
+  // At the core_clk edge each port holds what the register on its far side takes, the top's lane input register
+  // for rxl_block and the lane's input register for txl_write and txl_block.
+  always @(posedge calmar_ll_tb.core_clk) begin
+    logic [3:0][66:0] heads;
+    logic [3:0] writes;
+    logic [3:0][66:0] words;
+
+    cycle++;
+    heads = {calmar_ll_tb.dut.u_lane3.rxl_block, calmar_ll_tb.dut.u_lane2.rxl_block,
+             calmar_ll_tb.dut.u_lane1.rxl_block, calmar_ll_tb.dut.u_lane0.rxl_block};
+    writes = {calmar_ll_tb.dut.u_lane3.txl_write, calmar_ll_tb.dut.u_lane2.txl_write,
+              calmar_ll_tb.dut.u_lane1.txl_write, calmar_ll_tb.dut.u_lane0.txl_write};
+    words = {calmar_ll_tb.dut.u_lane3.txl_block, calmar_ll_tb.dut.u_lane2.txl_block,
+             calmar_ll_tb.dut.u_lane1.txl_block, calmar_ll_tb.dut.u_lane0.txl_block};
+    if (calmar_ll_tb.latency_round_open) begin
+      for (int i = 0; i < 4; i++) begin
+        if (refusal_cycle < 0 && refusal(heads[i], calmar_ll_tb.latency_round_vc)) begin
+          refusal_cycle = cycle;
+          refusal_lane = i;
+        end
+        if (refusal_cycle >= 0 && replay_cycle < 0 && writes[i] && (words[i][65:64] == TYPE_DATA)) begin
+          replay_cycle = cycle;
+          replay_lane = i;
+          replay_word = words[i][63:0];
+        end
+      end
+    end
+  end
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH FAIL %0.3f ns: replay latency probe: %s", $realtime, text);
+  endfunction
+
+  always @(negedge calmar_ll_tb.latency_round_open) begin
+    int cycles;
+    int kind;
+    int phase;
+
+    rounds++;
+    kind = calmar_ll_tb.latency_round_repeats == 1;
+    phase = calmar_ll_tb.latency_round_phase;
+    if (refusal_cycle < 0 || replay_cycle < 0) begin
+      fail($sformatf("VC %0d, refusal at the top's lane input %0s, replay into a transmit FIFO %0s",
+                     calmar_ll_tb.latency_round_vc, refusal_cycle < 0 ? "not seen" : "seen",
+                     replay_cycle < 0 ? "not seen" : "seen"));
+    end else begin
+      cycles = replay_cycle - refusal_cycle;
+      $display("%0.3f ns: replay latency probe: VC %0d, %0d bytes, refusal in %0d symbols on lane %0d, slot phase %0d, first replayed codeword into lane %0d's transmit FIFO %0d core cycles later",
+               $realtime, calmar_ll_tb.latency_round_vc, calmar_ll_tb.latency_round_length,
+               calmar_ll_tb.latency_round_repeats, refusal_lane, phase, replay_lane, cycles);
+      if (replay_lane != 0 || replay_word != calmar_ll_tb.latency_round_first_word) begin
+        fail($sformatf("VC %0d, the first data codeword after the refusal is %h on lane %0d, %h on lane 0 expected",
+                       calmar_ll_tb.latency_round_vc, replay_word, replay_lane,
+                       calmar_ll_tb.latency_round_first_word));
+      end
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      if (kind == 1 && cycles > worst_single) begin
+        worst_single = cycles;
+      end
+      if (phase >= 0 && cycles > phase_worst[kind][phase]) begin
+        phase_worst[kind][phase] = cycles;
+      end
+    end
+    refusal_cycle = -1;
+    replay_cycle = -1;
+  end
+
+  always @(posedge calmar_ll_tb.latency_rounds_done) begin
+    string text;
+
+    for (int kind = 0; kind < 2; kind++) begin
+      text = "";
+      for (int p = 0; p < SLOT_PHASES; p++) begin
+        text = {text, phase_worst[kind][p] < 0 ? " -" : $sformatf(" %0d", phase_worst[kind][p])};
+      end
+      $display("%0.3f ns: replay latency probe: refusal in %0s, worst core cycles in slot phases 0 to %0d:%s",
+               $realtime, kind ? "one symbol" : "eight symbols", SLOT_PHASES - 1, text);
+    end
+    $display("%0.3f ns: replay latency probe: %0d rounds, worst %0d core cycles, %0d with the refusal in one symbol",
+             $realtime, rounds, worst, worst_single);
+    $display("FIGURE replay_latency_cycles %0d", worst);
+    if (worst > LIMIT_CYCLES) begin
+      $display("REPLAY LATENCY FAIL: %0d core cycles, limit %0d", worst, LIMIT_CYCLES);
+    end else if (failures > 0 || rounds == 0) begin
+      $display("REPLAY LATENCY FAIL: %0d probe failures in %0d rounds", failures, rounds);
+    end else begin
+      $display("REPLAY LATENCY PASS: %0d core cycles, limit %0d", worst, LIMIT_CYCLES);
+    end
+  end
+
+endmodule
+
+bind calmar_ll_tb replay_latency_probe u_replay_latency_probe ();
