@@ -164,11 +164,25 @@ foreach clock [all_clocks] {
     set stopped {}
     set excused 0
     set times {}
+    set group_times {}
     foreach sink $sinks {
         dict set tree_pins [get_full_name $sink] $sink
         set driver [trace $sink]
         dict incr drivers $driver
         set time [arrival $sink arrival_max_rise]
+        set sink_name [get_full_name $sink]
+        if {[regexp {^(u_lane\d)/} $sink_name -> group]} {
+        } elseif {[string match fakeram* [get_property [$sink instance] ref_name]]} {
+            set group srams
+        } else {
+            regexp {^([^./]+)} $sink_name -> group
+            if {[dict get $gate_of $driver] ne ""} {
+                append group " gated"
+            }
+        }
+        if {$time ne ""} {
+            dict lappend group_times $group $time
+        }
         if {$time eq ""} {
             # OpenSTA passes no edge through a clock gate whose enable is held
             # by a constant, so registers behind a gate held open in this mode
@@ -241,6 +255,16 @@ foreach clock [all_clocks] {
     }
     lappend report [format "%-10s %-6s %-6s %7d %10s %8s %10s  %s" $clock_name $corner $mode [expr {[llength $sinks] - $excused}] \
         [ps $latest] [ps $skew] $target $result]
+    # arrivals by group of sinks: partitions, SRAMs, and the top's units with
+    # and without a clock gate
+    if {[dict size $group_times] > 1} {
+        foreach group [lsort [dict keys $group_times]] {
+            set group_list [dict get $group_times $group]
+            lappend report [format "  %-30s %7d  earliest %7s  latest %7s" $group [llength $group_list] \
+                [ps [expr {[tcl::mathfunc::min {*}$group_list] - $source_arrival}]] \
+                [ps [expr {[tcl::mathfunc::max {*}$group_list] - $source_arrival}]]]
+        }
+    }
     if {$excused} {
         puts "note: $clock_name at $corner/$mode: $excused clock pins behind clock gates held open by a constant get no edge in OpenSTA and are left out"
     }

@@ -106,33 +106,43 @@ proc clock_trim_bounds {nodes} {
   set latest -1e9
   set earliest 1e9
   set floor -1e9
+  set floor_sink ""
   foreach node $nodes {
     switch [lindex $node 0] {
       sink {
         set arrival [lindex $node 2]
         set latest [expr {max($latest, $arrival)}]
         set earliest [expr {min($earliest, $arrival)}]
-        set floor [expr {max($floor, $arrival)}]
+        if {$arrival > $floor} {
+          set floor $arrival
+          set floor_sink [lindex $node 1]
+        }
       }
       gate {
-        lassign [clock_trim_bounds [lindex $node 2]] l e f
+        lassign [clock_trim_bounds [lindex $node 2]] l e f s
         set latest [expr {max($latest, $l)}]
         set earliest [expr {min($earliest, $e)}]
-        set floor [expr {max($floor, $f)}]
+        if {$f > $floor} {
+          set floor $f
+          set floor_sink $s
+        }
       }
       buffer {
         lassign $node - inst in_arrival out_arrival children
-        lassign [clock_trim_bounds $children] l e f
+        lassign [clock_trim_bounds $children] l e f s
         if {[string match {delaybuf_*} [$inst getName]]} {
           set f [expr {$f - ($out_arrival - $in_arrival)}]
         }
         set latest [expr {max($latest, $l)}]
         set earliest [expr {min($earliest, $e)}]
-        set floor [expr {max($floor, $f)}]
+        if {$f > $floor} {
+          set floor $f
+          set floor_sink $s
+        }
       }
     }
   }
-  return [list $latest $earliest $floor]
+  return [list $latest $earliest $floor $floor_sink]
 }
 
 # choose the delay buffers to take out, from the root down
@@ -149,7 +159,9 @@ proc clock_trim_select {nodes target low shift} {
         if {[string match {delaybuf_*} [$inst getName]]} {
           lassign [clock_trim_bounds $children] latest earliest
           set delay [expr {$out_arrival - $in_arrival}]
-          if {$latest - $shift > $target && $earliest - $shift - $delay >= $low} {
+          # A branch that comes out early is padded afterwards, so only the
+          # latest sink below decides.
+          if {$latest - $shift > $target} {
             lappend selected $inst
             set below [expr {$shift + $delay}]
           }
@@ -187,12 +199,12 @@ proc trim_clock_delays {port block_latency skew margin} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $port] getNet]
   set tree [clock_trim_walk $net $block_latency 0]
-  lassign [clock_trim_bounds $tree] latest earliest floor
+  lassign [clock_trim_bounds $tree] latest earliest floor floor_sink
   set target [expr {$floor + $margin}]
   set low [expr {$target - $skew}]
   set selected [clock_trim_select $tree $target $low 0.0]
-  puts [format "clock_trim: %s sinks %.1f to %.1f ps, floor %.1f, target %.1f, taking out %d delay buffers" \
-    $port $earliest $latest $floor $target [llength $selected]]
+  puts [format "clock_trim: %s sinks %.1f to %.1f ps, floor %.1f (%s), target %.1f, taking out %d delay buffers" \
+    $port $earliest $latest $floor $floor_sink $target [llength $selected]]
   foreach inst $selected {
     clock_trim_remove $inst
   }

@@ -13,11 +13,14 @@ foreach clock [all_clocks] {
 
 # tree
 # LVT buffers match the registers' flavour; the root takes BUFx12 because the
-# gated branches of the FIFOs hang below it. Wires are estimated on M5.
+# gated branches of the FIFOs hang below it. Wires are estimated on M5. The
+# tree builder's double spacing would land on the root net of every gated
+# branch, which reaches the FIFO flops' clock pins beside the rails, where it
+# cannot be met; the partition's trees are short, so they take none.
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

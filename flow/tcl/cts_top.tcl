@@ -29,6 +29,75 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins held back"
 set sram_leaves {}
 
+# clock gates split by place
+# A gate whose registers spread over the hub and the partitions' faces (the
+# striper's 264 output registers, say) got a gated subtree four levels deep
+# below a macro-tree leaf, and its registers came out latest of all (584 ps
+# at the placement). Such a gate is cloned: its registers are bisected along
+# the longer side of their box until each group holds at most 80, and every
+# group but the first gets a gate of its own at its centroid, on the same
+# clock, enable and test enable.
+proc split_clock_gate {inst limit} {
+  set block [ord::get_db_block]
+  set gclk [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [list $loads]
+  set done {}
+  while {[llength $groups]} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    if {[llength $group] <= $limit} {
+      lappend done $group
+      continue
+    }
+    set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lmap iterm $group {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]
+    set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  set count 0
+  foreach group [lrange $done 1 end] {
+    incr count
+    set name "[$inst getName]_clone$count"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    $clone setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $clone setPlacementStatus PLACED
+  }
+  return $count
+}
+set clones 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 129} {
+    set added [split_clock_gate $inst 80]
+    puts "cts: [$inst getName] split into [expr {$added + 1}] gates"
+    incr clones $added
+  }
+}
+global_connect
+
 # strong clock gates for wide branches
 # A gate that feeds many registers drives the root of its own subtree, which
 # the tree builder places among those registers, often tens of microns away;
@@ -47,17 +116,35 @@ foreach inst [$block getInsts] {
 
 # tree
 # The partitions' clock pins are balanced by the insertion delay that their
-# timing views give.
+# timing views give. Buffers stand at most 40 um apart: with the fabric port
+# registers along the bottom edge, leaf nets ran up to 130 um unbuffered, with
+# 129 ps of slew at the leaf buffer and 23 ps more insertion on the latest
+# sink (placement estimates).
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40
 
 # Each SRAM takes the leaf net of the nearest free core_clk register (one
 # that no clock gate feeds). Where that leaf lies far from the bank, the SRAM
 # gets a leaf buffer of its own, placed at its clock pin and fed from two
 # levels above that leaf.
 set sram_leaves [hang_sram_clocks $sram_pins core_clk core_clk 25000 2]
+
+# Double spacing stays on the trunks only. A net that reaches a flop's clock
+# pin routes at default spacing, since the rule cannot be met beside the rails
+# at the pin.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule NULL
+      break
+    }
+  }
+}
 
 # port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1

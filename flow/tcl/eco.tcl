@@ -8,51 +8,6 @@ if {$level eq "calmar_ll"} {
   }]
 }
 
-# The die reaches the partitions
-# place_macro snaps a partition to its pins' track grid, rounding up, so that a
-# partition placed flush with the die's top or right edge can stand a few nm
-# past it. The outline then grows to the partition's edge. The ports on that
-# edge stay where they are, a few nm inside it: a second shape drawn out to the
-# edge left extraction 81 APB nets with partial parasitics.
-proc cover_blocks_with_die {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set width [$die xMax]
-  set height [$die yMax]
-  set new_width $width
-  set new_height $height
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set new_width [expr {max($new_width, [$box xMax])}]
-    set new_height [expr {max($new_height, [$box yMax])}]
-  }
-  if {$new_width == $width && $new_height == $height} {
-    puts "eco: every partition lies inside the die"
-    return 0
-  }
-  set polygon [$block getDieAreaPolygon]
-  set points [$polygon getPoints]
-  for {set i 0} {$i < [$points size]} {incr i} {
-    set point [$points get $i]
-    if {[$point getX] == $width} {
-      $point setX $new_width
-    }
-    if {[$point getY] == $height} {
-      $point setY $new_height
-    }
-    $points set $i $point
-  }
-  $polygon setPoints $points
-  $block setDieArea $polygon
-  set dbu [$block getDbUnitsPerMicron]
-  puts [format "eco: die grown from %.3f x %.3f to %.3f x %.3f um to reach the partitions" \
-    [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [expr {$new_width / double($dbu)}] [expr {$new_height / double($dbu)}]]
-  return 1
-}
-
 # upper mesh
 # The grid stage now draws M8 and M9 at half the pitch that the first top
 # layouts were given; a database built before takes the missing straps and
@@ -274,7 +229,6 @@ if {$level eq "calmar_ll"} {
 }
 
 if {$level eq "calmar_ll"} {
-  cover_blocks_with_die
   fill_upper_mesh 12.5
 }
 

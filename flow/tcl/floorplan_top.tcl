@@ -48,10 +48,11 @@ set port_band 10.0
 set lane_rows 6.0
 set channel 10.0
 set utilization 0.52
+set setback 1.08
 set pair_width [expr {3 * $halo + 2 * $sram_width}]
 set notch [expr {2 * $lane_long + $channel}]
-set base_width [expr {$pair_width + $lane_short + $notch}]
-set base_height [expr {$port_band + 2 * $halo + $sram_height + $lane_rows + $lane_short + $notch}]
+set base_width [expr {$pair_width + $lane_short + $setback + $notch}]
+set base_height [expr {$port_band + 2 * $halo + $sram_height + $lane_rows + $lane_short + $setback + $notch}]
 
 set instance_area 0.0
 foreach inst [$block getInsts] {
@@ -67,7 +68,7 @@ set band [expr {max(0.0, ceil($band / 1.08) * 1.08)}]
 proc snap {value pitch} {
   return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
-set left_arm [snap [expr {$pair_width + $band + $lane_short}] 0.054]
+set left_arm [snap [expr {$pair_width + $band + $lane_short + $setback}] 0.054]
 set lower_arm [snap [expr {$base_height - $notch + $band}] 0.27]
 set width [snap [expr {$left_arm + $notch}] 0.054]
 set height [snap [expr {$lower_arm + $notch}] 0.27]
@@ -98,8 +99,9 @@ proc instances_of {master} {
 }
 
 # partitions
-# Each partition's PHY face lies on a notch edge, the pair nearer the inner
-# corner borders the hub, and the channel between a pair is 10 um.
+# Each partition's PHY face stands setback um inside a notch edge, the pair
+# nearer the inner corner borders the hub, and the channel between a pair is
+# 10 um.
 proc place_block {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -116,10 +118,12 @@ lassign $north near_north far_north
 proc below {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
-place_block $near_east [expr {$left_arm - $lane_short}] $lower_arm R0
-place_block $far_east [expr {$left_arm - $lane_short}] [below [expr {$height - $lane_long}] 0.048] R0
-place_block $near_north $left_arm [expr {$lower_arm - $lane_short}] R0
-place_block $far_north [below [expr {$width - $lane_long}] 0.048] [expr {$lower_arm - $lane_short}] R0
+set east_x [below [expr {$left_arm - $setback - $lane_short}] 0.048]
+set north_y [below [expr {$lower_arm - $setback - $lane_short}] 0.048]
+place_block $near_east $east_x $lower_arm R0
+place_block $far_east $east_x [below [expr {$height - $lane_long}] 0.048] R0
+place_block $near_north $left_arm $north_y R0
+place_block $far_north [below [expr {$width - $lane_long}] 0.048] $north_y R0
 set die [$block getDieArea]
 foreach lane [concat $east $north] {
   set box [$lane getBBox]
@@ -206,11 +210,66 @@ foreach pair [list $east $north] {
   remove_rows_in {*}[gap_between [[lindex $pair 0] getBBox] [[lindex $pair 1] getBBox]]
 }
 
+# port buffer strips
+# cut_rows leaves nothing between a partition and the notch edge, so the
+# strips get rows of their own, 4 sites clear of the partitions: a column of
+# short rows beside the east pair and two rows along the north pair, which run
+# on past the corner.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set orient_at {}
+foreach row [$block getRows] {
+  dict set orient_at [[$row getBBox] yMin] [$row getOrient]
+}
+proc strip_rows {name x_low x_high y_low y_high} {
+  global block site site_width row_height orient_at
+  set x_low [expr {int(ceil($x_low / double($site_width))) * $site_width}]
+  set sites [expr {($x_high - $x_low) / $site_width}]
+  set y [expr {int(ceil($y_low / double($row_height))) * $row_height}]
+  set count 0
+  for {} {$y + $row_height <= $y_high} {incr y $row_height} {
+    if {![dict exists $orient_at $y]} {
+      error "strip rows: no row of the core grid at y $y"
+    }
+    # pieces of channel rows inside the strip give way to the strip's row
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] != $y || [$box xMax] <= $x_low || [$box xMin] >= $x_high} {
+        continue
+      }
+      if {[$box xMin] < $x_low - 8 * $site_width || [$box xMax] > $x_high} {
+        error "strip rows: [$row getName] runs across the strip's end"
+      }
+      odb::dbRow_destroy $row
+    }
+    odb::dbRow_create $block ${name}_$count $site $x_low $y [dict get $orient_at $y] HORIZONTAL $sites $site_width
+    incr count
+  }
+  return $count
+}
+set clear [expr {4 * $site_width}]
+set east_edge [[$near_east getBBox] xMax]
+set north_edge [[$near_north getBBox] yMax]
+set east_rows [strip_rows east_strip [expr {$east_edge + $clear}] [um $left_arm] [um $lower_arm] [um $height]]
+# The north strip's rows stop a row short of the notch edge, where the notch's
+# blockage would take their top rail.
+set north_rows [strip_rows north_strip [expr {$east_edge + $clear}] [um $width] [expr {$north_edge + $clear}] \
+  [expr {[um $lower_arm] - $row_height}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > [um $lower_arm] - $row_height && [$box yMax] <= [um $lower_arm] && [$box xMax] > $east_edge} {
+    odb::dbRow_destroy $row
+  }
+}
+puts "port buffer strips: $east_rows rows beside the east pair, $north_rows along the north pair"
+
 # pins
-# PHY ports sit on the partitions' own PHY pins, so each lane's words cross
-# the boundary without a top wire.
+# PHY ports lie on the notch edges, in line with the partitions' own PHY pins,
+# and cross the strip to them through a port buffer (a wire alone for rx_rclk).
 foreach lane [concat $east $north] {
   set index [string index [$lane getName] end]
+  set is_east [expr {[$lane getMaster] eq $lane_master}]
   foreach iterm [$lane getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![regexp {^(phy_rx_data|phy_tx_data|rx_rclk|rx_rst_n)(.*)$} $pin -> base bit]} {
@@ -219,10 +278,17 @@ foreach lane [concat $east $north] {
     set port [dict get {phy_rx_data phy_rx%s_data phy_tx_data phy_tx%s_data rx_rclk rx_rclk%s rx_rst_n rx_rst%s_n} $base]
     set port [format $port $index]$bit
     set box [$iterm getBBox]
-    set layer [expr {[$lane getMaster] eq $lane_master ? "M4" : "M5"}]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    place_pin -pin_name $port -layer $layer -location [list $x $y]
+    set pin_width [expr {min([$box dx], [$box dy]) / double($dbu)}]
+    set pin_length [expr {max([$box dx], [$box dy]) / double($dbu)}]
+    if {$is_east} {
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      place_pin -pin_name $port -layer M4 -location [list [expr {$left_arm - $pin_length / 2}] $y] \
+        -pin_size [list $pin_length $pin_width]
+    } else {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      place_pin -pin_name $port -layer M5 -location [list $x [expr {$lower_arm - $pin_length / 2}]] \
+        -pin_size [list $pin_width $pin_length]
+    }
   }
 }
 
@@ -264,7 +330,9 @@ place_pin_row [get_ports {apb_* pclk presetn}] top 1 [expr {$pair_width - 1}]
 place_pin_row [get_ports {scan_* test_mode}] left 1 [expr {$bank_row + $sram_height}]
 
 # taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+# The rows are already cut around the blocks, and the strips must keep theirs.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 0 -halo_width_y 0
 
 set area [area_summary]
 puts [format "utilization %.1f%% of the L-shaped core (cells %.1f um2, blocks %.1f um2)" \

@@ -16,16 +16,34 @@ if {$level eq "calmar_ll"} {
 }
 
 # synthesis buffers
-# The top's PHY ports lie on the partitions' pins and stay unbuffered.
+# Each PHY data port and receive reset gets a buffer of its own in the strip
+# between the notch edge and its partition. The receive clocks stay a wire.
 remove_buffers
 if {$level eq "calmar_ll"} {
   foreach port [[ord::get_db_block] getBTerms] {
-    if {[regexp {^(phy_|rx_rclk|rx_rst)} [$port getName]]} {
+    if {[regexp {^rx_rclk} [$port getName]]} {
       [$port getNet] setDoNotTouch 1
     }
   }
 }
 buffer_ports
+if {$level eq "calmar_ll"} {
+  # supplies first: global_connect passes over cells that are dont_touch
+  global_connect
+  set port_buffers 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(phy_|rx_rst)} [$port getName]]} {
+      continue
+    }
+    set iterms [[$port getNet] getITerms]
+    if {[llength $iterms] != 1 || ![[[[lindex $iterms 0] getInst] getMaster] isCore]} {
+      error "PHY port [$port getName] has no buffer of its own"
+    }
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    incr port_buffers
+  }
+  puts "PHY port buffers: $port_buffers"
+}
 
 # rough placement for stitching
 set area [area_summary]
@@ -54,6 +72,73 @@ if {$level eq "calmar_ll"} {
 # timing-driven placement
 global_placement -timing_driven -density $density
 global_connect
+
+# fabric port registers
+# The placer draws a fabric port's register toward its fanout, up to 200 um
+# from the pin, while the 480 ps input and 445 ps output delays leave the
+# port path room for a register beside the pin and little more. Each register
+# and the cells between it and its pin move into the port band above the pin;
+# detailed placement then finds them sites.
+proc port_path {port} {
+  set path {}
+  set net [$port getNet]
+  for {set hop 0} {$hop < 8} {incr hop} {
+    set next {}
+    if {[$port getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getInst]
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lappend next [$driver getInst]
+      }
+    }
+    if {[llength $next] != 1} {
+      return {}
+    }
+    set inst [lindex $next 0]
+    lappend path $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $path
+    }
+    set net {}
+    foreach iterm [$inst getITerms] {
+      if {[$port getIoType] eq "INPUT" ? [$iterm isOutputSignal] : ([$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+          [[$iterm getNet] getSigType] eq "SIGNAL" && [[$iterm getNet] getFirstOutput] ne "NULL")} {
+        lappend net [$iterm getNet]
+      }
+    }
+    if {[llength $net] != 1} {
+      return {}
+    }
+    set net [lindex $net 0]
+  }
+  return {}
+}
+if {$level eq "calmar_ll"} {
+  set moved 0
+  set block [ord::get_db_block]
+  set band_y [expr {3 * [$block getDbUnitsPerMicron]}]
+  foreach port [$block getBTerms] {
+    if {![string match fab_* [$port getName]]} {
+      continue
+    }
+    set path [port_path $port]
+    if {[llength $path] == 0} {
+      error "fabric port [$port getName] meets no single port register"
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach inst $path {
+      $inst setLocation $x $band_y
+    }
+    incr moved
+  }
+  puts "fabric port registers moved to the port band: $moved"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

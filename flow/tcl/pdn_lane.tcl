@@ -16,7 +16,9 @@ add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
 add_pdn_connect -grid lane -layers {M1 M2}
-add_pdn_connect -grid lane -layers {M2 M5}
+# Three-cut V2 arrays with M3 pads at every rail under the straps crowd the
+# router beside the cell pins, so each stack takes one cut a layer.
+add_pdn_connect -grid lane -layers {M2 M5} -max_columns 1
 pdngen
 
 check_supplies

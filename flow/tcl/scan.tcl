@@ -72,6 +72,43 @@ proc serpentine {flops} {
   return [lmap item $ordered {lindex $item 2}]
 }
 
+# A hop from one clock gate's branch to another's takes the skew between the
+# branches into its hold check. A chain's flops are therefore taken a branch at
+# a time, the branches in serpentine order of their centroids and each branch
+# in serpentine order of its own, so that a chain leaves each branch once.
+proc branch_order {flops} {
+  set branches {}
+  foreach inst $flops {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  foreach {name members} $branches {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    lappend keyed [list [expr {$x / $count}] [expr {$y / $count}] $name]
+  }
+  set row_height 5000
+  set ordered {}
+  foreach item $keyed {
+    lassign $item x y name
+    set row [expr {$y / $row_height}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $name]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
+  set chain {}
+  foreach item $ordered {
+    lappend chain {*}[serpentine [dict get $branches [lindex $item 2]]]
+  }
+  return $chain
+}
+
 # A chain must not end on the first stage of a synchronizer.
 proc chain_tail_fix {chain} {
   set last [lindex $chain end]
@@ -143,7 +180,7 @@ proc scan_stitch {chains {max_length 1000}} {
       set index [expr {$first + $k}]
       set start [expr {$total * $k / $count}]
       set end [expr {$total * ($k + 1) / $count - 1}]
-      set members [chain_tail_fix [serpentine [lrange $flops $start $end]]]
+      set members [chain_tail_fix [branch_order [lrange $flops $start $end]]]
       if {[llength $members] == 0} {
         error "scan: chain $index on $root is empty"
       }
