@@ -7,6 +7,7 @@ include model/model.mk
 include signoff/signoff.mk
 include scripts/sta_checks.mk
 include scripts/sim_checks.mk
+include flow/handoff.mk
 
 .PHONY: help
 help:

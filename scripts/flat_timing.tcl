@@ -6,10 +6,14 @@ set widest_leaf 100
 # cell views of the corner
 suppress_msg 1212
 set corner_tag [dict get {slow SS fast FF} $corner]
+# A sequential view given in SEQUENTIAL_LIBERTY replaces the kit's of the same name.
+set sequential [expr {[info exists ::env(SEQUENTIAL_LIBERTY)] ? $::env(SEQUENTIAL_LIBERTY) : ""}]
 foreach vt {LVT RVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner_tag]
+        set library asap7sc7p5t_[format $group $vt $corner_tag]
+        set replaced [lsearch -inline $sequential */$library]
+        read_liberty [expr {$replaced ne "" ? $replaced : "$platform/lib/NLDM/$library"}]
     }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
@@ -244,6 +248,12 @@ foreach block $blocks {
     if {[get_full_name $block] ni $constrained} {
         fail "[get_full_name $block] has no partition constraints, so its exceptions are missing"
     }
+}
+
+# The hand-off Gray bus report loads the flat design up to here and takes
+# its own measurements.
+if {[info exists ::flat_design_only] && $::flat_design_only} {
+    return
 }
 
 # slack

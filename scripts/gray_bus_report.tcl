@@ -48,43 +48,10 @@ proc fail {text} {
     puts "FAIL $text"
 }
 
-proc arrival {pin property} {
-    set value [get_property $pin $property]
-    if {![string is double -strict $value] || abs($value) > 1e20} {
-        return ""
-    }
-    return $value
-}
-
-proc clock_names {pin} {
-    join [lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]] ,
-}
+source [file join [file dirname [info script]] gray_bus_measure.tcl]
 
 # buses
-# Each first synchronizer stage of a pointer synchronizer is traced back to
-# the register that launches its bit, which must be a bit of a Gray pointer.
-set buses {}
-foreach cell [get_cells -hierarchical *_pointer_sync*stage1_q*] {
-    if {![regexp {^(.*_pointer_sync)\.stage1_q\[(\d+)\]} [get_full_name $cell] -> bus bit]} {
-        fail "[get_full_name $cell] is no bit of a pointer synchronizer"
-        continue
-    }
-    set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-    set sources {}
-    foreach start [get_fanin -to $data -startpoints_only -flat] {
-        set instance [get_full_name [$start instance]]
-        if {[regexp {u_(write|read)_pointer\.gray\[(\d+)\]} $instance]} {
-            lappend sources [get_pins $instance/CLK]
-        } else {
-            fail "$bus bit $bit is also reached from $instance"
-        }
-    }
-    if {[llength $sources] != 1} {
-        fail "$bus bit $bit has [llength $sources] Gray pointer registers behind it, not one"
-        continue
-    }
-    dict lappend buses $bus [list $bit [lindex $sources 0] $data [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]]
-}
+set buses [gray_pointer_buses]
 set pointers [get_cells -quiet -hierarchical -regexp {.*u_(elastic_buffer|tx_fifo)\.u_(write|read)_pointer\.gray\[\d+\].*}]
 set synchronized 0
 dict for {bus bits} $buses {
@@ -98,45 +65,11 @@ if {![dict size $buses]} {
 }
 
 # launch and spread
-# Launch to D counts from the edge at the source register's clock pin, late
-# on both. Spread compares late arrivals with late ones and early with early,
-# because the bits share their clock path, so the derates between early and
-# late on it are no spread between the bits.
 set lines {}
-dict for {bus bits} $buses {
-    set launch 0.0
-    set spread 0.0
-    foreach side {max min} {
-        set latest ""
-        set earliest ""
-        foreach entry $bits {
-            lassign $entry bit clock_pin data
-            set times [list [arrival $data arrival_${side}_rise] [arrival $data arrival_${side}_fall]]
-            if {"" in $times} {
-                fail "$bus bit $bit has no arrival at its synchronizer"
-                continue
-            }
-            set late [tcl::mathfunc::max {*}$times]
-            set early [tcl::mathfunc::min {*}$times]
-            if {$latest eq "" || $late > $latest} {
-                set latest $late
-            }
-            if {$earliest eq "" || $early < $earliest} {
-                set earliest $early
-            }
-            set edge [arrival $clock_pin arrival_max_rise]
-            if {$side eq "max" && $edge eq ""} {
-                fail "$bus bit $bit has no clock edge at [get_full_name $clock_pin]"
-            } elseif {$side eq "max"} {
-                set launch [expr {max($launch, $late - $edge)}]
-            }
-        }
-        if {$latest ne ""} {
-            set spread [expr {max($spread, $latest - $earliest)}]
-        }
-    }
-    lassign [lindex $bits 0] bit clock_pin data capture_pin
-    regsub {_sync$} $bus {} crossing
+dict for {pointer bits} $buses {
+    lassign [gray_bus_timing $pointer $bits] launch spread
+    lassign [lindex $bits 0] bit clock_pin data capture_pin synchronizer
+    regsub {_sync$} $synchronizer {} crossing
     set clocks "[clock_names $clock_pin]>[clock_names $capture_pin]"
     set result PASS
     if {$launch > $longest_launch} {

@@ -91,6 +91,10 @@ clock-tree-calmar_ll: $(STA_FLAT_INPUTS)
 clock-tree: $(foreach level,$(STA_LEVELS),clock-tree-$(level))
 
 # flat timing of both levels, a session for each mode and corner
+# The kit's sequential views pass no rising edge through a clock gate whose SE
+# is held at 1, which would leave every gated register unclocked in shift
+# mode, so the runs read the copies that the hand-off rules make.
+STA_SEQUENTIAL_LIBERTY = $(foreach corner,$(STA_CORNERS),$(filter %_nldm_220123.lib,$(call handoff_kit_libs,$(corner))))
 # Each partition's exceptions of the mode are applied to its instances.
 STA_FLAT_PARTITION_SDC = $(foreach level,$(STA_PARTITIONS),$(level)=$(call sta_sdc,$(level),$$mode))
 flat-timing: $(STA_FLAT_INPUTS)
@@ -99,6 +103,7 @@ flat-timing: $(STA_FLAT_INPUTS)
 	  log=$(STA_OUT)/calmar_ll/flat_timing_$${mode}_$$corner.log; $(call corner_spef,$(STA_FLAT_SPEF)); \
 	  NETLISTS="$(STA_NETLISTS)" DESIGN=calmar_ll PARASITICS="$$spef" CORNER=$$corner MODE=$$mode \
 	  SDC=constraints/calmar_ll_$$mode.sdc PARTITION_SDC="$(STA_FLAT_PARTITION_SDC)" \
+	  SEQUENTIAL_LIBERTY="$(STA_SEQUENTIAL_LIBERTY)" \
 	  REPORT=build/calmar_ll/reports/flat_timing_$${mode}_$$corner.rpt \
 	  $(STA_RUN) sta -no_init -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -h "^FAIL\|^note\|^setup\|^hold\|^flat" $$log; done; done; exit $$status
