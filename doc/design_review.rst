@@ -208,10 +208,12 @@ the top-level testbench (``tb/calmar_ll_tb.sv``) names them with ``+test=``.
        a VC with 18 free beats.
      - serious
      - fab_in_space is 1 only with 21 free beats, counting every beat taken up
-       to the previous cycle, derived in the plan.
+       to the previous cycle, derived in the plan. With the fabric port
+       registers the threshold is now 24 (fourth table, row 1).
      - ``credit_block``: a one-beat packet then at once an 18-beat packet at
-       the threshold; the run fails because the RTL drops fab_in_space at 27
-       free beats, a safe but stricter threshold than specified
+       the threshold; the run failed because the RTL dropped fab_in_space at
+       27 free beats, a safe but stricter threshold than specified. The run
+       now drives the worst case at the threshold of 24 and passes.
 
 Three changes made after these readings were reviewed in the same way: the
 per-VC refusal tag with link-wide refusal and link-requests after
@@ -390,3 +392,112 @@ limit of 68 cycles a packet allows an idle column every 3.4 packets, not 3.3.
        delimiter column waits only for ``txl_ready``. The plan now says so.
      - ``lengths`` sends every length, these included, and checks their
        content but not their rate, which is not covered yet.
+
+Two changes after the first full pass of the layout were reviewed in the same
+way, each by one reviewer who had only the requirements and the changed plan:
+every fabric port meeting exactly one port register at the bottom edge, and
+the partitions set back from the notch edges by a strip of PHY port buffers.
+Each finding was then worked through the RTL or the floorplan script.
+
+.. list-table:: Fourth review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The plan's text let the fill count a beat only once it left the input
+       register. Read so, a fabric that registers fab_in_space misses three
+       cycles of one-beat packets, and 24 free beats would let an 18-beat
+       packet overrun the bank by one position.
+     - minor
+     - No RTL change. The compare behind the bit adds the beat in the input
+       register and the one that left it a cycle before, so the bit in cycle
+       t counts every beat up to t - 2. The plan and the interface now say
+       when a beat and a packet are counted, and derive 24 from that.
+     - ``credit_block``: the worst case at the threshold, with all start
+       packets taken at once and none refused, and a source that ignores
+       the bit, whose last two packets are refused. A threshold of 23 and
+       the compare without the input-register term were both caught.
+   * - 2
+     - fab_out has a ready latency of one. A sink built for a ready latency
+       of zero loses the beat offered in the cycle in which it lowers ready.
+     - serious
+     - No change. fab_out_ready arrives 480 ps into the 888.8 ps cycle and
+       cannot steer the output register's 130 enables, and every fabric
+       input must meet exactly one register. The interface states the ready
+       latency with a cycle table, and the integration notes repeat it.
+     - The bench's sink and an RTL assertion check in every run that valid
+       is 1 only after ready was 1 in the cycle before.
+   * - 3
+     - The three-entry skid buffer behind fab_out might not sustain one beat
+       per core cycle in a burst, which the requirements ask for; the
+       workload at line rate would not show it.
+     - serious
+     - No RTL change. The read side subtracts the current fab_out_valid, so
+       an entry is busy for two cycles and a beat leaves every cycle. The
+       plan gives the derivation.
+     - ``credit_block``: six 276-byte packets held back and released leave
+       in 18 consecutive cycles each; every run checks that a started
+       packet sends a beat in every cycle after ready was 1.
+   * - 4
+     - The plan said 21 free beats had been used before. By its own rule the
+       earlier design needed 22.
+     - minor
+     - The sentence is corrected.
+     - none needed
+   * - 5
+     - The plan still gave the first estimate of the outline (72,848 um2 of
+       core), on which the re-derived partitions, the strip and the measured
+       cell area give 53 to 55% and do not fit the left arm (130.4 against
+       128 um).
+     - serious
+     - The floorplan script derives both arms from the synthesized netlist
+       at 52%, with the strip in both arms, and the plan now gives the
+       figures as built: left arm 144.45 um, lower arm 201.15 um, 305.69 x
+       362.61 um, 52.4% with taps, within the frozen 112,500 um2.
+     - The floorplan log of every top build, and the floorplan and
+       utilization checks.
+   * - 6
+     - The transmit output budget of 1.24 ns at the block pin leaves out the
+       top's tx_clk insertion to a partition, up to 195 ps.
+     - minor
+     - No change. The top's constraints time phy_tx against tx_clk with the
+       propagated tree, so the insertion is in every path that sign-off
+       times at the top.
+     - Sign-off's port and slack checks at the top, and flat timing.
+   * - 7
+     - phy_rx_data has one input delay and no minimum, so hold at the
+       partition could be judged with 1.43 ns of margin.
+     - minor
+     - No change. The constraints give -min 0 at both levels.
+     - Sign-off's hold check at both levels.
+   * - 8
+     - A strip of exactly 1.08 um from the arms' edges holds three whole rows
+       and 19 whole sites, with slivers.
+     - minor
+     - The arms are snapped to the site and row grid, the partitions to
+       their 48 nm pin grid, and the strips' rows start four sites clear of
+       the partitions: 16 sites in each east row (two buffers after end
+       caps) and two rows along the north pair.
+     - The floorplan log (598 east rows, 2 north rows) and the placement,
+       where all 260 port buffers lie within 1 um of their ports.
+   * - 9
+     - The core_clk trunk to u_lane0 is 300 to 370 um, not about 250 um.
+     - minor
+     - No change to the plan's limits. Insertion is measured flat on every
+       routed top.
+     - The flat clock-tree check.
+   * - 10
+     - The north strip's M6 strap pair would put via stacks on the tracks that
+       the PHY nets use to cross the strip.
+     - minor
+     - The north strip's rows are cut from the hub's rows around the
+       partitions, so they need a feed of their own. The pair reaches them
+       only through the M5 pieces of the core grid, and the pieces beside a
+       PHY pin are removed.
+     - The grid stage's connectivity check and sign-off's grid and IR
+       checks.

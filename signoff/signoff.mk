@@ -66,11 +66,12 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
 signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 	$(CI_MAKE) check-floorplan FLOORPLAN_STAGE=placed
 	$(CI_MAKE) sta-checks
-	$(CI_MAKE) reset-x-check scan-shift
+	$(CI_MAKE) reset-x-check scan-shift bench-seeds replay-latency lane-elastic-check
 
 # continuous integration
 # Each item runs to its end and leaves one line in results.txt; an item with no line failed.
-CI_FUNCTION := bench-calmar_ll design-lane_east design-lane_north gray-check reset-x-check reset-x-check-bad
+CI_FUNCTION := bench-calmar_ll design-lane_east design-lane_north gray-check reset-x-check reset-x-check-bad \
+  lane-elastic-check
 CI_PHYSICAL := ci-flow early-lane_east check-floorplan-lane_east \
   global-place-lane_north early-lane_north check-floorplan-lane_north \
   synth-calmar_ll early-calmar_ll check-floorplan-bad sta-checks-bad scan-shift-bad
