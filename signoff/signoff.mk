@@ -67,6 +67,7 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
 	$(CI_MAKE) check-floorplan FLOORPLAN_STAGE=placed
 	$(CI_MAKE) sta-checks
 	$(CI_MAKE) reset-x-check scan-shift bench-seeds replay-latency lane-elastic-check
+	$(CI_MAKE) handoff
 
 # continuous integration
 # Each item runs to its end and leaves one line in results.txt; an item with no line failed.
