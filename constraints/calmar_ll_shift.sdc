@@ -14,10 +14,9 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] calmar_ll_common.tcl]
 
 # The tester drives and samples every port on the shift clock, and gives the outside half the period.
-# The asynchronous resets (core_rst_n, tx_rst_n, presetn and rx_rst0_n to rx_rst3_n) keep no input delay here, as in
-# functional mode. Their paths into the reset synchronizers carry the 0.7 ns crossing bound, which would count a
-# 5 ns input delay into the path and could never be met (the first whole run on the top's layout missed by 4.9 to
-# 5.3 ns there, and flat timing by 4.6 ns at the partitions' own synchronizers).
+# The receive resets (rx_rst0_n to rx_rst3_n) keep no input delay here, as in functional mode and in the partitions.
+# Their paths into the partitions' reset synchronizers carry the 0.7 ns crossing bound, which would count a 5 ns
+# input delay into the path and could never be met (flat timing missed by 4.6 ns there).
 
 # rx_rclk ports
 foreach lane {0 1 2 3} {
@@ -33,32 +32,11 @@ set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst*_n]
 set_false_path -hold -from [get_ports rx_rst*_n]
 
 # top resets
-# With test_mode at 1 the reset synchronizers are bypassed, so core_rst_n, tx_rst_n and presetn also reach the D pins of the registers behind them (the lanes' distributed resets, deskew_control's start). Those paths carry the same crossing bound and no hold check.
-set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n tx_rst_n presetn}]
-set_false_path -hold -from [get_ports {core_rst_n tx_rst_n presetn}]
-
-# tx_clk ports
-set inside [expr {0.5 * [get_property [get_clocks tx_clk] period]}]
-set outside [at_mean_arrival tx_clk]
-set_output_delay {*}$outside -max $inside [get_ports phy_tx*]
-set_output_delay {*}$outside -min 0 [get_ports phy_tx*]
-
-# core_clk ports
-set inside [expr {0.5 * [get_property [get_clocks core_clk] period]}]
-set outside [at_mean_arrival core_clk]
-set core_inputs [get_ports -filter "direction == input" fab_*]
-set core_outputs [get_ports -filter "direction == output" fab_*]
-set_input_delay {*}$outside -max $inside $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max $inside $core_outputs
-set_output_delay {*}$outside -min 0 $core_outputs
-
-# pclk ports
-set inside [expr {0.5 * [get_property [get_clocks pclk] period]}]
-set outside [at_mean_arrival pclk]
-set apb_inputs [get_ports -filter "direction == input" apb_*]
-set apb_outputs [get_ports -filter "direction == output" apb_*]
-set_input_delay {*}$outside -max $inside $apb_inputs
-set_input_delay {*}$outside -min 0 $apb_inputs
-set_output_delay {*}$outside -max $inside $apb_outputs
-set_output_delay {*}$outside -min 0 $apb_outputs
+# With test_mode at 1 the reset synchronizers are bypassed, so core_rst_n, tx_rst_n and presetn reach the D pins of the registers behind them like any data input, and the tester holds them on the shift clock. They take the shift budget of their own clock. Their paths into the bypassed reset synchronizers and into the first stages of the crossings (the core reset state into pclk) carry the 0.7 ns crossing bound of functional operation, which a 5 ns input delay could never meet; in shift the resets are static and those stages are only shifted through, so these paths are not timed.
+foreach {reset clock} {core_rst_n core_clk tx_rst_n tx_clk presetn pclk} {
+    set inside [expr {0.5 * [get_property [get_clocks $clock] period]}]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $inside [get_ports $reset]
+    set_input_delay {*}$outside -min 0 [get_ports $reset]
+}
+set_false_path -from [get_ports {core_rst_n tx_rst_n presetn}] -to [concat $reset_sync_pins $synchronizer_inputs]

@@ -27,7 +27,9 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 rtl_files = rtl/calmar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard $(LANE_RTL)/*.sv)) \
   $(if $(filter calmar_ll,$(1)),$(sort $(wildcard $(TOP_RTL)/*.sv)))
 flow_sdc = $(if $(filter calmar_ll,$(1)),$(TOP_FLOW_SDC),$(LANE_FLOW_SDC))
-constraint_files = $(sort $(wildcard $(dir $(call flow_sdc,$(1)))*.sdc $(dir $(call flow_sdc,$(1)))*.tcl))
+# The flow reads its own SDC and the files that it sources, never the mode
+# constraints of sign-off.
+constraint_files = $(filter-out %_func.sdc %_shift.sdc,$(sort $(wildcard $(dir $(call flow_sdc,$(1)))*.sdc $(dir $(call flow_sdc,$(1)))*.tcl)))
 orfs_config = flow/asap7.mk flow/$(1).mk $(if $(filter calmar_ll,$(1)),flow/tcl/synth_registers.tcl,flow/lane.mk)
 stage_env = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(REPO_ROOT)/flow FLOW_LEVEL=$(1) \
   FLOW_BUILD=$(BUILD_ROOT)/$(1) FLOW_BUILD_ROOT=$(BUILD_ROOT) FLOW_SDC=$(REPO_ROOT)/$(call flow_sdc,$(1))

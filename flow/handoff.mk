@@ -17,6 +17,7 @@ handoff_power_layers = $(if $(filter calmar_ll,$(1)),M8 M9,M5)
 handoff_sdc_source = constraints/$(if $(filter calmar_ll,$(1)),calmar_ll,lane)_$(2).sdc
 handoff_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 HANDOFF_LIBERTY := $(HANDOFF)/liberty
+HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 handoff_kit_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_%_nldm_211120.lib.gz INVBUF_$(vt)_%_nldm_220122.lib.gz \
   OA_$(vt)_%_nldm_211120.lib.gz SIMPLE_$(vt)_%_nldm_211120.lib.gz,\
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(call handoff_tag,$(1)),$(group))) \
@@ -85,7 +86,7 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/gds.hash
 
 # constraints of each mode, resolved at each corner and read back in OpenSTA
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/sdc/$(1)_$(mode)_$(corner).sdc: $(HANDOFF)/$(1)/$(1).v $(call constraint_files,$(1)) \
+$(HANDOFF)/$(1)/sdc/$(1)_$(mode)_$(corner).sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF_CONSTRAINTS) \
   scripts/handoff/write_sdc.tcl scripts/handoff/check_sdc.tcl $(call handoff_kit_libs,$(corner)) $(call handoff_macro_libs,$(1),$(mode),$(corner))
 	@mkdir -p $$(@D)
 	LEVEL=$(1) CORNER=$(corner) MODE=$(mode) DATABASE=build/$(1)/final.odb SPEF=$(HANDOFF)/$(1)/spef/$(1)_$(corner).spef \
@@ -140,7 +141,7 @@ $(GRAY_OUT)/rtl_pointers.txt: $(GRAY_RTL)
 define gray_rules
 $(GRAY_OUT)/rows_$(1)_$(2).txt: $(GRAY_NETLISTS) \
   scripts/handoff/gray_report.tcl scripts/gray_bus_measure.tcl scripts/flat_timing.tcl \
-  $(call constraint_files,calmar_ll) $(call constraint_files,lane_east) $(filter %_nldm_220123.lib,$(call handoff_kit_libs,$(2)))
+  $(HANDOFF_CONSTRAINTS) $(filter %_nldm_220123.lib,$(call handoff_kit_libs,$(2)))
 	@mkdir -p $$(@D)
 	NETLISTS="$(GRAY_NETLISTS)" DESIGN=calmar_ll PARASITICS="$(call gray_parasitics,$(2))" CORNER=$(2) MODE=$(1) \
 	  SEQUENTIAL_LIBERTY="$(filter %_nldm_220123.lib,$(call handoff_kit_libs,$(2)))" \
