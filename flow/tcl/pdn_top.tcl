@@ -190,8 +190,45 @@ foreach port [$block getBTerms] {
     }
   }
 }
+# A moved pin must not land on another edge pin either: it steps along the
+# edge until it is 0.2 um clear of every other M5 pin there and off the straps.
+set taken {}
+foreach port [$block getBTerms] {
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5" && ([$box yMin] <= 1000 || [$box yMax] >= $height - 1000)} {
+        lappend taken [list [$port getName] [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMin] < 1000 ? 0 : 1}]]
+      }
+    }
+  }
+}
 foreach item $blocked {
   lassign $item name x y
+  set side [expr {$y > 0 ? 1 : 0}]
+  for {set step 0} {$step < 200} {incr step} {
+    set clear 1
+    foreach other $taken {
+      lassign $other other_name other_x other_side
+      if {$other_name ne $name && $other_side == $side && abs($other_x - $x) < 0.2} {
+        set clear 0
+      }
+    }
+    foreach strap $zones {
+      lassign $strap left right
+      if {$x * 1000 > $left && $x * 1000 < $right} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      break
+    }
+    set x [expr {$x + 0.096}]
+  }
+  if {!$clear} {
+    error "pdn: no free place on the edge for $name"
+  }
+  set index [lsearch -exact -index 0 $taken $name]
+  set taken [lreplace $taken $index $index [list $name $x $side]]
   place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
 }
 puts "pdn: [llength $blocked] edge pins moved off the M5 straps"

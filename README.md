@@ -13,14 +13,14 @@ with 12 SRAMs.
 ![calmar_ll after placement: SRAMs and the four partitions outlined, registers coloured by unit](runs/calmar_ll_placed_small.png)
 
 The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the flow of every level are in. Both partitions are routed,
-written to GDS and signed off (SIGNOFF PASS in whole runs, both modes). The
-top's fifth route is clean and written to GDS; its second whole sign-off run
-passed 24 checks in substance (lvs, ir, macros, drc and routing failed only on
-pending rows that no longer had a failure under them, since removed) and left
-five open: rtl, parasitics, slack, clocks and electrical, each in
-`signoff/pending` and `runs/calmar_ll_signoff.rst`. RTL freeze is declared at
-`3016b45`.
+constraints, hand-off scripts and the flow of every level are in. Both
+partitions are routed, written to GDS and signed off (SIGNOFF PASS in whole
+runs, both modes). The top's fifth route is clean and written to GDS; its
+second whole sign-off run left rtl, parasitics, slack, clocks and electrical
+open. Since then the RTL gained fabric port registers and a replay latency of
+14 cycles, and the flow sets the partitions back behind a strip of PHY port
+buffers and splits wide clock gates by place; a top built with both has
+reached global routing but is not routed in detail (see below).
 
 ## Targets and results
 
