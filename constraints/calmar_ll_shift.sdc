@@ -32,11 +32,34 @@ set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst*_n]
 set_false_path -hold -from [get_ports rx_rst*_n]
 
 # top resets
-# With test_mode at 1 the reset synchronizers are bypassed, so core_rst_n, tx_rst_n and presetn reach the D pins of the registers behind them like any data input, and the tester holds them on the shift clock. They take the shift budget of their own clock. Their paths into the bypassed reset synchronizers and into the first stages of the crossings (the core reset state into pclk) carry the 0.7 ns crossing bound of functional operation, which a 5 ns input delay could never meet; in shift the resets are static and those stages are only shifted through, so these paths are not timed.
-foreach {reset clock} {core_rst_n core_clk tx_rst_n tx_clk presetn pclk} {
-    set inside [expr {0.5 * [get_property [get_clocks $clock] period]}]
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max $inside [get_ports $reset]
-    set_input_delay {*}$outside -min 0 [get_ports $reset]
-}
-set_false_path -from [get_ports {core_rst_n tx_rst_n presetn}] -to [concat $reset_sync_pins $synchronizer_inputs]
+# With test_mode at 1 the reset synchronizers are bypassed, so core_rst_n, tx_rst_n and presetn also reach register D pins through the synchronous resets. As asynchronous inputs they carry no input delay, as in functional mode, and their paths into the synchronizers keep the 0.7 ns crossing bound. The registers that only a reset port feeds in this mode (the lanes' distributed resets and deskew_control's start) take the same bound, and the reset ports have no hold check.
+set top_resets [get_ports {core_rst_n tx_rst_n presetn}]
+set reset_only_inputs [get_pins -of_objects [get_cells {lane_core_srst_n_q* lane_tx_srst_n_q* u_deskew_control.start_q*}] -filter "lib_pin_name == D"]
+set_max_delay 700 -ignore_clock_latency -from $top_resets -to $reset_only_inputs
+set_false_path -hold -from $top_resets
+
+# tx_clk ports
+set inside [expr {0.5 * [get_property [get_clocks tx_clk] period]}]
+set outside [at_mean_arrival tx_clk]
+set_output_delay {*}$outside -max $inside [get_ports phy_tx*]
+set_output_delay {*}$outside -min 0 [get_ports phy_tx*]
+
+# core_clk ports
+set inside [expr {0.5 * [get_property [get_clocks core_clk] period]}]
+set outside [at_mean_arrival core_clk]
+set core_inputs [get_ports -filter "direction == input" fab_*]
+set core_outputs [get_ports -filter "direction == output" fab_*]
+set_input_delay {*}$outside -max $inside $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $inside $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# pclk ports
+set inside [expr {0.5 * [get_property [get_clocks pclk] period]}]
+set outside [at_mean_arrival pclk]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$outside -max $inside $apb_inputs
+set_input_delay {*}$outside -min 0 $apb_inputs
+set_output_delay {*}$outside -max $inside $apb_outputs
+set_output_delay {*}$outside -min 0 $apb_outputs
