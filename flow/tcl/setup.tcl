@@ -260,7 +260,7 @@ proc clear_straps_at_pins {{near 0.08} {clearance 0.12} {block_clearance 0}} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend pins [list [$bterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $gap $reach]
+        lappend pins [list [$bterm getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $gap $reach $reach port]
       }
     }
   }
@@ -285,7 +285,7 @@ proc clear_straps_at_pins {{near 0.08} {clearance 0.12} {block_clearance 0}} {
         set layer [[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer]
         set box [$iterm getBBox]
         lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $layer [$box xMin] [$box yMin] \
-          [$box xMax] [$box yMax] $block_gap $block_gap]
+          [$box xMax] [$box yMax] $block_gap $block_gap $reach block]
       }
     }
   }
@@ -314,9 +314,18 @@ proc clear_straps_at_pins {{near 0.08} {clearance 0.12} {block_clearance 0}} {
           continue
         }
         foreach pin [dict get $pins_on [$layer getName]] {
-          lassign $pin name pin_layer px0 py0 px1 py1 gap reach
+          lassign $pin name pin_layer px0 py0 px1 py1 gap reach lateral kind
+          # A block pin's wider reach runs along the strap only, so that a
+          # strap on a neighbouring track stays, and holds against straps
+          # alone: the landing shapes of a supply via stack in a port buffer
+          # strip feed its rows and stay.
+          if {$kind eq "block" && max($x1 - $x0, $y1 - $y0) < 1000} {
+            continue
+          }
           # touching, or closer than near
-          if {$px0 >= $x1 + $reach || $px1 <= $x0 - $reach || $py0 >= $y1 + $reach || $py1 <= $y0 - $reach} {
+          set reach_x [expr {$vertical ? $lateral : $reach}]
+          set reach_y [expr {$vertical ? $reach : $lateral}]
+          if {$px0 >= $x1 + $reach_x || $px1 <= $x0 - $reach_x || $py0 >= $y1 + $reach_y || $py1 <= $y0 - $reach_y} {
             continue
           }
           lassign $keep kx0 ky0 kx1 ky1

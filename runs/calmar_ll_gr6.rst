@@ -1,0 +1,72 @@
+calmar_ll sixth build, to global routing
+========================================
+
+The first top built from synthesis with the RTL of ``2330951`` (fabric port
+registers, replay latency of 14) and the flow of ``158c6d0`` to ``6daeca2``:
+the set-back floorplan with its port buffer strips, fabric port registers in
+the port band, scan chains taken one clock-gate branch at a time, wide clock
+gates cloned by place, tree buffers at most 40 um apart, single-cut supply
+stacks under the M5 straps and double spacing on the clock trunks only. It
+ran in a build folder of its own on eight threads; the stage times are wall
+clock on a machine shared with other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - result
+   * - synthesis
+     - 4 min
+     - 48,989 cells (49,777 before the RTL change), 8,467 registers, 187
+       clock gates
+   * - floorplan
+     - 1 min
+     - 305.69 x 362.61 um, notch 161.20 um, band 14.04 um, 52.4% with
+       taps; 598 east strip rows, 2 north strip rows
+   * - power grid
+     - 3 min
+     - M5 offset 3.462 um, M6 offset 0.204 um, 13 M5 pieces removed beside
+       north PHY pins, 43 edge pins moved off M5 straps, both rails connected
+   * - global placement
+     - 11 min
+     - 260 PHY port buffers, all within 1 um of their ports; 294 fabric port
+       registers moved into the port band (median 48 um, up to 206 um from
+       their pins before)
+   * - detailed placement
+     - 2 min
+     - setup -4.3 ps (ideal clocks)
+   * - clock tree and repair
+     - 25 min
+     - ten gates cloned into 26; core_clk flat arrivals 423.9 to 513.8 ps
+       (placement estimates, partitions' internal latency added); setup
+       -35.6 ps (16 endpoints), hold -0.8 ps slow and -5.1 ps fast after
+       1,212 hold buffers
+   * - global routing and repair
+     - 17 min
+     - no overflow (M2 17.2%, M3 23.7%); setup -14.3 ps (8 endpoints),
+       hold +11.5 ps slow and +5.0 ps fast after 135 hold buffers
+
+For comparison, the fifth route's global routing (RTL of ``3016b45``) gave
+setup -68.4 ps with hold at -103.3 ps before the tie and hold fixes, and the
+build of the flow at ``d3b3b9c`` setup -44.6 ps with one hold endpoint at
+-17.9 ps. The worst setup path at the tree stage no longer starts at a
+fabric input.
+
+The routing stage first stopped in its strap clearing, which gave a
+partition's PHY pins a reach of 1 um across the strap as well as along it and
+so wanted to cut whole M5 pieces in the north strip and the landing shapes of
+the supply stacks in the east strip (``would leave nothing of a VDD strap``).
+A block pin's wider reach now runs along a strap only, and holds against
+straps of 1 um or longer; the routing stage then cleared no strap and mended
+one hold endpoint (``u_rx_buffer.stage_data_q[128]`` SI, -2.7 ps).
+
+Hold buffers rose against the fifth route's build (401 at the tree stage and
+171 at global routing there): the relaxed trim pads early branches, and the
+fabric port registers now sit apart from their logic. This was not traced
+further.
+
+Not done in this run: detailed routing, extraction and sign-off. The
+database is kept for the next routing run; its stage hashes were brought up
+to the flow of the routing stage's strap fix, whose only change before
+routing is a procedure that the top calls from the routing stage on.

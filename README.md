@@ -24,8 +24,9 @@ reached global routing but is not routed in detail (see below).
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the clean-clone CI run at commit
-`ad94e07` (12 runs). The partitions' layouts were built up to the clock tree
+Bench, coverage and mutant figures of the top come from the clean-clone CI run
+at commit `9ce2362` (12 runs, RTL of `2330951`); the partitions' from the run at
+`ad94e07`. The partitions' layouts were built up to the clock tree
 by the flow and constraints of `5cdc357`, and from global routing on by the
 flow of `938fda9` with the constraints of `7e0a19b`; lane_north's layout was
 then repaired by the eco stage of `ad94e07`. Their sign-off figures come from
@@ -43,11 +44,11 @@ database and was routed, finished and written to GDS by the flow of `be666aa`
 |---|---|---|---|
 | receive throughput, 100 packets of 276 bytes | 6,650 core cycles | 6,601 (bench run `workload`) | met |
 | transmit throughput, 100 packets of 276 bytes | 6,650 core cycles | 6,588 (bench run `workload`) | met |
-| bench runs passing | 12 of 12 | 12 of 12, and on both partitions' netlists from random and all-ones starts | met |
-| coverage, all runs together | 90% of lines and branches | 99.7% of lines, 99.3% of branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | top's bench 29 of 30 and 19 of 20; lane_east and lane_north 29 of 30 and 18 of 20 each | met, survivors listed below |
-| replay latency, lane input register to transmit FIFO output | 14 core cycles | 12 in the plan's derivation; pin to pin 77.94 ns in run `replay_latency` | not measured at the top's internal points |
-| top synthesized cells | at most 51,000 (1.5 x 34,000) | 49,723 | met, 2.5% margin |
+| bench runs passing | 12 of 12 | 12 of 12 at RTL (sign-off bench at `2330951`), 120 of 120 at ten seeds (`make bench-seeds`), and on both partitions' netlists from random and all-ones starts | met |
+| coverage, all runs together | 90% of lines and branches | 99.9% of lines, 99.5% of branches (clean-clone CI at `9ce2362`) | met |
+| mutants caught | 26 of 30, 14 of 20 in control | top's bench 29 of 30 and 19 of 20 (clean-clone CI at `9ce2362`); lane_east and lane_north 29 of 30 and 18 of 20 each | met, survivors listed below |
+| replay latency, refusal from a partition to the first replayed codeword into a transmit FIFO | 14 core cycles | 14, worst of 320 rounds over ten seeds (`make replay-latency`, RTL of `2330951`); sign-off's bench may not reach inside the design, so its goal stays pending | met by the own check |
+| top synthesized cells | at most 51,000 (1.5 x 34,000) | 48,989 (RTL of `2330951` with the register-keeping synthesis hook) | met, 3.9% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
 | scan shift through every chain | no wrong bit | the top's fifth-route netlist with both partitions' final netlists: 40 chains, no wrong bit; lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
@@ -66,79 +67,58 @@ database and was routed, finished and written to GDS by the flow of `be666aa`
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-tables (`doc/design_review.rst`), the two Murphi models, the RTL of every unit,
-the self-checking testbench with its link partner and reference model (every
-run passes at RTL and on both partitions' netlists), coverage and mutants in
-CI, the per-mode constraints at both levels, the flow of every stage, and both
-partitions through GDS and whole sign-off runs, both signed off. At the top:
-routing, LVS, DRC, static IR drop (top and summed), macro placement,
-structure, constraints and port skew. A run of `.ci/run` on a clean clone of
-commit `cefdd42` printed 17 passed, 0 failed in 24 minutes on 13 cores (and at
-`c99fdea` in about an hour on two cores, while the top was routing).
+tables (`doc/design_review.rst`, now with the review of the fabric port
+registers and of the set-back strip), the two Murphi models, the RTL of every
+unit, the self-checking testbench with its link partner and reference model
+(every run passes at RTL at ten seeds and on both partitions' netlists),
+coverage and mutants in CI, the per-mode constraints at both levels, the flow
+of every stage, the hand-off views (`make handoff`, `make gray-report`,
+`doc/integration.rst`), and both partitions through GDS and whole sign-off
+runs, both signed off. At the top: routing, LVS, DRC, static IR drop (top and
+summed), macro placement, structure, constraints and port skew on the fifth
+route. The replay latency is 14 core cycles (own check), and the shift-mode
+reset constraints of both levels agree (flat shift setup met).
 
-Open, each listed in `signoff/pending`:
-- The top's fifth route (fourth clock tree, tie cells for every constant pin,
-  slew repaired to 80% before routing) routed clean in 3 h 17 min and was
-  written to GDS (`runs/calmar_ll_route.rst`). Its second whole sign-off run
-  (`signoff run signoff/calmar_ll.toml -j 14 --record`) left open: rtl (3,192
-  next states unproved, since synthesis widened five replay_queue arrays,
-  recoded one state and merged equal registers, so that one flop drives all
-  four lanes' reset and write strobes), parasitics (the 264 PHY nets, whose
-  ports lie on the partitions' own pins, carry no wire, and a stub along the
-  shared shape stops OpenRCX; 81 APB nets had partial parasitics from a second
-  port shape that the eco stage drew and no longer draws), slack (setup
-  -34.3 ps from a fabric input, hold -28.3 ps at scan inputs fed straight from
-  ports and flop outputs), clocks (clock slew 94.9 ps at TT on 11 pins against
-  60 ps) and electrical (5 pins at up to 0.377 ns of slew; port buffers as a
-  tool row, tried again with the same result). lvs, ir, macros, drc, routing,
-  structure, constrained, sdc, exceptions and port skew pass.
-- The fixes for the next top build are in the flow but not in this layout: a
-  synthesis hook that keeps register arrays, vectors and equal registers with
-  their RTL flops and names (`flow/tcl/synth_registers.tcl`; every
-  non-constant RTL register had a flop of its name in a scratch synthesis,
-  49,777 cells), far partitions rounded inside the die, tie cells split at
-  placement, M8 and M9 at 12.5 um in the grid stage, slew repair with a margin
-  at global routing, and a hold buffer in front of each pin that
-  repair_timing leaves failing. A build with all of them reached global
-  routing (setup -44.6 ps, one hold endpoint at -17.9 ps, which the new
-  routing step mended in a scratch session), not yet routed in detail. The
-  PHY nets still need the partitions set back from the notch edge.
-- The eco stage's reroute is two full passes of the router (an hour on
-  lane_north with four threads, longer at the top), because the router reads
-  the untouched nets back with spacing markers that it does not mend (575 on
-  lane_north, none of them in sign-off's deck), so the top's timing is not
-  repaired after routing.
-- The own checks on the fifth route: the flat clock tree has core_clk skew
-  119.3 ps at slow/func and 107.0 ps at slow/shift against 100 ps (insertion
-  551.9 ps within 595); flat timing, which now applies each partition's own
-  exceptions, fails setup at -54.5 ps (a fabric input) and hold at -23.9 ps
-  (fast, scan inputs fed from flop outputs), and in shift mode at -4.6 ns,
-  where the top's shift constraints give the receive resets half the period
-  as input delay against the partitions' 0.7 ns synchronizer bounds.
-- lane_east's build folder lost its early stages (synthesis, floorplan, power
-  grid and scan report were rebuilt by a make target's prerequisites, and the
-  rebuild was stopped before placement). Its final layout, views and GDS are
-  untouched, but its scan-shift trace now fails its comparison with the
-  rewritten scan report, although the final netlist shifts every chain.
-- Mutants that survive: in the top's bench a read-pointer decode bit of the
-  elastic buffer (it makes the buffer report full two entries early, which
-  the specification does not define) and a start-position select in
-  `replay_queue` whose two inputs are equal whenever it is used; in the
-  partitions' draw a gearbox select bit that is never reached, a change that
-  delays a filler column by one codeword on a signal seen only inside the
-  block, and an entry enable that matters only in an overflow. The bench's
-  `overflow` run drives the partner's clock at 2.6 times its rate, outside the
-  specification's tolerance, to reach `RX_OVERFLOW` at all.
-- The link-request case of the third review table is now covered by the
-  second phase of `replay_latency`, but only with the transmitters stopped
-  while packets wait (11 of 14 rounds reach the window); the check that every
-  link-request carries the tag of the packet behind it is one-sided, and no
-  run now sends a packet with non-zero pad bytes (`doc/verification.rst`).
+Open, each listed in `signoff/pending` with the run that gave its figure:
+- The top's fifth route (RTL of `3016b45`) left rtl, parasitics, slack,
+  clocks and electrical open in its second whole sign-off run. Its causes are
+  fixed in the RTL and flow since: every fabric port meets one register at the
+  bottom edge (the setup miss), the partitions stand behind a strip with a
+  buffer on each PHY data port and receive reset (parasitics, port buffers),
+  the register-keeping synthesis hook (rtl), wide clock gates cloned by place
+  and a tree with buffers at most 40 um apart (clocks). A top built with all
+  of them (`runs/calmar_ll_gr6.rst`) has reached global routing, not detailed
+  routing, so none of these rows is closed yet.
+- The top's eco stage still repairs no timing, because a reroute on the
+  routed top costs passes of the router over the whole die.
+- Flat timing holds hold misses of up to 23.9 ps at scan inputs fed from flop
+  outputs (fifth route); the chains now take one clock-gate branch at a time,
+  not yet in a routed layout.
+- The locked bench goal for the replay latency cannot be printed by the
+  sign-off bench, which may not reach inside the design; `make
+  replay-latency` measures it (a 'tool:' row).
+- lane_east's scan-shift trace fails its comparison with a scan report that a
+  partial rebuild overwrote; its final netlist shifts every chain.
+- The partitions were built before today's flow changes to the lanes (scan
+  chains by clock-gate branch, single-cut supply stacks, no double spacing on
+  their clock trees), which a clean `make signoff` applies and no run has yet
+  checked.
+- Mutants that survive: in the top's bench a start-position select in
+  `replay_queue` whose two inputs are equal whenever it is used (the argument
+  is in `doc/verification.rst`) and a read-pointer decode bit of the elastic
+  buffer, now caught by the lane bench of `make lane-elastic-check` but not by
+  the sign-off bench; in the partitions' draw a gearbox select bit that is
+  never reached, a change that delays a filler column by one codeword on a
+  signal seen only inside the block, and an entry enable that matters only in
+  an overflow. The bench's `overflow` run drives the partner's clock at 2.6
+  times its rate, outside the specification's tolerance, to reach
+  `RX_OVERFLOW` at all.
 
-RTL freeze is declared at commit `3016b45`, the last RTL change: the misses of
-the top's routed layout come from its clock tree, constraints and floorplan,
-not from the RTL. A later RTL change needs a reason from a report, a review
-or a failing test.
+RTL freeze was declared at `3016b45`. The one RTL change since (`2330951`)
+has two reasons from reports: the top's sign-off timing report, whose setup
+miss ran from a fabric input through logic (now every fabric port meets one
+register), and the replay-latency measurement at the lane ports, 17 and 20
+cycles against 14.
 
 ## Running
 
@@ -152,7 +132,10 @@ OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
 | `make model` | the two protocol models (outside CI) |
 | `make place` | synthesis to detailed placement at every level |
 | `make final` | the lanes to GDS with their timing views; `make final-calmar_ll` the top |
-| `make signoff` | every level to GDS, the sign-off command on each, then the floorplan, clock tree, Gray bus, flat timing, SLVT, utilization, IR, reset and scan shift checks |
+| `make signoff` | every level to GDS, the sign-off command on each, then the floorplan, clock tree, Gray bus, flat timing, SLVT, utilization, IR, reset and scan shift checks, the bench at ten seeds, the replay latency, the lane bench, and the hand-off views |
+| `make handoff` | for every level under `build/handoff/`: GDS (the top merged with the partitions), LEF abstract, Liberty at SS, TT and FF for each mode, netlists (plain and power-aware), SPEF, stand-alone SDC for each mode and corner (each read in OpenSTA with no unconstrained endpoint) and a pin-order table checked against the LEF |
+| `make gray-report` | every Gray pointer bus of the macro, measured flat at SS and FF in both modes against 150 ps and 700 ps; fails on a miss or on a bus of the RTL that the report lacks |
+| `make bench-seeds`, `make replay-latency`, `make lane-elastic-check` | every bench run at ten seeds; the replay latency in core cycles at the lane ports; the elastic buffer's full point at a lane's pins |
 
 The sign-off command's figures for every level are recorded in
 `runs/signoff.csv`, written by `signoff run signoff/LEVEL.toml --record`.
