@@ -47,10 +47,10 @@ clock on a machine shared with other runs.
      - no overflow (M2 17.2%, M3 23.7%); setup -14.3 ps (8 endpoints),
        hold +11.5 ps slow and +5.0 ps fast after 135 hold buffers
 
-For comparison, the fifth route's global routing (RTL of ``3016b45``) gave
-setup -68.4 ps with hold at -103.3 ps before the tie and hold fixes, and the
-build of the flow at ``d3b3b9c`` setup -44.6 ps with one hold endpoint at
--17.9 ps. The worst setup path at the tree stage no longer starts at a
+For comparison, the fifth route's global routing (RTL of ``3016b45``, its
+log in the build folder) gave setup -28.9 ps over 97 endpoints with hold
++9.1 ps slow and +5.0 ps fast, and the build of the flow at ``d3b3b9c`` setup
+-44.6 ps with one hold endpoint at -17.9 ps. The worst setup path at the tree stage no longer starts at a
 fabric input.
 
 The routing stage first stopped in its strap clearing, which gave a
