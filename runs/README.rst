@@ -262,6 +262,16 @@ hold repair where no tree is built.
      - not routed in detail
      - 55,895
      - not recorded
+   * - gr-top6
+     - calmar_ll from synthesis with the RTL of 2330951 (fabric port registers, replay latency 14), set-back floorplan with port buffer strips, fabric port registers in the port band, gates cloned by place; up to global routing in a build folder of its own, eight threads (``calmar_ll_gr6.rst``)
+     - global routing
+     - -14.3 ps
+     - -33.4 ps
+     - +5.0 ps (fast), +11.5 ps (slow)
+     - 0
+     - not routed in detail
+     - 53,756
+     - 52.4% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
