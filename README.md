@@ -61,6 +61,7 @@ database and was routed, finished and written to GDS by the flow of `be666aa`
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
 | SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.9% of 56,024 (own script, final layouts; the top's fifth route) | met |
 | starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 51.7% at placement, 52.7% at the end of the fifth route (own script); channels 10.22 and 10.08 um | met |
+| outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 111,588 um2 (fifth route, second whole run), 110,848 um2 with the set-back strip (sixth build's floorplan, 305.69 x 362.61 um); partitions 4,980.53 um2 | met |
 | static IR drop | 3% per rail over both levels | VDD 1.13%, VSS 1.29% (top 0.99% and 1.13% in its second whole run against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
