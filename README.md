@@ -38,7 +38,10 @@ and the sign-off command's equivalence checks pass on it. lane_east's whole run 
 fourth clock tree and global route come from the flow of `48a1b95`. The top's fifth route took that tree's global-route
 database and was routed, finished and written to GDS by the flow of `be666aa`
 (routing) and `876383d` (eco and finishing); its whole sign-off run is at
-`dfc9959`. runs/README.rst lists the runs.
+`dfc9959`. The sixth top build (RTL of `2330951`, flow of `8d45afe`) reached
+global routing and is recorded in `runs/calmar_ll_gr6.rst`; the own checks'
+figures on the fifth route were read again with the constraints of `6daeca2`
+where a row says so. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
