@@ -66,7 +66,25 @@ Hold buffers rose against the fifth route's build (401 at the tree stage and
 fabric port registers now sit apart from their logic. This was not traced
 further.
 
-Not done in this run: detailed routing, extraction and sign-off. The
+Detailed routing was started on ten threads and its first iteration ended
+before the session did (the run itself was then stopped with the session):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17878.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Short                0   1650     89    490      4    202     24    156
+   eolKeepOut           0   5310      0    796      0    361      0     48
+   [INFO DRT-0267] cpu time = 06:50:07, elapsed time = 00:42:58
+
+against 18,937 markers in 43:32 on eleven threads for the fifth route. The
+single-cut supply stacks and the trunk-only double spacing took about 6% of
+the first iteration's markers and none of its time, so the router's load on
+M2 (5,310 end-of-line keep-outs, 1,650 shorts) does not come from them; the
+log study's third cause, dense flop arrays placed without routability, is
+left for the next run.
+
+Not done in this run: detailed routing to the end, extraction and sign-off. The
 database is kept for the next routing run; its stage hashes were brought up
 to the flow of the routing stage's strap fix, whose only change before
 routing is a procedure that the top calls from the routing stage on.
