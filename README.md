@@ -76,8 +76,11 @@ registers and of the set-back strip), the two Murphi models, the RTL of every
 unit, the self-checking testbench with its link partner and reference model
 (every run passes at RTL at ten seeds and on both partitions' netlists),
 coverage and mutants in CI, the per-mode constraints at both levels, the flow
-of every stage, the hand-off views (`make handoff`, `make gray-report`,
-`doc/integration.rst`), and both partitions through GDS and whole sign-off
+of every stage, the hand-off views (`make handoff` and `make gray-report`
+ran to their end on the fifth route and both partitions with the constraints
+of `6daeca2`: every SDC read cleanly with no unconstrained endpoint, and all 16
+Gray pointer buses are within 150 ps and 700 ps at SS and FF in both modes,
+worst 54.8 ps and 141.4 ps; `doc/integration.rst`), and both partitions through GDS and whole sign-off
 runs, both signed off. At the top: routing, LVS, DRC, static IR drop (top and
 summed), macro placement, structure, constraints and port skew on the fifth
 route. The replay latency is 14 core cycles (own check), and the shift-mode
