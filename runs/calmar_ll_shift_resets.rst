@@ -45,6 +45,19 @@ constrained the same way in both modes at both levels.
      - pass
      - pass
 
+These figures were read with the kit's clock-gate views. Those views pass no
+rising edge through a gate whose SE is held at 1, so in shift mode they left
+every gated register unclocked; the flat checks now read run-time copies
+without that condition, as sign-off does. The top resets were then settled as
+asynchronous inputs in shift too (no input delay, a 0.7 ns bound only to the
+registers that a reset port alone feeds in shift, no hold check), after a
+shift budget on them broke the crossings' 0.7 ns bounds by 5.2 ns and a bound
+on every path from them failed the synchronous-reset distribution by
+108.8 ps. With the constraints of ``6daeca2`` and the corrected views, flat
+shift timing on the fifth route gives setup +126.8 ps at slow and +343.5 ps
+at fast, and hold -11.5 ps and -23.9 ps at scan inputs fed from flop outputs,
+the same misses as in functional mode (pending).
+
 Functional-mode flat timing was not run again for this change, since its
 constraints did not change. The top's own shift-mode timing in a whole
 sign-off run waits for the next one.
