@@ -151,7 +151,7 @@ build/$(1)/detail_route.odb: build/$(1)/detail_route.hash
 
 # the last misses, repaired on the routed database
 build/$(1)/eco.hash: FORCE | build/$(1)/detail_route.odb
-	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl)
+	$$(call hash_inputs,build/$(1)/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	$$(call openroad_stage,$(1),,eco_extract.tcl,eco_extract)

@@ -30,12 +30,13 @@ build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 	$(call openroad_stage,calmar_ll,,detail_route_top.tcl,detail_route)
 
 # the last misses, repaired on the routed database
-# In this pass the top's eco stage only takes the partitions' current masters.
-# Its timing misses are left to its clock tree, where most of them start (late
-# SRAM and clock-gate branches), and its router violations to the next pass,
-# since each repair here costs two full passes of the router over the die.
+# The eco stage routes only the nets that a repair touches (flow/tcl/
+# eco_route.tcl), but at the top that is not yet measured: on lane_north it
+# took 3 minutes an iteration for 30 nets and longer than a full pass for
+# 3,481. The top's eco stage therefore takes the partitions' masters where
+# they changed and adds the upper mesh, and leaves its timing misses unrepaired.
 build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
-	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/top.mk $(foreach lane,$(LANES),build/$(lane)/$(lane).lef))
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/top.mk $(foreach lane,$(LANES),build/$(lane)/$(lane).lef))
 
 build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
 	$(call openroad_stage,calmar_ll,,eco_extract.tcl,eco_extract)

@@ -1,11 +1,24 @@
 source $::env(FLOW_DIR)/tcl/setup.tcl
+source $::env(FLOW_DIR)/tcl/eco_route.tcl
 load_stage detail_route
 
 # the partitions as they now stand
+# A partition's master is taken again only where its LEF differs from the one
+# in the database: a new master loses the access points that the router found
+# on its pins, and the eco's routing does not search for them again.
 if {$level eq "calmar_ll"} {
-  refresh_block_masters [lmap footprint {lane_east lane_north} {
-    file join $::env(FLOW_BUILD_ROOT) $footprint $footprint.lef
-  }]
+  set changed_lefs {}
+  foreach footprint {lane_east lane_north} {
+    set lef_file [file join $::env(FLOW_BUILD_ROOT) $footprint $footprint.lef]
+    set master [[ord::get_db] findMaster $footprint]
+    if {$master eq "NULL" || [master_fingerprint $master] ne [lef_master_fingerprint $lef_file $footprint]} {
+      lappend changed_lefs $lef_file
+    }
+  }
+  puts "eco: partition LEFs that differ from the database's masters: [expr {[llength $changed_lefs] ? $changed_lefs : "none"}]"
+  if {[llength $changed_lefs]} {
+    refresh_block_masters $changed_lefs
+  }
 }
 
 # upper mesh
@@ -187,9 +200,14 @@ proc worst_slack_of {delay} {
   }
   return $worst
 }
-set setup_failing [expr {[worst_slack_of max] < 0}]
-set hold_failing [expr {[worst_slack_of min] < 0}]
-puts "eco: setup [expr {$setup_failing ? "fails" : "met"}], hold [expr {$hold_failing ? "fails" : "met"}]"
+set setup_worst [worst_slack_of max]
+set hold_worst [worst_slack_of min]
+set setup_failing [expr {$setup_worst < 0}]
+set hold_failing [expr {$hold_worst < 0}]
+# the kit's slew limit, which sign-off's electrical check also applies
+set slew_violations [sta::max_slew_violation_count]
+set slew_failing [expr {$slew_violations > 0}]
+puts "eco: setup [format %.1f $setup_worst] ps, hold [format %.1f $hold_worst] ps, $slew_violations pins over their slew limit"
 
 
 # nets in the router's own violations
@@ -209,12 +227,15 @@ foreach line [split [read $report] \n] {
 close $report
 puts "eco: $violations router violations left by detailed routing"
 
-# A level may leave its timing misses and router violations to a later pass,
-# since every repair here costs two full passes of the router.
-if {[info exists ::env(FLOW_ECO_REPAIR)] && !$::env(FLOW_ECO_REPAIR) && ($setup_failing || $hold_failing || $violations > 0)} {
-  puts "eco: timing misses and router violations left unrepaired at this level"
+# A level may leave its timing, slew and router misses unrepaired: at the top
+# the routing of the touched nets is not yet fast enough for the flow (see the
+# top's make rule).
+if {[info exists ::env(FLOW_ECO_REPAIR)] && !$::env(FLOW_ECO_REPAIR) &&
+    ($setup_failing || $hold_failing || $slew_failing || $violations > 0)} {
+  puts "eco: timing, slew and router misses left unrepaired at this level"
   set setup_failing 0
   set hold_failing 0
+  set slew_failing 0
   set violations 0
   set violating {}
 }
@@ -236,7 +257,7 @@ if {$level eq "calmar_ll"} {
 set bare [unbuffered_output_ports]
 puts "eco: [llength $bare] output ports without a port buffer: [lmap port $bare {$port getName}]"
 
-if {!$setup_failing && !$hold_failing && $violations == 0 && [llength $bare] == 0} {
+if {!$setup_failing && !$hold_failing && !$slew_failing && $violations == 0 && [llength $bare] == 0} {
   save_stage eco
   exit
 }
@@ -251,12 +272,17 @@ foreach port $bare {
   set inst [buffer_output_port $port $x $y]
   puts "eco: [$inst getName] buffers [$port getName]"
 }
+# The repairs time new and changed nets from placement estimates, so they
+# keep a margin against the extraction that follows.
+if {$slew_failing} {
+  repair_design -slew_margin 10 -max_utilization 90
+}
 if {$setup_failing} {
-  repair_timing -setup -skip_last_gasp -max_utilization 90
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -max_utilization 90
 }
 if {$hold_failing} {
   unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
-  repair_timing -hold -hold_margin 5 -max_utilization 90 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 10 -max_utilization 90 -max_buffer_percent 10
   set_flow_dont_use
 }
 report_stage eco_repaired
@@ -309,41 +335,29 @@ foreach net [dict values $touched] {
 puts "eco: $changed new, resized or moved cells, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-# Global routing gives every net a guide, and the router then routes each net
-# with a guide again over its old wires. Only the nets that lost their wires
-# keep their guides.
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
-# Two passes of the router (its iterations 0 and 1). It reads the untouched
-# nets back with spacing markers on M1 and M2 (577 in lane_north, whose routed
-# layout passes sign-off's deck) that it does not mend, since those nets have
-# no guides, and every pass over them takes as long as the first. Markers left
-# on the rerouted nets are reported, and sign-off's routing and DRC checks
-# judge them.
+# Only the touched nets are routed: every other net is held as fixed wiring
+# while the router runs (flow/tcl/eco_route.tcl). Pin access runs first, while
+# every net is still regular, and gives the new cells their access points;
+# the router then reads them from the database, since its own pin access
+# ends in a crash of its writer on the held nets' pins.
 if {$changed > 0 || $violations > 0} {
-  detailed_route -droute_end_iter 1 -verbose 1 -output_drc $build/reports/eco_drc.rpt
+  set started [clock seconds]
+  pin_access
+  puts "eco: pin access took [expr {[clock seconds] - $started}] s"
+  set held [hold_untouched_nets $touched]
+  set started [clock seconds]
+  detailed_route -no_pin_access -verbose 1 -output_drc $build/reports/eco_drc.rpt
+  puts "eco: detailed routing of [dict size $touched] nets took [expr {[clock seconds] - $started}] s"
+  release_held_nets $held
   set markers 0
-  set own 0
   set report [open $build/reports/eco_drc.rpt]
   foreach line [split [read $report] \n] {
     if {[string match "violation type:*" [string trim $line]]} {
       incr markers
     }
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        regsub {^net:} $source {} source
-        if {[dict exists $touched $source]} {
-          incr own
-          break
-        }
-      }
-    }
   }
   close $report
-  puts "eco: $markers router markers after rerouting, $own on rerouted nets"
+  puts "eco: $markers router markers after rerouting"
 }
 if {![design_is_routed]} {
   error "unrouted nets remain"
