@@ -94,14 +94,6 @@ reason = "scan chains are stitched by the flow after placement, and functional c
 # with a source point every 2 um of each strap under the pad
 [power]
 sources.VDD = [
-    ["M9", 19.70, 18.00],
-    ["M9", 19.70, 20.00],
-    ["M9", 19.70, 22.00],
-    ["M9", 19.70, 24.00],
-    ["M9", 19.70, 26.00],
-    ["M9", 19.70, 28.00],
-    ["M9", 19.70, 30.00],
-    ["M9", 19.70, 32.00],
     ["M9", 32.20, 18.00],
     ["M9", 32.20, 20.00],
     ["M9", 32.20, 22.00],
@@ -110,14 +102,14 @@ sources.VDD = [
     ["M9", 32.20, 28.00],
     ["M9", 32.20, 30.00],
     ["M9", 32.20, 32.00],
-    ["M9", 19.70, 68.00],
-    ["M9", 19.70, 70.00],
-    ["M9", 19.70, 72.00],
-    ["M9", 19.70, 74.00],
-    ["M9", 19.70, 76.00],
-    ["M9", 19.70, 78.00],
-    ["M9", 19.70, 80.00],
-    ["M9", 19.70, 82.00],
+    ["M9", 19.70, 18.00],
+    ["M9", 19.70, 20.00],
+    ["M9", 19.70, 22.00],
+    ["M9", 19.70, 24.00],
+    ["M9", 19.70, 26.00],
+    ["M9", 19.70, 28.00],
+    ["M9", 19.70, 30.00],
+    ["M9", 19.70, 32.00],
     ["M9", 32.20, 68.00],
     ["M9", 32.20, 70.00],
     ["M9", 32.20, 72.00],
@@ -126,14 +118,14 @@ sources.VDD = [
     ["M9", 32.20, 78.00],
     ["M9", 32.20, 80.00],
     ["M9", 32.20, 82.00],
-    ["M9", 19.70, 118.00],
-    ["M9", 19.70, 120.00],
-    ["M9", 19.70, 122.00],
-    ["M9", 19.70, 124.00],
-    ["M9", 19.70, 126.00],
-    ["M9", 19.70, 128.00],
-    ["M9", 19.70, 130.00],
-    ["M9", 19.70, 132.00],
+    ["M9", 19.70, 68.00],
+    ["M9", 19.70, 70.00],
+    ["M9", 19.70, 72.00],
+    ["M9", 19.70, 74.00],
+    ["M9", 19.70, 76.00],
+    ["M9", 19.70, 78.00],
+    ["M9", 19.70, 80.00],
+    ["M9", 19.70, 82.00],
     ["M9", 32.20, 118.00],
     ["M9", 32.20, 120.00],
     ["M9", 32.20, 122.00],
@@ -142,14 +134,14 @@ sources.VDD = [
     ["M9", 32.20, 128.00],
     ["M9", 32.20, 130.00],
     ["M9", 32.20, 132.00],
-    ["M9", 19.70, 168.00],
-    ["M9", 19.70, 170.00],
-    ["M9", 19.70, 172.00],
-    ["M9", 19.70, 174.00],
-    ["M9", 19.70, 176.00],
-    ["M9", 19.70, 178.00],
-    ["M9", 19.70, 180.00],
-    ["M9", 19.70, 182.00],
+    ["M9", 19.70, 118.00],
+    ["M9", 19.70, 120.00],
+    ["M9", 19.70, 122.00],
+    ["M9", 19.70, 124.00],
+    ["M9", 19.70, 126.00],
+    ["M9", 19.70, 128.00],
+    ["M9", 19.70, 130.00],
+    ["M9", 19.70, 132.00],
     ["M9", 32.20, 168.00],
     ["M9", 32.20, 170.00],
     ["M9", 32.20, 172.00],
@@ -158,14 +150,14 @@ sources.VDD = [
     ["M9", 32.20, 178.00],
     ["M9", 32.20, 180.00],
     ["M9", 32.20, 182.00],
-    ["M9", 19.70, 218.00],
-    ["M9", 19.70, 220.00],
-    ["M9", 19.70, 222.00],
-    ["M9", 19.70, 224.00],
-    ["M9", 19.70, 226.00],
-    ["M9", 19.70, 228.00],
-    ["M9", 19.70, 230.00],
-    ["M9", 19.70, 232.00],
+    ["M9", 19.70, 168.00],
+    ["M9", 19.70, 170.00],
+    ["M9", 19.70, 172.00],
+    ["M9", 19.70, 174.00],
+    ["M9", 19.70, 176.00],
+    ["M9", 19.70, 178.00],
+    ["M9", 19.70, 180.00],
+    ["M9", 19.70, 182.00],
     ["M9", 32.20, 218.00],
     ["M9", 32.20, 220.00],
     ["M9", 32.20, 222.00],
@@ -174,14 +166,14 @@ sources.VDD = [
     ["M9", 32.20, 228.00],
     ["M9", 32.20, 230.00],
     ["M9", 32.20, 232.00],
-    ["M9", 19.70, 268.00],
-    ["M9", 19.70, 270.00],
-    ["M9", 19.70, 272.00],
-    ["M9", 19.70, 274.00],
-    ["M9", 19.70, 276.00],
-    ["M9", 19.70, 278.00],
-    ["M9", 19.70, 280.00],
-    ["M9", 19.70, 282.00],
+    ["M9", 19.70, 218.00],
+    ["M9", 19.70, 220.00],
+    ["M9", 19.70, 222.00],
+    ["M9", 19.70, 224.00],
+    ["M9", 19.70, 226.00],
+    ["M9", 19.70, 228.00],
+    ["M9", 19.70, 230.00],
+    ["M9", 19.70, 232.00],
     ["M9", 32.20, 268.00],
     ["M9", 32.20, 270.00],
     ["M9", 32.20, 272.00],
@@ -190,14 +182,14 @@ sources.VDD = [
     ["M9", 32.20, 278.00],
     ["M9", 32.20, 280.00],
     ["M9", 32.20, 282.00],
-    ["M9", 19.70, 318.00],
-    ["M9", 19.70, 320.00],
-    ["M9", 19.70, 322.00],
-    ["M9", 19.70, 324.00],
-    ["M9", 19.70, 326.00],
-    ["M9", 19.70, 328.00],
-    ["M9", 19.70, 330.00],
-    ["M9", 19.70, 332.00],
+    ["M9", 19.70, 268.00],
+    ["M9", 19.70, 270.00],
+    ["M9", 19.70, 272.00],
+    ["M9", 19.70, 274.00],
+    ["M9", 19.70, 276.00],
+    ["M9", 19.70, 278.00],
+    ["M9", 19.70, 280.00],
+    ["M9", 19.70, 282.00],
     ["M9", 32.20, 318.00],
     ["M9", 32.20, 320.00],
     ["M9", 32.20, 322.00],
@@ -206,14 +198,14 @@ sources.VDD = [
     ["M9", 32.20, 328.00],
     ["M9", 32.20, 330.00],
     ["M9", 32.20, 332.00],
-    ["M9", 69.70, 18.00],
-    ["M9", 69.70, 20.00],
-    ["M9", 69.70, 22.00],
-    ["M9", 69.70, 24.00],
-    ["M9", 69.70, 26.00],
-    ["M9", 69.70, 28.00],
-    ["M9", 69.70, 30.00],
-    ["M9", 69.70, 32.00],
+    ["M9", 19.70, 318.00],
+    ["M9", 19.70, 320.00],
+    ["M9", 19.70, 322.00],
+    ["M9", 19.70, 324.00],
+    ["M9", 19.70, 326.00],
+    ["M9", 19.70, 328.00],
+    ["M9", 19.70, 330.00],
+    ["M9", 19.70, 332.00],
     ["M9", 82.20, 18.00],
     ["M9", 82.20, 20.00],
     ["M9", 82.20, 22.00],
@@ -222,14 +214,14 @@ sources.VDD = [
     ["M9", 82.20, 28.00],
     ["M9", 82.20, 30.00],
     ["M9", 82.20, 32.00],
-    ["M9", 69.70, 68.00],
-    ["M9", 69.70, 70.00],
-    ["M9", 69.70, 72.00],
-    ["M9", 69.70, 74.00],
-    ["M9", 69.70, 76.00],
-    ["M9", 69.70, 78.00],
-    ["M9", 69.70, 80.00],
-    ["M9", 69.70, 82.00],
+    ["M9", 69.70, 18.00],
+    ["M9", 69.70, 20.00],
+    ["M9", 69.70, 22.00],
+    ["M9", 69.70, 24.00],
+    ["M9", 69.70, 26.00],
+    ["M9", 69.70, 28.00],
+    ["M9", 69.70, 30.00],
+    ["M9", 69.70, 32.00],
     ["M9", 82.20, 68.00],
     ["M9", 82.20, 70.00],
     ["M9", 82.20, 72.00],
@@ -238,14 +230,14 @@ sources.VDD = [
     ["M9", 82.20, 78.00],
     ["M9", 82.20, 80.00],
     ["M9", 82.20, 82.00],
-    ["M9", 69.70, 118.00],
-    ["M9", 69.70, 120.00],
-    ["M9", 69.70, 122.00],
-    ["M9", 69.70, 124.00],
-    ["M9", 69.70, 126.00],
-    ["M9", 69.70, 128.00],
-    ["M9", 69.70, 130.00],
-    ["M9", 69.70, 132.00],
+    ["M9", 69.70, 68.00],
+    ["M9", 69.70, 70.00],
+    ["M9", 69.70, 72.00],
+    ["M9", 69.70, 74.00],
+    ["M9", 69.70, 76.00],
+    ["M9", 69.70, 78.00],
+    ["M9", 69.70, 80.00],
+    ["M9", 69.70, 82.00],
     ["M9", 82.20, 118.00],
     ["M9", 82.20, 120.00],
     ["M9", 82.20, 122.00],
@@ -254,14 +246,14 @@ sources.VDD = [
     ["M9", 82.20, 128.00],
     ["M9", 82.20, 130.00],
     ["M9", 82.20, 132.00],
-    ["M9", 69.70, 168.00],
-    ["M9", 69.70, 170.00],
-    ["M9", 69.70, 172.00],
-    ["M9", 69.70, 174.00],
-    ["M9", 69.70, 176.00],
-    ["M9", 69.70, 178.00],
-    ["M9", 69.70, 180.00],
-    ["M9", 69.70, 182.00],
+    ["M9", 69.70, 118.00],
+    ["M9", 69.70, 120.00],
+    ["M9", 69.70, 122.00],
+    ["M9", 69.70, 124.00],
+    ["M9", 69.70, 126.00],
+    ["M9", 69.70, 128.00],
+    ["M9", 69.70, 130.00],
+    ["M9", 69.70, 132.00],
     ["M9", 82.20, 168.00],
     ["M9", 82.20, 170.00],
     ["M9", 82.20, 172.00],
@@ -270,14 +262,14 @@ sources.VDD = [
     ["M9", 82.20, 178.00],
     ["M9", 82.20, 180.00],
     ["M9", 82.20, 182.00],
-    ["M9", 69.70, 218.00],
-    ["M9", 69.70, 220.00],
-    ["M9", 69.70, 222.00],
-    ["M9", 69.70, 224.00],
-    ["M9", 69.70, 226.00],
-    ["M9", 69.70, 228.00],
-    ["M9", 69.70, 230.00],
-    ["M9", 69.70, 232.00],
+    ["M9", 69.70, 168.00],
+    ["M9", 69.70, 170.00],
+    ["M9", 69.70, 172.00],
+    ["M9", 69.70, 174.00],
+    ["M9", 69.70, 176.00],
+    ["M9", 69.70, 178.00],
+    ["M9", 69.70, 180.00],
+    ["M9", 69.70, 182.00],
     ["M9", 82.20, 218.00],
     ["M9", 82.20, 220.00],
     ["M9", 82.20, 222.00],
@@ -286,14 +278,14 @@ sources.VDD = [
     ["M9", 82.20, 228.00],
     ["M9", 82.20, 230.00],
     ["M9", 82.20, 232.00],
-    ["M9", 69.70, 268.00],
-    ["M9", 69.70, 270.00],
-    ["M9", 69.70, 272.00],
-    ["M9", 69.70, 274.00],
-    ["M9", 69.70, 276.00],
-    ["M9", 69.70, 278.00],
-    ["M9", 69.70, 280.00],
-    ["M9", 69.70, 282.00],
+    ["M9", 69.70, 218.00],
+    ["M9", 69.70, 220.00],
+    ["M9", 69.70, 222.00],
+    ["M9", 69.70, 224.00],
+    ["M9", 69.70, 226.00],
+    ["M9", 69.70, 228.00],
+    ["M9", 69.70, 230.00],
+    ["M9", 69.70, 232.00],
     ["M9", 82.20, 268.00],
     ["M9", 82.20, 270.00],
     ["M9", 82.20, 272.00],
@@ -302,14 +294,14 @@ sources.VDD = [
     ["M9", 82.20, 278.00],
     ["M9", 82.20, 280.00],
     ["M9", 82.20, 282.00],
-    ["M9", 69.70, 318.00],
-    ["M9", 69.70, 320.00],
-    ["M9", 69.70, 322.00],
-    ["M9", 69.70, 324.00],
-    ["M9", 69.70, 326.00],
-    ["M9", 69.70, 328.00],
-    ["M9", 69.70, 330.00],
-    ["M9", 69.70, 332.00],
+    ["M9", 69.70, 268.00],
+    ["M9", 69.70, 270.00],
+    ["M9", 69.70, 272.00],
+    ["M9", 69.70, 274.00],
+    ["M9", 69.70, 276.00],
+    ["M9", 69.70, 278.00],
+    ["M9", 69.70, 280.00],
+    ["M9", 69.70, 282.00],
     ["M9", 82.20, 318.00],
     ["M9", 82.20, 320.00],
     ["M9", 82.20, 322.00],
@@ -318,14 +310,14 @@ sources.VDD = [
     ["M9", 82.20, 328.00],
     ["M9", 82.20, 330.00],
     ["M9", 82.20, 332.00],
-    ["M9", 119.70, 18.00],
-    ["M9", 119.70, 20.00],
-    ["M9", 119.70, 22.00],
-    ["M9", 119.70, 24.00],
-    ["M9", 119.70, 26.00],
-    ["M9", 119.70, 28.00],
-    ["M9", 119.70, 30.00],
-    ["M9", 119.70, 32.00],
+    ["M9", 69.70, 318.00],
+    ["M9", 69.70, 320.00],
+    ["M9", 69.70, 322.00],
+    ["M9", 69.70, 324.00],
+    ["M9", 69.70, 326.00],
+    ["M9", 69.70, 328.00],
+    ["M9", 69.70, 330.00],
+    ["M9", 69.70, 332.00],
     ["M9", 132.20, 18.00],
     ["M9", 132.20, 20.00],
     ["M9", 132.20, 22.00],
@@ -334,14 +326,14 @@ sources.VDD = [
     ["M9", 132.20, 28.00],
     ["M9", 132.20, 30.00],
     ["M9", 132.20, 32.00],
-    ["M9", 119.70, 68.00],
-    ["M9", 119.70, 70.00],
-    ["M9", 119.70, 72.00],
-    ["M9", 119.70, 74.00],
-    ["M9", 119.70, 76.00],
-    ["M9", 119.70, 78.00],
-    ["M9", 119.70, 80.00],
-    ["M9", 119.70, 82.00],
+    ["M9", 119.70, 18.00],
+    ["M9", 119.70, 20.00],
+    ["M9", 119.70, 22.00],
+    ["M9", 119.70, 24.00],
+    ["M9", 119.70, 26.00],
+    ["M9", 119.70, 28.00],
+    ["M9", 119.70, 30.00],
+    ["M9", 119.70, 32.00],
     ["M9", 132.20, 68.00],
     ["M9", 132.20, 70.00],
     ["M9", 132.20, 72.00],
@@ -350,14 +342,14 @@ sources.VDD = [
     ["M9", 132.20, 78.00],
     ["M9", 132.20, 80.00],
     ["M9", 132.20, 82.00],
-    ["M9", 119.70, 118.00],
-    ["M9", 119.70, 120.00],
-    ["M9", 119.70, 122.00],
-    ["M9", 119.70, 124.00],
-    ["M9", 119.70, 126.00],
-    ["M9", 119.70, 128.00],
-    ["M9", 119.70, 130.00],
-    ["M9", 119.70, 132.00],
+    ["M9", 119.70, 68.00],
+    ["M9", 119.70, 70.00],
+    ["M9", 119.70, 72.00],
+    ["M9", 119.70, 74.00],
+    ["M9", 119.70, 76.00],
+    ["M9", 119.70, 78.00],
+    ["M9", 119.70, 80.00],
+    ["M9", 119.70, 82.00],
     ["M9", 132.20, 118.00],
     ["M9", 132.20, 120.00],
     ["M9", 132.20, 122.00],
@@ -366,14 +358,14 @@ sources.VDD = [
     ["M9", 132.20, 128.00],
     ["M9", 132.20, 130.00],
     ["M9", 132.20, 132.00],
-    ["M9", 119.70, 168.00],
-    ["M9", 119.70, 170.00],
-    ["M9", 119.70, 172.00],
-    ["M9", 119.70, 174.00],
-    ["M9", 119.70, 176.00],
-    ["M9", 119.70, 178.00],
-    ["M9", 119.70, 180.00],
-    ["M9", 119.70, 182.00],
+    ["M9", 119.70, 118.00],
+    ["M9", 119.70, 120.00],
+    ["M9", 119.70, 122.00],
+    ["M9", 119.70, 124.00],
+    ["M9", 119.70, 126.00],
+    ["M9", 119.70, 128.00],
+    ["M9", 119.70, 130.00],
+    ["M9", 119.70, 132.00],
     ["M9", 132.20, 168.00],
     ["M9", 132.20, 170.00],
     ["M9", 132.20, 172.00],
@@ -382,14 +374,14 @@ sources.VDD = [
     ["M9", 132.20, 178.00],
     ["M9", 132.20, 180.00],
     ["M9", 132.20, 182.00],
-    ["M9", 119.70, 218.00],
-    ["M9", 119.70, 220.00],
-    ["M9", 119.70, 222.00],
-    ["M9", 119.70, 224.00],
-    ["M9", 119.70, 226.00],
-    ["M9", 119.70, 228.00],
-    ["M9", 119.70, 230.00],
-    ["M9", 119.70, 232.00],
+    ["M9", 119.70, 168.00],
+    ["M9", 119.70, 170.00],
+    ["M9", 119.70, 172.00],
+    ["M9", 119.70, 174.00],
+    ["M9", 119.70, 176.00],
+    ["M9", 119.70, 178.00],
+    ["M9", 119.70, 180.00],
+    ["M9", 119.70, 182.00],
     ["M9", 132.20, 218.00],
     ["M9", 132.20, 220.00],
     ["M9", 132.20, 222.00],
@@ -398,14 +390,14 @@ sources.VDD = [
     ["M9", 132.20, 228.00],
     ["M9", 132.20, 230.00],
     ["M9", 132.20, 232.00],
-    ["M9", 119.70, 268.00],
-    ["M9", 119.70, 270.00],
-    ["M9", 119.70, 272.00],
-    ["M9", 119.70, 274.00],
-    ["M9", 119.70, 276.00],
-    ["M9", 119.70, 278.00],
-    ["M9", 119.70, 280.00],
-    ["M9", 119.70, 282.00],
+    ["M9", 119.70, 218.00],
+    ["M9", 119.70, 220.00],
+    ["M9", 119.70, 222.00],
+    ["M9", 119.70, 224.00],
+    ["M9", 119.70, 226.00],
+    ["M9", 119.70, 228.00],
+    ["M9", 119.70, 230.00],
+    ["M9", 119.70, 232.00],
     ["M9", 132.20, 268.00],
     ["M9", 132.20, 270.00],
     ["M9", 132.20, 272.00],
@@ -414,14 +406,14 @@ sources.VDD = [
     ["M9", 132.20, 278.00],
     ["M9", 132.20, 280.00],
     ["M9", 132.20, 282.00],
-    ["M9", 119.70, 318.00],
-    ["M9", 119.70, 320.00],
-    ["M9", 119.70, 322.00],
-    ["M9", 119.70, 324.00],
-    ["M9", 119.70, 326.00],
-    ["M9", 119.70, 328.00],
-    ["M9", 119.70, 330.00],
-    ["M9", 119.70, 332.00],
+    ["M9", 119.70, 268.00],
+    ["M9", 119.70, 270.00],
+    ["M9", 119.70, 272.00],
+    ["M9", 119.70, 274.00],
+    ["M9", 119.70, 276.00],
+    ["M9", 119.70, 278.00],
+    ["M9", 119.70, 280.00],
+    ["M9", 119.70, 282.00],
     ["M9", 132.20, 318.00],
     ["M9", 132.20, 320.00],
     ["M9", 132.20, 322.00],
@@ -430,14 +422,14 @@ sources.VDD = [
     ["M9", 132.20, 328.00],
     ["M9", 132.20, 330.00],
     ["M9", 132.20, 332.00],
-    ["M9", 169.70, 18.00],
-    ["M9", 169.70, 20.00],
-    ["M9", 169.70, 22.00],
-    ["M9", 169.70, 24.00],
-    ["M9", 169.70, 26.00],
-    ["M9", 169.70, 28.00],
-    ["M9", 169.70, 30.00],
-    ["M9", 169.70, 32.00],
+    ["M9", 119.70, 318.00],
+    ["M9", 119.70, 320.00],
+    ["M9", 119.70, 322.00],
+    ["M9", 119.70, 324.00],
+    ["M9", 119.70, 326.00],
+    ["M9", 119.70, 328.00],
+    ["M9", 119.70, 330.00],
+    ["M9", 119.70, 332.00],
     ["M9", 182.20, 18.00],
     ["M9", 182.20, 20.00],
     ["M9", 182.20, 22.00],
@@ -446,14 +438,14 @@ sources.VDD = [
     ["M9", 182.20, 28.00],
     ["M9", 182.20, 30.00],
     ["M9", 182.20, 32.00],
-    ["M9", 169.70, 68.00],
-    ["M9", 169.70, 70.00],
-    ["M9", 169.70, 72.00],
-    ["M9", 169.70, 74.00],
-    ["M9", 169.70, 76.00],
-    ["M9", 169.70, 78.00],
-    ["M9", 169.70, 80.00],
-    ["M9", 169.70, 82.00],
+    ["M9", 169.70, 18.00],
+    ["M9", 169.70, 20.00],
+    ["M9", 169.70, 22.00],
+    ["M9", 169.70, 24.00],
+    ["M9", 169.70, 26.00],
+    ["M9", 169.70, 28.00],
+    ["M9", 169.70, 30.00],
+    ["M9", 169.70, 32.00],
     ["M9", 182.20, 68.00],
     ["M9", 182.20, 70.00],
     ["M9", 182.20, 72.00],
@@ -462,14 +454,14 @@ sources.VDD = [
     ["M9", 182.20, 78.00],
     ["M9", 182.20, 80.00],
     ["M9", 182.20, 82.00],
-    ["M9", 169.70, 118.00],
-    ["M9", 169.70, 120.00],
-    ["M9", 169.70, 122.00],
-    ["M9", 169.70, 124.00],
-    ["M9", 169.70, 126.00],
-    ["M9", 169.70, 128.00],
-    ["M9", 169.70, 130.00],
-    ["M9", 169.70, 132.00],
+    ["M9", 169.70, 68.00],
+    ["M9", 169.70, 70.00],
+    ["M9", 169.70, 72.00],
+    ["M9", 169.70, 74.00],
+    ["M9", 169.70, 76.00],
+    ["M9", 169.70, 78.00],
+    ["M9", 169.70, 80.00],
+    ["M9", 169.70, 82.00],
     ["M9", 182.20, 118.00],
     ["M9", 182.20, 120.00],
     ["M9", 182.20, 122.00],
@@ -478,14 +470,14 @@ sources.VDD = [
     ["M9", 182.20, 128.00],
     ["M9", 182.20, 130.00],
     ["M9", 182.20, 132.00],
-    ["M9", 169.70, 168.00],
-    ["M9", 169.70, 170.00],
-    ["M9", 169.70, 172.00],
-    ["M9", 169.70, 174.00],
-    ["M9", 169.70, 176.00],
-    ["M9", 169.70, 178.00],
-    ["M9", 169.70, 180.00],
-    ["M9", 169.70, 182.00],
+    ["M9", 169.70, 118.00],
+    ["M9", 169.70, 120.00],
+    ["M9", 169.70, 122.00],
+    ["M9", 169.70, 124.00],
+    ["M9", 169.70, 126.00],
+    ["M9", 169.70, 128.00],
+    ["M9", 169.70, 130.00],
+    ["M9", 169.70, 132.00],
     ["M9", 182.20, 168.00],
     ["M9", 182.20, 170.00],
     ["M9", 182.20, 172.00],
@@ -494,14 +486,14 @@ sources.VDD = [
     ["M9", 182.20, 178.00],
     ["M9", 182.20, 180.00],
     ["M9", 182.20, 182.00],
-    ["M9", 219.70, 18.00],
-    ["M9", 219.70, 20.00],
-    ["M9", 219.70, 22.00],
-    ["M9", 219.70, 24.00],
-    ["M9", 219.70, 26.00],
-    ["M9", 219.70, 28.00],
-    ["M9", 219.70, 30.00],
-    ["M9", 219.70, 32.00],
+    ["M9", 169.70, 168.00],
+    ["M9", 169.70, 170.00],
+    ["M9", 169.70, 172.00],
+    ["M9", 169.70, 174.00],
+    ["M9", 169.70, 176.00],
+    ["M9", 169.70, 178.00],
+    ["M9", 169.70, 180.00],
+    ["M9", 169.70, 182.00],
     ["M9", 232.20, 18.00],
     ["M9", 232.20, 20.00],
     ["M9", 232.20, 22.00],
@@ -510,14 +502,14 @@ sources.VDD = [
     ["M9", 232.20, 28.00],
     ["M9", 232.20, 30.00],
     ["M9", 232.20, 32.00],
-    ["M9", 219.70, 68.00],
-    ["M9", 219.70, 70.00],
-    ["M9", 219.70, 72.00],
-    ["M9", 219.70, 74.00],
-    ["M9", 219.70, 76.00],
-    ["M9", 219.70, 78.00],
-    ["M9", 219.70, 80.00],
-    ["M9", 219.70, 82.00],
+    ["M9", 219.70, 18.00],
+    ["M9", 219.70, 20.00],
+    ["M9", 219.70, 22.00],
+    ["M9", 219.70, 24.00],
+    ["M9", 219.70, 26.00],
+    ["M9", 219.70, 28.00],
+    ["M9", 219.70, 30.00],
+    ["M9", 219.70, 32.00],
     ["M9", 232.20, 68.00],
     ["M9", 232.20, 70.00],
     ["M9", 232.20, 72.00],
@@ -526,14 +518,14 @@ sources.VDD = [
     ["M9", 232.20, 78.00],
     ["M9", 232.20, 80.00],
     ["M9", 232.20, 82.00],
-    ["M9", 219.70, 118.00],
-    ["M9", 219.70, 120.00],
-    ["M9", 219.70, 122.00],
-    ["M9", 219.70, 124.00],
-    ["M9", 219.70, 126.00],
-    ["M9", 219.70, 128.00],
-    ["M9", 219.70, 130.00],
-    ["M9", 219.70, 132.00],
+    ["M9", 219.70, 68.00],
+    ["M9", 219.70, 70.00],
+    ["M9", 219.70, 72.00],
+    ["M9", 219.70, 74.00],
+    ["M9", 219.70, 76.00],
+    ["M9", 219.70, 78.00],
+    ["M9", 219.70, 80.00],
+    ["M9", 219.70, 82.00],
     ["M9", 232.20, 118.00],
     ["M9", 232.20, 120.00],
     ["M9", 232.20, 122.00],
@@ -542,14 +534,14 @@ sources.VDD = [
     ["M9", 232.20, 128.00],
     ["M9", 232.20, 130.00],
     ["M9", 232.20, 132.00],
-    ["M9", 219.70, 168.00],
-    ["M9", 219.70, 170.00],
-    ["M9", 219.70, 172.00],
-    ["M9", 219.70, 174.00],
-    ["M9", 219.70, 176.00],
-    ["M9", 219.70, 178.00],
-    ["M9", 219.70, 180.00],
-    ["M9", 219.70, 182.00],
+    ["M9", 219.70, 118.00],
+    ["M9", 219.70, 120.00],
+    ["M9", 219.70, 122.00],
+    ["M9", 219.70, 124.00],
+    ["M9", 219.70, 126.00],
+    ["M9", 219.70, 128.00],
+    ["M9", 219.70, 130.00],
+    ["M9", 219.70, 132.00],
     ["M9", 232.20, 168.00],
     ["M9", 232.20, 170.00],
     ["M9", 232.20, 172.00],
@@ -558,14 +550,14 @@ sources.VDD = [
     ["M9", 232.20, 178.00],
     ["M9", 232.20, 180.00],
     ["M9", 232.20, 182.00],
-    ["M9", 269.70, 18.00],
-    ["M9", 269.70, 20.00],
-    ["M9", 269.70, 22.00],
-    ["M9", 269.70, 24.00],
-    ["M9", 269.70, 26.00],
-    ["M9", 269.70, 28.00],
-    ["M9", 269.70, 30.00],
-    ["M9", 269.70, 32.00],
+    ["M9", 219.70, 168.00],
+    ["M9", 219.70, 170.00],
+    ["M9", 219.70, 172.00],
+    ["M9", 219.70, 174.00],
+    ["M9", 219.70, 176.00],
+    ["M9", 219.70, 178.00],
+    ["M9", 219.70, 180.00],
+    ["M9", 219.70, 182.00],
     ["M9", 282.20, 18.00],
     ["M9", 282.20, 20.00],
     ["M9", 282.20, 22.00],
@@ -574,14 +566,14 @@ sources.VDD = [
     ["M9", 282.20, 28.00],
     ["M9", 282.20, 30.00],
     ["M9", 282.20, 32.00],
-    ["M9", 269.70, 68.00],
-    ["M9", 269.70, 70.00],
-    ["M9", 269.70, 72.00],
-    ["M9", 269.70, 74.00],
-    ["M9", 269.70, 76.00],
-    ["M9", 269.70, 78.00],
-    ["M9", 269.70, 80.00],
-    ["M9", 269.70, 82.00],
+    ["M9", 269.70, 18.00],
+    ["M9", 269.70, 20.00],
+    ["M9", 269.70, 22.00],
+    ["M9", 269.70, 24.00],
+    ["M9", 269.70, 26.00],
+    ["M9", 269.70, 28.00],
+    ["M9", 269.70, 30.00],
+    ["M9", 269.70, 32.00],
     ["M9", 282.20, 68.00],
     ["M9", 282.20, 70.00],
     ["M9", 282.20, 72.00],
@@ -590,14 +582,14 @@ sources.VDD = [
     ["M9", 282.20, 78.00],
     ["M9", 282.20, 80.00],
     ["M9", 282.20, 82.00],
-    ["M9", 269.70, 118.00],
-    ["M9", 269.70, 120.00],
-    ["M9", 269.70, 122.00],
-    ["M9", 269.70, 124.00],
-    ["M9", 269.70, 126.00],
-    ["M9", 269.70, 128.00],
-    ["M9", 269.70, 130.00],
-    ["M9", 269.70, 132.00],
+    ["M9", 269.70, 68.00],
+    ["M9", 269.70, 70.00],
+    ["M9", 269.70, 72.00],
+    ["M9", 269.70, 74.00],
+    ["M9", 269.70, 76.00],
+    ["M9", 269.70, 78.00],
+    ["M9", 269.70, 80.00],
+    ["M9", 269.70, 82.00],
     ["M9", 282.20, 118.00],
     ["M9", 282.20, 120.00],
     ["M9", 282.20, 122.00],
@@ -606,14 +598,14 @@ sources.VDD = [
     ["M9", 282.20, 128.00],
     ["M9", 282.20, 130.00],
     ["M9", 282.20, 132.00],
-    ["M9", 269.70, 168.00],
-    ["M9", 269.70, 170.00],
-    ["M9", 269.70, 172.00],
-    ["M9", 269.70, 174.00],
-    ["M9", 269.70, 176.00],
-    ["M9", 269.70, 178.00],
-    ["M9", 269.70, 180.00],
-    ["M9", 269.70, 182.00],
+    ["M9", 269.70, 118.00],
+    ["M9", 269.70, 120.00],
+    ["M9", 269.70, 122.00],
+    ["M9", 269.70, 124.00],
+    ["M9", 269.70, 126.00],
+    ["M9", 269.70, 128.00],
+    ["M9", 269.70, 130.00],
+    ["M9", 269.70, 132.00],
     ["M9", 282.20, 168.00],
     ["M9", 282.20, 170.00],
     ["M9", 282.20, 172.00],
@@ -622,16 +614,16 @@ sources.VDD = [
     ["M9", 282.20, 178.00],
     ["M9", 282.20, 180.00],
     ["M9", 282.20, 182.00],
+    ["M9", 269.70, 168.00],
+    ["M9", 269.70, 170.00],
+    ["M9", 269.70, 172.00],
+    ["M9", 269.70, 174.00],
+    ["M9", 269.70, 176.00],
+    ["M9", 269.70, 178.00],
+    ["M9", 269.70, 180.00],
+    ["M9", 269.70, 182.00],
 ]
 sources.VSS = [
-    ["M9", 41.50, 43.00],
-    ["M9", 41.50, 45.00],
-    ["M9", 41.50, 47.00],
-    ["M9", 41.50, 49.00],
-    ["M9", 41.50, 51.00],
-    ["M9", 41.50, 53.00],
-    ["M9", 41.50, 55.00],
-    ["M9", 41.50, 57.00],
     ["M9", 54.00, 43.00],
     ["M9", 54.00, 45.00],
     ["M9", 54.00, 47.00],
@@ -640,14 +632,14 @@ sources.VSS = [
     ["M9", 54.00, 53.00],
     ["M9", 54.00, 55.00],
     ["M9", 54.00, 57.00],
-    ["M9", 41.50, 93.00],
-    ["M9", 41.50, 95.00],
-    ["M9", 41.50, 97.00],
-    ["M9", 41.50, 99.00],
-    ["M9", 41.50, 101.00],
-    ["M9", 41.50, 103.00],
-    ["M9", 41.50, 105.00],
-    ["M9", 41.50, 107.00],
+    ["M9", 41.50, 43.00],
+    ["M9", 41.50, 45.00],
+    ["M9", 41.50, 47.00],
+    ["M9", 41.50, 49.00],
+    ["M9", 41.50, 51.00],
+    ["M9", 41.50, 53.00],
+    ["M9", 41.50, 55.00],
+    ["M9", 41.50, 57.00],
     ["M9", 54.00, 93.00],
     ["M9", 54.00, 95.00],
     ["M9", 54.00, 97.00],
@@ -656,14 +648,14 @@ sources.VSS = [
     ["M9", 54.00, 103.00],
     ["M9", 54.00, 105.00],
     ["M9", 54.00, 107.00],
-    ["M9", 41.50, 143.00],
-    ["M9", 41.50, 145.00],
-    ["M9", 41.50, 147.00],
-    ["M9", 41.50, 149.00],
-    ["M9", 41.50, 151.00],
-    ["M9", 41.50, 153.00],
-    ["M9", 41.50, 155.00],
-    ["M9", 41.50, 157.00],
+    ["M9", 41.50, 93.00],
+    ["M9", 41.50, 95.00],
+    ["M9", 41.50, 97.00],
+    ["M9", 41.50, 99.00],
+    ["M9", 41.50, 101.00],
+    ["M9", 41.50, 103.00],
+    ["M9", 41.50, 105.00],
+    ["M9", 41.50, 107.00],
     ["M9", 54.00, 143.00],
     ["M9", 54.00, 145.00],
     ["M9", 54.00, 147.00],
@@ -672,14 +664,14 @@ sources.VSS = [
     ["M9", 54.00, 153.00],
     ["M9", 54.00, 155.00],
     ["M9", 54.00, 157.00],
-    ["M9", 41.50, 193.00],
-    ["M9", 41.50, 195.00],
-    ["M9", 41.50, 197.00],
-    ["M9", 41.50, 199.00],
-    ["M9", 41.50, 201.00],
-    ["M9", 41.50, 203.00],
-    ["M9", 41.50, 205.00],
-    ["M9", 41.50, 207.00],
+    ["M9", 41.50, 143.00],
+    ["M9", 41.50, 145.00],
+    ["M9", 41.50, 147.00],
+    ["M9", 41.50, 149.00],
+    ["M9", 41.50, 151.00],
+    ["M9", 41.50, 153.00],
+    ["M9", 41.50, 155.00],
+    ["M9", 41.50, 157.00],
     ["M9", 54.00, 193.00],
     ["M9", 54.00, 195.00],
     ["M9", 54.00, 197.00],
@@ -688,14 +680,14 @@ sources.VSS = [
     ["M9", 54.00, 203.00],
     ["M9", 54.00, 205.00],
     ["M9", 54.00, 207.00],
-    ["M9", 41.50, 243.00],
-    ["M9", 41.50, 245.00],
-    ["M9", 41.50, 247.00],
-    ["M9", 41.50, 249.00],
-    ["M9", 41.50, 251.00],
-    ["M9", 41.50, 253.00],
-    ["M9", 41.50, 255.00],
-    ["M9", 41.50, 257.00],
+    ["M9", 41.50, 193.00],
+    ["M9", 41.50, 195.00],
+    ["M9", 41.50, 197.00],
+    ["M9", 41.50, 199.00],
+    ["M9", 41.50, 201.00],
+    ["M9", 41.50, 203.00],
+    ["M9", 41.50, 205.00],
+    ["M9", 41.50, 207.00],
     ["M9", 54.00, 243.00],
     ["M9", 54.00, 245.00],
     ["M9", 54.00, 247.00],
@@ -704,14 +696,14 @@ sources.VSS = [
     ["M9", 54.00, 253.00],
     ["M9", 54.00, 255.00],
     ["M9", 54.00, 257.00],
-    ["M9", 41.50, 293.00],
-    ["M9", 41.50, 295.00],
-    ["M9", 41.50, 297.00],
-    ["M9", 41.50, 299.00],
-    ["M9", 41.50, 301.00],
-    ["M9", 41.50, 303.00],
-    ["M9", 41.50, 305.00],
-    ["M9", 41.50, 307.00],
+    ["M9", 41.50, 243.00],
+    ["M9", 41.50, 245.00],
+    ["M9", 41.50, 247.00],
+    ["M9", 41.50, 249.00],
+    ["M9", 41.50, 251.00],
+    ["M9", 41.50, 253.00],
+    ["M9", 41.50, 255.00],
+    ["M9", 41.50, 257.00],
     ["M9", 54.00, 293.00],
     ["M9", 54.00, 295.00],
     ["M9", 54.00, 297.00],
@@ -720,14 +712,14 @@ sources.VSS = [
     ["M9", 54.00, 303.00],
     ["M9", 54.00, 305.00],
     ["M9", 54.00, 307.00],
-    ["M9", 41.50, 343.00],
-    ["M9", 41.50, 345.00],
-    ["M9", 41.50, 347.00],
-    ["M9", 41.50, 349.00],
-    ["M9", 41.50, 351.00],
-    ["M9", 41.50, 353.00],
-    ["M9", 41.50, 355.00],
-    ["M9", 41.50, 357.00],
+    ["M9", 41.50, 293.00],
+    ["M9", 41.50, 295.00],
+    ["M9", 41.50, 297.00],
+    ["M9", 41.50, 299.00],
+    ["M9", 41.50, 301.00],
+    ["M9", 41.50, 303.00],
+    ["M9", 41.50, 305.00],
+    ["M9", 41.50, 307.00],
     ["M9", 54.00, 343.00],
     ["M9", 54.00, 345.00],
     ["M9", 54.00, 347.00],
@@ -736,14 +728,14 @@ sources.VSS = [
     ["M9", 54.00, 353.00],
     ["M9", 54.00, 355.00],
     ["M9", 54.00, 357.00],
-    ["M9", 91.50, 43.00],
-    ["M9", 91.50, 45.00],
-    ["M9", 91.50, 47.00],
-    ["M9", 91.50, 49.00],
-    ["M9", 91.50, 51.00],
-    ["M9", 91.50, 53.00],
-    ["M9", 91.50, 55.00],
-    ["M9", 91.50, 57.00],
+    ["M9", 41.50, 343.00],
+    ["M9", 41.50, 345.00],
+    ["M9", 41.50, 347.00],
+    ["M9", 41.50, 349.00],
+    ["M9", 41.50, 351.00],
+    ["M9", 41.50, 353.00],
+    ["M9", 41.50, 355.00],
+    ["M9", 41.50, 357.00],
     ["M9", 104.00, 43.00],
     ["M9", 104.00, 45.00],
     ["M9", 104.00, 47.00],
@@ -752,14 +744,14 @@ sources.VSS = [
     ["M9", 104.00, 53.00],
     ["M9", 104.00, 55.00],
     ["M9", 104.00, 57.00],
-    ["M9", 91.50, 93.00],
-    ["M9", 91.50, 95.00],
-    ["M9", 91.50, 97.00],
-    ["M9", 91.50, 99.00],
-    ["M9", 91.50, 101.00],
-    ["M9", 91.50, 103.00],
-    ["M9", 91.50, 105.00],
-    ["M9", 91.50, 107.00],
+    ["M9", 91.50, 43.00],
+    ["M9", 91.50, 45.00],
+    ["M9", 91.50, 47.00],
+    ["M9", 91.50, 49.00],
+    ["M9", 91.50, 51.00],
+    ["M9", 91.50, 53.00],
+    ["M9", 91.50, 55.00],
+    ["M9", 91.50, 57.00],
     ["M9", 104.00, 93.00],
     ["M9", 104.00, 95.00],
     ["M9", 104.00, 97.00],
@@ -768,14 +760,14 @@ sources.VSS = [
     ["M9", 104.00, 103.00],
     ["M9", 104.00, 105.00],
     ["M9", 104.00, 107.00],
-    ["M9", 91.50, 143.00],
-    ["M9", 91.50, 145.00],
-    ["M9", 91.50, 147.00],
-    ["M9", 91.50, 149.00],
-    ["M9", 91.50, 151.00],
-    ["M9", 91.50, 153.00],
-    ["M9", 91.50, 155.00],
-    ["M9", 91.50, 157.00],
+    ["M9", 91.50, 93.00],
+    ["M9", 91.50, 95.00],
+    ["M9", 91.50, 97.00],
+    ["M9", 91.50, 99.00],
+    ["M9", 91.50, 101.00],
+    ["M9", 91.50, 103.00],
+    ["M9", 91.50, 105.00],
+    ["M9", 91.50, 107.00],
     ["M9", 104.00, 143.00],
     ["M9", 104.00, 145.00],
     ["M9", 104.00, 147.00],
@@ -784,14 +776,14 @@ sources.VSS = [
     ["M9", 104.00, 153.00],
     ["M9", 104.00, 155.00],
     ["M9", 104.00, 157.00],
-    ["M9", 91.50, 193.00],
-    ["M9", 91.50, 195.00],
-    ["M9", 91.50, 197.00],
-    ["M9", 91.50, 199.00],
-    ["M9", 91.50, 201.00],
-    ["M9", 91.50, 203.00],
-    ["M9", 91.50, 205.00],
-    ["M9", 91.50, 207.00],
+    ["M9", 91.50, 143.00],
+    ["M9", 91.50, 145.00],
+    ["M9", 91.50, 147.00],
+    ["M9", 91.50, 149.00],
+    ["M9", 91.50, 151.00],
+    ["M9", 91.50, 153.00],
+    ["M9", 91.50, 155.00],
+    ["M9", 91.50, 157.00],
     ["M9", 104.00, 193.00],
     ["M9", 104.00, 195.00],
     ["M9", 104.00, 197.00],
@@ -800,14 +792,14 @@ sources.VSS = [
     ["M9", 104.00, 203.00],
     ["M9", 104.00, 205.00],
     ["M9", 104.00, 207.00],
-    ["M9", 91.50, 243.00],
-    ["M9", 91.50, 245.00],
-    ["M9", 91.50, 247.00],
-    ["M9", 91.50, 249.00],
-    ["M9", 91.50, 251.00],
-    ["M9", 91.50, 253.00],
-    ["M9", 91.50, 255.00],
-    ["M9", 91.50, 257.00],
+    ["M9", 91.50, 193.00],
+    ["M9", 91.50, 195.00],
+    ["M9", 91.50, 197.00],
+    ["M9", 91.50, 199.00],
+    ["M9", 91.50, 201.00],
+    ["M9", 91.50, 203.00],
+    ["M9", 91.50, 205.00],
+    ["M9", 91.50, 207.00],
     ["M9", 104.00, 243.00],
     ["M9", 104.00, 245.00],
     ["M9", 104.00, 247.00],
@@ -816,14 +808,14 @@ sources.VSS = [
     ["M9", 104.00, 253.00],
     ["M9", 104.00, 255.00],
     ["M9", 104.00, 257.00],
-    ["M9", 91.50, 293.00],
-    ["M9", 91.50, 295.00],
-    ["M9", 91.50, 297.00],
-    ["M9", 91.50, 299.00],
-    ["M9", 91.50, 301.00],
-    ["M9", 91.50, 303.00],
-    ["M9", 91.50, 305.00],
-    ["M9", 91.50, 307.00],
+    ["M9", 91.50, 243.00],
+    ["M9", 91.50, 245.00],
+    ["M9", 91.50, 247.00],
+    ["M9", 91.50, 249.00],
+    ["M9", 91.50, 251.00],
+    ["M9", 91.50, 253.00],
+    ["M9", 91.50, 255.00],
+    ["M9", 91.50, 257.00],
     ["M9", 104.00, 293.00],
     ["M9", 104.00, 295.00],
     ["M9", 104.00, 297.00],
@@ -832,14 +824,14 @@ sources.VSS = [
     ["M9", 104.00, 303.00],
     ["M9", 104.00, 305.00],
     ["M9", 104.00, 307.00],
-    ["M9", 91.50, 343.00],
-    ["M9", 91.50, 345.00],
-    ["M9", 91.50, 347.00],
-    ["M9", 91.50, 349.00],
-    ["M9", 91.50, 351.00],
-    ["M9", 91.50, 353.00],
-    ["M9", 91.50, 355.00],
-    ["M9", 91.50, 357.00],
+    ["M9", 91.50, 293.00],
+    ["M9", 91.50, 295.00],
+    ["M9", 91.50, 297.00],
+    ["M9", 91.50, 299.00],
+    ["M9", 91.50, 301.00],
+    ["M9", 91.50, 303.00],
+    ["M9", 91.50, 305.00],
+    ["M9", 91.50, 307.00],
     ["M9", 104.00, 343.00],
     ["M9", 104.00, 345.00],
     ["M9", 104.00, 347.00],
@@ -848,14 +840,14 @@ sources.VSS = [
     ["M9", 104.00, 353.00],
     ["M9", 104.00, 355.00],
     ["M9", 104.00, 357.00],
-    ["M9", 141.50, 43.00],
-    ["M9", 141.50, 45.00],
-    ["M9", 141.50, 47.00],
-    ["M9", 141.50, 49.00],
-    ["M9", 141.50, 51.00],
-    ["M9", 141.50, 53.00],
-    ["M9", 141.50, 55.00],
-    ["M9", 141.50, 57.00],
+    ["M9", 91.50, 343.00],
+    ["M9", 91.50, 345.00],
+    ["M9", 91.50, 347.00],
+    ["M9", 91.50, 349.00],
+    ["M9", 91.50, 351.00],
+    ["M9", 91.50, 353.00],
+    ["M9", 91.50, 355.00],
+    ["M9", 91.50, 357.00],
     ["M9", 154.00, 43.00],
     ["M9", 154.00, 45.00],
     ["M9", 154.00, 47.00],
@@ -864,14 +856,14 @@ sources.VSS = [
     ["M9", 154.00, 53.00],
     ["M9", 154.00, 55.00],
     ["M9", 154.00, 57.00],
-    ["M9", 141.50, 93.00],
-    ["M9", 141.50, 95.00],
-    ["M9", 141.50, 97.00],
-    ["M9", 141.50, 99.00],
-    ["M9", 141.50, 101.00],
-    ["M9", 141.50, 103.00],
-    ["M9", 141.50, 105.00],
-    ["M9", 141.50, 107.00],
+    ["M9", 141.50, 43.00],
+    ["M9", 141.50, 45.00],
+    ["M9", 141.50, 47.00],
+    ["M9", 141.50, 49.00],
+    ["M9", 141.50, 51.00],
+    ["M9", 141.50, 53.00],
+    ["M9", 141.50, 55.00],
+    ["M9", 141.50, 57.00],
     ["M9", 154.00, 93.00],
     ["M9", 154.00, 95.00],
     ["M9", 154.00, 97.00],
@@ -880,14 +872,14 @@ sources.VSS = [
     ["M9", 154.00, 103.00],
     ["M9", 154.00, 105.00],
     ["M9", 154.00, 107.00],
-    ["M9", 141.50, 143.00],
-    ["M9", 141.50, 145.00],
-    ["M9", 141.50, 147.00],
-    ["M9", 141.50, 149.00],
-    ["M9", 141.50, 151.00],
-    ["M9", 141.50, 153.00],
-    ["M9", 141.50, 155.00],
-    ["M9", 141.50, 157.00],
+    ["M9", 141.50, 93.00],
+    ["M9", 141.50, 95.00],
+    ["M9", 141.50, 97.00],
+    ["M9", 141.50, 99.00],
+    ["M9", 141.50, 101.00],
+    ["M9", 141.50, 103.00],
+    ["M9", 141.50, 105.00],
+    ["M9", 141.50, 107.00],
     ["M9", 154.00, 143.00],
     ["M9", 154.00, 145.00],
     ["M9", 154.00, 147.00],
@@ -896,14 +888,14 @@ sources.VSS = [
     ["M9", 154.00, 153.00],
     ["M9", 154.00, 155.00],
     ["M9", 154.00, 157.00],
-    ["M9", 191.50, 43.00],
-    ["M9", 191.50, 45.00],
-    ["M9", 191.50, 47.00],
-    ["M9", 191.50, 49.00],
-    ["M9", 191.50, 51.00],
-    ["M9", 191.50, 53.00],
-    ["M9", 191.50, 55.00],
-    ["M9", 191.50, 57.00],
+    ["M9", 141.50, 143.00],
+    ["M9", 141.50, 145.00],
+    ["M9", 141.50, 147.00],
+    ["M9", 141.50, 149.00],
+    ["M9", 141.50, 151.00],
+    ["M9", 141.50, 153.00],
+    ["M9", 141.50, 155.00],
+    ["M9", 141.50, 157.00],
     ["M9", 204.00, 43.00],
     ["M9", 204.00, 45.00],
     ["M9", 204.00, 47.00],
@@ -912,14 +904,14 @@ sources.VSS = [
     ["M9", 204.00, 53.00],
     ["M9", 204.00, 55.00],
     ["M9", 204.00, 57.00],
-    ["M9", 191.50, 93.00],
-    ["M9", 191.50, 95.00],
-    ["M9", 191.50, 97.00],
-    ["M9", 191.50, 99.00],
-    ["M9", 191.50, 101.00],
-    ["M9", 191.50, 103.00],
-    ["M9", 191.50, 105.00],
-    ["M9", 191.50, 107.00],
+    ["M9", 191.50, 43.00],
+    ["M9", 191.50, 45.00],
+    ["M9", 191.50, 47.00],
+    ["M9", 191.50, 49.00],
+    ["M9", 191.50, 51.00],
+    ["M9", 191.50, 53.00],
+    ["M9", 191.50, 55.00],
+    ["M9", 191.50, 57.00],
     ["M9", 204.00, 93.00],
     ["M9", 204.00, 95.00],
     ["M9", 204.00, 97.00],
@@ -928,14 +920,14 @@ sources.VSS = [
     ["M9", 204.00, 103.00],
     ["M9", 204.00, 105.00],
     ["M9", 204.00, 107.00],
-    ["M9", 191.50, 143.00],
-    ["M9", 191.50, 145.00],
-    ["M9", 191.50, 147.00],
-    ["M9", 191.50, 149.00],
-    ["M9", 191.50, 151.00],
-    ["M9", 191.50, 153.00],
-    ["M9", 191.50, 155.00],
-    ["M9", 191.50, 157.00],
+    ["M9", 191.50, 93.00],
+    ["M9", 191.50, 95.00],
+    ["M9", 191.50, 97.00],
+    ["M9", 191.50, 99.00],
+    ["M9", 191.50, 101.00],
+    ["M9", 191.50, 103.00],
+    ["M9", 191.50, 105.00],
+    ["M9", 191.50, 107.00],
     ["M9", 204.00, 143.00],
     ["M9", 204.00, 145.00],
     ["M9", 204.00, 147.00],
@@ -944,14 +936,14 @@ sources.VSS = [
     ["M9", 204.00, 153.00],
     ["M9", 204.00, 155.00],
     ["M9", 204.00, 157.00],
-    ["M9", 241.50, 43.00],
-    ["M9", 241.50, 45.00],
-    ["M9", 241.50, 47.00],
-    ["M9", 241.50, 49.00],
-    ["M9", 241.50, 51.00],
-    ["M9", 241.50, 53.00],
-    ["M9", 241.50, 55.00],
-    ["M9", 241.50, 57.00],
+    ["M9", 191.50, 143.00],
+    ["M9", 191.50, 145.00],
+    ["M9", 191.50, 147.00],
+    ["M9", 191.50, 149.00],
+    ["M9", 191.50, 151.00],
+    ["M9", 191.50, 153.00],
+    ["M9", 191.50, 155.00],
+    ["M9", 191.50, 157.00],
     ["M9", 254.00, 43.00],
     ["M9", 254.00, 45.00],
     ["M9", 254.00, 47.00],
@@ -960,14 +952,14 @@ sources.VSS = [
     ["M9", 254.00, 53.00],
     ["M9", 254.00, 55.00],
     ["M9", 254.00, 57.00],
-    ["M9", 241.50, 93.00],
-    ["M9", 241.50, 95.00],
-    ["M9", 241.50, 97.00],
-    ["M9", 241.50, 99.00],
-    ["M9", 241.50, 101.00],
-    ["M9", 241.50, 103.00],
-    ["M9", 241.50, 105.00],
-    ["M9", 241.50, 107.00],
+    ["M9", 241.50, 43.00],
+    ["M9", 241.50, 45.00],
+    ["M9", 241.50, 47.00],
+    ["M9", 241.50, 49.00],
+    ["M9", 241.50, 51.00],
+    ["M9", 241.50, 53.00],
+    ["M9", 241.50, 55.00],
+    ["M9", 241.50, 57.00],
     ["M9", 254.00, 93.00],
     ["M9", 254.00, 95.00],
     ["M9", 254.00, 97.00],
@@ -976,14 +968,14 @@ sources.VSS = [
     ["M9", 254.00, 103.00],
     ["M9", 254.00, 105.00],
     ["M9", 254.00, 107.00],
-    ["M9", 241.50, 143.00],
-    ["M9", 241.50, 145.00],
-    ["M9", 241.50, 147.00],
-    ["M9", 241.50, 149.00],
-    ["M9", 241.50, 151.00],
-    ["M9", 241.50, 153.00],
-    ["M9", 241.50, 155.00],
-    ["M9", 241.50, 157.00],
+    ["M9", 241.50, 93.00],
+    ["M9", 241.50, 95.00],
+    ["M9", 241.50, 97.00],
+    ["M9", 241.50, 99.00],
+    ["M9", 241.50, 101.00],
+    ["M9", 241.50, 103.00],
+    ["M9", 241.50, 105.00],
+    ["M9", 241.50, 107.00],
     ["M9", 254.00, 143.00],
     ["M9", 254.00, 145.00],
     ["M9", 254.00, 147.00],
@@ -992,4 +984,12 @@ sources.VSS = [
     ["M9", 254.00, 153.00],
     ["M9", 254.00, 155.00],
     ["M9", 254.00, 157.00],
+    ["M9", 241.50, 143.00],
+    ["M9", 241.50, 145.00],
+    ["M9", 241.50, 147.00],
+    ["M9", 241.50, 149.00],
+    ["M9", 241.50, 151.00],
+    ["M9", 241.50, 153.00],
+    ["M9", 241.50, 155.00],
+    ["M9", 241.50, 157.00],
 ]
