@@ -31,16 +31,16 @@ build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 
 # the last misses, repaired on the routed database
 # The eco stage routes only the nets that a repair touches (flow/tcl/
-# eco_route.tcl), but at the top that is not yet measured: on lane_north it
-# took 3 minutes an iteration for 30 nets and longer than a full pass for
-# 3,481. The top's eco stage therefore takes the partitions' masters where
-# they changed and adds the upper mesh, and leaves its timing misses unrepaired.
+# eco_route.tcl), but on lane_north that took longer than a full pass of the
+# router for 3,481 nets (3 minutes an iteration for 30). The top's eco stage
+# therefore repairs setup by threshold-voltage swaps alone, which need no
+# routing, and leaves hold, slew and router misses unrepaired.
 build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
 	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/top.mk $(foreach lane,$(LANES),build/$(lane)/$(lane).lef))
 
 build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
 	$(call openroad_stage,calmar_ll,,eco_extract.tcl,eco_extract)
-	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_ECO_REPAIR=0,eco.tcl,eco)
+	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_ECO_REPAIR=vt,eco.tcl,eco)
 
 build/calmar_ll/final.hash: FORCE | build/calmar_ll/eco.odb
 	$(call hash_inputs,build/calmar_ll/eco.hash flow/tcl/finish.tcl)

@@ -227,11 +227,50 @@ foreach line [split [read $report] \n] {
 close $report
 puts "eco: $violations router violations left by detailed routing"
 
-# A level may leave its timing, slew and router misses unrepaired: at the top
-# the routing of the touched nets is not yet fast enough for the flow (see the
-# top's make rule).
-if {[info exists ::env(FLOW_ECO_REPAIR)] && !$::env(FLOW_ECO_REPAIR) &&
-    ($setup_failing || $hold_failing || $slew_failing || $violations > 0)} {
+# A level may leave its misses unrepaired (FLOW_ECO_REPAIR=0), or repair
+# setup by threshold-voltage swaps alone (FLOW_ECO_REPAIR=vt), which keep each
+# cell's footprint and pins, so that no net is routed again: at the top the
+# routing of touched nets is not yet fast enough for the flow (see the top's
+# make rule).
+set repair_mode [expr {[info exists ::env(FLOW_ECO_REPAIR)] ? $::env(FLOW_ECO_REPAIR) : 1}]
+if {$repair_mode eq "vt"} {
+  if {$setup_failing} {
+    # The resizer reports each swap to the global router, which needs its
+    # incremental mode for that; the swapped cells' nets keep their wires.
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
+    global_route -end_incremental
+    set swaps 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [$inst getMaster]
+      if {![dict exists $before $name]} {
+        error "eco: the threshold swaps added [$name]"
+      }
+      lassign [dict get $before $name] location old_master
+      if {$old_master eq [$master getName]} {
+        continue
+      }
+      set old [[ord::get_db] findMaster $old_master]
+      if {[regsub {_ASAP7_75t_(L|R|SL)$} $old_master {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}] ||
+          [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] ||
+          $location ne [$inst getLocation]} {
+        error "eco: $name went from $old_master to [$master getName], which is more than a threshold swap"
+      }
+      incr swaps
+    }
+    puts "eco: setup repaired by $swaps threshold-voltage swaps"
+    report_stage eco_threshold_swaps
+  }
+  if {$hold_failing || $slew_failing || $violations > 0} {
+    puts "eco: hold, slew and router misses left unrepaired at this level"
+  }
+  set setup_failing 0
+  set hold_failing 0
+  set slew_failing 0
+  set violations 0
+  set violating {}
+} elseif {!$repair_mode && ($setup_failing || $hold_failing || $slew_failing || $violations > 0)} {
   puts "eco: timing, slew and router misses left unrepaired at this level"
   set setup_failing 0
   set hold_failing 0
