@@ -1,5 +1,5 @@
-calmar_ll sixth build, to global routing
-========================================
+calmar_ll sixth build, to GDS
+=============================
 
 The first top built from synthesis with the RTL of ``2330951`` (fabric port
 registers, replay latency of 14) and the flow of ``158c6d0`` to ``6daeca2``:
@@ -84,7 +84,81 @@ M2 (5,310 end-of-line keep-outs, 1,650 shorts) does not come from them; the
 log study's third cause, dense flop arrays placed without routability, is
 left for the next run.
 
-Not done in this run: detailed routing to the end, extraction and sign-off. The
-database is kept for the next routing run; its stage hashes were brought up
-to the flow of the routing stage's strap fix, whose only change before
-routing is a procedure that the top calls from the routing stage on.
+That run was stopped with its session. Its stage hashes had been brought up
+to the flow of the routing stage's strap fix (``8d45afe``), whose only change
+before routing is a procedure that the top calls from the routing stage on.
+
+Detailed routing to the end
+---------------------------
+
+The global-route database was routed again from the start by the flow of
+``8d45afe``, on eleven threads (cores of their own; four other cores ran the
+eco experiments of ``runs/calmar_ll_eco.rst`` beside it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - router step
+     - wall time
+     - markers after it
+   * - pin access
+     - 4 min 19 s
+     -
+   * - iteration 0
+     - 44 min 47 s
+     - 17,878
+   * - iteration 1
+     - 56 min 14 s
+     - 2,469
+   * - iteration 2
+     - 31 min 54 s
+     - 1,458
+   * - iteration 3
+     - 19 min 32 s
+     - 37
+   * - iterations 4 and 5
+     - 5 min 13 s
+     - 12
+   * - iteration 6
+     - 14 min 37 s
+     - 0
+
+2 h 52 min in the router (3 h 1 min for the stage, 3 h 17 min for the fifth
+route's), 644,774 um of wire and 612,328 vias, no antenna violation, peak
+memory 29.7 GB. The eco stage of ``86dde40`` (repairs off at the top) found
+the partitions' masters unchanged and nothing to add, and the finishing and
+GDS stages followed: 3, 8, 3 and 1 minutes for extraction, eco, finishing
+and GDS on fourteen threads. The finishing stage's own report on that
+extracted layout (flow SDC, slow and fast corners, 5% derates):
+
+.. code-block:: text
+
+   corner   check    WNS (ps)     TNS (ps)   failing
+   slow     setup       -30.6       -873.7        86
+   slow     hold          8.0          0.0         0
+   fast     setup       150.4          0.0         0
+   fast     hold         -1.3         -1.4         2
+
+The worst setup paths run inside ``u_replay_queue``, from the ``vc_blocked``
+flops into ``send_end_q`` (-30.6 ps) and from ``u_rx_control.rx_ack_vc`` into
+``send_position_q`` (-28.1 ps): the replay pipeline that the RTL of
+``2330951`` shortened to 14 cycles. Global routing had read -14.3 ps. Hold
+stands at -1.3 ps at fast on two endpoints, against -41.5 ps that the eco
+stage read on the fifth route (runs/calmar_ll_eco.rst).
+
+The eco stage of ``6b4133f`` then repaired setup on the same routed
+database by threshold-voltage swaps alone (``runs/calmar_ll_eco.rst``): 54
+cells took a faster flavour of the same footprint, so no net was routed
+again, and its finishing stage read on the new extraction:
+
+.. code-block:: text
+
+   corner   check    WNS (ps)     TNS (ps)   failing
+   slow     setup         5.4          0.0         0
+   slow     hold          8.0          0.0         0
+   fast     setup       150.3          0.0         0
+   fast     hold         -1.3         -1.4         2
+
+This is the layout of the sixth build's sign-off run (``eco.odb`` and the
+finished database, DEF, netlist, SPEF and GDS from it); the picture
+``runs/calmar_ll_routed.png`` shows it.
