@@ -227,6 +227,18 @@ foreach line [split [read $report] \n] {
 close $report
 puts "eco: $violations router violations left by detailed routing"
 
+# signal nets of two or more pins that have no wire
+proc unwired_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # A level may leave its misses unrepaired (FLOW_ECO_REPAIR=0), or repair
 # setup by threshold-voltage swaps alone (FLOW_ECO_REPAIR=vt), which keep each
 # cell's footprint and pins, so that no net is routed again: at the top the
@@ -236,10 +248,31 @@ set repair_mode [expr {[info exists ::env(FLOW_ECO_REPAIR)] ? $::env(FLOW_ECO_RE
 if {$repair_mode eq "vt"} {
   if {$setup_failing} {
     # The resizer reports each swap to the global router, which needs its
-    # incremental mode for that; the swapped cells' nets keep their wires.
+    # incremental mode for that, and the router then destroys the detailed
+    # wire of every net on a swapped cell (167 nets for 54 swaps on the sixth
+    # top build). The wires are therefore detached while the repair runs,
+    # which times from the extracted parasitics, and attached again after it.
+    set unwired_before [unwired_nets]
+    set detached {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {![$net isSpecial] && $wire ne "NULL"} {
+        $wire detach
+        lappend detached [list $net $wire]
+      }
+    }
     global_route -start_incremental
     repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
-    global_route -end_incremental
+    foreach pair $detached {
+      lassign $pair net wire
+      if {[$net getWire] ne "NULL"} {
+        error "eco: [$net getName] took a new wire during the threshold swaps"
+      }
+      $wire attach $net
+    }
+    if {[unwired_nets] != $unwired_before} {
+      error "eco: the threshold swaps left [expr {[unwired_nets] - $unwired_before}] more nets without a wire"
+    }
     set swaps 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
