@@ -272,6 +272,16 @@ hold repair where no tree is built.
      - not routed in detail
      - 53,756
      - 52.4% at the floorplan
+   * - dr-top6
+     - gr-top6 routed in detail on eleven threads by the flow of 8d45afe (2 h 52 min in the router, 0 markers after seven iterations), eco stage of def228c (54 threshold-voltage swaps, no routing), finished and written to GDS (``calmar_ll_gr6.rst``, ``calmar_ll_eco.rst``)
+     - GDS
+     - +5.0 ps (extracted; -30.6 ps before the swaps)
+     - 0
+     - -1.3 ps (fast, 2 endpoints), +8.0 ps (slow)
+     - 0
+     - 0 router markers, no antenna violation
+     - 53,756 at global routing
+     - 52.4% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -295,5 +305,5 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top5 (the partitions as outlines). The top's whole
+own routing of run dr-top6 (the partitions as outlines). The top's whole
 sign-off runs are in ``calmar_ll_signoff.rst``.

@@ -126,20 +126,31 @@ Threshold swaps at the top
 
 Since routing touched nets is slow, the top's eco stage now repairs setup
 with the resizer's threshold-voltage swap alone (``FLOW_ECO_REPAIR=vt``,
-``6b4133f``): a swap keeps the cell's footprint and pins, so no net is
-routed again, and the stage stops if any cell changed more than its
-flavour. The first attempt stopped in the global router's callback on the
-swap (``GlobalRouter::addDirtyNet``); the router's incremental mode around
-the repair cured it. On the sixth build's routed top (runs/calmar_ll_gr6.rst),
-on four threads:
+``6b4133f`` and ``def228c``): a swap keeps the cell's footprint and pins, so
+no net is routed again, and the stage stops if any cell changed more than
+its flavour or if a net lost its wire.
+
+- The first attempt stopped in the global router's callback on the swap
+  (``GlobalRouter::addDirtyNet``): the router needs its incremental mode.
+- With the incremental mode on (``6b4133f``), the router destroyed the
+  detailed wire of every net on a swapped cell: 167 nets for 54 swaps. The
+  finishing stage's own report then read +5.4 ps, on nets that had no
+  parasitics, and only sign-off's parasitics check showed the open nets (a
+  whole run on that layout was stopped once it had; its figures are not
+  used). Not ending the incremental mode did not help: the guard added then
+  found the same 167 nets unwired.
+- The wires are now detached while the repair runs and attached again
+  after it (``def228c``).
+
+On the sixth build's routed top (runs/calmar_ll_gr6.rst), on four threads:
 
 .. code-block:: text
 
    eco: setup -30.6 ps, hold -1.3 ps, 1 pins over their slew limit
    [INFO RSZ-0051] Resized 54 instances: 0 up, 0 up match, 0 down, 54 VT
    eco: setup repaired by 54 threshold-voltage swaps
-   final: slow     setup         5.4          0.0         0      (re-extracted)
+   final: slow     setup         5.0          0.0         0      (re-extracted, every wire in place)
 
-The stage took 23 minutes on four threads, most of it outside the repair.
+The stage took about 10 minutes on four threads, and finishing about 5.
 Hold (-1.3 ps at fast, two endpoints in the flow's view) and the one slew
 pin are left: their repair adds cells and so needs routing.

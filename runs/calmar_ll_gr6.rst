@@ -146,7 +146,7 @@ flops into ``send_end_q`` (-30.6 ps) and from ``u_rx_control.rx_ack_vc`` into
 stands at -1.3 ps at fast on two endpoints, against -41.5 ps that the eco
 stage read on the fifth route (runs/calmar_ll_eco.rst).
 
-The eco stage of ``6b4133f`` then repaired setup on the same routed
+The eco stage of ``def228c`` then repaired setup on the same routed
 database by threshold-voltage swaps alone (``runs/calmar_ll_eco.rst``): 54
 cells took a faster flavour of the same footprint, so no net was routed
 again, and its finishing stage read on the new extraction:
@@ -154,9 +154,9 @@ again, and its finishing stage read on the new extraction:
 .. code-block:: text
 
    corner   check    WNS (ps)     TNS (ps)   failing
-   slow     setup         5.4          0.0         0
+   slow     setup         5.0          0.0         0
    slow     hold          8.0          0.0         0
-   fast     setup       150.3          0.0         0
+   fast     setup       150.4          0.0         0
    fast     hold         -1.3         -1.4         2
 
 This is the layout of the sixth build's sign-off run (``eco.odb`` and the
