@@ -245,3 +245,43 @@ The flat timing run now applies each partition's own exceptions inside its
 instances; its shift-mode miss comes from the top's shift constraints, which
 give the receive resets half the period as input delay, against the
 partitions' 0.7 ns synchronizer bounds.
+
+Sixth build's whole run
+-----------------------
+
+``signoff run signoff/calmar_ll.toml -j 14 --record``, started at
+``d508dc3`` on the sixth build (runs/calmar_ll_gr6.rst: routed by the flow
+of ``8d45afe``, 54 threshold-voltage swaps by the eco stage of ``def228c``),
+62 minutes on fourteen cores:
+
+.. code-block:: text
+
+   SIGNOFF FAIL calmar_ll (not signed off): 21 passed; failed: rtl, drc, lvs, levels; open: slack, clocks, electrical, goals
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        40 of 42 items passed
+           fail hold/func/FF: -0.001313 ns, u_tx_control.s1_payload_q[0][0]$_SDFF_PP0_/QN to u_striper.txl_block[0]$_DFF_P_/D; 2 of 19221 endpoints miss
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst _84787_/A 0.3254 ns (at most 0.32)
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 7 of 8488 registers' next states differ from the RTL: u_destriper.info_end_legal, u_destriper.info_end_length[3] ...
+   OPEN  clocks       17 of 22 items passed
+           fail port_skew/func/SS/core_clk: 0.072054 ns (at most 0.04444), u_striper.txl_block[217]$_DFF_P_/CLK; 5 of 321 port registers over
+           fail slew/func/TT: 72.297 ps (at most 60), u_replay_queue.fill_q[2][1]$_SDFF_PN0_/CLK; 18 of 8467 pins over
+   FAIL  lvs          1 of 3 items passed
+           fail gds/cells: 2 cells differ between the GDS and the database: lane_north is not drawn as in its library, lane_east is not drawn as in its library
+   FAIL  drc          2 of 6 items passed
+           fail rule/M4.W.3: 1210 ... at (147.00, 135.24); rule/M4.S.1: 275; rule/M4.AUX.3: 26
+   FAIL  levels       0 of 2 items passed
+           fail lane_east: build/signoff/lane_east/report.json says PASS, but changed since: rtl/calmar_pkg.sv, rtl/top/calmar_ll.sv ...
+
+Against the fifth route's second run: parasitics, port buffers and setup now
+pass (the PHY nets are extracted through their port buffers; setup -34.3 ps
+then, met at every corner now), the rtl check's unproved registers fell from
+3,192 to 7, hold from -28.3 ps to -1.3 ps, slew from five pins to one, and
+the clock slew from 94.9 ps to 72.3 ps; port skew fails again (72.1 ps on
+registers of ``u_striper`` behind their clock gate). New failures: lvs and
+drc at the partitions (their cells unchanged; the fifth route's layout
+passes the lvs check run again today), and levels, since the partitions'
+runs predate the RTL change of ``2330951``. A first whole run on the layout
+of the first swap attempt, which had lost 167 nets' wires, was stopped once
+its parasitics check had shown them; its figures are not used.

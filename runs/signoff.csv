@@ -1,20 +1,20 @@
 name,figure,value
-calmar_ll,bench_replay_latency_pin_ns,77.94
+calmar_ll,bench_replay_latency_pin_ns,78.33
 calmar_ll,bench_rx_cycles_per_100_packets,6601
 calmar_ll,bench_tx_cycles_per_100_packets,6588
-calmar_ll,cell_area_um2,8249.73
-calmar_ll,core_area_um2,111488
-calmar_ll,die_area_um2,111588
-calmar_ll,excepted_endpoints,400
-calmar_ll,exceptions,14
-calmar_ll,hold_slack_ns,-0.028308
+calmar_ll,cell_area_um2,7985.41
+calmar_ll,core_area_um2,110765
+calmar_ll,die_area_um2,110848
+calmar_ll,excepted_endpoints,434
+calmar_ll,exceptions,18
+calmar_ll,hold_slack_ns,-0.001313
 calmar_ll,max_delays_ns,0.7
 calmar_ll,period_ns,0.8888
-calmar_ll,power_mw,111.444
-calmar_ll,setup_slack_ns,-0.034289
-calmar_ll,synth_cells,49723
-calmar_ll,timed_endpoints,40341
-calmar_ll,wire_length_um,618092
+calmar_ll,power_mw,112.577
+calmar_ll,setup_slack_ns,0.005012
+calmar_ll,synth_cells,48989
+calmar_ll,timed_endpoints,39192
+calmar_ll,wire_length_um,644775
 lane_east,bench_replay_latency_pin_ns,77.94
 lane_east,bench_rx_cycles_per_100_packets,6601
 lane_east,bench_tx_cycles_per_100_packets,6588

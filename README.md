@@ -15,12 +15,11 @@ with 12 SRAMs.
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints, hand-off scripts and the flow of every level are in. Both
 partitions are routed, written to GDS and signed off (SIGNOFF PASS in whole
-runs, both modes). The top's fifth route is clean and written to GDS; its
-second whole sign-off run left rtl, parasitics, slack, clocks and electrical
-open. Since then the RTL gained fabric port registers and a replay latency of
-14 cycles, and the flow sets the partitions back behind a strip of PHY port
-buffers and splits wide clock gates by place; a top built with both has
-reached global routing but is not routed in detail (see below).
+runs, both modes). The top's sixth build (fabric port registers, replay
+latency of 14, partitions set back behind a strip of PHY port buffers, wide
+clock gates split by place) is routed clean, repaired by threshold-voltage
+swaps on the routed database and written to GDS; its whole sign-off run
+(below) leaves the open items listed under "Closed and open".
 
 ## Targets and results
 
@@ -34,14 +33,14 @@ the whole runs at `938fda9` (lane_east) and `ad94e07` (lane_north) and are in
 `runs/signoff.csv`. Their netlists were synthesized from the lane RTL of
 `3f40ba2`; the one later lane change (`3016b45`) touches only simulation code,
 and the sign-off command's equivalence checks pass on it. lane_east's whole run was repeated at `dcfc644` on the current bench
-(SIGNOFF PASS, figures unchanged). The top was placed by the flow of `938fda9` on the RTL of `3016b45`; its
-fourth clock tree and global route come from the flow of `48a1b95`. The top's fifth route took that tree's global-route
-database and was routed, finished and written to GDS by the flow of `be666aa`
-(routing) and `876383d` (eco and finishing); its whole sign-off run is at
-`dfc9959`. The sixth top build (RTL of `2330951`, flow of `8d45afe`) reached
-global routing and is recorded in `runs/calmar_ll_gr6.rst`; the own checks'
-figures on the fifth route were read again with the constraints of `6daeca2`
-where a row says so. runs/README.rst lists the runs.
+(SIGNOFF PASS, figures unchanged). The top's figures come from its sixth build: synthesized from the RTL of
+`2330951`, built to global routing by the flow of `158c6d0` to `8d45afe`,
+routed in detail by the flow of `8d45afe`, then repaired by threshold-voltage
+swaps, finished and written to GDS by the eco and finishing stages of
+`def228c` (`runs/calmar_ll_gr6.rst`, `runs/calmar_ll_eco.rst`). Its whole
+sign-off run (with `--record`) was started at `d508dc3`; the own checks read
+that run's extraction. Earlier top builds (the fifth route, whose whole run
+is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -54,62 +53,79 @@ where a row says so. runs/README.rst lists the runs.
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 48,989 (RTL of `2330951` with the register-keeping synthesis hook) | met, 3.9% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | the top's fifth-route netlist with both partitions' final netlists: 40 chains, no wrong bit; lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
+| scan shift through every chain | no wrong bit | the top's sixth-route netlist with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 passed; lvs, ir, macros, drc and routing failed only on stale pending rows (removed since); rtl, parasitics, slack, clocks and electrical open (second whole run with `--record`, fifth route, at `dfc9959`) | open |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed rtl, drc, lvs, levels; open slack (hold -1.3 ps at FF, setup met everywhere), clocks, electrical, goals (whole run with `--record` of the sixth build, started at `d508dc3`) | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | fifth route, flat (own script, sign-off extraction): 551.9 ps and 119.3 ps skew at SS func (539.5 and 107.0 ps in shift), 337.6 and 71.4 ps at FF; tx_clk 401.7 and 85.1 ps | insertion met; skew open at SS |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | sixth route, flat (`make clock-tree-calmar_ll` on the whole run's extraction): 502.5 ps and 131.9 ps skew at SS func (489.6 and 118.9 ps in shift), 320.9 and 90.3 ps at FF; the partitions' registers arrive latest (460.0 to 502.5 ps), the top's earliest (370.7 ps); tx_clk 305.7 and 75.8 ps | insertion met; skew open at SS |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.9% of 56,024 (own script, final layouts; the top's fifth route) | met |
-| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 51.7% at placement, 52.7% at the end of the fifth route (own script); channels 10.22 and 10.08 um | met |
-| outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 111,588 um2 (fifth route, second whole run), 110,848 um2 with the set-back strip (sixth build's floorplan, 305.69 x 362.61 um); partitions 4,980.53 um2 | met |
-| static IR drop | 3% per rail over both levels | VDD 1.13%, VSS 1.29% (top 0.99% and 1.13% in its second whole run against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
+| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.4% of 53,898 (own script, final layouts; the top's sixth route) | met |
+| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.0% at placement, 52.8% at the end of the sixth route (own script); channels 10.22 and 9.98 um | met |
+| outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip (sixth build's whole run); partitions 4,980.53 um2 | met |
+| static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review
-tables (`doc/design_review.rst`, now with the review of the fabric port
-registers and of the set-back strip), the two Murphi models, the RTL of every
-unit, the self-checking testbench with its link partner and reference model
-(every run passes at RTL at ten seeds and on both partitions' netlists),
-coverage and mutants in CI, the per-mode constraints at both levels, the flow
-of every stage, the hand-off views (`make handoff` and `make gray-report`
-ran to their end on the fifth route and both partitions with the constraints
-of `6daeca2`: every SDC read cleanly with no unconstrained endpoint, and all 16
-Gray pointer buses are within 150 ps and 700 ps at SS and FF in both modes,
-worst 54.8 ps and 141.4 ps; `doc/integration.rst`), and both partitions through GDS and whole sign-off
-runs, both signed off. At the top: routing, LVS, DRC, static IR drop (top and
-summed), macro placement, structure, constraints and port skew on the fifth
-route. The replay latency is 14 core cycles (own check), and the shift-mode
-reset constraints of both levels agree (flat shift setup met).
+tables (`doc/design_review.rst`, with the review of the fabric port registers
+and of the set-back strip), the two Murphi models, the RTL of every unit, the
+self-checking testbench with its link partner and reference model (every run
+passes at RTL at ten seeds and on both partitions' netlists), coverage and
+mutants in CI, the per-mode constraints at both levels, the flow of every
+stage, the hand-off views (`make handoff` and `make gray-report` ran to their
+end on the fifth route and both partitions with the constraints of
+`6daeca2`; `doc/integration.rst`), and both partitions through GDS and whole
+sign-off runs, both signed off. At the top, in the sixth build's whole run:
+parasitics (every loaded net extracted, the PHY nets through their port
+buffers), port buffers, setup at every corner in both modes, static IR drop,
+macros, placement, power grid, structure, equivalence, crossings, bench,
+coverage, mutants, gate-level simulation, routing, constraints and
+exceptions. The replay latency
+is 14 core cycles (own check), scan shifts through all 40 chains of the
+top's final netlist with no wrong bit, and flat setup is met at both corners.
 
 Open, each listed in `signoff/pending` with the run that gave its figure:
-- The top's fifth route (RTL of `3016b45`) left rtl, parasitics, slack,
-  clocks and electrical open in its second whole sign-off run. Its causes are
-  fixed in the RTL and flow since: every fabric port meets one register at the
-  bottom edge (the setup miss), the partitions stand behind a strip with a
-  buffer on each PHY data port and receive reset (parasitics, port buffers),
-  the register-keeping synthesis hook (rtl), wide clock gates cloned by place
-  and a tree with buffers at most 40 um apart (clocks). A top built with all
-  of them (`runs/calmar_ll_gr6.rst`) has reached global routing, not detailed
-  routing, so none of these rows is closed yet.
-- The top's eco stage still repairs no timing, because a reroute on the
-  routed top costs passes of the router over the whole die.
-- Flat timing holds hold misses of up to 23.9 ps at scan inputs fed from flop
-  outputs (fifth route); the chains now take one clock-gate branch at a time,
-  not yet in a routed layout.
+- lvs and drc: the whole run finds the partitions "not drawn as in their
+  library" and so traces no connection, and the deck finds 1,511 markers of
+  three M4 rules at the lower edge of `u_lane2`, behind the north strip. The
+  partitions' cells in the top's GDS are the fifth route's, shape for shape,
+  their LEFs and GDS are the files that passed there (the lvs check passes
+  on the fifth route's layout when run again today), and taking the masters
+  again from the LEFs changed nothing; what differs is the layout around
+  them. Not yet traced.
+- levels: the partitions' whole runs predate the RTL change of `2330951`,
+  whose shared package they list as an input, so they must be run again.
+- slack: setup is met everywhere; hold misses by 1.3 ps at FF on two
+  endpoints (`u_striper.txl_block[0]` D), and electrical has one pin at
+  0.3254 ns against 0.32 ns. Both need cells, and so routing, which the top's
+  eco stage does not yet do in time.
+- rtl: 7 of 8,488 registers (`u_destriper.info_end_*`) are not proved equal
+  to the RTL (3,192 and 9 partition inputs in the fifth route's run).
+- clocks: port skew 72.1 ps at SS on 5 of 321 port registers (limit 44.4
+  ps) and clock slew 72.3 ps at TT on 18 pins (limit 60 ps); flat core_clk
+  skew 131.9 ps at SS (limit 100 ps), with the partitions' registers about
+  90 ps later than the top's: the top's tree reaches the partition pins too
+  late for their internal latency.
+- Flat timing misses hold by 1.2 ps at FF, on the same path as sign-off.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design; `make
   replay-latency` measures it (a 'tool:' row).
 - lane_east's scan-shift trace fails its comparison with a scan report that a
   partial rebuild overwrote; its final netlist shifts every chain.
-- The partitions were built before today's flow changes to the lanes (scan
-  chains by clock-gate branch, single-cut supply stacks, no double spacing on
-  their clock trees), which a clean `make signoff` applies and no run has yet
-  checked.
+- The partitions were built before the flow changes to the lanes of
+  `158c6d0` (scan chains by clock-gate branch, single-cut supply stacks, no
+  double spacing on their clock trees), which a clean `make signoff` applies
+  and no run has yet checked; no clean `make signoff` has been run, and its
+  five-hour budget is not met on this machine today (the top's detailed
+  route alone takes three hours on eleven threads).
+- The eco stage's routing of only the touched nets works but is slow: on
+  lane_north an iteration over thousands of held nets took longer than a
+  full pass (`runs/calmar_ll_eco.rst`). The top's eco stage therefore
+  repairs setup by threshold-voltage swaps only, which need no routing, and
+  leaves hold and slew unrepaired.
 - Mutants that survive: in the top's bench a start-position select in
   `replay_queue` whose two inputs are equal whenever it is used (the argument
   is in `doc/verification.rst`) and a read-pointer decode bit of the elastic
