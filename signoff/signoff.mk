@@ -75,7 +75,8 @@ CI_FUNCTION := bench-calmar_ll design-lane_east design-lane_north gray-check res
   lane-elastic-check
 CI_PHYSICAL := ci-flow early-lane_east check-floorplan-lane_east \
   global-place-lane_north early-lane_north check-floorplan-lane_north \
-  synth-calmar_ll early-calmar_ll check-floorplan-bad sta-checks-bad scan-shift-bad
+  synth-calmar_ll early-calmar_ll check-floorplan-bad sta-checks-bad scan-shift-bad \
+  gds-merge-bad
 
 CI_ITEMS_ci-function := $(CI_FUNCTION)
 CI_ITEMS_ci-physical := $(CI_PHYSICAL)

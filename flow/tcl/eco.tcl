@@ -240,13 +240,127 @@ proc unwired_nets {} {
 }
 
 # A level may leave its misses unrepaired (FLOW_ECO_REPAIR=0), or repair
-# setup by threshold-voltage swaps alone (FLOW_ECO_REPAIR=vt), which keep each
+# setup and hold by threshold-voltage swaps alone (FLOW_ECO_REPAIR=vt), which keep each
 # cell's footprint and pins, so that no net is routed again: at the top the
 # routing of touched nets is not yet fast enough for the flow (see the top's
 # make rule).
 set repair_mode [expr {[info exists ::env(FLOW_ECO_REPAIR)] ? $::env(FLOW_ECO_REPAIR) : 1}]
+# hold by threshold-voltage swaps
+# A cell on a failing hold path is taken one flavour slower (SLVT to LVT, LVT
+# to RVT), launching register included, where the path's hold slack grows and
+# every setup path through the cell keeps the margin at the slow corner, until
+# the path has the hold margin. The footprint and pins stay, so no net is
+# routed again.
+proc slower_flavour {master} {
+  foreach {from to} {SL L L R} {
+    if {[regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} {
+      return ${base}_ASAP7_75t_$to
+    }
+  }
+  return ""
+}
+
+proc scene_args {scene} {
+  return [expr {[llength $::corners] > 1 ? [list -scenes $scene] : {}}]
+}
+
+proc hold_slack_at {scene pin} {
+  set worst 1e6
+  foreach path_end [find_timing_paths {*}[scene_args $scene] -path_delay min -to $pin -group_path_count 1] {
+    set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+  }
+  return $worst
+}
+
+# the worst setup slack of paths through the cell's outputs or into its inputs
+proc setup_slack_around {scene inst} {
+  set worst 1e6
+  set outputs {}
+  set inputs {}
+  set sequential 0
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      set sequential 1
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+  if {[llength $outputs]} {
+    foreach path_end [find_timing_paths {*}[scene_args $scene] -path_delay max -through $outputs -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+  }
+  if {[llength $inputs] && $sequential} {
+    foreach path_end [find_timing_paths {*}[scene_args $scene] -path_delay max -to $inputs -group_path_count 1] {
+      set worst [expr {min($worst, [$path_end slack] * 1e12)}]
+    }
+  }
+  return $worst
+}
+
+proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps} {
+  set swaps 0
+  for {set round 1} {$round <= 10} {incr round} {
+    # path ends live only until the next search: take the pins first
+    set ends {}
+    foreach path_end [find_timing_paths {*}[scene_args $hold_scene] -path_delay min -slack_max $hold_margin_ps \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        if {![get_property $pin is_port]} {
+          set cell [get_cells -of_objects $pin]
+          if {[lsearch -exact $cells $cell] < 0} {
+            lappend cells $cell
+          }
+        }
+      }
+      lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}] $cells]
+    }
+    if {![llength $ends]} {
+      break
+    }
+    set progress 0
+    foreach end $ends {
+      lassign $end end_pin slack cells
+      set slack [hold_slack_at $hold_scene $end_pin]
+      set end_cell [get_cells -of_objects $end_pin]
+      foreach cell $cells {
+        if {$slack >= $hold_margin_ps} {
+          break
+        }
+        if {$cell eq $end_cell} {
+          continue
+        }
+        set old [get_property $cell ref_name]
+        set new [slower_flavour $old]
+        if {$new eq "" || [llength [get_lib_cells -quiet */$new]] == 0} {
+          continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */$new] 0]
+        set new_slack [hold_slack_at $hold_scene $end_pin]
+        set setup [setup_slack_around $setup_scene $cell]
+        if {$new_slack > $slack + 0.05 && $setup >= $setup_margin_ps} {
+          puts [format "eco: hold at %s from %.1f to %.1f ps: %s from %s to %s (setup through it %.1f ps)" \
+            [get_full_name $end_pin] $slack $new_slack [get_full_name $cell] $old $new $setup]
+          set slack $new_slack
+          incr swaps
+          set progress 1
+        } else {
+          replace_cell $cell [lindex [get_lib_cells */$old] 0]
+        }
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $swaps
+}
+
 if {$repair_mode eq "vt"} {
-  if {$setup_failing} {
+  if {$setup_failing || $hold_failing} {
     # The resizer reports each swap to the global router, which needs its
     # incremental mode for that, and the router then destroys the detailed
     # wire of every net on a swapped cell (167 nets for 54 swaps on the sixth
@@ -262,7 +376,13 @@ if {$repair_mode eq "vt"} {
       }
     }
     global_route -start_incremental
-    repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
+    if {$setup_failing} {
+      repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
+    }
+    if {$hold_failing} {
+      set hold_swaps [repair_hold_by_vt fast slow 5 2]
+      puts "eco: hold repaired by $hold_swaps threshold-voltage swaps"
+    }
     foreach pair $detached {
       lassign $pair net wire
       if {[$net getWire] ne "NULL"} {
@@ -292,11 +412,11 @@ if {$repair_mode eq "vt"} {
       }
       incr swaps
     }
-    puts "eco: setup repaired by $swaps threshold-voltage swaps"
+    puts "eco: $swaps cells changed threshold voltage in all"
     report_stage eco_threshold_swaps
   }
-  if {$hold_failing || $slew_failing || $violations > 0} {
-    puts "eco: hold, slew and router misses left unrepaired at this level"
+  if {[worst_slack_of min] < 0 || [sta::max_slew_violation_count] > 0 || $violations > 0} {
+    puts "eco: [sta::max_slew_violation_count] slew misses, hold [format %.1f [worst_slack_of min]] ps and $violations router misses left unrepaired at this level"
   }
   set setup_failing 0
   set hold_failing 0
