@@ -256,8 +256,11 @@ proc clock_net_is_free {net port} {
 # nearest free register of the clock. Where that register lies more than
 # max_distance (DBU) away, the SRAM gets a BUFx8 of its own beside its clock
 # pin, fed from the net that feeds that leaf buffer (or the level above it,
-# with feed_levels 2). Returns the new buffers.
-proc hang_sram_clocks {pins clock port max_distance {feed_levels 1}} {
+# with feed_levels 2). With share 0 every SRAM gets a buffer of its own, a
+# near one fed beside the leaf buffer: an SRAM clock pin loads 25 fF, and two
+# of them on a register leaf gave its registers 72 ps of clock slew at TT in
+# the sixth build, against 60. Returns the new buffers.
+proc hang_sram_clocks {pins clock port max_distance {feed_levels 1} {share 1}} {
   set block [ord::get_db_block]
   set free {}
   set leaves {}
@@ -299,15 +302,15 @@ proc hang_sram_clocks {pins clock port max_distance {feed_levels 1}} {
       }
     }
     set name [[$pin getInst] getName]
-    if {$best_distance <= $max_distance} {
+    if {$share && $best_distance <= $max_distance} {
       $pin connect $best
       puts "clock_tree: $name clocked from [$best getName], [expr {$best_distance / 1000.0}] um away"
       continue
     }
-    # With feed_levels 2 it is fed a level above that leaf's own feed, since
-    # the SRAM's buffer sits further from it than the leaf buffer does.
+    # With feed_levels 2 a far SRAM is fed a level above that leaf's own feed,
+    # since its buffer sits further from it than the leaf buffer does.
     set feed [[[$best getFirstOutput] getInst] findITerm A]
-    if {$feed_levels > 1} {
+    if {$feed_levels > 1 && $best_distance > $max_distance} {
       set upper [[$feed getNet] getFirstOutput]
       if {$upper ne "NULL" && [string match {BUF*} [[[$upper getInst] getMaster] getName]] &&
           [[[$upper getInst] findITerm A] getNet] ne "NULL" &&
@@ -337,7 +340,7 @@ proc hang_sram_clocks {pins clock port max_distance {feed_levels 1}} {
 
 # Move every SRAM clock pin that a clock gate feeds back onto a free leaf.
 # Returns the number of pins moved.
-proc mend_sram_clocks {sram_master clock port max_distance} {
+proc mend_sram_clocks {sram_master clock port max_distance {share 1}} {
   set block [ord::get_db_block]
   set moved {}
   set count 0
@@ -366,7 +369,7 @@ proc mend_sram_clocks {sram_master clock port max_distance} {
   }
   puts "clock_tree: [llength $moved] of $count SRAM clock pins to move"
   if {[llength $moved] > 0} {
-    hang_sram_clocks $moved $clock $port $max_distance
+    hang_sram_clocks $moved $clock $port $max_distance 1 $share
   }
   return [llength $moved]
 }

@@ -125,11 +125,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40
 
-# Each SRAM takes the leaf net of the nearest free core_clk register (one
-# that no clock gate feeds). Where that leaf lies far from the bank, the SRAM
-# gets a leaf buffer of its own, placed at its clock pin and fed from two
-# levels above that leaf.
-set sram_leaves [hang_sram_clocks $sram_pins core_clk core_clk 25000 2]
+# Each SRAM gets a leaf buffer of its own at its clock pin, beside the leaf
+# of the nearest free core_clk register (one that no clock gate feeds), or,
+# where that leaf lies far from the bank, fed from two levels above it.
+set sram_leaves [hang_sram_clocks $sram_pins core_clk core_clk 25000 2 0]
 
 # Double spacing stays on the trunks only. A net that reaches a flop's clock
 # pin routes at default spacing, since the rule cannot be met beside the rails

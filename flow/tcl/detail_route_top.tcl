@@ -60,7 +60,69 @@ foreach net $tie_nets {
 }
 
 global_route -start_incremental
-set mended [mend_sram_clocks fakeram_256x128 core_clk core_clk 25000]
+set mended [mend_sram_clocks fakeram_256x128 core_clk core_clk 25000 0]
+
+# partition outputs
+# repair_design leaves the nets that a partition's pin drives: in the sixth
+# build it reported 7 slew violations here and mended none, and one such net
+# (rxl_block[49], 124 um from u_lane0's pin to its load) reached 0.3254 ns at
+# sign-off against 0.32. Each partition output whose load sees more than 80%
+# of the limit gets a buffer halfway between the pin and its loads.
+proc mend_block_output_slews {limit_ps cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach inst [get_cells -filter "ref_name == lane_east || ref_name == lane_north"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        continue
+      }
+      set worst 0.0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst > $limit_ps} {
+        lappend found [list $pin $net $worst]
+      }
+    }
+  }
+  set mended 0
+  foreach item $found {
+    lassign $item pin net worst
+    set driver [sta::sta_to_db_pin $pin]
+    set box [$driver getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set count 0
+    set sx 0
+    set sy 0
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load_box [$iterm getBBox]
+        incr sx [$load_box xCenter]
+        incr sy [$load_box yCenter]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set bx [expr {($x + $sx / $count) / 2.0 / $dbu}]
+    set by [expr {($y + $sy / $count) / 2.0 / $dbu}]
+    incr mended
+    insert_buffer -buffer_cell $cell -net $net -location [list $bx $by] \
+      -buffer_name block_out_buf_$mended -net_name block_out_net_$mended
+    puts [format "detail_route: %s drives %s with %.1f ps of slew, buffered at (%.1f, %.1f)" \
+      [get_full_name $pin] [get_full_name $net] $worst $bx $by]
+  }
+  return $mended
+}
+set block_outputs [mend_block_output_slews 256 BUFx4f_ASAP7_75t_R]
+puts "detail_route: $block_outputs partition outputs buffered"
 
 # constants
 # Synthesis left one TIEHI and one TIELO for the whole top, each wired across
