@@ -249,10 +249,8 @@ set repair_mode [expr {[info exists ::env(FLOW_ECO_REPAIR)] ? $::env(FLOW_ECO_RE
 # A cell on a failing hold path is taken one flavour slower (SLVT to LVT, LVT
 # to RVT), launching register included, where the path's hold slack grows and
 # every setup path through the cell keeps the margin at the slow corner, until
-# the path has the hold margin: 2 ps, and 5 ps into a partition's pin, since
-# flat timing read such a path 2.1 ps worse than the partition's view did
-# (u_lane1's core reset register: -0.1 ps flat, 2 ps or more here; sixth build).
-# The footprint and pins stay, so no net is routed again.
+# the path has the hold margin. The footprint and pins stay, so no net is
+# routed again.
 proc slower_flavour {master} {
   foreach {from to} {SL L L R} {
     if {[regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} {
@@ -302,12 +300,12 @@ proc setup_slack_around {scene inst} {
   return $worst
 }
 
-proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps block_margin_ps} {
+proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps} {
   set swaps 0
   for {set round 1} {$round <= 10} {incr round} {
     # path ends live only until the next search: take the pins first
     set ends {}
-    foreach path_end [find_timing_paths {*}[scene_args $hold_scene] -path_delay min -slack_max $block_margin_ps \
+    foreach path_end [find_timing_paths {*}[scene_args $hold_scene] -path_delay min -slack_max $hold_margin_ps \
                         -group_path_count 1000 -endpoint_path_count 1] {
       set cells {}
       foreach pin [[$path_end path] pins] {
@@ -318,26 +316,18 @@ proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps bl
           }
         }
       }
-      set end_pin [$path_end pin]
-      set margin $hold_margin_ps
-      if {![get_property $end_pin is_port] &&
-          [[[sta::sta_to_db_inst [get_cells -of_objects $end_pin]] getMaster] isBlock]} {
-        set margin $block_margin_ps
-      }
-      if {[$path_end slack] * 1e12 < $margin} {
-        lappend ends [list $end_pin [expr {[$path_end slack] * 1e12}] $cells $margin]
-      }
+      lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}] $cells]
     }
     if {![llength $ends]} {
       break
     }
     set progress 0
     foreach end $ends {
-      lassign $end end_pin slack cells margin
+      lassign $end end_pin slack cells
       set slack [hold_slack_at $hold_scene $end_pin]
       set end_cell [get_cells -of_objects $end_pin]
       foreach cell $cells {
-        if {$slack >= $margin} {
+        if {$slack >= $hold_margin_ps} {
           break
         }
         if {$cell eq $end_cell} {
@@ -390,7 +380,7 @@ if {$repair_mode eq "vt"} {
       repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
     }
     if {$hold_failing} {
-      set hold_swaps [repair_hold_by_vt fast slow 5 2 5]
+      set hold_swaps [repair_hold_by_vt fast slow 5 2]
       puts "eco: hold repaired by $hold_swaps threshold-voltage swaps"
     }
     foreach pair $detached {
