@@ -282,6 +282,36 @@ hold repair where no tree is built.
      - 0 router markers, no antenna violation
      - 53,756 at global routing
      - 52.4% at the floorplan
+   * - eco-top6b
+     - dr-top6 through the eco stage of b49358e (54 threshold swaps for setup, 13 for hold), finishing and the stream merge of ``flow/gds_merge.py`` (``calmar_ll_sixth_fixes.rst``); whole sign-off run started at 501c1c4: SIGNOFF OPEN, 25 passed
+     - GDS
+     - +5.0 ps (extracted, sign-off)
+     - 0
+     - +1.8 ps (sign-off, FF)
+     - 0
+     - 0 router markers; drc and lvs pass
+     - 53,756 at global routing
+     - 52.4% at the floorplan
+   * - cts-e1
+     - a new placement (RTL of 2330951 with the kept word count) through a tree stage that hangs the partitions' clock pins by their latency and pads nothing (``calmar_ll_sixth_fixes.rst``); not adopted
+     - clock tree (estimates)
+     - not repaired
+     - not repaired
+     - not repaired
+     - not routed
+     - not routed
+     - 49,028 synthesized
+     - 52% at the floorplan
+   * - gr-e2
+     - the same placement through the committed tree stage (padding kept, SRAMs on leaf buffers of their own) and global routing; e2b the same with shared SRAM leaves, to the tree
+     - global route
+     - -46.8 ps (-85.0 ps after the tree, e2b the same)
+     - -1,673.0 ps
+     - +4.3 ps (fast)
+     - 0
+     - not routed
+     - 49,028 synthesized; 1,070 hold buffers at the tree (e2b 1,154)
+     - 52% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

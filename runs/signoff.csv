@@ -7,10 +7,10 @@ calmar_ll,core_area_um2,110765
 calmar_ll,die_area_um2,110848
 calmar_ll,excepted_endpoints,434
 calmar_ll,exceptions,18
-calmar_ll,hold_slack_ns,-0.001313
+calmar_ll,hold_slack_ns,0.001756
 calmar_ll,max_delays_ns,0.7
 calmar_ll,period_ns,0.8888
-calmar_ll,power_mw,112.577
+calmar_ll,power_mw,112.581
 calmar_ll,setup_slack_ns,0.005012
 calmar_ll,synth_cells,48989
 calmar_ll,timed_endpoints,39192

@@ -17,9 +17,11 @@ constraints, hand-off scripts and the flow of every level are in. Both
 partitions are routed, written to GDS and signed off (SIGNOFF PASS in whole
 runs, both modes). The top's sixth build (fabric port registers, replay
 latency of 14, partitions set back behind a strip of PHY port buffers, wide
-clock gates split by place) is routed clean, repaired by threshold-voltage
-swaps on the routed database and written to GDS; its whole sign-off run
-(below) leaves the open items listed under "Closed and open".
+clock gates split by place) is routed clean, repaired for setup and hold by
+threshold-voltage swaps on the routed database and written to GDS; its whole
+sign-off run gives SIGNOFF OPEN (25 checks pass; rtl, clocks, electrical and
+one bench goal fail, each on the pending list), and "Closed and open" lists
+what remains and why.
 
 ## Targets and results
 
@@ -36,10 +38,11 @@ and the sign-off command's equivalence checks pass on it. lane_east's whole run 
 (SIGNOFF PASS, figures unchanged). The top's figures come from its sixth build: synthesized from the RTL of
 `2330951`, built to global routing by the flow of `158c6d0` to `8d45afe`,
 routed in detail by the flow of `8d45afe`, then repaired by threshold-voltage
-swaps, finished and written to GDS by the eco and finishing stages of
-`def228c` (`runs/calmar_ll_gr6.rst`, `runs/calmar_ll_eco.rst`). Its whole
-sign-off run (with `--record`) was started at `d508dc3`; the own checks read
-that run's extraction. Earlier top builds (the fifth route, whose whole run
+swaps for setup and hold, finished and streamed to GDS by the eco, finishing
+and GDS stages of `b49358e` (`runs/calmar_ll_gr6.rst`, `runs/calmar_ll_eco.rst`,
+`runs/calmar_ll_sixth_fixes.rst`). Its whole sign-off run (with `--record`)
+was started at `501c1c4`; the own checks read that run's extraction. Both
+partitions' whole runs were repeated at `ef9febb` on their unchanged layouts. Earlier top builds (the fifth route, whose whole run
 is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs/README.rst lists the runs.
 
 | target | limit | measured | state |
@@ -53,10 +56,10 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 48,989 (RTL of `2330951` with the register-keeping synthesis hook) | met, 3.9% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | the top's sixth-route netlist with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
-| lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
-| lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks (whole run with `--record`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed rtl, drc, lvs, levels; open slack (hold -1.3 ps at FF, setup met everywhere), clocks, electrical, goals (whole run with `--record` of the sixth build, started at `d508dc3`) | open |
+| scan shift through every chain | no wrong bit | the top's final netlist (sixth route after the eco of `b49358e`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
+| lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
+| lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, among them lvs, drc, levels and slack (setup +5.0 ps, hold +1.8 ps); open rtl, clocks, electrical, goals (whole run with `--record` of the sixth build, started at `501c1c4`) | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | sixth route, flat (`make clock-tree-calmar_ll` on the whole run's extraction): 502.5 ps and 131.9 ps skew at SS func (489.6 and 118.9 ps in shift), 320.9 and 90.3 ps at FF; the partitions' registers arrive latest (460.0 to 502.5 ps), the top's earliest (370.7 ps); tx_clk 305.7 and 75.8 ps | insertion met; skew open at SS |
@@ -78,41 +81,51 @@ mutants in CI, the per-mode constraints at both levels, the flow of every
 stage, the hand-off views (`make handoff` and `make gray-report` ran to their
 end on the fifth route and both partitions with the constraints of
 `6daeca2`; `doc/integration.rst`), and both partitions through GDS and whole
-sign-off runs, both signed off. At the top, in the sixth build's whole run:
-parasitics (every loaded net extracted, the PHY nets through their port
-buffers), port buffers, setup at every corner in both modes, static IR drop,
-macros, placement, power grid, structure, equivalence, crossings, bench,
-coverage, mutants, gate-level simulation, routing, constraints and
-exceptions. The replay latency
-is 14 core cycles (own check), scan shifts through all 40 chains of the
-top's final netlist with no wrong bit, and flat setup is met at both corners.
+sign-off runs, both signed off. At the top, in the sixth build's whole run
+(started at `501c1c4`): lvs and drc (the stream merge now keeps the top's own
+vias apart from the partitions' vias of the same names, `flow/gds_merge.py`),
+levels, slack (setup and hold met at every corner in both modes after the eco
+stage's threshold swaps), parasitics (every loaded net extracted, the PHY
+nets through their port buffers), port buffers, static IR drop, macros,
+placement, power grid, structure, equivalence, crossings, bench, coverage,
+mutants, gate-level simulation, routing, constraints and exceptions. The
+replay latency is 14 core cycles (own check), scan shifts through all 40
+chains of the top's final netlist with no wrong bit, and flat setup is met at
+both corners.
 
-Open, each listed in `signoff/pending` with the run that gave its figure:
-- lvs and drc: the whole run finds the partitions "not drawn as in their
-  library" and so traces no connection, and the deck finds 1,511 markers of
-  three M4 rules at the lower edge of `u_lane2`, behind the north strip. The
-  partitions' cells in the top's GDS are the fifth route's, shape for shape,
-  their LEFs and GDS are the files that passed there (the lvs check passes
-  on the fifth route's layout when run again today), and taking the masters
-  again from the LEFs changed nothing; what differs is the layout around
-  them. Not yet traced.
-- levels: the partitions' whole runs predate the RTL change of `2330951`,
-  whose shared package they list as an input, so they must be run again.
-- slack: setup is met everywhere; hold misses by 1.3 ps at FF on two
-  endpoints (`u_striper.txl_block[0]` D), and electrical has one pin at
-  0.3254 ns against 0.32 ns. Both need cells, and so routing, which the top's
-  eco stage does not yet do in time.
-- rtl: 7 of 8,488 registers (`u_destriper.info_end_*`) are not proved equal
-  to the RTL (3,192 and 9 partition inputs in the fifth route's run).
+Open, each listed in `signoff/pending` with the run that gave its figure
+(causes and fixes in `runs/calmar_ll_sixth_fixes.rst`):
+- rtl: 7 of 8,488 registers (`u_destriper.info_end_*`) differ from the RTL,
+  because synthesis dropped `u_destriper.words_q[0]`, which never leaves its
+  reset value, and the check starts the RTL's copy free. The synthesis hook
+  now keeps it, and the synthesized netlist passes the rtl check; the routed
+  layout predates the hook.
+- electrical: one pin at 0.3254 ns against 0.32 ns, at the end of a 124 um
+  net from `u_lane0`'s output pin, which the router stage's `repair_design`
+  leaves alone. The router stage now buffers such partition outputs; the
+  sixth build was routed before that, and the top's eco stage adds no cells.
 - clocks: port skew 72.1 ps at SS on 5 of 321 port registers (limit 44.4
-  ps) and clock slew 72.3 ps at TT on 18 pins (limit 60 ps); flat core_clk
-  skew 131.9 ps at SS (limit 100 ps), with the partitions' registers about
-  90 ps later than the top's: the top's tree reaches the partition pins too
-  late for their internal latency.
-- Flat timing misses hold by 1.2 ps at FF, on the same path as sign-off.
+  ps), behind four delay buffers that the tree stage's padding put ahead of a
+  striper clock gate, and clock slew 72.3 ps at TT on 18 pins (limit 60 ps),
+  on three register leaves that also clock two SRAMs each. The tree stage
+  now gives every SRAM a leaf buffer of its own; the padding stays, since a
+  tree without it (tried, not adopted) spread the arrivals wider.
+- Flat core_clk skew 131.9 ps at SS (limit 100 ps), with the partitions'
+  registers about 90 ps later than the top's: the tree builder puts the
+  partitions on its macro tree. Hanging the partitions' pins early by their
+  own latency brought three of the four within 45 ps of the registers'
+  median at the placement estimate, but the far one came out later and the
+  fabric port registers in the far corner were last; not adopted.
+- Flat timing (`make flat-timing` on the extraction of the run at
+  `501c1c4`): setup met at both corners, hold met at slow, and -0.1 ps at
+  fast/func at `u_lane1/u_lane.core_srst_q` D, a path that the top, timing
+  the partition by its fast view, puts at +15.3 ps: the view's scalar hold
+  constraint on `core_srst_n` is 15.4 ps short of what the partition needs
+  in place. Not yet fixed; a hold margin at the partitions' pins in the
+  threshold swaps did not reach that path.
 - The locked bench goal for the replay latency cannot be printed by the
-  sign-off bench, which may not reach inside the design; `make
-  replay-latency` measures it (a 'tool:' row).
+  sign-off bench, which may not reach inside the design (tried again in the
+  run at `501c1c4`); `make replay-latency` measures it (a 'tool:' row).
 - lane_east's scan-shift trace fails its comparison with a scan report that a
   partial rebuild overwrote; its final netlist shifts every chain.
 - The partitions were built before the flow changes to the lanes of
@@ -121,11 +134,14 @@ Open, each listed in `signoff/pending` with the run that gave its figure:
   and no run has yet checked; no clean `make signoff` has been run, and its
   five-hour budget is not met on this machine today (the top's detailed
   route alone takes three hours on eleven threads).
-- The eco stage's routing of only the touched nets works but is slow: on
-  lane_north an iteration over thousands of held nets took longer than a
-  full pass (`runs/calmar_ll_eco.rst`). The top's eco stage therefore
-  repairs setup by threshold-voltage swaps only, which need no routing, and
-  leaves hold and slew unrepaired.
+- The top's eco stage repairs setup and hold by threshold-voltage swaps,
+  which need no routing; it adds no cells, since routing only the touched
+  nets took longer than a full pass of the router over thousands of held
+  nets (`runs/calmar_ll_eco.rst`).
+- A new build from the RTL of `2330951` with the kept word count and the
+  flow of this commit reached global routing in a build folder of its own
+  with setup at -46.8 ps (the sixth build: -14.3 ps), its worst paths into
+  the enables of replay-queue clock gates; not yet traced, not routed.
 - Mutants that survive: in the top's bench a start-position select in
   `replay_queue` whose two inputs are equal whenever it is used (the argument
   is in `doc/verification.rst`) and a read-pointer decode bit of the elastic
