@@ -64,10 +64,10 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | sixth route, flat (`make clock-tree-calmar_ll` on the whole run's extraction): 502.5 ps and 131.9 ps skew at SS func (489.6 and 118.9 ps in shift), 320.9 and 90.3 ps at FF; the partitions' registers arrive latest (460.0 to 502.5 ps), the top's earliest (370.7 ps); tx_clk 305.7 and 75.8 ps | insertion met; skew open at SS |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.4% of 53,898 (own script, final layouts; the top's sixth route) | met |
+| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.4% of 53,898 (own script, final layouts; the top's sixth route after the eco of `def228c`; the hold swaps since only slow cells down) | met |
 | starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.0% at placement, 52.8% at the end of the sixth route (own script); channels 10.22 and 9.98 um | met |
 | outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip (sixth build's whole run); partitions 4,980.53 um2 | met |
-| static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
+| static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run started at `501c1c4` against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
@@ -117,8 +117,8 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   median at the placement estimate, but the far one came out later and the
   fabric port registers in the far corner were last; not adopted.
 - Flat timing (`make flat-timing` on the extraction of the run at
-  `501c1c4`): setup met at both corners, hold met at slow, and -0.1 ps at
-  fast/func at `u_lane1/u_lane.core_srst_q` D, a path that the top, timing
+  `501c1c4`): setup met at both corners in both modes, hold met at slow, and
+  -0.1 ps at fast in both modes at `u_lane1/u_lane.core_srst_q` D, a path that the top, timing
   the partition by its fast view, puts at +15.3 ps: the view's scalar hold
   constraint on `core_srst_n` is 15.4 ps short of what the partition needs
   in place. Not yet fixed; a hold margin at the partitions' pins in the
