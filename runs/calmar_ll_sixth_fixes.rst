@@ -146,7 +146,7 @@ Tree experiment: partitions hung by offset, no padding (not adopted)
 --------------------------------------------------------------------
 
 A tree stage was tried from a new placement (RTL of ``2330951`` with the
-kept word count, flow of this commit) that takes the partitions' core_clk
+kept word count, flow of ``501c1c4`` with a tree stage of its own) that takes the partitions' core_clk
 pins off before the tree, hangs each on the tree net whose arrival plus a
 chain of BUFx12 buffers 40 um apart comes closest to the top registers'
 median (405.7 ps) less the partition's latency (196.4 ps at SS by its view),

@@ -139,7 +139,7 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   nets took longer than a full pass of the router over thousands of held
   nets (`runs/calmar_ll_eco.rst`).
 - A new build from the RTL of `2330951` with the kept word count and the
-  flow of this commit reached global routing in a build folder of its own
+  flow of `49cd961` reached global routing in a build folder of its own
   with setup at -46.8 ps (the sixth build: -14.3 ps), its worst paths into
   the enables of replay-queue clock gates; not yet traced, not routed.
 - Mutants that survive: in the top's bench a start-position select in
