@@ -249,8 +249,11 @@ set repair_mode [expr {[info exists ::env(FLOW_ECO_REPAIR)] ? $::env(FLOW_ECO_RE
 # A cell on a failing hold path is taken one flavour slower (SLVT to LVT, LVT
 # to RVT), launching register included, where the path's hold slack grows and
 # every setup path through the cell keeps the margin at the slow corner, until
-# the path has the hold margin. The footprint and pins stay, so no net is
-# routed again.
+# the path has the hold margin: 2 ps, and 18 ps into a partition's pin. A
+# partition's fast view holds each input to a scalar constraint, and flat
+# timing of the sixth build read u_lane1's core reset register at -0.1 ps
+# where the top's timing of the view gave +15.3 ps. The footprint and pins
+# stay, so no net is routed again.
 proc slower_flavour {master} {
   foreach {from to} {SL L L R} {
     if {[regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} {
@@ -300,34 +303,51 @@ proc setup_slack_around {scene inst} {
   return $worst
 }
 
-proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps} {
+proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps partition_margin_ps partitions} {
   set swaps 0
   for {set round 1} {$round <= 10} {incr round} {
     # path ends live only until the next search: take the pins first
     set ends {}
-    foreach path_end [find_timing_paths {*}[scene_args $hold_scene] -path_delay min -slack_max $hold_margin_ps \
-                        -group_path_count 1000 -endpoint_path_count 1] {
-      set cells {}
-      foreach pin [[$path_end path] pins] {
-        if {![get_property $pin is_port]} {
-          set cell [get_cells -of_objects $pin]
-          if {[lsearch -exact $cells $cell] < 0} {
-            lappend cells $cell
+    set partition_pins [get_pins -quiet -of_objects \
+      [get_cells -quiet -filter "[join [lmap name $partitions {string cat "ref_name == $name"}] { || }]"] -filter "direction == input"]
+    set searches [list [list {} $hold_margin_ps]]
+    if {[llength $partition_pins]} {
+      lappend searches [list [list -to $partition_pins] $partition_margin_ps]
+    }
+    foreach search $searches {
+      lassign $search to margin
+      foreach path_end [find_timing_paths {*}[scene_args $hold_scene] -path_delay min {*}$to -slack_max $margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+        set cells {}
+        foreach pin [[$path_end path] pins] {
+          if {![get_property $pin is_port]} {
+            set cell [get_cells -of_objects $pin]
+            if {[lsearch -exact $cells $cell] < 0} {
+              lappend cells $cell
+            }
           }
         }
+        set end_pin [$path_end pin]
+        set end_margin $hold_margin_ps
+        if {![get_property $end_pin is_port] &&
+            [get_property [get_cells -of_objects $end_pin] ref_name] in $partitions} {
+          set end_margin $partition_margin_ps
+        }
+        if {[$path_end slack] * 1e12 < $end_margin} {
+          lappend ends [list $end_pin [expr {[$path_end slack] * 1e12}] $cells $end_margin]
+        }
       }
-      lappend ends [list [$path_end pin] [expr {[$path_end slack] * 1e12}] $cells]
     }
     if {![llength $ends]} {
       break
     }
     set progress 0
     foreach end $ends {
-      lassign $end end_pin slack cells
+      lassign $end end_pin slack cells margin
       set slack [hold_slack_at $hold_scene $end_pin]
       set end_cell [get_cells -of_objects $end_pin]
       foreach cell $cells {
-        if {$slack >= $hold_margin_ps} {
+        if {$slack >= $margin} {
           break
         }
         if {$cell eq $end_cell} {
@@ -380,7 +400,7 @@ if {$repair_mode eq "vt"} {
       repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
     }
     if {$hold_failing} {
-      set hold_swaps [repair_hold_by_vt fast slow 5 2]
+      set hold_swaps [repair_hold_by_vt fast slow 5 2 18 {lane_east lane_north}]
       puts "eco: hold repaired by $hold_swaps threshold-voltage swaps"
     }
     foreach pair $detached {
