@@ -283,7 +283,7 @@ hold repair where no tree is built.
      - 53,756 at global routing
      - 52.4% at the floorplan
    * - eco-top6b
-     - dr-top6 through the eco stage of b49358e (54 threshold swaps for setup, 13 for hold), finishing and the stream merge of ``flow/gds_merge.py`` (``calmar_ll_sixth_fixes.rst``); whole sign-off run started at 501c1c4: SIGNOFF OPEN, 25 passed
+     - dr-top6 through the eco stage of 7e20c25 (54 threshold swaps for setup, 14 for hold, one of them into a partition's pin), finishing and the stream merge of ``flow/gds_merge.py`` (``calmar_ll_sixth_fixes.rst``); whole sign-off runs started at 501c1c4 (eco of b49358e) and 7e20c25: SIGNOFF OPEN, 25 passed
      - GDS
      - +5.0 ps (extracted, sign-off)
      - 0

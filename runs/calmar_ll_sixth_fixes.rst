@@ -68,18 +68,31 @@ and pins stay, so the wires stay. The stage's own lines on the sixth route:
 
 The stage took 11 minutes on two threads (extraction 3 of them); finishing 5
 and the GDS 1. The whole run started at ``501c1c4`` on this layout: slack 42
-of 42 items, setup +5.0 ps, hold +1.8 ps.
+of 42 items, setup +5.0 ps, hold +1.8 ps; the same in the run started at
+``7e20c25`` on the layout of the stage's last version (below), SIGNOFF OPEN
+with 25 checks passed.
 
 Flat timing on that run's extraction (``make flat-timing``) then found one
 hold miss that the top's view of the partitions does not see:
-``u_lane1/u_lane.core_srst_q`` D at -0.1 ps (FF, func), fed from the top's
-``lane_core_srst_n_q[1]`` through one inverter. The top, timing the
-partition by its fast view, puts the same path at +15.3 ps: the view holds
-the pin ``core_srst_n`` to a scalar hold constraint of 63.5 ps after the
+``u_lane1/u_lane.core_srst_q`` D at -0.1 ps (FF, both modes), fed from the
+top's ``lane_core_srst_n_q[1]`` through one inverter. The top, timing the
+partition by its fast view, put the same path at +15.3 ps: the view holds the
+pin ``core_srst_n`` to a scalar hold constraint of 63.5 ps after the
 partition's clock pin, 15.4 ps less than the partition's own tree and input
-path need in place. A 5 ps hold margin at partition pins in the threshold
-swaps (tried at ``49cd961``) swapped seven more cells, none on that path,
-and was taken back (``8e4685a``).
+path need in place. A 5 ps hold margin at every macro pin (tried at
+``49cd961``) swapped seven more cells, none on that path, and was taken back
+(``8e4685a``). The stage now searches the paths into the partitions' pins
+on their own and repairs them to 18 ps (``7e20c25``): on the sixth route one
+path, whose launching register went from LVT to RVT:
+
+.. code-block:: text
+
+   eco: hold at u_lane1/core_srst_n from 15.3 to 22.4 ps: lane_core_srst_n_q[1]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R (setup through it 406.6 ps)
+   eco: hold repaired by 14 threshold-voltage swaps
+
+Flat timing on the extraction of the whole run started at ``7e20c25`` then
+met setup and hold at both corners in both modes: hold +2.0 ps at FF, +8.0
+ps at SS; setup +5.0 ps (SS, func) and +120.5 ps (SS, shift).
 
 rtl: a register that never leaves its reset value
 -------------------------------------------------

@@ -39,9 +39,9 @@ and the sign-off command's equivalence checks pass on it. lane_east's whole run 
 `2330951`, built to global routing by the flow of `158c6d0` to `8d45afe`,
 routed in detail by the flow of `8d45afe`, then repaired by threshold-voltage
 swaps for setup and hold, finished and streamed to GDS by the eco, finishing
-and GDS stages of `b49358e` (`runs/calmar_ll_gr6.rst`, `runs/calmar_ll_eco.rst`,
+and GDS stages of `7e20c25` (`runs/calmar_ll_gr6.rst`, `runs/calmar_ll_eco.rst`,
 `runs/calmar_ll_sixth_fixes.rst`). Its whole sign-off run (with `--record`)
-was started at `501c1c4`; the own checks read that run's extraction. Both
+was started at `7e20c25`; the own checks read that run's extraction. Both
 partitions' whole runs were repeated at `ef9febb` on their unchanged layouts. Earlier top builds (the fifth route, whose whole run
 is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs/README.rst lists the runs.
 
@@ -56,10 +56,10 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 48,989 (RTL of `2330951` with the register-keeping synthesis hook) | met, 3.9% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | the top's final netlist (sixth route after the eco of `b49358e`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
+| scan shift through every chain | no wrong bit | the top's final netlist (sixth route after the eco of `7e20c25`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, among them lvs, drc, levels and slack (setup +5.0 ps, hold +1.8 ps); open rtl, clocks, electrical, goals (whole run with `--record` of the sixth build, started at `501c1c4`) | open |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, among them lvs, drc, levels and slack (setup +5.0 ps, hold +1.8 ps); open rtl, clocks, electrical, goals (whole run with `--record` of the sixth build, started at `7e20c25`) | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | sixth route, flat (`make clock-tree-calmar_ll` on the whole run's extraction): 502.5 ps and 131.9 ps skew at SS func (489.6 and 118.9 ps in shift), 320.9 and 90.3 ps at FF; the partitions' registers arrive latest (460.0 to 502.5 ps), the top's earliest (370.7 ps); tx_clk 305.7 and 75.8 ps | insertion met; skew open at SS |
@@ -67,7 +67,7 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.4% of 53,898 (own script, final layouts; the top's sixth route after the eco of `def228c`; the hold swaps since only slow cells down) | met |
 | starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.0% at placement, 52.8% at the end of the sixth route (own script); channels 10.22 and 9.98 um | met |
 | outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip (sixth build's whole run); partitions 4,980.53 um2 | met |
-| static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run started at `501c1c4` against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
+| static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run started at `7e20c25` against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
@@ -79,10 +79,12 @@ self-checking testbench with its link partner and reference model (every run
 passes at RTL at ten seeds and on both partitions' netlists), coverage and
 mutants in CI, the per-mode constraints at both levels, the flow of every
 stage, the hand-off views (`make handoff` and `make gray-report` ran to their
-end on the fifth route and both partitions with the constraints of
-`6daeca2`; `doc/integration.rst`), and both partitions through GDS and whole
+end on the sixth route after the eco of `7e20c25` and on both partitions,
+`doc/integration.rst`: every mode's constraints read cleanly with no
+unconstrained endpoint, and the 16 Gray pointer buses of the macro are within
+150 ps of spread and 700 ps from launch in both modes at SS and FF), and both partitions through GDS and whole
 sign-off runs, both signed off. At the top, in the sixth build's whole run
-(started at `501c1c4`): lvs and drc (the stream merge now keeps the top's own
+(started at `7e20c25`): lvs and drc (the stream merge now keeps the top's own
 vias apart from the partitions' vias of the same names, `flow/gds_merge.py`),
 levels, slack (setup and hold met at every corner in both modes after the eco
 stage's threshold swaps), parasitics (every loaded net extracted, the PHY
@@ -90,8 +92,11 @@ nets through their port buffers), port buffers, static IR drop, macros,
 placement, power grid, structure, equivalence, crossings, bench, coverage,
 mutants, gate-level simulation, routing, constraints and exceptions. The
 replay latency is 14 core cycles (own check), scan shifts through all 40
-chains of the top's final netlist with no wrong bit, and flat setup is met at
-both corners.
+chains of the top's final netlist with no wrong bit, and flat timing
+(`make flat-timing` on that run's extraction) meets setup and hold at both
+corners in both modes (hold +2.0 ps at FF), after the eco stage's threshold
+swaps took the one path into a partition that the partition's timing view
+reads 15 ps too kindly (`u_lane1`'s core reset) to 18 ps.
 
 Open, each listed in `signoff/pending` with the run that gave its figure
 (causes and fixes in `runs/calmar_ll_sixth_fixes.rst`):
@@ -116,16 +121,9 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   own latency brought three of the four within 45 ps of the registers'
   median at the placement estimate, but the far one came out later and the
   fabric port registers in the far corner were last; not adopted.
-- Flat timing (`make flat-timing` on the extraction of the run at
-  `501c1c4`): setup met at both corners in both modes, hold met at slow, and
-  -0.1 ps at fast in both modes at `u_lane1/u_lane.core_srst_q` D, a path that the top, timing
-  the partition by its fast view, puts at +15.3 ps: the view's scalar hold
-  constraint on `core_srst_n` is 15.4 ps short of what the partition needs
-  in place. Not yet fixed; a hold margin at the partitions' pins in the
-  threshold swaps did not reach that path.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
-  run at `501c1c4`); `make replay-latency` measures it (a 'tool:' row).
+  runs at `501c1c4` and `7e20c25`); `make replay-latency` measures it (a 'tool:' row).
 - lane_east's scan-shift trace fails its comparison with a scan report that a
   partial rebuild overwrote; its final netlist shifts every chain.
 - The partitions were built before the flow changes to the lanes of
