@@ -8,11 +8,16 @@ layer logic. The chip places it whole. The partitions are delivered as
 separate views as well, so that their timing and layout can be checked on
 their own, but they are never placed outside the macro.
 
-The floorplan is still changing. The partitions are being set back from the
-notch edges by a strip of PHY port buffers, and every ``fab_`` port gets one
-port register. Dimensions, pin positions and timing must therefore be read
-from the generated views of the release at hand. Each figure quoted here
-names the layout or run that it was read from.
+The floorplan is still changing. In the sixth route the partitions are set
+back from the notch edges by a strip of PHY port buffers, and every ``fab_``
+port meets one port register. Dimensions, pin positions and timing must
+therefore be read from the generated views of the release at hand. Each
+figure quoted here names the layout or run that it was read from; most were
+read on the fifth route. The views were written again on the sixth route
+(after the eco stage of ``7e20c25``; its GDS extent is 305.694 x 362.633 um,
+every mode's constraints read cleanly with no unconstrained endpoint, and the
+Gray bus report passes), and the fifth route's figures below were not yet
+compared with them.
 
 Views
 -----
