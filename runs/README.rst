@@ -312,6 +312,26 @@ hold repair where no tree is built.
      - not routed
      - 49,028 synthesized; 1,070 hold buffers at the tree (e2b 1,154)
      - 52% at the floorplan
+   * - gr-e3
+     - gr-e2's placement through a tree stage that lowers the clock gates whose subtrees hold buffers alone (``calmar_ll_gate_lowering.rst``)
+     - global route
+     - -39.3 ps (-69.4 ps after the tree); slow corner alone, outside make
+     - -1,038.4 ps
+     - +5.1 ps (slow; fast not loaded)
+     - 0
+     - not routed
+     - 466 hold buffers at the tree (slow corner only)
+     - 52% at the floorplan
+   * - gr-e4
+     - the same with inverter pairs taken out too: 199 gates in 885 copies, 1,714 buffers ahead of them; the committed tree stage (``calmar_ll_gate_lowering.rst``), through make
+     - global route
+     - +0.2 ps (-51.8 ps after the tree)
+     - 0
+     - +3.8 ps (fast)
+     - 0
+     - not routed
+     - 56,028 at global routing; 1,383 hold buffers at the tree
+     - 52% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

@@ -452,3 +452,200 @@ proc pad_clock_sinks {port block_latency skew} {
     $port $earliest $latest $count $low]
   return $count
 }
+
+# Clock gates lowered
+# The tree builder gives each clock gate a subtree of its own and hangs the
+# gate early by that subtree's delay: an entry gate of the replay queue with
+# 12 registers had four buffers below it and its clock pin 90 ps ahead of its
+# registers (placement estimates), and the check on the gate's enable lost
+# those 90 ps against an enable launched by a free register. For a gate whose
+# subtree holds only buffers and inverter pairs and at most max_sinks
+# registers, the subtree is taken out and its registers are split by place
+# (at most group_limit registers within group_span DBU a group); each group
+# gets a copy of the gate (same clock, enable and test enable) at its centre,
+# sized for it, driving it directly. The delay so saved goes ahead of each
+# copy's clock pin as up to max_front buffers of about step ps each, so that
+# the registers keep their arrival and the gate's clock pin comes later by
+# that much. This runs after the tree's balance, which would take the saved
+# delay out again. On the placement of the RTL with the kept word count,
+# global routing read +0.2 ps of setup with it against -46.8 ps without; the
+# tree stage's hold repair put in 1,383 buffers against 1,070.
+
+proc clock_gate_sinks {inst} {
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    return {}
+  }
+  # inverters come in pairs on the way to a register; a register behind an
+  # odd number of them keeps the gate as built
+  set sinks {}
+  set buffers {}
+  set todo [list [list $gclk 0]]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net odd
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {CKINV*} $master]} {
+        lappend buffers $load
+        set out [[$load findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend todo [list $out [expr {[string match {BUF*} $master] ? $odd : !$odd}]]
+        }
+      } elseif {[string match {ICG*} $master] || $odd} {
+        return {}
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+proc clock_mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+# Bisect a list of {x y item} along the longer side of its box until each
+# group spans at most max_span (DBU) and holds at most limit items.
+proc clock_bisect {items limit max_span} {
+  set groups [list $items]
+  set done {}
+  while {[llength $groups]} {
+    set group [lindex $groups 0]
+    set groups [lrange $groups 1 end]
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] <= 1 || ([llength $group] <= $limit && $dx + $dy <= $max_span)} {
+      lappend done $group
+      continue
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $done
+}
+
+proc lower_clock_gates {max_sinks group_limit group_span max_front step front_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  report_worst_slack -max
+  set lowered {}
+  foreach inst [$block getInsts] {
+    if {![string match {ICG*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set found [clock_gate_sinks $inst]
+    if {[llength $found] == 0} {
+      continue
+    }
+    lassign $found sinks buffers
+    if {[llength $sinks] == 0 || [llength $sinks] > $max_sinks || [llength $buffers] == 0} {
+      continue
+    }
+    set clk_pin [get_pins [$inst getName]/CLK]
+    set before [expr {[clock_mean_arrival $sinks] - [get_property $clk_pin arrival_max_rise]}]
+    lappend lowered [list $inst $sinks $buffers $before]
+  }
+  # take the subtrees out, one copy of the gate a group
+  set copies {}
+  foreach item $lowered {
+    lassign $item inst sinks buffers before
+    set gclk [[$inst findITerm GCLK] getNet]
+    set nets {}
+    foreach buffer $buffers {
+      set out [[$buffer findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+      }
+    }
+    foreach sink $sinks {
+      $sink disconnect
+    }
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    set items [lmap sink $sinks {list {*}[[$sink getInst] getLocation] $sink}]
+    set index 0
+    foreach group [clock_bisect $items $group_limit $group_span] {
+      if {$index == 0} {
+        set gate $inst
+        set net $gclk
+      } else {
+        set name "[$inst getName]_low$index"
+        set gate [odb::dbInst_create $block [$inst getMaster] $name]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member x y sink
+        $sink connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set size [llength $group]
+      $gate swapMaster [$db findMaster [expr {$size <= 4 ? "ICGx1_ASAP7_75t_R" : $size <= 12 ? "ICGx2_ASAP7_75t_R" : "ICGx4_ASAP7_75t_R"}]]
+      $gate setLocation [expr {$sum_x / $size}] [expr {$sum_y / $size}]
+      $gate setPlacementStatus PLACED
+      lappend copies [list $gate [lmap member $group {lindex $member 2}] $before [$inst getName]]
+      incr index
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  # the saved delay goes ahead of each copy's clock pin
+  set master [$db findMaster $front_master]
+  set fronts 0
+  foreach item $copies {
+    lassign $item gate sinks before original
+    set clk_pin [get_pins [$gate getName]/CLK]
+    set after [expr {[clock_mean_arrival $sinks] - [get_property $clk_pin arrival_max_rise]}]
+    set count [expr {max(0, min($max_front, int(floor(($before - $after) / $step + 0.5))))}]
+    puts [format "clock_tree: %s lowered from %s, %d registers, %.1f ps to its registers before, %.1f after, %d ahead" \
+      [$gate getName] $original [llength $sinks] $before $after $count]
+    set clk [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set index 0
+      while {[$block findInst "clkgate_front_$index"] ne "NULL" || [$block findNet "clknet_gate_front_$index"] ne "NULL"} {
+        incr index
+      }
+      set feed [$clk getNet]
+      set buffer [odb::dbInst_create $block $master "clkgate_front_$index"]
+      set net [odb::dbNet_create $block "clknet_gate_front_$index"]
+      $net setSigType CLOCK
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $feed
+      $clk disconnect
+      $clk connect $net
+      [$buffer findITerm Y] connect $net
+      incr fronts
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  puts "clock_tree: [llength $lowered] clock gates lowered into [llength $copies] copies, $fronts buffers ahead of them"
+  return [llength $lowered]
+}

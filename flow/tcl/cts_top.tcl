@@ -177,6 +177,16 @@ foreach port {core_clk tx_clk} {
   report_clock_flat $port $block_latency
 }
 
+# clock gates lowered (see lower_clock_gates in clock_tree.tcl): gates of at
+# most 80 registers drive groups of at most eight within 15 um directly, and
+# up to three BUFx4 (about 30 ps each at the slow corner) go ahead of each
+# copy's clock pin
+estimate_parasitics -placement
+lower_clock_gates 80 8 15000 3 30 BUFx4_ASAP7_75t_L
+foreach port {core_clk tx_clk} {
+  report_clock_flat $port $block_latency
+}
+
 estimate_parasitics -placement
 report_stage cts_tree
 save_stage cts_tree

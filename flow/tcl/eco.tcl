@@ -396,8 +396,20 @@ if {$repair_mode eq "vt"} {
       }
     }
     global_route -start_incremental
+    # A cell of a family that the flow keeps out of use (the hold repair's
+    # HB delay cells) has no allowed twin of another threshold, and the
+    # swap then took a cell of another family (HB4xp67 to BUFx4 on the
+    # seventh build): such cells are held out of the setup swaps.
+    set held [get_cells -quiet -filter "ref_name =~ *x1p*_ASAP7* || ref_name =~ *xp*_ASAP7* || ref_name =~ DFFHQx4_ASAP7*"]
+    if {[llength $held]} {
+      set_dont_touch $held
+    }
+    puts "eco: [llength $held] cells of families out of use held out of the setup swaps"
     if {$setup_failing} {
       repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_last_gasp -max_utilization 90
+    }
+    if {[llength $held]} {
+      unset_dont_touch $held
     }
     if {$hold_failing} {
       set hold_swaps [repair_hold_by_vt fast slow 5 2 18 {lane_east lane_north}]
