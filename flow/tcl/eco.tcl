@@ -303,6 +303,20 @@ proc setup_slack_around {scene inst} {
   return $worst
 }
 
+# A cell that drives a clock net (a tree buffer or a clock gate) moves the
+# clock of every register below it, which no setup search through the cell
+# sees: the seventh build's hold swaps took tree buffers down to the level
+# above the leaves. Such cells are never swapped for hold.
+proc clock_network_cell {cell} {
+  set inst [sta::sta_to_db_inst $cell]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps partition_margin_ps partitions} {
   set swaps 0
   for {set round 1} {$round <= 10} {incr round} {
@@ -351,6 +365,9 @@ proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps pa
           break
         }
         if {$cell eq $end_cell} {
+          continue
+        }
+        if {[clock_network_cell $cell]} {
           continue
         }
         set old [get_property $cell ref_name]
