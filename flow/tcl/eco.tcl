@@ -305,8 +305,9 @@ proc setup_slack_around {scene inst} {
 
 # A cell that drives a clock net (a tree buffer or a clock gate) moves the
 # clock of every register below it, which no setup search through the cell
-# sees: the seventh build's hold swaps took tree buffers down to the level
-# above the leaves. Such cells are never swapped for hold.
+# sees. Such a cell is swapped for hold only where the paths launched by the
+# registers below it keep the setup margin and the paths into them the hold
+# margin (or, where they miss already, get no worse).
 proc clock_network_cell {cell} {
   set inst [sta::sta_to_db_inst $cell]
   foreach iterm [$inst getITerms] {
@@ -315,6 +316,64 @@ proc clock_network_cell {cell} {
     }
   }
   return 0
+}
+
+# clock pins and data inputs of the sinks below a clock cell
+proc clock_cell_sinks {cell} {
+  set clock_pins {}
+  set data_pins {}
+  set todo {}
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend todo [$iterm getNet]
+    }
+  }
+  set seen 0
+  while {[llength $todo] && $seen < 10000} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    incr seen
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend todo [$out getNet]
+          }
+        }
+        continue
+      }
+      lappend clock_pins {*}[get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal] && $other ne $iterm && [$other getNet] ne "NULL"} {
+          lappend data_pins {*}[get_pins -quiet "[$inst getName]/[[$other getMTerm] getName]"]
+        }
+      }
+    }
+  }
+  return [list $clock_pins $data_pins]
+}
+
+# worst setup of the paths launched below a clock cell, worst hold into it
+proc clock_cell_margins {setup_scene hold_scene sinks} {
+  lassign $sinks clock_pins data_pins
+  set setup 1e6
+  set hold 1e6
+  if {[llength $clock_pins]} {
+    foreach path_end [find_timing_paths {*}[scene_args $setup_scene] -path_delay max -from $clock_pins -group_path_count 1] {
+      set setup [expr {min($setup, [$path_end slack] * 1e12)}]
+    }
+  }
+  if {[llength $data_pins]} {
+    foreach path_end [find_timing_paths {*}[scene_args $hold_scene] -path_delay min -to $data_pins -group_path_count 1] {
+      set hold [expr {min($hold, [$path_end slack] * 1e12)}]
+    }
+  }
+  return [list $setup $hold]
 }
 
 proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps partition_margin_ps partitions} {
@@ -367,18 +426,27 @@ proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps pa
         if {$cell eq $end_cell} {
           continue
         }
-        if {[clock_network_cell $cell]} {
-          continue
-        }
         set old [get_property $cell ref_name]
         set new [slower_flavour $old]
         if {$new eq "" || [llength [get_lib_cells -quiet */$new]] == 0} {
           continue
         }
+        set clock_cell [clock_network_cell $cell]
+        if {$clock_cell} {
+          set sinks [clock_cell_sinks $cell]
+          lassign [clock_cell_margins $setup_scene $hold_scene $sinks] setup_before hold_before
+        }
         replace_cell $cell [lindex [get_lib_cells */$new] 0]
         set new_slack [hold_slack_at $hold_scene $end_pin]
-        set setup [setup_slack_around $setup_scene $cell]
-        if {$new_slack > $slack + 0.05 && $setup >= $setup_margin_ps} {
+        if {$clock_cell} {
+          lassign [clock_cell_margins $setup_scene $hold_scene $sinks] setup hold_after
+          set keeps [expr {$setup >= min($setup_margin_ps, $setup_before) &&
+                           $hold_after >= min($hold_margin_ps, $hold_before)}]
+        } else {
+          set setup [setup_slack_around $setup_scene $cell]
+          set keeps [expr {$setup >= $setup_margin_ps}]
+        }
+        if {$new_slack > $slack + 0.05 && $keeps} {
           puts [format "eco: hold at %s from %.1f to %.1f ps: %s from %s to %s (setup through it %.1f ps)" \
             [get_full_name $end_pin] $slack $new_slack [get_full_name $cell] $old $new $setup]
           set slack $new_slack
