@@ -312,6 +312,16 @@ hold repair where no tree is built.
      - not routed
      - 49,028 synthesized; 1,070 hold buffers at the tree (e2b 1,154)
      - 52% at the floorplan
+   * - dr-top7
+     - the seventh build: gr-e2's global route routed in detail on eight threads (3 h 21 min), eco of adeb853 (43 threshold swaps for setup, 24 for hold, five of them tree buffers), finishing and GDS (``calmar_ll_seventh.rst``); whole run started at adeb853: SIGNOFF FAIL, 24 passed
+     - GDS
+     - +5.9 ps (eco's extraction); sign-off: met in func, -17.3 ps on one shift-mode reset path
+     - -17.3 ps (shift), 0 in func
+     - +2.5 ps (eco, FF)
+     - 0
+     - 0 router markers; drc and lvs pass
+     - 54,361 at global routing
+     - 52% at the floorplan
    * - gr-e3
      - gr-e2's placement through a tree stage that lowers the clock gates whose subtrees hold buffers alone (``calmar_ll_gate_lowering.rst``)
      - global route
@@ -355,5 +365,6 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top6 (the partitions as outlines). The top's whole
+own routing of run dr-top7 (the seventh build, ``calmar_ll_seventh.rst``;
+the partitions as outlines). The top's whole
 sign-off runs are in ``calmar_ll_signoff.rst``.

@@ -15,13 +15,15 @@ with 12 SRAMs.
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints, hand-off scripts and the flow of every level are in. Both
 partitions are routed, written to GDS and signed off (SIGNOFF PASS in whole
-runs, both modes). The top's sixth build (fabric port registers, replay
+runs, both modes). The top's seventh build (fabric port registers, replay
 latency of 14, partitions set back behind a strip of PHY port buffers, wide
-clock gates split by place) is routed clean, repaired for setup and hold by
-threshold-voltage swaps on the routed database and written to GDS; its whole
-sign-off run gives SIGNOFF OPEN (25 checks pass; rtl, clocks, electrical and
-one bench goal fail, each on the pending list), and "Closed and open" lists
-what remains and why.
+clock gates split by place, the kept word count of the destriper) is routed
+clean, repaired for setup and hold by threshold-voltage swaps on the routed
+database and written to GDS; its whole sign-off run gives SIGNOFF FAIL: 24
+checks pass, rtl and electrical now pass too but fail only because their
+pending rows are still listed (removed since), slack misses by 17.3 ps on one
+shift-mode reset path, and clocks (port skew) and one bench goal stay open.
+"Closed and open" lists what remains and why.
 
 ## Targets and results
 
@@ -35,13 +37,18 @@ the whole runs at `938fda9` (lane_east) and `ad94e07` (lane_north) and are in
 `runs/signoff.csv`. Their netlists were synthesized from the lane RTL of
 `3f40ba2`; the one later lane change (`3016b45`) touches only simulation code,
 and the sign-off command's equivalence checks pass on it. lane_east's whole run was repeated at `dcfc644` on the current bench
-(SIGNOFF PASS, figures unchanged). The top's figures come from its sixth build: synthesized from the RTL of
-`2330951`, built to global routing by the flow of `158c6d0` to `8d45afe`,
-routed in detail by the flow of `8d45afe`, then repaired by threshold-voltage
-swaps for setup and hold, finished and streamed to GDS by the eco, finishing
-and GDS stages of `7e20c25` (`runs/calmar_ll_gr6.rst`, `runs/calmar_ll_eco.rst`,
-`runs/calmar_ll_sixth_fixes.rst`). Its whole sign-off run (with `--record`)
-was started at `7e20c25`; the own checks read that run's extraction. Both
+(SIGNOFF PASS, figures unchanged). The top's sign-off figures come from its seventh build: synthesized from the
+RTL of `2330951` with the hook that keeps the destriper's word count, built
+to global routing and routed in detail by the flow of `4d8a4c4`, then
+repaired by threshold-voltage swaps, finished and streamed to GDS by the eco,
+finishing and GDS stages of `adeb853` (`runs/calmar_ll_seventh.rst`). Its
+whole sign-off run (with `--record`) was started at `adeb853`. Rows of the
+table below that name the sixth build come from that build (routed by the
+flow of `8d45afe`, eco of `7e20c25`, whole run started at `7e20c25`, own
+checks on that run's extraction; `runs/calmar_ll_sixth_fixes.rst`). The tree
+stage committed after the seventh build's tree (clock gates lowered,
+`runs/calmar_ll_gate_lowering.rst`) and the flow's reset constraint of this
+commit are not in any routed build. Both
 partitions' whole runs were repeated at `ef9febb` on their unchanged layouts. Earlier top builds (the fifth route, whose whole run
 is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs/README.rst lists the runs.
 
@@ -59,7 +66,7 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | scan shift through every chain | no wrong bit | the top's final netlist (sixth route after the eco of `7e20c25`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed, among them lvs, drc, levels and slack (setup +5.0 ps, hold +1.8 ps); open rtl, clocks, electrical, goals (whole run with `--record` of the sixth build, started at `7e20c25`) | open |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, among them lvs, drc, levels, parasitics, port buffers and clock slew; rtl and electrical met but failed for their stale pending rows (removed since); slack -17.3 ps at setup/shift/SS on one reset path; open clocks (port skew 51.9 ps), goals (whole run with `--record` of the seventh build, started at `adeb853`). The sixth build's run at `7e20c25`: SIGNOFF OPEN, 25 passed | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | sixth route, flat (`make clock-tree-calmar_ll` on the whole run's extraction): 502.5 ps and 131.9 ps skew at SS func (489.6 and 118.9 ps in shift), 320.9 and 90.3 ps at FF; the partitions' registers arrive latest (460.0 to 502.5 ps), the top's earliest (370.7 ps); tx_clk 305.7 and 75.8 ps | insertion met; skew open at SS |
@@ -83,8 +90,12 @@ end on the sixth route after the eco of `7e20c25` and on both partitions,
 `doc/integration.rst`: every mode's constraints read cleanly with no
 unconstrained endpoint, and the 16 Gray pointer buses of the macro are within
 150 ps of spread and 700 ps from launch in both modes at SS and FF), and both partitions through GDS and whole
-sign-off runs, both signed off. At the top, in the sixth build's whole run
-(started at `7e20c25`): lvs and drc (the stream merge now keeps the top's own
+sign-off runs, both signed off. At the top, the seventh build's whole run
+(started at `adeb853`) passes rtl (every register's next state proved or
+matched on random cycles, with `u_destriper.words_q` kept), electrical (no
+pin over the slew limit, the long nets from partition outputs buffered by
+the router stage) and clock slew (each SRAM on a leaf buffer of its own). In
+the sixth build's whole run (started at `7e20c25`): lvs and drc (the stream merge now keeps the top's own
 vias apart from the partitions' vias of the same names, `flow/gds_merge.py`),
 levels, slack (setup and hold met at every corner in both modes after the eco
 stage's threshold swaps), parasitics (every loaded net extracted, the PHY
@@ -99,31 +110,39 @@ swaps took the one path into a partition that the partition's timing view
 reads 15 ps too kindly (`u_lane1`'s core reset) to 18 ps.
 
 Open, each listed in `signoff/pending` with the run that gave its figure
-(causes and fixes in `runs/calmar_ll_sixth_fixes.rst`):
-- rtl: 7 of 8,488 registers (`u_destriper.info_end_*`) differ from the RTL,
-  because synthesis dropped `u_destriper.words_q[0]`, which never leaves its
-  reset value, and the check starts the RTL's copy free. The synthesis hook
-  now keeps it, and the synthesized netlist passes the rtl check; the routed
-  layout predates the hook.
-- electrical: one pin at 0.3254 ns against 0.32 ns, at the end of a 124 um
-  net from `u_lane0`'s output pin, which the router stage's `repair_design`
-  leaves alone. The router stage now buffers such partition outputs; the
-  sixth build was routed before that, and the top's eco stage adds no cells.
-- clocks: port skew 72.1 ps at SS on 5 of 321 port registers (limit 44.4
-  ps), behind four delay buffers that the tree stage's padding put ahead of a
-  striper clock gate, and clock slew 72.3 ps at TT on 18 pins (limit 60 ps),
-  on three register leaves that also clock two SRAMs each. The tree stage
-  now gives every SRAM a leaf buffer of its own; the padding stays, since a
-  tree without it (tried, not adopted) spread the arrivals wider.
-- Flat core_clk skew 131.9 ps at SS (limit 100 ps), with the partitions'
-  registers about 90 ps later than the top's: the tree builder puts the
-  partitions on its macro tree. Hanging the partitions' pins early by their
-  own latency brought three of the four within 45 ps of the registers'
-  median at the placement estimate, but the far one came out later and the
-  fabric port registers in the far corner were last; not adopted.
+(causes and fixes in `runs/calmar_ll_seventh.rst`,
+`runs/calmar_ll_gate_lowering.rst` and `runs/calmar_ll_sixth_fixes.rst`):
+- slack: -17.3 ps at SS in shift mode on one path, `core_rst_n` to
+  `lane_core_srst_n_q[1]` through the reset synchronizers' bypass, which
+  exists only in shift mode. The flow's constraints left that path
+  unconstrained, so no stage repaired it (the sixth build met it by chance);
+  they now hold it to the shift mode's 0.7 ns bound, which needs a new build.
+- Flat timing on the seventh build's extraction (`make flat-timing`) misses
+  setup at slow/func by 22.8 ps at `u_lane1`'s scan input from `scan_in[8]`,
+  through a hold cell inside the partition, where the sign-off run, which
+  times the partition by its view, passes; not yet repaired. The sixth build
+  met flat timing in both modes at both corners.
+- clocks: port skew 51.9 ps at SS and 44.6 ps at TT (limit 44.4 ps) on one
+  of 320 port registers, behind a copy of the striper's clock gate that
+  hangs below four of the tree builder's delay buffers, which the trim step
+  keeps. The tree stage still pads early sinks.
+- Flat core_clk skew 131.9 ps at SS on the sixth route (limit 100 ps), with
+  the partitions' registers about 90 ps later than the top's: the tree
+  builder puts the partitions on its macro tree. Hanging the partitions' pins
+  early by their own latency brought three of the four within 45 ps of the
+  registers' median at the placement estimate, but the far one came out
+  later and the fabric port registers in the far corner were last; not
+  adopted. Not yet measured on the seventh build.
+- The clock-gate enables of the replay queue: the tree builder hung each
+  gate early by its own subtree's delay, which cost the seventh build's
+  placement 47 ps at global routing and left 59 endpoints for the eco's
+  threshold swaps. The tree stage now lowers the gates to the leaf level
+  (+0.2 ps at global routing on the same placement, run gr-e4); that build is
+  not yet routed.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
-  runs at `501c1c4` and `7e20c25`); `make replay-latency` measures it (a 'tool:' row).
+  runs at `501c1c4`, `7e20c25` and `adeb853`); `make replay-latency` measures
+  it (a 'tool:' row).
 - lane_east's scan-shift trace fails its comparison with a scan report that a
   partial rebuild overwrote; its final netlist shifts every chain.
 - The partitions were built before the flow changes to the lanes of
@@ -131,15 +150,16 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   double spacing on their clock trees), which a clean `make signoff` applies
   and no run has yet checked; no clean `make signoff` has been run, and its
   five-hour budget is not met on this machine today (the top's detailed
-  route alone takes three hours on eleven threads).
+  route took 3 h 21 min on eight threads for the seventh build, 2 h 52 min
+  on eleven for the sixth; iteration 0 leaves about 17,000 markers, mostly
+  on M2 at the cells' pins).
 - The top's eco stage repairs setup and hold by threshold-voltage swaps,
   which need no routing; it adds no cells, since routing only the touched
   nets took longer than a full pass of the router over thousands of held
-  nets (`runs/calmar_ll_eco.rst`).
-- A new build from the RTL of `2330951` with the kept word count and the
-  flow of `49cd961` reached global routing in a build folder of its own
-  with setup at -46.8 ps (the sixth build: -14.3 ps), its worst paths into
-  the enables of replay-queue clock gates; not yet traced, not routed.
+  nets (`runs/calmar_ll_eco.rst`). Tree buffers are swapped for hold only
+  where the paths below them keep their margins.
+- The scan-shift, SLVT, utilization, IR and flat clock figures in the table
+  are the sixth build's; the own checks were not all rerun on the seventh.
 - Mutants that survive: in the top's bench a start-position select in
   `replay_queue` whose two inputs are equal whenever it is used (the argument
   is in `doc/verification.rst`) and a read-pointer decode bit of the elastic
