@@ -69,10 +69,10 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, among them lvs, drc, levels, parasitics, port buffers and clock slew; rtl and electrical met but failed for their stale pending rows (removed since); slack -17.3 ps at setup/shift/SS on one reset path; open clocks (port skew 51.9 ps), goals (whole run with `--record` of the seventh build, started at `adeb853`). The sixth build's run at `7e20c25`: SIGNOFF OPEN, 25 passed | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | sixth route, flat (`make clock-tree-calmar_ll` on the whole run's extraction): 502.5 ps and 131.9 ps skew at SS func (489.6 and 118.9 ps in shift), 320.9 and 90.3 ps at FF; the partitions' registers arrive latest (460.0 to 502.5 ps), the top's earliest (370.7 ps); tx_clk 305.7 and 75.8 ps | insertion met; skew open at SS |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | seventh route, flat (`make clock-tree-calmar_ll` on the extraction of the whole run started at `adeb853`): 504.1 ps and 134.8 ps skew at SS func (491.8 and 102.7 ps in shift), 324.5 and 84.2 ps at FF; u_lane2 and u_lane3 arrive latest (up to 504.1 ps), the replay queue's gated registers earliest (369.2 ps); tx_clk 285.1 and 51.9 ps (sixth route: 131.9 ps skew at SS func) | insertion met; skew open at SS |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.4% of 53,898 (own script, final layouts; the top's sixth route after the eco of `def228c`; the hold swaps since only slow cells down) | met |
-| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.0% at placement, 52.8% at the end of the sixth route (own script); channels 10.22 and 9.98 um | met |
+| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.9% of 54,361 (own script, final layouts; the top's seventh build) | met |
+| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.1% at placement, 52.9% at the end of the seventh build (own script); channels 10.22 and 9.98 um | met |
 | outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip (sixth build's whole run); partitions 4,980.53 um2 | met |
 | static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run started at `7e20c25` against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
@@ -120,19 +120,22 @@ Open, each listed in `signoff/pending` with the run that gave its figure
 - Flat timing on the seventh build's extraction (`make flat-timing`) misses
   setup at slow/func by 22.8 ps at `u_lane1`'s scan input from `scan_in[8]`,
   through a hold cell inside the partition, where the sign-off run, which
-  times the partition by its view, passes; not yet repaired. The sixth build
+  times the partition by its view, passes, and at slow/shift by 17.3 ps on
+  the reset path above; hold holds (+10.9 ps at SS, +2.0 ps at FF) and the
+  fast corner meets setup in both modes. Not yet repaired. The sixth build
   met flat timing in both modes at both corners.
 - clocks: port skew 51.9 ps at SS and 44.6 ps at TT (limit 44.4 ps) on one
   of 320 port registers, behind a copy of the striper's clock gate that
   hangs below four of the tree builder's delay buffers, which the trim step
   keeps. The tree stage still pads early sinks.
-- Flat core_clk skew 131.9 ps at SS on the sixth route (limit 100 ps), with
-  the partitions' registers about 90 ps later than the top's: the tree
-  builder puts the partitions on its macro tree. Hanging the partitions' pins
+- Flat core_clk skew 134.8 ps at SS on the seventh route (131.9 ps on the
+  sixth; limit 100 ps), with the far partitions' registers up to 504.1 ps and
+  the replay queue's gated registers from 369.2 ps: the tree builder puts
+  the partitions on its macro tree. Hanging the partitions' pins
   early by their own latency brought three of the four within 45 ps of the
   registers' median at the placement estimate, but the far one came out
   later and the fabric port registers in the far corner were last; not
-  adopted. Not yet measured on the seventh build.
+  adopted.
 - The clock-gate enables of the replay queue: the tree builder hung each
   gate early by its own subtree's delay, which cost the seventh build's
   placement 47 ps at global routing and left 59 endpoints for the eco's
@@ -158,8 +161,8 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   nets took longer than a full pass of the router over thousands of held
   nets (`runs/calmar_ll_eco.rst`). Tree buffers are swapped for hold only
   where the paths below them keep their margins.
-- The scan-shift, SLVT, utilization, IR and flat clock figures in the table
-  are the sixth build's; the own checks were not all rerun on the seventh.
+- The scan-shift and IR figures in the table are the sixth build's; those two
+  own checks were not rerun on the seventh.
 - Mutants that survive: in the top's bench a start-position select in
   `replay_queue` whose two inputs are equal whenever it is used (the argument
   is in `doc/verification.rst`) and a read-pointer decode bit of the elastic
