@@ -183,7 +183,10 @@ if {$held > 0} {
 global_route -end_incremental -congestion_report_file $build/reports/detail_route_hold.rpt
 estimate_parasitics -global_routing
 report_stage detail_route_repaired
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt]
+# The router writes its markers after each iteration too, which shows where
+# its work lies.
+set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/detail_route_drc.rpt \
+  -drc_report_iter_step 1]
 detailed_route {*}$route_args
 
 # antennas

@@ -7,6 +7,15 @@ set_flow_parasitics
 set_flow_dont_use
 set_flow_derates
 
+# later clocks for the clock gates whose enables miss setup
+# (flow/tcl/gate_skew.tcl), at the placement's estimates; the new buffers are
+# legalized before routing
+source $::env(FLOW_DIR)/tcl/gate_skew.tcl
+estimate_parasitics -placement
+delay_late_gates 3 20 25 BUFx4_ASAP7_75t_L
+detailed_placement
+check_placement -verbose
+
 # layers
 # The top routes on M2 to M7, over the partitions on M6 and M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
