@@ -465,7 +465,8 @@ proc repair_hold_by_vt {hold_scene setup_scene setup_margin_ps hold_margin_ps pa
 }
 
 if {$repair_mode eq "vt"} {
-  if {$setup_failing || $hold_failing} {
+  # The port registers' spread is judged even where setup and hold pass.
+  if {1} {
     # The resizer reports each swap to the global router, which needs its
     # incremental mode for that, and the router then destroys the detailed
     # wire of every net on a swapped cell (167 nets for 54 swaps on the sixth
@@ -500,6 +501,16 @@ if {$repair_mode eq "vt"} {
       set hold_swaps [repair_hold_by_vt fast slow 5 2 18 {lane_east lane_north}]
       puts "eco: hold repaired by $hold_swaps threshold-voltage swaps"
     }
+    # port registers near their clock's mean arrival (flow/tcl/port_skew_vt.tcl):
+    # sign-off's bound is 5% of the period and at least 30 ps; 6 ps are kept
+    # under it, and a clock cell above more than 100 registers is left alone
+    source $::env(FLOW_DIR)/tcl/port_skew_vt.tcl
+    set skew_swaps 0
+    foreach clock_port {core_clk tx_clk pclk} {
+      set bound [expr {max(0.05 * [get_property [get_clocks $clock_port] period], 30.0)}]
+      incr skew_swaps [balance_port_skew_by_vt $clock_port slow fast $bound 6 100 40 5 2]
+    }
+    puts "eco: port skew narrowed by $skew_swaps threshold-voltage swaps"
     foreach pair $detached {
       lassign $pair net wire
       if {[$net getWire] ne "NULL"} {
