@@ -10,8 +10,8 @@ calmar_ll,exceptions,18
 calmar_ll,hold_slack_ns,0.002518
 calmar_ll,max_delays_ns,0.7
 calmar_ll,period_ns,0.8888
-calmar_ll,power_mw,113.617
-calmar_ll,setup_slack_ns,-0.017286
+calmar_ll,power_mw,113.633
+calmar_ll,setup_slack_ns,0.005857
 calmar_ll,synth_cells,49028
 calmar_ll,timed_endpoints,39196
 calmar_ll,wire_length_um,637920
