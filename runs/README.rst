@@ -342,6 +342,46 @@ hold repair where no tree is built.
      - not routed
      - 56,028 at global routing; 1,383 hold buffers at the tree
      - 52% at the floorplan
+   * - eco-7b
+     - the seventh build's routed database through the eco stage of 8113233 (the flow's reset bound; 39 setup, 24 hold and 17 port-register threshold swaps), finishing and GDS (``calmar_ll_seventh.rst``); whole run at 8113233: SIGNOFF FAIL, 26 passed, slack and clocks failing only for their stale pending rows
+     - GDS
+     - +5.9 ps (eco's extraction); sign-off: met in both modes
+     - 0
+     - +2.5 ps (eco, FF)
+     - 0
+     - 0 router markers; drc and lvs pass
+     - 54,361 at global routing
+     - 52% at the floorplan
+   * - gr-e5
+     - gr-e4's tree stage database routed globally with the layer adjustment on M2 raised to 0.5 and on M3 to 0.4 (outside make, both corners, six threads; ``calmar_ll_eighth.rst``); not adopted
+     - global route
+     - -13.6 ps
+     - -277.0 ps
+     - +3.8 ps (fast)
+     - 0; M2 demand -21%, M3 -15%
+     - not routed
+     - as gr-e4
+     - 52% at the floorplan
+   * - gr-e8a
+     - the eighth build: floorplan to global routing through make by the flow of 7fd2f5e (the reset bound of the flow's constraints, clock gates lowered); tree stage -107.8 ps after its repair (``calmar_ll_eighth.rst``)
+     - global route
+     - -65.8 ps
+     - -4,936.4 ps
+     - +4.8 ps (fast)
+     - 0
+     - not routed
+     - 804 hold buffers at the tree
+     - 52% at the floorplan
+   * - gr-e8b
+     - the same tree through the global-route stage of b47709f (956 buffers ahead of 525 clock gates whose enables missed setup)
+     - global route
+     - -60.4 ps
+     - -636.0 ps
+     - +2.7 ps (fast)
+     - 0
+     - routed in detail as dr-top8
+     - 56,643 in the router stage's legalisation
+     - 52% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

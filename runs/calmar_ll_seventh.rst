@@ -101,3 +101,69 @@ Flat timing on the run's extraction (``make flat-timing``): setup -22.8 ps at
 slow/func into ``u_lane1``'s deskew buffer scan input from ``scan_in[8]``
 (the top's wire buffer of 91 ps and a hold cell of 166 ps inside the
 partition), hold +10.9 ps; at fast/func setup +143.3 ps, hold +2.0 ps.
+
+Second eco (8113233)
+--------------------
+
+The eco stage of 8113233 was run again on the seventh build's routed
+database (``detail_route.odb`` of the build above, unchanged), through make
+with the stage's own extraction, then finishing and GDS, on one thread. It
+now reads the flow's constraints of dbd4642, which hold the shift-mode reset
+paths to the 0.7 ns bound, and ends with the port-register step
+(``flow/tcl/port_skew_vt.tcl``). About 10 minutes for extraction and the
+swaps.
+
+.. code-block:: text
+
+   eco_before:          slow setup  -37.6  -1122.7  60    fast hold  -6.0  -33.2  17
+   eco_threshold_swaps: slow setup   +5.9                 fast hold  +2.5
+   port_skew: core_clk: 320 port registers, mean 407.0 ps, widest 69.9 ps from it (u_striper.txl_block[215])
+   port_skew: core_clk: 17 threshold swaps; widest 37.6 ps from the mean of 406.6 ps
+   80 cells changed threshold voltage: 39 for setup, 24 for hold, 17 on port registers' clock paths
+
+The port-register step reads the slow corner's late arrivals (with the 5%
+derate), which put ``txl_block[215]`` 69.9 ps from the mean where sign-off
+read 51.9 ps. Its swaps took 14 BUFx12 tree buffers from LVT to SLVT and
+three clock gates from RVT to LVT, on the ways to ``txl_block[215]`` (the
+striper gate's copy, two buffers below it and the four delay buffers above
+it), ``u_replay_queue.bank_address_q[62]`` (the bank address gate, two
+buffers below it and one delay buffer above), two of tx_control's
+``s1_payload_q`` bits (their gate and three buffers) and ``crc_saved_q[7]``
+(two buffers).
+
+Whole run ``signoff run signoff/calmar_ll.toml -j 6 --record``, at 8113233,
+on cores 9 to 14 beside the eighth build's detailed route, 92 minutes:
+
+.. code-block:: text
+
+   FAIL  slack        fail pending/setup/shift/SS: nothing fails under the pending row calmar_ll:slack:setup/shift/SS: remove the row
+   FAIL  clocks       fail pending/*: nothing fails under the pending row calmar_ll:clocks: remove the row
+   OPEN  goals        error bench_replay_latency_cycles: this run measured no figure bench_replay_latency_cycles [open: tool: ...]
+   SIGNOFF FAIL calmar_ll (not signed off): 26 passed; failed: slack, clocks; open: goals
+   figures: setup_slack_ns=0.005857 hold_slack_ns=0.002518 power_mw=113.63 die_area_um2=1.1085e+05
+
+Slack and clocks hold: setup and hold at every corner in both modes, and the
+port skew of every clock within its bound. They fail only because their
+pending rows were still listed; both rows are removed, and a run of those two
+groups alone at 2b05549 (``--only slack,clocks`` with its own ``--out``, on
+the same database) gives PASS for both (42 of 42 and 22 of 22 items; SIGNOFF
+PARTIAL, as any partial run). Every other check
+passes (drc on 230 of 1,147 windows, lvs, rtl, electrical, parasitics, bench,
+gatesim, mutants and the rest); the replay-latency goal stays a 'tool:' row.
+
+Own checks on the run's extraction:
+
+.. code-block:: text
+
+   make flat-timing          slow/func setup -19.6 ps at u_lane1/...g_entry[16].entry_q[44]/SI (TNS -52.2), hold +8.0
+                             fast/func setup +143.3, hold +2.0; slow/shift setup +22.9, hold +8.0; fast/shift met
+   make clock-tree-calmar_ll core_clk slow/func insertion 504.1 ps, skew 134.9 ps (limit 100); slow/shift 491.8, 102.8; fast met
+   make slvt                 10.0% of 54,361 cells
+   make utilization          52.1% at placement, 52.9% at the end; channels 10.22 and 9.98 um
+   make ir-sum               VDD 1.344%, VSS 1.511% over both levels (limit 3%)
+   make scan-shift-calmar_ll SCAN SHIFT PASS: 40 chains, 1138 shifts at 10 ns, no wrong bit (final netlists)
+
+Flat timing's setup miss is the scan hop from ``scan_in[8]`` into
+``u_lane1`` (the top's wire buffer and a hold cell inside the partition),
+where the partition's view gives a scalar setup constraint that the slow
+input slew at the pin does not reach; the eco stage does not time flat.

@@ -18,12 +18,14 @@ partitions are routed, written to GDS and signed off (SIGNOFF PASS in whole
 runs, both modes). The top's seventh build (fabric port registers, replay
 latency of 14, partitions set back behind a strip of PHY port buffers, wide
 clock gates split by place, the kept word count of the destriper) is routed
-clean, repaired for setup and hold by threshold-voltage swaps on the routed
-database and written to GDS; its whole sign-off run gives SIGNOFF FAIL: 24
-checks pass, rtl and electrical now pass too but fail only because their
-pending rows are still listed (removed since), slack misses by 17.3 ps on one
-shift-mode reset path, and clocks (port skew) and one bench goal stay open.
-"Closed and open" lists what remains and why.
+clean and was repaired a second time on its routed database by the eco stage
+of `8113233`, whose threshold-voltage swaps now also bring the port registers
+near their clock's mean arrival. Its whole sign-off run at `8113233` gives
+SIGNOFF FAIL with 26 checks passed: slack and clocks hold, and fail only
+because their pending rows were still listed (removed since), and one bench
+goal stays open as a fault of the command's reach ('tool:'). The project's
+own flat checks still miss the core_clk skew limit and one setup path into a
+partition. "Closed and open" lists what remains and why.
 
 ## Targets and results
 
@@ -41,14 +43,12 @@ and the sign-off command's equivalence checks pass on it. lane_east's whole run 
 RTL of `2330951` with the hook that keeps the destriper's word count, built
 to global routing and routed in detail by the flow of `4d8a4c4`, then
 repaired by threshold-voltage swaps, finished and streamed to GDS by the eco,
-finishing and GDS stages of `adeb853` (`runs/calmar_ll_seventh.rst`). Its
-whole sign-off run (with `--record`) was started at `adeb853`. Rows of the
-table below that name the sixth build come from that build (routed by the
-flow of `8d45afe`, eco of `7e20c25`, whole run started at `7e20c25`, own
-checks on that run's extraction; `runs/calmar_ll_sixth_fixes.rst`). The tree
-stage committed after the seventh build's tree (clock gates lowered,
-`runs/calmar_ll_gate_lowering.rst`) and the flow's reset constraint of this
-commit are not in any routed build. Both
+finishing and GDS stages of `8113233` (`runs/calmar_ll_seventh.rst`, run
+eco-7b). Its whole sign-off run (with `--record`) and the own checks on that
+run's extraction are at `8113233`. The eighth build (the flow of `8113233`
+from the floorplan on: the reset bound of the flow's constraints, clock gates
+lowered, buffers ahead of the gates whose enables miss setup) is recorded in
+`runs/calmar_ll_eighth.rst`; it is not signed off. Both
 partitions' whole runs were repeated at `ef9febb` on their unchanged layouts. Earlier top builds (the fifth route, whose whole run
 is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs/README.rst lists the runs.
 
@@ -63,18 +63,18 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 48,989 (RTL of `2330951` with the register-keeping synthesis hook) | met, 3.9% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | the top's final netlist (sixth route after the eco of `7e20c25`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
+| scan shift through every chain | no wrong bit | the top's final netlist (seventh build after the eco of `8113233`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, among them lvs, drc, levels, parasitics, port buffers and clock slew; rtl and electrical met but failed for their stale pending rows (removed since); slack -17.3 ps at setup/shift/SS on one reset path; open clocks (port skew 51.9 ps), goals (whole run with `--record` of the seventh build, started at `adeb853`). The sixth build's run at `7e20c25`: SIGNOFF OPEN, 25 passed | open |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, among them lvs, drc, rtl, electrical, levels, parasitics, port buffers and IR; slack (setup and hold at every corner in both modes) and clocks (port skew and clock slew) met, failing only for their stale pending rows (removed since); open goals (whole run with `--record` of the seventh build after the eco of `8113233`, at `8113233`). The same build after the eco of `adeb853`: SIGNOFF FAIL, 24 passed (slack -17.3 ps in shift, port skew 51.9 ps) | open |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | seventh route, flat (`make clock-tree-calmar_ll` on the extraction of the whole run started at `adeb853`): 504.1 ps and 134.8 ps skew at SS func (491.8 and 102.7 ps in shift), 324.5 and 84.2 ps at FF; u_lane2 and u_lane3 arrive latest (up to 504.1 ps), the replay queue's gated registers earliest (369.2 ps); tx_clk 285.1 and 51.9 ps (sixth route: 131.9 ps skew at SS func) | insertion met; skew open at SS |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | seventh build after the eco of `8113233`, flat (`make clock-tree-calmar_ll` on the extraction of its whole run at `8113233`): 504.1 ps and 134.9 ps skew at SS func (491.8 and 102.8 ps in shift); FF, rx_rclk and tx_clk within their targets; u_lane2 and u_lane3 arrive latest, the replay queue's gated registers earliest (after the eco of `adeb853`: 134.8 ps) | insertion met; skew open at SS |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 9.9% of 54,361 (own script, final layouts; the top's seventh build) | met |
-| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.1% at placement, 52.9% at the end of the seventh build (own script); channels 10.22 and 9.98 um | met |
+| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 10.0% of 54,361 (own script, final layouts; the top's seventh build after the eco of `8113233`) | met |
+| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.1% at placement, 52.9% at the end of the seventh build (own script, after the eco of `8113233`); channels 10.22 and 9.98 um | met |
 | outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip (sixth build's whole run); partitions 4,980.53 um2 | met |
-| static IR drop | 3% per rail over both levels | VDD 1.50%, VSS 1.62% (top 1.36% and 1.46% in the sixth build's whole run started at `7e20c25` against its 2%, partitions 0.14% and 0.16%; own script `make ir-sum`) | met |
+| static IR drop | 3% per rail over both levels | VDD 1.344%, VSS 1.511% (top 1.202% and 1.355% in the whole run at `8113233` of the seventh build against its 2%, partitions 0.142% and 0.156%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
@@ -90,62 +90,50 @@ end on the sixth route after the eco of `7e20c25` and on both partitions,
 `doc/integration.rst`: every mode's constraints read cleanly with no
 unconstrained endpoint, and the 16 Gray pointer buses of the macro are within
 150 ps of spread and 700 ps from launch in both modes at SS and FF), and both partitions through GDS and whole
-sign-off runs, both signed off. At the top, the seventh build's whole run
-(started at `adeb853`) passes rtl (every register's next state proved or
-matched on random cycles, with `u_destriper.words_q` kept), electrical (no
-pin over the slew limit, the long nets from partition outputs buffered by
-the router stage) and clock slew (each SRAM on a leaf buffer of its own). In
-the sixth build's whole run (started at `7e20c25`): lvs and drc (the stream merge now keeps the top's own
-vias apart from the partitions' vias of the same names, `flow/gds_merge.py`),
-levels, slack (setup and hold met at every corner in both modes after the eco
-stage's threshold swaps), parasitics (every loaded net extracted, the PHY
-nets through their port buffers), port buffers, static IR drop, macros,
-placement, power grid, structure, equivalence, crossings, bench, coverage,
-mutants, gate-level simulation, routing, constraints and exceptions. The
-replay latency is 14 core cycles (own check), scan shifts through all 40
-chains of the top's final netlist with no wrong bit, and flat timing
-(`make flat-timing` on that run's extraction) meets setup and hold at both
-corners in both modes (hold +2.0 ps at FF), after the eco stage's threshold
-swaps took the one path into a partition that the partition's timing view
-reads 15 ps too kindly (`u_lane1`'s core reset) to 18 ps.
+sign-off runs, both signed off. At the top, the whole run at `8113233` of
+the seventh build after its second eco passes every check but the bench
+goal that the command cannot measure: lvs and drc, rtl (every register's
+next state proved or matched on random cycles), levels, slack (setup and hold
+at every corner in both modes, the shift-mode reset paths included, which
+the flow's constraints now bound), clocks (port skew within 5% of the period
+for every clock after the eco's port-register swaps, clock slew), electrical,
+parasitics (the PHY nets through their port buffers), port buffers, static IR
+drop, macros, placement, power grid, structure, equivalence, crossings,
+bench, coverage, mutants, gate-level simulation, power, constraints and
+exceptions; slack and clocks failed only for their pending rows, which are
+removed. The replay latency is 14 core cycles (own check), and flat timing
+(`make flat-timing` on that run's extraction) meets shift mode at both
+corners and hold everywhere (+2.0 ps at FF).
 
 Open, each listed in `signoff/pending` with the run that gave its figure
-(causes and fixes in `runs/calmar_ll_seventh.rst`,
+(causes and fixes in `runs/calmar_ll_seventh.rst`, `runs/calmar_ll_eighth.rst`,
 `runs/calmar_ll_gate_lowering.rst` and `runs/calmar_ll_sixth_fixes.rst`):
-- slack: -17.3 ps at SS in shift mode on one path, `core_rst_n` to
-  `lane_core_srst_n_q[1]` through the reset synchronizers' bypass, which
-  exists only in shift mode. The flow's constraints left that path
-  unconstrained, so no stage repaired it (the sixth build met it by chance);
-  they now hold it to the shift mode's 0.7 ns bound, which needs a new build.
-- Flat timing on the seventh build's extraction (`make flat-timing`) misses
-  setup at slow/func by 22.8 ps at `u_lane1`'s scan input from `scan_in[8]`,
-  through a hold cell inside the partition, where the sign-off run, which
-  times the partition by its view, passes, and at slow/shift by 17.3 ps on
-  the reset path above; hold holds (+10.9 ps at SS, +2.0 ps at FF) and the
-  fast corner meets setup in both modes. Not yet repaired. The sixth build
-  met flat timing in both modes at both corners.
-- clocks: port skew 51.9 ps at SS and 44.6 ps at TT (limit 44.4 ps) on one
-  of 320 port registers, behind a copy of the striper's clock gate that
-  hangs below four of the tree builder's delay buffers, which the trim step
-  keeps. The tree stage still pads early sinks.
-- Flat core_clk skew 134.8 ps at SS on the seventh route (131.9 ps on the
-  sixth; limit 100 ps), with the far partitions' registers up to 504.1 ps and
-  the replay queue's gated registers from 369.2 ps: the tree builder puts
-  the partitions on its macro tree. Hanging the partitions' pins
-  early by their own latency brought three of the four within 45 ps of the
-  registers' median at the placement estimate, but the far one came out
-  later and the fabric port registers in the far corner were last; not
-  adopted.
-- The clock-gate enables of the replay queue: the tree builder hung each
-  gate early by its own subtree's delay, which cost the seventh build's
-  placement 47 ps at global routing and left 59 endpoints for the eco's
-  threshold swaps. The tree stage now lowers the gates to the leaf level
-  (+0.2 ps at global routing on the same placement, run gr-e4); that build is
-  not yet routed.
+- The whole run's verdict is SIGNOFF FAIL only because the slack and clocks
+  rows were still listed; a run of those two groups alone at `2b05549`, with
+  the rows removed, passes both (SIGNOFF PARTIAL), and no whole run has yet
+  been made without them.
+- Flat timing misses setup at slow/func by 19.6 ps at `u_lane1`'s scan input
+  from `scan_in[8]` (the top's wire buffer and a hold cell inside the
+  partition), where the sign-off run, which times the partition by its view,
+  passes: the view's scalar setup constraint assumes a faster slew at the pin.
+  The eco stage does not time flat, so the path is not repaired.
+- Flat core_clk skew 134.9 ps at SS (limit 100 ps), with the far partitions'
+  registers latest (up to 504.1 ps) and the replay queue's gated registers
+  earliest: the tree builder puts the partitions and the clock gates on its
+  macro tree. Hanging the partitions' pins early by their own latency brought
+  three of the four within 45 ps of the registers' median at the placement
+  estimate, but the far one came out later; not adopted.
+- The eighth build, the first from the floorplan with the committed tree
+  stage (clock gates lowered) and the reset bound, reached global routing at
+  -60.4 ps with buffers ahead of 525 clock gates (-65.8 ps without), against
+  +0.2 ps for the same tree stage on the seventh build's placement; its port
+  registers spread from 432.5 to 530.6 ps at the tree stage, and a step that
+  moved them between gate copies did not narrow that (`runs/calmar_ll_eighth.rst`).
+  It is routed but not signed off.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
-  runs at `501c1c4`, `7e20c25` and `adeb853`); `make replay-latency` measures
-  it (a 'tool:' row).
+  runs at `501c1c4`, `7e20c25`, `adeb853` and `8113233`); `make
+  replay-latency` measures it (a 'tool:' row).
 - lane_east's scan-shift trace fails its comparison with a scan report that a
   partial rebuild overwrote; its final netlist shifts every chain.
 - The partitions were built before the flow changes to the lanes of
@@ -153,16 +141,13 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   double spacing on their clock trees), which a clean `make signoff` applies
   and no run has yet checked; no clean `make signoff` has been run, and its
   five-hour budget is not met on this machine today (the top's detailed
-  route took 3 h 21 min on eight threads for the seventh build, 2 h 52 min
-  on eleven for the sixth; iteration 0 leaves about 17,000 markers, mostly
-  on M2 at the cells' pins).
-- The top's eco stage repairs setup and hold by threshold-voltage swaps,
-  which need no routing; it adds no cells, since routing only the touched
-  nets took longer than a full pass of the router over thousands of held
-  nets (`runs/calmar_ll_eco.rst`). Tree buffers are swapped for hold only
-  where the paths below them keep their margins.
-- The scan-shift and IR figures in the table are the sixth build's; those two
-  own checks were not rerun on the seventh.
+  route took 3 h 21 min on eight threads for the seventh build; the eighth's
+  times are in `runs/calmar_ll_eighth.rst`).
+- The top's eco stage repairs setup, hold and the port registers' spread by
+  threshold-voltage swaps, which need no routing; it adds no cells, since
+  routing only the touched nets took longer than a full pass of the router
+  over thousands of held nets (`runs/calmar_ll_eco.rst`). Tree buffers are
+  swapped only where the paths below them keep their margins.
 - Mutants that survive: in the top's bench a start-position select in
   `replay_queue` whose two inputs are equal whenever it is used (the argument
   is in `doc/verification.rst`) and a read-pointer decode bit of the elastic
