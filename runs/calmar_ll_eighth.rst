@@ -111,3 +111,47 @@ global route left 6 tracks over capacity, 3 on M2 and 3 on M4, of 8.3
 million, where the stage demanded none. The detailed router resolves such a
 remainder, so the stage's incremental rounds now allow it and log it
 (8113233). The stage then ran again from global routing's database.
+
+The second start (08:52) ran to the end with no marker left: 2 h 40 min wall
+and 24 h 34 min of CPU, peak 30.4 GB. It ran on fourteen threads on cores 0
+to 13 for its first 40 minutes, then on cores 0 to 8 while the seventh
+build's whole run held cores 9 to 14, and on cores 0 to 10 for its last
+half hour; its wall time is therefore no clean figure for either thread
+count. The stage's report before routing (global-route estimates, slow
+corner): setup -38.5 ps, -505.2 ps over 40 endpoints, hold +13.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall
+     - markers after it
+   * - pin access and the stage's repairs
+     - 6 min
+     -
+   * - iteration 0
+     - 30 min
+     - 19,278
+   * - iteration 1
+     - 55 min
+     - 2,576
+   * - iteration 2
+     - 30 min
+     - 1,778
+   * - iteration 3
+     - 14 min
+     - 88
+   * - iterations 4 to 6
+     - 4 min
+     - 22
+   * - iteration 7
+     - 26 min
+     - 0
+
+Iteration 0's markers lie on M2 (5,610 end-of-line keep-outs, 2,932
+rechecks, 1,853 shorts, 1,179 spacing) and M3, as on the seventh build. The
+markers left after iteration 1 (2,576 in the router's report of that
+iteration, 1,677 of them on M2 and 656 on M3) crowd into the replay queue's
+core: the 30 um tiles from x = 60 to 120 um and y = 90 to 180 um hold 1,228
+of them, the worst tile 306. The router's time goes to the densest logic, not to the
+partitions' pins or the SRAM channels.
