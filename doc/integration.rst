@@ -13,11 +13,11 @@ set back from the notch edges by a strip of PHY port buffers, and every
 ``fab_`` port meets one port register. Dimensions, pin positions and timing
 must therefore be read from the generated views of the release at hand. Each
 figure quoted here names the layout or run that it was read from. The
-timing, clock and power figures below come from the seventh build after the
-eco of ``8113233`` (calmar_ll sign-off, whole run at ``8113233``, and the
-project's own checks on that run's extraction); the outline and pin figures
-were read on the fifth route and have not been compared with the views of
-the seventh build.
+outline, pin, timing, clock and power figures below come from the seventh
+build after the eco of ``8113233`` (calmar_ll sign-off, whole run at
+``8113233``, the project's own checks on that run's extraction, and ``make
+handoff`` on that build); the grid and SRAM-estimate remarks that name the
+fifth route were not read again.
 
 Views
 -----
@@ -78,8 +78,10 @@ Outline and placement
 
 The macro is an L: its bounding box less the upper right corner, where the
 SerDes quad sits. The second line of ``calmar_ll_pins.txt`` gives the outline
-as a polygon. In the fifth route the box is 306.816 x 363.696 um and the
-notch spans x from 145.530 to 306.816 um and y from 202.230 to 363.696 um.
+as a polygon. In the seventh build the box is 305.694 x 362.610 um and the
+notch spans x from 144.450 to 305.694 um and y from 201.150 to 362.610 um
+(``calmar_ll_pins.txt`` of ``make handoff`` on that build; the GDS extent is
+305.694 x 362.633 um).
 The kit's technology has no OVERLAP layer, so the LEF states the L as the
 polygon of its obstructions.
 
@@ -107,8 +109,10 @@ edges are ``south``, ``west``, ``north`` (the short top edge of the left arm)
 and ``east`` (the short right edge of the lower arm). The notch edges are
 ``notch_east`` (the vertical edge, facing the quad) and ``notch_north`` (the
 horizontal edge). Offsets are in um from the lower or left end of each edge,
-to the centre of the pin. The sides and layers below are those of the fifth
-route's pin table.
+to the centre of the pin. The sides and layers below are those of the
+seventh build's pin table (727 signal pins: 296 on ``south``, 132 on
+``notch_east`` at M4 and 2 at M6, 132 on ``notch_north``, 83 on ``north``,
+82 on ``west``).
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +324,10 @@ SRAM model and open items
 The SRAMs have a typical view only. It is used at every corner with its
 delays derated by 10% each way. In the timing views of ``calmar_ll`` every port
 whose arcs start or end at an SRAM, or whose clock reaches one, is marked as
-an estimate, and the library's comment says so. In the fifth route that is
-``core_clk`` alone, because every other port meets a register first. Timing and power figures that rest on the SRAMs
-are estimates.
+an estimate, and the library's comment says so. In the seventh build's
+views (``make handoff`` on that build, func at SS) that is ``core_clk``
+alone, because every other port meets a register first. Timing and power
+figures that rest on the SRAMs are estimates.
 
 The macro is not signed off. Its whole sign-off run at ``8113233`` (the
 seventh build after its second eco) passes every check but one bench goal

@@ -382,6 +382,16 @@ hold repair where no tree is built.
      - routed in detail as dr-top8
      - 56,643 in the router stage's legalisation
      - 52% at the floorplan
+   * - dr-top8
+     - gr-e8b routed in detail (router stage of 8113233, 2 h 40 min, threads changed during the run) and repaired by the eco of 8113233 (``calmar_ll_eighth.rst``); not run through sign-off
+     - eco
+     - -7.6 ps (eco's extraction; -60.8 ps before the swaps)
+     - -35.1 ps
+     - +2.3 ps (eco, FF)
+     - 0
+     - 0 router markers
+     - 56,643 in the router stage
+     - 52% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

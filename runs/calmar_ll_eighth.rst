@@ -155,3 +155,25 @@ iteration, 1,677 of them on M2 and 656 on M3) crowd into the replay queue's
 core: the 30 um tiles from x = 60 to 120 um and y = 90 to 180 um hold 1,228
 of them, the worst tile 306. The router's time goes to the densest logic, not to the
 partitions' pins or the SRAM channels.
+
+Eco
+---
+
+The eco stage of 8113233 on the routed database, through make (its own
+extraction, then the threshold swaps):
+
+.. code-block:: text
+
+   eco_before:          slow setup  -60.8  -2046.1  84    slow hold -20.4    fast hold  -22.1  -593.4  61
+   eco_threshold_swaps: slow setup   -7.6    -35.1  14    slow hold +12.7    fast hold   +2.3
+   port_skew: core_clk: 320 port registers, mean 458.0 ps, widest 94.1 ps from it (g_table[6].g_entry[7].length_q[3])
+   port_skew: core_clk: 8 threshold swaps; widest 66.0 ps from the mean of 457.8 ps
+   177 cells changed threshold voltage (132 setup swaps, 39 for hold, 8 on port registers' clock paths)
+
+Against the seventh build (eco_before -37.6 ps of setup and -6.0 ps of hold,
+widest port register 69.9 ps), the eighth comes out of routing further
+behind on all three, and the swaps leave setup at -7.6 ps on 14 endpoints
+and the widest port register 66.0 ps from the mean (the flow's measure; the
+seventh build's 37.6 ps of it passed sign-off). The eighth build is not run
+through sign-off; the seventh build after its second eco stays the top's
+best database.

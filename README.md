@@ -129,7 +129,10 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   +0.2 ps for the same tree stage on the seventh build's placement; its port
   registers spread from 432.5 to 530.6 ps at the tree stage, and a step that
   moved them between gate copies did not narrow that (`runs/calmar_ll_eighth.rst`).
-  It is routed but not signed off.
+  It routed clean in 2 h 40 min; after the eco stage's swaps it misses setup
+  by 7.6 ps on 14 endpoints and its widest port register lies 66.0 ps from
+  the mean by the flow's measure (37.6 ps on the seventh build, which passed
+  sign-off), so it was not run through sign-off.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
   runs at `501c1c4`, `7e20c25`, `adeb853` and `8113233`); `make
