@@ -59,6 +59,12 @@ the memory's own delivery.
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction. The corners differ only in their cell views.
 
+On the seventh build after the eco of ``8113233`` (``make handoff`` and
+``make gray-report`` at ``7613b77``), all 18 SDC files of the three levels
+read cleanly with no unconstrained endpoint, the top's pin table and LEF
+agree on 727 signal pins, and the 16 Gray pointer buses are within their
+limits in both modes at SS and FF.
+
 Every SDC stands alone. It sources no file, and each port budget is a number
 against the ideal clock edge (see Port budgets). ``make handoff`` reads each
 one in OpenSTA against the level's netlist and timing views, and fails on a

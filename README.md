@@ -86,7 +86,8 @@ self-checking testbench with its link partner and reference model (every run
 passes at RTL at ten seeds and on both partitions' netlists), coverage and
 mutants in CI, the per-mode constraints at both levels, the flow of every
 stage, the hand-off views (`make handoff` and `make gray-report` ran to their
-end on the sixth route after the eco of `7e20c25` and on both partitions,
+end at `7613b77` on the seventh build after the eco of `8113233` and on both
+partitions,
 `doc/integration.rst`: every mode's constraints read cleanly with no
 unconstrained endpoint, and the 16 Gray pointer buses of the macro are within
 150 ps of spread and 700 ps from launch in both modes at SS and FF), and both partitions through GDS and whole
