@@ -343,7 +343,7 @@ hold repair where no tree is built.
      - 56,028 at global routing; 1,383 hold buffers at the tree
      - 52% at the floorplan
    * - eco-7b
-     - the seventh build's routed database through the eco stage of 8113233 (the flow's reset bound; 39 setup, 24 hold and 17 port-register threshold swaps), finishing and GDS (``calmar_ll_seventh.rst``); whole run at 8113233: SIGNOFF FAIL, 26 passed, slack and clocks failing only for their stale pending rows
+     - the seventh build's routed database through the eco stage of 8113233 (the flow's reset bound; 39 setup, 24 hold and 17 port-register threshold swaps), finishing and GDS (``calmar_ll_seventh.rst``); whole run at 8113233: SIGNOFF FAIL, 26 passed, slack and clocks failing only for their stale pending rows; second whole run at 7613b77 with those rows removed: SIGNOFF OPEN, 28 passed, open only the replay-latency goal ('tool:')
      - GDS
      - +5.9 ps (eco's extraction); sign-off: met in both modes
      - 0

@@ -151,7 +151,21 @@ PARTIAL, as any partial run). Every other check
 passes (drc on 230 of 1,147 windows, lvs, rtl, electrical, parasitics, bench,
 gatesim, mutants and the rest); the replay-latency goal stays a 'tool:' row.
 
-Own checks on the run's extraction:
+A second whole run, ``signoff run signoff/calmar_ll.toml -j 11 --record`` at
+7613b77 on cores 0 to 10, on the same database with the two rows removed,
+56 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   OPEN  goals        3 of 4 items passed
+         error bench_replay_latency_cycles: this run measured no figure bench_replay_latency_cycles [open: tool: ...]
+   SIGNOFF OPEN calmar_ll (not signed off): 28 passed; open: goals
+
+Its figures equal the first run's (``runs/signoff.csv`` unchanged).
+
+Own checks on the first run's extraction:
 
 .. code-block:: text
 

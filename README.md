@@ -20,12 +20,11 @@ latency of 14, partitions set back behind a strip of PHY port buffers, wide
 clock gates split by place, the kept word count of the destriper) is routed
 clean and was repaired a second time on its routed database by the eco stage
 of `8113233`, whose threshold-voltage swaps now also bring the port registers
-near their clock's mean arrival. Its whole sign-off run at `8113233` gives
-SIGNOFF FAIL with 26 checks passed: slack and clocks hold, and fail only
-because their pending rows were still listed (removed since), and one bench
-goal stays open as a fault of the command's reach ('tool:'). The project's
-own flat checks still miss the core_clk skew limit and one setup path into a
-partition. "Closed and open" lists what remains and why.
+near their clock's mean arrival. Its whole sign-off run at `7613b77` gives
+SIGNOFF OPEN with 28 checks passed: the only open item is one bench goal
+that the command cannot measure ('tool:'; the project's own probe meets it).
+The project's own flat checks still miss the core_clk skew limit and one
+setup path into a partition. "Closed and open" lists what remains and why.
 
 ## Targets and results
 
@@ -45,7 +44,8 @@ to global routing and routed in detail by the flow of `4d8a4c4`, then
 repaired by threshold-voltage swaps, finished and streamed to GDS by the eco,
 finishing and GDS stages of `8113233` (`runs/calmar_ll_seventh.rst`, run
 eco-7b). Its whole sign-off run (with `--record`) and the own checks on that
-run's extraction are at `8113233`. The eighth build (the flow of `8113233`
+run's extraction are at `8113233`; a second whole run at `7613b77`, once
+two pending rows that no longer failed were removed, gave SIGNOFF OPEN. The eighth build (the flow of `8113233`
 from the floorplan on: the reset bound of the flow's constraints, clock gates
 lowered, buffers ahead of the gates whose enables miss setup) is recorded in
 `runs/calmar_ll_eighth.rst`; it is not signed off. Both
@@ -66,7 +66,7 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | scan shift through every chain | no wrong bit | the top's final netlist (seventh build after the eco of `8113233`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, among them lvs, drc, rtl, electrical, levels, parasitics, port buffers and IR; slack (setup and hold at every corner in both modes) and clocks (port skew and clock slew) met, failing only for their stale pending rows (removed since); open goals (whole run with `--record` of the seventh build after the eco of `8113233`, at `8113233`). The same build after the eco of `adeb853`: SIGNOFF FAIL, 24 passed (slack -17.3 ps in shift, port skew 51.9 ps) | open |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, among them lvs, drc, rtl, slack (setup and hold at every corner in both modes), clocks (port skew and clock slew), electrical, levels, parasitics, port buffers and IR; open goals (the replay-latency goal, a 'tool:' row) (whole run with `--record` of the seventh build after the eco of `8113233`, at `7613b77`). The run at `8113233` on the same database: SIGNOFF FAIL, 26 passed, slack and clocks failing only for their stale pending rows | open (tool row only) |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | seventh build after the eco of `8113233`, flat (`make clock-tree-calmar_ll` on the extraction of its whole run at `8113233`): 504.1 ps and 134.9 ps skew at SS func (491.8 and 102.8 ps in shift); FF, rx_rclk and tx_clk within their targets; u_lane2 and u_lane3 arrive latest, the replay queue's gated registers earliest (after the eco of `adeb853`: 134.8 ps) | insertion met; skew open at SS |
@@ -91,9 +91,9 @@ partitions,
 `doc/integration.rst`: every mode's constraints read cleanly with no
 unconstrained endpoint, and the 16 Gray pointer buses of the macro are within
 150 ps of spread and 700 ps from launch in both modes at SS and FF), and both partitions through GDS and whole
-sign-off runs, both signed off. At the top, the whole run at `8113233` of
-the seventh build after its second eco passes every check but the bench
-goal that the command cannot measure: lvs and drc, rtl (every register's
+sign-off runs, both signed off. At the top, the whole run at `7613b77` of
+the seventh build after its second eco (SIGNOFF OPEN) passes every check but
+the bench goal that the command cannot measure: lvs and drc, rtl (every register's
 next state proved or matched on random cycles), levels, slack (setup and hold
 at every corner in both modes, the shift-mode reset paths included, which
 the flow's constraints now bound), clocks (port skew within 5% of the period
@@ -101,18 +101,16 @@ for every clock after the eco's port-register swaps, clock slew), electrical,
 parasitics (the PHY nets through their port buffers), port buffers, static IR
 drop, macros, placement, power grid, structure, equivalence, crossings,
 bench, coverage, mutants, gate-level simulation, power, constraints and
-exceptions; slack and clocks failed only for their pending rows, which are
-removed. The replay latency is 14 core cycles (own check), and flat timing
+exceptions (in the run at `8113233` on the same database, slack and clocks
+failed only for their pending rows, which are removed). The replay latency is 14 core cycles (own check), and flat timing
 (`make flat-timing` on that run's extraction) meets shift mode at both
 corners and hold everywhere (+2.0 ps at FF).
 
 Open, each listed in `signoff/pending` with the run that gave its figure
 (causes and fixes in `runs/calmar_ll_seventh.rst`, `runs/calmar_ll_eighth.rst`,
 `runs/calmar_ll_gate_lowering.rst` and `runs/calmar_ll_sixth_fixes.rst`):
-- The whole run's verdict is SIGNOFF FAIL only because the slack and clocks
-  rows were still listed; a run of those two groups alone at `2b05549`, with
-  the rows removed, passes both (SIGNOFF PARTIAL), and no whole run has yet
-  been made without them.
+- The whole run's verdict is SIGNOFF OPEN, not PASS: the locked replay-latency
+  goal has no figure from the sign-off bench (see below).
 - Flat timing misses setup at slow/func by 19.6 ps at `u_lane1`'s scan input
   from `scan_in[8]` (the top's wire buffer and a hold cell inside the
   partition), where the sign-off run, which times the partition by its view,
@@ -136,8 +134,8 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   sign-off), so it was not run through sign-off.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
-  runs at `501c1c4`, `7e20c25`, `adeb853` and `8113233`); `make
-  replay-latency` measures it (a 'tool:' row).
+  runs at `501c1c4`, `7e20c25`, `adeb853`, `8113233` and `7613b77`);
+  `make replay-latency` measures it (a 'tool:' row).
 - lane_east's scan-shift trace fails its comparison with a scan report that a
   partial rebuild overwrote; its final netlist shifts every chain.
 - The partitions were built before the flow changes to the lanes of
