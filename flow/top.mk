@@ -38,7 +38,7 @@ build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 # The stage's settings count among its inputs, this file does not.
 TOP_ECO_SETTINGS := FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_ECO_REPAIR=vt
 build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
-	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/tcl/port_skew_vt.tcl $(foreach lane,$(LANES),build/$(lane)/$(lane).lef),$(TOP_ECO_SETTINGS))
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/tcl/port_skew_vt.tcl flow/tcl/partition_setup_vt.tcl $(foreach lane,$(LANES),build/$(lane)/$(lane).lef),$(TOP_ECO_SETTINGS))
 
 build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
 	$(call openroad_stage,calmar_ll,,eco_extract.tcl,eco_extract)

@@ -511,6 +511,12 @@ if {$repair_mode eq "vt"} {
       incr skew_swaps [balance_port_skew_by_vt $clock_port slow fast $bound 6 100 40 5 2]
     }
     puts "eco: port skew narrowed by $skew_swaps threshold-voltage swaps"
+    # setup margin into the partitions' pins, which their scalar views do not
+    # keep (flow/tcl/partition_setup_vt.tcl): 60 ps at the slow corner, the
+    # hold through each swapped cell kept at the 18 ps of a partition's pin
+    source $::env(FLOW_DIR)/tcl/partition_setup_vt.tcl
+    set partition_swaps [partition_setup_margin_by_vt {lane_east lane_north} slow fast 60 18 60]
+    puts "eco: setup into the partitions' pins widened by $partition_swaps threshold-voltage swaps"
     foreach pair $detached {
       lassign $pair net wire
       if {[$net getWire] ne "NULL"} {
