@@ -16,8 +16,7 @@ figure quoted here names the layout or run that it was read from. The
 outline, pin, timing, clock and power figures below come from the seventh
 build after the eco of ``8113233`` (calmar_ll sign-off, whole run at
 ``8113233``, the project's own checks on that run's extraction, and ``make
-handoff`` on that build); the grid and SRAM-estimate remarks that name the
-fifth route were not read again.
+handoff`` on that build).
 
 Views
 -----
@@ -152,8 +151,8 @@ The macro has one supply, ``VDD``, and its ground ``VSS``, at 0.7 V nominal
 (0.63 V at SS). Their pins in the LEF are the M8 and M9 straps of the mesh as
 built. The mesh runs M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at
 10.8 um, and M8 and M9 at 12.5 um for each rail, in the current power grid
-script and in the fifth route's layout. The straps' positions must be read
-from the LEF.
+script; the seventh build's LEF holds 24 VDD and 25 VSS straps on M9, 1.6 um
+wide at that 12.5 um pitch. The straps' positions must be read from the LEF.
 
 Static IR drop was analysed with the supply fed from the switch's bump array
 straight above the macro:
@@ -191,9 +190,10 @@ tree, because the fabric ports are timed against the mean arrival at the
 macro's registers. Each SDC lists that mean arrival for each clock in its
 header, and that is the figure to match. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views are written by OpenSTA's
-timing model writer. In the fifth route their minimum exceeded their maximum
-at SS (381.3 ps against 301.9 ps on ``core_clk``), so they are no measure of
-insertion.
+timing model writer. In the seventh build's slow view (``make handoff`` at
+``7613b77``) the rising arcs of ``core_clk`` read 319.0 ps minimum against
+247.3 ps maximum, and the falling ones 348.5 ps against 489.5 ps, so they are
+no measure of insertion.
 
 .. list-table::
    :header-rows: 1

@@ -392,6 +392,36 @@ hold repair where no tree is built.
      - 0 router markers
      - 56,643 in the router stage
      - 52% at the floorplan
+   * - eco-7c
+     - the seventh build's routed database through the eco stage of 0857230 (eco-7b's swaps and 13 more that keep 60 ps of setup into four partition scan inputs), finishing and GDS (``calmar_ll_seventh.rst``); whole run at 0857230: SIGNOFF OPEN, 28 passed, open only the replay-latency goal ('tool:'); flat timing met in both modes
+     - GDS
+     - +5.9 ps (eco's extraction); sign-off: met in both modes; flat +5.9 ps
+     - 0
+     - +2.5 ps (eco, FF)
+     - 0
+     - 0 router markers; drc and lvs pass
+     - 54,361 at global routing
+     - 52% at the floorplan
+   * - clean-east
+     - lane_east from an empty build folder by the lane flow of d63e3f8, four threads, 45 minutes to GDS (``lanes_clean_build.rst``); whole run with --record: SIGNOFF PASS, 27 passed
+     - GDS
+     - +102.4 ps (sign-off)
+     - 0
+     - +4.7 ps (sign-off, FF)
+     - 0
+     - drc and lvs pass
+     - 266 hold cells (2,947 before)
+     - 57.0% at placement, 61.6% at the end
+   * - clean-north
+     - lane_north likewise (``lanes_clean_build.rst``); whole run with --record: SIGNOFF PASS, 27 passed
+     - GDS
+     - +100.4 ps (sign-off)
+     - 0
+     - +0.5 ps (sign-off, FF)
+     - 0
+     - drc and lvs pass
+     - 278 hold cells (2,946 before)
+     - 57.1% at placement, 61.6% at the end
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

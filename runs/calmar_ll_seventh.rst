@@ -181,3 +181,62 @@ Flat timing's setup miss is the scan hop from ``scan_in[8]`` into
 ``u_lane1`` (the top's wire buffer and a hold cell inside the partition),
 where the partition's view gives a scalar setup constraint that the slow
 input slew at the pin does not reach; the eco stage does not time flat.
+
+Third eco (0857230)
+-------------------
+
+Flat timing of the run above missed setup at slow/func by 19.6 ps on three
+scan inputs of ``u_lane1`` (``scan_in[0]`` to ``scan_in[2]``, from the top's
+``scan_in[6]`` to ``scan_in[8]``), where the top's timing through the
+partition's view gave +31.7 to +39.1 ps: 49 to 59 ps apart (40 ps at
+``u_lane0/scan_in[2]``). On the worst path the top's BUFx3 into the pin
+drives 18.5 fF with 70 ps of slew, and the partition's hold cell behind the
+pin (HB4xp67) then takes 166 ps, where the view's scalar constraint assumes
+the characterisation slew. A probe that took the nine buffers on the three
+paths to SLVT in a copy of the final netlist, read with the same SPEF, put
+flat slow/func at +5.6 ps, with hold and shift mode as before.
+
+The eco stage now ends with a step that keeps 60 ps of setup at the top on
+every path into a partition's input pin (``flow/tcl/partition_setup_vt.tcl``):
+the top's cells on such a path go one threshold faster at a time, the
+longest stage first, where the slack grows and the hold through the cell
+keeps 18 ps. The stage ran through make on the seventh build's routed
+database (unchanged), with its own extraction, then finishing, GDS and the
+layout picture, on four threads (cores 8 to 11), about 20 minutes:
+
+.. code-block:: text
+
+   eco_before:          slow setup  -37.6  -1122.7  60    fast hold  -6.0  -33.2  17
+   eco_threshold_swaps: slow setup   +5.9                 fast hold  +2.5
+   port_skew: core_clk: 17 threshold swaps (as in the second eco)
+   partition_setup: 480 partition input pins, 4 with less than 60 ps of setup
+   partition_setup: u_lane1/scan_in[2] from 39.7 to 66.1 ps (place11982 L->SL, wire14136 R->L, wire3701 R->L)
+   partition_setup: u_lane1/scan_in[1] from 32.3 to 62.7 ps (place11980 L->SL, place11981 L->SL, wire3703 R->L->SL)
+   partition_setup: u_lane1/scan_in[0] from 35.8 to 61.5 ps; u_lane0/scan_in[2] from 46.2 to 67.5 ps
+   partition_setup: 13 threshold swaps; 0 partition pins left under 60 ps
+   eco: 92 cells changed threshold voltage in all
+
+Whole run ``signoff run signoff/calmar_ll.toml -j 6 --record`` at 0857230,
+on cores 8 to 13 beside the rebuild of both partitions, 85 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed (230 of 1,147 windows)
+   OPEN  goals        3 of 4 items passed
+         error bench_replay_latency_cycles: this run measured no figure bench_replay_latency_cycles [open: tool: ...]
+   SIGNOFF OPEN calmar_ll (not signed off): 28 passed; open: goals
+   figures: setup_slack_ns=0.005857 hold_slack_ns=0.002518 power_mw=113.63 die_area_um2=1.1085e+05
+
+The recorded figures are unchanged (``runs/signoff.csv``). Own checks on this
+run's extraction:
+
+.. code-block:: text
+
+   make flat-timing          slow/func setup +5.9 ps, hold +8.0; fast/func +152.8, +2.0;
+                             slow/shift +22.9, +8.0; fast/shift +257.8, +2.0: no negative slack
+   make clock-tree-calmar_ll core_clk slow/func skew 134.9 ps (limit 100); slow/shift 102.8; fast met
+   make slvt                 10.0% of 54,361 cells
+   make utilization          52.9% at the end; channels 10.22 and 9.98 um
+   make ir-sum               VDD 1.344%, VSS 1.511% over both levels (limit 3%)

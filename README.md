@@ -14,38 +14,40 @@ with 12 SRAMs.
 
 The design is **not signed off**. The RTL, testbench, protocol models,
 constraints, hand-off scripts and the flow of every level are in. Both
-partitions are routed, written to GDS and signed off (SIGNOFF PASS in whole
-runs, both modes). The top's seventh build (fabric port registers, replay
-latency of 14, partitions set back behind a strip of PHY port buffers, wide
-clock gates split by place, the kept word count of the destriper) is routed
-clean and was repaired a second time on its routed database by the eco stage
-of `8113233`, whose threshold-voltage swaps now also bring the port registers
-near their clock's mean arrival. Its whole sign-off run at `7613b77` gives
-SIGNOFF OPEN with 28 checks passed: the only open item is one bench goal
-that the command cannot measure ('tool:'; the project's own probe meets it).
-The project's own flat checks still miss the core_clk skew limit and one
-setup path into a partition. "Closed and open" lists what remains and why.
+partitions were built again from an empty build folder by the committed lane
+flow (`d63e3f8`), in 45 minutes each, and signed off (SIGNOFF PASS in whole
+runs with `--record`, both modes), with a tenth of the earlier hold cells. The
+top's seventh build (fabric port registers, replay latency of 14, partitions
+set back behind a strip of PHY port buffers, wide clock gates split by place,
+the kept word count of the destriper) stands on the earlier partition
+layouts; it is routed clean and was repaired a third time on its routed
+database by the eco stage of `0857230`, whose threshold-voltage swaps bring
+the port registers near their clock's mean arrival and keep 60 ps of setup
+into the partitions' pins. Its whole sign-off run at `0857230` gives SIGNOFF
+OPEN with 28 checks passed: the only open item is one bench goal that the
+command cannot measure ('tool:'; the project's own probe meets it). Flat
+timing over both levels now meets setup and hold in both modes; the flat
+core_clk skew still misses its limit. "Closed and open" lists what remains
+and why.
 
 ## Targets and results
 
 Bench, coverage and mutant figures of the top come from the clean-clone CI run
-at commit `9ce2362` (12 runs, RTL of `2330951`); the partitions' from the run at
-`ad94e07`. The partitions' layouts were built up to the clock tree
-by the flow and constraints of `5cdc357`, and from global routing on by the
-flow of `938fda9` with the constraints of `7e0a19b`; lane_north's layout was
-then repaired by the eco stage of `ad94e07`. Their sign-off figures come from
-the whole runs at `938fda9` (lane_east) and `ad94e07` (lane_north) and are in
-`runs/signoff.csv`. Their netlists were synthesized from the lane RTL of
-`3f40ba2`; the one later lane change (`3016b45`) touches only simulation code,
-and the sign-off command's equivalence checks pass on it. lane_east's whole run was repeated at `dcfc644` on the current bench
-(SIGNOFF PASS, figures unchanged). The top's sign-off figures come from its seventh build: synthesized from the
+at commit `9ce2362` (12 runs, RTL of `2330951`). The partitions' figures come
+from their clean build by the committed lane flow of `d63e3f8` in a checkout of
+that commit (`runs/lanes_clean_build.rst`): synthesis from the lane RTL, layout,
+whole runs with `--record` (their rows of `runs/signoff.csv`) and the own
+checks on that build. The top's best database stands on the earlier partition
+layouts (built by the flows of `5cdc357` and `938fda9`, lane_north repaired by
+the eco stage of `ad94e07`; whole runs with `--record` at `ef9febb`, SIGNOFF
+PASS), whose pins differ from the clean build's. The top's sign-off figures come from its seventh build: synthesized from the
 RTL of `2330951` with the hook that keeps the destriper's word count, built
 to global routing and routed in detail by the flow of `4d8a4c4`, then
 repaired by threshold-voltage swaps, finished and streamed to GDS by the eco,
-finishing and GDS stages of `8113233` (`runs/calmar_ll_seventh.rst`, run
-eco-7b). Its whole sign-off run (with `--record`) and the own checks on that
-run's extraction are at `8113233`; a second whole run at `7613b77`, once
-two pending rows that no longer failed were removed, gave SIGNOFF OPEN. The eighth build (the flow of `8113233`
+finishing and GDS stages of `0857230` (`runs/calmar_ll_seventh.rst`, run
+eco-7c). Its whole sign-off run (with `--record`) and the own checks on that
+run's extraction are at `0857230`; the earlier runs on the second eco's
+database (`8113233`, `7613b77`) are in the same record. The eighth build (the flow of `8113233`
 from the floorplan on: the reset bound of the flow's constraints, clock gates
 lowered, buffers ahead of the gates whose enables miss setup) is recorded in
 `runs/calmar_ll_eighth.rst`; it is not signed off. Both
@@ -63,18 +65,19 @@ is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs
 | top synthesized cells | at most 51,000 (1.5 x 34,000) | 48,989 (RTL of `2330951` with the register-keeping synthesis hook) | met, 3.9% margin |
 | core_clk setup after detailed placement | WNS no worse than -44 ps | calmar_ll -3.4 ps (ideal clocks) | met |
 | scan chains | at most 1,000 flops, one clock each | lanes 416 to 882; top 81 to 613 on 16 chains | met |
-| scan shift through every chain | no wrong bit | the top's final netlist (seventh build after the eco of `8113233`) with both partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); lane_east's final netlist shifts all 6 chains, but its trace no longer matches the flow's overwritten scan report | top met; lane_east open (see below) |
-| lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
-| lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (whole run with `--record` at `ef9febb`) | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, among them lvs, drc, rtl, slack (setup and hold at every corner in both modes), clocks (port skew and clock slew), electrical, levels, parasitics, port buffers and IR; open goals (the replay-latency goal, a 'tool:' row) (whole run with `--record` of the seventh build after the eco of `8113233`, at `7613b77`). The run at `8113233` on the same database: SIGNOFF FAIL, 26 passed, slack and clocks failing only for their stale pending rows | open (tool row only) |
-| partition timing, extracted, func | setup and hold met at SS and FF | lane_east +108.3 ps setup, +2.1 ps hold (FF); lane_north +108.7 ps setup, +2.9 ps hold (FF) | met |
-| partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 223.8/22.6, rx_rclk 219.6/25.9, tx_clk 124.1/6.4 ps; lane_north core_clk 222.8/20.5, rx_rclk 222.9/32.5, tx_clk 119.2/5.7 ps (SS, func, own script) | met |
-| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | seventh build after the eco of `8113233`, flat (`make clock-tree-calmar_ll` on the extraction of its whole run at `8113233`): 504.1 ps and 134.9 ps skew at SS func (491.8 and 102.8 ps in shift); FF, rx_rclk and tx_clk within their targets; u_lane2 and u_lane3 arrive latest, the replay queue's gated registers earliest (after the eco of `adeb853`: 134.8 ps) | insertion met; skew open at SS |
-| Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 53.7 ps and 139.2 ps; lane_north at most 54.8 ps and 141.4 ps | met in both partitions |
-| SLVT share | at most 32% of cells | lane_east 5.5%, lane_north 5.5%, calmar_ll 10.0% of 54,361 (own script, final layouts; the top's seventh build after the eco of `8113233`) | met |
-| starting utilization | 58% lanes, 52% top | lane_east 57.0%, lane_north 57.1%, top 52.1% at placement, 52.9% at the end of the seventh build (own script, after the eco of `8113233`); channels 10.22 and 9.98 um | met |
+| scan shift through every chain | no wrong bit | the top's final netlist (seventh build after the eco of `0857230`) with the earlier partitions' final netlists: 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`); the clean partition builds: 6 chains each, 1,138 shifts, no wrong bit, traces agree with the flow's scan reports | met; the earlier lane_east layout's report stays overwritten (see below) |
+| lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (clean build, whole run with `--record` at `d63e3f8`; the earlier layout under the top: SIGNOFF PASS at `ef9febb`) | met |
+| lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (clean build, whole run with `--record` at `d63e3f8`; the earlier layout: SIGNOFF PASS at `ef9febb`) | met |
+| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, among them lvs, drc, rtl, slack (setup and hold at every corner in both modes), clocks (port skew and clock slew), electrical, levels, parasitics, port buffers and IR; open goals (the replay-latency goal, a 'tool:' row) (whole run with `--record` of the seventh build after the eco of `0857230`, at `0857230`) | open (tool row only) |
+| partition timing, extracted, func | setup and hold met at SS and FF | clean builds: lane_east +102.4 ps setup, +4.7 ps hold (FF); lane_north +100.4 ps setup, +0.5 ps hold (FF) (earlier layouts +108.3/+2.1 and +108.7/+2.9) | met |
+| partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | clean builds: lane_east core_clk 228.1/23.8, rx_rclk 218.4/21.1, tx_clk 126.0/5.5 ps; lane_north core_clk 226.8/23.4, rx_rclk 218.9/26.0, tx_clk 121.2/5.6 ps (SS, func, own script) | met |
+| core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | seventh build after the eco of `0857230`, flat (`make clock-tree-calmar_ll` on the extraction of its whole run at `0857230`): 504.1 ps and 134.9 ps skew at SS func (491.8 and 102.8 ps in shift); FF, rx_rclk and tx_clk within their targets; u_lane2 and u_lane3 arrive latest, the replay queue's gated registers earliest (after the eco of `adeb853`: 134.8 ps) | insertion met; skew open at SS |
+| setup and hold across the top and partitions, flat | met at SS and FF in both modes | seventh build after the eco of `0857230` (`make flat-timing` on its whole run's extraction): setup +5.9 ps at SS func (+22.9 in shift), hold +2.0 ps at FF; -19.6 ps at SS func after the eco of `8113233` | met |
+| Gray bus spread and launch to synchronizer | 150 ps, 700 ps | clean builds: lane_east at most 52.1 ps and 139.2 ps; lane_north at most 54.3 ps and 139.7 ps | met in both partitions |
+| SLVT share | at most 32% of cells | clean builds: lane_east 6.5%, lane_north 6.6%; calmar_ll 10.0% of 54,361 (own script, final layouts; the top's seventh build after the eco of `0857230`) | met |
+| starting utilization | 58% lanes, 52% top | clean builds: lane_east 57.0%, lane_north 57.1%; top 52.1% at placement, 52.9% at the end of the seventh build (own script, after the eco of `0857230`); channels 10.22 and 9.98 um | met |
 | outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip (sixth build's whole run); partitions 4,980.53 um2 | met |
-| static IR drop | 3% per rail over both levels | VDD 1.344%, VSS 1.511% (top 1.202% and 1.355% in the whole run at `8113233` of the seventh build against its 2%, partitions 0.142% and 0.156%; own script `make ir-sum`) | met |
+| static IR drop | 3% per rail over both levels | VDD 1.344%, VSS 1.511% (top 1.202% and 1.355% in the whole run at `0857230` of the seventh build against its 2%, the earlier partition layouts 0.142% and 0.156%; own script `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`) | met |
 
 ## Closed and open
@@ -86,13 +89,14 @@ self-checking testbench with its link partner and reference model (every run
 passes at RTL at ten seeds and on both partitions' netlists), coverage and
 mutants in CI, the per-mode constraints at both levels, the flow of every
 stage, the hand-off views (`make handoff` and `make gray-report` ran to their
-end at `7613b77` on the seventh build after the eco of `8113233` and on both
-partitions,
+end at `0857230` on the seventh build after the eco of `0857230`, the
+partitions' views from their earlier layouts,
 `doc/integration.rst`: every mode's constraints read cleanly with no
 unconstrained endpoint, and the 16 Gray pointer buses of the macro are within
 150 ps of spread and 700 ps from launch in both modes at SS and FF), and both partitions through GDS and whole
-sign-off runs, both signed off. At the top, the whole run at `7613b77` of
-the seventh build after its second eco (SIGNOFF OPEN) passes every check but
+sign-off runs, both signed off, and both again from an empty build folder by
+the committed lane flow (`runs/lanes_clean_build.rst`). At the top, the whole run at `0857230` of
+the seventh build after its third eco (SIGNOFF OPEN) passes every check but
 the bench goal that the command cannot measure: lvs and drc, rtl (every register's
 next state proved or matched on random cycles), levels, slack (setup and hold
 at every corner in both modes, the shift-mode reset paths included, which
@@ -101,21 +105,19 @@ for every clock after the eco's port-register swaps, clock slew), electrical,
 parasitics (the PHY nets through their port buffers), port buffers, static IR
 drop, macros, placement, power grid, structure, equivalence, crossings,
 bench, coverage, mutants, gate-level simulation, power, constraints and
-exceptions (in the run at `8113233` on the same database, slack and clocks
-failed only for their pending rows, which are removed). The replay latency is 14 core cycles (own check), and flat timing
-(`make flat-timing` on that run's extraction) meets shift mode at both
-corners and hold everywhere (+2.0 ps at FF).
+exceptions. The replay latency is 14 core cycles (own check), and flat timing
+(`make flat-timing` on that run's extraction) meets setup and hold in both
+modes at both corners (+5.9 ps of setup at SS func, +2.0 ps of hold at FF),
+since the eco stage keeps 60 ps of setup at the top on every path into a
+partition's pin (the partitions' views assume a faster slew there than a long
+wire gives; -19.6 ps before).
 
 Open, each listed in `signoff/pending` with the run that gave its figure
 (causes and fixes in `runs/calmar_ll_seventh.rst`, `runs/calmar_ll_eighth.rst`,
-`runs/calmar_ll_gate_lowering.rst` and `runs/calmar_ll_sixth_fixes.rst`):
+`runs/calmar_ll_partition_clocks.rst`, `runs/calmar_ll_gate_lowering.rst` and
+`runs/calmar_ll_sixth_fixes.rst`):
 - The whole run's verdict is SIGNOFF OPEN, not PASS: the locked replay-latency
   goal has no figure from the sign-off bench (see below).
-- Flat timing misses setup at slow/func by 19.6 ps at `u_lane1`'s scan input
-  from `scan_in[8]` (the top's wire buffer and a hold cell inside the
-  partition), where the sign-off run, which times the partition by its view,
-  passes: the view's scalar setup constraint assumes a faster slew at the pin.
-  The eco stage does not time flat, so the path is not repaired.
 - Flat core_clk skew 134.9 ps at SS (limit 100 ps), with the far partitions'
   registers latest (up to 504.1 ps) and the replay queue's gated registers
   earliest: the tree builder puts the partitions and the clock gates on its
@@ -136,15 +138,16 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   sign-off bench, which may not reach inside the design (tried again in the
   runs at `501c1c4`, `7e20c25`, `adeb853`, `8113233` and `7613b77`);
   `make replay-latency` measures it (a 'tool:' row).
-- lane_east's scan-shift trace fails its comparison with a scan report that a
-  partial rebuild overwrote; its final netlist shifts every chain.
-- The partitions were built before the flow changes to the lanes of
-  `158c6d0` (scan chains by clock-gate branch, single-cut supply stacks, no
-  double spacing on their clock trees), which a clean `make signoff` applies
-  and no run has yet checked; no clean `make signoff` has been run, and its
-  five-hour budget is not met on this machine today (the top's detailed
-  route took 3 h 21 min on eight threads for the seventh build; the eighth's
-  times are in `runs/calmar_ll_eighth.rst`).
+- The earlier lane_east layout, which the top's best database uses, has a
+  scan report that a partial rebuild overwrote, so its scan-shift trace fails
+  its comparison; its final netlist shifts every chain, and the clean build's
+  trace agrees with its report.
+- The top has not been built on the clean partitions, whose pins differ from
+  the earlier layouts'; no clean `make signoff` has been run, and its
+  five-hour budget is not met on this machine today (the partitions take
+  45 minutes each, the top's detailed route 2 h 40 min to 3 h 21 min). The
+  clean lane_north's hold slack is +0.5 ps at FF, a thin margin for flat
+  timing.
 - The top's eco stage repairs setup, hold and the port registers' spread by
   threshold-voltage swaps, which need no routing; it adds no cells, since
   routing only the touched nets took longer than a full pass of the router
