@@ -14,9 +14,12 @@ set back from the notch edges by a strip of PHY port buffers, and every
 must therefore be read from the generated views of the release at hand. Each
 figure quoted here names the layout or run that it was read from. The
 outline, pin, timing, clock and power figures below come from the seventh
-build after the eco of ``8113233`` (calmar_ll sign-off, whole run at
-``8113233``, the project's own checks on that run's extraction, and ``make
-handoff`` on that build).
+build after the eco of ``0857230`` (calmar_ll sign-off, whole run at
+``0857230``, the project's own checks on that run's extraction, and ``make
+handoff`` on that build). The partitions' views come from their earlier
+layouts, on which that build stands; the partitions have since been built
+again by the committed lane flow, with pins that differ, and the macro has
+not yet been built on them.
 
 Views
 -----
@@ -58,11 +61,13 @@ the memory's own delivery.
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction. The corners differ only in their cell views.
 
-On the seventh build after the eco of ``8113233`` (``make handoff`` and
-``make gray-report`` at ``7613b77``), all 18 SDC files of the three levels
-read cleanly with no unconstrained endpoint, the top's pin table and LEF
-agree on 727 signal pins, and the 16 Gray pointer buses are within their
-limits in both modes at SS and FF.
+On the seventh build after the eco of ``0857230`` (``make handoff`` and
+``make gray-report`` at ``0857230``, which rebuilt the top's views and kept
+the partitions'), the top's six SDC files read cleanly with no unconstrained
+endpoint (all 18 of the three levels at ``7613b77``), the top's pin table and
+LEF agree on 727 signal pins, the GDS holds 258 cells over 305.694 x
+362.633 um, and the 16 Gray pointer buses are within their limits in both
+modes at SS and FF.
 
 Every SDC stands alone. It sources no file, and each port budget is a number
 against the ideal clock edge (see Port budgets). ``make handoff`` reads each
@@ -172,7 +177,7 @@ inside a partition and 2.0% at the top. Each SRAM is taken at 3.5 mW.
    :header-rows: 1
 
    * - rail
-     - top, whole sign-off run of the seventh build at ``8113233``
+     - top, whole sign-off run of the seventh build at ``0857230``
      - top and partition summed (``make ir-sum``)
    * - VDD
      - 1.20%
@@ -191,7 +196,7 @@ macro's registers. Each SDC lists that mean arrival for each clock in its
 header, and that is the figure to match. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views are written by OpenSTA's
 timing model writer. In the seventh build's slow view (``make handoff`` at
-``7613b77``) the rising arcs of ``core_clk`` read 319.0 ps minimum against
+``0857230``) the rising arcs of ``core_clk`` read 319.0 ps minimum against
 247.3 ps maximum, and the falling ones 348.5 ps against 489.5 ps, so they are
 no measure of insertion.
 
@@ -221,7 +226,7 @@ no measure of insertion.
 
 The figures come from the project's clock tree script (``make
 clock-tree-calmar_ll``) on the extraction of the seventh build's whole
-sign-off run at ``8113233``, with both partitions' own extractions. The
+sign-off run at ``0857230``, with both partitions' own extractions. The
 ``core_clk`` skew misses its 100 ps limit at SS: ``u_lane2`` and ``u_lane3``
 arrive latest (up to 504.1 ps) and the replay queue's gated registers
 earliest (369.2 ps). The registers on the fabric ports, and every other
@@ -335,11 +340,10 @@ views (``make handoff`` on that build, func at SS) that is ``core_clk``
 alone, because every other port meets a register first. Timing and power
 figures that rest on the SRAMs are estimates.
 
-The macro is not signed off. Its whole sign-off run at ``8113233`` (the
-seventh build after its second eco) passes every check but one bench goal
-that the sign-off command cannot measure; its verdict is SIGNOFF FAIL only
-because two checks that now hold (slack and clocks) were still listed as
-pending. The items still open, each with its best figure:
+The macro is not signed off. Its whole sign-off run at ``0857230`` (the
+seventh build after its third eco) passes every check but one bench goal
+that the sign-off command cannot measure, and its verdict is SIGNOFF OPEN.
+The items still open, each with its best figure:
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +352,6 @@ pending. The items still open, each with its best figure:
      - figure
    * - ``core_clk`` skew over both levels, flat
      - 134.9 ps at SS func against 100 ps (102.8 ps in shift)
-   * - setup, flat, at SS func
-     - -19.6 ps on one scan hop from ``scan_in[8]`` into ``u_lane1``, which
-       sign-off's timing of the partition's view passes; hold and shift
-       mode met flat
    * - replay latency goal
      - 14 core cycles by the project's own probe at the lane ports; the
        sign-off bench cannot measure it

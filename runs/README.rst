@@ -422,6 +422,36 @@ hold repair where no tree is built.
      - drc and lvs pass
      - 278 hold cells (2,946 before)
      - 57.1% at placement, 61.6% at the end
+   * - cts-p1
+     - the eighth build's placement through a tree stage that hangs the partitions' core_clk pins right after the tree, at the registers' mean before padding (``calmar_ll_partition_clocks.rst``); not adopted
+     - tree
+     - -144.9 ps
+     - -32,734 ps
+     - +1.2 ps (fast)
+     - not routed
+     - not routed
+     - flat 400.6 to 508.1 ps
+     - 52% at the floorplan
+   * - cts-p3
+     - the same placement through the committed tree stage of this record: the partitions' pins hung after the padding at the registers' mean (``calmar_ll_partition_clocks.rst``)
+     - tree
+     - -145.3 ps
+     - -30,941 ps
+     - +1.1 ps (fast)
+     - not routed
+     - not routed
+     - flat 404.0 to 505.8 ps (eighth: 430.7 to 563.6)
+     - 52% at the floorplan
+   * - gr-p3
+     - cts-p3 through the global-route stage of 0857230 (1,304 buffers ahead of 560 gates)
+     - global route
+     - -55.2 ps
+     - -480.3 ps
+     - -6.7 ps (fast, 9 endpoints)
+     - 0
+     - not routed
+     - flat 389.3 to 585.6 ps (eighth: 405.5 to 637.5)
+     - 52% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

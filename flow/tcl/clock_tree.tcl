@@ -649,3 +649,125 @@ proc lower_clock_gates {max_sinks group_limit group_span max_front step front_ma
   puts "clock_tree: [llength $lowered] clock gates lowered into [llength $copies] copies, $fronts buffers ahead of them"
   return [llength $lowered]
 }
+
+# Partition clock pins
+# The tree builder puts the partitions on its macro tree with the clock gates
+# and balances each pin by the insertion that the partition's view gives. On
+# the seventh build the north pair's core_clk pins hung on one leaf buffer
+# that the macro tree reached through the west of the hub, about 150 um out of
+# the way (280.5 ps at the pins), and with their own trees the pair's
+# registers came out latest of the flat tree: 503.1 and 504.1 ps at SS against
+# 390 to 435 ps for most of the top's registers, which set the floor that the
+# tree's trim keeps. The pins are therefore taken off before the tree (like
+# the SRAMs') and hung once the trim and the padding have set the registers'
+# window, each on a buffer of its own, fed from the free net of the register
+# tree that brings the pin's flat arrival (the pin's arrival and the view's
+# latency) nearest the target. The buffer stands beside the net's driver and
+# drives the wire to the pin. Candidates are ranked by a rough estimate
+# (30 ps for the buffer, 0.6 ps an um of wire), and the best tries are timed
+# from placement estimates.
+
+# the free nets below a clock port: buffer-driven nets that reach the port
+# through buffers alone, delay buffers left out, as {net driver_inst}
+proc clock_free_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set todo [list [[$block findBTerm $port] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      # the tree's delay buffers may be trimmed later, and their nets with them
+      if {![string match {BUF*} [[$inst getMaster] getName]] || [string match {delaybuf_*} [$inst getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets [list $out $inst]
+        lappend todo $out
+      }
+    }
+  }
+  return $nets
+}
+
+# pins: disconnected dbITerms of partition clock pins; target: flat arrival
+# wanted (ps); tries: candidates timed for each pin. Returns the new buffers.
+proc hang_partition_clocks {pins port block_latency target master_name tries} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set candidates {}
+  foreach item [clock_free_nets $port] {
+    lassign $item net driver
+    lappend candidates [list $net $driver [clock_trim_arrival [$driver getName] Y]]
+  }
+  if {![llength $candidates]} {
+    error "clock_tree: no free $port net to hang the partitions on"
+  }
+  set buffers {}
+  foreach pin $pins {
+    set inst [$pin getInst]
+    set name "[$inst getName]/[[$pin getMTerm] getName]"
+    set latency [dict get $block_latency [[$inst getMaster] getName] [[$pin getMTerm] getName]]
+    set want [expr {$target - $latency}]
+    set box [$pin getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set ranked {}
+    foreach candidate $candidates {
+      lassign $candidate net driver arrival
+      lassign [$driver getLocation] dx dy
+      set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+      set estimate [expr {$arrival + 30.0 + 0.6 * $distance}]
+      lappend ranked [list [expr {abs($estimate - $want)}] $net $driver]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]]
+    set index 0
+    while {[$block findInst "clkbuf_part_$index"] ne "NULL" || [$block findNet "clknet_part_$index"] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master "clkbuf_part_$index"]
+    set out [odb::dbNet_create $block "clknet_part_$index"]
+    $out setSigType CLOCK
+    [$buffer findITerm Y] connect $out
+    $pin connect $out
+    set best ""
+    set best_error 1e9
+    foreach item $ranked {
+      lassign $item - net driver
+      lassign [$driver getLocation] dx dy
+      set distance [expr {hypot($x - $dx, $y - $dy)}]
+      set step [expr {$distance > 0 ? min(1.0, 8000.0 / $distance) : 0.0}]
+      set bx [expr {int($dx + ($x - $dx) * $step)}]
+      set by [expr {int($dy + ($y - $dy) * $step)}]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      $buffer setLocation $bx $by
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set flat [expr {[clock_trim_arrival [$inst getName] [[$pin getMTerm] getName]] + $latency}]
+      set error [expr {abs($flat - $target)}]
+      if {$::clock_tree_verbose} {
+        puts [format "clock_tree:   %s from %s: flat arrival %.1f ps" $name [$net getName] $flat]
+      }
+      if {$error < $best_error} {
+        set best [list $net $bx $by $flat]
+        set best_error $error
+      }
+    }
+    lassign $best net bx by flat
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $bx $by
+    lappend buffers $buffer
+    puts [format "clock_tree: %s clocked by %s from %s, flat arrival %.1f ps (target %.1f)" \
+      $name [$buffer getName] [$net getName] $flat $target]
+  }
+  estimate_parasitics -placement
+  return $buffers
+}
+set ::clock_tree_verbose [expr {[info exists ::env(FLOW_CLOCK_TREE_VERBOSE)] && $::env(FLOW_CLOCK_TREE_VERBOSE)}]

@@ -27,6 +27,18 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $sram_pins] SRAM clock pins held back"
+
+# partition core_clk pins, held back likewise and hung after the tree (see
+# hang_partition_clocks in clock_tree.tcl)
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {lane_east lane_north}} {
+    set pin [$inst findITerm core_clk]
+    lappend partition_pins $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $partition_pins] partition core_clk pins held back"
 set sram_leaves {}
 
 # clock gates split by place
@@ -115,8 +127,9 @@ foreach inst [$block getInsts] {
 }
 
 # tree
-# The partitions' clock pins are balanced by the insertion delay that their
-# timing views give. Buffers stand at most 40 um apart: with the fabric port
+# The partitions' core_clk pins are held back (above); their tx_clk pins are
+# balanced by the insertion delay that their timing views give. Buffers stand
+# at most 40 um apart: with the fabric port
 # registers along the bottom edge, leaf nets ran up to 130 um unbuffered, with
 # 129 ps of slew at the leaf buffer and 23 ps more insertion on the latest
 # sink (placement estimates).
@@ -176,6 +189,20 @@ foreach port {core_clk tx_clk} {
   }
   report_clock_flat $port $block_latency
 }
+
+# Each partition's core_clk pin is hung where its flat arrival meets the mean
+# clock arrival of the core_clk registers, once the trim and the padding have
+# set the registers' window without the partitions.
+estimate_parasitics -placement
+set register_clocks [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == CLK"]
+set sum 0.0
+foreach pin $register_clocks {
+  set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+}
+set register_mean [expr {$sum / [llength $register_clocks]}]
+puts [format "cts: core_clk registers' mean clock arrival %.1f ps over %d registers" $register_mean [llength $register_clocks]]
+hang_partition_clocks $partition_pins core_clk $block_latency $register_mean BUFx12_ASAP7_75t_L 8
+report_clock_flat core_clk $block_latency
 
 # clock gates lowered (see lower_clock_gates in clock_tree.tcl): gates of at
 # most 80 registers drive groups of at most eight within 15 um directly, and
