@@ -452,6 +452,16 @@ hold repair where no tree is built.
      - not routed
      - flat 389.3 to 585.6 ps (eighth: 405.5 to 637.5)
      - 52% at the floorplan
+   * - gr-p3b
+     - cts-p3 through the global-route stage with the gate skew step bounded by the registers' window (1,015 buffers ahead of 560 gates; ``calmar_ll_partition_clocks.rst``)
+     - global route
+     - -55.9 ps
+     - -334.4 ps
+     - -6.2 ps (fast, 8 endpoints)
+     - 0
+     - not routed
+     - flat 389.3 to 534.0 ps
+     - 52% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

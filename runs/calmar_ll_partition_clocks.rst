@@ -95,3 +95,25 @@ the baseline's 232.0 ps: both are far wider than after the tree, because the
 gate skew step makes the registers behind each delayed gate later by the
 same delay, and the latest of them now lie past the registers' window. The
 flat skew is therefore not yet closed by this change alone.
+
+The gate skew step bounded by the window
+----------------------------------------
+
+The gate skew step now delays a gate only while the latest register behind
+it stays below the latest core_clk register before the step (510.9 ps on
+cts-p3's database, placement estimates). cts-p3's database through the
+global-route stage with that bound (run gr-p3b, outside make, both corners,
+five threads):
+
+.. code-block:: text
+
+   gate_skew: 1015 buffers ahead of 560 clock gates          (gr-p3: 1,304)
+   global_route: slow setup  -55.9   -334.4   37             (gr-p3: -55.2, -480.3, 58)
+   global_route: slow hold    +6.8;  fast hold  -6.2  -39.7  8
+   flat core_clk arrivals at global routing: 389.3 to 534.0 ps (144.8)   (gr-p3: 389.3 to 585.6)
+
+The bound is in the committed global-route stage. The flat spread at global
+routing is still over 100 ps: the global-route estimates move the latest
+registers later than the placement estimates that the bound reads, and the
+earliest registers (389.3 ps) are the ones that the padding had brought to
+the window's foot before the routes were known.

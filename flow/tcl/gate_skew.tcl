@@ -7,6 +7,13 @@
 # clock pin, one a round, while its enable still misses setup and the paths
 # launched by the registers behind it keep a margin. The registers behind the
 # gate become later by the same delay; the hold repair that follows sees it.
+# Unbounded, the step made those registers the latest of the flat tree: on
+# the eighth build's placement with the partitions hung after the padding,
+# the flat arrivals went from 404.0 to 505.8 ps after the tree to 389.3 to
+# 585.6 ps at global routing. A gate is therefore delayed only while its
+# latest register stays below the latest register of the clock before the
+# step (389.3 to 534.0 ps at global routing, and -334.4 ps of total negative
+# slack against -480.3 ps).
 
 proc gate_skew_slack {pin_name} {
   set pins [get_pins -quiet $pin_name]
@@ -41,9 +48,59 @@ proc gate_skew_launch_slack {gate} {
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
+# the latest clock arrival (ps) at the registers behind a gate, through
+# buffers and inverters below it
+proc gate_skew_latest_behind {gate} {
+  set latest -1e9
+  set todo [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend todo [[$inst findITerm Y] getNet]
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        set value [get_property $pin arrival_max_rise]
+        if {[string is double -strict $value]} {
+          set latest [expr {max($latest, $value)}]
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+# the latest clock arrival (ps) of the clock's registers
+proc gate_skew_window_top {clock} {
+  set latest -1e9
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value]} {
+      set latest [expr {max($latest, $value)}]
+    }
+  }
+  return $latest
+}
+
 # rounds: most buffers a gate takes; margin: setup kept on the launched paths
-# (ps); step: the delay counted for one buffer (ps)
-proc delay_late_gates {rounds margin step master_name} {
+# (ps); step: the delay counted for one buffer (ps). The registers behind a
+# gate stay within the window of the clock's registers: a gate is delayed
+# only while its latest register stays below the latest register of the
+# clock before the step, so that the flat spread does not grow.
+proc delay_late_gates {rounds margin step master_name {clock core_clk}} {
+  set window_top [gate_skew_window_top $clock]
+  puts [format "gate_skew: %s registers' latest clock arrival %.1f ps" $clock $window_top]
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
@@ -64,6 +121,9 @@ proc delay_late_gates {rounds margin step master_name} {
       }
       set launch_slack [gate_skew_launch_slack $gate]
       if {$launch_slack - $step < $margin} {
+        continue
+      }
+      if {[gate_skew_latest_behind $gate] + $step > $window_top} {
         continue
       }
       set index 0

@@ -118,12 +118,18 @@ Open, each listed in `signoff/pending` with the run that gave its figure
 `runs/calmar_ll_sixth_fixes.rst`):
 - The whole run's verdict is SIGNOFF OPEN, not PASS: the locked replay-latency
   goal has no figure from the sign-off bench (see below).
-- Flat core_clk skew 134.9 ps at SS (limit 100 ps), with the far partitions'
-  registers latest (up to 504.1 ps) and the replay queue's gated registers
-  earliest: the tree builder puts the partitions and the clock gates on its
-  macro tree. Hanging the partitions' pins early by their own latency brought
-  three of the four within 45 ps of the registers' median at the placement
-  estimate, but the far one came out later; not adopted.
+- Flat core_clk skew 134.9 ps at SS (limit 100 ps) on the seventh build, with
+  the far partitions' registers latest (up to 504.1 ps) and the replay
+  queue's gated registers earliest: the tree builder's macro tree reached the
+  north partitions by a detour of about 150 um. The tree stage now hangs the
+  partitions' pins after the padding at the registers' mean (c387bdb): on the
+  eighth build's placement the flat arrivals after the tree span 404.0 to
+  505.8 ps (430.7 to 563.6 before), but the global-route stage's gate skew
+  step, which delays the gates whose enables miss setup and the registers
+  behind them, widens them again to 389.3 to 585.6 ps at global routing
+  (405.5 to 637.5 before; `runs/calmar_ll_partition_clocks.rst`). No build
+  with the new tree stage has been routed. An earlier form (chains of
+  buffers, no padding) spread wider and was not adopted.
 - The eighth build, the first from the floorplan with the committed tree
   stage (clock gates lowered) and the reset bound, reached global routing at
   -60.4 ps with buffers ahead of 525 clock gates (-65.8 ps without), against
