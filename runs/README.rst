@@ -462,6 +462,36 @@ hold repair where no tree is built.
      - not routed
      - flat 389.3 to 534.0 ps
      - 52% at the floorplan
+   * - cts-p5
+     - the eighth build's placement through cts-p3's tree stage with two changes: a gate whose every register is early is padded ahead of its clock pin, not below it, and no gate is lowered (``calmar_ll_partition_clocks.rst``); not adopted yet
+     - tree
+     - -121.5 ps
+     - -9,183 ps
+     - +1.5 ps (fast)
+     - not routed
+     - not routed
+     - flat 417.0 to 512.0 ps
+     - 52% at the floorplan
+   * - gr-p5
+     - cts-p5 through the global-route stage of 0857230 (gate skew unbounded; 354 buffers ahead of 166 gates)
+     - global route
+     - -42.0 ps
+     - -478.2 ps
+     - -20.8 ps (fast, 53 endpoints)
+     - 0
+     - not routed
+     - not read
+     - 52% at the floorplan
+   * - gr-9
+     - the ninth build (``calmar_ll_ninth.rst``): clean partitions, tree stage of c387bdb, global-route stage of 0418d8a, through make
+     - global route
+     - -22.3 ps
+     - -416.7 ps
+     - -6.4 ps (fast, 14 endpoints)
+     - 0
+     - routing in detail when recorded
+     - flat 398.2 to 509.7 ps; 55,616 cells
+     - 52.2% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

@@ -117,3 +117,27 @@ routing is still over 100 ps: the global-route estimates move the latest
 registers later than the placement estimates that the bound reads, and the
 earliest registers (389.3 ps) are the ones that the padding had brought to
 the window's foot before the routes were known.
+
+Padding ahead of the gates, tried on the same placement
+-------------------------------------------------------
+
+The padding put a buffer below a gate for each early group of its registers,
+which makes the gate's own clock pin relatively earlier still and costs its
+enable the same time. A tree stage that pads ahead of a gate whose every
+register is early (the gate and its registers move later together), and
+lowers no gate, was run on the eighth build's placement (cts-p5, outside make,
+four and six threads):
+
+.. code-block:: text
+
+   padding: 500, 31 and 6 groups (cts-p3: 955, 104 and 3)
+   flat core_clk arrivals after the tree: 417.0 to 512.0 ps (95.0)
+   tree stage after repair: -121.5 ps, -9,183 ps over 379 endpoints (cts-p3: -145.3 ps, -30,941 ps over 756)
+     of them 164 gate enables (-6,749 ps), 175 other top paths (worst -39.6 ps)
+   global routing, gate skew unbounded (gr-p5): -42.0 ps, -478.2 ps over 72; hold -20.8 ps over 53 at fast
+
+The same padding with the gates lowered after it (cts-p4) spread the flat
+arrivals to 402.4 to 552.9 ps after the lowering and was stopped. cts-p5
+halves the tree stage's misses but leaves more hold to repair at global
+routing; a run of cts-p5's database through the bounded gate skew step
+(gr-p5b) had not ended when this was written. Not adopted.

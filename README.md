@@ -27,8 +27,11 @@ into the partitions' pins. Its whole sign-off run at `0857230` gives SIGNOFF
 OPEN with 28 checks passed: the only open item is one bench goal that the
 command cannot measure ('tool:'; the project's own probe meets it). Flat
 timing over both levels now meets setup and hold in both modes; the flat
-core_clk skew still misses its limit. "Closed and open" lists what remains
-and why.
+core_clk skew still misses its limit. The ninth build, the first top on the
+clean partitions, with a tree stage that hangs the partitions' clock pins
+where their registers meet the top's, reached global routing at -22.3 ps with
+a flat spread of 111.5 ps; its detailed route has not ended. "Closed and
+open" lists what remains and why.
 
 ## Targets and results
 
@@ -50,7 +53,9 @@ run's extraction are at `0857230`; the earlier runs on the second eco's
 database (`8113233`, `7613b77`) are in the same record. The eighth build (the flow of `8113233`
 from the floorplan on: the reset bound of the flow's constraints, clock gates
 lowered, buffers ahead of the gates whose enables miss setup) is recorded in
-`runs/calmar_ll_eighth.rst`; it is not signed off. Both
+`runs/calmar_ll_eighth.rst`, the ninth (the clean partitions, the tree
+stage of `c387bdb`, through global routing) in `runs/calmar_ll_ninth.rst`;
+neither is signed off. Both
 partitions' whole runs were repeated at `ef9febb` on their unchanged layouts. Earlier top builds (the fifth route, whose whole run
 is at `dfc9959`) are in `runs/calmar_ll_signoff.rst` and `runs/README.rst`. runs/README.rst lists the runs.
 
@@ -126,10 +131,13 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   eighth build's placement the flat arrivals after the tree span 404.0 to
   505.8 ps (430.7 to 563.6 before), but the global-route stage's gate skew
   step, which delays the gates whose enables miss setup and the registers
-  behind them, widens them again to 389.3 to 585.6 ps at global routing
-  (405.5 to 637.5 before; `runs/calmar_ll_partition_clocks.rst`). No build
-  with the new tree stage has been routed. An earlier form (chains of
-  buffers, no padding) spread wider and was not adopted.
+  behind them, widened them again to 389.3 to 585.6 ps at global routing
+  (405.5 to 637.5 before); bounded by the registers' window (0418d8a) it
+  leaves 389.3 to 534.0 ps (`runs/calmar_ll_partition_clocks.rst`). The
+  ninth build, with both changes on its own placement, reads 398.2 to
+  509.7 ps (111.5 ps) at global routing; no build with them has been routed
+  to the end. An earlier form (chains of buffers, no padding) spread wider
+  and was not adopted.
 - The eighth build, the first from the floorplan with the committed tree
   stage (clock gates lowered) and the reset bound, reached global routing at
   -60.4 ps with buffers ahead of 525 clock gates (-65.8 ps without), against
@@ -140,9 +148,16 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   by 7.6 ps on 14 endpoints and its widest port register lies 66.0 ps from
   the mean by the flow's measure (37.6 ps on the seventh build, which passed
   sign-off), so it was not run through sign-off.
+- The ninth build, the first on the clean partitions and with the tree and
+  global-route stages of `c387bdb` and `0418d8a`, reached global routing at
+  -22.3 ps (-416.7 ps over 47 endpoints), -6.4 ps of hold at FF, no overflow,
+  and flat core_clk arrivals of 398.2 to 509.7 ps at global-route estimates
+  (`runs/calmar_ll_ninth.rst`). Its detailed route was started; no figure
+  after global routing exists yet, and it has no sign-off run.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
-  runs at `501c1c4`, `7e20c25`, `adeb853`, `8113233` and `7613b77`);
+  runs at `501c1c4`, `7e20c25`, `adeb853`, `8113233`, `7613b77` and `0857230`,
+  and in a run of bench and goals alone at `d63e3f8`);
   `make replay-latency` measures it (a 'tool:' row).
 - The earlier lane_east layout, which the top's best database uses, has a
   scan report that a partial rebuild overwrote, so its scan-shift trace fails
