@@ -482,6 +482,16 @@ hold repair where no tree is built.
      - not routed
      - not read
      - 52% at the floorplan
+   * - gr-p5b
+     - cts-p5 through the global-route stage with the gate skew step bounded by the window (``calmar_ll_partition_clocks.rst``); not adopted
+     - global route
+     - -41.9 ps
+     - -867.0 ps
+     - -20.8 ps (fast, 53 endpoints)
+     - 0
+     - not routed
+     - not read
+     - 52% at the floorplan
    * - gr-9
      - the ninth build (``calmar_ll_ninth.rst``): clean partitions, tree stage of c387bdb, global-route stage of 0418d8a, through make
      - global route

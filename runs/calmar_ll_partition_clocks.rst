@@ -139,5 +139,6 @@ four and six threads):
 The same padding with the gates lowered after it (cts-p4) spread the flat
 arrivals to 402.4 to 552.9 ps after the lowering and was stopped. cts-p5
 halves the tree stage's misses but leaves more hold to repair at global
-routing; a run of cts-p5's database through the bounded gate skew step
-(gr-p5b) had not ended when this was written. Not adopted.
+routing. Through the bounded gate skew step (gr-p5b, four threads) it ended
+at -41.9 ps, -867.0 ps over 87 endpoints, hold -20.8 ps over 53 at fast:
+worse than gr-p3b on every count but the worst path. Not adopted.
