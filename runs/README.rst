@@ -502,6 +502,16 @@ hold repair where no tree is built.
      - routing in detail when recorded
      - flat 398.2 to 509.7 ps; 55,616 cells
      - 52.2% at the floorplan
+   * - dr-top9
+     - gr-9 routed in detail (1 h 41 min on fourteen threads) and repaired by the eco stage of 0418d8a (``calmar_ll_ninth.rst``); not run through sign-off
+     - eco
+     - -5.2 ps (eco's extraction; -23.5 ps before the swaps)
+     - -7.5 ps
+     - +1.7 ps (eco, FF)
+     - 0
+     - 0 router markers
+     - 5 pins over the slew limit
+     - 52.2% at the floorplan
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

@@ -43,7 +43,41 @@ synthesis hook are the seventh build's (49,028 cells synthesized).
 Against the eighth build at the same stages (tree -107.8 ps over 826
 endpoints, global routing -60.4 ps, flat arrivals at global routing 405.5 to
 637.5 ps), the ninth comes out of global routing 38 ps nearer and with a flat
-spread of 111.5 ps in place of 232.0 ps. Its detailed route started at
-18:41 on fourteen threads (cores 0 to 13), through make with the eco,
-finishing and GDS stages after it; it had not ended when this record was
-written, and no figure of it is claimed here.
+spread of 111.5 ps in place of 232.0 ps.
+
+Detailed route and eco
+----------------------
+
+The router stage and the eco and finishing stages ran through make on
+fourteen threads (cores 0 to 13) from 18:41; beside them only a replica of
+the continuous-integration run (niced, cores 11 to 14) and one-core reads.
+The detailed route converged to no marker in 1 h 41 min (the eighth build's
+took 2 h 40 min with its threads changed during the run), peak 30.4 GB:
+
+.. code-block:: text
+
+   iteration 0   29 min   18,722 markers
+   iteration 1   33 min    2,532
+   iteration 2   17 min    1,717
+   iteration 3    9 min      108
+   iteration 4    4 min        6
+   iterations 5 to 7  7 min  0
+
+The eco stage's own extraction and threshold swaps (setup, hold, port
+registers, partition pins), about 10 minutes:
+
+.. code-block:: text
+
+   eco_before:          slow setup  -23.5  -444.6  51    fast hold  -2.4  -7.5  8    3 pins over the slew limit
+   port_skew: core_clk: 321 port registers, mean 395.8 ps, widest 55.0 ps from it (u_replay_queue.in_data_q[5]); no swap narrows it
+   partition_setup: 6 partition input pins under 60 ps; 5 swaps; 4 left (u_lane3/scan_in[0] at 44.8 ps, the worst)
+   eco_threshold_swaps: slow setup   -5.2    -7.5   4    fast hold  +1.7
+   86 cells changed threshold voltage; 5 slew misses left unrepaired
+
+Against the eighth build's eco (-7.6 ps over 14 endpoints, widest port
+register 66.0 ps by the same measure) the ninth ends nearer, but it still
+misses setup at the slow corner by 5.2 ps on four endpoints, leaves five pins
+over the slew limit, and its widest port register lies 55.0 ps from the mean
+by the flow's measure (the flow's measure read 37.6 ps where sign-off read
+under its 44.4 ps bound on the seventh build, and 69.9 where sign-off read
+51.9). It has had no sign-off run.

@@ -30,7 +30,8 @@ timing over both levels now meets setup and hold in both modes; the flat
 core_clk skew still misses its limit. The ninth build, the first top on the
 clean partitions, with a tree stage that hangs the partitions' clock pins
 where their registers meet the top's, reached global routing at -22.3 ps with
-a flat spread of 111.5 ps; its detailed route has not ended. "Closed and
+a flat spread of 111.5 ps, routed clean in 1 h 41 min and ends its eco 5.2 ps
+short of setup on four endpoints; it has not been signed off. "Closed and
 open" lists what remains and why.
 
 ## Targets and results
@@ -152,8 +153,11 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   global-route stages of `c387bdb` and `0418d8a`, reached global routing at
   -22.3 ps (-416.7 ps over 47 endpoints), -6.4 ps of hold at FF, no overflow,
   and flat core_clk arrivals of 398.2 to 509.7 ps at global-route estimates
-  (`runs/calmar_ll_ninth.rst`). Its detailed route was started; no figure
-  after global routing exists yet, and it has no sign-off run.
+  (`runs/calmar_ll_ninth.rst`). It routed clean in 1 h 41 min on fourteen
+  threads; after the eco stage's swaps it misses setup by 5.2 ps on four
+  endpoints, leaves five pins over the slew limit, and its widest port
+  register lies 55.0 ps from the mean by the flow's measure. It has no
+  sign-off run.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
   runs at `501c1c4`, `7e20c25`, `adeb853`, `8113233`, `7613b77` and `0857230`,
