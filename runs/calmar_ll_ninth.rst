@@ -81,3 +81,22 @@ over the slew limit, and its widest port register lies 55.0 ps from the mean
 by the flow's measure (the flow's measure read 37.6 ps where sign-off read
 under its 44.4 ps bound on the seventh build, and 69.9 where sign-off read
 51.9). It has had no sign-off run.
+
+Sign-off of three groups
+------------------------
+
+``signoff run signoff/calmar_ll.toml --only slack,clocks,electrical --out
+build/signoff/calmar_ll_ninth_only -j 11`` at 9815c45 in the partitions'
+checkout, 25 minutes (SIGNOFF FAIL, as a partial run names it):
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42: setup/func/SS -4.4 ps, fab_in_data[50] to u_replay_queue.in_data_q[50]; 2 of 19,994 endpoints
+   FAIL  clocks       19 of 22: port skew of core_clk 58.3 ps at SS (at most 44.4), u_replay_queue.in_data_q[5] at 422.9 ps
+                      against a mean of 364.6 ps; 49 of 321 port registers over (TT 56.9, FF 55.5)
+   FAIL  electrical   10 of 13: 5 pins over 0.32 ns of slew (worst _84482_/Y 0.373 ns) in both modes;
+                      port_buffers: scan_in[29] meets logic with no buffer
+
+The fabric port registers along the bottom edge arrive late (the latest of
+them sets the trim's floor on this build as on the eighth); they are what
+the ninth build has to bring in before a whole run.

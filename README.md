@@ -156,8 +156,11 @@ Open, each listed in `signoff/pending` with the run that gave its figure
   (`runs/calmar_ll_ninth.rst`). It routed clean in 1 h 41 min on fourteen
   threads; after the eco stage's swaps it misses setup by 5.2 ps on four
   endpoints, leaves five pins over the slew limit, and its widest port
-  register lies 55.0 ps from the mean by the flow's measure. It has no
-  sign-off run.
+  register lies 55.0 ps from the mean by the flow's measure. A sign-off run
+  of slack, clocks and electrical alone fails all three: setup -4.4 ps on two
+  fabric input paths, core_clk port skew 58.3 ps against 44.4 ps (the bottom
+  edge's fabric port registers late), five slew misses and one scan input
+  without a port buffer.
 - The locked bench goal for the replay latency cannot be printed by the
   sign-off bench, which may not reach inside the design (tried again in the
   runs at `501c1c4`, `7e20c25`, `adeb853`, `8113233`, `7613b77` and `0857230`,
