@@ -5,12 +5,7 @@ set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-
-# The SRAMs have a typical view only, so their delays take 10% each way in place of the corner spread.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+source [file join [file dirname [info script]] calmar_ll_variation.tcl]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

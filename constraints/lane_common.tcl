@@ -4,8 +4,7 @@ set_clock_uncertainty -setup 90 [get_clocks {rx_rclk tx_clk}]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # variation
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+source [file join [file dirname [info script]] lane_variation.tcl]
 
 # drivers and loads
 # The timing views are written with WRITING_VIEWS set, because write_timing_model would add the port driver to every arc.

@@ -93,13 +93,10 @@ proc read_flow_spef {spef} {
   }
 }
 
+# the derates of the level's constraints, from the same file
 proc set_flow_derates {} {
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  if {$::level eq "calmar_ll"} {
-    set_timing_derate -cell_delay -early 0.95 [get_lib_cells */fakeram_256x128]
-    set_timing_derate -cell_delay -late 1.05 [get_lib_cells */fakeram_256x128]
-  }
+  set prefix [expr {$::level eq "calmar_ll" ? "calmar_ll" : "lane"}]
+  source [file join [file dirname $::env(FLOW_SDC)] ${prefix}_variation.tcl]
 }
 
 

@@ -1,0 +1,2 @@
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
