@@ -7,15 +7,24 @@ module pulse_sync (
   output logic destination_pulse
 );
 
+  logic source_reset_q;
   logic toggle_q;
   logic source_reset_seen_n;
   logic toggle_seen;
   logic toggle_last_q;
   logic pulse_q;
 
+  // The reset that crosses is this register, and the toggle clears on it, a
+  // source cycle after it has changed. source_srst_n may be asserted
+  // asynchronously (a receive lane passes its reset synchronizer's output), so
+  // the toggle must not clear on it directly.
+  always_ff @(posedge source_clk) begin
+    source_reset_q <= source_srst_n;
+  end
+
   // source toggle
   always_ff @(posedge source_clk) begin
-    if (!source_srst_n) begin
+    if (!source_reset_q) begin
       toggle_q <= 1'b0;
     end else if (source_pulse) begin
       toggle_q <= !toggle_q;
@@ -26,14 +35,14 @@ module pulse_sync (
     .WIDTH (2)
   ) u_toggle_sync (
     .clk (destination_clk),
-    .d   ({source_srst_n, toggle_q}),
+    .d   ({source_reset_q, toggle_q}),
     .q   ({source_reset_seen_n, toggle_seen})
   );
 
   // the last level follows the toggle while either side is in reset, so
   // that neither reset alone makes a false pulse
-  // a source reset changes one source cycle before the toggle that it
-  // clears, so it always arrives here first
+  // the crossed source reset changes at least one source cycle before the
+  // toggle that it clears or releases, so it always arrives here first
   always_ff @(posedge destination_clk) begin
     if (!destination_srst_n || !source_reset_seen_n) begin
       toggle_last_q <= toggle_seen;
