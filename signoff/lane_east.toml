@@ -59,7 +59,7 @@ reason = "the receive reset is asserted asynchronously and released through the 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["u_lane.core_srst_q", "u_lane.tx_srst_q", "u_lane.u_rx_reset_sync.stage2_q", "u_lane.u_bad_header_sync.source_reset_q", "u_lane.u_overflow_sync.source_reset_q", "u_lane.u_underflow_sync.source_reset_q", "u_lane.u_elastic_buffer.write_clear_q", "u_lane.u_tx_fifo.read_clear_q"]
+from = ["u_lane.core_srst_q", "u_lane.u_bad_header_sync.source_reset_q", "u_lane.u_underflow_sync.source_reset_q", "u_lane.u_elastic_buffer.write_clear_q", "u_lane.u_tx_fifo.read_clear_q"]
 reason = "each FIFO and each status pulse takes the reset of its other clock through a synchronizer, so that a reset of either side alone clears both"
 
 [[crossing]]
