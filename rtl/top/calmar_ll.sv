@@ -290,7 +290,6 @@ module calmar_ll
     .sts_seeded      (sts_seeded),
     .sts_underflow   (sts_underflow),
     .sts_overflow    (sts_overflow),
-    .sts_bad_header  (sts_bad_header),
     .column_ready    (column_ready),
     .column_valid    (column_valid),
     .column_flush    (column_flush),
@@ -305,6 +304,10 @@ module calmar_ll
 
   logic [3:0]       symbol_valid;
   logic [3:0][63:0] symbol;
+  logic [3:0]       symbol_good;
+  logic [3:0]       check_valid;
+  logic [3:0][63:0] check_symbol;
+  logic [3:0]       check_good;
   logic             info_valid;
   logic             info_flush;
   logic [3:0]       info_lane_symbol;
@@ -330,6 +333,10 @@ module calmar_ll
     .column_codeword  (column_codeword),
     .symbol_valid     (symbol_valid),
     .symbol           (symbol),
+    .symbol_good      (symbol_good),
+    .check_valid      (check_valid),
+    .check_symbol     (check_symbol),
+    .check_good       (check_good),
     .info_valid       (info_valid),
     .info_flush       (info_flush),
     .info_lane_symbol (info_lane_symbol),
@@ -346,23 +353,6 @@ module calmar_ll
     .beat_first       (beat_first),
     .beat_data        (beat_data),
     .ev_bad_codeword  (ev_bad_codeword)
-  );
-
-  // one checker per symbol slot of a column
-  logic [3:0]       symbol_good;
-  logic [3:0]       check_valid;
-  logic [3:0][63:0] check_symbol;
-  logic [3:0]       check_good;
-
-  ctl_crc24 u_ctl_crc24_check [3:0] (
-    .clk        (core_clk),
-    .srst_n     (core_srst_n),
-    .in_valid   (symbol_valid),
-    .in_symbol  (symbol),
-    .in_good    (symbol_good),
-    .out_valid  (check_valid),
-    .out_symbol (check_symbol),
-    .out_good   (check_good)
   );
 
   logic [31:0] packet_crc;

@@ -13,7 +13,6 @@ module deskew_control
   input  logic [3:0]           sts_seeded,
   input  logic [3:0]           sts_underflow,
   input  logic [3:0]           sts_overflow,
-  input  logic [3:0]           sts_bad_header,
 
   input  logic                 column_ready,
   output logic                 column_valid,
@@ -36,8 +35,6 @@ module deskew_control
   logic [3:0][66:0] head_q;
   logic [3:0]       marker_q;
   logic [3:0]       locked_q;
-  logic [3:0]       bad_header_q;
-  logic             bad_header_seen_q;
   logic             aligned_q;
   logic [1:0]       settle_q;
   logic [HOLD_BITS-1:0] hold_q;
@@ -71,7 +68,6 @@ module deskew_control
       marker_q <= '0;
       locked_q <= '0;
       lanes_seeded <= '0;
-      bad_header_q <= '0;
       ev_tx_underflow <= '0;
       ev_rx_overflow <= '0;
     end else begin
@@ -79,7 +75,6 @@ module deskew_control
       marker_q <= rxl_marker;
       locked_q <= sts_locked;
       lanes_seeded <= sts_seeded;
-      bad_header_q <= sts_bad_header;
       ev_tx_underflow <= sts_underflow;
       ev_rx_overflow <= sts_overflow;
     end
@@ -114,7 +109,7 @@ module deskew_control
 
   // aligned state
   assign misaligned = aligned_q & decide
-                    & (!all_locked | bad_header_seen_q
+                    & (!all_locked
                        | (all_valid & any_marker & !all_marker)
                        | (all_marker & !markers_agree));
   assign pop_marker = aligned_q & decide & !misaligned & all_marker;
@@ -155,7 +150,6 @@ module deskew_control
       aligned_q <= 1'b0;
       settle_q <= '0;
       hold_q <= '0;
-      bad_header_seen_q <= 1'b0;
       start_q <= 1'b1;
       ev_realign <= 1'b0;
     end else begin
@@ -180,12 +174,6 @@ module deskew_control
         hold_q <= '0;
       end else if (!hold_expired) begin
         hold_q <= hold_q + 1'b1;
-      end
-
-      if (!aligned_q || misaligned) begin
-        bad_header_seen_q <= 1'b0;
-      end else if (|bad_header_q) begin
-        bad_header_seen_q <= 1'b1;
       end
     end
   end

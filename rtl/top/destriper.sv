@@ -11,6 +11,10 @@ module destriper
   // control symbols in lane order, first symbol in slot 0
   output logic [3:0]           symbol_valid,
   output logic [3:0][63:0]     symbol,
+  output logic [3:0]           symbol_good,
+  output logic [3:0]           check_valid,
+  output logic [3:0][63:0]     check_symbol,
+  output logic [3:0]           check_good,
 
   // column summary, aligned with the checked symbols
   output logic                 info_valid,
@@ -40,6 +44,8 @@ module destriper
   logic              flush_q;
   logic [3:0]        slot_present_q;
   logic [3:0][63:0]  slot_symbol_q;
+  logic [3:0]        slot_good_q;
+  logic [3:0]        lane_good_q;
 
   logic              open_q;
   logic [5:0]        words_q;
@@ -52,10 +58,33 @@ module destriper
   logic [2:1][3:0]   plan_empty_q;
   logic              plan_upper_q;
 
+  // crc-24 of every lane ahead of the column register, so that framing takes
+  // only checked symbols
+  logic [3:0][63:0] lane_payload;
+  logic [3:0]       lane_good;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_payload[i] = 64'(column_codeword[i]);
+    end
+  end
+
+  ctl_crc24 u_ctl_crc24_check [3:0] (
+    .clk        (clk),
+    .srst_n     (srst_n),
+    .in_valid   ({4{column_valid}}),
+    .in_symbol  (lane_payload),
+    .in_good    (lane_good),
+    .out_valid  (),
+    .out_symbol (),
+    .out_good   (lane_good_q)
+  );
+
   // slot compaction
   logic [3:0] incoming_symbol;
   logic [3:0][63:0] slot_symbol;
   logic [3:0] slot_present;
+  logic [3:0] slot_good;
 
   always_comb begin
     logic [2:0] rank;
@@ -64,11 +93,13 @@ module destriper
     end
     slot_symbol = '0;
     slot_present = '0;
+    slot_good = '0;
     rank = '0;
     for (int i = 0; i < 4; i++) begin
       if (incoming_symbol[i]) begin
         slot_symbol[rank[1:0]] = 64'(column_codeword[i]);
         slot_present[rank[1:0]] = 1'b1;
+        slot_good[rank[1:0]] = lane_good[i];
       end
       rank = rank + {2'b00, incoming_symbol[i]};
     end
@@ -93,11 +124,31 @@ module destriper
     if (column_valid) begin
       column_q <= column_codeword;
       slot_symbol_q <= slot_symbol;
+      slot_good_q <= slot_good;
     end
   end
 
   assign symbol_valid = {4{column_valid_q}} & slot_present_q;
   assign symbol = slot_symbol_q;
+  assign symbol_good = slot_good_q;
+
+  // checked symbols a cycle later
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      check_valid <= '0;
+    end else begin
+      check_valid <= symbol_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (symbol_valid[i]) begin
+        check_symbol[i] <= slot_symbol_q[i];
+        check_good[i] <= slot_good_q[i];
+      end
+    end
+  end
 
   // codeword classes
   logic [3:0] is_data;
@@ -114,7 +165,7 @@ module destriper
       is_data[i] = head[6:5] == TYPE_DATA;
       is_symbol[i] = control && (head[4:1] == KIND_SYMBOL);
       is_bad[i] = !is_data[i] && !is_symbol[i] && !(control && (head[4:1] == KIND_IDLE));
-      has_sop[i] = is_symbol[i] && head[0];
+      has_sop[i] = is_symbol[i] && head[0] && lane_good_q[i];
     end
   end
 
@@ -150,7 +201,7 @@ module destriper
   assign end_field = 4'(column_q[end_lane] >> 55);
   assign last_crc = 32'(column_q[end_lane - 2'd1]);
   assign end_here = open_q && !all_data;
-  assign end_normal = end_here && is_symbol[end_lane] && end_field[3];
+  assign end_normal = end_here && is_symbol[end_lane] && end_field[3] && lane_good_q[end_lane];
   assign pad = end_field[2:0];
   assign pad_high = pad[2];
   assign words = words_q + {4'b0000, end_lane};

@@ -55,9 +55,10 @@ module rx_control
   localparam int FIELD_BITS = 22;
 
   // The acknowledgement and credit fields leave through registers, so that
-  // the sender decodes them in the cycle after the CRC-24 check. The first
-  // symbol of a column is taken while it is checked, the second from the check
-  // registers, and the last two wait here.
+  // the sender decodes them in the cycle after the destriper's column
+  // register. The first symbol of a column is taken from that register with
+  // its CRC-24 result, the second from the check registers, and the last two
+  // wait here.
   logic [1:0]                   waiting_valid_q;
   logic [1:0]                   waiting_good_q;
   logic [1:0][FIELD_BITS-1:0]   waiting_field_q;
@@ -131,7 +132,6 @@ module rx_control
   logic [3:0]       lane_request_tag;
   logic [3:0]       lane_error;
   logic [1:0]       sop_slot;
-  logic             sop_good;
   logic [8:0]       sop_field;
 
   always_comb begin
@@ -153,7 +153,6 @@ module rx_control
       rank = rank + {2'b00, info_lane_symbol[i]};
     end
     lane_error[0] = lane_error[0] || info_flush;
-    sop_good = check_good[sop_slot];
     sop_field = 9'(check_symbol[sop_slot] >> 46);
   end
 
@@ -165,11 +164,9 @@ module rx_control
   logic [2:0]       next_vc_q;
   logic [4:0]       next_ackid_q;
   logic             next_tag_q;
-  logic             next_known_q;
   logic [2:0]       packet_vc_q;
   logic [4:0]       packet_ackid_q;
   logic             packet_tag_q;
-  logic             packet_known_q;
 
   logic             end_q;
   logic             end_complete_q;
@@ -185,8 +182,6 @@ module rx_control
     if (!srst_n) begin
       request_q <= '0;
       error_q <= '0;
-      next_known_q <= 1'b0;
-      packet_known_q <= 1'b0;
       end_q <= 1'b0;
       stage2_q <= 1'b0;
       stage3_q <= 1'b0;
@@ -203,16 +198,6 @@ module rx_control
         error_q <= lane_error;
         end_q <= info_end;
       end
-
-      if (info_begin) begin
-        packet_known_q <= next_known_q;
-      end
-
-      if (info_flush) begin
-        next_known_q <= 1'b0;
-      end else if (info_sop) begin
-        next_known_q <= sop_good;
-      end
     end
   end
 
@@ -220,7 +205,7 @@ module rx_control
     if (info_valid) begin
       request_vc_q <= lane_request_vc;
       request_tag_q <= lane_request_tag;
-      end_complete_q <= info_end_normal && info_end_legal && check_good[0];
+      end_complete_q <= info_end_normal && info_end_legal;
       end_length_q <= info_end_length;
       end_crc_q <= info_end_crc;
     end
@@ -261,9 +246,9 @@ module rx_control
 
   assign crc_good = ~packet_crc == end_crc_q;
   assign outcome = stage4_q && end_q;
-  assign accept = outcome && packet_known_q && ackid_match_q && tag_match_q
+  assign accept = outcome && ackid_match_q && tag_match_q
                 && end_complete_q && crc_good && !buffer_no_room && !buffer_full;
-  assign refuse = outcome && packet_known_q && tag_match_q && !accept;
+  assign refuse = outcome && tag_match_q && !accept;
 
   // the buffer takes the outcome a cycle later, before the next packet's first beat
   always_ff @(posedge clk) begin
