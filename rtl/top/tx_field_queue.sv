@@ -49,7 +49,8 @@ module tx_field_queue (
   logic [2:0] ack_rotation_q;
   logic [2:0] credit_last_q;
   logic [2:0] credit_rotation_q;
-  logic       odd_q;
+  logic       ack_odd_q;
+  logic       credit_odd_q;
 
   logic [3:0] queue_link_request_q;
   logic [3:0][2:0] queue_ack_vc_q;
@@ -93,6 +94,7 @@ module tx_field_queue (
   logic [7:0] link_restore;
   logic [2:0] ack_rotated;
   logic [2:0] credit_rotated;
+  logic       ack_discarded_odd;
   logic [2:0] ack_sent_last;
   logic [2:0] credit_sent_last;
 
@@ -134,8 +136,9 @@ module tx_field_queue (
   assign credit_next = credit_rotation_q + 3'd1;
 
   assign pick_link_request = link_first[3];
-  assign pick_ack_changed = !odd_q && ack_first[3];
-  assign pick_credit_changed = !odd_q && credit_first[3];
+  // link-requests count in the credit parity only
+  assign pick_ack_changed = !ack_odd_q && ack_first[3];
+  assign pick_credit_changed = !credit_odd_q && credit_first[3];
 
   always_comb begin
     if (pick_link_request) begin
@@ -176,6 +179,7 @@ module tx_field_queue (
     link_restore = '0;
     ack_rotated = '0;
     credit_rotated = '0;
+    ack_discarded_odd = 1'b0;
     ack_sent_last = ack_sent_last_q;
     credit_sent_last = credit_sent_last_q;
     for (int e = 0; e < 4; e++) begin
@@ -189,7 +193,10 @@ module tx_field_queue (
       end else if (3'(e) < count_q) begin
         if (queue_link_request_q[e]) begin
           link_restore[queue_ack_vc_q[e]] = 1'b1;
-        end else if (!queue_ack_news_q[e]) begin
+        end else begin
+          ack_discarded_odd = !ack_discarded_odd;
+        end
+        if (!queue_link_request_q[e] && !queue_ack_news_q[e]) begin
           ack_rotated = ack_rotated + 3'd1;
         end
         if (queue_ack_cleared_q[e]) begin
@@ -240,14 +247,16 @@ module tx_field_queue (
       ack_rotation_q <= 3'd7;
       credit_last_q <= 3'd7;
       credit_rotation_q <= 3'd7;
-      odd_q <= 1'b0;
+      ack_odd_q <= 1'b0;
+      credit_odd_q <= 1'b0;
       ack_sent_last_q <= 3'd7;
       credit_sent_last_q <= 3'd7;
     end else if (refresh) begin
       ack_changed_q <= ack_changed_q | ack_restore | ack_changed_now;
       credit_changed_q <= credit_changed_q | credit_restore | credit_changed_now;
       link_pending_q <= link_pending_q | link_restore | link_request;
-      odd_q <= odd_q ^ kept[0];
+      ack_odd_q <= ack_odd_q ^ ack_discarded_odd;
+      credit_odd_q <= credit_odd_q ^ kept[0];
       ack_last_q <= ack_sent_last;
       credit_last_q <= credit_sent_last;
       ack_rotation_q <= ack_rotation_q - ack_rotated;
@@ -267,8 +276,9 @@ module tx_field_queue (
       end
 
       if (push) begin
-        odd_q <= !odd_q;
+        credit_odd_q <= !credit_odd_q;
         if (!pick_link_request) begin
+          ack_odd_q <= !ack_odd_q;
           if (pick_ack_changed) begin
             ack_last_q <= ack_first[2:0];
           end else begin

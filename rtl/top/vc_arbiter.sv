@@ -47,15 +47,19 @@ module vc_arbiter (
   end
 
   // weight left after a grant, precomputed for every VC to keep the loop short
+  // A VC granted with none left, because no other VC was eligible, starts a
+  // new turn, so that the count never wraps.
   always_comb begin
     for (int v = 0; v < 8; v++) begin
       logic [3:0] weight;
+      logic       continuing;
       weight = cfg_vc_weight[4 * v +: 4];
       if (weight == 4'd0) begin
         weight = 4'd1;
       end
-      remaining_if_granted[v] = current_q[v] ? remaining_q - 4'd1 : weight - 4'd1;
-      stay_if_granted[v] = current_q[v] ? (remaining_q > 4'd1) : (weight > 4'd1);
+      continuing = current_q[v] && (remaining_q != 4'd0);
+      remaining_if_granted[v] = continuing ? remaining_q - 4'd1 : weight - 4'd1;
+      stay_if_granted[v] = continuing ? (remaining_q > 4'd1) : (weight > 4'd1);
     end
   end
 
