@@ -74,9 +74,14 @@ from = ["u_apb_slave.request_write", "u_apb_slave.request_address", "u_apb_slave
 reason = "the request words are held in pclk while the request toggle crosses, and the core side reads them only after its synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_file.response_error"]
+reason = "the response error changes with the acknowledge toggle or on a core reset, and the APB side decides from its own synchronizer, as deep as the acknowledge's, a cycle after the acknowledge arrives"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_reg_file.response_data", "u_reg_file.response_error"]
-reason = "the response words are held in core_clk while the acknowledge toggle crosses, and the APB side reads them a cycle after its synchronizer"
+from = ["u_reg_file.response_data"]
+reason = "the response word has no reset and changes only with the acknowledge toggle, so it is held in core_clk while the toggle crosses, and the APB side loads it only after its synchronizer"
 
 [[allow]]
 what = "unread_input"

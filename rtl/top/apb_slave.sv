@@ -27,6 +27,7 @@ module apb_slave (
 
   logic       core_running;
   logic       acknowledge_seen;
+  logic       response_error_seen;
   logic [1:0] state_q;
   logic       access;
 
@@ -40,6 +41,14 @@ module apb_slave (
     .clk (clk),
     .d   (acknowledge_toggle),
     .q   (acknowledge_seen)
+  );
+
+  // as deep as the acknowledge synchronizer, so that an error set with the
+  // acknowledge toggle is seen a cycle after it
+  synchronizer #(.WIDTH(1)) u_response_error_sync (
+    .clk (clk),
+    .d   (response_error),
+    .q   (response_error_seen)
   );
 
   assign access = psel && penable && !pready;
@@ -89,12 +98,12 @@ module apb_slave (
           end
         end
         default: begin
-          // A core reset sets response_error. The error is taken a cycle
-          // after the data, so a reset that reached the data first is caught
-          // here, before the reset state synchronizer can show it.
+          // a core reset sets response_error with the acknowledge toggle that
+          // it clears, and that toggle can arrive here before the reset state
+          // synchronizer shows the reset
           state_q <= STATE_IDLE;
           pready <= 1'b1;
-          if (response_error || !core_running) begin
+          if (response_error_seen || !core_running) begin
             prdata <= '0;
             pslverr <= 1'b1;
           end

@@ -215,11 +215,17 @@ module reg_file
 
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      response_data <= '0;
       response_error <= 1'b1;
     end else if (access) begin
-      response_data <= (mapped && !write_q) ? read_value : 32'h0;
       response_error <= !mapped;
+    end
+  end
+
+  // no reset, so that the word changes only with the acknowledge toggle and
+  // is held whenever pclk reads it
+  always_ff @(posedge clk) begin
+    if (access) begin
+      response_data <= (mapped && !write_q) ? read_value : 32'h0;
     end
   end
 
