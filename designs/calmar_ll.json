@@ -88,7 +88,7 @@
       "tb/partner_model.sv",
       "tb/calmar_ll_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "plusargs": [
       "+test=workload",
       "+test=lengths",

@@ -126,13 +126,14 @@ BENCH_PIN := $(if $(SIM_CPUS),taskset -c $(SIM_CPUS)) timeout $(BENCH_RUN_TIMEOU
 BENCH_RUNS = $(shell /usr/bin/python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("designs/calmar_ll.json"))["bench"]["plusargs"]))')
 BENCH_FILES := rtl/calmar_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
   $(SIM_SRAM_MODEL) tests/cases/ICGx1_ASAP7_75t_R.sv tb/calmar_model.sv tb/partner_model.sv tb/calmar_ll_tb.sv tests/replay_latency_probe.sv
+BENCH_HEADERS := $(wildcard tb/*.svh)
 
 .PHONY: bench-seeds replay-latency lane-elastic-check
 
-$(BENCH_BINARY): $(BENCH_FILES)
+$(BENCH_BINARY): $(BENCH_FILES) $(BENCH_HEADERS)
 	@mkdir -p $(BENCH_SEED_DIR)
 	$(SIM_PIN) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
-	  -j $(BENCH_JOBS) --Mdir $(BENCH_SEED_DIR)/obj --top-module calmar_ll_tb -o bench -CFLAGS -O1 \
+	  -j $(BENCH_JOBS) --Mdir $(BENCH_SEED_DIR)/obj -Itb --top-module calmar_ll_tb -o bench -CFLAGS -O1 \
 	  $(BENCH_FILES) > $(BENCH_SEED_DIR)/build.log 2>&1 || { tail -20 $(BENCH_SEED_DIR)/build.log; exit 1; }
 
 bench-seeds: $(BENCH_BINARY)
@@ -152,7 +153,10 @@ bench-seeds: $(BENCH_BINARY)
 	[ $$passed -eq $$expected ]
 
 # replay latency in core cycles at the top's lane ports, against the
-# specification's 14, at every seed
+# specification's 14, at every seed: without lane skew, and with the
+# refusal's lane leading the last lane or trailing the first by 1 to 8
+# codewords. Every skew must be measured, and no skew and the Interface's
+# eight codewords in every phase of the transmit slot.
 replay-latency: $(BENCH_BINARY)
 	@rm -rf $(SIM_BUILD)/replay_latency && mkdir -p $(SIM_BUILD)/replay_latency
 	@status=0; worst=0; \
@@ -162,9 +166,36 @@ replay-latency: $(BENCH_BINARY)
 	  cycles=$$(sed -n 's/^FIGURE replay_latency_cycles //p' $$log); \
 	  grep "replay latency probe: .* rounds, worst" $$log | sed "s/^/seed $$seed: /"; \
 	  grep -q "^REPLAY LATENCY PASS" $$log && ! grep -q "^BENCH FAIL" $$log || status=1; \
+	  grep -q "^BENCH PASS" $$log || { echo "seed $$seed: bench failed"; status=1; }; \
 	  [ -n "$$cycles" ] || { echo "seed $$seed: no figure"; status=1; continue; }; \
 	  [ $$cycles -gt $$worst ] && worst=$$cycles; \
 	done; \
+	cat $(SIM_BUILD)/replay_latency/seed*.log | awk -v limit=14 ' \
+	  /^FIGURE replay_latency_round / { \
+	    key = $$3 " " $$4; rounds[key]++; total++; seen[key, $$6] = 1; \
+	    if (!(key in worst) || $$8 > worst[key]) worst[key] = $$8; \
+	    if (!(key in best) || $$8 < best[key]) best[key] = $$8; \
+	    if ($$10 > release[key]) release[key] = $$10; \
+	    if ($$12 > rewind[key]) rewind[key] = $$12; \
+	    if ($$8 > limit) { over[key]++; overall++ } \
+	    if ($$14 && $$8 > skipped[key]) skipped[key] = $$8; \
+	  } \
+	  END { \
+	    printf "%-22s %6s %6s %6s %8s %10s %8s %7s %7s\n", "refusal lane", "rounds", "best", "worst", "over " limit, \
+	      "after skip", "release", "rewind", "phases"; \
+	    for (side = 0; side < 2; side++) for (d = side; d <= 8; d++) { \
+	      key = (side ? "trail " : "lead ") d; phases = 0; \
+	      for (p = 0; p < 8; p++) phases += ((key, p) in seen); \
+	      name = d == 0 ? "no lane skew" : sprintf("%s by %d codewords", side ? "trails" : "leads", d); \
+	      if (!(key in rounds)) { printf "%-22s not measured\n", name; gaps++; continue } \
+	      printf "%-22s %6d %6d %6d %8d %10s %8d %7d %5d/8\n", name, rounds[key], best[key], worst[key], over[key], \
+	        (key in skipped) ? skipped[key] : "-", release[key], rewind[key], phases; \
+	      if (phases < 8 && (d == 0 || d == 8)) gaps++; \
+	    } \
+	    printf "replay-latency: %d rounds, %d over %d core cycles, %d skews not measured or not in every slot phase\n", \
+	      total, overall, limit, gaps; \
+	    exit (total == 0 || gaps > 0 || overall > 0) \
+	  }' || status=1; \
 	echo "replay-latency: worst $$worst core cycles over seeds $(BENCH_SEEDS), limit 14"; \
 	exit $$status
 
@@ -178,3 +209,56 @@ lane-elastic-check:
 	$(SIM_PIN) vvp -n $(SIM_BUILD)/lane_elastic/sim.vvp > $(SIM_BUILD)/lane_elastic/run.log 2>&1 || true
 	@grep -E "^(FAIL|round)" $(SIM_BUILD)/lane_elastic/run.log || true
 	@grep -q "^LANE ELASTIC PASS" $(SIM_BUILD)/lane_elastic/run.log
+
+.PHONY: pulse-sync-check
+
+# The receive pulse synchronizer under receive resets. The bench brings its own
+# synchronizer model, which gives each bit of the crossing its own delay.
+# PULSE_SYNC_RTL names the source under test.
+PULSE_SYNC_RTL ?= rtl/lane/pulse_sync.sv
+
+pulse-sync-check:
+	@rm -rf $(SIM_BUILD)/pulse_sync && mkdir -p $(SIM_BUILD)/pulse_sync
+	$(SIM_PIN) iverilog -g2012 -s pulse_sync_tb -o $(SIM_BUILD)/pulse_sync/sim.vvp \
+	  tests/pulse_sync_tb.sv rtl/common/reset_sync.sv $(PULSE_SYNC_RTL) > $(SIM_BUILD)/pulse_sync/build.log 2>&1 \
+	  || { tail -20 $(SIM_BUILD)/pulse_sync/build.log; exit 1; }
+	$(SIM_PIN) vvp -n $(SIM_BUILD)/pulse_sync/sim.vvp > $(SIM_BUILD)/pulse_sync/run.log 2>&1 || true
+	@grep -E "^(FAIL|trials|PULSE SYNC)" $(SIM_BUILD)/pulse_sync/run.log || true
+	@grep -q "^PULSE SYNC PASS" $(SIM_BUILD)/pulse_sync/run.log
+
+.PHONY: apb-capture-check
+
+# APB reads across a core reset. Yosys turns the APB side into single-bit
+# flops, and the bench gives each flop's input its own delay; the register file
+# stays RTL. APB_SLAVE_RTL and REG_FILE_RTL name the sources under test.
+APB_SLAVE_RTL ?= rtl/top/apb_slave.sv
+REG_FILE_RTL ?= rtl/top/reg_file.sv
+
+apb-capture-check:
+	@rm -rf $(SIM_BUILD)/apb_capture && mkdir -p $(SIM_BUILD)/apb_capture
+	$(SIM_PIN) yosys -q -l $(SIM_BUILD)/apb_capture/yosys.log -p "read_verilog -sv rtl/common/synchronizer.sv $(APB_SLAVE_RTL); \
+	  hierarchy -check -top apb_slave; proc; flatten; opt -nodffe -nosdff; dffunmap; techmap; opt_clean -purge; \
+	  chtype -map \$$_DFF_P_ crossing_flop; write_verilog -noattr $(SIM_BUILD)/apb_capture/apb_slave.v"
+	@! grep -qE "always|\\\$$_" $(SIM_BUILD)/apb_capture/apb_slave.v || { echo "apb-capture-check: a flop of the netlist is not modelled"; exit 1; }
+	@grep -q "crossing_flop " $(SIM_BUILD)/apb_capture/apb_slave.v || { echo "apb-capture-check: no flop in the netlist"; exit 1; }
+	$(SIM_PIN) iverilog -g2012 -s apb_capture_tb -o $(SIM_BUILD)/apb_capture/sim.vvp rtl/calmar_pkg.sv tests/apb_capture_tb.sv \
+	  rtl/common/synchronizer.sv rtl/common/reset_sync.sv $(REG_FILE_RTL) $(SIM_BUILD)/apb_capture/apb_slave.v \
+	  > $(SIM_BUILD)/apb_capture/build.log 2>&1 || { tail -20 $(SIM_BUILD)/apb_capture/build.log; exit 1; }
+	$(SIM_PIN) vvp -n $(SIM_BUILD)/apb_capture/sim.vvp > $(SIM_BUILD)/apb_capture/run.log 2>&1 || true
+	@grep -E "^(FAIL|trials|APB CAPTURE)" $(SIM_BUILD)/apb_capture/run.log || true
+	@grep -q "^APB CAPTURE PASS" $(SIM_BUILD)/apb_capture/run.log
+
+# Both checks must fail on the designs that they were written against: the
+# pulse synchronizer that crossed the unregistered receive reset, and the APB
+# side that took the response error straight from core_clk with a response
+# word cleared by the core reset.
+.PHONY: crossing-checks-bad
+
+crossing-checks-bad:
+	! $(MAKE) --no-print-directory pulse-sync-check SIM_BUILD=$(SIM_BUILD)/bad PULSE_SYNC_RTL=tests/cases/pulse_sync_unordered.sv \
+	  > $(SIM_BUILD)/pulse_sync_bad.log 2>&1
+	grep -q "^PULSE SYNC FAIL" $(SIM_BUILD)/bad/pulse_sync/run.log
+	! $(MAKE) --no-print-directory apb-capture-check SIM_BUILD=$(SIM_BUILD)/bad APB_SLAVE_RTL=tests/cases/apb_slave_unsynchronized.sv \
+	  REG_FILE_RTL=tests/cases/reg_file_reset_response.sv > $(SIM_BUILD)/apb_capture_bad.log 2>&1
+	grep -q "^APB CAPTURE FAIL" $(SIM_BUILD)/bad/apb_capture/run.log
+	@echo "crossing-checks-bad: both checks failed on the old designs, as expected"

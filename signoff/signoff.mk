@@ -63,16 +63,19 @@ signoff-$(1): $(call signoff_inputs,$(1))
 	signoff run signoff/$(1).toml -j $(SIGNOFF_CORES)
 endef
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
+# Every own check runs, and the target fails at the end if any of them failed.
+OWN_CHECKS := sta-checks reset-x-check scan-shift bench-seeds replay-latency lane-elastic-check pulse-sync-check \
+  apb-capture-check handoff
 signoff: $(foreach level,$(SIGNOFF_LEVELS),signoff-$(level))
-	$(CI_MAKE) check-floorplan FLOORPLAN_STAGE=placed
-	$(CI_MAKE) sta-checks
-	$(CI_MAKE) reset-x-check scan-shift bench-seeds replay-latency lane-elastic-check
-	$(CI_MAKE) handoff
+	@status=0; \
+	$(CI_MAKE) check-floorplan FLOORPLAN_STAGE=placed || status=1; \
+	for check in $(OWN_CHECKS); do $(CI_MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 
 # continuous integration
 # Each item runs to its end and leaves one line in results.txt; an item with no line failed.
 CI_FUNCTION := bench-calmar_ll design-lane_east design-lane_north gray-check reset-x-check reset-x-check-bad \
-  lane-elastic-check
+  lane-elastic-check pulse-sync-check apb-capture-check crossing-checks-bad
 CI_PHYSICAL := ci-flow early-lane_east check-floorplan-lane_east \
   global-place-lane_north early-lane_north check-floorplan-lane_north \
   synth-calmar_ll early-calmar_ll check-floorplan-bad sta-checks-bad scan-shift-bad \

@@ -2645,6 +2645,8 @@ module calmar_ll_tb;
   localparam int LATENCY_LENGTHS[6] = '{MAX_BYTES, 1, 64, 200, 17, 120};
   localparam int SLOT_PHASES = 8;
   localparam int SLOT_STEP_CYCLES = 32;
+  localparam int SKEW_LIMIT_CODEWORDS = 8;
+  localparam int SKEW_ROUNDS = 12;
 
   // the state of the current round, which the lane-port probe of the replay-latency check reads
   bit latency_round_open = 0;
@@ -2652,8 +2654,11 @@ module calmar_ll_tb;
   int latency_round_length;
   int latency_round_repeats;
   int latency_round_phase;
+  bit latency_round_skip;
   logic [63:0] latency_round_first_word;
+  int latency_lane_delay[4] = '{0, 0, 0, 0};
   bit latency_rounds_done = 0;
+  real latency_worst_ns = 0.0;
 
   // The transmit slot is taken from lane 0 at the phy_tx pins. Once the partner holds block lock, the bits of
   // the codeword that it has begun end the word that left at the last tx_clk edge, which places the boundary.
@@ -2675,78 +2680,113 @@ module calmar_ll_tb;
     return int'($floor(offset / slot * SLOT_PHASES)) % SLOT_PHASES;
   endfunction
 
-  // replay latency, no contention
-  task automatic run_replay_latency();
-    real worst;
+  // One refusal on an idle link, with a skip column just ahead of it if asked. The phase is -1 when no replay
+  // was measured.
+  task automatic latency_round(input int round, input bit skip, output int phase);
     int vc;
     int length;
     int repeats;
+    real nominal;
+    string after;
+
+    vc = (3 * round + 1) % VC_COUNT;
+    length = LATENCY_LENGTHS[round % 6];
+    repeats = (round % 2 == 0) ? 8 : 1;
+    nominal = rx_period;
+    #(20 + random_below(60));
+
+    // With equal partner and transmit clocks a refusal would meet the transmit slot at nearly one phase, so the
+    // partner's clocks run fast for 32 cycles and come back three eighths of a slot later.
+    rx_period = nominal - 3.0 * (67.0 * tx_period / 32.0) / SLOT_PHASES / SLOT_STEP_CYCLES;
+    partner.rx_period_ns = rx_period;
+    #(SLOT_STEP_CYCLES * rx_period);
+    rx_period = nominal;
+    partner.rx_period_ns = nominal;
+    #20;
+
+    partner.latency_done = 0;
+    partner.latency_armed = 1;
+    partner.latency_repeats = repeats;
+    partner.latency_skip = skip;
+    partner.refuse_requests[vc] = 1;
+    send_in(vc, length);
+    latency_round_vc = vc;
+    latency_round_length = length;
+    latency_round_repeats = repeats;
+    latency_round_skip = skip;
+    latency_round_first_word = packet_word(packet_codewords(source_queue[$]), 0);
+    latency_round_open = 1;
+    drain(6000.0, "replay_latency");
+    phase = -1;
+    if (!partner.latency_done) begin
+      fail($sformatf("replay_latency: no replay of VC %0d measured", vc));
+    end else begin
+      phase = slot_phase(partner.mark_time);
+      after = skip ? " after a skip column" : "";
+      note($sformatf("replay_latency: VC %0d, %0d bytes, refusal in %0d symbols%0s, lane delays %0d %0d %0d %0d codewords, slot phase %0d, %0.2f ns from the refusal at the input pins to the replay at the output pins",
+                     vc, length, repeats, after, latency_lane_delay[0], latency_lane_delay[1], latency_lane_delay[2],
+                     latency_lane_delay[3], phase, partner.latency_ns));
+      if (partner.latency_ns > latency_worst_ns) begin
+        latency_worst_ns = partner.latency_ns;
+      end
+      if (partner.latency_copies != 1) begin
+        fail($sformatf("replay_latency: VC %0d replayed %0d times for one refusal", vc, partner.latency_copies));
+      end
+    end
+    latency_round_phase = phase;
+    latency_round_open = 0;
+  endtask
+
+  // Skip sequences on single lanes delay them by whole codewords. The elastic buffers delete them, so the lanes
+  // stay aligned and the deskew buffers take up the new skew. Lane 3 then leads the other three lanes, or lane 0
+  // alone trails them, by the given codewords less the later clock phases of the lanes that trail, so that no
+  // pair is skewed by more.
+  task automatic set_lane_skew(input int codewords, input bit lane0_trails);
+    int target[4];
+    int base;
+    int added;
+
+    target = lane0_trails ? '{codewords, 0, 0, 0} : '{codewords, codewords, codewords, 0};
+    base = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (latency_lane_delay[lane] - target[lane] > base) begin
+        base = latency_lane_delay[lane] - target[lane];
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      added = base + target[lane] - latency_lane_delay[lane];
+      partner.delay_lane(lane, added);
+      latency_lane_delay[lane] += added;
+    end
+    #200;
+  endtask
+
+  // replay latency, no contention
+  task automatic run_replay_latency();
     int rounds;
     int uncovered;
     int phase;
     bit covered[SLOT_PHASES];
-    real nominal;
+    int skews[3];
 
     apb_write(REG_ACK_TIMEOUT, 4096);
     partner.os_interval = 64;
     bring_up();
 
-    worst = 0.0;
     for (int p = 0; p < SLOT_PHASES; p++) begin
       covered[p] = 0;
     end
-    nominal = rx_period;
 
-    // at least LATENCY_ROUNDS_MIN rounds, and on until refusals have met every phase of the slot
+    // without lane skew, at least LATENCY_ROUNDS_MIN rounds, and on until refusals have met every phase of the slot
     rounds = 0;
     uncovered = SLOT_PHASES;
     while (rounds < LATENCY_ROUNDS_MAX && (rounds < LATENCY_ROUNDS_MIN || uncovered > 0)) begin
-      vc = (3 * rounds + 1) % VC_COUNT;
-      length = LATENCY_LENGTHS[rounds % 6];
-      repeats = (rounds % 2 == 0) ? 8 : 1;
+      latency_round(rounds, 0, phase);
       rounds++;
-      #(20 + random_below(60));
-
-      // With equal partner and transmit clocks a refusal would meet the transmit slot at nearly one phase, so the
-      // partner's clocks run fast for 32 cycles and come back three eighths of a slot later.
-      rx_period = nominal - 3.0 * (67.0 * tx_period / 32.0) / SLOT_PHASES / SLOT_STEP_CYCLES;
-      partner.rx_period_ns = rx_period;
-      #(SLOT_STEP_CYCLES * rx_period);
-      rx_period = nominal;
-      partner.rx_period_ns = nominal;
-      #20;
-
-      partner.latency_done = 0;
-      partner.latency_armed = 1;
-      partner.latency_repeats = repeats;
-      partner.refuse_requests[vc] = 1;
-      send_in(vc, length);
-      latency_round_vc = vc;
-      latency_round_length = length;
-      latency_round_repeats = repeats;
-      latency_round_first_word = packet_word(packet_codewords(source_queue[$]), 0);
-      latency_round_open = 1;
-      drain(6000.0, "replay_latency");
-      if (!partner.latency_done) begin
-        fail($sformatf("replay_latency: no replay of VC %0d measured", vc));
-        latency_round_phase = -1;
-      end else begin
-        phase = slot_phase(partner.mark_time);
-        latency_round_phase = phase;
-        note($sformatf("replay_latency: VC %0d, %0d bytes, refusal in %0d symbols, slot phase %0d, %0.2f ns from the refusal at the input pins to the replay at the output pins",
-                       vc, length, repeats, phase, partner.latency_ns));
-        if (partner.latency_ns > worst) begin
-          worst = partner.latency_ns;
-        end
-        if (partner.latency_copies != 1) begin
-          fail($sformatf("replay_latency: VC %0d replayed %0d times for one refusal", vc, partner.latency_copies));
-        end
-        if (!covered[phase]) begin
-          covered[phase] = 1;
-          uncovered--;
-        end
+      if (phase >= 0 && !covered[phase]) begin
+        covered[phase] = 1;
+        uncovered--;
       end
-      latency_round_open = 0;
     end
     for (int p = 0; p < SLOT_PHASES; p++) begin
       if (!covered[p]) begin
@@ -2754,9 +2794,23 @@ module calmar_ll_tb;
                        SLOT_PHASES, rounds));
       end
     end
+
+    // The Interface's eight codewords of skew in both shapes at every seed, and a smaller skew that the seed picks.
+    // A refusal in eight symbols enters the top first on a leading lane, and one in a single symbol on lane 0.
+    // Every other pair of rounds has a skip column just ahead of the refusal, which the trailing lanes delete.
+    skews = '{SKEW_LIMIT_CODEWORDS, SKEW_LIMIT_CODEWORDS, 1 + (seed - 1) % (SKEW_LIMIT_CODEWORDS - 1)};
+    foreach (skews[i]) begin
+      set_lane_skew(skews[i], i == 2 ? seed % 2 == 0 : i == 1);
+      for (int r = 0; r < SKEW_ROUNDS; r++) begin
+        latency_round(rounds, r % 4 >= 2, phase);
+        rounds++;
+      end
+    end
+    set_lane_skew(0, 0);
+
     note($sformatf("replay_latency: %0d rounds", rounds));
     latency_rounds_done = 1;
-    $display("FIGURE replay_latency_pin_ns %0.2f", worst);
+    $display("FIGURE replay_latency_pin_ns %0.2f", latency_worst_ns);
     check_vc_state("replay_latency");
     check_error_flags(flag(FLAG_REWIND), "replay_latency");
   endtask
@@ -2843,8 +2897,15 @@ module calmar_ll_tb;
       "lengths": run_lengths();
       "ordered_sequences": run_ordered_sequences();
       "idle_traffic": run_idle_traffic();
-      "crc_errors": run_crc_errors();
-      "credit_block": run_credit_block();
+      "crc_errors": begin
+        run_crc_errors();
+        run_receive_errors();
+      end
+      "credit_block": begin
+        run_credit_block();
+        run_weight_limit();
+        run_ack_rotation();
+      end
       "lock_skew": run_lock_skew();
       "resets": run_resets();
       "resets_core": run_resets_core();
@@ -2858,6 +2919,9 @@ module calmar_ll_tb;
     endcase
     finish_run();
   end
+
+  `include "bench_receive_errors.svh"
+  `include "bench_arbitration.svh"
 
   task automatic finish_run();
     if (partner.unexpected_faults > 0) begin

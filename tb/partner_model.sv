@@ -121,11 +121,22 @@ package partner_model;
     int ack_release_vc;
     int ack_release_list[$];
     int latency_repeats;
+    bit latency_skip;
+    bit skip_next;
     int forced_ack_vcs[$];
     int extra_request_vc[$];
     bit extra_request_tag[$];
     bit symbol_marked;
     int packets_started;
+
+    // A scripted column flips line bit script_flip[lane] of each lane and starts no packet on lanes 0 to 2.
+    // Lane 3 starts the next packet when script_start is set. With script_ends above 0 the script takes the
+    // column of that end delimiter from now instead, and script_seed_after sends a seed column next.
+    bit script_armed;
+    bit script_start;
+    bit script_seed_after;
+    int script_ends;
+    logic [7:0] script_flip[4];
 
     // sender
     packet_t send_pending[8][$];
@@ -230,10 +241,15 @@ package partner_model;
     bit sequence_tag[8];
     int sequence_ackid[8];
 
-    // order of the block's acknowledgement and credit fields, judged under both symbol parities
-    bit order_live[2];
+    // order of the block's acknowledgement and credit fields, each judged under both of its symbol parities
+    bit ack_live[2];
+    bit credit_live[2];
     real order_hold_until;
+    int ack_symbols;
     int order_symbols;
+    bit symbol_log_on;
+    symbol_t symbol_log[$];
+    real symbol_log_times[$];
     logic [7:0] ack_reach[2];
     logic [7:0] credit_reach[2];
     int order_checked;
@@ -322,6 +338,7 @@ package partner_model;
       end
       latency_armed = 0;
       latency_repeats = 8;
+      script_armed = 0;
       latency_done = 0;
       latency_ns = 0.0;
       latency_copies = 0;
@@ -470,6 +487,19 @@ package partner_model;
       tx_bits[lane].push_back(random_below(2));
     endfunction
 
+    // Skip sequences on one lane alone delay it by whole codewords. The receiver's elastic buffer deletes them,
+    // and they leave block lock and the scrambler as they were.
+    function void delay_lane(int lane, int codewords);
+      logic [66:0] line;
+
+      line = line_codeword(0, TYPE_CONTROL, ordered_payload(KIND_SKIP, lane, '0));
+      for (int i = 0; i < codewords; i++) begin
+        for (int b = 66; b >= 0; b--) begin
+          tx_bits[lane].push_back(line[b]);
+        end
+      end
+    endfunction
+
     // while held, a VC's acknowledgements repeat the state it had, and on release its state goes out at once
     function void hold_acknowledgements(int vc, bit value);
       if (value) begin
@@ -611,8 +641,17 @@ package partner_model;
 
     function void generate_column(real now);
       int start_lane;
+      bit scripted;
 
       column_number++;
+      // a skip column alone, ahead of a marked refusal
+      if (skip_next) begin
+        skip_next = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          emit(lane, control_slot(ordered_payload(KIND_SKIP, lane, '0)));
+        end
+        return;
+      end
       if (os_request || columns_since_os >= os_interval - 1) begin
         send_ordered_column();
         return;
@@ -631,12 +670,20 @@ package partner_model;
         tx_state = TX_IDLE;
       end
       start_lane = random_below(4);
+      scripted = script_armed && script_ends == 0 && tx_state == TX_IDLE && (!script_start || choose_vc() >= 0);
+      if (scripted) begin
+        start_lane = script_start ? 3 : 4;
+      end
       // each arm hands its slot straight to emit, because the simulator (Verilator 5.046) evaluates both
       // arms of an if whose arms assign one wide variable from impure functions
       for (int lane = 0; lane < 4; lane++) begin
         if (tx_state == TX_DATA && tx_word_index < tx_word_count) begin
           emit(lane, data_slot());
         end else if (tx_state == TX_DATA) begin
+          if (script_armed && script_ends > 0) begin
+            script_ends--;
+            scripted = script_ends == 0;
+          end
           emit(lane, end_slot(now));
         end else if (tx_state == TX_AFTER) begin
           emit(lane, free_slot(now, 0));
@@ -646,6 +693,28 @@ package partner_model;
       end
       if (tx_state == TX_DATA) begin
         tx_packet_column++;
+      end
+      if (scripted) begin
+        script_column();
+      end
+    endfunction
+
+    function void script_column();
+      logic [66:0] line;
+      int last;
+
+      for (int lane = 0; lane < 4; lane++) begin
+        if (script_flip[lane] != NO_FLIP) begin
+          last = tx_codewords[lane].size() - 1;
+          line = tx_codewords[lane][last];
+          line[script_flip[lane]] = ~line[script_flip[lane]];
+          tx_codewords[lane][last] = line;
+        end
+      end
+      script_armed = 0;
+      if (script_seed_after) begin
+        os_request = 1;
+        os_kind_index = 0;
       end
     endfunction
 
@@ -1024,16 +1093,19 @@ package partner_model;
       partner_credit[v] = symbol.credit_count;
     endfunction
 
-    // The block's symbols are numbered from its reset, and a link-request takes a number too. An odd symbol
-    // carries the VC after the last rotation turn, and an even one may take a turn as well when nothing has
-    // changed. The partner sees the symbols only from its lock on, so it follows both parities and fails when
-    // neither of them fits. A reach holds every VC that the last rotation turn can have been.
+    // The block numbers its symbols from its reset, every symbol for the credit rotation and only those that
+    // carry an acknowledgement for the acknowledgement rotation. An odd symbol carries the VC after the last
+    // rotation turn, and an even one may take a turn as well when nothing has changed. The partner sees the
+    // symbols only from its lock on, so it follows both parities of each rotation and fails when neither of
+    // them fits. A reach holds every VC that the last rotation turn can have been.
     function void order_restart();
       for (int h = 0; h < 2; h++) begin
-        order_live[h] = 1;
+        ack_live[h] = 1;
+        credit_live[h] = 1;
         ack_reach[h] = '0;
         credit_reach[h] = '0;
       end
+      ack_symbols = 0;
       order_symbols = 0;
     endfunction
 
@@ -1063,18 +1135,25 @@ package partner_model;
         return;
       end
       for (int h = 0; h < 2; h++) begin
-        odd = ((order_symbols + h) % 2) == 1;
-        if (order_live[h] && symbol.ack_kind != ACK_LINK_REQUEST) begin
-          order_live[h] = rotation_turn(ack_reach[h], symbol.ack_vc, odd);
+        if (ack_live[h] && symbol.ack_kind != ACK_LINK_REQUEST) begin
+          odd = ((ack_symbols + h) % 2) == 1;
+          ack_live[h] = rotation_turn(ack_reach[h], symbol.ack_vc, odd);
         end
-        if (order_live[h]) begin
-          order_live[h] = rotation_turn(credit_reach[h], symbol.credit_vc, odd);
+        if (credit_live[h]) begin
+          odd = ((order_symbols + h) % 2) == 1;
+          credit_live[h] = rotation_turn(credit_reach[h], symbol.credit_vc, odd);
         end
       end
+      if (symbol.ack_kind != ACK_LINK_REQUEST) begin
+        ack_symbols++;
+      end
       order_symbols++;
-      if (!order_live[0] && !order_live[1]) begin
-        fault($sformatf("symbol with acknowledgement VC %0d and credit VC %0d breaks the rotation order under either parity",
-                        symbol.ack_vc, symbol.credit_vc), 0);
+      if (!ack_live[0] && !ack_live[1]) begin
+        fault($sformatf("symbol with acknowledgement VC %0d breaks the acknowledgement rotation under either parity",
+                        symbol.ack_vc), 0);
+        order_restart();
+      end else if (!credit_live[0] && !credit_live[1]) begin
+        fault($sformatf("symbol with credit VC %0d breaks the credit rotation under either parity", symbol.credit_vc), 0);
         order_restart();
       end
     endfunction
@@ -1189,6 +1268,7 @@ package partner_model;
         latency_mark_pending = 1;
         latency_waiting = 1;
         latency_copies = 0;
+        skip_next = latency_skip;
         for (int i = 0; i < latency_repeats; i++) begin
           forced_ack_vcs.push_back(v);
         end
@@ -1348,6 +1428,10 @@ package partner_model;
       symbol = symbol_fields(entry.payload);
       if (good) begin
         symbol_order(symbol, time_ns);
+        if (symbol_log_on) begin
+          symbol_log.push_back(symbol);
+          symbol_log_times.push_back(time_ns);
+        end
       end else begin
         order_restart();
       end
