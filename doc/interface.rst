@@ -77,17 +77,22 @@ clock sees it and every pipeline that it clears is flushed.
    * - ``tx_rst_n``
      - 16 tx_clk cycles (49.6 ns)
      - Stops all four transmitters and empties the four transmit FIFOs at
-       both ends. ``txl_ready`` is low until both sides of every FIFO are out
-       of reset, so the core stalls and loses nothing. The transmitters then
+       both ends. ``phy_txN_data`` is 0 while the transmitters are stopped.
+       ``txl_ready`` is low until both sides of every FIFO are out of reset,
+       so the core stalls and loses nothing. The transmitters then
        restart together with a seed ordered sequence. The partner loses
        alignment and refuses every VC, and the block replays.
    * - ``presetn``
      - 8 pclk cycles (80 ns)
      - Clears the APB side of the register handshake and the core side of
-       it. Registers keep their values. An access in progress is abandoned.
+       it. Registers keep their values. An access in progress is abandoned,
+       and a write abandoned this way may or may not reach its register.
 
 After each reset ends, the first access (an APB transfer, a fabric beat) may be
 made in the first cycle in which the interface's ready or handshake allows it.
+The one exception is an APB access set up in the first pclk cycle after
+``core_rst_n`` rises, which can still end with ``apb_pslverr``. An access set
+up in the second cycle or later reaches the registers.
 
 PHY lanes
 ---------
@@ -135,10 +140,11 @@ consecutive good headers at one offset, and unlocks when 16 of the last 64
 headers are bad.
 
 The transmitter keeps the running disparity of what it has sent (ones less
-zeros of the line bits) and inverts a codeword whose weight has the sign of a
-non-zero running disparity, so that the line stays DC balanced. At a
-disparity of zero either choice is allowed. The receiver only undoes the
-inversion, so any choice of inversion is valid input.
+zeros of the line bits) and inverts a codeword whose weight (ones less zeros
+of its 67 line bits, the inversion bit clear) has the sign of a non-zero
+running disparity, so that the line stays DC balanced. At a disparity of
+zero either choice is allowed. The receiver only undoes the inversion, so any
+choice of inversion is valid input.
 
 Control payloads have a kind in bits 63:60, which is never scrambled.
 
@@ -170,7 +176,7 @@ Control payloads have a kind in bits 63:60, which is never scrambled.
      - zero
      - no
 
-Any other kind is a bad codeword.
+Any other kind is a bad codeword, and so is a codeword with a bad header.
 
 Scrambling is additive with the polynomial x^58 + x^39 + 1. The state is 58
 bits, s[57:0]. Each step computes k = s[57] XOR s[38], uses k as the next
@@ -178,8 +184,9 @@ keystream bit and shifts it in as the new s[0]. A scrambled codeword takes 64
 steps; keystream bit i (i = 0 first) is XORed into payload bit 63 - i. In a
 control codeword the first four keystream bits are discarded, so that the kind
 stays clear. Ordered sequences are sent in clear and do not advance the
-scrambler. The descrambler loads its state from every seed ordered sequence,
-and delivers nothing from the lane until it has loaded one.
+scrambler. A bad codeword advances the descrambler like a data codeword. The
+descrambler loads its state from every seed ordered sequence, and delivers
+nothing from the lane until it has loaded one.
 
 Scrambling is applied before the inversion on transmit, and undone after it on
 receive.
@@ -193,7 +200,13 @@ column every ``OS_INTERVAL`` columns (1,024 after reset), in turn a seed, a
 status and a skip column, inside a packet too. The first column after the
 transmitters start is a seed column. The receiver removes skip columns in its
 elastic buffers and uses seed and status columns as deskew markers, so none of
-them reaches the packet layer.
+them reaches the packet layer. A link partner must send ordered-sequence
+columns by the same rule, at least 16 columns apart and in turn a seed, a
+status and a skip column.
+
+An ordered sequence that does not fill its column is a realignment, found at
+once for a seed or status sequence and at the next marker for a skip sequence.
+The lanes are realigned only for a marker mismatch or a lane out of lock.
 
 A packet of L bytes (1 to 276) is sent as n = ceil((L + 4) / 8) data
 codewords. Byte 0 is payload bits 63:56 of the first data codeword. The data
@@ -208,12 +221,13 @@ beat taken as zero. Beat j holds bytes 16j to 16j + 15, byte 0 in bits
 delimiter under the CRC-24, so a replayed packet keeps its CRC-32.
 
 A control symbol with the start flag (``sop``) is followed by the packet's
-first data codeword on lane 0 of the next column. The packet's data codewords
-follow in column order. The first codeword after them is a control symbol with
-the end flag (``eop``). It may also carry ``sop`` for the next packet. The
-codewords after it up to the end of its column are idle codewords or control
-symbols without ``sop``. So a packet of n data codewords takes
-ceil((n + 1) / 4) columns when packets follow each other. When nothing is
+first data codeword on lane 0 of the next column. A start delimiter may stand
+on any lane, after idle codewords or control symbols without ``sop``. The
+packet's data codewords follow in column order. The first codeword after them
+is a control symbol with the end flag (``eop``). It may also carry ``sop`` for
+the next packet. The codewords after it up to the end of its column are idle
+codewords or control symbols without ``sop``. So a packet of n data codewords
+takes ceil((n + 1) / 4) columns when packets follow each other. When nothing is
 waiting, the transmitter sends control columns (four control symbols) to carry
 acknowledgements and credits (Link protocol), and otherwise idle columns.
 
@@ -228,7 +242,7 @@ that codeword is a control symbol with ``eop`` and a good CRC-24 and the length
 is legal. It is cut when that codeword is anything else (an idle codeword, a
 bad codeword, or a symbol without ``eop`` or with a bad CRC-24), or when the
 lanes are realigned before its end. A cut packet is judged like one whose
-CRC-32 fails.
+CRC-32 fails. A data codeword outside a packet is a bad codeword.
 
 Control symbols
 ---------------
@@ -236,7 +250,8 @@ Control symbols
 A control symbol is the payload of a control codeword of kind ``9``. Its
 CRC-24 has polynomial 0x864CFB, starts at 0xB704CE, and is computed most
 significant bit first over bits 63:24. A symbol with a bad CRC-24 is discarded
-and counts as an error of unknown VC.
+and counts as an error of unknown VC. None of its fields acts, so its ``sop``
+starts no packet.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +336,9 @@ Receiving a packet on VC v, whose start delimiter passed its CRC-24:
 
 A control symbol with a bad CRC-24, a bad codeword, a realignment, or a lane
 out of lock is an error of unknown VC, and starts a refusal of every VC that is
-not already refusing (a link-wide refusal).
+not already refusing (a link-wide refusal). These errors count only while the
+lanes are aligned, so the first alignment after ``core_rst_n`` refuses nothing
+and sets no flag.
 
 The receiver applies what it receives in the order of the column stream, after
 whole idle columns and ordered-sequence columns have been removed. A packet is
@@ -350,12 +367,13 @@ and inverts the tag, even when the flag is set. A link-request whose S differs
 is ignored, because a refusal that the sender has not yet seen is pending.
 
 Acknowledgements are sent in every control symbol that does not carry a
-link-request. Even-numbered symbols carry the lowest-numbered VC, after the
-last one sent, whose state has changed since it was last sent; odd-numbered
-symbols, and even ones when nothing has changed, carry the next VC in plain
-rotation. A VC's state is therefore
-repeated at least once in every 16 symbols that carry an acknowledgement, and
-a lost acknowledgement is made good by a later one.
+link-request, and for acknowledgements only these symbols are numbered, even
+and odd in turn. Even-numbered ones carry the lowest-numbered VC, after the
+last one sent, whose state has changed since it was last sent. Odd-numbered
+ones, and even ones when nothing has changed, carry the next VC in plain
+rotation, which keeps its own pointer. A VC's state is therefore repeated at
+least once in every 16 symbols that carry an acknowledgement, and a lost
+acknowledgement is made good by a later one.
 
 Control symbols are sent often enough for this reporting. A packet carries
 one at each end. When no packet is waiting, the block sends a control column
@@ -396,15 +414,16 @@ the new tag ahead of such a packet, a link-request of v that is sent before or
 in the start delimiter of such a packet carries that packet's old tag instead
 of S. The receiver ignores it, because its own tag is already the new one.
 
-The acknowledgement timer of a VC stays at zero while the VC has no
-unacknowledged packets. It counts core cycles otherwise, and restarts from zero
-after a retire that moves O and after a rewind. When it reaches
+The acknowledgement timer of a VC stays at zero while the VC has no packet
+sent and unacknowledged (R = O). It counts core cycles otherwise, and restarts
+from zero after a retire that moves O and after a rewind. When it reaches
 ``ACK_TIMEOUT``, the sender sends link-request (v, S) in its next control
 symbol, after any link-requests of lower-numbered VCs that are waiting, and
-the timer starts again. A setting below the longest acknowledgement delay
-(about 1,300 core cycles with 276-byte packets on every VC, derived in the
-plan) is safe, but it sends link-requests in fault-free traffic, and each of
-them makes the VC replay its unacknowledged packets.
+the timer starts again. A timer already at or past a newly written
+``ACK_TIMEOUT`` expires at once. A setting below the longest acknowledgement
+delay (about 1,300 core cycles with 276-byte packets on every VC, derived in
+the plan) is safe, but it sends link-requests in fault-free traffic, and each
+of them makes the VC replay its unacknowledged packets.
 
 Credits
 -------
@@ -413,16 +432,19 @@ Each VC has 128 beats of receive buffer at the partner. A packet of L bytes
 takes ceil(L / 16) + 1 beats there and in the replay bank (one header beat).
 Both ends count beats by position: the sender's position is the bank position
 of the next packet to send, and the receiver reports in ``credit_count`` how
-many beats it has freed, as packets leave at its fabric output. The sender
-starts packet R only while its position plus the packet's beats, less the
-partner's count, is at most 128 (modulo 256). A rewind restores credit
-because R moves back. Credit counts are sent like acknowledgements, by
-changed VC on even symbols and by rotation on odd ones, except that an even
-symbol takes a VC whose count has changed at least twice since it was last
-sent ahead of one whose count has changed once. Within each group the order is
-the same, the lowest-numbered VC after the last one sent. A VC that is being
-drained therefore gets its count in about every second symbol, although a
-packet carries only one symbol and several VCs may be waiting.
+many beats it has freed, as packets leave at its fabric output (a packet's
+beats and its header beat, when its last beat leaves). The sender starts
+packet R only while its position plus the packet's beats, less the partner's
+count, is at most 128 (modulo 256). A rewind restores credit because R moves
+back. Credit counts are sent in every control symbol, and for them every
+symbol is numbered even and odd in turn. They are chosen like
+acknowledgements, by changed VC on even symbols and by a rotation with its own
+pointer on odd ones, except that an even symbol takes a VC whose count has
+changed at least twice since it was last sent ahead of one whose count has
+changed once. Within each group the order is the same, the lowest-numbered VC
+after the last one sent. A VC that is being drained therefore gets its count
+in about every second symbol, although a packet carries only one symbol and
+several VCs may be waiting.
 
 Fabric streams
 --------------
@@ -502,8 +524,8 @@ filling completely. The 12 packets leave room in the VC's table of 16 for the
 three packets that can end in cycles t - 3 to t - 1 and the new one.
 
 A fab_in packet longer than 276 bytes, one whose VC changes, or a beat with
-sop inside a packet or without sop outside one, is dropped whole and sets
-``ERROR_FLAGS.FAB_IN``.
+sop inside a packet (the packet that it begins is dropped too) or without sop
+outside one, is dropped whole and sets ``ERROR_FLAGS.FAB_IN``.
 
 fab_out has a ready latency of one. The block asserts ``fab_out_valid`` in
 cycle t only if ``fab_out_ready`` was 1 in cycle t - 1, and a beat moves in
@@ -565,13 +587,17 @@ in some cycle c no later than t - 3, and ``fab_out_ready`` was 0 in every
 cycle from c + 2 to t - 2. A fabric that clears bit v in cycle t therefore
 gets no new packet of VC v after cycle t + 2, provided ``fab_out_ready`` is 1
 in cycle t + 1. Once started, a packet's beats follow as ``fab_out_ready``
-allows. The block chooses among VCs with complete packets
-in round-robin order, and keeps each VC's packets in order. Only packets whose
-CRC-32 passed reach fab_out.
+allows. The block chooses among VCs with complete packets in round-robin
+order, and keeps each VC's packets in order. The next packet can be chosen
+while the one before is still leaving or while ``fab_out_ready`` is 0, among
+the packets complete at that moment. Only packets whose CRC-32 passed reach
+fab_out.
 
 The transmit side chooses among VCs by weighted round robin: a VC with weight
 w (``VC_WEIGHT``) may send up to w packets in a row while it has credit and a
-stored packet, before the next eligible VC is served.
+stored packet, before the next eligible VC is served. A VC that has sent its w
+packets and is granted again, because no other VC is eligible, starts a new
+turn of w packets.
 
 APB registers
 -------------
@@ -601,8 +627,9 @@ nothing. Writes to read-only registers are ignored without an error.
      - CONTROL
      - RW
      - 0x00000001
-     - [0] TX_ENABLE: the transmitters run; [7:4] RX_INVERT: lane N's
-       received words are inverted
+     - [0] TX_ENABLE: the transmitters run, and at 0 they are stopped with
+       ``phy_txN_data`` at 0; [7:4] RX_INVERT: lane N's received words are
+       inverted
    * - 0x008
      - OS_INTERVAL
      - RW
@@ -628,14 +655,18 @@ nothing. Writes to read-only registers are ignored without an error.
      - ERROR_FLAGS
      - RW1C
      - 0
-     - [0] CRC24; [1] CRC32; [2] REALIGN; [3] BAD_CODEWORD; [7:4] TX_UNDERFLOW
-       of lane N; [11:8] RX_OVERFLOW of lane N; [12] FAB_IN; [13] REWIND;
-       [14] REFUSAL_SENT
+     - [0] CRC24; [1] CRC32: a complete packet of legal length whose start
+       delimiter passed its CRC-24 failed its CRC-32, whatever its ackID and
+       tag (cut and illegal-length packets do not set it); [2] REALIGN;
+       [3] BAD_CODEWORD; [7:4] TX_UNDERFLOW of lane N; [11:8] RX_OVERFLOW of
+       lane N; [12] FAB_IN; [13] REWIND; [14] REFUSAL_SENT: a
+       packet-not-accepted was sent
    * - 0x01C
      - ERROR_COUNT
      - RO, cleared by a write
      - 0
-     - [15:0] CRC-32 errors; [31:16] CRC-24 errors; both saturate
+     - [15:0] CRC-32 errors, one for each packet that sets CRC32;
+       [31:16] CRC-24 errors; both saturate
    * - 0x020 + 4v
      - TX_VC_STATUS
      - RO
@@ -645,13 +676,15 @@ nothing. Writes to read-only registers are ignored without an error.
      - RX_VC_STATUS
      - RO
      - 0
-     - [4:0] E; [5] refusing; [6] tag; [15:8] beats freed modulo 256
+     - [4:0] E; [5] refusing; [6] tag; [15:8] beats freed modulo 256, as
+       sent in ``credit_count``
 
 Where events meet on one register in one cycle: a flag that is set by the
 design and cleared by a write in the same cycle stays set; an error counter
 that is cleared and incremented in the same cycle reads 1. A write to
-OS_INTERVAL takes effect at the next ordered-sequence column; one to
-VC_WEIGHT at the next grant.
+OS_INTERVAL takes effect at the next ordered-sequence column, so the gap in
+progress keeps the old spacing. A write to VC_WEIGHT takes effect at the next
+turn that the VC starts, and a turn in progress keeps its count.
 
 Where requests meet inside the block
 ------------------------------------
@@ -781,7 +814,8 @@ right behind its pin.
    * - ``sts_underflow``, ``sts_overflow``, ``sts_bad_header``
      - 1, 1, 1
      - core_clk
-     - one-cycle pulses
+     - one-cycle pulses; the top leaves ``sts_bad_header`` unread, since a
+       bad header reaches it as a bad codeword
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 1, 1, 6, 6
      - shift

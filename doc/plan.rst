@@ -227,7 +227,8 @@ Crossings
      - synchronized levels, toggle synchronizers for pulses
    * - APB request and acknowledge
      - pclk, core_clk
-     - toggle handshake, data held while the toggle crosses
+     - toggle handshake, data held while the toggle crosses, the response
+       error through its own two-stage synchronizer
    * - core reset state
      - core_clk to pclk
      - two-stage synchronizer
@@ -322,9 +323,13 @@ contention. deskew_control releases a column only when its last codeword has
 arrived. The four lanes cross into core_clk from their own recovered clocks,
 so that codeword can come d cycles after the refusal's own. With the column
 sent in one slot on all four lanes, d is 1 to 3 for the lane clock phases of
-the testbench. Lane skew from the partner adds about 7.3 cycles a codeword to
-d when the refusal's lane leads, and the limit of 14 holds only while d is at
-most 3.
+the testbench. When the refusal's lane leads, its codeword waits at the top
+for the other lanes' codewords of its column, which come a codeword time
+(about 7.3 cycles) later, and one more for each skip sequence that those
+lanes delete just ahead of it. The limit of 14 therefore holds without lane
+skew and whenever the refusal's lane trails, and is missed once the refusal's
+lane leads by a codeword or more (31 cycles at eight codewords, in
+Verification).
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +367,10 @@ The latency is d + 11 core cycles, at most 14, and a packet of one beat needs
 no second beat and takes d + 10. Four choices give it:
 
 - rx_control takes the acknowledgement and credit fields of a column's first
-  symbol into its output registers in the cycle in which the symbol is
-  checked, from the comparison of the slot 0 checker ahead of that checker's
-  own register. The sender decodes them in the next cycle and has no entry
+  symbol into its output registers in the cycle after the destriper's column
+  register, with the symbol's CRC-24 result. The destriper checks the CRC-24
+  of every lane ahead of that register, so that framing uses only checked
+  symbols. The sender decodes them in the next cycle and has no entry
   register of its own.
 - A grant of the refused VC may be made in the cycle of its rewind, because
   the selection in the next cycle reads the rewound pointers. A refusal whose

@@ -70,7 +70,8 @@ every fourth seed ordered sequence. The inversion bit is random. Lanes are
 delayed against each other by a run-specific number of bits: 0, 212, 385 and
 137 bits on lanes 0 to 3 in most runs, up to 528 bits in ``lock_skew`` (with
 the 0.71 ns clock phase of lane 1, 535 bits or 7.99 codewords, the most that
-the specification allows), and none in ``replay_latency``. An
+the specification allows), and none at the start of ``replay_latency``,
+which later delays single lanes by whole codewords (below). An
 ordered-sequence column (seed, status and skip in turn) is sent every
 ``os_interval`` columns, wherever it falls, and the first column after a start
 or a link reset is a seed column.
@@ -127,8 +128,10 @@ bits until the lane next loses lock. After alignment it checks every column:
   never go back;
 * the acknowledgement VC and the credit VC of each control symbol follow the
   block's order, plain rotation on odd symbols and a changed VC or the
-  rotation's turn on even ones, under one of the two possible symbol
-  parities, from the partner's lock on and from 200 ns after each core reset.
+  rotation's turn on even ones, each rotation under one of its two possible
+  parities, the acknowledgement rotation counting only the symbols that carry
+  an acknowledgement and the credit rotation every symbol, from the partner's
+  lock on and from 200 ns after each core reset.
 
 The receiver follows the receiving rules of the link protocol: a packet with
 a stale tag is dropped silently, a packet under the receiver's tag that
@@ -260,7 +263,16 @@ of simulated time.
        partner's link-request timer are set far beyond that);
        acknowledgements of VCs 0, 2, 3 and 4 sent together while the block
        sends a 276-byte packet, after which ``fab_in_space[0]`` must rise
-       again
+       again; then, with the partner's ordered sequences 400 columns apart: a
+       bad header on one control codeword of lane 3, which must leave the
+       lanes aligned (``BAD_CODEWORD`` and a link-wide refusal, no
+       ``REALIGN``); two symbols of a column with ``sop`` flipped on (two
+       CRC-24 errors only); a start delimiter on lane 3 behind such a symbol,
+       on a VC that is refusing under the sender's tag, which must be
+       accepted; a start delimiter with a bad CRC-24 ahead of data with a bad
+       CRC-32 (no CRC-32 error); an end delimiter with a bad CRC-24 (cut and
+       sent again); and two packets with a bad header behind the second
+       one's end delimiter, both accepted before the link-wide refusal
    * - ``credit_block``
      - -100 ppm
      - VC 3 without partner credit and with ``fab_out_vc_ready[3]`` low,
@@ -278,7 +290,15 @@ of simulated time.
        whose 18-beat packet must be refused with ``ERROR_FLAGS.FAB_IN``; six
        276-byte packets held in the receive buffer by ``fab_out_vc_ready[6]``
        and then released, each of which must leave fab_out in 18
-       consecutive cycles
+       consecutive cycles; then VC 7 at weight 1 and VC 2 at weight 0, every
+       other VC at 15, each alone eligible for a while and the other VCs
+       regaining credit one at a time, where the lone VC may start at most one
+       packet after another VC's credit has arrived (400 ns allowed); then
+       ``ACK_TIMEOUT`` 256 with VC 7 never acknowledged, so that its
+       link-requests fall among the symbols, and partner traffic on every VC
+       but 6, where every VC's acknowledgement must come within any 16
+       symbols in a row that carry one, and its credit count within any 16
+       symbols
    * - ``lock_skew``
      - -100 ppm
      - lanes skewed by up to 8 codewords, then a bit slip on lane 2, 24
@@ -350,7 +370,13 @@ of simulated time.
        some round reaches it and some round reaches it ahead of the packet
        that the partner expects next (11 and 3 of the 14 do);
        both VCs then carry three more packets, which a VC that took an
-       old-tag packet under a turned-back tag would never deliver
+       old-tag packet under a turned-back tag would never deliver. Between
+       the two phases, twelve rounds in each of three skews: lane 3 leading
+       the other lanes by eight codewords, lane 0 trailing them by eight, and
+       a skew of 1 to 7 codewords that the seed picks; the partner makes a
+       skew by skip sequences on single lanes, which the elastic buffers
+       delete, and every other pair of rounds has a skip column just ahead
+       of the refusal
    * - ``overflow``
      - partner clock 1.2 ns
      - four rounds in which the partner's clock runs at 2.6 times its rate
@@ -405,47 +431,60 @@ bench reach inside the design, so the bench keeps to the pins and gives the
 state of each round in variables of its own. The probe
 ``tests/replay_latency_probe.sv`` is bound into the bench by
 ``make replay-latency``, reads the ports of ``u_lane0`` to ``u_lane3``, and
-prints ``FIGURE replay_latency_cycles``. The transmit slot of a round is the
-position of the refusal's last bit at the ``phy_rx`` pins within the codeword
-slot of lane 0 at the ``phy_tx`` pins, in eighths.
+prints ``FIGURE replay_latency_cycles``. It also takes the cycles of the
+column's release by ``u_deskew_control`` and of the rewind in
+``u_replay_queue``, counted from the refusal's entry, and classes each round by
+the refusal's lane: leading the last lane or trailing the first by d
+codewords, from the lane delays that the partner has set when the refusal
+enters. The transmit slot of a round is the position of the refusal's last bit
+at the ``phy_rx`` pins within the codeword slot of lane 0 at the ``phy_tx``
+pins, in eighths. ``make replay-latency`` fails on any round over 14 cycles,
+on a skew that no round measured, and on no skew or eight codewords of skew
+without a round in every phase of the slot.
 
 .. list-table::
    :header-rows: 1
 
-   * - packet length (refusal)
+   * - refusal's lane
      - rounds over seeds 1 to 10
      - core cycles
-   * - 1 byte (one symbol)
-     - 60
-     - 12 to 13
-   * - 17 bytes (eight symbols)
-     - 50
-     - 13 to 14
-   * - 64 bytes (eight symbols)
-     - 50
-     - 13 to 14
-   * - 120 bytes (one symbol)
-     - 50
-     - 13 to 14
-   * - 200 bytes (one symbol)
-     - 50
-     - 13 to 14
-   * - 276 bytes (eight symbols)
-     - 60
-     - 13 to 14
+     - rounds over 14
+     - column release, latest
+   * - no lane skew
+     - 320
+     - 12 to 14
+     - 0
+     - 4
+   * - leading by 1 to 7 codewords
+     - 72
+     - 13 to 25
+     - 42
+     - 15
+   * - leading by 8 codewords
+     - 144
+     - 13 to 31
+     - 82
+     - 21
+   * - trailing by 1 to 8 codewords
+     - 144
+     - 10 to 13
+     - 0
+     - 3
 
-Every seed measures 14 core cycles at worst, in both kinds of refusal, so the
-design meets the limit with no cycle to spare. The
-latency does not depend on the transmit slot, because the transmit FIFOs of an
-idle link are nearly empty and ``txl_ready`` stays 1. It varies with the spread
-of the refusal's column over the four lanes: the refusal is on lane 0, whose
-recovered clock leads, and the column is released when its codeword on lane 3
-arrives, 1 to 3 cycles later. A one-beat packet needs no second beat before
-its first data column and is one cycle sooner. The stages are those of the
-plan's latency table. A trace of the top's internal signals at seed 1, taken
-before the last change below, showed the column complete at cycle 3, the
-rewind at 6 and the selection at 7 in the rounds with the widest spread. The
-traced signals are not part of any check.
+The limit holds without lane skew and whenever the refusal's lane trails, and
+is missed once it leads by a codeword or more: 124 of the 680 rounds are over
+14, worst 31. After the column's release the latency is fixed: in every round
+the rewind comes two cycles after the release and the replayed codeword eight
+cycles after the rewind (seven for a one-beat packet), whatever the phase of
+the transmit slot. The excess is the wait for the column's last codeword. A
+leading lane's codeword enters the top while the other lanes' codewords of
+its column are still a codeword time (7 to 10.5 cycles) away, plus 7.3 cycles
+for each skip sequence that they delete just ahead of it. The worst rounds
+have a skip column of their own just ahead of the refusal next to one of the
+partner's ordered-sequence cadence. Skews of 1 to 7 codewords have 5 to 17
+rounds each and do not meet every phase, so their worst cases are lower
+bounds; without a skip column ahead of the refusal the leading worst cases
+are 14 to 18 at 1 to 7 codewords and 24 at eight.
 
 Before the replay path was shortened, the same runs measured 15 to 17 cycles
 for a refusal in one symbol and 18 to 20 for one in eight symbols. The sender
@@ -488,8 +527,23 @@ as the two models:
        fails at any seed, and lists every verdict in
        ``build/sim_checks/bench_seeds/bench_seeds.txt``
    * - ``make replay-latency``
-     - ``replay_latency`` with the probe at the same seeds; fails unless
-       every seed measures at most 14 core cycles
+     - ``replay_latency`` with the probe at the same seeds; prints a table
+       of the rounds by skew, and fails on any round over 14 core cycles
+       (it fails on this design, Replay latency above)
+   * - ``make pulse-sync-check``
+     - the lanes' pulse synchronizer in Icarus under receive resets at
+       random phases, with its own model of the synchronizer that gives each
+       bit of the crossing its own delay of up to 2.8 ns; the crossed reset
+       must change at least one source cycle before any toggle change that it
+       causes, and no destination pulse may come without a source pulse
+   * - ``make apb-capture-check``
+     - APB reads across core resets in Icarus, with the APB side turned into
+       single-bit flops by Yosys, each taking its input through its own
+       delay of up to 9 ns; every read must return the register with
+       ``pslverr`` 0 or 0 with ``pslverr`` 1
+   * - ``make crossing-checks-bad``
+     - both checks above on the designs before their mends, kept under
+       ``tests/cases``; both must fail
    * - ``make lane-elastic-check``
      - the lane alone in Icarus (Lane elastic buffer check below)
 
@@ -504,8 +558,8 @@ failed on ``REFUSAL_SENT``. VC 1 still refused after the flags were cleared,
 because the random traffic carried no packet of VC 1 from the partner after
 the second reset, and by the Link protocol a refusal flag clears only when a
 packet is accepted. That was a fault of the bench, not of the design. The
-twelve runs at seed 1 take 14.3 s on one thread before the changes to
-``replay_latency`` and ``resets_core`` and 15.7 s after them.
+twelve runs at seed 1 take 17.6 s on one thread (make's build of the bench,
+with the probe), 5.5 s of them in ``replay_latency`` and 3.6 s in ``apb``.
 
 What the bench does not check
 -----------------------------
