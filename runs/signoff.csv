@@ -18,32 +18,32 @@ calmar_ll,wire_length_um,637920
 lane_east,bench_replay_latency_pin_ns,78.33
 lane_east,bench_rx_cycles_per_100_packets,6601
 lane_east,bench_tx_cycles_per_100_packets,6588
-lane_east,cell_area_um2,2882.25
+lane_east,cell_area_um2,2896.16
 lane_east,core_area_um2,4679.6
 lane_east,die_area_um2,4980.53
 lane_east,excepted_endpoints,672
 lane_east,exceptions,12
-lane_east,hold_slack_ns,0.004672
+lane_east,hold_slack_ns,0.004334
 lane_east,max_delays_ns,0.7
 lane_east,period_ns,0.8888
-lane_east,power_mw,2.74914
-lane_east,setup_slack_ns,0.10243
-lane_east,synth_cells,15050
-lane_east,timed_endpoints,18182
-lane_east,wire_length_um,77467.8
+lane_east,power_mw,2.76253
+lane_east,setup_slack_ns,0.09624
+lane_east,synth_cells,15188
+lane_east,timed_endpoints,18189
+lane_east,wire_length_um,77766.7
 lane_north,bench_replay_latency_pin_ns,78.33
 lane_north,bench_rx_cycles_per_100_packets,6601
 lane_north,bench_tx_cycles_per_100_packets,6588
-lane_north,cell_area_um2,2883.68
+lane_north,cell_area_um2,2898.66
 lane_north,core_area_um2,4679.6
 lane_north,die_area_um2,4980.53
 lane_north,excepted_endpoints,672
 lane_north,exceptions,12
-lane_north,hold_slack_ns,0.000488
+lane_north,hold_slack_ns,0.003318
 lane_north,max_delays_ns,0.7
 lane_north,period_ns,0.8888
-lane_north,power_mw,2.76759
-lane_north,setup_slack_ns,0.100429
-lane_north,synth_cells,15050
-lane_north,timed_endpoints,18182
-lane_north,wire_length_um,79843.7
+lane_north,power_mw,2.76564
+lane_north,setup_slack_ns,0.113935
+lane_north,synth_cells,15188
+lane_north,timed_endpoints,18189
+lane_north,wire_length_um,81066.7
