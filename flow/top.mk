@@ -12,7 +12,7 @@ eco-calmar_ll: build/calmar_ll/eco.odb
 final-calmar_ll: build/calmar_ll/final.odb build/calmar_ll/final.gds build/calmar_ll/routed.png
 
 build/calmar_ll/cts.hash: FORCE | build/calmar_ll/placed.odb
-	$(call hash_inputs,build/calmar_ll/placed.hash flow/tcl/cts_top.tcl flow/tcl/clock_tree.tcl $(foreach lane,$(LANES),build/$(lane)/abstract.hash))
+	$(call hash_inputs,build/calmar_ll/placed.hash flow/tcl/cts_top.tcl flow/tcl/clock_tree.tcl flow/tcl/port_skew_vt.tcl $(foreach lane,$(LANES),build/$(lane)/abstract.hash))
 
 build/calmar_ll/cts.odb: build/calmar_ll/cts.hash
 	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',cts_top.tcl,cts)

@@ -771,3 +771,220 @@ proc hang_partition_clocks {pins port block_latency target master_name tries} {
   return $buffers
 }
 set ::clock_tree_verbose [expr {[info exists ::env(FLOW_CLOCK_TREE_VERBOSE)] && $::env(FLOW_CLOCK_TREE_VERBOSE)}]
+
+# Port registers
+# Sign-off holds every register on a port path within 5% of the period of the
+# mean clock arrival over all the clock's registers. The tree balances them
+# only among all its sinks, and on the ninth build the fabric port registers
+# along the bottom edge came out 58.3 ps after the mean at SS. Each port
+# register outside window of the target is moved: free registers are bisected
+# into groups (at most group_limit within group_span DBU), and a lowered gate
+# copy whose registers are port registers goes as one group with its front
+# buffers. Each group gets a buffer of its own, fed from the free net of the
+# tree that brings the group's port registers nearest the target, of the
+# tries best by a rough estimate, timed from placement estimates. The buffer
+# stands beside the net's driver and drives the wire to the group, so that
+# the net itself takes only a pin: hung at the group, a buffer made a long
+# branch of a trunk net and delayed the whole subtree below it by 50 ps. A
+# group that no candidate brings nearer the target stays where it was.
+proc clock_unit_error {sinks target} {
+  set worst 0.0
+  foreach sink $sinks {
+    set arrival [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]
+    set worst [expr {max($worst, abs($arrival - $target))}]
+  }
+  return $worst
+}
+
+# entry: the dbITerm that the group hangs from (the registers' clock pins
+# share its net); sinks: the port registers' clock pins, for the error
+proc clock_unit_hang {entry sinks target candidates master tries x y before} {
+  set block [ord::get_db_block]
+  set original [$entry getNet]
+  set entry_arrival [clock_trim_arrival [[$entry getInst] getName] [[$entry getMTerm] getName]]
+  set mean [clock_mean_arrival $sinks]
+  set ranked {}
+  foreach candidate $candidates {
+    lassign $candidate net driver arrival
+    if {$net eq $original} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
+    set estimate [expr {$mean - $entry_arrival + $arrival + 30.0 + 0.6 * $distance}]
+    lappend ranked [list [expr {abs($estimate - $target)}] $net $driver]
+  }
+  set index 0
+  while {[$block findInst "clkbuf_port_$index"] ne "NULL" || [$block findNet "clknet_port_$index"] ne "NULL"} {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $master "clkbuf_port_$index"]
+  set out [odb::dbNet_create $block "clknet_port_$index"]
+  $out setSigType CLOCK
+  set members [list $entry]
+  if {$original ne "NULL"} {
+    foreach iterm [$original getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $entry && [lsearch -exact $sinks $iterm] >= 0} {
+        lappend members $iterm
+      }
+    }
+  }
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm Y] connect $out
+  set best ""
+  set best_error $before
+  foreach item [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+    lassign $item - net driver
+    lassign [$driver getLocation] dx dy
+    set distance [expr {hypot($x - $dx, $y - $dy)}]
+    set step [expr {$distance > 0 ? min(1.0, 8000.0 / $distance) : 0.0}]
+    $buffer setLocation [expr {int($dx + ($x - $dx) * $step)}] [expr {int($dy + ($y - $dy) * $step)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [clock_unit_error $sinks $target]
+    if {$error < $best_error - 0.5} {
+      set best [list $net [$buffer getLocation]]
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $original
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    return [list $before $before ""]
+  }
+  lassign $best net location
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}$location
+  return [list $before $best_error [$buffer getName]]
+}
+
+proc hang_port_registers {registers port target window master_name group_limit group_span tries} {
+  set master [[ord::get_db] findMaster $master_name]
+  # nets that feed a gate copy, a partition, an SRAM or another group are no candidates
+  set candidates {}
+  foreach item [clock_free_nets $port] {
+    lassign $item net driver
+    if {[regexp {^(clkgate_front_|clkbuf_part_|clkbuf_port_)} [$driver getName]]} {
+      continue
+    }
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {!$macro} {
+      lappend candidates [list $net $driver [clock_trim_arrival [$driver getName] Y]]
+    }
+  }
+  set free_items {}
+  set copies {}
+  set left 0
+  foreach inst $registers {
+    set sink [$inst findITerm CLK]
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {abs($arrival - $target) <= $window} {
+      continue
+    }
+    set net [$sink getNet]
+    if {[clock_net_is_free $net $port]} {
+      lappend free_items [list {*}[$inst getLocation] $sink]
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match {ICG*} [[$driver getMaster] getName]] && [string match {*_low*} [$driver getName]]} {
+      dict set copies [$driver getName] $driver
+    } else {
+      incr left
+    }
+  }
+  set moved 0
+  set units 0
+  set groups {}
+  foreach group [clock_bisect $free_items $group_limit $group_span] {
+    set sinks [lmap member $group {lindex $member 2}]
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    lappend groups [list $sinks [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] ""]
+  }
+  dict for {name gate} $copies {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    # the entry is the first of the copy's front buffers, or its clock pin
+    set entry [$gate findITerm CLK]
+    while {1} {
+      set driver [[$entry getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match {clkgate_front_*} [[$driver getInst] getName]]} {
+        break
+      }
+      set entry [[$driver getInst] findITerm A]
+    }
+    lassign [$gate getLocation] x y
+    lappend groups [list $sinks $x $y $entry]
+  }
+  foreach group $groups {
+    lassign $group sinks x y entry
+    # a group of free registers gets a relay buffer at its centroid, which
+    # the group's buffer then feeds
+    set relay ""
+    set baseline [clock_unit_error $sinks $target]
+    if {$entry eq ""} {
+      set origins [lmap sink $sinks {$sink getNet}]
+      incr ::clock_port_relays
+      set relay [odb::dbInst_create [ord::get_db_block] $master "clkbuf_port_relay_$::clock_port_relays"]
+      set common [odb::dbNet_create [ord::get_db_block] "clknet_port_relay_$::clock_port_relays"]
+      $common setSigType CLOCK
+      [$relay findITerm A] connect [lindex $origins 0]
+      [$relay findITerm Y] connect $common
+      $relay setLocation $x $y
+      $relay setPlacementStatus PLACED
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $common
+      }
+      set entry [$relay findITerm A]
+      estimate_parasitics -placement
+    }
+    lassign [clock_unit_hang $entry $sinks $target $candidates $master $tries $x $y $baseline] before after buffer
+    if {$buffer eq "" && $relay ne ""} {
+      foreach sink $sinks origin $origins {
+        $sink disconnect
+        $sink connect $origin
+      }
+      odb::dbInst_destroy $relay
+      odb::dbNet_destroy $common
+      estimate_parasitics -placement
+      set before [clock_unit_error $sinks $target]
+      set after $before
+    }
+    incr units
+    if {$buffer ne ""} {
+      incr moved [llength $sinks]
+    }
+    puts [format "clock_tree: %d port registers near (%.1f, %.1f): widest %.1f ps from the target before, %.1f after%s" \
+      [llength $sinks] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $before $after \
+      [expr {$buffer ne "" ? " on $buffer" : ", left"}]]
+  }
+  estimate_parasitics -placement
+  puts "clock_tree: port registers: $units groups, $moved registers moved, $left outside the window behind other cells"
+  return $moved
+}
+set ::clock_port_relays 0

@@ -215,6 +215,23 @@ foreach port {core_clk tx_clk} {
 }
 
 estimate_parasitics -placement
+save_stage cts_lowered
+
+# port registers within 22 ps of the registers' mean (see
+# hang_port_registers in clock_tree.tcl), in groups of at most 12 within 20 um
+source $::env(FLOW_DIR)/tcl/port_skew_vt.tcl
+set port_registers {}
+foreach inst [port_skew_registers] {
+  if {[port_skew_clock_port $inst] eq "core_clk"} {
+    lappend port_registers $inst
+  }
+}
+set register_mean [port_skew_clock_mean core_clk]
+puts [format "cts: %d core_clk port registers, registers' mean %.1f ps" [llength $port_registers] $register_mean]
+hang_port_registers $port_registers core_clk $register_mean 22 BUFx8_ASAP7_75t_L 12 20000 6
+report_clock_flat core_clk $block_latency
+
+estimate_parasitics -placement
 report_stage cts_tree
 save_stage cts_tree
 

@@ -124,6 +124,43 @@ proc mend_block_output_slews {limit_ps cell} {
 set block_outputs [mend_block_output_slews 256 BUFx4f_ASAP7_75t_R]
 puts "detail_route: $block_outputs partition outputs buffered"
 
+# scan inputs
+# Scan is stitched after the ports are buffered, so a top chain starts at a
+# flop's scan input unless hold repair put a buffer there. Sign-off wants a
+# buffer at every port that switches: on the ninth build scan_in[29] met its
+# flop directly. Such a port gets a buffer beside its pin.
+proc buffer_scan_inputs {cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
+    incr buffered
+    insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
+      -buffer_name scan_in_buffer_$buffered -net_name scan_in_buffered_$buffered
+    puts "detail_route: [$bterm getName] buffered at ([format %.1f $x], [format %.1f $y])"
+  }
+  return $buffered
+}
+set scan_buffers [buffer_scan_inputs BUFx2_ASAP7_75t_R]
+puts "detail_route: $scan_buffers scan inputs buffered"
+
 # constants
 # Synthesis left one TIEHI and one TIELO for the whole top, each wired across
 # 120 to 200 um of die to 8 or 13 pins (the reset synchronizers' D and SETN

@@ -1,6 +1,6 @@
 # port registers' clock arrivals by threshold swaps on their clock paths
 # Sign-off holds the registers on port paths within 5% of the period (44.4 ps)
-# of their mean clock arrival, at every corner. They include the fabric port
+# of the mean clock arrival of all the clock's registers, at every corner. They include the fabric port
 # registers and the first and last flop of every scan chain, and the tree
 # stage balances them only as part of all the sinks: the seventh build's run
 # read 51.9 ps at SS on the last flop of one chain. On the routed database a
@@ -107,16 +107,31 @@ proc port_skew_clock_port {inst} {
   return ""
 }
 
-# {mean, worst deviation, register of the worst deviation, its arrival}
-proc port_skew_spread {registers} {
-  set values {}
+# the mean clock arrival over every register of the clock, from which
+# sign-off counts the port registers' skew and the port budgets
+proc port_skew_clock_mean {clock_port} {
   set sum 0.0
-  foreach inst $registers {
-    set arrival [port_skew_arrival $inst]
-    lappend values [list $arrival $inst]
-    set sum [expr {$sum + $arrival}]
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock_port -edge_triggered] -filter "name == CLK"] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value]} {
+      set sum [expr {$sum + $value}]
+      incr count
+    }
   }
-  set mean [expr {$sum / [llength $values]}]
+  if {$count == 0} {
+    error "port_skew: no register of $clock_port has a clock arrival"
+  }
+  return [expr {$sum / $count}]
+}
+
+# {mean, worst deviation, register of the worst deviation, its arrival}
+proc port_skew_spread {registers clock_port} {
+  set values {}
+  foreach inst $registers {
+    lappend values [list [port_skew_arrival $inst] $inst]
+  }
+  set mean [port_skew_clock_mean $clock_port]
   set worst -1.0
   set worst_inst ""
   set worst_arrival 0.0
@@ -180,7 +195,6 @@ proc port_skew_margins {setup_scene hold_scene sinks} {
 # more registers below it is left alone; setup_margin_ps, hold_margin_ps: the
 # margins that the paths below a swapped cell keep (or, where they miss
 # already, get no worse)
-# Sign-off takes each clock's port registers apart; so does this.
 proc balance_port_skew_by_vt {clock_port setup_scene hold_scene bound_ps keep_ps max_sinks max_swaps setup_margin_ps hold_margin_ps} {
   set registers {}
   foreach inst [port_skew_registers] {
@@ -191,8 +205,8 @@ proc balance_port_skew_by_vt {clock_port setup_scene hold_scene bound_ps keep_ps
   if {[llength $registers] == 0} {
     error "port_skew: no register on a port path of $clock_port"
   }
-  lassign [port_skew_spread $registers] mean worst worst_inst worst_arrival
-  puts [format "port_skew: %s: %d port registers, mean %.1f ps, widest %.1f ps from it (%s)" \
+  lassign [port_skew_spread $registers $clock_port] mean worst worst_inst worst_arrival
+  puts [format "port_skew: %s: %d port registers, registers' mean %.1f ps, widest %.1f ps from it (%s)" \
     $clock_port [llength $registers] $mean $worst [$worst_inst getName]]
   set swaps 0
   set tried {}
@@ -220,7 +234,7 @@ proc balance_port_skew_by_vt {clock_port setup_scene hold_scene bound_ps keep_ps
       }
       set before [port_skew_margins $setup_scene $hold_scene $sinks]
       replace_cell $sta_cell [lindex [get_lib_cells */$new] 0]
-      lassign [port_skew_spread $registers] new_mean new_worst new_inst new_arrival
+      lassign [port_skew_spread $registers $clock_port] new_mean new_worst new_inst new_arrival
       set own [expr {abs([port_skew_arrival $worst_inst] - $new_mean)}]
       set after [port_skew_margins $setup_scene $hold_scene $sinks]
       set keeps 1
