@@ -255,6 +255,7 @@ apb-capture-check:
 .PHONY: crossing-checks-bad
 
 crossing-checks-bad:
+	@mkdir -p $(SIM_BUILD)
 	! $(MAKE) --no-print-directory pulse-sync-check SIM_BUILD=$(SIM_BUILD)/bad PULSE_SYNC_RTL=tests/cases/pulse_sync_unordered.sv \
 	  > $(SIM_BUILD)/pulse_sync_bad.log 2>&1
 	grep -q "^PULSE SYNC FAIL" $(SIM_BUILD)/bad/pulse_sync/run.log
