@@ -107,3 +107,46 @@ After the stage's repair the tree stage ends at -23.9 ps of setup, -68.1 ps
 over 9 endpoints, and +8.7 and +1.5 ps of hold at SS and FF with 1,367 hold
 buffers; the ninth build ended the same stage at -56.8 ps, -289.6 ps over 47
 endpoints.
+
+Top: global and detailed routing, eco
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall, threads
+     - result (stage's own report, slow corner unless named)
+   * - synthesis, floorplan, grid, placement
+     - 15 min, four threads
+     - 48,236 cells; 52.1% of the core at placement
+   * - tree
+     - 21 min, eight threads
+     - flat arrivals 398.8 to 484.0 ps; 1,367 hold buffers; setup -23.9 ps,
+       -68.1 ps over 9 endpoints; hold +8.7 ps, +1.5 ps (fast)
+   * - global routing
+     - 10 min, eight threads
+     - gate skew step: no gate delayed; setup -26.3 ps, -67.2 ps over 10
+       endpoints; hold +5.8 ps, -2.2 ps over 16 endpoints (fast); no
+       overflow (M2 16.7%, M3 23.3%)
+   * - detailed routing
+     - 54 min, fourteen threads
+     - markers 18,019, 2,396, 1,688, 85, 11, 10, 10, then 0; no antenna
+       violation; no scan input needed a port buffer
+   * - eco
+     - 7 min
+     - -27.4 ps (13 endpoints) and -23.8 ps of hold at FF before; 33 hold
+       swaps, 5 port-register swaps, 58 cells swapped in all; setup +5.4 ps,
+       hold +6.6 ps and +0.9 ps (fast), no slew miss; core_clk port
+       registers at most 42.8 ps from the registers' mean (51.1 before);
+       8 partition scan inputs left under 60 ps of setup (u_lane1/scan_in[0]
+       at 8.9 ps), no swap widened them
+   * - finishing, GDS
+     - 3 min
+     - setup +5.4 ps, hold +6.6 ps and +2.2 ps (fast); 54,512 cells besides
+       fillers and taps
+
+The ninth build needed 1 h 41 min of detailed routing from 18,722 markers
+and ended its eco at -5.2 ps on four endpoints with five slew misses and its
+widest port register 55.0 ps from the port registers' own mean. The routed
+picture is ``calmar_ll_routed.png``.
