@@ -12,14 +12,16 @@ The floorplan is still changing. Since the sixth route the partitions are
 set back from the notch edges by a strip of PHY port buffers, and every
 ``fab_`` port meets one port register. Dimensions, pin positions and timing
 must therefore be read from the generated views of the release at hand. Each
-figure quoted here names the layout or run that it was read from. The
-outline, pin, timing, clock and power figures below come from the seventh
-build after the eco of ``0857230`` (calmar_ll sign-off, whole run at
-``0857230``, the project's own checks on that run's extraction, and ``make
-handoff`` on that build). The partitions' views come from their earlier
-layouts, on which that build stands; the partitions have since been built
-again by the committed lane flow, with pins that differ, and the macro has
-not yet been built on them.
+figure quoted here names the layout or run that it was read from. The current
+layout is the tenth build: the RTL with the receive, arbitration, rotation
+and crossing mends, both partitions laid out again from an empty build folder
+on it, and the top on those partitions. Its clock figures and open items below
+come from its whole sign-off run and the project's own checks on that run's
+extraction. ``make handoff`` has not been run on the tenth build: the
+outline, pin, timing-view and power figures below still come from the
+seventh build after the eco of ``0857230`` (calmar_ll sign-off, whole run at
+``0857230``, and ``make handoff`` on that build, whose partitions were
+earlier layouts with other pins) and are marked so.
 
 Views
 -----
@@ -206,32 +208,33 @@ no measure of insertion.
    * - clock
      - entry
      - insertion limit
-     - measured, flat on the seventh build at SS func (FF)
+     - measured, flat on the tenth build at SS func (FF)
    * - ``core_clk``
      - ``south``, below the hub
      - 595 ps
-     - 504.1 ps, skew 134.9 ps (FF: 324.5 ps, 84.2 ps)
+     - 460.9 ps, skew 101.2 ps (FF: 292.9 ps, 70.9 ps)
    * - ``tx_clk``
      - ``notch_east``, inner corner
      - 595 ps
-     - 285.1 ps, skew 51.9 ps (FF: 187.8 ps, 43.9 ps)
+     - 348.5 ps, skew 112.5 ps (FF: 242.2 ps, 97.9 ps)
    * - ``rx_rclk0`` to ``rx_rclk3``
      - PHY edge of each partition
      - 350 ps
-     - 220.6 ps (``u_lane0``, ``u_lane1``), 223.4 ps (``u_lane2``, ``u_lane3``)
+     - 226.3 and 226.4 ps (``u_lane0``, ``u_lane1``), 224.6 ps (``u_lane2``, ``u_lane3``)
    * - ``pclk``
      - ``north``
      - none
-     - not measured
+     - 121.1 ps, skew 1.8 ps
 
 The figures come from the project's clock tree script (``make
-clock-tree-calmar_ll``) on the extraction of the seventh build's whole
-sign-off run at ``0857230``, with both partitions' own extractions. The
-``core_clk`` skew misses its 100 ps limit at SS: ``u_lane2`` and ``u_lane3``
-arrive latest (up to 504.1 ps) and the replay queue's gated registers
-earliest (369.2 ps). The registers on the fabric ports, and every other
-port register of each clock, lie within 5% of the period of their mean
-arrival at SS, TT and FF (sign-off's port skew check).
+clock-tree-calmar_ll``) on the extraction of the tenth build's whole
+sign-off run at ``e26c4b9``, with both partitions' own extractions. The
+``core_clk`` skew misses its 100 ps limit at SS by 1.2 ps, between the
+striper's gated registers (359.6 to 460.9 ps); the ``tx_clk`` skew misses by
+12.5 ps, ``u_lane0`` (343.8 ps) and ``u_lane1`` (303.7 ps) arriving behind
+one long wire against ``u_lane2`` (236.0 ps). The registers on the fabric
+ports, and every other port register of each clock, lie within 5% of the
+period of their mean arrival at SS, TT and FF (sign-off's port skew check).
 
 Port budgets
 ------------
@@ -340,21 +343,34 @@ views (``make handoff`` on that build, func at SS) that is ``core_clk``
 alone, because every other port meets a register first. Timing and power
 figures that rest on the SRAMs are estimates.
 
-The macro is not signed off. Its whole sign-off run at ``0857230`` (the
-seventh build after its third eco) passes every check but one bench goal
-that the sign-off command cannot measure, and its verdict is SIGNOFF OPEN.
-The items still open, each with its best figure:
+The macro is not signed off. The whole sign-off run of the tenth build (at
+``e26c4b9``) ends SIGNOFF FAIL with 27 checks passed. The items still open,
+each with its best figure:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - ``core_clk`` skew over both levels, flat
-     - 134.9 ps at SS func against 100 ps (102.8 ps in shift)
-   * - replay latency goal
-     - 14 core cycles by the project's own probe at the lane ports; the
-       sign-off bench cannot measure it
+   * - register clock pin slew (sign-off's clocks check)
+     - one pin, ``u_replay_queue.issued_vc_q[2]``, 82.8 ps at TT against
+       60 ps, hung on a trunk net of the tree
+   * - setup over both levels, flat
+     - -170.4 ps at SS func on seven scan-input paths into the partitions,
+       each a port buffer driving 107 to 388 um of wire to a partition pin
+   * - clock skew over both levels, flat
+     - ``core_clk`` 101.2 ps and ``tx_clk`` 112.5 ps at SS func against
+       100 ps
+   * - replay latency
+     - 31 core cycles worst against 14 when the partner skews its lanes
+       with the refusal's lane leading by 1 to 8 codewords (``make
+       replay-latency``, 680 rounds over ten seeds, 124 over 14); 14
+       without lane skew and 13 with the refusal's lane trailing. A refusal
+       on a leading lane waits for the rest of its column, up to the skew
+       plus any skip sequences that the other lanes delete, and the
+       pipeline from the column's release to the replayed codeword is a
+       fixed 10 cycles. The sign-off bench cannot print the figure, which
+       counts cycles inside the macro.
 
 Both partitions are signed off (SIGNOFF PASS in whole runs). The Gray
 pointer buses of the whole macro are measured by ``make gray-report``

@@ -512,6 +512,46 @@ hold repair where no tree is built.
      - 0 router markers
      - 5 pins over the slew limit
      - 52.2% at the floorplan
+   * - lanes-10
+     - both partitions from an empty build folder on the RTL with the mends (``calmar_ll_tenth.rst``), through make, four threads each
+     - GDS, whole sign-off runs started at 2f060f2
+     - +96.2 ps (lane_east), +113.9 ps (lane_north), final reports
+     - 0
+     - +4.3 ps and +3.3 ps (FF)
+     - 0
+     - 0 (sign-off drc passes)
+     - 243 and 273 hold buffers
+     - 57.4% at placement, 61.9% at the end
+   * - cts-10
+     - the tenth top build on lanes-10: tree stage with the port registers hung at the registers' mean (3237866), eight threads
+     - clock tree
+     - -23.9 ps
+     - -68.1 ps (9 endpoints)
+     - +1.5 ps (fast)
+     - not routed
+     - not routed
+     - flat 398.8 to 484.0 ps; 1,367 hold buffers
+     - 52.1% at placement
+   * - gr-10
+     - cts-10 through the global-route stage
+     - global route
+     - -26.3 ps
+     - -67.2 ps (10 endpoints)
+     - -2.2 ps (fast, 16 endpoints)
+     - 0
+     - not routed
+     - flat 392.3 to 500.3 ps
+     - 52.1% at placement
+   * - dr-top10
+     - gr-10 routed in detail (54 min, fourteen threads), eco stage's threshold swaps, finished; whole sign-off run at e26c4b9
+     - GDS
+     - +5.4 ps (finish's extraction; -27.4 ps before the swaps)
+     - 0
+     - +2.2 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 54,512 cells besides fillers and taps; one register clock pin at 82.8 ps of slew (TT)
+     - 52.9% at the end
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -535,6 +575,6 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top7 (the seventh build, ``calmar_ll_seventh.rst``;
+own routing of run dr-top10 (the tenth build, ``calmar_ll_tenth.rst``;
 the partitions as outlines). The top's whole
 sign-off runs are in ``calmar_ll_signoff.rst``.

@@ -150,3 +150,73 @@ The ninth build needed 1 h 41 min of detailed routing from 18,722 markers
 and ended its eco at -5.2 ps on four endpoints with five slew misses and its
 widest port register 55.0 ps from the port registers' own mean. The routed
 picture is ``calmar_ll_routed.png``.
+
+Top: whole sign-off run and flat checks of the first layout
+-----------------------------------------------------------
+
+The whole sign-off run of that layout (``-j 11``, ``--record``, at
+``e26c4b9``) ends SIGNOFF FAIL with 27 checks passed: slack, electrical
+(port buffers included), port skew, crossings, drc, lvs, rtl, equivalence,
+bench, coverage, mutants, gate-level simulation and IR pass; clocks fails on
+one register clock pin, ``u_replay_queue.issued_vc_q[2]$_DFF_P_/CLK`` at
+82.8 ps of slew at TT against 60 ps (1 of 8,340 pins, both modes), which
+the tree hangs straight on a trunk net (``clknet_6_0_0_core_clk_regs``,
+driving four leaf buffers); the replay-latency goal is open. Power 117.95 mW,
+cell area 8,009.6 um2, wire 619,570 um.
+
+The project's own checks on that run's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing``)
+     - fails at SS func: -170.4 ps of setup at
+       ``u_lane1/...u_tx_fifo.g_entry[3].entry_q[53]/SI``, seven scan-input
+       paths into the partitions negative (-170.4 to -31.6 ps, -472.0 ps in
+       all); hold +6.6 ps (SS) and +1.7 ps (FF, shift); shift mode met
+   * - flat clock trees (``make clock-tree-calmar_ll``)
+     - core_clk 460.9 ps and 101.2 ps of skew at SS func (``u_striper``'s
+       gated registers 359.6 to 460.9 ps); tx_clk 348.5 ps and 112.5 ps
+       (``u_lane0`` 343.8 ps, ``u_lane2`` 236.0 ps); FF and rx_rclk met
+   * - SLVT share, utilization, IR over both levels
+     - 9.3% of 54,496 cells; 51.9% at placement, 52.9% at the end; VDD
+       1.472%, VSS 1.636%
+   * - scan shift of the top's final netlist with both partitions'
+     - 40 chains, 1,138 shifts at 10 ns, no wrong bit
+
+The scan-input misses come from wires: each of the top's scan inputs into a
+partition leaves a port buffer at the die's left edge and runs 107 to 388 um
+to the partition's pin without a repeater. Flat timing read 554 ps of slew
+(5.4 kOhm, 43.9 fF) at u_lane1's hold buffer behind ``scan_in[0]``, whose
+delay then rose to 294 ps; the top's timing of the partition's view, whose
+setup constraint is taken at a characterisation slew, gave +8.9 ps there.
+The eco stage had flagged the same eight pins as under its 60 ps margin but
+has only threshold swaps, which cannot shorten a wire. The tx_clk skew has
+the same cause: one repaired wire of 141 um carries tx_clk to u_lane0 and
+u_lane1, whose pins read 275 and 186 ps of slew in the flow. The clock-slew
+pin hangs on a trunk net. The wire eco stage (``flow/tcl/eco_wires_top.tcl``,
+run after the threshold swaps) is written for all three; its runs are below.
+
+Top: wire eco
+-------------
+
+On the swapped database it finds the eight partition scan inputs under the
+60 ps margin on wires over 100 um (u_lane1/scan_in[0] at 8.3 ps, 274.1 um),
+the one register clock pin over 80 ps at SS (89.5 ps) and u_lane0's and
+u_lane1's tx_clk pins over 150 ps (275.5 and 185.9 ps), and adds 20
+repeaters, 3 clock repeaters and 1 clock buffer, each placed on or near the
+Manhattan path and legalised with every other cell locked; 34 nets lose their
+wires. Pin access over the die took 134 to 186 s on twelve threads.
+
+The first routing of the 34 nets stopped 11 minutes into the router's first
+pass with DRT-1231 on ``u_replay_queue.g_staging[1].data_q[39]/SE``, a pin of
+a held scan-enable net (50 pins) that the eco did not touch and that has an
+access point in the database. The stage now routes that net again too and
+runs the router once more. That second routing counted 6,398 markers after
+its first pass and 6,204 halfway through its second (2,927 in the first
+attempt at the same point): the held nets' fixed copies, which the router
+cannot change, so its passes do not converge; the run was stopped. The stage
+now ends the router after its second pass and counts apart the markers that
+name a net it routed; sign-off's drc judges the layout.
