@@ -37,18 +37,16 @@ build/calmar_ll/detail_route.odb: build/calmar_ll/detail_route.hash
 # no routing, and leaves slew and router misses unrepaired.
 # The stage's settings count among its inputs, this file does not.
 TOP_ECO_SETTINGS := FLOW_CORNERS='$(REPAIR_CORNERS)' FLOW_ECO_REPAIR=vt
-# After the swaps, the wire eco (flow/tcl/eco_wires_top.tcl) puts repeaters on
-# long wires into the partitions' pins that keep less than their setup margin,
-# and a clock buffer of its own before a register clock pin with a slow slew,
-# and routes the nets that it touched.
+# The top's wire eco (flow/tcl/eco_wires_top.tcl: repeaters on long wires into
+# the partitions' pins, tx_clk clock repeaters, a clock buffer for a register
+# clock pin with a slow slew) stays outside the flow: none of its three runs
+# on the tenth build ended (runs/calmar_ll_tenth.rst).
 build/calmar_ll/eco.hash: FORCE | build/calmar_ll/detail_route.odb
-	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/tcl/port_skew_vt.tcl flow/tcl/partition_setup_vt.tcl flow/tcl/eco_wires_top.tcl $(foreach lane,$(LANES),build/$(lane)/$(lane).lef),$(TOP_ECO_SETTINGS))
+	$(call hash_inputs,build/calmar_ll/detail_route.hash flow/tcl/eco_extract.tcl flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/tcl/port_skew_vt.tcl flow/tcl/partition_setup_vt.tcl $(foreach lane,$(LANES),build/$(lane)/$(lane).lef),$(TOP_ECO_SETTINGS))
 
 build/calmar_ll/eco.odb: build/calmar_ll/eco.hash
 	$(call openroad_stage,calmar_ll,,eco_extract.tcl,eco_extract)
 	$(call openroad_stage,calmar_ll,$(TOP_ECO_SETTINGS),eco.tcl,eco)
-	mv $(BUILD_ROOT)/calmar_ll/eco.odb $(BUILD_ROOT)/calmar_ll/eco_swaps.odb
-	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',eco_wires_top.tcl,eco_wires)
 
 build/calmar_ll/final.hash: FORCE | build/calmar_ll/eco.odb
 	$(call hash_inputs,build/calmar_ll/eco.hash flow/tcl/finish.tcl)

@@ -552,6 +552,16 @@ hold repair where no tree is built.
      - 0 router markers; sign-off drc and lvs pass
      - 54,512 cells besides fillers and taps; one register clock pin at 82.8 ps of slew (TT)
      - 52.9% at the end
+   * - eco-wires-10
+     - the wire eco stage (``flow/tcl/eco_wires_top.tcl``) on dr-top10's swapped database, three runs on twelve threads; stopped each time (DRT-1231, then no convergence over the held nets, then a wire on a held net), not adopted
+     - eco (not saved)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 6,133 router markers after two passes, mostly among held copies
+     - 20 repeaters, 3 clock repeaters, 1 clock buffer added, 34 nets
+     - 52.9% at the end
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers

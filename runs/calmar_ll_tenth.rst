@@ -218,5 +218,13 @@ runs the router once more. That second routing counted 6,398 markers after
 its first pass and 6,204 halfway through its second (2,927 in the first
 attempt at the same point): the held nets' fixed copies, which the router
 cannot change, so its passes do not converge; the run was stopped. The stage
-now ends the router after its second pass and counts apart the markers that
-name a net it routed; sign-off's drc judges the layout.
+then ended the router after its second pass. In the third run the first
+attempt again stopped on the same pin (801 s), the second ran both passes
+(1,539 s; 6,398 and then 6,133 markers), and releasing the held nets then
+found that the router had written a wire onto the held net ``_00000_``, so
+the stage stopped before saving. None of the three runs ended, and no figure
+of this build comes from the stage; it is kept outside the make flow
+(``flow/top.mk``), and the build's eco database is the threshold swaps'
+alone. Left to try: the scan-enable net in the first routing, a fresh
+router session for the retry, or routing the new nets without holding the
+others.

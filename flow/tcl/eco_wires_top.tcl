@@ -2,7 +2,12 @@
 # buffer of its own for a register clock pin with a slow slew. It runs on the
 # database of the eco stage's threshold swaps (flow/tcl/eco.tcl, kept as
 # eco_swaps), adds cells, routes only the nets that it touches (flow/tcl/
-# eco_route.tcl) and saves the eco stage's database.
+# eco_route.tcl) and saves the eco stage's database. It is not part of the
+# make flow: none of its three runs on the tenth build ended (the router
+# stopped on DRT-1231, then did not converge over the held nets, then wrote a
+# wire onto a held net after its retry; runs/calmar_ll_tenth.rst). To run it,
+# copy build/calmar_ll/eco.odb to eco_swaps.odb and start openroad on this
+# file with the eco stage's environment and FLOW_CORNERS='slow fast'.
 #
 # Long wires into a partition: a partition's timing view holds each input to a
 # scalar setup constraint taken at the characterisation slew, and the flow

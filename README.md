@@ -22,13 +22,14 @@ capture takes the response error through a synchronizer, and the lanes'
 pulse synchronizers cross a registered copy of the receive reset. The flow
 takes the SRAMs' 10% derate from the constraints, as sign-off does. Both
 partitions were laid out again from an empty build folder on that RTL and
-are signed off (SIGNOFF PASS, 27 checks each). The top's tenth build, on the same RTL and partitions, is routed clean and
-streamed to GDS; its whole sign-off run gives SIGNOFF FAIL with 27 checks
+are signed off (SIGNOFF PASS, 27 checks each). The top's tenth build, on
+the same RTL and partitions, is routed clean and streamed to GDS; its whole sign-off run gives SIGNOFF FAIL with 27 checks
 passed, on one register clock pin whose slew is 82.8 ps at TT against 60 ps,
 and flat timing over both levels misses setup at SS on seven scan-input
-paths into the partitions (-170.4 ps). A wire eco stage that mends both
+paths into the partitions (-170.4 ps). A wire eco stage written for both
 (repeaters on long wires into the partitions' pins, a clock buffer for that
-register) is in the flow; its first run on the routed tenth build was still routing when these figures were recorded, so no figure here comes from it. The replay
+register) is in the tree, outside the make flow: none of its three runs on
+the routed tenth build ended, so no figure here comes from it. The replay
 latency misses its limit of 14 core cycles once the partner skews its lanes
 with the refusal's lane leading (31 cycles worst over 680 rounds); it holds
 without lane skew and with that lane trailing. "Closed and open" lists what
@@ -64,7 +65,7 @@ before the mends) are recorded in `runs/calmar_ll_seventh.rst`,
 | scan shift through every chain | no wrong bit | both partitions: 6 chains each, 1,138 shifts, no wrong bit, traces agree with the flow's scan reports; the top's final netlist with both partitions': 40 chains, 1,138 shifts, no wrong bit (`make scan-shift-calmar_ll`) | met |
 | lane_east sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met |
 | lane_north sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | met |
-| calmar_ll sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, among them slack (setup and hold at every corner in both modes), electrical, port buffers, port skew, crossings, drc, lvs, rtl, equivalence, IR, bench, coverage, mutants and gate-level simulation; clocks fails on one register clock pin (`u_replay_queue.issued_vc_q[2]`, 82.8 ps of slew at TT against 60 ps, 1 of 8,340 pins); the replay-latency goal is open | not met |
+| calmar_ll sign-off | SIGNOFF PASS | whole run with `--record` at `e26c4b9`: SIGNOFF FAIL, 27 passed, among them slack (setup and hold at every corner in both modes), electrical, port buffers, port skew, crossings, drc, lvs, rtl, equivalence, IR, bench, coverage, mutants and gate-level simulation; clocks fails on one register clock pin (`u_replay_queue.issued_vc_q[2]`, 82.8 ps of slew at TT against 60 ps, 1 of 8,340 pins); the replay-latency goal is open | not met |
 | partition timing, extracted, func | setup and hold met at SS and FF | lane_east +96.2 ps setup, +4.3 ps hold (FF); lane_north +113.9 ps setup, +3.3 ps hold (FF) (flow's final reports; sign-off's slack check passes on both) | met |
 | partition clock trees | core_clk and tx_clk 400/50 ps, rx_rclk 330/80 ps | lane_east core_clk 226.7/24.1, rx_rclk 225.3/31.7, tx_clk 124.4/4.7 ps; lane_north core_clk 227.9/24.9, rx_rclk 224.1/32.6, tx_clk 121.2/5.7 ps (SS, func, own script) | met |
 | core_clk insertion and skew across the top and partitions | 595 ps, 100 ps | core_clk 460.9 ps and 101.2 ps of skew at SS func (434.2 and 61.2 ps in shift; FF 292.9 and 70.9 ps), the striper's gated registers earliest and latest; tx_clk 348.5 ps and 112.5 ps at SS (u_lane0 latest, behind a 141 um wire with 275 ps of slew); rx_rclk within 350/80 ps (`make clock-tree-calmar_ll`) | insertion met; skew open at SS (core_clk by 1.2 ps, tx_clk by 12.5 ps) |
@@ -97,24 +98,27 @@ Open, each listed in `signoff/pending` where the sign-off command or an own
 check judges it:
 - Top sign-off: one register clock pin, `u_replay_queue.issued_vc_q[2]`,
   reads 82.8 ps of slew at TT against 60 ps; the tree hangs it straight on a
-  trunk net that drives four leaf buffers. The wire eco stage
-  (`flow/tcl/eco_wires_top.tcl`) gives such a pin a clock buffer of its own.
+  trunk net that drives four leaf buffers. The wire eco stage would give it
+  a clock buffer of its own.
 - Flat timing at SS func: seven scan-input paths into the partitions miss
   setup by up to 170.4 ps. The top's scan inputs leave a port buffer at the
   left edge and run 107 to 388 um to a partition pin without a repeater
   (554 ps of slew at u_lane1's first cell); the top's timing of the
   partitions' views, taken at a characterisation slew, read +8.9 ps there.
-  The wire eco stage puts repeaters on each such wire that keeps less than
-  60 ps of setup into the partition.
+  The wire eco stage would put repeaters on each such wire that keeps less
+  than 60 ps of setup into the partition.
 - Flat clock skew at SS: core_clk 101.2 ps (the striper's gated registers),
   tx_clk 112.5 ps (u_lane0 and u_lane1 behind one 141 um wire with 275 and
-  186 ps of slew), against 100 ps. The wire eco stage puts clock repeaters on
-  a partition's tx_clk wire over 150 ps of slew.
-- The wire eco stage routes its nets with the others held as fixed wiring;
-  the router then counts about 6,400 markers among the held copies and makes
-  no progress on them, so the stage ends it after two passes and sign-off's
-  drc judges the layout. Its first run on the tenth build had not ended when
-  these figures were recorded (`runs/calmar_ll_tenth.rst`).
+  186 ps of slew), against 100 ps. The wire eco stage would put clock
+  repeaters on a partition's tx_clk wire over 150 ps of slew.
+- The wire eco stage (`flow/tcl/eco_wires_top.tcl`, outside the make flow)
+  routes its 34 nets with every other net held as fixed wiring. In its
+  three runs on the tenth build the router stopped on a held scan-enable
+  pin without an access point (DRT-1231); with that net routed again it
+  counted about 6,400 markers among the held copies without converging;
+  and after two passes it had written a wire onto a held net, which the
+  stage refuses. None ended (`runs/calmar_ll_tenth.rst`), so the three items
+  above stay open with the figures of the layout before it.
 - `make handoff` has not been run on the tenth build; the integration
   notes' outline, pin, timing-view and power figures are the seventh build's.
 - Replay latency: 31 core cycles against 14 with the partner's lanes skewed
