@@ -72,7 +72,7 @@ before the mends) are recorded in `runs/calmar_ll_seventh.rst`,
 | setup and hold across the top and partitions, flat | met at SS and FF in both modes | setup -170.4 ps at SS func on seven scan-input paths into the partitions (-472.0 ps in all; each a port buffer driving 107 to 388 um of wire to a partition pin); shift mode +264.0 ps; hold +6.6 ps at SS, +1.7 ps at FF (`make flat-timing`) | not met at SS func |
 | Gray bus spread and launch to synchronizer | 150 ps, 700 ps | lane_east at most 49.8 ps and 152.7 ps; lane_north at most 52.8 ps and 141.9 ps | met in both partitions |
 | SLVT share | at most 32% of cells | lane_east 6.8%, lane_north 7.0%; calmar_ll 9.3% of 54,496 cells (own script, final layout) | met |
-| starting utilization | 58% lanes, 52% top | lane_east and lane_north 57.4% at placement (61.9% at the end); top 52.1% at placement , 52.9% at the end (own script); channels 10.22 and 9.98 um | met |
+| starting utilization | 58% lanes, 52% top | lane_east and lane_north 57.4% at placement (61.9% at the end); top 51.9% at placement and 52.9% at the end (own script); channels 10.22 and 9.98 um | met |
 | outline, bounding box | at most 112,500 um2 at the top, 5,000 um2 a partition | top 110,848 um2, 305.69 x 362.61 um with the set-back strip; partitions 4,980.53 um2 | met |
 | static IR drop | 3% per rail over both levels | VDD 1.472%, VSS 1.636% (top 1.234% and 1.437% in its whole run, partitions 0.238% and 0.199%; `make ir-sum`) | met |
 | protocol models | no error | both pass (`make model`, on the protocol as specified; the mends change no rule of it) | met |
@@ -132,7 +132,8 @@ check judges it:
   is complete, against the Interface's rule that the receiver applies what it
   receives in column order; that is not done. The locked goal also cannot
   be printed by the sign-off bench, which may not reach inside the design
-  (a 'tool:' part of the same pending row).
+  (a 'tool:' part of the same pending row; tried again in the whole run at
+  `e26c4b9`).
 - The partitions' `sts_bad_header` outputs are no longer read by the top;
   their pulse synchronizers stay in the laid-out partitions.
 - Mutants that survive: in the top's bench a start-position select in
