@@ -1,13 +1,16 @@
 # The top's wire eco: repeaters on long wires into the partitions' pins, and a
-# buffer of its own for a register clock pin with a slow slew. It runs on the
-# database of the eco stage's threshold swaps (flow/tcl/eco.tcl, kept as
-# eco_swaps), adds cells, routes only the nets that it touches (flow/tcl/
+# buffer of its own for a register clock pin with a slow slew, on a routed
+# database. It runs on the database of the eco stage's threshold swaps
+# (flow/tcl/eco.tcl, kept as eco_swaps), adds cells with the procedures of
+# flow/tcl/wire_repair.tcl, routes only the nets that it touches (flow/tcl/
 # eco_route.tcl) and saves the eco stage's database. It is not part of the
 # make flow: none of its three runs on the tenth build ended (the router
 # stopped on DRT-1231, then did not converge over the held nets, then wrote a
-# wire onto a held net after its retry; runs/calmar_ll_tenth.rst). To run it,
-# copy build/calmar_ll/eco.odb to eco_swaps.odb and start openroad on this
-# file with the eco stage's environment and FLOW_CORNERS='slow fast'.
+# wire onto a held net after its retry; runs/calmar_ll_tenth.rst), and the
+# global-route stage now makes the same kinds of repair before detailed
+# routing. To run it, copy build/calmar_ll/eco.odb to eco_swaps.odb and start
+# openroad on this file with the eco stage's environment and
+# FLOW_CORNERS='slow fast'.
 #
 # Long wires into a partition: a partition's timing view holds each input to a
 # scalar setup constraint taken at the characterisation slew, and the flow
@@ -50,9 +53,11 @@ set_flow_derates
 # them still holds.
 read_flow_spef $build/eco_before.spef
 source $::env(FLOW_DIR)/tcl/partition_setup_vt.tcl
+source $::env(FLOW_DIR)/tcl/wire_repair.tcl
 proc scene_args {scene} {
-  return [expr {[llength $::corners] > 1 ? [list -scenes $scene] : {}}]
+  return [wire_repair_scene_args $scene]
 }
+wire_repair_init
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,115 +71,6 @@ set clock_slew_ps 80
 set clock_cell BUFx4_ASAP7_75t_L
 set partition_clock_slew_ps 150
 set partition_clock_cell BUFx8_ASAP7_75t_L
-
-# rows and macro outlines, in database units
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set halo [expr {3 * $dbu}]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-set row_boxes {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc inside_any {boxes x y} {
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-proc free_point {x y} {
-  return [expr {[inside_any $::row_boxes $x $y] && ![inside_any $::macro_boxes $x $y]}]
-}
-
-# a point at distance d along the Manhattan path from (x0, y0) to (x1, y1),
-# horizontal first or vertical first
-proc path_point {x0 y0 x1 y1 horizontal_first d} {
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set sx [expr {$x1 >= $x0 ? 1 : -1}]
-  set sy [expr {$y1 >= $y0 ? 1 : -1}]
-  if {$horizontal_first} {
-    if {$d <= $dx} {
-      return [list [expr {$x0 + $sx * $d}] $y0]
-    }
-    return [list $x1 [expr {$y0 + $sy * min($d - $dx, $dy)}]]
-  }
-  if {$d <= $dy} {
-    return [list $x0 [expr {$y0 + $sy * $d}]]
-  }
-  return [list [expr {$x0 + $sx * min($d - $dy, $dx)}] $y1]
-}
-
-# the repeaters' places on one path: each the free point nearest its ideal
-# place along the path, else nearest to it around, within half a segment;
-# empty if one has none
-proc repeater_points {x0 y0 x1 y1 horizontal_first count} {
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set step [expr {$::dbu}]
-  set reach [expr {$length / double($count + 1) / 2}]
-  set points {}
-  for {set i 1} {$i <= $count} {incr i} {
-    set ideal [expr {$length * $i / double($count + 1)}]
-    set found {}
-    for {set offset 0} {$offset <= $reach && $found eq ""} {set offset [expr {$offset + $step}]} {
-      foreach d [list [expr {$ideal - $offset}] [expr {$ideal + $offset}]] {
-        if {$d < 0 || $d > $length} {
-          continue
-        }
-        lassign [path_point $x0 $y0 $x1 $y1 $horizontal_first $d] x y
-        if {[free_point $x $y]} {
-          set found [list $x $y]
-          break
-        }
-      }
-    }
-    # else the nearest free point around the ideal place, within the same reach
-    if {$found eq ""} {
-      lassign [path_point $x0 $y0 $x1 $y1 $horizontal_first $ideal] ix iy
-      set best {}
-      for {set radius $step} {$radius <= $reach && $best eq ""} {set radius [expr {$radius + $step}]} {
-        for {set k [expr {-$radius}]} {$k <= $radius} {set k [expr {$k + $step}]} {
-          foreach {x y} [list [expr {$ix + $k}] [expr {$iy - $radius}] [expr {$ix + $k}] [expr {$iy + $radius}] \
-                              [expr {$ix - $radius}] [expr {$iy + $k}] [expr {$ix + $radius}] [expr {$iy + $k}]] {
-            if {[free_point $x $y]} {
-              set best [list $x $y]
-              break
-            }
-          }
-          if {$best ne ""} {
-            break
-          }
-        }
-      }
-      set found $best
-    }
-    if {$found eq ""} {
-      return {}
-    }
-    lappend points $found
-  }
-  return $points
-}
-
-proc net_driver_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [$iterm getAvgXY] ok x y
-      return [list $x $y]
-    }
-  }
-  set box [[lindex [$net getBTerms] 0] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 proc worst_of {delay} {
   set worst 1e6
@@ -194,46 +90,15 @@ foreach pin [partition_input_pins {lane_east lane_north}] {
   if {$slack >= $margin_ps} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] ok px py
-  lassign [net_driver_xy $net] dx dy
-  set length_um [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
-  if {$length_um <= $long_um} {
-    puts [format "eco_wires: %s at %.1f ps, %.1f um from its driver, left" [get_full_name $pin] $slack $length_um]
+  set entry [wire_repair_entry $pin]
+  if {[lindex $entry 2] <= $long_um} {
+    puts [format "eco_wires: %s at %.1f ps, %.1f um from its driver, left" [get_full_name $pin] $slack [lindex $entry 2]]
     continue
   }
-  lappend long_pins [list [get_full_name $pin] $slack $length_um $dx $dy $px $py]
+  lappend long_pins $entry
 }
-
-# register clock pins over the slew bound
-set slow_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  set slew [expr {[get_property $pin slew_max] + 0.0}]
-  if {$slew > $clock_slew_ps} {
-    lappend slow_clock_pins [list [get_full_name $pin] $slew]
-  }
-}
-# partitions' tx_clk pins over their slew bound
-set slow_partition_clocks {}
-foreach pin [get_pins -quiet */tx_clk] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set slew [expr {[get_property $pin slew_max] + 0.0}]
-  if {$slew <= $partition_clock_slew_ps} {
-    continue
-  }
-  lassign [$iterm getAvgXY] ok px py
-  lassign [net_driver_xy [$iterm getNet]] dx dy
-  set length_um [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
-  lappend slow_partition_clocks [list [get_full_name $pin] $slew $length_um $dx $dy $px $py]
-}
+set slow_clock_pins [wire_repair_clock_pins $clock_slew_ps]
+set slow_partition_clocks [wire_repair_partition_clocks $partition_clock_slew_ps]
 puts "eco_wires: [llength $long_pins] partition pins on long wires, [llength $slow_clock_pins] register clock pins over $clock_slew_ps ps, [llength $slow_partition_clocks] partition tx_clk pins over $partition_clock_slew_ps ps"
 
 if {![llength $long_pins] && ![llength $slow_clock_pins] && ![llength $slow_partition_clocks]} {
@@ -248,68 +113,17 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 set repeaters 0
-set chain 0
 foreach entry $long_pins {
-  lassign $entry name slack length_um dx dy px py
-  set count [expr {int(ceil($length_um / $segment_um)) - 1}]
-  set points [repeater_points $dx $dy $px $py 1 $count]
-  if {![llength $points]} {
-    set points [repeater_points $dx $dy $px $py 0 $count]
-  }
-  if {![llength $points]} {
-    error "eco_wires: no free place for the repeaters of $name"
-  }
-  incr chain
-  # from the driver's end: each new repeater drives the pin, so the chain
-  # grows towards it
-  set index 0
-  foreach point $points {
-    incr index
-    incr repeaters
-    lassign $point x y
-    insert_buffer -buffer_cell $repeater_cell -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name partition_repeater_${chain}_$index -net_name partition_repeater_net_${chain}_$index
-  }
-  puts [format "eco_wires: %s at %.1f ps, %.1f um from its driver, takes %d repeaters" $name $slack $length_um [llength $points]]
+  incr repeaters [wire_repair_chain $entry $segment_um $repeater_cell partition_repeater 0]
 }
-
 set clock_repeaters 0
 foreach entry $slow_partition_clocks {
-  lassign $entry name slew length_um dx dy px py
-  set count [expr {max(1, int(ceil($length_um / $segment_um)) - 1)}]
-  set points [repeater_points $dx $dy $px $py 1 $count]
-  if {![llength $points]} {
-    set points [repeater_points $dx $dy $px $py 0 $count]
-  }
-  if {![llength $points]} {
-    error "eco_wires: no free place for the clock repeaters of $name"
-  }
-  incr chain
-  set index 0
-  foreach point $points {
-    incr index
-    incr clock_repeaters
-    lassign $point x y
-    insert_buffer -buffer_cell $partition_clock_cell -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name partition_clock_repeater_${chain}_$index -net_name partition_clock_net_${chain}_$index
-    [[sta::sta_to_db_pin [get_pins $name]] getNet] setSigType CLOCK
-  }
-  puts [format "eco_wires: %s at %.1f ps of slew, %.1f um from its driver, takes %d clock repeaters" $name $slew $length_um [llength $points]]
+  incr clock_repeaters [wire_repair_chain $entry $segment_um $partition_clock_cell partition_clock_repeater 1]
 }
-
 set clock_buffers 0
 foreach entry $slow_clock_pins {
-  lassign $entry name slew
-  set iterm [sta::sta_to_db_pin [get_pins $name]]
-  lassign [[$iterm getInst] getLocation] x y
+  wire_repair_clock_buffer $entry $clock_cell
   incr clock_buffers
-  insert_buffer -buffer_cell $clock_cell -net [get_nets -of_objects [get_pins $name]] -load_pins [get_pins $name] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_pin_buffer_$clock_buffers -net_name clock_pin_net_$clock_buffers
-  [$iterm getNet] setSigType CLOCK
-  puts [format "eco_wires: %s at %.1f ps of slew takes a clock buffer of its own" $name $slew]
 }
 
 # Only the new cells move in legalisation.

@@ -27,6 +27,38 @@ global_route -congestion_report_file $build/reports/global_route_congestion.rpt 
 estimate_parasitics -global_routing
 report_stage global_route_initial
 
+# wire repairs (flow/tcl/wire_repair.tcl) at the global routes' estimates,
+# before the repairs below see the new cells: repeaters about each 70 um on
+# the wire into a partition's signal pin over 150 ps of slew, clock repeaters
+# on a partition's tx_clk wire over 150 ps, and a clock buffer of its own for
+# a register clock pin over 75 ps (sign-off's bound is 60 ps at the typical
+# corner; the tenth build's one miss read 82.8 ps there and 89.5 ps at the
+# slow corner, the next register 73.4 ps at the slow corner and under 60 ps at
+# the typical one)
+source $::env(FLOW_DIR)/tcl/wire_repair.tcl
+wire_repair_init
+set repair_pins [wire_repair_partition_pins 150]
+set repair_clocks [wire_repair_partition_clocks 150]
+set repair_clock_pins [wire_repair_clock_pins 75]
+puts "wire_repair: [llength $repair_pins] partition pins over 150 ps, [llength $repair_clocks] partition tx_clk pins over 150 ps, [llength $repair_clock_pins] register clock pins over 75 ps"
+global_route -start_incremental
+set repeaters 0
+foreach entry $repair_pins {
+  incr repeaters [wire_repair_chain $entry 70 BUFx6f_ASAP7_75t_L partition_repeater 0]
+}
+foreach entry $repair_clocks {
+  incr repeaters [wire_repair_chain $entry 70 BUFx8_ASAP7_75t_L partition_clock_repeater 1]
+}
+foreach entry $repair_clock_pins {
+  wire_repair_clock_buffer $entry BUFx4_ASAP7_75t_L
+}
+puts "wire_repair: $repeaters repeaters and clock repeaters, [llength $repair_clock_pins] clock buffers"
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/global_route_wire_repair.rpt
+estimate_parasitics -global_routing
+report_stage global_route_wire_repair
+
 # repair on routed wires
 # Extracted slews ran up to 10% over this estimate on long nets, so slew is
 # repaired to 80% of the limit.
