@@ -17,6 +17,11 @@ set outside [at_mean_arrival rx_rclk]
 set_input_delay {*}$outside -max $inside [get_ports phy_rx_data*]
 set_input_delay {*}$outside -min 0 [get_ports phy_rx_data*]
 
+# receive reset
+# With test_mode at 1 the receive reset synchronizer is bypassed, so rx_rst_n reaches register D pins through the synchronous receive reset; the registered copy of it that the pulse synchronizers cross has no other input in this mode. As at the top, the paths from the port are held to the 0.7 ns crossing bound and the port has no hold check.
+set_max_delay 700 -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+
 # phy transmit
 set inside [expr {0.55 * [get_property [get_clocks tx_clk] period]}]
 set outside [at_mean_arrival tx_clk]
