@@ -13,15 +13,13 @@ set back from the notch edges by a strip of PHY port buffers, and every
 ``fab_`` port meets one port register. Dimensions, pin positions and timing
 must therefore be read from the generated views of the release at hand. Each
 figure quoted here names the layout or run that it was read from. The current
-layout is the tenth build: the RTL with the receive, arbitration, rotation
-and crossing mends, both partitions laid out again from an empty build folder
-on it, and the top on those partitions. Its clock figures and open items below
-come from its whole sign-off run and the project's own checks on that run's
-extraction. ``make handoff`` has not been run on the tenth build: the
-outline, pin, timing-view and power figures below still come from the
-seventh build after the eco of ``0857230`` (calmar_ll sign-off, whole run at
-``0857230``, and ``make handoff`` on that build, whose partitions were
-earlier layouts with other pins) and are marked so.
+layout is the eleventh build: the RTL with the receive, arbitration,
+rotation and crossing mends, both partitions laid out again from an empty
+build folder on it, and the top on those partitions with its wires repaired
+in the global-route stage. Its figures below come from its whole sign-off
+run (started at ``13aa76b`` with the pending rows of ``3ff885b``), the
+project's own checks on that run's extraction, and ``make handoff`` and
+``make gray-report`` on that build at ``3ff885b``.
 
 Views
 -----
@@ -63,13 +61,12 @@ the memory's own delivery.
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction. The corners differ only in their cell views.
 
-On the seventh build after the eco of ``0857230`` (``make handoff`` and
-``make gray-report`` at ``0857230``, which rebuilt the top's views and kept
-the partitions'), the top's six SDC files read cleanly with no unconstrained
-endpoint (all 18 of the three levels at ``7613b77``), the top's pin table and
-LEF agree on 727 signal pins, the GDS holds 258 cells over 305.694 x
-362.633 um, and the 16 Gray pointer buses are within their limits in both
-modes at SS and FF.
+On the eleventh build (``make handoff`` and ``make gray-report`` at
+``3ff885b``), all 18 SDC files of the three levels read cleanly with no
+unconstrained endpoint, the top's pin table and LEF agree on 727 signal pins
+and 2 supply pins, the GDS holds 243 cells over 305.694 x 362.633 um, and
+the 16 Gray pointer buses are within their limits in both modes at SS and
+FF.
 
 Every SDC stands alone. It sources no file, and each port budget is a number
 against the ideal clock edge (see Port budgets). ``make handoff`` reads each
@@ -90,7 +87,7 @@ Outline and placement
 
 The macro is an L: its bounding box less the upper right corner, where the
 SerDes quad sits. The second line of ``calmar_ll_pins.txt`` gives the outline
-as a polygon. In the seventh build the box is 305.694 x 362.610 um and the
+as a polygon. In the eleventh build the box is 305.694 x 362.610 um and the
 notch spans x from 144.450 to 305.694 um and y from 201.150 to 362.610 um
 (``calmar_ll_pins.txt`` of ``make handoff`` on that build; the GDS extent is
 305.694 x 362.633 um).
@@ -122,7 +119,7 @@ and ``east`` (the short right edge of the lower arm). The notch edges are
 ``notch_east`` (the vertical edge, facing the quad) and ``notch_north`` (the
 horizontal edge). Offsets are in um from the lower or left end of each edge,
 to the centre of the pin. The sides and layers below are those of the
-seventh build's pin table (727 signal pins: 296 on ``south``, 132 on
+eleventh build's pin table (727 signal pins: 296 on ``south``, 132 on
 ``notch_east`` at M4 and 2 at M6, 132 on ``notch_north``, 83 on ``north``,
 82 on ``west``).
 
@@ -158,7 +155,7 @@ The macro has one supply, ``VDD``, and its ground ``VSS``, at 0.7 V nominal
 (0.63 V at SS). Their pins in the LEF are the M8 and M9 straps of the mesh as
 built. The mesh runs M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at
 10.8 um, and M8 and M9 at 12.5 um for each rail, in the current power grid
-script; the seventh build's LEF holds 24 VDD and 25 VSS straps on M9, 1.6 um
+script; the eleventh build's LEF holds 24 VDD and 25 VSS straps on M9, 1.6 um
 wide at that 12.5 um pitch. The straps' positions must be read from the LEF.
 
 Static IR drop was analysed with the supply fed from the switch's bump array
@@ -179,14 +176,14 @@ inside a partition and 2.0% at the top. Each SRAM is taken at 3.5 mW.
    :header-rows: 1
 
    * - rail
-     - top, whole sign-off run of the seventh build at ``0857230``
+     - top, whole sign-off run of the eleventh build
      - top and partition summed (``make ir-sum``)
    * - VDD
-     - 1.20%
-     - 1.34%
+     - 1.242%
+     - 1.480%
    * - VSS
-     - 1.36%
-     - 1.51%
+     - 1.438%
+     - 1.636%
 
 Clocks
 ------
@@ -197,10 +194,10 @@ tree, because the fabric ports are timed against the mean arrival at the
 macro's registers. Each SDC lists that mean arrival for each clock in its
 header, and that is the figure to match. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views are written by OpenSTA's
-timing model writer. In the seventh build's slow view (``make handoff`` at
-``0857230``) the rising arcs of ``core_clk`` read 319.0 ps minimum against
-247.3 ps maximum, and the falling ones 348.5 ps against 489.5 ps, so they are
-no measure of insertion.
+timing model writer. In the eleventh build's slow view (``make handoff`` at
+``3ff885b``) the rising arcs of ``core_clk`` read 123.4 ps minimum and
+418.5 ps maximum, and the falling ones 126.5 ps and 443.9 ps, where the
+earliest register flat reads 363.8 ps, so they are no measure of insertion.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +205,15 @@ no measure of insertion.
    * - clock
      - entry
      - insertion limit
-     - measured, flat on the tenth build at SS func (FF)
+     - measured, flat on the eleventh build at SS func (FF)
    * - ``core_clk``
      - ``south``, below the hub
      - 595 ps
-     - 460.9 ps, skew 101.2 ps (FF: 292.9 ps, 70.9 ps)
+     - 462.4 ps, skew 98.6 ps (FF: 294.3 ps, 71.7 ps)
    * - ``tx_clk``
      - ``notch_east``, inner corner
      - 595 ps
-     - 348.5 ps, skew 112.5 ps (FF: 242.2 ps, 97.9 ps)
+     - 327.4 ps, skew 98.8 ps (FF: 206.2 ps, 67.2 ps)
    * - ``rx_rclk0`` to ``rx_rclk3``
      - PHY edge of each partition
      - 350 ps
@@ -227,12 +224,12 @@ no measure of insertion.
      - 121.1 ps, skew 1.8 ps
 
 The figures come from the project's clock tree script (``make
-clock-tree-calmar_ll``) on the extraction of the tenth build's whole
-sign-off run at ``e26c4b9``, with both partitions' own extractions. The
-``core_clk`` skew misses its 100 ps limit at SS by 1.2 ps, between the
-striper's gated registers (359.6 to 460.9 ps); the ``tx_clk`` skew misses by
-12.5 ps, ``u_lane0`` (343.8 ps) and ``u_lane1`` (303.7 ps) arriving behind
-one long wire against ``u_lane2`` (236.0 ps). The registers on the fabric
+clock-tree-calmar_ll``) on the extraction of the eleventh build's whole
+sign-off run, with both partitions' own extractions. Both skews meet their
+100 ps limit at SS with little room: ``core_clk`` by 1.4 ps, between the
+striper's gated registers (363.8 to 462.4 ps), and ``tx_clk`` by 1.2 ps,
+``u_lane0`` (327.4 ps, behind the longest of the repeated tx_clk wires)
+against ``u_lane2`` (228.6 ps). The registers on the fabric
 ports, and every other port register of each clock, lie within 5% of the
 period of their mean arrival at SS, TT and FF (sign-off's port skew check).
 
@@ -338,29 +335,25 @@ SRAM model and open items
 The SRAMs have a typical view only. It is used at every corner with its
 delays derated by 10% each way. In the timing views of ``calmar_ll`` every port
 whose arcs start or end at an SRAM, or whose clock reaches one, is marked as
-an estimate, and the library's comment says so. In the seventh build's
+an estimate, and the library's comment says so. In the eleventh build's
 views (``make handoff`` on that build, func at SS) that is ``core_clk``
 alone, because every other port meets a register first. Timing and power
 figures that rest on the SRAMs are estimates.
 
-The macro is not signed off. The whole sign-off run of the tenth build (at
-``e26c4b9``) ends SIGNOFF FAIL with 27 checks passed. The items still open,
-each with its best figure:
+The macro is not signed off. The whole sign-off run of the eleventh build
+ends SIGNOFF OPEN with 28 checks passed, open only the replay-latency goal.
+The items still open, each with its best figure:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - register clock pin slew (sign-off's clocks check)
-     - one pin, ``u_replay_queue.issued_vc_q[2]``, 82.8 ps at TT against
-       60 ps, hung on a trunk net of the tree
    * - setup over both levels, flat
-     - -170.4 ps at SS func on seven scan-input paths into the partitions,
-       each a port buffer driving 107 to 388 um of wire to a partition pin
-   * - clock skew over both levels, flat
-     - ``core_clk`` 101.2 ps and ``tx_clk`` 112.5 ps at SS func against
-       100 ps
+     - -86.8 ps at SS func on four scan-input paths into the partitions,
+       each a buffer at the left edge driving 224 to 276 um of wire to a
+       partition pin; the top's timing of the partitions' views reads each
+       above 44 ps
    * - replay latency
      - 31 core cycles worst against 14 when the partner skews its lanes
        with the refusal's lane leading by 1 to 8 codewords (``make

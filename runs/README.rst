@@ -562,6 +562,46 @@ hold repair where no tree is built.
      - 6,133 router markers after two passes, mostly among held copies
      - 20 repeaters, 3 clock repeaters, 1 clock buffer added, 34 nets
      - 52.9% at the end
+   * - gr-11
+     - cts-10 through the global-route stage with its wire repair (1f1b706): 102 repeaters and clock repeaters, 5 clock buffers
+     - global route
+     - -26.3 ps
+     - -35.4 ps (3 endpoints)
+     - -2.2 ps (fast, 16 endpoints)
+     - 0
+     - not routed
+     - flat 392.3 to 500.3 ps (stage's report)
+     - 52.1% at placement
+   * - dr-top11
+     - gr-11 routed in detail (50 min, fourteen threads), eco stage's threshold swaps, finished; whole sign-off runs at 13aa76b (``calmar_ll_eleventh.rst``)
+     - GDS
+     - +7.5 ps (finish's extraction; -20.4 ps before the swaps)
+     - 0
+     - +2.0 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - tx_clk pins 26.3 to 89.5 ps of slew; worst register clock pin 74.9 ps (SS)
+     - 52.9% at the end
+   * - gr-12
+     - cts-10 through the global-route stage, wire repair also by distance over 100 um (not committed): 109 repeaters and clock repeaters, 5 clock buffers
+     - global route
+     - -3.5 ps
+     - -5.0 ps (2 endpoints)
+     - -2.2 ps (fast, 16 endpoints)
+     - 0
+     - not routed (killed out of memory, then stopped)
+     - flat spread not read
+     - 52.1% at placement
+   * - dr-top13
+     - gr-12 with a second wire repair after the stage's repairs (not committed; 16 more repeaters), routed in detail (51 min, fourteen threads), eco, finished; not adopted
+     - GDS
+     - -7.0 ps (finish's extraction; -34.4 ps before the swaps), u_lane3/scan_in[1]
+     - -7.0 ps (1 endpoint)
+     - +2.0 ps (FF)
+     - 0
+     - 0 router markers
+     - no sign-off run
+     - not read
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -585,6 +625,6 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top10 (the tenth build, ``calmar_ll_tenth.rst``;
+own routing of run dr-top11 (the eleventh build, ``calmar_ll_eleventh.rst``;
 the partitions as outlines). The top's whole
 sign-off runs are in ``calmar_ll_signoff.rst``.
