@@ -29,7 +29,8 @@ report_stage global_route_initial
 
 # wire repairs (flow/tcl/wire_repair.tcl) at the global routes' estimates,
 # before the repairs below see the new cells: repeaters about each 70 um on
-# the wire into a partition's signal pin over 150 ps of slew, clock repeaters
+# the wire into a partition's signal pin over 150 ps of slew or over 100 um
+# from its driver, clock repeaters
 # on a partition's tx_clk wire over 150 ps, and a clock buffer of its own for
 # a register clock pin over 75 ps (sign-off's bound is 60 ps at the typical
 # corner; the tenth build's one miss read 82.8 ps there and 89.5 ps at the
@@ -37,10 +38,10 @@ report_stage global_route_initial
 # the typical one)
 source $::env(FLOW_DIR)/tcl/wire_repair.tcl
 wire_repair_init
-set repair_pins [wire_repair_partition_pins 150]
+set repair_pins [wire_repair_partition_pins 150 100]
 set repair_clocks [wire_repair_partition_clocks 150]
 set repair_clock_pins [wire_repair_clock_pins 75]
-puts "wire_repair: [llength $repair_pins] partition pins over 150 ps, [llength $repair_clocks] partition tx_clk pins over 150 ps, [llength $repair_clock_pins] register clock pins over 75 ps"
+puts "wire_repair: [llength $repair_pins] partition pins over 150 ps or 100 um, [llength $repair_clocks] partition tx_clk pins over 150 ps, [llength $repair_clock_pins] register clock pins over 75 ps"
 global_route -start_incremental
 set repeaters 0
 foreach entry $repair_pins {
@@ -75,6 +76,34 @@ global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_repair_timing.rpt
+
+# wire repairs again, on the partitions' signal pins alone
+# The setup repair above removes buffers, and on the eleventh build it took
+# out the one in front of u_lane1/scan_in[1], whose port buffer then drove
+# 276 um of wire to the pin alone (436 ps of slew there after extraction,
+# where the first wire repair had seen 77 um); it also took out repeaters
+# that the first wire repair had put in. After the last repair that
+# removes cells, the pins over 150 ps or 200 um are taken once more. A
+# bound of 100 um here (the thirteenth build) also took u_lane3/scan_in[1]
+# on 199 um: with its two repeaters the path lost 36.4 ps at the partition's view, whose
+# setup is taken at a characterisation slew, and left -7.0 ps, where the
+# eleventh build's flat misses were all on wires of 224 to 276 um.
+set repair_pins [wire_repair_partition_pins 150 200]
+puts "wire_repair: [llength $repair_pins] partition pins over 150 ps or 200 um after the repairs"
+if {[llength $repair_pins]} {
+  global_route -start_incremental
+  set repeaters 0
+  foreach entry $repair_pins {
+    incr repeaters [wire_repair_chain $entry 70 BUFx6f_ASAP7_75t_L partition_repeater 0]
+  }
+  puts "wire_repair: $repeaters repeaters after the repairs"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $build/reports/global_route_wire_repair_again.rpt
+  estimate_parasitics -global_routing
+}
+report_stage global_route_wire_repair_again
 
 # antennas
 # The ASAP7 technology LEF has no antenna rules, so this normally finds nothing.

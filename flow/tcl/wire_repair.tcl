@@ -175,8 +175,9 @@ proc wire_repair_entry {pin} {
   return [list [get_full_name $pin] $slew $length_um $dx $dy $px $py]
 }
 
-# the partitions' signal input pins over a slew bound (ps)
-proc wire_repair_partition_pins {slew_ps} {
+# the partitions' signal input pins over a slew bound (ps) or further than
+# long_um from their net's driver
+proc wire_repair_partition_pins {slew_ps long_um} {
   set entries {}
   foreach inst [$::wire_repair_block getInsts] {
     if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
@@ -192,7 +193,7 @@ proc wire_repair_partition_pins {slew_ps} {
         error "wire_repair: [$inst getName]/[[$iterm getMTerm] getName] is not in the timing graph"
       }
       set entry [wire_repair_entry $pin]
-      if {[lindex $entry 1] > $slew_ps} {
+      if {[lindex $entry 1] > $slew_ps || [lindex $entry 2] > $long_um} {
         lappend entries $entry
       }
     }
