@@ -13,13 +13,16 @@ set back from the notch edges by a strip of PHY port buffers, and every
 ``fab_`` port meets one port register. Dimensions, pin positions and timing
 must therefore be read from the generated views of the release at hand. Each
 figure quoted here names the layout or run that it was read from. The current
-layout is the eleventh build: the RTL with the receive, arbitration,
+layout is the fourteenth build: the RTL with the receive, arbitration,
 rotation and crossing mends, both partitions laid out again from an empty
 build folder on it, and the top on those partitions with its wires repaired
-in the global-route stage. Its figures below come from its whole sign-off
-run (started at ``13aa76b`` with the pending rows of ``3ff885b``), the
-project's own checks on that run's extraction, and ``make handoff`` and
-``make gray-report`` on that build at ``3ff885b``.
+in the global-route stage. Its clock, IR and open-item figures below come
+from its whole sign-off run (started at ``b037e63``) and the project's own
+checks on that run's extraction. ``make handoff`` and ``make gray-report``
+were last run on the eleventh build (at ``3ff885b``), which has the same
+floorplan, pins and tree stage and differs in its wire repairs and routing;
+the outline, pin and timing-view figures below are that build's and are
+marked so.
 
 Views
 -----
@@ -176,13 +179,13 @@ inside a partition and 2.0% at the top. Each SRAM is taken at 3.5 mW.
    :header-rows: 1
 
    * - rail
-     - top, whole sign-off run of the eleventh build
+     - top, whole sign-off run of the fourteenth build
      - top and partition summed (``make ir-sum``)
    * - VDD
-     - 1.242%
-     - 1.480%
+     - 1.244%
+     - 1.482%
    * - VSS
-     - 1.438%
+     - 1.437%
      - 1.636%
 
 Clocks
@@ -205,15 +208,15 @@ earliest register flat reads 363.8 ps, so they are no measure of insertion.
    * - clock
      - entry
      - insertion limit
-     - measured, flat on the eleventh build at SS func (FF)
+     - measured, flat on the fourteenth build at SS func (FF)
    * - ``core_clk``
      - ``south``, below the hub
      - 595 ps
-     - 462.4 ps, skew 98.6 ps (FF: 294.3 ps, 71.7 ps)
+     - 460.7 ps, skew 100.3 ps (FF: 292.8 ps, 70.1 ps)
    * - ``tx_clk``
      - ``notch_east``, inner corner
      - 595 ps
-     - 327.4 ps, skew 98.8 ps (FF: 206.2 ps, 67.2 ps)
+     - 330.3 ps, skew 101.6 ps (FF: 205.9 ps, 66.9 ps)
    * - ``rx_rclk0`` to ``rx_rclk3``
      - PHY edge of each partition
      - 350 ps
@@ -224,12 +227,12 @@ earliest register flat reads 363.8 ps, so they are no measure of insertion.
      - 121.1 ps, skew 1.8 ps
 
 The figures come from the project's clock tree script (``make
-clock-tree-calmar_ll``) on the extraction of the eleventh build's whole
-sign-off run, with both partitions' own extractions. Both skews meet their
-100 ps limit at SS with little room: ``core_clk`` by 1.4 ps, between the
-striper's gated registers (363.8 to 462.4 ps), and ``tx_clk`` by 1.2 ps,
-``u_lane0`` (327.4 ps, behind the longest of the repeated tx_clk wires)
-against ``u_lane2`` (228.6 ps). The registers on the fabric
+clock-tree-calmar_ll``) on the extraction of the fourteenth build's whole
+sign-off run, with both partitions' own extractions. Both skews miss their
+100 ps limit at SS: ``core_clk`` by 0.3 ps, between the striper's gated
+registers (360.4 to 460.7 ps), and ``tx_clk`` by 1.6 ps, ``u_lane0``
+(330.3 ps, behind the longest of the repeated tx_clk wires) against
+``u_lane2`` (228.8 ps). The eleventh build met both (98.6 and 98.8 ps). The registers on the fabric
 ports, and every other port register of each clock, lie within 5% of the
 period of their mean arrival at SS, TT and FF (sign-off's port skew check).
 
@@ -340,8 +343,9 @@ views (``make handoff`` on that build, func at SS) that is ``core_clk``
 alone, because every other port meets a register first. Timing and power
 figures that rest on the SRAMs are estimates.
 
-The macro is not signed off. The whole sign-off run of the eleventh build
-ends SIGNOFF OPEN with 28 checks passed, open only the replay-latency goal.
+The macro is not signed off. The whole sign-off run of the fourteenth build
+ends SIGNOFF OPEN with 28 checks passed, open only the
+replay-latency goal.
 The items still open, each with its best figure:
 
 .. list-table::
@@ -349,11 +353,10 @@ The items still open, each with its best figure:
 
    * - item
      - figure
-   * - setup over both levels, flat
-     - -86.8 ps at SS func on four scan-input paths into the partitions,
-       each a buffer at the left edge driving 224 to 276 um of wire to a
-       partition pin; the top's timing of the partitions' views reads each
-       above 44 ps
+   * - clock skew over both levels, flat
+     - ``core_clk`` 100.3 ps and ``tx_clk`` 101.6 ps at SS against 100 ps;
+       setup and hold over both levels are met (+2.8 ps of setup at SS
+       func, +1.8 ps of hold at FF)
    * - replay latency
      - 31 core cycles worst against 14 when the partner skews its lanes
        with the refusal's lane leading by 1 to 8 codewords (``make

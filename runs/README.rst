@@ -602,6 +602,16 @@ hold repair where no tree is built.
      - 0 router markers
      - no sign-off run
      - not read
+   * - dr-top14
+     - gr-12's first wire repair and a second on pins over 150 ps or 200 um after the stage's repairs (b037e63; 9 more repeaters), routed in detail (51 min, fourteen threads), eco, finished; whole sign-off run at b037e63 (``calmar_ll_eleventh.rst``)
+     - GDS
+     - +7.2 ps (finish's extraction; -10.9 ps before the swaps)
+     - 0
+     - +2.1 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - flat setup +2.8 ps at SS; flat skew core_clk 100.3 ps, tx_clk 101.6 ps
+     - 52.9% at the end
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -625,6 +635,6 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top11 (the eleventh build, ``calmar_ll_eleventh.rst``;
+own routing of run dr-top14 (the fourteenth build, ``calmar_ll_eleventh.rst``;
 the partitions as outlines). The top's whole
 sign-off runs are in ``calmar_ll_signoff.rst``.

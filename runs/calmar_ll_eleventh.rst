@@ -1,4 +1,4 @@
-calmar_ll: the eleventh to thirteenth builds
+calmar_ll: the eleventh to fourteenth builds
 ============================================
 
 The tenth build (``calmar_ll_tenth.rst``) left three misses that only wires
@@ -6,7 +6,7 @@ could mend: seven scan inputs into the partitions failing flat setup at SS
 (-170.4 ps) on long unrepeated wires, tx_clk skew of 112.5 ps behind one
 141 um wire into u_lane0 and u_lane1, and one register clock pin at 82.8 ps
 of slew at TT on a trunk net. The wire eco written for them on the routed
-database never ended. The eleventh to thirteenth builds make the same
+database never ended. The eleventh to fourteenth builds make the same
 repairs inside the global-route stage instead, before the repairs and the
 detailed route, on the tenth build's tree-stage database (the partitions,
 synthesis, placement and tree are unchanged: their stage hashes agree).
@@ -178,8 +178,73 @@ only wires into a partition pin are taken.
 
 The thirteenth build would miss the sign-off command's slack check by about
 7 ps, so it is not adopted and no sign-off run was made on it; its flat
-timing was not measured. The eleventh build stays the top's layout of
-record. Left to try: repeat the second repair only on wires whose slew the
-partition's first cell cannot take (the flat misses of the eleventh build
-are all on wires of 224 to 276 um with 234 to 436 ps of routed slew), and
-count the whole path from the port, not only its last net.
+timing was not measured.
+
+The fourteenth build
+--------------------
+
+Flow of ``b037e63``: the second wire repair takes only the pins over
+150 ps or 200 um, since the eleventh build's flat misses were all on wires
+of 224 to 276 um with 234 to 436 ps of routed slew, and the 199 um wire that
+the thirteenth build's repeaters cost 36.4 ps had no flat miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall, threads
+     - result (stage's own report, slow corner unless named)
+   * - global routing
+     - 12 min, fourteen threads
+     - first wire repair as in the twelfth build; the second took
+       u_lane0/scan_in[1] and [2] (311 and 315 ps, 224 and 226 um) and
+       u_lane1/scan_in[1] (589.9 ps, 276.0 um), 9 repeaters; setup
+       -13.1 ps, -20.2 ps over 3 endpoints; hold +5.8 ps, -2.2 ps over 16
+       endpoints (fast); no overflow (M2 16.7%, M3 23.3%)
+   * - detailed routing
+     - 51 min, fourteen threads (with the project's CI run beside it)
+     - markers 17,824, 2,530, 1,586, 71, 12, 10, 10, then 0; 620,491 um.
+       Its first start was stopped 5 minutes into the first pass by a
+       memory guard of the session, which ends this router when free
+       memory falls under 4 GB, while the eleventh build's whole sign-off
+       run shared the machine
+   * - eco
+     - 5 min
+     - -10.9 ps over 17 endpoints and -21.3 ps of hold at FF before; 69
+       threshold swaps; setup +7.2 ps, hold +6.8 ps and +2.1 ps (fast); 6
+       partition scan inputs left under 60 ps (u_lane0/scan_in[1] at
+       11.7 ps the least)
+   * - finishing, GDS
+     - 3 min
+     - setup +7.2 ps, hold +6.8 ps and +2.1 ps (fast)
+
+Whole sign-off run (``-j 14``, ``--record``, started at ``b037e63``, with
+the partitions' runs at ``13aa76b`` in place): SIGNOFF OPEN with 28 checks passed, open only
+the replay-latency goal (42 minutes). Setup
+7.208 ps, hold 2.106 ps, power 117.97 mW, cell area 8,027.0 um2, wire 620,492 um
+(its rows of ``signoff.csv``).
+
+The project's own checks on that run's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``make flat-timing``)
+     - met in both modes at SS and FF: setup +2.8 ps at SS func (+266.6 ps
+       in shift), hold +6.8 ps (SS) and +1.8 ps (FF)
+   * - flat clock trees (``make clock-tree-calmar_ll``)
+     - insertion met; skew misses at SS: core_clk 460.7 ps and 100.3 ps
+       (the striper's gated registers 360.4 to 460.7 ps), tx_clk 330.3 ps
+       and 101.6 ps in both modes (u_lane0 325.6 to 330.3 ps, u_lane2
+       228.8 ps); FF, shift core_clk and rx_rclk met
+   * - SLVT share, utilization, IR over both levels
+     - 9.3% of 54,614 cells; 51.9% at placement, 52.9% at the end; VDD 1.482%, VSS 1.636%
+   * - scan shift of the top's final netlist with both partitions'
+     - 40 chains, 1,138 shifts at 10 ns, no wrong bit
+
+Against the eleventh build the fourteenth trades 1.4 and 1.2 ps of skew
+margin (now 0.3 and 1.6 ps over) for flat setup at SS func (-86.8 ps to
++2.8 ps); it is adopted as the top's layout of record for its flat timing,
+and the skew misses stay open. ``make handoff`` was not run on it.
