@@ -247,4 +247,7 @@ The project's own checks on that run's extraction:
 Against the eleventh build the fourteenth trades 1.4 and 1.2 ps of skew
 margin (now 0.3 and 1.6 ps over) for flat setup at SS func (-86.8 ps to
 +2.8 ps); it is adopted as the top's layout of record for its flat timing,
-and the skew misses stay open. ``make handoff`` was not run on it.
+and the skew misses stay open. ``make handoff`` and ``make gray-report`` at
+``44021f8``: 18 SDC files read cleanly with no unconstrained endpoint, pin
+table and LEF agree on 727 signal pins, GDS 243 cells over 305.694 x
+362.633 um, 16 Gray buses within 150 ps and 700 ps.

@@ -52,9 +52,8 @@ come from its fourteenth build on the same RTL and partitions: the tenth
 build's tree stage, then global routing, detailed routing, eco and GDS
 through make by the flow of `b037e63` (`runs/calmar_ll_eleventh.rst`), its
 whole sign-off run with `--record` started at `b037e63`, and the own checks
-on that run's extraction; `make handoff` and `make gray-report` were last
-run on the eleventh build (at `3ff885b`), which has the same floorplan and
-pins. Earlier builds of the top are recorded in
+on that run's extraction, and `make handoff` and `make gray-report` on that
+build at `44021f8`. Earlier builds of the top are recorded in
 `runs/calmar_ll_seventh.rst` to `runs/calmar_ll_tenth.rst`, the eleventh to
 thirteenth (wire repair in the global-route stage, not adopted) in
 `runs/calmar_ll_eleventh.rst`, and `runs/README.rst` lists every run.
@@ -111,10 +110,6 @@ check judges it:
   routing, met both (98.6 and 98.8 ps) but missed flat setup at SS by
   86.8 ps on four scan inputs; the fourteenth is adopted for its flat
   timing. No repair of the skew was tried.
-- `make handoff` and `make gray-report` were run on the eleventh build (at
-  `3ff885b`: 18 SDC files clean, pin table and LEF agree, 16 Gray buses
-  within limits), not yet on the fourteenth; the integration notes' outline,
-  pin and view figures are the eleventh build's.
 - The wire eco stage (`flow/tcl/eco_wires_top.tcl`, outside the make flow
   and CI) is kept in the tree; the layout no longer uses it. Its three runs
   on the tenth build, with the script of `75c05a8`, never ended
