@@ -18,7 +18,7 @@ build/calmar_ll/cts.odb: build/calmar_ll/cts.hash
 	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',cts_top.tcl,cts)
 
 build/calmar_ll/global_route.hash: FORCE | build/calmar_ll/cts.odb
-	$(call hash_inputs,build/calmar_ll/cts.hash flow/tcl/global_route_top.tcl flow/tcl/gate_skew.tcl flow/tcl/wire_repair.tcl)
+	$(call hash_inputs,build/calmar_ll/cts.hash flow/tcl/global_route_top.tcl flow/tcl/gate_skew.tcl flow/tcl/wire_repair.tcl flow/tcl/clock_tree.tcl)
 
 build/calmar_ll/global_route.odb: build/calmar_ll/global_route.hash
 	$(call openroad_stage,calmar_ll,FLOW_CORNERS='$(REPAIR_CORNERS)',global_route_top.tcl,global_route)

@@ -60,6 +60,107 @@ global_route -end_incremental -congestion_report_file $build/reports/global_rout
 estimate_parasitics -global_routing
 report_stage global_route_wire_repair
 
+# tx_clk balanced again on the global routes
+# The tree stage balances tx_clk at the placement's estimates (33.6 ps of
+# flat spread on the tenth build's tree), and the clock repeaters above then
+# lengthen the partitions' tx_clk paths by what their wires need: on the same
+# tree the global routes read 85.7 ps (u_lane0 latest, u_lane2 earliest),
+# and the fourteenth build's extraction 101.6 ps against the limit of 100 ps.
+# The arrivals are therefore balanced here once more, on the global routes:
+# each sink earlier than the latest by more than tx_clk_spread (a
+# partition's pin counting with its view's internal latency, as in the tree
+# stage) gets a BUFx4 ahead of it, one a round, until none does. The latest
+# sink is not moved, so the insertion delay stays. The other 50 ps of the
+# limit are left for the difference between these estimates and the
+# extraction (16 ps on the fourteenth build's u_lane0 and u_lane2).
+source $::env(FLOW_DIR)/tcl/clock_tree.tcl
+set tx_clk_spread 50
+set block_latency {}
+foreach footprint {lane_east lane_north} {
+  foreach pin {core_clk tx_clk} {
+    dict set block_latency $footprint $pin [liberty_clock_tree_path \
+      [file join $::env(FLOW_BUILD_ROOT) $footprint ${footprint}_slow.lib] $pin]
+  }
+}
+proc report_partition_clock_arrivals {port block_latency} {
+  foreach pin [lsort [lmap object [get_pins -quiet */$port] {get_full_name $object}]] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [dict exists $block_latency [$master getName] $port]} {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      puts [format "tx_clk_balance: %s %.1f ps at the pin, %.1f ps flat" $pin $arrival \
+        [expr {$arrival + [dict get $block_latency [$master getName] $port]}]]
+    }
+  }
+}
+# one round: a BUFx4 ahead of each group of early sinks on one net, put in by
+# the resizer, at the group's centre or, where that lies on a partition or an
+# SRAM, the nearest free point. (With the tree stage's pad_clock_sinks, which
+# edits the database directly, repair_design below stopped with EST-0104,
+# inconsistent parasitics state.)
+proc tx_clk_pad_round {port block_latency spread} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set tree [clock_trim_walk $net $block_latency 0]
+  lassign [clock_trim_bounds $tree] latest earliest
+  set low [expr {$latest - $spread}]
+  set groups [clock_pad_collect $tree $net $low]
+  set dbu [expr {double($::wire_repair_dbu)}]
+  set count 0
+  dict for {net_name sinks} $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      set pin [get_pins [lindex $sink 0]]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr sum_x [$box xCenter]
+      incr sum_y [$box yCenter]
+      lappend pins $pin
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    if {![wire_repair_free_point $x $y]} {
+      set free [wire_repair_free_around $x $y [expr {20 * $::wire_repair_dbu}]]
+      if {$free eq ""} {
+        error "tx_clk_balance: no free place for a pad near ($x, $y)"
+      }
+      lassign $free x y
+    }
+    incr ::tx_clk_pad_index
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name tx_clk_pad_$::tx_clk_pad_index -net_name tx_clk_pad_net_$::tx_clk_pad_index
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr count
+  }
+  puts [format "tx_clk_balance: sinks %.1f to %.1f ps, padding %d groups below %.1f ps" $earliest $latest $count $low]
+  return $count
+}
+set ::tx_clk_pad_index 0
+report_clock_flat tx_clk $block_latency
+report_partition_clock_arrivals tx_clk $block_latency
+set tx_clk_pads 0
+for {set round 1} {$round <= 8} {incr round} {
+  global_route -start_incremental
+  set added [tx_clk_pad_round tx_clk $block_latency $tx_clk_spread]
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/global_route_tx_clk_$round.rpt
+  estimate_parasitics -global_routing
+  incr tx_clk_pads $added
+  if {$added == 0} {
+    break
+  }
+}
+if {$added != 0} {
+  error "tx_clk_balance: sinks still below the spread after eight rounds"
+}
+check_placement -verbose
+report_clock_flat tx_clk $block_latency
+report_partition_clock_arrivals tx_clk $block_latency
+puts "tx_clk_balance: $tx_clk_pads BUFx4 pads in $round rounds"
+
 # repair on routed wires
 # Extracted slews ran up to 10% over this estimate on long nets, so slew is
 # repaired to 80% of the limit.
