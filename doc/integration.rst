@@ -13,13 +13,14 @@ set back from the notch edges by a strip of PHY port buffers, and every
 ``fab_`` port meets one port register. Dimensions, pin positions and timing
 must therefore be read from the generated views of the release at hand. Each
 figure quoted here names the layout or run that it was read from. The current
-layout is the fourteenth build: the RTL with the receive, arbitration,
-rotation and crossing mends, both partitions laid out again from an empty
+layout is the fifteenth build: the RTL with the receive, arbitration,
+rotation and crossing mends, both partitions laid out from an empty
 build folder on it, and the top on those partitions with its wires repaired
-in the global-route stage. Its figures below come from its whole sign-off
-run (started at ``b037e63``), the project's own checks on that run's
-extraction, and ``make handoff`` and ``make gray-report`` on that build at
-``44021f8``.
+and its tx_clk arrivals balanced again in the global-route stage, all made
+through make from an empty build folder. Its figures below come from its
+whole sign-off run (started at ``53f5cbc``), the project's own checks on
+that run's extraction, and ``make handoff`` and ``make gray-report`` on that
+build.
 
 Views
 -----
@@ -176,11 +177,11 @@ inside a partition and 2.0% at the top. Each SRAM is taken at 3.5 mW.
    :header-rows: 1
 
    * - rail
-     - top, whole sign-off run of the fourteenth build
+     - top, whole sign-off run of the fifteenth build
      - top and partition summed (``make ir-sum``)
    * - VDD
-     - 1.244%
-     - 1.482%
+     - 1.248%
+     - 1.486%
    * - VSS
      - 1.437%
      - 1.636%
@@ -205,15 +206,15 @@ earliest register flat reads 360.4 ps, so they are no measure of insertion.
    * - clock
      - entry
      - insertion limit
-     - measured, flat on the fourteenth build at SS func (FF)
+     - measured, flat on the fifteenth build at SS func (FF)
    * - ``core_clk``
      - ``south``, below the hub
      - 595 ps
-     - 460.7 ps, skew 100.3 ps (FF: 292.8 ps, 70.1 ps)
+     - 462.1 ps, skew 95.0 ps (FF: 293.8 ps, 71.1 ps)
    * - ``tx_clk``
      - ``notch_east``, inner corner
      - 595 ps
-     - 330.3 ps, skew 101.6 ps (FF: 205.9 ps, 66.9 ps)
+     - 330.1 ps, skew 82.3 ps (FF: 205.8 ps, 59.0 ps)
    * - ``rx_rclk0`` to ``rx_rclk3``
      - PHY edge of each partition
      - 350 ps
@@ -221,15 +222,15 @@ earliest register flat reads 360.4 ps, so they are no measure of insertion.
    * - ``pclk``
      - ``north``
      - none
-     - 121.1 ps, skew 1.8 ps
+     - 121.2 ps, skew 1.9 ps
 
 The figures come from the project's clock tree script (``make
-clock-tree-calmar_ll``) on the extraction of the fourteenth build's whole
-sign-off run, with both partitions' own extractions. Both skews miss their
-100 ps limit at SS: ``core_clk`` by 0.3 ps, between the striper's gated
-registers (360.4 to 460.7 ps), and ``tx_clk`` by 1.6 ps, ``u_lane0``
-(330.3 ps, behind the longest of the repeated tx_clk wires) against
-``u_lane2`` (228.8 ps). The eleventh build met both (98.6 and 98.8 ps). The registers on the fabric
+clock-tree-calmar_ll``) on the extraction of the fifteenth build's whole
+sign-off run, with both partitions' own extractions. Every clock is within
+its limits at SS and FF in both modes. ``tx_clk`` reaches ``u_lane0`` last
+(325.4 to 330.1 ps, behind the longest of the repeated tx_clk wires); the
+other partitions' tx_clk pins are padded towards it, and the top's tx reset
+synchronizer is earliest (247.9 ps). The registers on the fabric
 ports, and every other port register of each clock, lie within 5% of the
 period of their mean arrival at SS, TT and FF (sign-off's port skew check).
 
@@ -340,7 +341,7 @@ views (``make handoff`` on that build, func at SS) that is ``core_clk``
 alone, because every other port meets a register first. Timing and power
 figures that rest on the SRAMs are estimates.
 
-The macro is not signed off. The whole sign-off run of the fourteenth build
+The macro is not signed off. The whole sign-off run of the fifteenth build
 ends SIGNOFF OPEN with 28 checks passed, open only the
 replay-latency goal.
 The items still open, each with its best figure:
@@ -350,10 +351,11 @@ The items still open, each with its best figure:
 
    * - item
      - figure
-   * - clock skew over both levels, flat
-     - ``core_clk`` 100.3 ps and ``tx_clk`` 101.6 ps at SS against 100 ps;
-       setup and hold over both levels are met (+2.8 ps of setup at SS
-       func, +1.8 ps of hold at FF)
+   * - setup over both levels, flat
+     - -2.6 ps at SS func on one path, from the port ``scan_in[19]`` into
+       ``u_lane3``'s ``scan_in[1]`` over two long wires, where the
+       partition's view reads 26.5 ps; shift mode and hold are met
+       (+1.7 ps of hold at FF); the flat clock trees meet their limits
    * - replay latency
      - 31 core cycles worst against 14 when the partner skews its lanes
        with the refusal's lane leading by 1 to 8 codewords (``make

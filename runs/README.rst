@@ -612,6 +612,26 @@ hold repair where no tree is built.
      - 0 router markers; sign-off drc and lvs pass
      - flat setup +2.8 ps at SS; flat skew core_clk 100.3 ps, tx_clk 101.6 ps
      - 52.9% at the end
+   * - gr-15
+     - the tenth build's tree remade through make from an empty build folder, through the global-route stage of 53f5cbc: the wire repairs of dr-top14, and tx_clk balanced again after the clock repeaters (9 BUFx4 pads; flat spread at the global routes 85.7 to 49.8 ps)
+     - global route
+     - -13.1 ps
+     - -20.2 ps (3 endpoints)
+     - -2.2 ps (fast, 16 endpoints)
+     - 0
+     - not routed
+     - tx_clk flat spread 49.8 ps at the global routes
+     - 52.1% at placement
+   * - dr-top15
+     - gr-15 routed in detail (58 min, fourteen threads), eco, finished; whole sign-off run at 53f5cbc (``calmar_ll_fifteenth.rst``)
+     - GDS
+     - +5.4 ps (finish's extraction; -17.0 ps before the swaps)
+     - 0
+     - +2.1 ps (FF)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - flat skew core_clk 95.0 ps, tx_clk 82.3 ps; flat setup -2.6 ps at SS func on one scan input path
+     - 52.9% at the end
 
 The placed pictures ``lane_east_placed.png``, ``lane_north_placed.png`` and
 ``calmar_ll_placed.png`` (runs p20-east, p20-north and p-top) show registers
@@ -635,6 +655,6 @@ figures of both partitions, written by ``signoff run signoff/LEVEL.toml
 --record``. ``lane_east_routed.png`` and ``lane_north_routed.png`` show the
 routed partitions of runs r2-east and e-north, ``calmar_ll_placed.png``
 shows the placement of run p-top3, and ``calmar_ll_routed.png`` the top's
-own routing of run dr-top14 (the fourteenth build, ``calmar_ll_eleventh.rst``;
+own routing of run dr-top15 (the fifteenth build, ``calmar_ll_fifteenth.rst``;
 the partitions as outlines). The top's whole
 sign-off runs are in ``calmar_ll_signoff.rst``.

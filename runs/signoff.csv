@@ -2,19 +2,19 @@ name,figure,value
 calmar_ll,bench_replay_latency_pin_ns,78.33
 calmar_ll,bench_rx_cycles_per_100_packets,6601
 calmar_ll,bench_tx_cycles_per_100_packets,6588
-calmar_ll,cell_area_um2,8026.99
+calmar_ll,cell_area_um2,8028.42
 calmar_ll,core_area_um2,110765
 calmar_ll,die_area_um2,110848
 calmar_ll,excepted_endpoints,438
 calmar_ll,exceptions,18
-calmar_ll,hold_slack_ns,0.002106
+calmar_ll,hold_slack_ns,0.002101
 calmar_ll,max_delays_ns,0.7
 calmar_ll,period_ns,0.8888
-calmar_ll,power_mw,117.973
-calmar_ll,setup_slack_ns,0.007208
+calmar_ll,power_mw,117.975
+calmar_ll,setup_slack_ns,0.005383
 calmar_ll,synth_cells,48236
 calmar_ll,timed_endpoints,40166
-calmar_ll,wire_length_um,620492
+calmar_ll,wire_length_um,620507
 lane_east,bench_replay_latency_pin_ns,78.33
 lane_east,bench_rx_cycles_per_100_packets,6601
 lane_east,bench_tx_cycles_per_100_packets,6588
