@@ -62,10 +62,10 @@ the memory's own delivery.
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same extraction. The corners differ only in their cell views.
 
-On the fourteenth build (``make handoff`` and ``make gray-report`` at
-``44021f8``), all 18 SDC files of the three levels read cleanly with no
+On the fifteenth build (``make handoff`` and ``make gray-report`` at
+``118e7f8``), all 18 SDC files of the three levels read cleanly with no
 unconstrained endpoint, the top's pin table and LEF agree on 727 signal pins
-and 2 supply pins, the GDS holds 243 cells over 305.694 x 362.633 um, and
+and 2 supply pins, the GDS holds 244 cells over 305.694 x 362.633 um, and
 the 16 Gray pointer buses are within their limits in both modes at SS and
 FF.
 
@@ -88,7 +88,7 @@ Outline and placement
 
 The macro is an L: its bounding box less the upper right corner, where the
 SerDes quad sits. The second line of ``calmar_ll_pins.txt`` gives the outline
-as a polygon. In the fourteenth build the box is 305.694 x 362.610 um and the
+as a polygon. In the fifteenth build the box is 305.694 x 362.610 um and the
 notch spans x from 144.450 to 305.694 um and y from 201.150 to 362.610 um
 (``calmar_ll_pins.txt`` of ``make handoff`` on that build; the GDS extent is
 305.694 x 362.633 um).
@@ -120,7 +120,7 @@ and ``east`` (the short right edge of the lower arm). The notch edges are
 ``notch_east`` (the vertical edge, facing the quad) and ``notch_north`` (the
 horizontal edge). Offsets are in um from the lower or left end of each edge,
 to the centre of the pin. The sides and layers below are those of the
-fourteenth build's pin table (727 signal pins: 296 on ``south``, 132 on
+fifteenth build's pin table (727 signal pins: 296 on ``south``, 132 on
 ``notch_east`` at M4 and 2 at M6, 132 on ``notch_north``, 83 on ``north``,
 82 on ``west``).
 
@@ -156,7 +156,7 @@ The macro has one supply, ``VDD``, and its ground ``VSS``, at 0.7 V nominal
 (0.63 V at SS). Their pins in the LEF are the M8 and M9 straps of the mesh as
 built. The mesh runs M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at
 10.8 um, and M8 and M9 at 12.5 um for each rail, in the current power grid
-script; the fourteenth build's LEF holds 24 VDD and 25 VSS straps on M9, 1.6 um
+script; the fifteenth build's LEF holds 24 VDD and 25 VSS straps on M9, 1.6 um
 wide at that 12.5 um pitch. The straps' positions must be read from the LEF.
 
 Static IR drop was analysed with the supply fed from the switch's bump array
@@ -195,10 +195,10 @@ tree, because the fabric ports are timed against the mean arrival at the
 macro's registers. Each SDC lists that mean arrival for each clock in its
 header, and that is the figure to match. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the timing views are written by OpenSTA's
-timing model writer. In the fourteenth build's slow view (``make handoff``
-at ``44021f8``) the rising arcs of ``core_clk`` read 123.5 ps minimum and
-416.9 ps maximum, and the falling ones 126.7 ps and 442.2 ps, where the
-earliest register flat reads 360.4 ps, so they are no measure of insertion.
+timing model writer. In the fifteenth build's slow view (``make handoff``
+at ``118e7f8``) the rising arcs of ``core_clk`` read 123.7 ps minimum and
+418.3 ps maximum, and the falling ones 126.8 ps and 443.6 ps, where the
+earliest register flat reads 367.1 ps, so they are no measure of insertion.
 
 .. list-table::
    :header-rows: 1
@@ -336,7 +336,7 @@ SRAM model and open items
 The SRAMs have a typical view only. It is used at every corner with its
 delays derated by 10% each way. In the timing views of ``calmar_ll`` every port
 whose arcs start or end at an SRAM, or whose clock reaches one, is marked as
-an estimate, and the library's comment says so. In the fourteenth build's
+an estimate, and the library's comment says so. In the fifteenth build's
 views (``make handoff`` on that build, func at SS) that is ``core_clk``
 alone, because every other port meets a register first. Timing and power
 figures that rest on the SRAMs are estimates.

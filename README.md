@@ -54,7 +54,7 @@ come from its fifteenth build on the same RTL and partitions, made through
 make from an empty build folder by the flow of `53f5cbc`
 (`runs/calmar_ll_fifteenth.rst`): its whole sign-off run with `--record`
 started at `53f5cbc`, the own checks on that run's extraction, and `make
-handoff` and `make gray-report` on that build. The partitions were remade in
+handoff` and `make gray-report` on that build at `118e7f8`. The partitions were remade in
 the same build and their whole runs wrote the same figures. Earlier builds of
 the top are recorded in `runs/calmar_ll_seventh.rst` to
 `runs/calmar_ll_tenth.rst`, the eleventh to fourteenth in
