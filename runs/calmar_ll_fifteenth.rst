@@ -118,3 +118,8 @@ partition's view, whose setup is taken at a characterisation slew, the
 same pin has 26.5 ps of margin after the eco's swaps, and every cell of the
 top on the path is already SLVT. The fourteenth build, on the same tree,
 met flat setup with +2.8 ps. A later capture clock for u_lane3 would cost flat hold where it is least (+1.7 ps at FF, into the same partition). No repair was tried.
+
+``make handoff`` and ``make gray-report`` at ``118e7f8``: 18 SDC files read
+cleanly with no unconstrained endpoint, pin table and LEF agree on 727
+signal pins, GDS 244 cells over 305.694 x 362.633 um, 16 Gray buses within
+150 ps and 700 ps in both modes at SS and FF.
